@@ -77,7 +77,7 @@ module read_path
   block_t      block  [SLOTS_IN_FLIGHT];
   logic [3:0]  member [SLOTS_IN_FLIGHT];
   logic [24:0] sector [SLOTS_IN_FLIGHT];
-  logic        mapped [SLOTS_IN_FLIGHT];
+  logic [SLOTS_IN_FLIGHT-1:0] mapped;
   logic [31:0] status [SLOTS_IN_FLIGHT];
 
   logic [MEMBERS-1:0] member_busy;
@@ -85,88 +85,195 @@ module read_path
   // --------------------------------------------------------------------------
   // Slot allocation and lookup
   // --------------------------------------------------------------------------
-  logic       free_found;
-  logic [3:0] free_slot;
+  // Lowest set bit, each bit looking at all lower bits at once
+  function automatic logic [SLOTS_IN_FLIGHT-1:0] lowest_slot(input logic [SLOTS_IN_FLIGHT-1:0] bits);
+    logic [SLOTS_IN_FLIGHT-1:0] first;
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      first[s] = bits[s] && (bits & SLOTS_IN_FLIGHT'((1 << s) - 1)) == '0;
+    return first;
+  endfunction
 
-  always_comb begin
-    free_found = 1'b0;
-    free_slot  = '0;
-    for (int s = SLOTS_IN_FLIGHT - 1; s >= 0; s--)
-      if (state[s] == SLOT_FREE) begin
-        free_found = 1'b1;
-        free_slot  = 4'(s);
-      end
+  function automatic logic [3:0] slot_of(input logic [SLOTS_IN_FLIGHT-1:0] first);
+    logic [3:0] slot;
+    slot = '0;
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      slot = slot | ({4{first[s]}} & 4'(s));
+    return slot;
+  endfunction
+
+  // The free and error choices are registered. A slot taken or answered in
+  // a cycle is left out of the next choice, so it is never chosen twice.
+  logic [SLOTS_IN_FLIGHT-1:0] free_next;
+  logic [SLOTS_IN_FLIGHT-1:0] error_next;
+  logic                       free_found;
+  logic [SLOTS_IN_FLIGHT-1:0] free_first;
+  logic [3:0]                 free_slot;
+  logic                       error_found;
+  logic [SLOTS_IN_FLIGHT-1:0] error_first;
+  logic [3:0]                 error_slot;
+  logic                       error_taken;
+
+  always_comb
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
+      free_next[s]  = state[s] == SLOT_FREE && !(lookup_valid && lookup_ready && free_first[s]);
+      error_next[s] = state[s] == SLOT_ERROR && !(error_taken && error_first[s]);
+    end
+
+  always_ff @(posedge clk) begin
+    free_found  <= !rst && |free_next;
+    free_first  <= rst ? '0 : lowest_slot(free_next);
+    error_found <= !rst && |error_next;
+    error_first <= rst ? '0 : lowest_slot(error_next);
   end
+
+  assign free_slot  = slot_of(free_first);
+  assign error_slot = slot_of(error_first);
 
   assign lookup_valid = read_valid && free_found && !rst;
   assign lookup_block = read_block;
   assign lookup_id    = free_slot;
   assign read_ready   = lookup_ready && free_found && !rst;
 
-  // The answer is registered before the member is worked out, because the
-  // rotation is a chain of small adders.
+  // Stripe index mod 12, the same table as stripe_rotation of raid_pkg. The
+  // mod 3 residue is formed as a tree of nibble residues (16 = 1 mod 3). Each
+  // step is written as a table, because arithmetic here would be mapped to
+  // carry chains rather than LUTs.
+  function automatic logic [1:0] nibble_residue(input logic [3:0] nibble);
+    case (nibble)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
+      default:                              return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] residue_sum(input logic [1:0] left, input logic [1:0] right);
+    case ({left, right})
+      4'b00_00, 4'b01_10, 4'b10_01: return 2'd0;
+      4'b00_01, 4'b01_00, 4'b10_10: return 2'd1;
+      default:                      return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] fast_rotation(input logic [19:0] stripe);
+    logic [1:0] mod3;
+    mod3 = residue_sum(residue_sum(residue_sum(nibble_residue(stripe[3:0]), nibble_residue(stripe[7:4])),
+                                   residue_sum(nibble_residue(stripe[11:8]), nibble_residue(stripe[15:12]))),
+                       nibble_residue(stripe[19:16]));
+    case ({stripe[1:0], mod3})
+      4'b00_00: return 4'd0;
+      4'b01_01: return 4'd1;
+      4'b10_10: return 4'd2;
+      4'b11_00: return 4'd3;
+      4'b00_01: return 4'd4;
+      4'b01_10: return 4'd5;
+      4'b10_00: return 4'd6;
+      4'b11_01: return 4'd7;
+      4'b00_10: return 4'd8;
+      4'b01_00: return 4'd9;
+      4'b10_01: return 4'd10;
+      default:  return 4'd11;
+    endcase
+  endfunction
+
+  // An answer passes three register stages before it reaches its slot: the
+  // entry, its rotation and its member.
   logic        answer_valid;
   logic [3:0]  answer_id;
   // The entry's zero field is not looked at
   /* verilator lint_off UNUSEDSIGNAL */
   table_entry_t answer_entry;
+  table_entry_t rotated_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]  answer_member;
-  logic [24:0] answer_sector;
+  logic        rotated_valid;
+  logic [3:0]  rotated_id;
+  logic [3:0]  rotation;
+  logic        located_valid;
+  logic [3:0]  located_id;
+  logic        located_mapped;
+  logic [3:0]  located_member;
+  logic [24:0] located_sector;
 
   always_ff @(posedge clk) begin
-    answer_valid <= !rst && lookup_done;
-    answer_id    <= lookup_done_id;
-    answer_entry <= table_entry_t'(lookup_entry);
-  end
+    answer_valid   <= !rst && lookup_done;
+    answer_id      <= lookup_done_id;
+    answer_entry   <= table_entry_t'(lookup_entry);
 
-  assign answer_member = data_member(stripe_rotation(answer_entry.stripe), 4'(answer_entry.slot[5:2]));
-  assign answer_sector = {answer_entry.stripe, answer_entry.slot[1:0], 3'b000};
+    rotated_valid  <= !rst && answer_valid;
+    rotated_id     <= answer_id;
+    rotated_entry  <= answer_entry;
+    rotation       <= fast_rotation(answer_entry.stripe);
+
+    located_valid  <= !rst && rotated_valid;
+    located_id     <= rotated_id;
+    located_mapped <= rotated_entry.mapped;
+    located_member <= data_member(rotation, 4'(rotated_entry.slot[5:2]));
+    located_sector <= {rotated_entry.stripe, rotated_entry.slot[1:0], 3'b000};
+  end
 
   // --------------------------------------------------------------------------
   // Member command issue
   // --------------------------------------------------------------------------
-  logic       issue_valid;
-  logic [3:0] issue_slot;
-  logic [3:0] issue_member;
-  logic       queued_found;
-  logic [3:0] queued_slot;
+  logic                       issue_valid;
+  logic [3:0]                 issue_slot;
+  logic                       issue_accept;
+  logic [SLOTS_IN_FLIGHT-1:0] issue_slots;
+  logic [MEMBERS-1:0]         issue_members;
+  logic [3:0]                 choice_member;
 
   // Reads are issued oldest first, so reads to one member keep their order.
-  // older[i][j] is set when slot i was taken before slot j.
-  logic [SLOTS_IN_FLIGHT-1:0][SLOTS_IN_FLIGHT-1:0] older;
+  // older[i][j] is set when slot i was taken before slot j. The eligible
+  // vector and the choice made from it are registered, so the choice lags
+  // the slot states by two cycles. After an issue the next one waits until
+  // the choice has seen the member busy (issue_quiet), so a slot is never
+  // issued twice.
+  logic [SLOTS_IN_FLIGHT-1:0] older [SLOTS_IN_FLIGHT];
   logic [SLOTS_IN_FLIGHT-1:0] eligible;
   logic [SLOTS_IN_FLIGHT-1:0] oldest;
+  logic                       choice_found;
+  logic [SLOTS_IN_FLIGHT-1:0] choice_slots;
+  logic [MEMBERS-1:0]         choice_members;
+  logic [1:0]                 issue_quiet;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      eligible[s] <= !rst && state[s] == SLOT_QUEUED && !member_busy[member[s]];
 
   always_comb begin
-    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
-      eligible[s] = state[s] == SLOT_QUEUED && !member_busy[member[s]];
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
       oldest[s] = eligible[s];
       for (int j = 0; j < SLOTS_IN_FLIGHT; j++)
         if (j != s && eligible[j] && older[j][s]) oldest[s] = 1'b0;
     end
-    queued_found = |eligible;
-    queued_slot  = '0;
-    for (int s = SLOTS_IN_FLIGHT - 1; s >= 0; s--)
-      if (oldest[s]) queued_slot = 4'(s);
+  end
+
+  always_ff @(posedge clk) begin
+    choice_found <= !rst && |eligible;
+    choice_slots <= oldest;
+  end
+
+  always_comb begin
+    choice_member = '0;
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      choice_member = choice_member | ({4{choice_slots[s]}} & member[s]);
+    choice_members = MEMBERS'(1) << choice_member;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      older <= '0;
+      for (int s = 0; s < SLOTS_IN_FLIGHT; s++) older[s] <= '0;
     end else if (lookup_valid && lookup_ready) begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-        older[s][free_slot] <= state[s] != SLOT_FREE;
-        older[free_slot][s] <= 1'b0;
+        if (free_first[s]) older[s] <= '0;
+        for (int t = 0; t < SLOTS_IN_FLIGHT; t++)
+          if (free_first[t]) older[s][t] <= state[s] != SLOT_FREE;
       end
     end
   end
 
-  always_comb begin
-    member_cmd_valid = '0;
-    if (issue_valid && !rst) member_cmd_valid[issue_member] = 1'b1;
-  end
+  // The command is held one-hot by slot and by member, so its acceptance is
+  // a short AND-OR
+  assign member_cmd_valid = issue_members & {MEMBERS{issue_valid && !rst}};
+  assign issue_accept     = issue_valid && |(issue_members & member_cmd_ready);
 
   assign member_cmd.op     = MEMBER_READ;
   assign member_cmd.sector = sector[issue_slot];
@@ -181,23 +288,56 @@ module read_path
   logic [3:0] send_member;
   logic [9:0] send_issued;
   logic [9:0] send_written;
-  logic       ready_found;
-  logic [3:0] ready_slot;
   logic [3:0] send_pointer;
   logic       send_finish;
   logic       send_primed;
   logic       zero_write;
 
+  // Slots waiting to be sent, registered. The slot in transmission is left
+  // out, so the cycle after its finish cannot start it again.
+  logic [SLOTS_IN_FLIGHT-1:0] ready_slots;
+  logic [SLOTS_IN_FLIGHT-1:0] zero_slots;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
+      ready_slots[s] <= !rst && (state[s] == SLOT_READY || state[s] == SLOT_ZERO) &&
+                        !(send_busy && send_slot == 4'(s));
+      zero_slots[s]  <= state[s] == SLOT_ZERO;
+    end
+
+  // Round robin from send_pointer: the lowest ready slot at or above the
+  // pointer, else the lowest ready slot. The choice is registered too, so a
+  // block starts at least two cycles after its slot became ready.
+  logic                       ready_found;
+  logic [SLOTS_IN_FLIGHT-1:0] ready_upper;
+  logic [SLOTS_IN_FLIGHT-1:0] ready_pick;
+  logic [3:0]                 ready_slot;
+  logic                       ready_zero;
+  logic [3:0]                 ready_member;
+  logic [31:0]                ready_tag;
+  block_t                     ready_block;
+
+  always_comb
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      ready_upper[s] = ready_slots[s] && 4'(s) >= send_pointer;
+
+  always_ff @(posedge clk) begin
+    ready_found <= !rst && |ready_slots;
+    ready_pick  <= (|ready_upper) ? lowest_slot(ready_upper) : lowest_slot(ready_slots);
+  end
+
   always_comb begin
-    ready_found = 1'b0;
-    ready_slot  = '0;
-    for (int i = SLOTS_IN_FLIGHT - 1; i >= 0; i--) begin
-      logic [3:0] s;
-      s = send_pointer + 4'(i);
-      if (state[s] == SLOT_READY || state[s] == SLOT_ZERO) begin
-        ready_found = 1'b1;
-        ready_slot  = s;
-      end
+    ready_slot   = '0;
+    ready_zero   = 1'b0;
+    ready_member = '0;
+    ready_tag    = '0;
+    ready_block  = '0;
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
+      ready_slot   = ready_slot | ({4{ready_pick[s]}} & 4'(s));
+      ready_zero   = ready_zero | (ready_pick[s] & zero_slots[s]);
+      ready_member = ready_member | ({4{ready_pick[s]}} & member[s]);
+      ready_tag    = ready_tag | ({32{ready_pick[s]}} & tag[s]);
+      ready_block  = ready_block | ({BLOCK_BITS{ready_pick[s]}} & block[s]);
     end
   end
 
@@ -214,33 +354,59 @@ module read_path
   // --------------------------------------------------------------------------
   // Errors
   // --------------------------------------------------------------------------
-  logic       error_found;
-  logic [3:0] error_slot;
+  // The commit engine takes one release per cycle. An error answer whose
+  // release meets a release of the sequencer keeps its own release for the
+  // next cycle, and no error is answered in that cycle.
+  logic       error_release_pending;
+  logic [3:0] error_release_id;
 
-  always_comb begin
-    error_found = 1'b0;
-    error_slot  = '0;
-    for (int s = SLOTS_IN_FLIGHT - 1; s >= 0; s--)
-      if (state[s] == SLOT_ERROR) begin
-        error_found = 1'b1;
-        error_slot  = 4'(s);
-      end
-  end
-
-  // An error answer waits while the sequencer releases a slot, because the
-  // commit engine takes one release per cycle.
-  assign read_error_valid  = error_found && !send_finish && !rst;
+  assign read_error_valid  = error_found && !error_release_pending && !rst;
   assign read_error_tag    = tag[error_slot];
   assign read_error_status = status[error_slot];
+  assign error_taken       = read_error_valid && read_error_ready;
+
+  // --------------------------------------------------------------------------
+  // Slot events
+  // --------------------------------------------------------------------------
+  // Each event is decoded per slot first, so the state of a slot takes one
+  // short priority multiplexer. A free wins over a member done, a done over
+  // an issue and an issue over a lookup answer.
+  logic [SLOTS_IN_FLIGHT-1:0] allocate_hit;
+  logic [SLOTS_IN_FLIGHT-1:0] locate_hit;
+  logic [SLOTS_IN_FLIGHT-1:0] issue_hit;
+  logic [SLOTS_IN_FLIGHT-1:0] done_hit;
+  logic [SLOTS_IN_FLIGHT-1:0] done_failed;
+  logic [1:0]                 done_status [SLOTS_IN_FLIGHT];
+  logic [SLOTS_IN_FLIGHT-1:0] finish_hit;
+  logic [SLOTS_IN_FLIGHT-1:0] error_hit;
+  logic                       located_present;
+  logic [MEMBERS-1:0]         done_match;
+
+  assign located_present = member_present[located_member];
+
+  always_comb
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
+      allocate_hit[s] = lookup_valid && lookup_ready && free_first[s];
+      locate_hit[s]   = located_valid && located_id == 4'(s);
+      issue_hit[s]    = issue_accept && issue_slots[s];
+      finish_hit[s]   = send_finish && send_slot == 4'(s);
+      error_hit[s]    = error_taken && error_first[s];
+
+      // one read is outstanding per slot, so one member at most answers it
+      done_hit[s]    = 1'b0;
+      done_status[s] = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        done_match[m]  = member_done_valid[m] && member_done[m].tag[3:0] == 4'(s);
+        done_hit[s]    = done_hit[s] | done_match[m];
+        done_status[s] = done_status[s] | ({2{done_match[m]}} & member_done[m].status);
+      end
+      done_failed[s] = done_status[s] != MEMBER_OK;
+    end
 
   // --------------------------------------------------------------------------
   // Slot state
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    txb_start    <= 1'b0;
-    read_release <= 1'b0;
-    rbuf_release <= '0;
-
     if (rst) begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
         state[s]  <= SLOT_FREE;
@@ -251,10 +417,49 @@ module read_path
         mapped[s] <= 1'b0;
         status[s] <= '0;
       end
+    end else begin
+      for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
+        if (allocate_hit[s]) begin
+          tag[s]   <= read_tag;
+          block[s] <= read_block;
+        end
+        if (locate_hit[s]) begin
+          mapped[s] <= located_mapped;
+          member[s] <= located_member;
+          sector[s] <= located_sector;
+        end
+        if (locate_hit[s] && located_mapped && !located_present)
+          status[s] <= STATUS_MEMBER_ABSENT;
+        else if (done_hit[s] && done_failed[s])
+          status[s] <= STATUS_MEMBER_ERROR | 32'(done_status[s]);
+
+        if (error_hit[s] || finish_hit[s])            state[s] <= SLOT_FREE;
+        else if (done_hit[s] && done_failed[s])       state[s] <= SLOT_ERROR;
+        else if (done_hit[s])                         state[s] <= SLOT_READY;
+        else if (issue_hit[s])                        state[s] <= SLOT_MEMBER;
+        else if (locate_hit[s] && !located_mapped)    state[s] <= SLOT_ZERO;
+        else if (locate_hit[s] && !located_present)   state[s] <= SLOT_ERROR;
+        else if (locate_hit[s])                       state[s] <= SLOT_QUEUED;
+        else if (allocate_hit[s])                     state[s] <= SLOT_LOOKUP;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue, transmit and release
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    txb_start    <= 1'b0;
+    read_release <= 1'b0;
+    rbuf_release <= '0;
+
+    if (rst) begin
       member_busy   <= '0;
       issue_valid   <= 1'b0;
       issue_slot    <= '0;
-      issue_member  <= '0;
+      issue_slots   <= '0;
+      issue_members <= '0;
+      issue_quiet   <= '0;
       send_busy     <= 1'b0;
       send_zero     <= 1'b0;
       send_slot     <= '0;
@@ -264,79 +469,49 @@ module read_path
       send_primed   <= 1'b0;
       send_pointer  <= '0;
       release_id    <= '0;
+      error_release_pending <= 1'b0;
+      error_release_id      <= '0;
       txb_tag       <= '0;
       txb_arg       <= '0;
     end else begin
-      // allocation
-      if (lookup_valid && lookup_ready) begin
-        state[free_slot] <= SLOT_LOOKUP;
-        tag[free_slot]   <= read_tag;
-        block[free_slot] <= read_block;
-      end
-
-      // lookup answers
-      if (answer_valid) begin
-        mapped[answer_id] <= answer_entry.mapped;
-        member[answer_id] <= answer_member;
-        sector[answer_id] <= answer_sector;
-        if (!answer_entry.mapped) begin
-          state[answer_id] <= SLOT_ZERO;
-        end else if (!member_present[answer_member]) begin
-          state[answer_id]  <= SLOT_ERROR;
-          status[answer_id] <= STATUS_MEMBER_ABSENT;
-        end else begin
-          state[answer_id] <= SLOT_QUEUED;
-        end
-      end
-
       // member command issue, one read per member at a time
+      if (issue_quiet != 2'd2) issue_quiet <= issue_quiet + 2'd1;
       if (issue_valid) begin
-        if (member_cmd_ready[issue_member]) begin
-          issue_valid <= 1'b0;
-          state[issue_slot] <= SLOT_MEMBER;
-        end
-      end else if (queued_found) begin
+        if (issue_accept) issue_valid <= 1'b0;
+      end else if (choice_found && issue_quiet == 2'd2) begin
         issue_valid   <= 1'b1;
-        issue_slot    <= queued_slot;
-        issue_member  <= member[queued_slot];
-        member_busy[member[queued_slot]] <= 1'b1;
+        issue_slot    <= slot_of(choice_slots);
+        issue_slots   <= choice_slots;
+        issue_members <= choice_members;
+        issue_quiet   <= '0;
+        member_busy   <= member_busy | choice_members;
       end
 
-      // member dones
-      for (int m = 0; m < MEMBERS; m++) begin
-        if (member_done_valid[m]) begin
-          if (member_done[m].status == MEMBER_OK) begin
-            state[member_done[m].tag[3:0]] <= SLOT_READY;
-          end else begin
-            state[member_done[m].tag[3:0]]  <= SLOT_ERROR;
-            status[member_done[m].tag[3:0]] <= STATUS_MEMBER_ERROR | 32'(member_done[m].status);
-            member_busy[m] <= 1'b0;
-          end
-        end
-      end
+      // a failed read frees its member at once
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_done_valid[m] && member_done[m].status != MEMBER_OK) member_busy[m] <= 1'b0;
 
       // transmit
       if (!send_busy) begin
         if (ready_found && txb_space) begin
           send_busy    <= 1'b1;
-          send_zero    <= state[ready_slot] == SLOT_ZERO;
+          send_zero    <= ready_zero;
           send_slot    <= ready_slot;
-          send_member  <= member[ready_slot];
+          send_member  <= ready_member;
           send_issued  <= '0;
           send_written <= '0;
           send_primed  <= 1'b0;
           send_pointer <= ready_slot + 4'd1;
           txb_start    <= 1'b1;
-          txb_tag      <= tag[ready_slot];
-          txb_arg      <= 32'(block[ready_slot]);
+          txb_tag      <= ready_tag;
+          txb_arg      <= 32'(ready_block);
         end
       end else begin
         send_primed <= 1'b1;
         if (send_zero ? zero_write : bus_read) send_issued <= send_issued + 10'd1;
         if (txb_write) send_written <= send_written + 10'd1;
         if (send_finish) begin
-          send_busy        <= 1'b0;
-          state[send_slot] <= SLOT_FREE;
+          send_busy <= 1'b0;
           if (!send_zero) begin
             rbuf_release[send_member] <= 1'b1;
             member_busy[send_member]  <= 1'b0;
@@ -349,14 +524,30 @@ module read_path
       end
 
       // error answers
-      if (read_error_valid && read_error_ready) begin
-        state[error_slot] <= SLOT_FREE;
-        if (mapped[error_slot]) begin
+      if (error_release_pending) begin
+        error_release_pending <= 1'b0;
+        read_release          <= 1'b1;
+        release_id            <= error_release_id;
+      end
+      if (error_taken && |(error_first & mapped)) begin
+        if (send_finish && mapped[send_slot]) begin
+          error_release_pending <= 1'b1;
+          error_release_id      <= error_slot;
+        end else begin
           read_release <= 1'b1;
           release_id   <= error_slot;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // A block transfer lasts 512 cycles, so a held error release never meets
+  // the next release of the sequencer.
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(error_release_pending && send_finish && mapped[send_slot]))
+        else $error("held error release met a sequencer release");
+`endif
 
 endmodule

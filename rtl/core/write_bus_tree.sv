@@ -64,9 +64,12 @@ module write_bus_tree
         wbuf_data[m]  <= right_beat.data;
       end
     end
-    for (int a = 0; a < ACCUMULATORS; a++) begin
-      accumulator_beat[a] <= core_beat;
-      if (rst || core_beat.accumulator != 2'(a)) accumulator_beat[a].valid <= 1'b0;
+  end
+
+  for (genvar a = 0; a < ACCUMULATORS; a++) begin : accumulator_leaf
+    always_ff @(posedge clk) begin
+      accumulator_beat[a]       <= core_beat;
+      accumulator_beat[a].valid <= !rst && core_beat.valid && core_beat.accumulator == 2'(a);
     end
   end
 

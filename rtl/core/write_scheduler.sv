@@ -154,17 +154,65 @@ module write_scheduler
   logic [3:0]  drain_rotation[ACCUMULATORS];
   logic [7:0]  drain_done_pages[ACCUMULATORS];
 
-  logic [3:0]  rotation_now [ACCUMULATORS];
+  // Stripe index mod 12, the same table as stripe_rotation of raid_pkg. The
+  // mod 3 residue is formed as a tree of nibble residues (16 = 1 mod 3). Each
+  // step is written as a table, because arithmetic here would be mapped to
+  // carry chains rather than LUTs.
+  function automatic logic [1:0] nibble_residue(input logic [3:0] nibble);
+    case (nibble)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
+      default:                              return 2'd2;
+    endcase
+  endfunction
 
-  logic [3:0]  chunk_member [ACCUMULATORS][DATA_CHUNKS];
-  logic [3:0]  parity_member[ACCUMULATORS][8];
+  function automatic logic [1:0] residue_sum(input logic [1:0] left, input logic [1:0] right);
+    case ({left, right})
+      4'b00_00, 4'b01_10, 4'b10_01: return 2'd0;
+      4'b00_01, 4'b01_00, 4'b10_10: return 2'd1;
+      default:                      return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] fast_rotation(input logic [19:0] stripe);
+    logic [1:0] mod3;
+    mod3 = residue_sum(residue_sum(residue_sum(nibble_residue(stripe[3:0]), nibble_residue(stripe[7:4])),
+                                   residue_sum(nibble_residue(stripe[11:8]), nibble_residue(stripe[15:12]))),
+                       nibble_residue(stripe[19:16]));
+    case ({stripe[1:0], mod3})
+      4'b00_00: return 4'd0;
+      4'b01_01: return 4'd1;
+      4'b10_10: return 4'd2;
+      4'b11_00: return 4'd3;
+      4'b00_01: return 4'd4;
+      4'b01_10: return 4'd5;
+      4'b10_00: return 4'd6;
+      4'b11_01: return 4'd7;
+      4'b00_10: return 4'd8;
+      4'b01_00: return 4'd9;
+      4'b10_01: return 4'd10;
+      default:  return 4'd11;
+    endcase
+  endfunction
+
+  logic [3:0]  rotation_now [ACCUMULATORS];
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++)
-      rotation_now[a] = stripe_rotation(stripe_index[a]);
+      rotation_now[a] = fast_rotation(stripe_index[a]);
 
-  // The member tables follow the rotation registers one cycle later, so a
-  // stripe or drain is offered to the job choice only from its second cycle.
+  // --------------------------------------------------------------------------
+  // Member tables
+  // --------------------------------------------------------------------------
+  // parity_member holds the P member (0) and the Q member (1) of the drain,
+  // and the present flags say whether the stripe's mask holds each member.
+  logic [3:0]             chunk_member   [ACCUMULATORS][DATA_CHUNKS];
+  logic [3:0]             parity_member  [ACCUMULATORS][2];
+  logic [DATA_CHUNKS-1:0] chunk_present  [ACCUMULATORS];
+  logic [1:0]             parity_present [ACCUMULATORS];
+
+  // The present flags follow the rotation registers two cycles later, so a
+  // stripe or drain is offered to the job choice only from its third cycle.
   logic [1:0]  open_age  [ACCUMULATORS];
   logic [1:0]  drain_age [ACCUMULATORS];
   logic [ACCUMULATORS-1:0] open_settled;
@@ -172,10 +220,15 @@ module write_scheduler
 
   always_ff @(posedge clk)
     for (int a = 0; a < ACCUMULATORS; a++) begin
-      for (int k = 0; k < DATA_CHUNKS; k++)
-        chunk_member[a][k] <= data_member(open_rotation[a], 4'(k));
-      for (int j = 0; j < 8; j++)
-        parity_member[a][j] <= (j < 4) ? p_member(drain_rotation[a]) : q_member(drain_rotation[a]);
+      for (int k = 0; k < DATA_CHUNKS; k++) begin
+        chunk_member[a][k]  <= data_member(open_rotation[a], 4'(k));
+        chunk_present[a][k] <= open_mask[a][chunk_member[a][k]];
+      end
+      parity_member[a][0] <= p_member(drain_rotation[a]);
+      parity_member[a][1] <= q_member(drain_rotation[a]);
+      for (int i = 0; i < 2; i++)
+        parity_present[a][i] <= drain_mask[a][parity_member[a][i]];
+
       if (rst || phase[a] != PHASE_OPEN) open_age[a] <= '0;
       else if (open_age[a] != 2'd3)      open_age[a] <= open_age[a] + 2'd1;
       if (rst || !drain_active[a])       drain_age[a] <= '0;
@@ -184,8 +237,8 @@ module write_scheduler
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++) begin
-      open_settled[a]  = phase[a] == PHASE_OPEN && open_age[a] >= 2'd2;
-      drain_settled[a] = drain_active[a] && drain_age[a] >= 2'd2;
+      open_settled[a]  = phase[a] == PHASE_OPEN && open_age[a] == 2'd3;
+      drain_settled[a] = drain_active[a] && drain_age[a] == 2'd3;
     end
 
   // --------------------------------------------------------------------------
@@ -199,62 +252,153 @@ module write_scheduler
 
   assign available = member_wbuf_empty & ~claimed;
 
-  function automatic logic [3:0] limit_of(input int chunk);
-    return (chunk == DATA_CHUNKS - 1) ? 4'd3 : 4'd4;
-  endfunction
+  // --------------------------------------------------------------------------
+  // Job choice, stage 1: candidate vectors
+  // --------------------------------------------------------------------------
+  // The job choice is three register stages deep and works on state up to
+  // three cycles old. A job is taken only after three idle cycles, so the
+  // choice then holds the previous job's claims and page counts.
+  logic [DATA_CHUNKS-1:0]  page_room        [ACCUMULATORS];
+  logic [7:0]              drain_candidate  [ACCUMULATORS];
+  logic [ACCUMULATORS-1:0] summary_candidate;
+  logic [DATA_CHUNKS-1:0]  absent_candidate [ACCUMULATORS];
+  logic [DATA_CHUNKS-1:0]  pad_candidate    [ACCUMULATORS];
+  logic [DATA_CHUNKS-1:0]  host_candidate   [ACCUMULATORS];
+  logic [5:0]              placed_count     [ACCUMULATORS];
 
-  function automatic logic [3:0] lowest_set(input logic [15:0] bits);
-    for (int i = 0; i < 16; i++)
-      if (bits[i]) return 4'(i);
-    return 4'd0;
-  endfunction
-
-  // Host candidates, the lowest free chunk of each open stripe
-  logic [5:0]                   placed_count [ACCUMULATORS];
-  logic [ACCUMULATORS-1:0]      host_found;
-  logic [3:0]                   host_chunk [ACCUMULATORS];
-  logic [1:0]                   host_best;
-  logic                         host_best_found;
-
-  // fuller_a_b: stripe a holds at least as many slots as stripe b. It is
-  // registered, so it trails a placement by one cycle, which the idle cycles
-  // before a job cover.
+  // fuller_a_b: stripe a holds at least as many slots as stripe b
   logic fuller_0_1, fuller_0_2, fuller_1_2;
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++)
+      for (int k = 0; k < DATA_CHUNKS; k++)
+        page_room[a][k] = (k == DATA_CHUNKS - 1) ? next_page[a][k] < 3'd3 : next_page[a][k] < 3'd4;
 
   always_ff @(posedge clk) begin
     fuller_0_1 <= placed_count[0] >= placed_count[1];
     fuller_0_2 <= placed_count[0] >= placed_count[2];
     fuller_1_2 <= placed_count[1] >= placed_count[2];
-  end
 
-  logic [ACCUMULATORS-1:0][DATA_CHUNKS-1:0] host_candidate;
-
-  always_ff @(posedge clk)
-    for (int a = 0; a < ACCUMULATORS; a++)
-      for (int k = 0; k < DATA_CHUNKS; k++)
-        host_candidate[a][k] <= open_settled[a] && stripe_host[a] && !stripe_pad[a] &&
-                               open_mask[a][chunk_member[a][k]] && available[chunk_member[a][k]] &&
-                               {1'b0, next_page[a][k]} < limit_of(k);
-
-  always_comb begin
     for (int a = 0; a < ACCUMULATORS; a++) begin
-      host_found[a] = |host_candidate[a];
-      host_chunk[a] = lowest_set({6'h00, host_candidate[a]});
+      for (int j = 0; j < 8; j++)
+        drain_candidate[a][j] <= drain_settled[a] && accumulator_draining[a] && !drain_done_pages[a][j] &&
+                                 (!parity_present[a][j / 4] || available[parity_member[a][j / 4]]);
+      summary_candidate[a] <= phase[a] == PHASE_SUMMARY &&
+                              (!chunk_present[a][9] || available[chunk_member[a][9]]);
+      for (int k = 0; k < DATA_CHUNKS; k++) begin
+        absent_candidate[a][k] <= open_settled[a] && !chunk_present[a][k] && page_room[a][k];
+        pad_candidate[a][k]    <= open_settled[a] && stripe_pad[a] && chunk_present[a][k] &&
+                                  available[chunk_member[a][k]] && page_room[a][k];
+        host_candidate[a][k]   <= open_settled[a] && stripe_host[a] && !stripe_pad[a] && chunk_present[a][k] &&
+                                  available[chunk_member[a][k]] && page_room[a][k];
+      end
     end
-    host_best_found = |host_found;
-    // fullest stripe with a candidate, the lower accumulator on a tie
-    if (host_found[0] && (!host_found[1] || fuller_0_1) && (!host_found[2] || fuller_0_2))
-      host_best = 2'd0;
-    else if (host_found[1] && (!host_found[2] || fuller_1_2))
-      host_best = 2'd1;
-    else if (host_found[2])
-      host_best = 2'd2;
-    else
-      host_best = 2'd1;
   end
 
   // --------------------------------------------------------------------------
-  // Job selection
+  // Job choice, stage 2: lowest candidate of each kind and accumulator
+  // --------------------------------------------------------------------------
+  // Each bit looks at all lower bits at once, so no carry chain is built
+  function automatic logic [DATA_CHUNKS-1:0] lowest_chunk(input logic [DATA_CHUNKS-1:0] bits);
+    logic [DATA_CHUNKS-1:0] first;
+    for (int k = 0; k < DATA_CHUNKS; k++)
+      first[k] = bits[k] && (bits & DATA_CHUNKS'((1 << k) - 1)) == '0;
+    return first;
+  endfunction
+
+  // The selects below are one-hot, so each field is an AND-OR of its chunks.
+  function automatic logic [3:0] chunk_of(input logic [DATA_CHUNKS-1:0] first);
+    logic [3:0] chunk;
+    chunk = '0;
+    for (int k = 0; k < DATA_CHUNKS; k++)
+      chunk = chunk | ({4{first[k]}} & 4'(k));
+    return chunk;
+  endfunction
+
+  function automatic logic [1:0] page_of(input logic [DATA_CHUNKS-1:0] first,
+                                         input logic [DATA_CHUNKS-1:0][1:0] pages);
+    logic [1:0] page;
+    page = '0;
+    for (int k = 0; k < DATA_CHUNKS; k++)
+      page = page | ({2{first[k]}} & pages[k]);
+    return page;
+  endfunction
+
+  function automatic logic [3:0] member_of(input logic [DATA_CHUNKS-1:0] first,
+                                           input logic [DATA_CHUNKS-1:0][3:0] members);
+    logic [3:0] member;
+    member = '0;
+    for (int k = 0; k < DATA_CHUNKS; k++)
+      member = member | ({4{first[k]}} & members[k]);
+    return member;
+  endfunction
+
+  logic [DATA_CHUNKS-1:0][1:0] chunk_pages   [ACCUMULATORS];
+  logic [DATA_CHUNKS-1:0][3:0] chunk_members [ACCUMULATORS];
+  logic [DATA_CHUNKS-1:0]      absent_first  [ACCUMULATORS];
+  logic [DATA_CHUNKS-1:0]      pad_first     [ACCUMULATORS];
+  logic [DATA_CHUNKS-1:0]      host_first    [ACCUMULATORS];
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++) begin
+      for (int k = 0; k < DATA_CHUNKS; k++) begin
+        chunk_pages[a][k]   = next_page[a][k][1:0];
+        chunk_members[a][k] = chunk_member[a][k];
+      end
+      absent_first[a] = lowest_chunk(absent_candidate[a]);
+      pad_first[a]    = lowest_chunk(pad_candidate[a]);
+      host_first[a]   = lowest_chunk(host_candidate[a]);
+    end
+
+  logic [ACCUMULATORS-1:0] drain_found;
+  logic [2:0]              drain_page_pick     [ACCUMULATORS];
+  logic [3:0]              drain_member_pick   [ACCUMULATORS];
+  logic [ACCUMULATORS-1:0] summary_found;
+  logic [3:0]              summary_member_pick [ACCUMULATORS];
+  logic [ACCUMULATORS-1:0] absent_found;
+  logic [3:0]              absent_chunk        [ACCUMULATORS];
+  logic [1:0]              absent_page         [ACCUMULATORS];
+  logic [ACCUMULATORS-1:0] pad_found;
+  logic [3:0]              pad_chunk           [ACCUMULATORS];
+  logic [1:0]              pad_page            [ACCUMULATORS];
+  logic [3:0]              pad_member          [ACCUMULATORS];
+  logic [ACCUMULATORS-1:0] host_found;
+  logic [3:0]              host_chunk          [ACCUMULATORS];
+  logic [1:0]              host_page           [ACCUMULATORS];
+  logic [3:0]              host_member         [ACCUMULATORS];
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < ACCUMULATORS; a++) begin
+      // P pages 0 to 3 come before Q pages 4 to 7
+      drain_found[a]     <= |drain_candidate[a];
+      drain_page_pick[a] <= '0;
+      for (int j = 7; j >= 0; j--)
+        if (drain_candidate[a][j]) drain_page_pick[a] <= 3'(j);
+      if (|drain_candidate[a][3:0])
+        drain_member_pick[a] <= parity_present[a][0] ? parity_member[a][0] : NO_MEMBER;
+      else
+        drain_member_pick[a] <= parity_present[a][1] ? parity_member[a][1] : NO_MEMBER;
+
+      summary_found[a]       <= summary_candidate[a];
+      summary_member_pick[a] <= chunk_present[a][9] ? chunk_member[a][9] : NO_MEMBER;
+
+      absent_found[a] <= |absent_candidate[a];
+      absent_chunk[a] <= chunk_of(absent_first[a]);
+      absent_page[a]  <= page_of(absent_first[a], chunk_pages[a]);
+
+      pad_found[a]    <= |pad_candidate[a];
+      pad_chunk[a]    <= chunk_of(pad_first[a]);
+      pad_page[a]     <= page_of(pad_first[a], chunk_pages[a]);
+      pad_member[a]   <= member_of(pad_first[a], chunk_members[a]);
+
+      host_found[a]   <= |host_candidate[a];
+      host_chunk[a]   <= chunk_of(host_first[a]);
+      host_page[a]    <= page_of(host_first[a], chunk_pages[a]);
+      host_member[a]  <= member_of(host_first[a], chunk_members[a]);
+    end
+
+  // --------------------------------------------------------------------------
+  // Job choice, stage 3: kind and accumulator
   // --------------------------------------------------------------------------
   logic        job_found;
   logic        job_placement;
@@ -281,56 +425,25 @@ module write_scheduler
   logic        pick_summary;
   logic [2:0]  pick_drain_page;
 
-  // Candidate vectors of every kind are found side by side and then joined by
-  // short priority encoders, because one long if-chain over all of them did
-  // not fit a core cycle.
-  logic [ACCUMULATORS-1:0][7:0]             drain_candidate;
-  logic [ACCUMULATORS-1:0]                  summary_candidate;
-  logic [ACCUMULATORS-1:0][DATA_CHUNKS-1:0] absent_candidate;
-  logic [ACCUMULATORS-1:0][DATA_CHUNKS-1:0] pad_candidate;
-
-  // The candidate vectors are registered, so the choice works on state one
-  // cycle old. A job is taken only after three idle cycles, so that state
-  // already holds the previous job's claims and page counts.
-  always_ff @(posedge clk)
-    for (int a = 0; a < ACCUMULATORS; a++) begin
-      for (int j = 0; j < 8; j++)
-        drain_candidate[a][j] <= drain_settled[a] && accumulator_draining[a] &&
-                                !drain_done_pages[a][j] &&
-                                (!drain_mask[a][parity_member[a][j]] || available[parity_member[a][j]]);
-      summary_candidate[a] <= phase[a] == PHASE_SUMMARY &&
-                             (!open_mask[a][chunk_member[a][9]] || available[chunk_member[a][9]]);
-      for (int k = 0; k < DATA_CHUNKS; k++) begin
-        absent_candidate[a][k] <= open_settled[a] && !open_mask[a][chunk_member[a][k]] &&
-                                 {1'b0, next_page[a][k]} < limit_of(k);
-        pad_candidate[a][k]    <= open_settled[a] && stripe_pad[a] && open_mask[a][chunk_member[a][k]] &&
-                                 available[chunk_member[a][k]] && {1'b0, next_page[a][k]} < limit_of(k);
-      end
-    end
-
-
   function automatic logic [1:0] lowest_accumulator(input logic [ACCUMULATORS-1:0] bits);
     return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd0;
   endfunction
 
-  logic [ACCUMULATORS-1:0] drain_any, absent_any, pad_any;
-  logic [1:0]              drain_a, summary_a, absent_a, pad_a;
-  logic [2:0]              drain_j;
-  logic [3:0]              absent_k, pad_k;
+  logic [1:0] drain_a, summary_a, absent_a, pad_a, host_a;
 
   always_comb begin
-    for (int a = 0; a < ACCUMULATORS; a++) begin
-      drain_any[a]  = |drain_candidate[a];
-      absent_any[a] = |absent_candidate[a];
-      pad_any[a]    = |pad_candidate[a];
-    end
-    drain_a   = lowest_accumulator(drain_any);
-    summary_a = lowest_accumulator(summary_candidate);
-    absent_a  = lowest_accumulator(absent_any);
-    pad_a     = lowest_accumulator(pad_any);
-    drain_j   = 3'(lowest_set({8'h00, drain_candidate[drain_a]}));
-    absent_k  = lowest_set({6'h00, absent_candidate[absent_a]});
-    pad_k     = lowest_set({6'h00, pad_candidate[pad_a]});
+    drain_a   = lowest_accumulator(drain_found);
+    summary_a = lowest_accumulator(summary_found);
+    absent_a  = lowest_accumulator(absent_found);
+    pad_a     = lowest_accumulator(pad_found);
+
+    // fullest stripe with a host candidate, the lower accumulator on a tie
+    if (host_found[0] && (!host_found[1] || fuller_0_1) && (!host_found[2] || fuller_0_2))
+      host_a = 2'd0;
+    else if (host_found[1] && (!host_found[2] || fuller_1_2))
+      host_a = 2'd1;
+    else
+      host_a = 2'd2;
   end
 
   // Parity drains first, then summaries, because both hold a swap. Slots on
@@ -350,58 +463,55 @@ module write_scheduler
     pick_summary     = 1'b0;
     pick_drain_page  = '0;
 
-    if (|drain_any) begin
+    if (|drain_found) begin
       pick_found       = 1'b1;
       pick_transfer    = 1'b1;
       pick_accumulator = drain_a;
-      pick_page        = drain_j[1:0];
-      pick_member      = drain_mask[drain_a][parity_member[drain_a][drain_j]]
-                         ? parity_member[drain_a][drain_j] : NO_MEMBER;
+      pick_page        = drain_page_pick[drain_a][1:0];
+      pick_member      = drain_member_pick[drain_a];
       pick_source      = SOURCE_DRAIN;
-      pick_write_kind  = drain_j[2] ? WRITE_Q : WRITE_P;
-      pick_drain_page  = drain_j;
-    end else if (|summary_candidate) begin
+      pick_write_kind  = WRITE_P;
+      if (drain_page_pick[drain_a][2]) pick_write_kind = WRITE_Q;
+      pick_drain_page  = drain_page_pick[drain_a];
+    end else if (|summary_found) begin
       pick_found       = 1'b1;
       pick_transfer    = 1'b1;
       pick_summary     = 1'b1;
       pick_accumulator = summary_a;
       pick_chunk       = 4'd9;
       pick_page        = 2'd3;
-      pick_member      = open_mask[summary_a][chunk_member[summary_a][9]]
-                         ? chunk_member[summary_a][9] : NO_MEMBER;
+      pick_member      = summary_member_pick[summary_a];
       pick_source      = SOURCE_SUMMARY;
-    end else if (|absent_any) begin
+    end else if (|absent_found) begin
       pick_found       = 1'b1;
       pick_placement   = 1'b1;
       pick_kind        = ENTRY_PAD;
       pick_accumulator = absent_a;
-      pick_chunk       = absent_k;
-      pick_page        = next_page[absent_a][absent_k][1:0];
-    end else if (|pad_any) begin
+      pick_chunk       = absent_chunk[absent_a];
+      pick_page        = absent_page[absent_a];
+    end else if (|pad_found) begin
       pick_found       = 1'b1;
       pick_placement   = 1'b1;
       pick_transfer    = 1'b1;
       pick_kind        = ENTRY_PAD;
       pick_accumulator = pad_a;
-      pick_chunk       = pad_k;
-      pick_page        = next_page[pad_a][pad_k][1:0];
-      pick_member      = chunk_member[pad_a][pad_k];
+      pick_chunk       = pad_chunk[pad_a];
+      pick_page        = pad_page[pad_a];
+      pick_member      = pad_member[pad_a];
       pick_source      = SOURCE_ZERO;
-    end else if (host_pending && host_best_found) begin
+    end else if (host_pending && |host_found) begin
       pick_found       = 1'b1;
       pick_placement   = 1'b1;
       pick_transfer    = 1'b1;
       pick_kind        = ENTRY_HOST;
-      pick_accumulator = host_best;
-      pick_chunk       = host_chunk[host_best];
-      pick_page        = next_page[host_best][host_chunk[host_best]][1:0];
-      pick_member      = chunk_member[host_best][host_chunk[host_best]];
+      pick_accumulator = host_a;
+      pick_chunk       = host_chunk[host_a];
+      pick_page        = host_page[host_a];
+      pick_member      = host_member[host_a];
       pick_source      = SOURCE_RBUF;
     end
   end
 
-  // The choice is registered too, and taken only after three idle cycles, so
-  // it always reflects the state after the previous job.
   always_ff @(posedge clk) begin
     job_found       <= !rst && pick_found;
     job_placement   <= pick_placement;
@@ -503,7 +613,7 @@ module write_scheduler
   end
 
   always_ff @(posedge clk) begin
-    beat.valid       <= !rst && beat_valid && step inside {STEP_TRANSFER, STEP_POST};
+    beat.valid       <= !rst && beat_valid && (step == STEP_TRANSFER || step == STEP_POST);
     beat.first       <= beat_word == 9'd0;
     beat.last        <= beat_word == 9'd511;
     beat.member      <= current_member;
@@ -521,8 +631,26 @@ module write_scheduler
   // Member commands
   // --------------------------------------------------------------------------
   logic [MEMBERS-1:0] command_pending;
+  logic               command_issue;
+  member_cmd_t        command_next;
 
   assign member_cmd_valid = command_pending & {MEMBERS{!rst}};
+
+  assign command_issue       = step == STEP_POST && post_count == 4'(COMMAND_DELAY) &&
+                               current_member != NO_MEMBER;
+  assign command_next.op     = MEMBER_WRITE;
+  assign command_next.sector = {current_stripe, current_page, 3'b000};
+  assign command_next.tag    = {2'b00,
+                                (current_source == SOURCE_SUMMARY) ? 2'd1 :
+                                (current_source == SOURCE_DRAIN)   ? ((current_write_kind == WRITE_Q) ? 2'd3 : 2'd2) :
+                                                                     2'd0,
+                                current_handle};
+
+  for (genvar m = 0; m < MEMBERS; m++) begin : command
+    always_ff @(posedge clk)
+      if (rst)                                          member_cmd[m] <= '0;
+      else if (command_issue && current_member == 4'(m)) member_cmd[m] <= command_next;
+  end
 
   // --------------------------------------------------------------------------
   // Durability reports, one per cycle
@@ -531,16 +659,21 @@ module write_scheduler
   logic [MEMBERS-1:0][3:0] done_handle;
   logic [MEMBERS-1:0]      done_error;
   logic                    report_found;
-  logic [3:0]              report_member;
+  logic [MEMBERS-1:0]      report_select;
+  logic [3:0]              report_handle;
+  logic                    report_error;
 
+  // The lowest pending member is selected one-hot, so the handle and error
+  // are an AND-OR rather than a multiplexer behind a priority encoder.
   always_comb begin
-    report_found  = 1'b0;
-    report_member = '0;
-    for (int m = MEMBERS - 1; m >= 0; m--)
-      if (done_pending[m]) begin
-        report_found  = 1'b1;
-        report_member = 4'(m);
-      end
+    report_handle = '0;
+    report_error  = 1'b0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      report_select[m] = done_pending[m] && (done_pending & MEMBERS'((1 << m) - 1)) == '0;
+      report_handle    = report_handle | ({4{report_select[m]}} & done_handle[m]);
+      report_error     = report_error | (report_select[m] & done_error[m]);
+    end
+    report_found = |done_pending;
   end
 
   // --------------------------------------------------------------------------
@@ -566,7 +699,6 @@ module write_scheduler
       claimed       <= '0;
       command_sent  <= '0;
       command_pending <= '0;
-      member_cmd    <= '0;
       done_pending  <= '0;
       done_handle   <= '0;
       done_error    <= '0;
@@ -661,13 +793,13 @@ module write_scheduler
           done_pending[m] <= 1'b1;
           done_handle[m]  <= member_done[m].tag[3:0];
           done_error[m]   <= member_done[m].status != MEMBER_OK;
+        end else if (report_select[m]) begin
+          done_pending[m] <= 1'b0;
         end
       if (report_found) begin
         durable_valid  <= 1'b1;
-        durable_handle <= done_handle[report_member];
-        durable_error  <= done_error[report_member];
-        done_pending[report_member] <= 1'b0;
-        if (member_done_valid[report_member]) done_pending[report_member] <= 1'b1;
+        durable_handle <= report_handle;
+        durable_error  <= report_error;
       end
 
       case (step)
@@ -742,16 +874,7 @@ module write_scheduler
           post_count <= post_count + 4'd1;
           if (post_count == 4'(COMMAND_DELAY)) begin
             step <= STEP_IDLE;
-            if (current_member != NO_MEMBER) begin
-              command_pending[current_member]   <= 1'b1;
-              member_cmd[current_member].op     <= MEMBER_WRITE;
-              member_cmd[current_member].sector <= {current_stripe, current_page, 3'b000};
-              member_cmd[current_member].tag    <= {2'b00,
-                  (current_source == SOURCE_SUMMARY) ? 2'd1 :
-                  (current_source == SOURCE_DRAIN)   ? ((current_write_kind == WRITE_Q) ? 2'd3 : 2'd2) :
-                                                       2'd0,
-                  current_handle};
-            end
+            if (current_member != NO_MEMBER) command_pending[current_member] <= 1'b1;
             if (current_summary) begin
               phase[current_accumulator]     <= PHASE_SWAP;
               swap_wait[current_accumulator] <= '0;

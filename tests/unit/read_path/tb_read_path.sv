@@ -1340,6 +1340,8 @@ module tb_read_path;
     wait_idle(400_000, "traffic after the core reset");
 
     // ---- final accounting ---------------------------------------------------
+    // No new placer NOPs once the count is taken
+    nop_per_mille = 0;
     wait_cycles(200);
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
       check(!registered[s], $sformatf("read slot %0d still registered at the end", s));
