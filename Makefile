@@ -70,8 +70,15 @@ model:
 	$(MAKE) -f mk/model_link.mk model-link
 	$(MAKE) -f mk/model_commit.mk model-commit
 
+# Four seeds side by side, because nextpnr places and routes on one core
 pnr: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $(BUILD)/pnr
+	mkdir -p $(BUILD)/pnr; status=0; jobs=""; \
+	for seed in 1 2 3 4; do \
+	  SEED=$$seed flow/pnr.sh $(BUILD)/pnr/seed$$seed > $(BUILD)/pnr/seed$$seed.out 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(BUILD)/pnr/seed*.out; exit $$status
 
 ooc:
 	flow/ooc.sh $(BUILD)/ooc

@@ -2,26 +2,47 @@
 # ============================================================================
 # pnr.sh : place, route and pack the whole design
 # ============================================================================
-set -euo pipefail
+set -uo pipefail
 
-out=${1:-build/pnr}
+out=${1:-build/pnr/seed1}
 seed=${SEED:-1}
 netlist=${NETLIST:-build/synth/bourges_top.json}
 mkdir -p "$out"
+status=0
 
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
 # Clock constraints come from the FREQUENCY lines of the LPF and are carried
-# through the PLLs and clock dividers by nextpnr.
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf constraints/bourges.lpf --placer static --seed "$seed" --textcfg "$out/bourges_top.config" --report "$out/report.json" --placed-svg "$out/placed.svg" -l "$out/nextpnr.log" > /dev/null 2>&1
+# through the PLLs and clock dividers by nextpnr. The floorplan holds each
+# member controller at its pins. router2 is used because router1 did not
+# converge on this design.
+start=$(date +%s)
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" \
+  --lpf constraints/bourges.lpf --placer static --router router2 --seed "$seed" \
+  --pre-place flow/floorplan.py --textcfg "$out/bourges_top.config" \
+  --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  -l "$out/nextpnr.log" > /dev/null 2>&1
+route_status=$?
+echo "seed $seed: nextpnr exit $route_status after $(( $(date +%s) - start )) s"
+
+# A timing miss ends nextpnr with exit 1 after a complete route, so the
+# design is still packed. Any other failure leaves no configuration.
+if [ ! -s "$out/bourges_top.config" ]; then
+  echo "seed $seed: no routed configuration"
+  exit 1
+fi
+[ "$route_status" -eq 0 ] || status=1
 
 # ----------------------------------------------------------------------------
 # Pack
 # ----------------------------------------------------------------------------
-ecppack --compress "$out/bourges_top.config" "$out/bourges_top.bit"
+ecppack --compress "$out/bourges_top.config" "$out/bourges_top.bit" || status=1
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-python3 tools/timing_summary.py "$out/report.json" "$out/nextpnr.log"
+python3 tools/timing_summary.py "$out/report.json" "$out/nextpnr.log" > "$out/summary.txt" || status=1
+cat "$out/summary.txt"
+python3 tools/placement_png.py "$out/placed.svg" "$out/placed.png" || status=1
+exit $status

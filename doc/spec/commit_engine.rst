@@ -253,6 +253,19 @@ take the last free stripe and the last handle. If a host block lands in the
 marked stripe before the pads, it seals as a data stripe and step 2 stays
 pending.
 
+Whether a retired data stripe is unacknowledged is kept as a flag at
+retirement (the newest retired data sequence number against A, compared
+serially on 16 bits), not read from the handle table, because an
+acknowledged handle stays in the table for a few cycles until its release.
+The carrier's seal ends the flush only when no padded data stripe still
+holds blocks.
+
+Host writes taken before step 1 but not yet placed are counted at step 1.
+Each of them pads the stripe it lands in and leaves step 2 pending again.
+Step 2 does not wait for them, because a write waiting for space can need
+the carrier's acknowledgement to free a stripe. A write taken just after
+step 1 can be counted with them, which pads one more stripe.
+
 Free queue
 ----------
 
@@ -366,8 +379,11 @@ completed tag stays where it was. Lookups continue.
 
 The table is not trusted after an SDRAM fault. A fall of table_up after it
 was first seen, or any response with resp_error, sets a fault that stops
-placement and retirement and raises internal_error until reset. A dropped
-lookup answers with an unmapped entry.
+retirement, completion and grants from the free ring and raises
+internal_error until reset. Placement goes on into the stripes already open,
+so the link keeps taking commands, but nothing placed after the fault
+retires or completes. A dropped lookup answers with an unmapped entry. Host
+writes can then stop for lack of a stripe without space-low being raised.
 
 Status and events
 -----------------

@@ -150,9 +150,16 @@ module bc_port (
     end
   end
 
+  // The output is gated by the frame reset as well as cleared by it. A reset
+  // already high when configuration ends gives the flip-flop no edge, so the
+  // gate holds the pin low outside a frame whatever the flip-flop holds.
+  logic miso_bit;
+
   always_ff @(negedge bc_sck or posedge frame_reset) begin
-    if (frame_reset) bc_miso <= 1'b0;
-    else             bc_miso <= (bit_count >= 7'd32) ? shift_out[31] : 1'b0;
+    if (frame_reset) miso_bit <= 1'b0;
+    else             miso_bit <= (bit_count >= 7'd32) ? shift_out[31] : 1'b0;
   end
+
+  assign bc_miso = miso_bit & ~frame_reset;
 
 endmodule

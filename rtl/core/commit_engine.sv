@@ -242,6 +242,7 @@ module commit_engine
   // Flush and carrier
   logic                            flush_event;
   logic                            flush_pending;
+  logic [16:0]                     flush_owed;
   logic                            carrier_busy;
   logic [1:0]                      carrier_accumulator;
   handle_t                         startup_handle;
@@ -335,7 +336,6 @@ module commit_engine
   // Derived conditions
   // ==========================================================================
   logic [HANDLES-1:0] handle_is_free;
-  logic [HANDLES-1:0] handle_is_retired;
   logic [HANDLES-1:0] handle_is_open;
   logic               free_any;
   logic               free_two;
@@ -345,7 +345,6 @@ module commit_engine
     first_free_handle = '0;
     for (int h = HANDLES - 1; h >= 0; h--) begin
       handle_is_free[h]    = handle_state[h] == HANDLE_FREE;
-      handle_is_retired[h] = handle_state[h] == HANDLE_RETIRED;
       handle_is_open[h]    = handle_state[h] == HANDLE_OPEN;
       if (handle_is_free[h]) first_free_handle = handle_t'(h);
     end
@@ -447,13 +446,20 @@ module commit_engine
   // Flush step 2: the horizon has reached the highest sealed stripe and no
   // padded data stripe is still filling.
   logic flush_settled;
-  logic data_waiting;
   logic carrier_wanted;
   logic counting;
 
+  // A retired data stripe is unacknowledged while its sequence number lies
+  // above A. The flag is kept at retirement, because an acknowledged handle
+  // stays in the table for a few cycles until its release, and a flush
+  // pending from a timer expiry during the carrier's flight would take it
+  // for waiting data and seal a second carrier.
+  logic        data_waiting;
+  logic        data_covered;
+  logic [15:0] data_key;
+
   assign flush_settled  = running && flush_pending && !carrier_busy && !head_sealed &&
                           !(|(accumulator_pad & accumulator_blocks));
-  assign data_waiting   = |(handle_is_retired & handle_blocks);
   assign carrier_wanted = flush_settled && data_waiting && !power_failed;
   assign counting       = |(~handle_is_free & handle_blocks);
 
@@ -529,11 +535,14 @@ module commit_engine
   assign open_carrier     = decide_carrier;
   assign open_accumulator = decide_accumulator;
 
+  // Placement goes on after an SDRAM fault, into the stripes already open,
+  // so the link keeps taking commands. Nothing placed then can retire or
+  // complete, and no stripe is granted from the untrusted ring.
   logic accepting;
 
   always_ff @(posedge clk)
     if (rst) accepting <= 1'b0;
-    else     accepting <= phase != PHASE_FORMAT && !power_failed && !power_fail && !fault;
+    else     accepting <= phase != PHASE_FORMAT && !power_failed && !power_fail;
 
   assign place_ready = main_state == MAIN_IDLE && index_ready && accepting;
 
@@ -777,6 +786,7 @@ module commit_engine
       release_pointer       <= '0;
       flush_event           <= 1'b0;
       flush_pending         <= 1'b0;
+      flush_owed            <= '0;
       carrier_busy          <= 1'b0;
       carrier_accumulator   <= '0;
       startup_handle        <= '0;
@@ -797,6 +807,9 @@ module commit_engine
       killed_tagged         <= 1'b0;
       retire_active         <= 1'b0;
       raise_acknowledged    <= 1'b0;
+      data_waiting          <= 1'b0;
+      data_covered          <= 1'b0;
+      data_key              <= '0;
       retire_entry_read     <= '0;
       retire_source_read    <= '0;
       retire_handle         <= '0;
@@ -922,6 +935,7 @@ module commit_engine
             flush_event <= 1'b0;
             if (running && !power_failed) begin
               flush_pending <= 1'b1;
+              flush_owed    <= unplaced + 17'(accepted_valid);
               for (int a = 0; a < ACCUMULATORS; a++)
                 if (accumulator_blocks[a]) accumulator_pad[a] <= 1'b1;
             end
@@ -1010,6 +1024,16 @@ module commit_engine
           end
           if (pending_kind == ENTRY_HOST) unplaced <= unplaced + 17'(accepted_valid) - 17'd1;
 
+          // A write taken before the flush but still unplaced at step 1 pads
+          // its stripe as it lands and raises step 2 again. Step 2 is not
+          // held for it, because a write waiting for space may need the
+          // carrier's acknowledgement to free a stripe.
+          if (pending_kind == ENTRY_HOST && flush_owed != '0) begin
+            flush_owed                           <= flush_owed - 17'd1;
+            accumulator_pad[pending_accumulator] <= 1'b1;
+            flush_pending                        <= 1'b1;
+          end
+
           result_valid  <= 1'b1;
           result_placed <= 1'b1;
           main_state    <= MAIN_IDLE;
@@ -1032,9 +1056,11 @@ module commit_engine
             accumulator_pad[pending_accumulator]       <= 1'b0;
             accumulator_swap_wait[pending_accumulator] <= 1'b1;
             accumulator_summary[pending_accumulator]   <= pending_handle;
+            // a stripe padded while the carrier filled still needs a carrier of its own
             if (carrier_busy && carrier_accumulator == pending_accumulator) begin
               carrier_busy <= 1'b0;
-              if (!blocks_next && running) flush_pending <= 1'b0;
+              if (!blocks_next && running && !(|(accumulator_pad & accumulator_blocks)))
+                flush_pending <= 1'b0;
             end
           end
         end
@@ -1142,6 +1168,8 @@ module commit_engine
         // A changes only at the end of a retirement, so its test is taken early
         MAIN_RETIRE_RECORD_LOW: begin
           raise_acknowledged <= handle_horizon[retire_handle] > acknowledged;
+          // a horizon is never more than the handles in flight behind the newest data stripe
+          data_covered       <= $signed(handle_horizon[retire_handle][15:0] - data_key) >= 0;
           if (table_response) begin
             if (table_error) begin
               main_state <= MAIN_IDLE;
@@ -1167,6 +1195,12 @@ module commit_engine
               retire_active               <= 1'b0;
               horizon                     <= retire_seq;
               if (raise_acknowledged) acknowledged <= handle_horizon[retire_handle];
+              if (handle_blocks[retire_handle]) begin
+                data_waiting <= 1'b1;
+                data_key     <= retire_seq[15:0];
+              end else if (data_covered) begin
+                data_waiting <= 1'b0;
+              end
               // the step 8 stripe is resealed in place by step 10
               if (retire_count == '0 &&
                   !(phase == PHASE_CARRIER_WAIT && retire_handle == startup_handle)) begin

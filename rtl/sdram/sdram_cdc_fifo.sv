@@ -32,6 +32,12 @@ module sdram_cdc_fifo #(
   // after its write pointer has crossed, so the read sees settled data.
   logic [WIDTH-1:0] storage [DEPTH];
 
+  // Zero from configuration, so the controller's request slots, which copy
+  // the read port every cycle, never drive an unknown bank or address to
+  // the pins before the first request
+  initial
+    for (int i = 0; i < DEPTH; i++) storage[i] = '0;
+
   logic [DEPTH_BITS:0] write_binary, write_gray;
   logic [DEPTH_BITS:0] read_binary, read_gray;
 
