@@ -18,8 +18,7 @@ top-test:
 # ------------------------------------------------------------------------------
 TOP_RTL   = $(addprefix $(TOP_ROOT)/, $(shell sed -e 's/\#.*//' $(TOP_ROOT)/rtl/files.f))
 TOP_BENCH := $(TOP_ROOT)/tests/tb/ecp5/ecp5_models.sv $(TOP_ROOT)/tests/tb/models/link_peer.sv \
-  $(TOP_ROOT)/tests/tb/models/emmc_model.sv $(TOP_ROOT)/tests/tb/models/sdram_model.sv \
-  $(TOP_TESTS)/tb_four_state.sv
+  $(TOP_ROOT)/tests/tb/models/sdram_model.sv $(TOP_TESTS)/tb_four_state.sv
 TOP_VVP   := $(TOP_BUILD)/four_state.vvp
 
 $(TOP_VVP): $(TOP_ROOT)/rtl/files.f $(TOP_RTL) $(TOP_BENCH) $(TOP_TESTS)/tb_config.svh
@@ -29,7 +28,7 @@ $(TOP_VVP): $(TOP_ROOT)/rtl/files.f $(TOP_RTL) $(TOP_BENCH) $(TOP_TESTS)/tb_conf
 # The planted X must be caught first, so the real verdict is the last line
 top-four-state: top-four-state-bad
 	vvp -n $(TOP_VVP) > $(TOP_BUILD)/four_state.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|PASS|FAIL)' $(TOP_BUILD)/four_state.log | head -12; \
+	  grep -E '^(ERROR|NOTE|PASS|FAIL)' $(TOP_BUILD)/four_state.log | head -16; \
 	  test $$status -eq 0 && grep -qx 'PASS four_state' $(TOP_BUILD)/four_state.log
 
 top-four-state-bad: $(TOP_VVP)
@@ -38,5 +37,7 @@ top-four-state-bad: $(TOP_VVP)
 	    echo "top-four-state: a forced X on emmc_clk[3] was not caught"; exit 1; fi; \
 	  grep -q '^FAIL four_state' $(TOP_BUILD)/four_state_bad.log || \
 	    { echo "top-four-state: the forced-X run ended without a verdict"; \
-	      tail -5 $(TOP_BUILD)/four_state_bad.log; exit 1; }
+	      tail -5 $(TOP_BUILD)/four_state_bad.log; exit 1; }; \
+	  grep -q '^ERROR .*: emmc_clk is unknown' $(TOP_BUILD)/four_state_bad.log || \
+	    { echo "top-four-state: the forced-X run failed without naming emmc_clk"; exit 1; }
 	@echo "top-four-state: forced X on emmc_clk[3] caught as required"

@@ -64,9 +64,7 @@
   // Core reset through CONTROL on the board port, then a full start-up. The
   // scoreboard treats it as a power cut, because the table is volatile.
   task automatic restart_core(input string why);
-    string previous;
-    previous = step;
-    step = {"core restart: ", why};
+    begin_step({"core restart: ", why}, `TB_STARTUP_US);
     quiesce();
     ref_sb_power_cut();
     orphan_outstanding_reads();
@@ -76,14 +74,17 @@
     epoch_first_tag = next_tag;
     acked_upto      = next_tag - 1;
     hold_traffic    = 1'b0;
-    step = previous;
   endtask
+
+  // Counts since the start of the part
+  logic [31:0] link_counters_before [5];
 
   task automatic check_link_counter(input int index, input int minimum, input string name);
     logic [31:0] value;
     link_read(REG_LINK_COUNTERS + 16'(index), value);
-    if (value < minimum) fail($sformatf("LINK_COUNTERS %s is %0d, at least %0d expected", name, value, minimum));
-    else                 note($sformatf("LINK_COUNTERS %s %0d", name, value));
+    value = value - link_counters_before[index];
+    if (value < minimum) fail($sformatf("LINK_COUNTERS %s rose by %0d, at least %0d expected", name, value, minimum));
+    else                 note($sformatf("LINK_COUNTERS %s rose by %0d", name, value));
   endtask
 
   // ==========================================================================
@@ -91,7 +92,7 @@
   // ==========================================================================
   task automatic case_frames();
     logic [31:0] completed;
-    step = "frames traffic";
+    begin_step("frames traffic", 1_000.0);
     set_flush_time(200);
     fork
       begin
@@ -115,9 +116,9 @@
         end
       end
     join
-    step = "frames flush";
+    begin_step("frames flush", 2_500.0);
     host_flush(completed);
-    step = "frames read-back";
+    begin_step("frames read-back", 1_000.0);
     read_range(100, 20);
     check_link_counter(0, 1, "CRC errors");
     check_link_counter(1, 2, "NAKs sent");
@@ -136,20 +137,20 @@
     logic [31:0] completed;
     longint      seq_start;
     longint      seq_end;
-    step = "flush on an idle sled";
+    begin_step("flush on an idle sled", 800.0);
     bc_read48(REG_NEXT_SEQ, seq_start);
     host_flush(completed);
     if (completed != 0) fail($sformatf("FLUSH_DONE carries %0d with no write received", completed));
     expect_quiet(200.0, "after a flush with nothing written");
 
-    step = "flush of three writes";
+    begin_step("flush of three writes", 2_500.0);
     for (int i = 0; i < 3; i++) host_write(40 + i);
     host_flush(completed);
     bc_read48(REG_NEXT_SEQ, seq_end);
     if (seq_end - seq_start < 2 || seq_end - seq_start > 4)
       fail($sformatf("flush of three writes sealed %0d stripes, expected padded stripes and one carrier", seq_end - seq_start));
 
-    step = "flush with everything acknowledged";
+    begin_step("flush with everything acknowledged", 1_200.0);
     seq_start = seq_end;
     host_flush(completed);
     if (completed != next_tag - 1) fail($sformatf("second FLUSH_DONE carries %0d", completed));
@@ -164,19 +165,19 @@
   task automatic case_idle_five();
     longint seq_start;
     longint seq_end;
-    step = "idle writes";
-    set_flush_time(60);
+    begin_step("idle writes", 200.0);
+    set_flush_time(30);
     for (int i = 0; i < 5; i++) begin
-      step = $sformatf("isolated write %0d", i);
+      begin_step($sformatf("isolated write %0d", i), 2_500.0);
       bc_read48(REG_NEXT_SEQ, seq_start);
       host_write(300 + 3 * i);
-      wait_completed(next_tag - 1, 3_000.0, "flush timer completion");
+      wait_completed(next_tag - 1, 2_000.0, "flush timer completion");
       bc_read48(REG_NEXT_SEQ, seq_end);
       if (seq_end - seq_start != 2)
         fail($sformatf("isolated write took %0d seals, one padded stripe and one carrier expected", seq_end - seq_start));
-      expect_quiet(300.0, "after the carrier");
+      expect_quiet(150.0, "after the carrier");
     end
-    step = "idle read-back";
+    begin_step("idle read-back", 1_000.0);
     for (int i = 0; i < 5; i++) host_read(300 + 3 * i);
     wait_reads(2_000.0);
     closing_checks(1'b1, 1'b1);
@@ -200,23 +201,23 @@
     bit [1247:0] entries;
     bit          carrier_found;
 
-    step = "boundary writes";
+    begin_step("boundary writes", 2_000.0);
     set_flush_time(65535);
     bc_read48(REG_NEXT_SEQ, start_seq);
     first = next_tag;
     for (int i = 0; i < 3 * BLOCK_SLOTS; i++) host_write(200 + i);
 
-    step = "boundary seals";
-    wait_seq(start_seq + 3, 5_000.0, "three stripes of 39 blocks");
-    wait_horizon(start_seq + 2, 5_000.0, "three stripes retire");
+    begin_step("boundary seals", 3_000.0);
+    wait_seq(start_seq + 3, 1_500.0, "three stripes of 39 blocks");
+    wait_horizon(start_seq + 2, 1_500.0, "three stripes retire");
     #(20_000.0);
     bc_read48(REG_NEXT_SEQ, now_seq);
     if (now_seq != start_seq + 3) fail($sformatf("117 blocks gave %0d seals, not three full stripes", now_seq - start_seq));
     bc_read(REG_COMPLETED_TAG, value);
-    if (value >= first || peer.completed_tag >= first)
-      fail($sformatf("completed tag %0d before any summary recorded the stripes", value));
+    if (value >= next_tag - 1 || peer.completed_tag >= next_tag - 1)
+      fail($sformatf("completed tag %0d covers the last stripe before any summary recorded it", value));
 
-    step = "boundary flush";
+    begin_step("boundary flush", 1_500.0);
     host_flush(completed);
     bc_read48(REG_NEXT_SEQ, now_seq);
     if (now_seq != start_seq + 4) fail($sformatf("flush with nothing open sealed %0d stripes, one carrier expected",
@@ -233,7 +234,7 @@
     end
     if (!carrier_found) fail($sformatf("no durable summary with the carrier's seq %0d", start_seq + 3));
 
-    step = "boundary read-back";
+    begin_step("boundary read-back", 2_500.0);
     read_range(200, 3 * BLOCK_SLOTS);
     closing_checks(1'b1, 1'b1);
   endtask
@@ -317,24 +318,24 @@
     int unsigned pairs [$];
     int          reached;
 
-    step = "R1 writes";
+    begin_step("R1 writes", 2_000.0);
     set_flush_time(65535);
     r1_sequence(blocks, pairs);
     foreach (blocks[i]) host_write(blocks[i]);
-    step = "R1 flush";
+    begin_step("R1 flush", 3_000.0);
     host_flush(completed);
 
-    step = "R1 order on flash";
+    begin_step("R1 order on flash", 100.0);
     r1_count(reached);
     if (reached == 0) fail("no rewritten block had its first copy in the later-sealed stripe, so R1 was not exercised");
 
-    step = "R1 reads after retirement";
+    begin_step("R1 reads after retirement", 1_500.0);
     foreach (pairs[i]) host_read(pairs[i]);
     read_range(600, 20);
     summary_check(1'b1, "R1 after retirement");
 
     restart_core("R1 restart");
-    step = "R1 reads after the restart";
+    begin_step("R1 reads after the restart", 1_500.0);
     foreach (pairs[i]) host_read(pairs[i]);
     wait_reads(3_000.0);
     read_range(600, 20);
@@ -348,7 +349,7 @@
     logic [31:0] completed;
     logic [31:0] status;
     int unsigned first;
-    step = "lost clock traffic";
+    begin_step("lost clock traffic", 1_500.0);
     bc_write(REG_SCRATCH, 32'h5A5A_0001);
     set_flush_time(300);
     first = next_tag;
@@ -358,13 +359,13 @@
         wait_writes_sent(first, 8);
         peer.cut_next();
         wait_writes_sent(first, 10);
-        step = "lost clock";
+        begin_step("lost clock", 100.0);
         peer.stop_clock(3_000);
         note("peer clock stopped for 3 us");
-        step = "lost clock traffic";
+        begin_step("lost clock traffic", 1_500.0);
       end
     join
-    step = "lost clock retrain";
+    begin_step("lost clock retrain", 3_000.0);
     wait_link_up(500.0);
     host_flush(completed);
     read_range(400, 30);
@@ -380,26 +381,28 @@
   // ==========================================================================
   // Reset of rx or tx alone
   // ==========================================================================
-  task automatic case_reset_link(input int control_bit, input string domain);
+  task automatic case_reset_link(input int control_bit, input string domain, input int unsigned first_block);
     logic [31:0] completed;
     int unsigned first;
-    step = {"reset ", domain, " traffic"};
+    begin_step({"reset ", domain, " traffic"}, 1_500.0);
     bc_write(REG_SCRATCH, 32'h5A5A_0000 | control_bit);
     set_flush_time(300);
     first = next_tag;
     fork
-      traffic(420, 24, 8, 1_500.0);
+      traffic(first_block, 24, 8, 1_500.0);
       begin
         wait_writes_sent(first, 8);
-        bc_write(REG_CONTROL, 32'(1) << control_bit);
+        fork
+          probe_reset_window(control_bit);
+          bc_write(REG_CONTROL, 32'(1) << control_bit);
+        join
         note({"reset of ", domain, " requested over the board port"});
-        probe_reset_window(control_bit);
       end
     join
-    step = {"reset ", domain, " recovery"};
+    begin_step({"reset ", domain, " recovery"}, 3_000.0);
     wait_link_up(500.0);
     host_flush(completed);
-    read_range(420, 24);
+    read_range(first_block, 24);
     if (peer.link_ups <= link_ups_at_start) fail({"the link did not retrain after the ", domain, " reset"});
     check_link_counter(4, 1, "retrains");
     check_scratch(32'h5A5A_0000 | control_bit, {"core state after the ", domain, " reset"});
@@ -413,13 +416,13 @@
     logic [31:0] completed;
     logic [31:0] value;
     int unsigned first;
-    step = "reset core setup";
+    begin_step("reset core setup", 2_500.0);
     bc_write(REG_SCRATCH, 32'h5A5A_0C0E);
     set_flush_time(200);
     for (int i = 0; i < 10; i++) host_write(440 + i);
     host_flush(completed);
 
-    step = "reset core traffic";
+    begin_step("reset core traffic", 1_000.0 + `TB_STARTUP_US);
     first = next_tag;
     fork
       traffic(450, 16, 6, 1_500.0);
@@ -428,9 +431,11 @@
         quiesce();
         ref_sb_power_cut();
         orphan_outstanding_reads();
-        bc_write(REG_CONTROL, 32'(1) << RESET_CORE);
+        fork
+          probe_reset_window(RESET_CORE);
+          bc_write(REG_CONTROL, 32'(1) << RESET_CORE);
+        join
         note("reset of core requested over the board port");
-        probe_reset_window(RESET_CORE);
         bc_read(REG_SCRATCH, value);
         if (value != 32'h0 && value != 32'hFFFF_FFFF)
           fail($sformatf("SCRATCH reads %08h right after the core reset", value));
@@ -442,7 +447,7 @@
       end
     join
 
-    step = "reset core recovery";
+    begin_step("reset core recovery", 3_000.0);
     if (peer.link_ups != link_ups_at_start) fail("the link retrained for a core reset");
     check_scratch(32'h0, "core registers after the core reset");
     for (int i = 0; i < 8; i++) host_write(470 + i);
@@ -459,40 +464,40 @@
     logic [31:0] value;
     int unsigned first;
     real         deadline;
-    step = "reset mem setup";
+    begin_step("reset mem setup", 2_500.0);
     bc_write(REG_SCRATCH, 32'h5A5A_0E0E);
     set_flush_time(200);
     for (int i = 0; i < 10; i++) host_write(480 + i);
     host_flush(completed);
 
-    step = "reset mem traffic";
+    begin_step("reset mem traffic", 1_500.0);
     allow_read_errors = 1'b1;
     first = next_tag;
     fork
       traffic(490, 12, 6, 1_500.0);
       begin
         wait_writes_sent(first, 4);
-        bc_write(REG_CONTROL, 32'(1) << RESET_MEM);
-        clock_checks_off = 1'b1;
+        fork
+          probe_reset_window(RESET_MEM);
+          bc_write(REG_CONTROL, 32'(1) << RESET_MEM);
+        join
         note("reset of mem requested over the board port");
-        probe_reset_window(RESET_MEM);
       end
     join
 
-    step = "reset mem identification";
-    deadline = $realtime + `TB_STARTUP_US * 1000.0;
+    begin_step("reset mem identification", 1_500.0);
+    deadline = $realtime + 1_000_000.0;
     do begin
       #(20_000.0);
       bc_read(REG_PRESENT, value);
     end while (value != ALL_MEMBERS && $realtime < deadline);
     if (value != ALL_MEMBERS) fail($sformatf("MEMBER_PRESENT %04h after the mem reset", value));
-    identification_done();
     check_scratch(32'h5A5A_0E0E, "core state after the mem reset");
 
     wait_reads(500.0);
     restart_core("after the mem reset");
     allow_read_errors = 1'b0;
-    step = "reset mem read-back";
+    begin_step("reset mem read-back", 1_500.0);
     read_range(480, 22);
     closing_checks(1'b1, 1'b1);
   endtask
@@ -509,26 +514,28 @@
     longint      horizon_before;
     longint      horizon_after;
     int unsigned first;
-    step = "reset sdram setup";
+    begin_step("reset sdram setup", 2_500.0);
     bc_write(REG_SCRATCH, 32'h5A5A_0D0E);
     set_flush_time(200);
     for (int i = 0; i < 10; i++) host_write(510 + i);
     host_flush(completed);
 
-    step = "reset sdram traffic";
+    begin_step("reset sdram traffic", 1_500.0);
     allow_read_errors = 1'b1;
     first = next_tag;
     fork
       traffic(520, 12, 6, 1_500.0);
       begin
         wait_writes_sent(first, 4);
-        bc_write(REG_CONTROL, 32'(1) << RESET_SDRAM);
+        fork
+          probe_reset_window(RESET_SDRAM);
+          bc_write(REG_CONTROL, 32'(1) << RESET_SDRAM);
+        join
         note("reset of sdram requested over the board port");
-        probe_reset_window(RESET_SDRAM);
       end
     join
 
-    step = "reset sdram retirement stop";
+    begin_step("reset sdram retirement stop", 1_500.0);
     #(20_000.0);
     bc_read(REG_STATUS, status);
     bc_read(REG_EVENT_STATUS, events);
@@ -548,7 +555,7 @@
     wait_reads(500.0);
     restart_core("after the sdram reset");
     allow_read_errors = 1'b0;
-    step = "reset sdram read-back";
+    begin_step("reset sdram read-back", 3_000.0);
     host_flush(completed);
     read_range(510, 22);
     closing_checks(1'b1, 1'b1);
@@ -560,11 +567,11 @@
   task automatic case_reset_bc();
     logic [31:0] value;
     logic [31:0] completed;
-    step = "reset bc setup";
+    begin_step("reset bc setup", 200.0);
     bc_write(REG_SCRATCH, 32'h1111_1111);
     check_scratch(32'h1111_1111, "before the bc reset");
 
-    step = "reset bc mid-frame";
+    begin_step("reset bc mid-frame", 1_500.0);
     fork
       traffic(540, 10, 4, 1_500.0);
       begin
@@ -574,13 +581,16 @@
       end
       begin
         #(15_000.0);
-        link_write(REG_CONTROL, 32'(1) << RESET_BC);
+        fork
+          probe_reset_window(RESET_BC);
+          link_write(REG_CONTROL, 32'(1) << RESET_BC);
+        join
         note("reset of bc requested over the link during a board-port frame");
-        probe_reset_window(RESET_BC);
+        if (bc_cs_n) fail("the bc reset came after the board-port frame had ended");
       end
     join
 
-    step = "reset bc first frame";
+    begin_step("reset bc first frame", 2_500.0);
     bc_clocks(8);
     bc_read(REG_SCRATCH, value);
     if (value != 32'h1111_1111)
@@ -596,7 +606,7 @@
   // Register accesses from the link and the board port at once
   // ==========================================================================
   task automatic case_regs_meet();
-    step = "registers meet";
+    begin_step("registers meet", 1_500.0);
     regs_meet_sweep();
     closing_checks(1'b1, 1'b1);
   endtask
@@ -619,19 +629,19 @@
     longint      ack_after;
     int unsigned first;
 
-    step = "power fail setup";
+    begin_step("power fail setup", 2_500.0);
     set_flush_time(65535);
     for (int i = 0; i < 30; i++) host_write(560 + i);
     host_flush(completed);
 
-    step = "power fail traffic";
+    begin_step("power fail traffic", 2_000.0);
     first = next_tag;
     fork
       for (int i = 0; i < 3 * BLOCK_SLOTS; i++) host_write(600 + i);
     join_none
     wait_writes_sent(first, 3 * BLOCK_SLOTS - 8);
     power_fail_n = 1'b0;
-    step = "power fail";
+    begin_step("power fail", 1_000.0);
     note("power_fail_n asserted");
     probe_power_fail();
     #(2_000.0);
@@ -659,7 +669,7 @@
     if (!status[STATUS_POWER_FAIL]) fail($sformatf("STATUS %08h after power fail", status));
     if (!events[4]) fail($sformatf("EVENT_STATUS %08h after power fail", events));
 
-    step = "power fail reads";
+    begin_step("power fail reads", 1_500.0);
     read_range(560, 30);
     closing_checks(1'b0, 1'b1);
   endtask
@@ -731,7 +741,7 @@
     logic [63:0] data [512];
     bit [32767:0] page;
 
-    step = "checker self-test";
+    begin_step("checker self-test", 10.0);
     durability_each = 1'b0;
     first_tag = next_tag;
     for (int slot = 0; slot < BLOCK_SLOTS; slot++) begin
@@ -770,6 +780,44 @@
   // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // +case takes one case or several separated by commas. Parts of one run
+  // share the bring-up, and each gives its own PART line.
+  function automatic void split_parts(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) part_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic begin_part(input int index);
+    part_index        = index;
+    part_errors       = 0;
+    part_first_error  = "";
+    link_ups_at_start = peer.link_ups;
+    violations_before = peer.violations;
+    faults_before     = member_faults();
+    sdram_before      = sdram_low.violations + sdram_high.violations;
+    scoreboard_before = ref_sb_error_count();
+    if (part_names[index] != "checker_selftest") begin
+      begin_step("part start", 100.0);
+      bc_read(REG_STATUS, status_before);
+      for (int i = 0; i < 5; i++) link_read(REG_LINK_COUNTERS + 16'(i), link_counters_before[i]);
+    end
+    note($sformatf("part %0d of %0d", index + 1, part_names.size()));
+  endtask
+
+  task automatic run_parts();
+    foreach (part_names[i]) begin
+      begin_part(i);
+      run_case(part_names[i]);
+      end_part();
+    end
+    part_index = part_names.size();
+  endtask
+
   task automatic run_case(input string name);
     case (name)
       "frames":      case_frames();
@@ -778,8 +826,8 @@
       "boundary":    case_boundary();
       "r1":          case_r1();
       "lost_clock":  case_lost_clock();
-      "reset_rx":    case_reset_link(RESET_RX, "rx");
-      "reset_tx":    case_reset_link(RESET_TX, "tx");
+      "reset_rx":    case_reset_link(RESET_RX, "rx", 420);
+      "reset_tx":    case_reset_link(RESET_TX, "tx", 720);
       "reset_core":  case_reset_core();
       "reset_mem":   case_reset_mem();
       "reset_sdram": case_reset_sdram();

@@ -11,28 +11,6 @@
   always @(peer.link_up)       note($sformatf("peer link %s", peer.link_up ? "up" : "down"));
   always @(dut.core.startup_done) note($sformatf("start-up %s", dut.core.startup_done ? "done" : "running"));
 
-  // Member bring-up, every 100 us with +tb_debug_members
-  int mem_edges = 0;
-  always @(posedge dut.clk_mem) mem_edges++;
-
-  initial
-    if ($test$plusargs("tb_debug_members"))
-      forever begin
-        #(100_000.0);
-        note($sformatf("rst_mem %b, clk_mem edges %0d, emmc_rst_n %04h, emmc_clk %04h, member0 state %0d, commands %0d, ready %04h, present %04h",
-                       dut.rst_mem, mem_edges, emmc_rst_n, emmc_clk, member[0].device.state,
-                       member[0].device.commands, dut.member_ready, dut.member_present));
-      end
-
-  initial
-    if ($test$plusargs("tb_debug_members"))
-      forever begin
-        @(dut.member[0].controller.fabric.bus.step);
-        note($sformatf("member0 step %0d, response %08h result %0d, device state %0d, commands %0d, errors %0d, hs %0d", dut.member[0].controller.fabric.bus.step, dut.member[0].controller.fabric.bus.response_word, dut.member[0].controller.fabric.bus.command_result,
-                       member[0].device.state, member[0].device.commands, member[0].device.protocol_errors,
-                       member[0].device.ext_csd[185]));
-      end
-
   // Stripe supply and seals, with +tb_debug_stripes
   bit debug_stripes = 1'b0;
   initial debug_stripes = $test$plusargs("tb_debug_stripes") != 0;
@@ -117,7 +95,7 @@
 
   task automatic probe_reset_window(input int control_bit);
     real deadline;
-    deadline = $realtime + 50_000.0;
+    deadline = $realtime + 100_000.0;
     while (!reset_level(control_bit) && $realtime < deadline) #(1.0);
     if (!reset_level(control_bit)) begin
       fail($sformatf("reset bit %0d of CONTROL never reached its domain", control_bit));

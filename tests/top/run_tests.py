@@ -15,38 +15,45 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 
 # ----------------------------------------------------------------------------
-# Case list
+# Run list
 # ----------------------------------------------------------------------------
-# name, plusargs, wall-clock limit in seconds. Simulated-time limits are
-# plusargs too, so a case that stalls fails inside the simulation first.
-CASES = [
-    ("checker_selftest", ["+case=checker_selftest"], 300),
-    ("frames",      ["+case=frames"],      600),
-    ("flush_empty", ["+case=flush_empty"], 600),
-    ("idle_five",   ["+case=idle_five"],   600),
-    ("boundary",    ["+case=boundary"],    600),
-    ("r1",          ["+case=r1"],          600),
-    ("lost_clock",  ["+case=lost_clock"],  600),
-    ("reset_rx",    ["+case=reset_rx"],    600),
-    ("reset_tx",    ["+case=reset_tx"],    600),
-    ("reset_core",  ["+case=reset_core"],  600),
-    ("reset_mem",   ["+case=reset_mem"],   600),
-    ("reset_sdram", ["+case=reset_sdram"], 600),
-    ("reset_bc",    ["+case=reset_bc"],    600),
-    ("regs_meet",   ["+case=regs_meet"],   600),
-    ("power_fail",  ["+case=power_fail"],  600),
+# name, cases run one after the other on one bring-up, simulated-time limit
+# in microseconds. Each step inside a case has its own, shorter deadline, so
+# a case that stalls fails inside the simulation with the step named. The
+# list is in order of expected length, longest first, so that four jobs end
+# close together.
+RUNS = [
+    ("idle_five",   ["idle_five"],               9_000),
+    ("r1",          ["r1"],                      9_000),
+    ("reset_core",  ["reset_core"],              9_000),
+    ("reset_sdram", ["reset_sdram"],             9_000),
+    ("flush_rules", ["flush_empty", "boundary"], 11_000),
+    ("link_errors", ["frames", "lost_clock"],    9_000),
+    ("reset_mem",   ["reset_mem"],               9_000),
+    ("power_fail",  ["power_fail"],              8_000),
+    ("link_resets", ["reset_rx", "reset_tx"],    8_000),
+    ("board_port",  ["regs_meet", "reset_bc"],   6_000),
+    ("checker_selftest", ["checker_selftest"],   100),
 ]
 
 # Runs on a planted bad input. Each passes only when the simulation fails
 # and its first error is the one the fault must cause.
 BAD_INPUTS = [
-    ("scoreboard_flipped_read", ["+case=checker_selftest", "+tb_flip_read_bit"], 300,
+    ("scoreboard_flipped_read", ["checker_selftest"], ["+tb_flip_read_bit"], 100,
      r"read of block \d+: block \d+ read back data that decodes to no write"),
-    ("parity_wrong_q", ["+case=checker_selftest", "+tb_bad_q"], 300,
+    ("parity_wrong_q", ["checker_selftest"], ["+tb_bad_q"], 100,
      r"Q does not hold"),
+    ("member_clock_limit", ["regs_meet"], ["+emmc_ident_period=2500"], 6_000,
+     r"eMMC models saw \d+ protocol faults in reset and identification"),
 ]
 
-RUN_ARGS = ["+verilator+error+limit+1000000", "+timeout_us=60000"]
+RUN_ARGS = ["+verilator+error+limit+1000000"]
+
+# The wall-clock limit follows from the simulated-time limit at 5 us of
+# simulated time per second, a quarter of the speed measured on a loaded
+# machine, so the simulation's own deadlines come first.
+def wall_limit(simulated_us):
+    return 120 + simulated_us / 5.0
 
 
 def rtl_files():
@@ -83,6 +90,9 @@ def build(build_dir, references):
     missing = [name for name in sources if not os.path.exists(name)]
     if missing:
         return False, "missing sources: " + " ".join(missing)
+    # Loops are unrolled up to four iterations only. At the default limit the
+    # thirteen eMMC models alone give 19 MB of C++ and the build takes nine
+    # minutes instead of four.
     command = [
         "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--unroll-count", "4",
@@ -131,10 +141,17 @@ def first_error(text):
     return "no verdict line in the output"
 
 
-def judge(name, case, status, text, limit):
+def part_lines(text):
+    return re.findall(r"^PART (\S+) (PASS|FAIL|NOT RUN)(?:: (.*))?$", text, re.MULTILINE)
+
+
+def judge(name, case, parts, status, text, limit):
     if status is None:
-        return False, f"wall-clock limit of {limit} s reached"
+        return False, f"wall-clock limit of {limit:.0f} s reached"
     passed_line = re.search(rf"^PASS {re.escape(case)}$", text, re.MULTILINE) is not None
+    reported = [found[0] for found in part_lines(text)]
+    if status == 0 and passed_line and reported != parts:
+        return False, "PASS without a verdict for every part"
     if status == 0 and passed_line:
         return True, ""
     if status == 0:
@@ -146,7 +163,7 @@ def judge(name, case, status, text, limit):
 
 def judge_bad(status, text, limit, expected):
     if status is None:
-        return False, f"wall-clock limit of {limit} s reached"
+        return False, f"wall-clock limit of {limit:.0f} s reached"
     if status == 0:
         return False, "the planted fault was not detected"
     found = re.search(r"^ERROR .*$", text, re.MULTILINE)
@@ -155,6 +172,29 @@ def judge_bad(status, text, limit, expected):
     if not re.search(expected, found.group(0)):
         return False, "first error is not the planted one: " + found.group(0)
     return True, "rejected: " + found.group(0)
+
+
+def plan(names):
+    """Runs to do: (name, parts, plusargs, wall limit, expected first error)."""
+    runs = []
+    for name, parts, simulated in RUNS:
+        runs.append((name, parts, [f"+timeout_us={simulated}"], wall_limit(simulated), None))
+    for name, parts, extra, simulated, expected in BAD_INPUTS:
+        runs.append((name, parts, [f"+timeout_us={simulated}"] + extra, wall_limit(simulated), expected))
+    if not names:
+        return runs, []
+    chosen = [run for run in runs if run[0] in names]
+    known = {run[0] for run in runs}
+    cases = {part for _, parts, _ in RUNS for part in parts}
+    # A single case can be run alone, with the limit of the run that holds it
+    for name in names:
+        if name in known:
+            continue
+        if name not in cases:
+            return [], [name]
+        holder = next(run for run in RUNS if name in run[1])
+        chosen.append((name, [name], [f"+timeout_us={holder[2]}"], wall_limit(holder[2]), None))
+    return chosen, []
 
 
 def main():
@@ -166,15 +206,12 @@ def main():
     parser.add_argument("names", nargs="*")
     options = parser.parse_args()
     jobs = max(1, min(options.jobs, 4))
+    started = time.time()
 
-    runs = [(name, args, limit, None) for name, args, limit in CASES]
-    runs += [(name, args, limit, expected) for name, args, limit, expected in BAD_INPUTS]
-    if options.names:
-        unknown = set(options.names) - {run[0] for run in runs}
-        if unknown:
-            print("unknown case: " + " ".join(sorted(unknown)))
-            return 2
-        runs = [run for run in runs if run[0] in options.names]
+    runs, unknown = plan(options.names)
+    if unknown:
+        print("unknown run or case: " + " ".join(unknown))
+        return 2
 
     build_dir = options.build
     log_dir = os.path.join(build_dir, "logs")
@@ -189,9 +226,12 @@ def main():
             built, reason = False, str(error)
     elif not os.path.exists(binary):
         built, reason = False, "no testbench binary at " + binary
+    if not options.no_build:
+        print(f"build {'done' if built else 'failed'} in {time.time() - started:.0f} s", flush=True)
 
     if options.build_only:
-        print("build " + ("done" if built else "failed: " + reason))
+        if not built:
+            print("build failed: " + reason)
         return 0 if built else 1
 
     passed = failed = 0
@@ -204,23 +244,26 @@ def main():
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_case, binary, log_dir, name, args, limit) for name, args, limit, _ in runs]
-        for (name, args, limit, expected), future in zip(runs, futures):
+        futures = [pool.submit(run_case, binary, log_dir, name, ["+case=" + ",".join(parts)] + args, limit)
+                   for name, parts, args, limit, _ in runs]
+        for (name, parts, args, limit, expected), future in zip(runs, futures):
             status, text, seconds, log_path = future.result()
             if expected is None:
-                case = next(arg.split("=", 1)[1] for arg in args if arg.startswith("+case="))
-                good, reason = judge(name, case, status, text, limit)
+                good, reason = judge(name, ",".join(parts), parts, status, text, limit)
             else:
                 good, reason = judge_bad(status, text, limit, expected)
             print(f"{'PASS' if good else 'FAIL'} {name}", flush=True)
             detail = f"{seconds:6.1f} s  {os.path.relpath(log_path, ROOT)}"
             print(f"     {detail}" + (f"  {reason}" if reason else ""), flush=True)
+            if expected is None and len(parts) > 1:
+                for part, verdict, error in part_lines(text):
+                    print(f"     part {part}: {verdict}" + (f"  {error}" if error else ""), flush=True)
             if good:
                 passed += 1
             else:
                 failed += 1
 
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed, {time.time() - started:.0f} s in all")
     return 0 if failed == 0 else 1
 
 

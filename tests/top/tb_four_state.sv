@@ -8,7 +8,6 @@
 
 module tb_four_state;
 
-  localparam longint SEC_COUNT   = 1056;
   localparam real    REF_HALF    = 20.0;
   localparam real    CHECK_START = `TB_RESET_DONE_US * 1000.0;
   localparam real    CHECK_SPAN  = `TB_FOUR_STATE_US * 1000.0;
@@ -68,15 +67,14 @@ module tb_four_state;
     .link_rx_clk, .link_rx_data, .link_tx_clk, .link_tx_data
   );
 
+  // Pull-ups stand in for the eMMC devices, because Icarus 13 stops with
+  // "thread words exhausted" in code generation for three or more
+  // emmc_model instances. No member command is sent before the check ends.
   for (genvar m = 0; m < 13; m++) begin : member
     pullup (emmc_cmd[m]);
     for (genvar line = 0; line < 8; line++) begin : dat_pullup
       pullup (emmc_dat[8*m + line]);
     end
-    emmc_model #(.MEMBER(m), .SEC_COUNT(SEC_COUNT)) device (
-      .clk (emmc_clk[m]), .cmd (emmc_cmd[m]), .dat (emmc_dat[8*m +: 8]),
-      .rst_n (emmc_rst_n[m]), .power_cut (1'b0)
-    );
   end
 
   sdram_model #(.NAME("sdram_low")) sdram_low (
@@ -96,36 +94,62 @@ module tb_four_state;
   // ==========================================================================
   // Outputs may be neither X nor Z. The eMMC lines have pull-ups, so only
   // an unknown drive shows there. SDRAM DQ may float but not be unknown.
-  wire [65:0] outputs = {link_tx_clk, link_tx_data, emmc_clk, emmc_rst_n,
-                         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                         sdram_ba, sdram_a, sdram_dqm, bc_miso, bc_irq_n,
-                         flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n};
-  wire [116:0] shared = {emmc_cmd, emmc_dat};
+  localparam int OUTPUTS = 22;
 
   int    errors  = 0;
   int    samples = 0;
-  string names [$];
+  int    unknown_count [OUTPUTS];
+  string output_name   [OUTPUTS];
+  bit    new_unknown;
 
-  function automatic bit has_x(input logic [127:0] value, input int width);
-    for (int i = 0; i < width; i++) if (value[i] === 1'bx) return 1'b1;
-    return 1'b0;
+  // A reduction XOR is unknown when any bit is X or Z
+  function automatic void check(input int index, input string name, input logic unknown);
+    output_name[index] = name;
+    if (unknown === 1'b1) begin
+      if (unknown_count[index] == 0) begin
+        $display("ERROR %0.1f ns: %s is unknown", $realtime, name);
+        new_unknown = 1'b1;
+      end
+      unknown_count[index]++;
+    end
   endfunction
 
-  function automatic bit has_z(input logic [127:0] value, input int width);
-    for (int i = 0; i < width; i++) if (value[i] === 1'bz) return 1'b1;
+  function automatic logic dq_unknown();
+    for (int i = 0; i < 32; i++) if (sdram_dq[i] === 1'bx) return 1'b1;
     return 1'b0;
   endfunction
 
   task automatic sample();
+    new_unknown = 1'b0;
     samples++;
-    if (has_x(outputs, 66) || has_z(outputs, 66) || has_x(shared, 117) || has_x(sdram_dq, 32)) begin
-      errors++;
-      if (errors <= 10)
-        $display("ERROR %0.1f ns: unknown output: link_tx %b %b, emmc_clk %b, emmc_rst_n %b, emmc_cmd %b, sdram ctl %b%b%b%b%b%b ba %b a %b dqm %b dq %b, bc %b%b, flash %b%b%b%b",
-                 $realtime, link_tx_clk, link_tx_data, emmc_clk, emmc_rst_n, emmc_cmd,
-                 sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                 sdram_ba, sdram_a, sdram_dqm, sdram_dq, bc_miso, bc_irq_n,
-                 flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n);
+    check( 0, "link_tx_clk",  (^link_tx_clk) === 1'bx);
+    check( 1, "link_tx_data", (^link_tx_data) === 1'bx);
+    check( 2, "emmc_clk",     (^emmc_clk) === 1'bx);
+    check( 3, "emmc_rst_n",   (^emmc_rst_n) === 1'bx);
+    check( 4, "emmc_cmd",     (^emmc_cmd) === 1'bx);
+    check( 5, "emmc_dat",     (^emmc_dat) === 1'bx);
+    check( 6, "sdram_clk",    (^sdram_clk) === 1'bx);
+    check( 7, "sdram_cke",    (^sdram_cke) === 1'bx);
+    check( 8, "sdram_cs_n",   (^sdram_cs_n) === 1'bx);
+    check( 9, "sdram_ras_n",  (^sdram_ras_n) === 1'bx);
+    check(10, "sdram_cas_n",  (^sdram_cas_n) === 1'bx);
+    check(11, "sdram_we_n",   (^sdram_we_n) === 1'bx);
+    check(12, "sdram_ba",     (^sdram_ba) === 1'bx);
+    check(13, "sdram_a",      (^sdram_a) === 1'bx);
+    check(14, "sdram_dqm",    (^sdram_dqm) === 1'bx);
+    check(15, "sdram_dq",     dq_unknown());
+    check(16, "bc_miso",      (^bc_miso) === 1'bx);
+    check(17, "bc_irq_n",     (^bc_irq_n) === 1'bx);
+    check(18, "flash_cs_n",   (^flash_cs_n) === 1'bx);
+    check(19, "flash_mosi",   (^flash_mosi) === 1'bx);
+    check(20, "flash_wp_n",   (^flash_wp_n) === 1'bx);
+    check(21, "flash_hold_n", (^flash_hold_n) === 1'bx);
+    if (new_unknown) begin
+      $display("  link_tx %b %b, emmc_clk %b, emmc_rst_n %b", link_tx_clk, link_tx_data, emmc_clk, emmc_rst_n);
+      $display("  emmc_cmd %b, sdram_dq %b", emmc_cmd, sdram_dq);
+      $display("  sdram %b%b%b%b%b%b ba %b a %b dqm %b", sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n,
+               sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm);
+      $display("  bc %b%b, flash %b%b%b%b", bc_miso, bc_irq_n, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n);
     end
   endtask
 
@@ -138,14 +162,20 @@ module tb_four_state;
     end
 
   initial begin
+    for (int i = 0; i < OUTPUTS; i++) unknown_count[i] = 0;
     #(CHECK_START);
     $display("NOTE  %0.1f ns: checking outputs every 2.5 ns for %0.1f us", $realtime, CHECK_SPAN / 1000.0);
     repeat (int'(CHECK_SPAN / 2.5)) begin
       sample();
       #(2.5);
     end
+    for (int i = 0; i < OUTPUTS; i++)
+      if (unknown_count[i] != 0) begin
+        errors++;
+        $display("NOTE  %s unknown in %0d of %0d samples", output_name[i], unknown_count[i], samples);
+      end
     if (errors == 0 && samples > 0) $display("PASS four_state");
-    else                            $display("FAIL four_state: %0d of %0d samples had an unknown output", errors, samples);
+    else                            $display("FAIL four_state: %0d outputs were unknown", errors);
     $finish;
   end
 

@@ -20,21 +20,14 @@ module tb_top;
   localparam int     ARRAY_MASK     = 13'h0FFF;
   localparam int     ALL_MEMBERS    = 13'h1FFF;
 
-  // Writes program at 64 MB/s instead of the assumed 45 to shorten the runs.
-  // A block then still programs for longer than it takes on the bus, so
-  // busy follows every block token as it does on the device. The block time
-  // (8 us) must be a whole number of picoseconds, because the model waits
-  // out the remainder of a block in a loop that a sub-picosecond delay
-  // never leaves.
-  localparam real    EMMC_WRITE_MB  = 64.0;
-  localparam real    EMMC_READ_MB   = 80.0;
   // The cell models have no delay, so the member path gets the round trip
   // that the member timing budget assumes (3 ns pad out, 1 ns pad in and
   // 1 ns of board each way), and the pin skew widens the device's output
-  // delays. The SDRAM keeps a short trace.
+  // delays. The SDRAM read round trip is 3 ns, inside the 2.2 ns to 6.1 ns
+  // window of the SDRAM timing budget. With 0.5 ns every read returned zero.
   localparam real    MEMBER_ROUND_TRIP = 6.0;
   localparam real    MEMBER_PIN_SKEW   = 0.7;
-  localparam real    BOARD_DELAY    = 0.5;
+  localparam real    BOARD_DELAY    = 3.0;
 
   localparam real    REF_HALF       = 20.0;
   localparam real    BC_HALF        = 25.0;
@@ -114,24 +107,66 @@ module tb_top;
   // ==========================================================================
   // Verdict
   // ==========================================================================
-  string case_name = "frames";
-  string step      = "power-on";
-  int    errors    = 0;
+  string case_name   = "frames";
+  string step        = "power-on";
+  int    errors      = 0;
   string first_error = "";
+
+  // A run holds one or more parts, each a case with its own verdict line
+  string part_names [$];
+  int    part_index       = -1;
+  int    part_errors      = 0;
+  string part_first_error = "";
+
+  function automatic string where_now();
+    if (part_index >= 0 && part_index < part_names.size()) return {part_names[part_index], ": ", step};
+    return step;
+  endfunction
 
   function automatic void fail(input string text);
     errors++;
-    if (errors == 1) first_error = $sformatf("[%s] %s", step, text);
-    if (errors <= 25) $display("ERROR %0.1f ns [%s]: %s", $realtime, step, text);
+    part_errors++;
+    if (errors == 1) first_error = $sformatf("[%s] %s", where_now(), text);
+    if (part_errors == 1) part_first_error = $sformatf("[%s] %s", where_now(), text);
+    if (part_errors <= 25) $display("ERROR %0.1f ns [%s]: %s", $realtime, where_now(), text);
     $fflush();
   endfunction
 
   function automatic void note(input string text);
-    $display("NOTE  %0.1f ns [%s]: %s", $realtime, step, text);
+    $display("NOTE  %0.1f ns [%s]: %s", $realtime, where_now(), text);
     $fflush();
   endfunction
 
+  // Every step has a deadline in simulated time, so a sled that stops
+  // answering fails in the step that waits for it, long before the
+  // runner's wall-clock limit.
+  real step_deadline = 0.0;
+  real step_limit_us = 0.0;
+
+  task automatic begin_step(input string name, input real limit_us);
+    step          = name;
+    step_limit_us = limit_us;
+    step_deadline = $realtime + limit_us * 1000.0;
+  endtask
+
+  initial forever begin
+    #(10_000.0);
+    if (step_deadline > 0.0 && $realtime > step_deadline) begin
+      fail($sformatf("step did not finish within %0.0f us", step_limit_us));
+      stall_report();
+      finish_case();
+    end
+  end
+
+  function automatic void end_part();
+    if (part_index < 0 || part_index >= part_names.size()) return;
+    if (part_errors == 0) $display("PART %s PASS", part_names[part_index]);
+    else                  $display("PART %s FAIL: %s", part_names[part_index], part_first_error);
+  endfunction
+
   task automatic finish_case();
+    end_part();
+    for (int i = part_index + 1; i < part_names.size(); i++) $display("PART %s NOT RUN", part_names[i]);
     if (errors == 0) $display("PASS %s", case_name);
     else             $display("FAIL %s: %s", case_name, first_error);
     tb_exit(errors == 0 ? 0 : 1);
@@ -210,11 +245,6 @@ module tb_top;
   // ==========================================================================
   // Members
   // ==========================================================================
-  // The identification clock is shortened below the 400 kHz that the eMMC
-  // model requires in its identification states. Its clock checks are held
-  // off until every member is identified, and every other check stays on.
-  bit clock_checks_off = 1'b1;
-
   // Every device gets the same parameters, so the simulator builds one copy
   // of the model, and messages name the instance path instead.
   for (genvar m = 0; m < MEMBER_COUNT; m++) begin : member
@@ -224,14 +254,16 @@ module tb_top;
     end
 
     emmc_model #(
-      .SEC_COUNT      (SEC_COUNT),
-      .WRITE_MB_PER_S (EMMC_WRITE_MB),
-      .READ_MB_PER_S  (EMMC_READ_MB),
-      .CMD_DELAY_MIN  (2.5 + MEMBER_ROUND_TRIP),
-      .CMD_DELAY_MAX  (13.7 + MEMBER_ROUND_TRIP + MEMBER_PIN_SKEW),
-      .DAT_DELAY_MIN  (1.5 + MEMBER_ROUND_TRIP),
-      .DAT_DELAY_MAX  (7.0 + MEMBER_ROUND_TRIP + MEMBER_PIN_SKEW),
-      .NAME           ("member")
+      .SEC_COUNT        (SEC_COUNT),
+      .WRITE_MB_PER_S   (`TB_EMMC_WRITE_MB),
+      .READ_MB_PER_S    (`TB_EMMC_READ_MB),
+      .IDENT_PERIOD_MIN (`TB_EMMC_IDENT_PERIOD),
+      .RESET_TO_COMMAND (`TB_EMMC_RESET_WAIT),
+      .CMD_DELAY_MIN    (2.5 + MEMBER_ROUND_TRIP),
+      .CMD_DELAY_MAX    (13.7 + MEMBER_ROUND_TRIP + MEMBER_PIN_SKEW),
+      .DAT_DELAY_MIN    (1.5 + MEMBER_ROUND_TRIP),
+      .DAT_DELAY_MAX    (7.0 + MEMBER_ROUND_TRIP + MEMBER_PIN_SKEW),
+      .NAME             ("member")
     ) device (
       .clk       (emmc_clk[m]),
       .cmd       (emmc_cmd[m]),
@@ -239,16 +271,6 @@ module tb_top;
       .rst_n     (emmc_rst_n[m]),
       .power_cut (1'b0)
     );
-
-    // bus_active only enables the model's clock period and duty checks
-    initial begin
-      int unforced;
-      if (!$value$plusargs("tb_unforced_member=%d", unforced)) unforced = -1;
-      if (unforced != m) force device.bus_active = 1'b0;
-    end
-
-    always @(negedge clock_checks_off) release device.bus_active;
-    always @(posedge clock_checks_off) force device.bus_active = 1'b0;
   end
 
   // Durable sector of one member, as a restart would find it
@@ -456,6 +478,18 @@ module tb_top;
     peer.read_block(block, tag);
   endtask
 
+  function automatic void stall_report();
+    string link_state;
+    string credit_state;
+    if (peer.link_up) link_state = "up";
+    else              link_state = "down";
+    if (peer.credit_blocked) credit_state = "waiting for a credit";
+    else                     credit_state = "no credit wait";
+    note($sformatf("at the deadline: link %s, %0d of %0d requests sent, %s, %0d reads unanswered, completed tag %0d of %0d",
+                   link_state, peer.pending_taken, peer.pending_made, credit_state, reads_outstanding,
+                   peer.completed_tag, next_tag - 1));
+  endfunction
+
   task automatic wait_reads(input real limit_us);
     real deadline;
     deadline = $realtime + limit_us * 1000.0;
@@ -481,9 +515,11 @@ module tb_top;
     note_completion(peer.completed_tag, "WR_DONE");
   end
 
+  // Writes taken before a core restart and not completed are lost, so a
+  // flush with no write sent since the restart has no lower bound.
   task automatic host_flush(output logic [31:0] completed);
     int unsigned covered;
-    covered = next_tag - 1;
+    covered = (next_tag > epoch_first_tag) ? next_tag - 1 : 0;
     peer.flush(completed);
     note_completion(completed, "FLUSH_DONE");
     if (completed < covered)
@@ -679,6 +715,37 @@ module tb_top;
     end
   endtask
 
+  // A block or stripe found wrong in one part is reported there and left
+  // out of the later parts of the same run, so each part's verdict answers
+  // for that part. A block written again later is checked again.
+  int unsigned block_reported      [int unsigned];
+  int          block_reported_part [int unsigned];
+  int          stripe_reported     [longint];
+  int          earlier_skipped = 0;
+
+  function automatic bit reported_earlier(input int unsigned b);
+    return block_reported.exists(b) && block_reported[b] == acked_tag[b] && block_reported_part[b] < part_index;
+  endfunction
+
+  function automatic void mark_block(input int unsigned b);
+    block_reported[b]      = acked_tag[b];
+    block_reported_part[b] = part_index;
+  endfunction
+
+  function automatic longint stripe_key(input int s, input longint sequence_number);
+    return (sequence_number << 20) | longint'(s);
+  endfunction
+
+  function automatic bit stripe_reported_earlier(input int s, input longint sequence_number);
+    return stripe_reported.exists(stripe_key(s, sequence_number)) &&
+           stripe_reported[stripe_key(s, sequence_number)] < part_index;
+  endfunction
+
+  function automatic void mark_stripe(input int s, input longint sequence_number);
+    if (!stripe_reported.exists(stripe_key(s, sequence_number)))
+      stripe_reported[stripe_key(s, sequence_number)] = part_index;
+  endfunction
+
   task automatic durability_body(input string where);
     longint      horizon;
     longint      highest;
@@ -688,22 +755,35 @@ module tb_top;
     int unsigned tag;
     logic [63:0] words [512];
     bit          written;
+    int          missing;
     durability_checks++;
+    missing = 0;
     rebuild_from_flash(horizon, highest);
     foreach (acked_tag[b]) begin
+      if (reported_earlier(b)) begin
+        earlier_skipped++;
+        continue;
+      end
       entry = ref_su_table_entry(int'(b));
       if (entry[31] == 1'b0) begin
-        fail($sformatf("after %s: block %0d acknowledged with tag %0d is not mapped by a rebuild of flash (H %0d)",
-                       where, b, acked_tag[b], horizon));
+        missing++;
+        mark_block(b);
+        if (missing <= 2)
+          fail($sformatf("after %s: block %0d acknowledged with tag %0d is not mapped by a rebuild of flash (H %0d)",
+                         where, b, acked_tag[b], horizon));
         continue;
       end
       flash_page(slot_member(entry[25:6], entry[5:0]), entry[25:6], entry[5:0] % 4, words, written);
       decode_page(words, kind, block, tag);
-      if (kind != 1 || block != b || tag < acked_tag[b] || tag >= next_tag)
+      if (kind != 1 || block != b || tag < acked_tag[b] || tag >= next_tag) begin
+        mark_block(b);
         fail($sformatf("after %s: block %0d acknowledged with tag %0d, flash stripe %0d slot %0d holds %s block %0d tag %0d",
                        where, b, acked_tag[b], entry[25:6], entry[5:0],
                        kind == 1 ? "" : kind == 0 ? "zeros, not" : "garbage, not", block, tag));
+      end
     end
+    if (missing > 2) fail($sformatf("after %s: %0d acknowledged blocks in all are not mapped by a rebuild of flash",
+                                    where, missing));
   endtask
 
   // --------------------------------------------------------------------------
@@ -744,6 +824,7 @@ module tb_top;
     placement_t  item;
     longint      last_horizon;
     int          index;
+    int          errors_before;
 
     rebuild_from_flash(rebuilt_horizon, highest);
     for (int s = 0; s < STRIPE_COUNT; s++) begin /*verilator unroll_disable*/
@@ -751,7 +832,12 @@ module tb_top;
       if (!written) continue;
       if (ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
       if (!all_kept && sequence_number > rebuilt_horizon) continue;
+      if (stripe_reported_earlier(s, sequence_number)) begin
+        earlier_skipped++;
+        continue;
+      end
       summaries_checked++;
+      errors_before = errors;
 
       if (stripe_of_seq.exists(sequence_number))
         fail($sformatf("%s: stripes %0d and %0d both hold sequence number %0d", where,
@@ -806,14 +892,17 @@ module tb_top;
           break;
         end
       end
+      if (errors != errors_before) mark_stripe(s, sequence_number);
     end
 
     // horizons never fall as sequence numbers rise
     last_horizon = 0;
     foreach (horizon_of_seq[number]) begin
-      if (horizon_of_seq[number] < last_horizon)
+      if (horizon_of_seq[number] < last_horizon) begin
+        mark_stripe(stripe_of_seq[number], number);
         fail($sformatf("%s: seq %0d records horizon %0d below %0d of an earlier seal", where, number,
                        horizon_of_seq[number], last_horizon));
+      end
       last_horizon = horizon_of_seq[number];
     end
 
@@ -829,22 +918,27 @@ module tb_top;
         if (block_tags.exists(b))
           foreach (block_tags[b][k]) if (block_tags[b][k] == item.tag) index = k;
         if (index < 0) begin
+          mark_stripe(item.stripe, item.sequence_number);
           fail($sformatf("%s: stripe %0d slot %0d holds block %0d tag %0d, never written", where, item.stripe,
                          item.slot, b, item.tag));
           continue;
         end
         if (index == block_tags[b].size() - 1) begin
-          if (!item.live)
+          if (!item.live) begin
+            mark_stripe(item.stripe, item.sequence_number);
             fail($sformatf("%s: newest write of block %0d (tag %0d) is not live in stripe %0d", where, b, item.tag,
                            item.stripe));
+          end
           continue;
         end
         foreach (placements[b][j])
           if (placements[b][j].tag == block_tags[b][index + 1] && item.live &&
-              (placements[b][j].stripe == item.stripe || placements[b][j].sequence_number < item.sequence_number))
+              (placements[b][j].stripe == item.stripe || placements[b][j].sequence_number < item.sequence_number)) begin
+            mark_stripe(item.stripe, item.sequence_number);
             fail($sformatf("%s: block %0d tag %0d stays live in stripe %0d (seq %0d) although tag %0d was placed before its seal (stripe %0d seq %0d)",
                            where, b, item.tag, item.stripe, item.sequence_number, placements[b][j].tag,
                            placements[b][j].stripe, placements[b][j].sequence_number));
+          end
       end
     end
   endtask
@@ -879,6 +973,10 @@ module tb_top;
       if (!written) continue;
       if (ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
       if (!all_kept && sequence_number > rebuilt_horizon) continue;
+      if (stripe_reported_earlier(s, sequence_number)) begin
+        earlier_skipped++;
+        continue;
+      end
       stripes_parity_checked++;
       rotation = s % 12;
       bad = 1'b0;
@@ -896,6 +994,7 @@ module tb_top;
           ref_pq_word(data, p, q);
           if (p != chunk[10][w] || q != chunk[11][w]) begin
             bad = 1'b1;
+            mark_stripe(s, sequence_number);
             fail($sformatf("%s: stripe %0d seq %0d page %0d word %0d: %s does not hold (P %016h, expected %016h; Q %016h, expected %016h)",
                            where, s, sequence_number, page, w, p != chunk[10][w] ? "P" : "Q",
                            chunk[10][w], p, chunk[11][w], q));
@@ -1047,7 +1146,8 @@ module tb_top;
 
   task automatic bring_up();
     logic [31:0] value;
-    step = "bring-up";
+    begin_step("bring-up", `TB_BRING_UP_US);
+    peer.set_kinds_pass(1'b1);
     bc_clocks(8);
     wait_link_up(`TB_LINK_UP_US);
     wait_status(STATUS_STARTUP, 1'b1, `TB_STARTUP_US, "start-up");
@@ -1059,30 +1159,43 @@ module tb_top;
     if (value != ALL_MEMBERS) fail($sformatf("MEMBER_PRESENT %04h, all thirteen members are fitted", value));
     bc_read(REG_SEC_COUNT, value);
     if (value != SEC_COUNT) fail($sformatf("MEMBER_SEC_COUNT of member 0 is %0d", value));
+    if (member_faults() != 0)
+      fail($sformatf("the eMMC models saw %0d protocol faults in reset and identification", member_faults()));
     link_ups_at_start = peer.link_ups;
-    identification_done();
     note($sformatf("sled ready, link up %0d times", peer.link_ups));
   endtask
 
-  task automatic identification_done();
-    clock_checks_off = 1'b0;
-  endtask
+  // Model counts at the start of the part, so that each part's closing
+  // checks answer for that part alone
+  int          violations_before  = 0;
+  int          faults_before      = 0;
+  int          sdram_before       = 0;
+  int          scoreboard_before  = 0;
+  logic [31:0] status_before      = '0;
 
   task automatic closing_checks(input bit quiet, input bit check_internal);
     logic [31:0] status;
-    step = "closing checks";
-    if (peer.violations != 0)     fail($sformatf("the link peer saw %0d protocol violations", peer.violations));
-    if (member_faults() != 0) fail($sformatf("the eMMC models saw %0d protocol faults", member_faults()));
-    if (sdram_low.violations != 0 || sdram_high.violations != 0)
-      fail($sformatf("the SDRAM models saw %0d and %0d violations", sdram_low.violations, sdram_high.violations));
-    if (ref_sb_error_count() != 0) fail($sformatf("scoreboard errors: %0d, last: %s", ref_sb_error_count(), ref_sb_last_error()));
+    begin_step("closing checks", 500.0);
+    if (peer.violations != violations_before)
+      fail($sformatf("the link peer saw %0d protocol violations", peer.violations - violations_before));
+    if (member_faults() != faults_before)
+      fail($sformatf("the eMMC models saw %0d protocol faults", member_faults() - faults_before));
+    if (sdram_low.violations + sdram_high.violations != sdram_before)
+      fail($sformatf("the SDRAM models saw %0d and %0d violations in all", sdram_low.violations,
+                     sdram_high.violations));
+    if (ref_sb_error_count() != scoreboard_before)
+      fail($sformatf("scoreboard errors: %0d, last: %s", ref_sb_error_count() - scoreboard_before,
+                     ref_sb_last_error()));
     if (check_internal) begin
       bc_read(REG_STATUS, status);
-      if (status[STATUS_INTERNAL]) fail($sformatf("STATUS %08h reports an internal error", status));
+      if (status[STATUS_INTERNAL] && !status_before[STATUS_INTERNAL])
+        fail($sformatf("STATUS %08h reports an internal error", status));
     end
     run_checks(CHECK_DURABILITY | CHECK_SUMMARY | CHECK_PARITY, quiet, "closing");
     note($sformatf("%0d summaries and %0d stripes' parity checked, %0d durability checks, %0d reads",
                    summaries_checked, stripes_parity_checked, durability_checks, reads_returned));
+    if (earlier_skipped != 0)
+      note($sformatf("%0d block and stripe checks left out, reported wrong by an earlier part", earlier_skipped));
     peer.report();
   endtask
 
@@ -1116,8 +1229,9 @@ module tb_top;
       end
     join_none
 
+    split_parts(case_name);
     if (case_name != "checker_selftest") bring_up();
-    if (errors == 0) run_case(case_name);
+    if (errors == 0) run_parts();
     finish_case();
   end
 

@@ -289,16 +289,13 @@ module CLKDIVF #(
     end
   end
 
-  task automatic follow(input reg value);
-    #(OUTPUT_DELAY);
-    CDIVX = value;
-  endtask
-
+  // One process follows the divider. A second change within OUTPUT_DELAY,
+  // which only an asynchronous RST can cause, is taken at the end of the
+  // first one's delay.
   initial forever begin
     @(divided);
-    fork
-      follow(divided);
-    join_none
+    #(OUTPUT_DELAY);
+    CDIVX = divided;
   end
 
 endmodule
@@ -517,16 +514,25 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
 
-  task automatic follow(input reg value, input real delay);
-    #(delay);
-    Z = value;
-  endtask
+  // Edges wait in a queue for one process instead of a process each, since
+  // a lane has several edges in flight at the longest delay.
+  realtime due   [$];
+  reg      level [$];
+  int      edges_in  = 0;
+  int      edges_out = 0;
+
+  always @(A) begin
+    due.push_back($realtime + tap * TAP_STEP);
+    level.push_back(A);
+    edges_in++;
+  end
 
   initial forever begin
-    @(A);
-    fork
-      follow(A, tap * TAP_STEP);
-    join_none
+    wait (edges_in != edges_out);
+    if (due[0] > $realtime) #(due[0] - $realtime);
+    Z = level.pop_front();
+    void'(due.pop_front());
+    edges_out++;
   end
 
 endmodule

@@ -23,6 +23,8 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off MULTIDRIVEN */
 
+// The pure CRC and register functions carry no_inline_task, which keeps them
+// out of the per-instance copies that Verilator makes of the device processes.
 module emmc_model #(
   parameter int     MEMBER            = 0,
   parameter longint SEC_COUNT         = 8192,
@@ -43,6 +45,7 @@ module emmc_model #(
   parameter real    DAT_HOLD          = 2.5,
   parameter real    RESET_PULSE_MIN   = 1_000.0,
   parameter real    RESET_TO_COMMAND  = 200_000.0,
+  parameter real    IDENT_PERIOD_MIN  = 2_500.0,
   parameter string  NAME              = "emmc"
 ) (
   input  wire       clk,
@@ -96,8 +99,8 @@ module emmc_model #(
   localparam logic [31:0] OCR_READY    = 32'hC0FF_8080;
   localparam logic [31:0] OCR_VOLTAGES = 32'h00FF_8080;
 
-  // Clock period limits in ns
-  localparam real PERIOD_IDENT  = 2_500.0;
+  // Clock period limits in ns. The identification limit is 400 kHz unless
+  // a testbench that shortens the host's identification clock lowers it.
   localparam real PERIOD_LEGACY = 1_000.0 / 26.0;
   localparam real PERIOD_HIGH   = 1_000.0 / 52.0;
 
@@ -374,9 +377,11 @@ module emmc_model #(
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Only the first faults are printed, since a broken clock faults at
+  // every edge. All of them are counted.
   function automatic void fault(input string text);
     protocol_errors++;
-    $error("%s: %s", NAME, text);
+    if (protocol_errors <= 20) $error("%s: %s", NAME, text);
   endfunction
 
   function automatic bit alive();
@@ -403,6 +408,14 @@ module emmc_model #(
     endcase
   endfunction
 
+  // +emmc_ident_period raises the identification limit at run time, to
+  // show that a testbench fails on a host clock faster than the limit.
+  real ident_period = IDENT_PERIOD_MIN;
+
+  initial
+    if ($value$plusargs("emmc_ident_period=%f", ident_period))
+      $display("%s: identification clock limit %0.1f ns (+emmc_ident_period)", NAME, ident_period);
+
   // Clock period and duty cycle, checked while a command or data is on the bus
   real last_rise    = -1.0;
   real last_fall    = -1.0;
@@ -414,7 +427,7 @@ module emmc_model #(
     if (alive()) clocks_ready++;
     if (alive() && bus_active && last_rise >= 0.0) begin
       clock_period = $realtime - last_rise;
-      clock_limit  = identification_mode() ? PERIOD_IDENT : high_speed() ? PERIOD_HIGH : PERIOD_LEGACY;
+      clock_limit  = identification_mode() ? ident_period : high_speed() ? PERIOD_HIGH : PERIOD_LEGACY;
       if (clock_period < clock_limit * 0.999)
         fault($sformatf("clock period %0.2f ns below %0.2f ns in state %0d", clock_period, clock_limit, state));
       if (dual_rate() && clock_period < 2.0 * PERIOD_HIGH && last_fall > last_rise) begin
@@ -497,6 +510,7 @@ module emmc_model #(
   endfunction
 
   function automatic logic [6:0] crc7_of_command(input logic [47:0] bits);
+    /*verilator no_inline_task*/
     logic [6:0] crc;
     crc = '0;
     for (int i = 47; i >= 8; i--) crc = crc7_step(crc, bits[i]);
@@ -507,6 +521,7 @@ module emmc_model #(
   // Registers
   // ==========================================================================
   function automatic logic [127:0] with_crc7(input logic [127:0] value);
+    /*verilator no_inline_task*/
     logic [6:0] crc;
     crc = '0;
     for (int i = 127; i >= 8; i--) crc = crc7_step(crc, value[i]);
@@ -516,6 +531,7 @@ module emmc_model #(
   endfunction
 
   function automatic logic [127:0] cid_register();
+    /*verilator no_inline_task*/
     logic [127:0] value;
     value          = '0;
     value[113:112] = 2'b01;                                  // BGA
@@ -526,6 +542,7 @@ module emmc_model #(
   endfunction
 
   function automatic logic [127:0] csd_register();
+    /*verilator no_inline_task*/
     logic [127:0] value;
     value          = '0;
     value[127:126] = 2'd3;
@@ -746,6 +763,9 @@ module emmc_model #(
     bit          complete;
     int          my_epoch;
     forever begin
+      // The process sleeps until a start bit can be on the line, because
+      // thirteen devices woken at every edge slow the whole simulation.
+      wait (cmd === 1'b0 && !cmd_oe && powered && !absent && !in_reset_pin);
       @(posedge clk);
       if (!alive() || cmd_oe || cmd !== 1'b0) continue;
 
@@ -1043,6 +1063,7 @@ module emmc_model #(
 
   // Edge value of CRC bit j (15 first) for every line
   function automatic logic [7:0] crc_edge(input logic [127:0] crc, input int j);
+    /*verilator no_inline_task*/
     logic [7:0] value;
     for (int line = 0; line < 8; line++) value[line] = crc[16*line + 15 - j];
     return value;
@@ -1060,11 +1081,18 @@ module emmc_model #(
     while (!stop_request && my_epoch == epoch) #(20.0);
   endtask
 
+  // A remainder below the time precision would round to a zero delay and
+  // never end the loop, so each step is at least one picosecond.
+  function automatic real step_toward(input real when);
+    real remaining;
+    remaining = when - $realtime;
+    if (remaining > 100.0)  return 100.0;
+    if (remaining < 0.001)  return 0.001;
+    return remaining;
+  endfunction
+
   task automatic wait_until(input real when, input int my_epoch);
-    while ($realtime < when && my_epoch == epoch && !stop_request) begin
-      if (when - $realtime > 100.0) #(100.0);
-      else                          #(when - $realtime);
-    end
+    while ($realtime < when && my_epoch == epoch && !stop_request) #(step_toward(when));
   endtask
 
   // One block from the device. Returns with aborted set when stopped or reset.
@@ -1293,15 +1321,15 @@ module emmc_model #(
       if (my_epoch != epoch) return;
       @(posedge clk);
       if (my_epoch != epoch) return;
-      drive_dat(8'h01, 8'hFE, 1'b0);
       programming = 1'b1;
       if (job_count != 0 && received + 1 == job_count) state = ST_PRG;
       done_time   = started + WRITE_BLOCK_TIME;
-      if (done_time < $realtime) done_time = $realtime;
-      while (($realtime < done_time || stuck_busy) && my_epoch == epoch) begin
-        if (stuck_busy || done_time - $realtime > 100.0) #(100.0);
-        else                                              #(done_time - $realtime);
-      end
+
+      // Busy is driven in line, not forked, so that a device faster than
+      // the bus still releases DAT0 after its busy has reached the line.
+      drive_dat_later(8'h01, 8'hFE, random_between(CMD_DELAY_MIN, CMD_DELAY_MAX), !high_speed(), my_epoch);
+      while (($realtime < done_time || stuck_busy) && my_epoch == epoch)
+        #(stuck_busy ? 100.0 : step_toward(done_time));
       if (my_epoch != epoch) return;
 
       // programmed: durable now, or cached when the cache is on
@@ -1332,7 +1360,8 @@ module emmc_model #(
     if (my_epoch != epoch) return;
     @(posedge clk);
     if (my_epoch != epoch) return;
-    drive_dat(8'h01, 8'hFE, 1'b0);
+    drive_dat_later(8'h01, 8'hFE, random_between(CMD_DELAY_MIN, CMD_DELAY_MAX), !high_speed(), my_epoch);
+    if (my_epoch != epoch) return;
     done_time = $realtime + job_busy_time;
     if (job_switch_index == EXT_FLUSH_CACHE) done_time += cached_count() * WRITE_BLOCK_TIME;
     wait_until(done_time, my_epoch);
@@ -1383,6 +1412,7 @@ module emmc_model #(
   initial begin : data_process
     int my_epoch;
     forever begin
+      wait (job != JOB_NONE);
       @(posedge clk);
       if (job == JOB_NONE || !alive()) continue;
       my_epoch   = epoch;

@@ -165,6 +165,13 @@ module link_peer #(
   logic [8:0] bit_value [RING];
   longint     bits_made = 0;
 
+  logic [7:0] lane_level   = '0;
+  logic       clock_level  = 1'b0;
+  logic       lanes_direct = 1'b1;
+
+  assign link_rx_data = lane_level;
+  assign link_rx_clk  = clock_level;
+
   function automatic real bit_period(input real now);
     real position;
     real wander;
@@ -173,8 +180,18 @@ module link_peer #(
     return BIT_TIME / (1.0 + (PPM + DRIFT_PPM * wander) * 1.0e-6);
   endfunction
 
+  function automatic logic skew_free();
+    if (jitter_ps != 0) return 1'b0;
+    for (int lane = 0; lane < 8; lane++) if (skew_ps[lane] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The bit clock drives the lanes itself while no lane has skew or jitter,
+  // and the forwarded clock always. A process per lane would wake nine
+  // times per bit and slows a full-sled simulation by a large factor.
   initial begin : bit_clock
     realtime     next_time;
+    realtime     middle;
     logic [31:0] word;
     int          position;
     int          slot;
@@ -198,30 +215,34 @@ module link_peer #(
       bit_start[slot] = next_time;
       for (int lane = 0; lane < 8; lane++) bit_value[slot][lane] = word[4*lane + position];
       bit_value[slot][8] = (position % 2 == 0);
+      lanes_direct = skew_free();
+      if (lanes_direct)
+        for (int lane = 0; lane < 8; lane++) lane_level[lane] = word[4*lane + position];
       bits_made++;
+
+      middle    = next_time + BIT_TIME / 2.0;
       next_time = next_time + bit_period(next_time);
+      if (middle > $realtime) #(middle - $realtime);
+      clock_level = (position % 2 == 0);
     end
   end
 
-  for (genvar pin = 0; pin < 9; pin++) begin : drive
-    logic    level = 1'b0;
+  // Lanes with skew or jitter, each from the bit it is given on
+  for (genvar lane = 0; lane < 8; lane++) begin : lane_driver
     longint  next_bit = 0;
     realtime target;
 
-    if (pin < 8) begin : data_pin
-      assign link_rx_data[pin] = level;
-    end else begin : clock_pin
-      assign link_rx_clk = level;
-    end
-
     initial forever begin
-      wait (bits_made > next_bit);
-      if (pin < 8) target = bit_start[next_bit % RING] + real'(skew_ps[pin % 8]) / 1000.0 +
-                            real'(int'($urandom_range(2 * jitter_ps)) - jitter_ps) / 1000.0;
-      else         target = bit_start[next_bit % RING] + BIT_TIME / 2.0;
-      if (target > $realtime) #(target - $realtime);
-      level = bit_value[next_bit % RING][pin];
-      next_bit++;
+      wait (!lanes_direct);
+      next_bit = bits_made - 1;
+      while (!lanes_direct) begin
+        while (bits_made <= next_bit) @(bits_made);
+        target = bit_start[next_bit % RING] + real'(skew_ps[lane]) / 1000.0 +
+                 real'(int'($urandom_range(2 * jitter_ps)) - jitter_ps) / 1000.0;
+        if (target > $realtime) #(target - $realtime);
+        lane_level[lane] = bit_value[next_bit % RING][lane];
+        next_bit++;
+      end
     end
   end
 
@@ -281,8 +302,11 @@ module link_peer #(
   logic [31:0]        pending_tag  [$];
   logic [31:0]        pending_arg  [$];
   logic [511:0][63:0] pending_data [$];
+  int                 pending_id   [$];
   int                 pending_made  = 0;
   int                 pending_taken = 0;
+  logic               taken_ring   [1024];
+  logic               kinds_pass    = 1'b0;
 
   // lanes and training
   logic [7:0]  sample_history [HISTORY];
@@ -496,6 +520,7 @@ module link_peer #(
 
   task automatic next_packet(output logic [31:0] word);
     int                 slot;
+    int                 pick;
     logic [11:0]        seq;
     logic [1:0]         fault;
     logic [7:0]         kind;
@@ -582,16 +607,24 @@ module link_peer #(
         return;
       end
 
-      // new packet
+      // new packet, the oldest one with a credit when kinds may pass
       if (pending_taken < pending_made && !credit_available(pending_type[0]) && !credit_blocked) begin
         credit_blocked = 1'b1;
         credit_waits++;
       end
-      if (pending_taken < pending_made && outstanding() < 12'(REPLAY_SLOTS) &&
-          credit_available(pending_type[0])) begin
-        kind     = pending_type.pop_front();
-        tag      = pending_tag.pop_front();
-        argument = pending_arg.pop_front();
+      pick = -1;
+      if (pending_taken < pending_made && outstanding() < 12'(REPLAY_SLOTS))
+        for (int i = 0; i < pending_type.size() && pick < 0 && (i == 0 || kinds_pass); i++)
+          if (credit_available(pending_type[i])) pick = i;
+      if (pick >= 0) begin
+        kind     = pending_type[pick];
+        tag      = pending_tag[pick];
+        argument = pending_arg[pick];
+        taken_ring[pending_id[pick] % 1024] = 1'b1;
+        pending_type.delete(pick);
+        pending_tag.delete(pick);
+        pending_arg.delete(pick);
+        pending_id.delete(pick);
         data     = '0;
         if (kind == PKT_WRITE) begin
           data = pending_data.pop_front();
@@ -1141,8 +1174,12 @@ module link_peer #(
     pending_arg.push_back(argument);
     if (kind == PKT_WRITE) pending_data.push_back(data);
     id = pending_made;
+    pending_id.push_back(id);
+    taken_ring[id % 1024] = 1'b0;
     pending_made++;
-    wait (pending_taken > id);
+    // One sensitivity for every caller: a wait on an expression with the
+    // caller's own id would give each inlined call site its own trigger.
+    while (!taken_ring[id % 1024]) @(pending_taken);
   endtask
 
 `ifdef __ICARUS__
@@ -1209,7 +1246,7 @@ module link_peer #(
     raw_fault.push_back(fault);
     id = raw_made;
     raw_made++;
-    wait (raw_taken > id);
+    while (raw_taken <= id) @(raw_taken);
   endtask
 
   function automatic logic transmitter_idle();
@@ -1320,6 +1357,13 @@ module link_peer #(
     credit_times.delete();
     credit_values.delete();
     ever_up        = 1'b0;
+  endtask
+
+  // Lets a packet whose kind has a credit go ahead of an older one that
+  // waits for a credit of the other kind, as a host with a queue per kind
+  // does. Writes stay in order among themselves, and so do commands.
+  task automatic set_kinds_pass(input logic on);
+    kinds_pass = on;
   endtask
 
   task automatic set_turnaround(input time value);
