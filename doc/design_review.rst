@@ -17,7 +17,10 @@ The fix is part of the specification, and each row names the test or run that
 covers it with its state at the commit of this file. Findings R1 to R11 come
 from the review of the plan as first written. R12 to R16 come from a second
 review of the plan. R17 to R28 come from a review of the changed plan (the
-specification) against the requirements. Rows from P1 on were found by the
+specification) against the requirements. R29 to R38 come from a review of two
+changed commit-engine rules (the unacknowledged-data flag with writes owed to
+a flush, and placement after an SDRAM fault), made by reading the rules and
+the commit engine RTL without simulation. Rows from P1 on were found by the
 project's own work. A row whose fix is marked open is also in the known
 issues of the README.
 
@@ -276,6 +279,105 @@ that the named test does not exist yet, so nothing covers the row today.
        while chip select is high, and a retrain drops an owed NAK.
      - Read-path unit test, board frames after resets (run in make test).
        Link unit test, retrain cases (run in make test).
+
+Findings on the changed commit-engine rules
+===========================================
+
+The rows below cover the flush and carrier rule and the SDRAM fault rule as
+changed after the first top-level runs. A row that holds needs no fix, and
+its test is named so the case stays covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - The flush timer expires while the carrier is in flight. The data
+       stripe's handle is still in the table after its acknowledgement.
+     - Holds
+     - None needed. The flag clears when the carrier that covers the stripe
+       retires, so no second carrier is sealed.
+     - Top-level case idle_five, one carrier per idle period (run in
+       make test, passes at commit 711bd99).
+   * - R30
+     - The 16-bit serial compare of the newest retired data sequence number
+       against a carrier's horizon could wrap.
+     - Holds
+     - None needed. At most 15 other handles are in flight, so the gap stays
+       far below 2^15.
+     - No test reaches sequence 2^16. A test-only starting sequence number
+       would be needed (planned).
+   * - R31
+     - An owed write lands in stripe Y, which seals before the carrier C
+       because a member of C stalls, and retires after C. C's horizon does
+       not cover Y, the flush ends at C's seal, and FLUSH_DONE comes one
+       flush period late.
+     - Minor
+     - Open. The carrier's seal must not end the flush. The step-2 test ends
+       it once no stripe is sealed and no retired data stripe is
+       unacknowledged.
+     - Top-level flush behind a slow member (planned).
+   * - R32
+     - An owed write waits for a handle or a stripe while a slow member holds
+       twelve handles.
+     - Holds
+     - None needed. Step 2 does not wait for the write, and the carrier's
+       retirement releases the handles.
+     - Top-level case r1 (run in make test, fails at commit 711bd99 because
+       the case is not reached, see the known issues).
+   * - R33
+     - A write, a flush and a write back to back cost an extra sparse stripe
+       per flush.
+     - Minor
+     - None in the image. At most one extra stripe per flush, because the
+       scheduler holds one write. Sparse stripes are reclaimed only by
+       overwrites until the mover is built.
+     - Top-level flush_empty with W, F, W (planned).
+   * - R34
+     - A write hole or an out-of-order completion through the owed-write
+       rule.
+     - Holds
+     - None needed. No flush state enters the completed tag.
+     - Commit-pipeline Murphi model (model run, before the change) and the
+       top-level scoreboard in every case.
+   * - R35
+     - After an SDRAM fault the open stripes fill, no stripe is granted, and
+       the next host write stalls at the head of the in-order queue, so
+       reads, register accesses and flushes over the link wait behind it.
+     - Major
+     - Open. Host writes after the fault must be refused like writes after
+       power fail, so the link keeps answering.
+     - Top-level reset_sdram with writes, a register read and a flush after
+       the reset (planned).
+   * - R36
+     - A retirement step taken before the fault is answered after it, so a
+       stripe retires and the completed tag moves after the fault.
+     - Minor
+     - Open. The last retirement step and the completed-tag scan must be
+       gated by the fault. No requirement breaks, because the stripe is
+       durable and its summary records the horizon.
+     - Top-level reset_sdram with the reset timed on a retirement (planned).
+   * - R37
+     - Seals and a carrier after the fault seal with the frozen horizon and
+       never retire.
+     - Holds
+     - None needed. None of their writes was completed, and the specified
+       rebuild reseals them.
+     - Commit-pipeline model configuration with an SDRAM fault rule
+       (planned).
+   * - R38
+     - A read whose lookup is answered with an error after an SDRAM fault
+       returns 4 KiB of zeros without RD_ERR, and later lookups read the
+       untrusted table.
+     - Major
+     - Open. Every read after the fault must be answered with RD_ERR.
+     - Top-level reset_sdram, reads in flight at the reset (fails at commit
+       711bd99, see the known issues).
 
 Findings of the project's own work
 ==================================
