@@ -7,7 +7,7 @@ RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 TOP        := bourges_top
 
 .PHONY: test lint ref-test check-pins check-flow unit-accumulator unit-sdram \
-        unit-member unit-core unit-link top-test synth pack faults ooc \
+        unit-member unit-core unit-link unit-rotation top-test synth pack faults ooc \
         model pnr release docs clean
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,7 @@ check-pins:
 check-flow:
 	python3 tools/check_flow.py
 
-unit-accumulator unit-sdram unit-member unit-core unit-link:
+unit-accumulator unit-sdram unit-member unit-core unit-link unit-rotation:
 	$(MAKE) -f mk/$(subst -,_,$@).mk $@
 
 top-test:

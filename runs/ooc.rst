@@ -148,3 +148,161 @@ Hold time is not reported out of context, and no full-device place and route
 was made with these changes. Seed 4, ``make ooc`` as one command, the
 commit engine and the member fabric in this revision, and seeds 2 and 3 of
 core_dispatch, register_file and core_top were not run.
+
+Second pass
+===========
+
+This pass reworks the summary writer, moves the parity rotation tree into
+raid_pkg and shortens the core_top paths that run from the commit engine into
+the placer and the read path. Every figure comes from
+``SEED=n flow/ooc.sh FOLDER UNIT`` on the working tree of the time. The
+commit engine, dispatcher and register file were not changed by this pass,
+and every core_top run after the first row of the step table below contains
+the same version of them.
+
+Results
+-------
+
+The table compares each changed unit before and after this pass. The before
+figures of summary_writer, write_scheduler and read_path are those of the
+first pass above. The before figure of core_top is the working tree at the
+start of this pass, which holds an earlier commit engine than the runs after
+it.
+
+======================  ========================  ========================
+Unit                    Before (seed 1, 2, 3)     After (seed 1, 2, 3)
+======================  ========================  ========================
+summary_writer          75.8, 76.1, 74.3          172.7, 170.4, 159.4
+write_scheduler         153.8, 144.5, 150.1       157.1, 150.6, 145.9
+read_path               141.8, 142.3, 144.4       150.3, 143.8, 149.1
+core_top                62.6, not run, not run    99.5, 101.8, 101.7
+======================  ========================  ========================
+
+All figures are in MHz against 125 MHz. core_top still misses the target on
+every seed. The steps below were taken in order, and each row holds every
+change above it.
+
+============================================  ========================
+core_top step                                 Seed 1, 2, 3 (MHz)
+============================================  ========================
+Start of this pass                            62.6, not run, not run
+Summary writer, rotation in raid_pkg          95.1, 89.8, 94.2
+Read path free choice, placer host flag       85.1, 97.7, 105.0
+Read path slot capture register               107.8, 95.8, 105.3
+Read path issue register                      99.5, 101.8, 101.7
+Grouped priority and state flags (withdrawn)  99.0, 93.9, 88.7
+============================================  ========================
+
+Summary writer
+--------------
+
+The worst core path at the start ran from the placer's word counter through
+the 39-entry multiplexer into the CRC-32 update (seed 1, 15.96 ns, 12.32 ns
+of it routing, 18 LUT levels). Alone, the unit had the same path from its
+CRC register, because word 63 carries the CRC.
+
+The summary words are read in order from word 0 with one word a cycle, so
+the writer now keeps its own word count and forms each word two reads ahead
+into registers, with its check bits. The 64-bit CRC step is linear and is
+split into a share of the running value and a share of the word. The word's
+share is registered with the word and folded in when the word is read, so
+the CRC register sees one XOR of two shares. A first version built both
+shares with the bit-serial crc32_word and reached 94.7 MHz (seed 1), because
+that form was mapped as an XOR chain about 12 LUTs deep. Each share bit is
+now a reduction over a constant mask computed at elaboration. The worst path
+of the unit alone now runs from the word count through its comparison into
+the word multiplexer (seed 1, 5.79 ns).
+
+The words at the port and their one-cycle latency are unchanged. Two priming
+cycles after the fetch fill the word registers, so ready rises two cycles
+later than before (45 instead of 43 cycles after start in a testbench that
+compared both versions word by word over a whole page, with no mismatch). A
+simulation check reports any word read out of order. The write path unit
+test caught a CRC fold stopped one word early (72 failures, among them the
+summary CRC and the P and Q of page 3), and the read-order check fired when
+the placer's word index was swapped in pairs.
+
+The later ready shifts the random traffic of the write path unit test, which
+now seals 19 instead of 21 stripes and reports 382.2 instead of 416.9 MB/s
+with members at device speed (target 300). The original writer with ready
+delayed by two cycles gave the same figures.
+
+Parity rotation
+---------------
+
+The nibble-residue tree that the first pass wrote into the placer and the
+read path is now the implementation of stripe_rotation in raid_pkg, and the
+local copies are gone. ``make -f mk/unit_rotation.mk unit-rotation`` checks
+stripe_rotation against the index modulo 12 for all 2^20 stripe indices, and
+the member functions for every rotation and chunk, under Icarus. It first
+builds a copy of raid_pkg with nibble 13 moved out of the residue 1 row of
+the table and requires that run to fail. That copy gave 286,951 mismatches.
+
+Core top
+--------
+
+With the summary writer fixed, the worst paths ran from commit engine
+outputs into the placer and the read path, each a handshake or flag that the
+receiving unit used before any register.
+
+* stripe_host comes from a 22-bit comparison of the reserve count in the
+  commit engine and went through the placer's job acceptance into the enables
+  of the step machine (seed 2, 11.14 ns). The placer now registers it. A job
+  is taken three idle cycles after the previous result, and the commit engine
+  changes stripe_host for the placer's own placements together with that
+  result, so only changes from a flush pad, the reserve or a power fail are
+  seen a cycle later. A placement already in flight can meet each of those
+  today.
+* lookup_ready went through the read path's free slot choice (seed 1,
+  10.51 ns). The choice is now formed with and without the slot named in the
+  cycle, and the handshake only selects one.
+* The lookup handshake also enabled the tag and block capture of all 16 read
+  slots, and its net was placed far from both ends (seed 1, 11.75 ns with
+  routes of 2.9 and 3.4 ns). The slot now takes its read one cycle after the
+  handshake from a register and is left out of the free choice in that
+  cycle. A first form held the whole lookup in a register, which would also
+  have freed read_ready from lookup_ready. The read path testbench pairs
+  each lookup with the read taken in the same cycle and failed it, so that
+  form was not kept.
+* The members' cmd_ready went through the arbiter and the read path's issue
+  acceptance into the state of every slot (seed 1, 9.27 ns). A slot now moves
+  to SLOT_MEMBER one cycle after its command is taken. Its member is busy
+  from the issue on, and a done in that cycle takes priority.
+
+The read path and write path unit tests gave the same counts and cycle
+figures before and after these changes. The port latencies of the read path
+are unchanged.
+
+A further attempt wrote the read path's priority choices in groups of four
+and registered free and error flags beside the slot states. Its LUT depth
+estimate fell from 11 to 9, but the routed figures did not improve, so it was
+withdrawn. The yosys mapping (abc9) relaxes every path towards the deepest
+one in the design, so most core paths end near 11 LUT levels whatever their
+source, and routing is about three quarters of each worst path.
+
+Remaining paths
+---------------
+
+The worst paths of the final runs are listed below.
+
+======  ========  ============================================================
+Seed    Delay     Path
+======  ========  ============================================================
+1       10.05 ns  Read path slot state, free slot priority, free_found
+2       9.84 ns   Read path slot state, free slot priority, free_found
+3       9.86 ns   Commit engine reserve_count, host comparison, stripe_host,
+                  host_stall, register file read multiplexer, board_read_data
+======  ========  ============================================================
+
+The withdrawn run showed two more paths through units that this pass did not
+change: the read path's read_ready through the dispatcher's cmd_ready into
+accepted_valid and the commit engine's unplaced counter (10.10 ns), and the
+dispatcher's register_read_busy through the register file's arbitration and
+read multiplexer into board_read_data (11.28 ns).
+
+Not run
+-------
+
+Hold time, a full-device place and route with these changes, seed 4, and
+the commit engine, dispatcher and register file alone were not run. The
+before figures of core_top for seeds 2 and 3 were not run.

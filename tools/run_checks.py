@@ -29,6 +29,7 @@ CHECKS = [
     ("unit member",        ["make", "--no-print-directory", "-f", "mk/unit_member.mk", "unit-member"]),
     ("unit core",          ["make", "--no-print-directory", "-f", "mk/unit_core.mk", "unit-core"]),
     ("unit link",          ["make", "--no-print-directory", "-f", "mk/unit_link.mk", "unit-link"]),
+    ("unit rotation",      ["make", "--no-print-directory", "-f", "mk/unit_rotation.mk", "unit-rotation"]),
     ("top-level",          ["make", "--no-print-directory", "-f", "mk/top.mk", "top-test"]),
     ("synthesis and pack", ["make", "--no-print-directory", "pack"]),
     ("planted faults",     ["make", "--no-print-directory", "faults"]),

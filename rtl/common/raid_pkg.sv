@@ -327,16 +327,31 @@ package raid_pkg;
   // --------------------------------------------------------------------------
   // Parity rotation
   // --------------------------------------------------------------------------
-  // Stripe index mod 12, from mod 4 and mod 3. Base-4 digits all weigh 1
-  // mod 3, so their sum gives the mod 3 residue. The two residues are joined
-  // by a table, so no multiplier is inferred.
+  // Stripe index mod 12, from mod 4 and mod 3. Nibbles all weigh 1 mod 3
+  // (16 = 1 mod 3), so the mod 3 residue is a tree of nibble residues. Each
+  // step is a table, because a digit sum and a modulo would be mapped to
+  // carry chains and a divider.
+  function automatic logic [1:0] nibble_residue(input logic [3:0] nibble);
+    case (nibble)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
+      default:                              return 2'd2;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] residue_sum(input logic [1:0] left, input logic [1:0] right);
+    case ({left, right})
+      4'b00_00, 4'b01_10, 4'b10_01: return 2'd0;
+      4'b00_01, 4'b01_00, 4'b10_10: return 2'd1;
+      default:                      return 2'd2;
+    endcase
+  endfunction
+
   function automatic logic [3:0] stripe_rotation(input logic [19:0] stripe);
-    logic [4:0] digit_sum;
     logic [1:0] mod3;
-    digit_sum = '0;
-    for (int i = 0; i < 10; i++)
-      digit_sum = digit_sum + {3'b000, stripe[2*i +: 2]};
-    mod3 = 2'(digit_sum % 5'd3);
+    mod3 = residue_sum(residue_sum(residue_sum(nibble_residue(stripe[3:0]), nibble_residue(stripe[7:4])),
+                                   residue_sum(nibble_residue(stripe[11:8]), nibble_residue(stripe[15:12]))),
+                       nibble_residue(stripe[19:16]));
     case ({stripe[1:0], mod3})
       4'b00_00: return 4'd0;
       4'b01_01: return 4'd1;

@@ -103,8 +103,8 @@ module read_path
 
   // The free and error choices are registered. A slot taken or answered in
   // a cycle is left out of the next choice, so it is never chosen twice.
-  logic [SLOTS_IN_FLIGHT-1:0] free_next;
-  logic [SLOTS_IN_FLIGHT-1:0] error_next;
+  // Both choices are formed with and without the slot now named, and the
+  // handshakes only select one.
   logic                       free_found;
   logic [SLOTS_IN_FLIGHT-1:0] free_first;
   logic [3:0]                 free_slot;
@@ -112,18 +112,29 @@ module read_path
   logic [SLOTS_IN_FLIGHT-1:0] error_first;
   logic [3:0]                 error_slot;
   logic                       error_taken;
+  logic [SLOTS_IN_FLIGHT-1:0] free_now;
+  logic [SLOTS_IN_FLIGHT-1:0] error_now;
+  logic [SLOTS_IN_FLIGHT-1:0] free_rest;
+  logic [SLOTS_IN_FLIGHT-1:0] error_rest;
+  logic                       read_taken;
+  logic [SLOTS_IN_FLIGHT-1:0] allocated;
+  logic [31:0]                allocated_tag;
+  block_t                     allocated_block;
 
   always_comb
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-      free_next[s]  = state[s] == SLOT_FREE && !(lookup_valid && lookup_ready && free_first[s]);
-      error_next[s] = state[s] == SLOT_ERROR && !(error_taken && error_first[s]);
+      free_now[s]  = state[s] == SLOT_FREE && !allocated[s];
+      error_now[s] = state[s] == SLOT_ERROR;
     end
 
+  assign free_rest  = free_now & ~free_first;
+  assign error_rest = error_now & ~error_first;
+
   always_ff @(posedge clk) begin
-    free_found  <= !rst && |free_next;
-    free_first  <= rst ? '0 : lowest_slot(free_next);
-    error_found <= !rst && |error_next;
-    error_first <= rst ? '0 : lowest_slot(error_next);
+    free_found  <= !rst && (read_taken ? |free_rest : |free_now);
+    free_first  <= rst ? '0 : read_taken ? lowest_slot(free_rest) : lowest_slot(free_now);
+    error_found <= !rst && (error_taken ? |error_rest : |error_now);
+    error_first <= rst ? '0 : error_taken ? lowest_slot(error_rest) : lowest_slot(error_now);
   end
 
   assign free_slot  = slot_of(free_first);
@@ -133,47 +144,18 @@ module read_path
   assign lookup_block = read_block;
   assign lookup_id    = free_slot;
   assign read_ready   = lookup_ready && free_found && !rst;
+  assign read_taken   = lookup_valid && lookup_ready;
 
-  // Stripe index mod 12, the same table as stripe_rotation of raid_pkg. The
-  // mod 3 residue is formed as a tree of nibble residues (16 = 1 mod 3). Each
-  // step is written as a table, because arithmetic here would be mapped to
-  // carry chains rather than LUTs.
-  function automatic logic [1:0] nibble_residue(input logic [3:0] nibble);
-    case (nibble)
-      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
-      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
-      default:                              return 2'd2;
-    endcase
-  endfunction
-
-  function automatic logic [1:0] residue_sum(input logic [1:0] left, input logic [1:0] right);
-    case ({left, right})
-      4'b00_00, 4'b01_10, 4'b10_01: return 2'd0;
-      4'b00_01, 4'b01_00, 4'b10_10: return 2'd1;
-      default:                      return 2'd2;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] fast_rotation(input logic [19:0] stripe);
-    logic [1:0] mod3;
-    mod3 = residue_sum(residue_sum(residue_sum(nibble_residue(stripe[3:0]), nibble_residue(stripe[7:4])),
-                                   residue_sum(nibble_residue(stripe[11:8]), nibble_residue(stripe[15:12]))),
-                       nibble_residue(stripe[19:16]));
-    case ({stripe[1:0], mod3})
-      4'b00_00: return 4'd0;
-      4'b01_01: return 4'd1;
-      4'b10_10: return 4'd2;
-      4'b11_00: return 4'd3;
-      4'b00_01: return 4'd4;
-      4'b01_10: return 4'd5;
-      4'b10_00: return 4'd6;
-      4'b11_01: return 4'd7;
-      4'b00_10: return 4'd8;
-      4'b01_00: return 4'd9;
-      4'b10_01: return 4'd10;
-      default:  return 4'd11;
-    endcase
-  endfunction
+  // Slot capture register
+  // A slot takes its read one cycle after the lookup handshake, so the wide
+  // captures hang on a register and not on lookup_ready, which comes late
+  // from the commit engine. The slot is left out of the free choice in that
+  // cycle.
+  always_ff @(posedge clk) begin
+    allocated       <= (rst || !read_taken) ? '0 : free_first;
+    allocated_tag   <= read_tag;
+    allocated_block <= read_block;
+  end
 
   // An answer passes three register stages before it reaches its slot: the
   // entry, its rotation and its member.
@@ -201,7 +183,7 @@ module read_path
     rotated_valid  <= !rst && answer_valid;
     rotated_id     <= answer_id;
     rotated_entry  <= answer_entry;
-    rotation       <= fast_rotation(answer_entry.stripe);
+    rotation       <= stripe_rotation(answer_entry.stripe);
 
     located_valid  <= !rst && rotated_valid;
     located_id     <= rotated_id;
@@ -261,11 +243,11 @@ module read_path
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) older[s] <= '0;
-    end else if (lookup_valid && lookup_ready) begin
+    end else if (|allocated) begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-        if (free_first[s]) older[s] <= '0;
+        if (allocated[s]) older[s] <= '0;
         for (int t = 0; t < SLOTS_IN_FLIGHT; t++)
-          if (free_first[t]) older[s][t] <= state[s] != SLOT_FREE;
+          if (allocated[t]) older[s][t] <= state[s] != SLOT_FREE;
       end
     end
   end
@@ -274,6 +256,14 @@ module read_path
   // a short AND-OR
   assign member_cmd_valid = issue_members & {MEMBERS{issue_valid && !rst}};
   assign issue_accept     = issue_valid && |(issue_members & member_cmd_ready);
+
+  // A slot moves to SLOT_MEMBER one cycle after its command is taken, so the
+  // slot states do not hang on the members' cmd_ready. Its member is busy
+  // from the issue on, so the slot cannot be chosen again, and a done in
+  // that cycle takes priority.
+  logic [SLOTS_IN_FLIGHT-1:0] issued_slots;
+
+  always_ff @(posedge clk) issued_slots <= (rst || !issue_accept) ? '0 : issue_slots;
 
   assign member_cmd.op     = MEMBER_READ;
   assign member_cmd.sector = sector[issue_slot];
@@ -386,9 +376,9 @@ module read_path
 
   always_comb
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-      allocate_hit[s] = lookup_valid && lookup_ready && free_first[s];
+      allocate_hit[s] = allocated[s];
       locate_hit[s]   = located_valid && located_id == 4'(s);
-      issue_hit[s]    = issue_accept && issue_slots[s];
+      issue_hit[s]    = issued_slots[s];
       finish_hit[s]   = send_finish && send_slot == 4'(s);
       error_hit[s]    = error_taken && error_first[s];
 
@@ -420,8 +410,8 @@ module read_path
     end else begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
         if (allocate_hit[s]) begin
-          tag[s]   <= read_tag;
-          block[s] <= read_block;
+          tag[s]   <= allocated_tag;
+          block[s] <= allocated_block;
         end
         if (locate_hit[s]) begin
           mapped[s] <= located_mapped;

@@ -154,52 +154,11 @@ module write_scheduler
   logic [3:0]  drain_rotation[ACCUMULATORS];
   logic [7:0]  drain_done_pages[ACCUMULATORS];
 
-  // Stripe index mod 12, the same table as stripe_rotation of raid_pkg. The
-  // mod 3 residue is formed as a tree of nibble residues (16 = 1 mod 3). Each
-  // step is written as a table, because arithmetic here would be mapped to
-  // carry chains rather than LUTs.
-  function automatic logic [1:0] nibble_residue(input logic [3:0] nibble);
-    case (nibble)
-      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: return 2'd0;
-      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       return 2'd1;
-      default:                              return 2'd2;
-    endcase
-  endfunction
-
-  function automatic logic [1:0] residue_sum(input logic [1:0] left, input logic [1:0] right);
-    case ({left, right})
-      4'b00_00, 4'b01_10, 4'b10_01: return 2'd0;
-      4'b00_01, 4'b01_00, 4'b10_10: return 2'd1;
-      default:                      return 2'd2;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] fast_rotation(input logic [19:0] stripe);
-    logic [1:0] mod3;
-    mod3 = residue_sum(residue_sum(residue_sum(nibble_residue(stripe[3:0]), nibble_residue(stripe[7:4])),
-                                   residue_sum(nibble_residue(stripe[11:8]), nibble_residue(stripe[15:12]))),
-                       nibble_residue(stripe[19:16]));
-    case ({stripe[1:0], mod3})
-      4'b00_00: return 4'd0;
-      4'b01_01: return 4'd1;
-      4'b10_10: return 4'd2;
-      4'b11_00: return 4'd3;
-      4'b00_01: return 4'd4;
-      4'b01_10: return 4'd5;
-      4'b10_00: return 4'd6;
-      4'b11_01: return 4'd7;
-      4'b00_10: return 4'd8;
-      4'b01_00: return 4'd9;
-      4'b10_01: return 4'd10;
-      default:  return 4'd11;
-    endcase
-  endfunction
-
   logic [3:0]  rotation_now [ACCUMULATORS];
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++)
-      rotation_now[a] = fast_rotation(stripe_index[a]);
+      rotation_now[a] = stripe_rotation(stripe_index[a]);
 
   // --------------------------------------------------------------------------
   // Member tables
@@ -252,6 +211,16 @@ module write_scheduler
 
   assign available = member_wbuf_empty & ~claimed;
 
+  // Host acceptance is taken a cycle late, because stripe_host comes from a
+  // wide comparison in the commit engine. A job is taken three idle cycles
+  // after the previous result, and the commit engine changes stripe_host for
+  // the placer's own placements only together with that result. Only a flush
+  // pad, the reserve or a power fail are seen a cycle later, and each of
+  // those can already meet a placement in flight.
+  logic [ACCUMULATORS-1:0] host_allowed;
+
+  always_ff @(posedge clk) host_allowed <= rst ? '0 : stripe_host;
+
   // --------------------------------------------------------------------------
   // Job choice, stage 1: candidate vectors
   // --------------------------------------------------------------------------
@@ -289,7 +258,7 @@ module write_scheduler
         absent_candidate[a][k] <= open_settled[a] && !chunk_present[a][k] && page_room[a][k];
         pad_candidate[a][k]    <= open_settled[a] && stripe_pad[a] && chunk_present[a][k] &&
                                   available[chunk_member[a][k]] && page_room[a][k];
-        host_candidate[a][k]   <= open_settled[a] && stripe_host[a] && !stripe_pad[a] && chunk_present[a][k] &&
+        host_candidate[a][k]   <= open_settled[a] && host_allowed[a] && !stripe_pad[a] && chunk_present[a][k] &&
                                   available[chunk_member[a][k]] && page_room[a][k];
       end
     end
@@ -806,7 +775,7 @@ module write_scheduler
         STEP_IDLE: begin
           if (idle_count != 2'd3) idle_count <= idle_count + 2'd1;
           if (job_found && idle_count == 2'd3 &&
-              (job_kind != ENTRY_HOST || (stripe_host[job_accumulator] && host_pending))) begin
+              (job_kind != ENTRY_HOST || (host_allowed[job_accumulator] && host_pending))) begin
             idle_count <= '0;
             current_transfer    <= job_transfer;
             current_kind        <= job_kind;
