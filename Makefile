@@ -42,7 +42,7 @@ top-test:
 docs:
 	python3 tools/port_table.py --check
 	python3 tools/check_docs.py doc/specification.rst doc/interface.rst \
-	  doc/pinout.rst doc/design_review.rst
+	  doc/pinout.rst doc/floorplan.rst doc/design_review.rst
 
 # ----------------------------------------------------------------------------
 # Synthesis and packing

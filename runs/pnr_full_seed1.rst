@@ -8,9 +8,8 @@ First full-size place and route
 The whole design was synthesized at commit fc61777 (``make synth``, 8 min
 34 s) and placed and routed with ``SEED=1 flow/pnr.sh build/pnr/seed1`` and
 ``SEED=2 flow/pnr.sh build/pnr/seed2`` side by side, with the LPF clock
-constraints and no allow-fail or allow-unconstrained option. The placement
-density of seed 1 is in ``placement_seed1.png`` (drawn by
-``tools/placement_png.py`` from nextpnr's placed SVG).
+constraints and no allow-fail or allow-unconstrained option. The routed run
+that followed is recorded in ``pnr_routed.rst``.
 
 Utilization
 -----------

@@ -1,0 +1,63 @@
+.. ============================================================================
+.. floorplan.rst
+.. Floorplan of the stripe redirector
+.. ============================================================================
+
+##########
+Floorplan
+##########
+
+1. Design
+=========
+
+The LFE5U-85F has four rows of 52 block RAMs, at tile rows 22, 46, 70 and 82
+(nextpnr coordinates, row 0 at the edge that holds members 0 to 8). Each
+member controller has two 512 x 72 page buffers of two block RAMs each, and
+their 72-bit ports carry every block to and from the member's bus logic.
+The floorplan holds the four block RAMs of each member in a rectangle at the
+edge that holds its pins, and leaves every logic cell to the placer, which
+pulls the member's logic in beside its buffers and pins.
+
+The core, the accumulators, the link and the SDRAM unit are not constrained.
+The placer puts the core and the accumulators in the middle rows, the link
+towards its pins on the left edge and the SDRAM unit towards the right edge.
+
+2. Regions
+==========
+
+The regions below are given in inclusive tile coordinates and are applied by
+``flow/floorplan.py`` before placement. Members 0 to 9 take the row of block
+RAMs nearest the bottom edge, members 10 and 12 take the right end of the
+second row, and member 11 takes the right end of the top row.
+
+======  ==========  ==========  ===================  =========================
+Member  Columns     Rows        Block RAM sites      Pins
+======  ==========  ==========  ===================  =========================
+0       2 to 14     1 to 30     row 22, 4 to 13      bottom edge, columns 4-15
+1       15 to 27    1 to 30     row 22, 15 to 26     bottom edge, columns 15-27
+2       28 to 39    1 to 30     row 22, 28 to 37     bottom edge, columns 29-40
+3       40 to 51    1 to 30     row 22, 40 to 51     bottom edge, columns 40-51
+4       52 to 66    1 to 30     row 22, 53 to 64     bottom edge, columns 54-65
+5       67 to 81    1 to 30     row 22, 69 to 80     bottom edge, columns 71-83
+6       82 to 93    1 to 30     row 22, 82 to 93     bottom edge, columns 83-94
+7       94 to 104   1 to 30     row 22, 96 to 102    bottom edge, columns 96-107
+8       105 to 113  1 to 30     row 22, 105 to 111   bottom edge, columns 107-119
+9       114 to 125  1 to 22     row 22, 114 to 120   right edge, rows 11-20
+10      103 to 113  31 to 48    row 46, 105 to 111   right edge, rows 20-26
+11      92 to 110   76 to 94    row 82, 93 to 109    top edge, columns 96-107
+12      114 to 125  25 to 48    row 46, 114 to 120   right edge, rows 29-35
+======  ==========  ==========  ===================  =========================
+
+3. Reasons
+==========
+
+Without the floorplan the placer spread every member's block RAMs along the
+whole row. Each member's buffer ports then crossed the die, and the bottom
+rows could not be routed: router1 had not converged after more than an hour
+and router2 stalled with about 500 to 2,000 overused wires. With the
+floorplan the whole design routes in about 20 minutes on one seed. The
+figures are given in the place-and-route run records.
+
+Holding the member logic in the same rectangles was tried and dropped. The
+static placer's legalisation did not finish in ten minutes on two seeds, and
+the heap placer failed to place a member cell, so the logic is left free.
