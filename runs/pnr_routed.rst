@@ -10,7 +10,7 @@ The whole design was synthesized from commit 6150cd0 (``make synth``, 7 min
 pnr`` (``flow/pnr.sh`` with the member floorplan of ``flow/floorplan.py``,
 the static placer and router2), in a clean checkout of that commit. Every
 clock is constrained through the LPF, and no allow-fail or
-allow-unconstrained option was given. Seeds 2, 3 and 4 routed and packed.
+allow-unconstrained option was given. All four seeds routed and packed.
 The placement density of seed 2 is in ``placement.png`` (drawn by
 ``tools/placement_png.py`` from nextpnr's placed SVG).
 
@@ -47,21 +47,22 @@ Timing after routing
 The routed maximum frequencies are given below against each clock's target.
 No clock of the design's own logic meets its target on any seed.
 
-=============  =========  ==========  ==========  ==========
-Clock          Target     Seed 2      Seed 3      Seed 4
-=============  =========  ==========  ==========  ==========
-clk_core       93.75 MHz  55.91 MHz   51.82 MHz   54.11 MHz
-clk_mem        100 MHz    96.93 MHz   83.93 MHz   88.94 MHz
-clk_sdram      125 MHz    116.14 MHz  112.75 MHz  120.66 MHz
-clk_rx         150 MHz    100.40 MHz  93.07 MHz   96.54 MHz
-clk_tx         150 MHz    90.51 MHz   79.48 MHz   83.61 MHz
-ref_clk        25 MHz     291.63 MHz  285.39 MHz  263.30 MHz
-bc_sck         25 MHz     110.18 MHz  121.80 MHz  100.44 MHz
-=============  =========  ==========  ==========  ==========
+=============  =========  ==========  ==========  ==========  ==========
+Clock          Target     Seed 1      Seed 2      Seed 3      Seed 4
+=============  =========  ==========  ==========  ==========  ==========
+clk_core       93.75 MHz  55.05 MHz   55.91 MHz   51.82 MHz   54.11 MHz
+clk_mem        100 MHz    96.17 MHz   96.93 MHz   83.93 MHz   88.94 MHz
+clk_sdram      125 MHz    104.30 MHz  116.14 MHz  112.75 MHz  120.66 MHz
+clk_rx         150 MHz    85.65 MHz   100.40 MHz  93.07 MHz   96.54 MHz
+clk_tx         150 MHz    87.76 MHz   90.51 MHz   79.48 MHz   83.61 MHz
+ref_clk        25 MHz     320.31 MHz  291.63 MHz  285.39 MHz  263.30 MHz
+bc_sck         25 MHz     144.05 MHz  110.18 MHz  121.80 MHz  100.44 MHz
+=============  =========  ==========  ==========  ==========  ==========
 
-Placement took 232 s to 356 s and router2 461 s to 485 s per seed, and each
-seed finished in 20 to 22 minutes of wall-clock time with four seeds running
-together. Seed 1 was still routing when this record was written (see below).
+Placement took 232 s to 382 s and router2 461 s to 509 s per seed, and each
+seed finished in 20 to 23 minutes of wall-clock time with four seeds running
+together. On seed 1 router2 stopped with one to four overused wires and
+router1 finished the route.
 
 nextpnr-ecp5 0.11.1 has no hold analysis for this device, so hold was not
 reported.
@@ -104,7 +105,7 @@ about 8,000 overused wires after 17 iterations.
 
 =============  ======================  ======================  ====================
 Clock          7a9c1d0, placement      7a9c1d0, routed,        6150cd0, routed,
-               estimate, no floorplan  floorplan, seed 1       best of seeds 2-4
+               estimate, no floorplan  floorplan, seed 1       best of seeds 1-4
 =============  ======================  ======================  ====================
 clk_core       44.26 MHz               44.41 MHz               55.91 MHz
 clk_mem        57.46 MHz               90.36 MHz               96.93 MHz
@@ -121,6 +122,5 @@ appears among the worst paths.
 Not run or not met
 ------------------
 
-Hold is not reported by this nextpnr. Seed 1 of commit 6150cd0 had not
-finished routing. The link, member and further core retiming done after
-6150cd0 is not in this run.
+Hold is not reported by this nextpnr. The link, member and further core
+retiming done after 6150cd0 is not in this run.
