@@ -318,9 +318,8 @@ its test is named so the case stays covered.
        not cover Y, the flush ends at C's seal, and FLUSH_DONE comes one
        flush period late.
      - Minor
-     - Open. The carrier's seal must not end the flush. The step-2 test ends
-       it once no stripe is sealed and no retired data stripe is
-       unacknowledged.
+     - The carrier's seal no longer ends the flush. The step-2 test ends it
+       once no stripe is sealed and no retired data stripe is unacknowledged.
      - Top-level flush behind a slow member (planned).
    * - R32
      - An owed write waits for a handle or a stripe while a slow member holds
@@ -350,17 +349,20 @@ its test is named so the case stays covered.
        the next host write stalls at the head of the in-order queue, so
        reads, register accesses and flushes over the link wait behind it.
      - Major
-     - Open. Host writes after the fault must be refused like writes after
-       power fail, so the link keeps answering.
-     - Top-level reset_sdram with writes, a register read and a flush after
+     - Host writes after the fault are refused like writes after power fail.
+       The placer releases their payload without placing them, so reads and
+       register accesses behind them are answered. A flush after the fault
+       is still never answered (known weakness).
+     - Top-level power_fail for the refusal path (run in make test, passes).
+       Top-level reset_sdram with writes, a register read and a flush after
        the reset (planned).
    * - R36
      - A retirement step taken before the fault is answered after it, so a
        stripe retires and the completed tag moves after the fault.
      - Minor
-     - Open. The last retirement step and the completed-tag scan must be
-       gated by the fault. No requirement breaks, because the stripe is
-       durable and its summary records the horizon.
+     - The last retirement step and the completed-tag scan are gated by the
+       fault and by power fail, with an RTL assertion that nothing seals,
+       retires or completes afterwards.
      - Top-level reset_sdram with the reset timed on a retirement (planned).
    * - R37
      - Seals and a carrier after the fault seal with the frozen horizon and
@@ -375,9 +377,12 @@ its test is named so the case stays covered.
        returns 4 KiB of zeros without RD_ERR, and later lookups read the
        untrusted table.
      - Major
-     - Open. Every read after the fault must be answered with RD_ERR.
-     - Top-level reset_sdram, reads in flight at the reset (fails at commit
-       711bd99, see the known issues).
+     - A lookup answered after the fault or with an error carries an error
+       flag, and the read is answered with RD_ERR. Lookups after the fault
+       are not sent to the SDRAM.
+     - Top-level reset_sdram (run in make test). Its reads after the fault
+       are answered with RD_ERR. The case still fails later, at read-back
+       after the restart, because the start-up rebuild is not built.
 
 Findings of the project's own work
 ==================================

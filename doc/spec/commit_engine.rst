@@ -147,7 +147,8 @@ Relocation     Table read through port 0. The move is dropped unless the
 Pad, empty     The entry is written as a pad, never live.
 =============  =============================================================
 
-A dropped relocation answers with result_placed low and the slot stays free.
+A dropped relocation, and any placement refused after power fail or a
+fault, answers with result_placed low and the slot stays free.
 The latencies from the cycle in which place_ready and place_valid are both
 high to the cycle of result_valid are given below for a lookup that ends at
 its first probe. Each further probe adds three cycles. The figures were
@@ -257,8 +258,12 @@ Whether a retired data stripe is unacknowledged is kept as a flag at
 retirement (the newest retired data sequence number against A, compared
 serially on 16 bits), not read from the handle table, because an
 acknowledged handle stays in the table for a few cycles until its release.
-The carrier's seal ends the flush only when no padded data stripe still
-holds blocks.
+
+The carrier's seal does not end the flush. A stripe that sealed before the
+carrier can still retire after the carrier's seal, and the carrier's horizon
+then does not cover it. Step 2 is therefore taken again once the carrier has
+retired. It ends the flush when the flag is clear, and otherwise seals the
+next carrier at once rather than one flush period later.
 
 Host writes taken before step 1 but not yet placed are counted at step 1.
 Each of them pads the stripe it lands in and leaves step 2 pending again.
@@ -373,17 +378,36 @@ stripe with stripe_pad set and the placer fills it with pads.
 Power fail and faults
 ---------------------
 
-The power-fail input is latched until reset. From the next cycle no
-placement is taken, so no stripe seals, no retirement step starts and the
-completed tag stays where it was. Lookups continue.
+The power-fail input is latched until reset. From the cycle in which it is
+first seen, no placement is taken and a placement still in progress is
+answered with result_placed low, so no stripe seals. A retirement in
+progress finishes the table request in flight but never retires its stripe,
+no further retirement step starts and the completed tag stays where it was.
+Lookups continue.
+
+The engine raises writes_refused at the same time. The placer then hands
+back every host write that it holds or takes afterwards, without a transfer
+on the write bus: it pulses rbuf_start and, eight cycles later, rbuf_done for
+the write's payload slot. The pulses are kept apart because they cross to
+the link as separate toggles and the start must be seen first. The write
+credit returns, nothing reaches a member or an accumulator, and the write is
+never completed. Reads, register accesses and flushes queued behind host
+writes therefore keep moving.
 
 The table is not trusted after an SDRAM fault. A fall of table_up after it
-was first seen, or any response with resp_error, sets a fault that stops
-retirement, completion and grants from the free ring and raises
-internal_error until reset. Placement goes on into the stripes already open,
-so the link keeps taking commands, but nothing placed after the fault
-retires or completes. A dropped lookup answers with an unmapped entry. Host
-writes can then stop for lack of a stripe without space-low being raised.
+was first seen, or any response with resp_error, sets a fault that raises
+internal_error until reset. From the next cycle the fault stops placement,
+retirement and completion as power fail does, and host writes are refused in
+the same way. No stripe is granted from the ring and none is freed. Stripes
+sealed before the fault keep their frozen horizon and never retire.
+
+Every read after the fault is answered with lookup_error and an unmapped
+entry, and is not registered as a read in flight. A lookup answered by the
+table after the fault, or with resp_error, is turned into such an answer.
+Later lookups are not sent to the table. Each is answered in the cycle after
+it is taken, which is held off until every lookup sent before the fault has
+returned, so the two kinds of answer never meet. The read path answers
+lookup_error with RD_ERR, status 0x0000_0400.
 
 Status and events
 -----------------

@@ -45,13 +45,22 @@ place_source          in     32      table_entry_t of a relocation's source
 place_accumulator     in     2       Open stripe, by its accumulator
 place_slot            in     6       Slot 0 to 38
 result_valid          out    1       Answer to the oldest proposal
-result_placed         out    1       Zero when a relocation was dropped (the slot stays free)
+result_placed         out    1       Zero when a relocation was dropped or the placement was
+                                     refused (the slot stays free)
 result_seal           out    1       The placement filled the stripe, and the seal step ran
+writes_refused        out    1       Power fail or SDRAM fault: host writes are handed back
 ====================  =====  ======  =====================================================
 
 The placer sends a block's page onto the write bus only after result_placed.
 After result_seal it reads the frozen summary through the summary port and
 places it in slot 39.
+
+While writes_refused is high the placer proposes no placement and withdraws
+a proposal that place_ready has not taken. It hands back the host write it
+holds, and every one it takes afterwards, by pulsing rbuf_start and then
+rbuf_done for the write's payload slot with no transfer, so the write credit
+returns and the write is never completed. A host write answered with
+result_placed low is handed back in the same way.
 
 Summary port
 ------------
@@ -150,6 +159,7 @@ lookup_id             in     4       Read slot, echoed back
 lookup_done           out    1       Answer, in order
 lookup_entry          out    32      table_entry_t, registered as in flight when mapped
 lookup_done_id        out    4
+lookup_error          out    1       With lookup_done: the table is not trusted, answer RD_ERR
 read_release          in     1       The page of read slot release_id left the member buffer
 release_id            in     4
 ====================  =====  ======  =====================================================
@@ -169,7 +179,8 @@ flush_request         in     1       Host flush, pad and seal as the flush timer
 flush_done            out    1       Pulse when the tag at the flush request is complete
 accepted_tag          in     32      Tag of the newest write taken from the link
 accepted_valid        in     1
-power_fail            in     1       Latched input, stops seal, retirement and completion
+power_fail            in     1       Latched input, stops placement, seal, retirement and
+                                     completion
 host_stall            out    1       No open stripe accepts host blocks
 horizon               out    48      Commit horizon
 acknowledged          out    48      Acknowledged horizon A

@@ -14,6 +14,15 @@ reported, so a partial stripe can never commit and no write is reported
 complete that a restart could lose. Member commands in flight continue until
 the supply falls. The latch clears only with a core reset.
 
+Host writes are refused from then on. A write that has not been placed is
+taken off the command queue, its payload is released from the receive buffer
+without reaching a member or an accumulator, its credit is returned, and it
+is never reported complete. Reads, register accesses and flushes behind it
+keep moving, and reads are answered from the table as before. A FLUSH taken
+after power fail is never answered, because the completed tag no longer
+moves, so a second FLUSH waits in the command queue and holds the commands
+behind it.
+
 Lost link clock
 ---------------
 
@@ -21,6 +30,17 @@ A lost forwarded clock resets the rx domain alone. The core keeps placing
 what it already holds, sealing and committing. Writes that were cut short are
 dropped by their CRC or length, so they never reach the write bus. The link
 retrains and replays without a core reset.
+
+SDRAM fault
+-----------
+
+An SDRAM reset, or a table request answered with an error, leaves the table
+untrusted until a core reset runs start-up. The internal-error status bit and
+event are raised. Placement, seal, retirement, completion and the free ring
+stop as after power fail, and host writes are refused in the same way, so
+the link keeps answering. Every read is answered with RD_ERR, status
+0x0000_0400, including a read whose table lookup was in flight when the
+fault arrived.
 
 Member failure
 --------------

@@ -31,6 +31,7 @@ module commit_engine
   output logic                             result_valid,
   output logic                             result_placed,
   output logic                             result_seal,
+  output logic                             writes_refused,
 
   // Summary port
   input  logic                             summary_read,
@@ -65,6 +66,7 @@ module commit_engine
   output logic                             lookup_done,
   output logic [31:0]                      lookup_entry,
   output logic [3:0]                       lookup_done_id,
+  output logic                             lookup_error,
   input  logic                             read_release,
   input  logic [3:0]                       release_id,
 
@@ -178,6 +180,8 @@ module commit_engine
   main_state_t                     main_state;
   logic                            power_failed;
   logic                            fault;
+  logic                            fault_event;
+  logic                            stopped;
   logic                            table_seen;
 
   // Stripes in flight, by handle
@@ -335,6 +339,11 @@ module commit_engine
   // ==========================================================================
   // Derived conditions
   // ==========================================================================
+  // An SDRAM reset or a dropped request leaves the table untrusted
+  assign fault_event = (table_seen && !table_up) || |(sdram_resp_valid & sdram_resp_error) ||
+                       allocator_fault || format_fault;
+  assign stopped     = power_failed || power_fail || fault;
+
   logic [HANDLES-1:0] handle_is_free;
   logic [HANDLES-1:0] handle_is_open;
   logic               free_any;
@@ -535,16 +544,17 @@ module commit_engine
   assign open_carrier     = decide_carrier;
   assign open_accumulator = decide_accumulator;
 
-  // Placement goes on after an SDRAM fault, into the stripes already open,
-  // so the link keeps taking commands. Nothing placed then can retire or
-  // complete, and no stripe is granted from the untrusted ring.
+  // No placement is taken after power fail or an SDRAM fault. The placer
+  // then hands every host write back to the link unplaced, so the reads,
+  // register accesses and flushes queued behind it keep moving.
   logic accepting;
 
   always_ff @(posedge clk)
     if (rst) accepting <= 1'b0;
-    else     accepting <= phase != PHASE_FORMAT && !power_failed && !power_fail;
+    else     accepting <= phase != PHASE_FORMAT && !power_failed && !power_fail && !fault;
 
-  assign place_ready = main_state == MAIN_IDLE && index_ready && accepting;
+  assign place_ready    = main_state == MAIN_IDLE && index_ready && accepting;
+  assign writes_refused = stopped;
 
   // ==========================================================================
   // Placement context
@@ -608,7 +618,7 @@ module commit_engine
       entry_write_address = {index_handle, index_slot};
       entry_write_data    = {1'b0, index_relocation ? ENTRY_RELOCATION : ENTRY_HOST, 4'b0000,
                              pending_block};
-    end else if (main_state == MAIN_ENTRY) begin
+    end else if (main_state == MAIN_ENTRY && !stopped) begin
       entry_write  = 1'b1;
       source_write = pending_kind == ENTRY_RELOCATION && pending_live;
     end
@@ -832,11 +842,8 @@ module commit_engine
     end else begin
       if (power_fail) power_failed <= 1'b1;
 
-      // an SDRAM reset or a dropped request leaves the table untrusted
       if (table_up) table_seen <= 1'b1;
-      if ((table_seen && !table_up) || |(sdram_resp_valid & sdram_resp_error) ||
-          allocator_fault || format_fault)
-        fault <= 1'b1;
+      if (fault_event) fault <= 1'b1;
 
       if (table_valid && sdram_req_ready[0]) table_valid <= 1'b0;
 
@@ -1016,51 +1023,56 @@ module commit_engine
           logic blocks_next;
           blocks_next = pending_blocks || pending_live;
 
-          accumulator_placed[pending_accumulator] <= accumulator_placed[pending_accumulator] + 6'd1;
-          if (pending_live) begin
-            handle_blocks[pending_handle]           <= 1'b1;
-            accumulator_filled[pending_accumulator] <= 1'b1;
-            if (!pending_blocks) accumulator_host[pending_accumulator] <= host_now;
-          end
-          if (pending_kind == ENTRY_HOST) unplaced <= unplaced + 17'(accepted_valid) - 17'd1;
+          // A placement still in progress when power fail or the fault
+          // arrives is answered unplaced, so nothing seals after either.
+          if (stopped) begin
+            result_valid <= 1'b1;
+            main_state   <= MAIN_IDLE;
+          end else begin
+            accumulator_placed[pending_accumulator] <= accumulator_placed[pending_accumulator] + 6'd1;
+            if (pending_live) begin
+              handle_blocks[pending_handle]           <= 1'b1;
+              accumulator_filled[pending_accumulator] <= 1'b1;
+              if (!pending_blocks) accumulator_host[pending_accumulator] <= host_now;
+            end
+            if (pending_kind == ENTRY_HOST) unplaced <= unplaced + 17'(accepted_valid) - 17'd1;
 
-          // A write taken before the flush but still unplaced at step 1 pads
-          // its stripe as it lands and raises step 2 again. Step 2 is not
-          // held for it, because a write waiting for space may need the
-          // carrier's acknowledgement to free a stripe.
-          if (pending_kind == ENTRY_HOST && flush_owed != '0) begin
-            flush_owed                           <= flush_owed - 17'd1;
-            accumulator_pad[pending_accumulator] <= 1'b1;
-            flush_pending                        <= 1'b1;
-          end
+            // A write taken before the flush but still unplaced at step 1 pads
+            // its stripe as it lands and raises step 2 again. Step 2 is not
+            // held for it, because a write waiting for space may need the
+            // carrier's acknowledgement to free a stripe.
+            if (pending_kind == ENTRY_HOST && flush_owed != '0) begin
+              flush_owed                           <= flush_owed - 17'd1;
+              accumulator_pad[pending_accumulator] <= 1'b1;
+              flush_pending                        <= 1'b1;
+            end
 
-          result_valid  <= 1'b1;
-          result_placed <= 1'b1;
-          main_state    <= MAIN_IDLE;
+            result_valid  <= 1'b1;
+            result_placed <= 1'b1;
+            main_state    <= MAIN_IDLE;
 
-          if (pending_seal) begin
-            result_seal                         <= 1'b1;
-            sealing                             <= 1'b1;
-            handle_state[pending_handle]        <= HANDLE_SEALED;
-            handle_seq[pending_handle]          <= next_seq;
-            handle_horizon[pending_handle]      <= horizon;
-            handle_kind[pending_handle]         <= blocks_next ? STRIPE_DATA :
-                                                   (phase == PHASE_CARRIER_WAIT) ? STRIPE_STARTUP :
-                                                                                   STRIPE_CARRIER;
-            handle_mask[pending_handle]         <= accumulator_mask[pending_accumulator] &
-                                                   member_present[12:0];
-            next_seq                            <= next_seq + 48'd1;
-            order[seal_pointer[3:0]]            <= pending_handle;
-            seal_pointer                        <= seal_pointer + 5'd1;
-            accumulator_open[pending_accumulator]      <= 1'b0;
-            accumulator_pad[pending_accumulator]       <= 1'b0;
-            accumulator_swap_wait[pending_accumulator] <= 1'b1;
-            accumulator_summary[pending_accumulator]   <= pending_handle;
-            // a stripe padded while the carrier filled still needs a carrier of its own
-            if (carrier_busy && carrier_accumulator == pending_accumulator) begin
-              carrier_busy <= 1'b0;
-              if (!blocks_next && running && !(|(accumulator_pad & accumulator_blocks)))
-                flush_pending <= 1'b0;
+            if (pending_seal) begin
+              result_seal                         <= 1'b1;
+              sealing                             <= 1'b1;
+              handle_state[pending_handle]        <= HANDLE_SEALED;
+              handle_seq[pending_handle]          <= next_seq;
+              handle_horizon[pending_handle]      <= horizon;
+              handle_kind[pending_handle]         <= blocks_next ? STRIPE_DATA :
+                                                     (phase == PHASE_CARRIER_WAIT) ? STRIPE_STARTUP :
+                                                                                     STRIPE_CARRIER;
+              handle_mask[pending_handle]         <= accumulator_mask[pending_accumulator] &
+                                                     member_present[12:0];
+              next_seq                            <= next_seq + 48'd1;
+              order[seal_pointer[3:0]]            <= pending_handle;
+              seal_pointer                        <= seal_pointer + 5'd1;
+              accumulator_open[pending_accumulator]      <= 1'b0;
+              accumulator_pad[pending_accumulator]       <= 1'b0;
+              accumulator_swap_wait[pending_accumulator] <= 1'b1;
+              accumulator_summary[pending_accumulator]   <= pending_handle;
+              // The carrier's seal leaves the flush pending. A stripe sealed
+              // before it can retire after this seal, outside its horizon, so
+              // only the step 2 test after the carrier retires ends the flush.
+              if (carrier_busy && carrier_accumulator == pending_accumulator) carrier_busy <= 1'b0;
             end
           end
         end
@@ -1184,10 +1196,11 @@ module commit_engine
           end
         end
 
-        // record written: the stripe has retired
+        // Record written: the stripe has retired. A step already in flight
+        // when power fail or the fault arrives ends here without retiring.
         MAIN_RETIRE_RECORD_HIGH:
           if (table_response) begin
-            if (table_error) begin
+            if (table_error || stopped) begin
               main_state <= MAIN_IDLE;
             end else begin
               handle_state[retire_handle] <= HANDLE_RETIRED;
@@ -1237,7 +1250,7 @@ module commit_engine
       stripe_mask[a]   = accumulator_mask[a];
       stripe_pad[a]    = accumulator_open[a] && accumulator_pad[a];
       // an empty stripe follows the free count until its first block
-      stripe_host[a]   = accumulator_open[a] && !accumulator_pad[a] && running && !power_failed &&
+      stripe_host[a]   = accumulator_open[a] && !accumulator_pad[a] && running && !stopped &&
                          (accumulator_filled[a] ? accumulator_host[a]
                                                                : host_now);
     end
@@ -1350,7 +1363,7 @@ module commit_engine
         scan_found     <= unplaced != '0;
         scan_age       <= 32'(unplaced) - 32'd1;
       end else if (scan_step == 5'(HANDLES + 3)) begin
-        if (!scan_dirty && !power_failed && scan_result != completed_tag &&
+        if (!scan_dirty && !stopped && scan_result != completed_tag &&
             !tag_older(scan_result, completed_tag)) begin
           completed_tag    <= scan_result;
           completed_change <= 1'b1;
@@ -1432,7 +1445,7 @@ module commit_engine
         read_match[r] <= read_held[r] && read_stripe[r] == queue_stripe;
       head_steady     <= queue_valid && !queue_pop;
       answered_before <= lookup_done;
-      free_candidate  <= running && head_steady && queue_valid && queue_acknowledged &&
+      free_candidate  <= running && !fault && head_steady && queue_valid && queue_acknowledged &&
                          read_match == '0 && !queue_pop;
     end
 
@@ -1440,10 +1453,17 @@ module commit_engine
                               !lookup_done && !answered_before;
   assign queue_pop          = free_valid && free_ready;
 
+  // After the fault the table is not read. A lookup is answered here with an
+  // error once every lookup sent to the table has returned, so the two kinds
+  // of answer never meet in one cycle.
   assign lookup_open        = running && !free_candidate;
-  assign lookup_ready       = lookup_open && sdram_req_ready[1];
+  assign lookup_ready       = lookup_open && (fault ? lookups_outstanding == '0 : sdram_req_ready[1]);
   assign lookup_response    = sdram_resp[1];
   assign lookup_answer      = table_entry_t'(lookup_response.data);
+
+  logic lookup_failed;
+
+  assign lookup_failed = sdram_resp_error[1] || fault || fault_event;
 
   always_ff @(posedge clk) begin
     lookup_done <= 1'b0;
@@ -1453,18 +1473,25 @@ module commit_engine
       read_stripe         <= '0;
       lookup_entry        <= '0;
       lookup_done_id      <= '0;
+      lookup_error        <= 1'b0;
     end else begin
-      lookups_outstanding <= lookups_outstanding + 5'(lookup_valid && lookup_ready)
+      lookups_outstanding <= lookups_outstanding + 5'(sdram_req_valid[1] && sdram_req_ready[1])
                                                  - 5'(sdram_resp_valid[1]);
       if (read_release) read_held[release_id] <= 1'b0;
       if (sdram_resp_valid[1]) begin
         lookup_done    <= 1'b1;
         lookup_done_id <= lookup_response.tag;
-        lookup_entry   <= sdram_resp_error[1] ? '0 : lookup_response.data;
-        if (!sdram_resp_error[1] && lookup_answer.mapped) begin
+        lookup_error   <= lookup_failed;
+        lookup_entry   <= lookup_failed ? '0 : lookup_response.data;
+        if (!lookup_failed && lookup_answer.mapped) begin
           read_held[lookup_response.tag]   <= 1'b1;
           read_stripe[lookup_response.tag] <= lookup_answer.stripe;
         end
+      end else if (lookup_valid && lookup_ready && fault) begin
+        lookup_done    <= 1'b1;
+        lookup_done_id <= lookup_id;
+        lookup_error   <= 1'b1;
+        lookup_entry   <= '0;
       end
     end
   end
@@ -1537,7 +1564,7 @@ module commit_engine
   // Ports 0 and 1
   assign sdram_req_valid[0] = table_valid;
   assign sdram_req[0]       = table_request;
-  assign sdram_req_valid[1] = lookup_valid && lookup_open;
+  assign sdram_req_valid[1] = lookup_valid && lookup_open && !fault;
 
   sdram_request_t lookup_request;
 
@@ -1575,6 +1602,16 @@ module commit_engine
   // Assertions
   // ==========================================================================
 `ifndef SYNTHESIS
+  logic stopped_before;
+  seq_t next_seq_before;
+  seq_t horizon_before;
+
+  always_ff @(posedge clk) begin
+    stopped_before  <= !rst && (power_failed || fault);
+    next_seq_before <= next_seq;
+    horizon_before  <= horizon;
+  end
+
   always_ff @(posedge clk)
     if (!rst) begin
       assert (!(main_state == MAIN_RETIRE_TABLE && table_response && !table_error &&
@@ -1599,6 +1636,9 @@ module commit_engine
         else $error("valid count underflow");
       assert (!(main_state == MAIN_RETIRE_FIND && index_done && !index_found))
         else $error("retiring entry missing from the block index");
+      assert (!(stopped_before && (next_seq != next_seq_before || horizon != horizon_before ||
+                                   completed_change)))
+        else $error("seal, retirement or completion after power fail or the fault");
     end
 `endif
 

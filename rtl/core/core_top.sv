@@ -160,7 +160,7 @@ module core_top
   logic [31:0] place_tag, place_source;
   logic [1:0]  place_accumulator;
   logic [5:0]  place_slot;
-  logic        result_valid, result_placed, result_seal;
+  logic        result_valid, result_placed, result_seal, writes_refused;
   logic        summary_read;
   logic [1:0]  summary_accumulator;
   logic [5:0]  summary_slot;
@@ -175,7 +175,7 @@ module core_top
   logic [ACCUMULATORS-1:0][12:0] stripe_mask;
   logic        durable_valid, durable_error;
   logic [3:0]  durable_handle;
-  logic        lookup_valid, lookup_ready, lookup_done, read_release;
+  logic        lookup_valid, lookup_ready, lookup_done, lookup_error, read_release;
   block_t      lookup_block;
   logic [3:0]  lookup_id, lookup_done_id, release_id;
   logic [31:0] lookup_entry;
@@ -205,6 +205,7 @@ module core_top
     .result_valid        (result_valid),
     .result_placed       (result_placed),
     .result_seal         (result_seal),
+    .writes_refused      (writes_refused),
     .summary_read        (summary_read),
     .summary_accumulator (summary_accumulator),
     .summary_slot        (summary_slot),
@@ -231,6 +232,7 @@ module core_top
     .lookup_done         (lookup_done),
     .lookup_entry        (lookup_entry),
     .lookup_done_id      (lookup_done_id),
+    .lookup_error        (lookup_error),
     .read_release        (read_release),
     .release_id          (release_id),
     .completed_tag       (completed_tag),
@@ -294,6 +296,7 @@ module core_top
     .write_tag                 (write_tag),
     .write_block               (write_block),
     .write_slot                (write_slot),
+    .writes_refused            (writes_refused),
     .reloc_valid               (1'b0),
     .reloc_ready               (),
     .rbuf_read                 (rbuf_read),
@@ -450,6 +453,7 @@ module core_top
     .lookup_done       (lookup_done),
     .lookup_entry      (lookup_entry),
     .lookup_done_id    (lookup_done_id),
+    .lookup_error      (lookup_error),
     .read_release      (read_release),
     .release_id        (release_id),
     .member_cmd_valid  (reader_cmd_valid),

@@ -25,6 +25,7 @@ module read_path
   input  logic                      lookup_done,
   input  logic [31:0]               lookup_entry,
   input  logic [3:0]                lookup_done_id,
+  input  logic                      lookup_error,
   output logic                      read_release,
   output logic [3:0]                release_id,
 
@@ -71,6 +72,7 @@ module read_path
 
   localparam logic [31:0] STATUS_MEMBER_ERROR  = 32'h0000_0100;
   localparam logic [31:0] STATUS_MEMBER_ABSENT = 32'h0000_0200;
+  localparam logic [31:0] STATUS_TABLE_FAULT   = 32'h0000_0400;
 
   slot_state_t state  [SLOTS_IN_FLIGHT];
   logic [31:0] tag    [SLOTS_IN_FLIGHT];
@@ -161,6 +163,7 @@ module read_path
   // entry, its rotation and its member.
   logic        answer_valid;
   logic [3:0]  answer_id;
+  logic        answer_error;
   // The entry's zero field is not looked at
   /* verilator lint_off UNUSEDSIGNAL */
   table_entry_t answer_entry;
@@ -168,9 +171,11 @@ module read_path
   /* verilator lint_on UNUSEDSIGNAL */
   logic        rotated_valid;
   logic [3:0]  rotated_id;
+  logic        rotated_error;
   logic [3:0]  rotation;
   logic        located_valid;
   logic [3:0]  located_id;
+  logic        located_error;
   logic        located_mapped;
   logic [3:0]  located_member;
   logic [24:0] located_sector;
@@ -178,15 +183,18 @@ module read_path
   always_ff @(posedge clk) begin
     answer_valid   <= !rst && lookup_done;
     answer_id      <= lookup_done_id;
+    answer_error   <= lookup_error;
     answer_entry   <= table_entry_t'(lookup_entry);
 
     rotated_valid  <= !rst && answer_valid;
     rotated_id     <= answer_id;
+    rotated_error  <= answer_error;
     rotated_entry  <= answer_entry;
     rotation       <= stripe_rotation(answer_entry.stripe);
 
     located_valid  <= !rst && rotated_valid;
     located_id     <= rotated_id;
+    located_error  <= rotated_error;
     located_mapped <= rotated_entry.mapped;
     located_member <= data_member(rotation, 4'(rotated_entry.slot[5:2]));
     located_sector <= {rotated_entry.stripe, rotated_entry.slot[1:0], 3'b000};
@@ -418,7 +426,9 @@ module read_path
           member[s] <= located_member;
           sector[s] <= located_sector;
         end
-        if (locate_hit[s] && located_mapped && !located_present)
+        if (locate_hit[s] && located_error)
+          status[s] <= STATUS_TABLE_FAULT;
+        else if (locate_hit[s] && located_mapped && !located_present)
           status[s] <= STATUS_MEMBER_ABSENT;
         else if (done_hit[s] && done_failed[s])
           status[s] <= STATUS_MEMBER_ERROR | 32'(done_status[s]);
@@ -427,6 +437,7 @@ module read_path
         else if (done_hit[s] && done_failed[s])       state[s] <= SLOT_ERROR;
         else if (done_hit[s])                         state[s] <= SLOT_READY;
         else if (issue_hit[s])                        state[s] <= SLOT_MEMBER;
+        else if (locate_hit[s] && located_error)      state[s] <= SLOT_ERROR;
         else if (locate_hit[s] && !located_mapped)    state[s] <= SLOT_ZERO;
         else if (locate_hit[s] && !located_present)   state[s] <= SLOT_ERROR;
         else if (locate_hit[s])                       state[s] <= SLOT_QUEUED;

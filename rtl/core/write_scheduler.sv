@@ -16,6 +16,7 @@ module write_scheduler
   input  logic [31:0]                write_tag,
   input  block_t                     write_block,
   input  logic [1:0]                 write_slot,
+  input  logic                       writes_refused,
 
   // Relocations from the mover, not connected in this build
   /* verilator lint_off UNUSEDSIGNAL */
@@ -122,7 +123,8 @@ module write_scheduler
     STEP_RESULT,
     STEP_FETCH,
     STEP_TRANSFER,
-    STEP_POST
+    STEP_POST,
+    STEP_REFUSE
   } step_t;
 
   // --------------------------------------------------------------------------
@@ -135,6 +137,12 @@ module write_scheduler
 
   assign write_ready = !host_pending && !rst;
   assign reloc_ready = 1'b0;
+
+  // Refusal after power fail or an SDRAM fault. It is registered, and a
+  // placement that the commit engine takes meanwhile is answered unplaced.
+  logic refused;
+
+  always_ff @(posedge clk) refused <= !rst && writes_refused;
 
   // --------------------------------------------------------------------------
   // Accumulator bookkeeping
@@ -774,7 +782,12 @@ module write_scheduler
       case (step)
         STEP_IDLE: begin
           if (idle_count != 2'd3) idle_count <= idle_count + 2'd1;
-          if (job_found && idle_count == 2'd3 &&
+          if (refused && host_pending) begin
+            idle_count        <= '0;
+            post_count        <= '0;
+            current_rbuf_slot <= host_slot;
+            step              <= STEP_REFUSE;
+          end else if (job_found && idle_count == 2'd3 && !(job_placement && refused) &&
               (job_kind != ENTRY_HOST || (host_allowed[job_accumulator] && host_pending))) begin
             idle_count <= '0;
             current_transfer    <= job_transfer;
@@ -806,29 +819,51 @@ module write_scheduler
           end
         end
 
+        // A proposal is withdrawn only while place_ready is low, so the
+        // commit engine never sees it taken.
         STEP_PROPOSE:
-          if (place_ready) step <= STEP_RESULT;
+          if (place_ready) begin
+            step <= STEP_RESULT;
+          end else if (refused) begin
+            step <= STEP_IDLE;
+            if (current_member != NO_MEMBER) claimed[current_member] <= 1'b0;
+          end
 
         STEP_RESULT:
           if (result_valid) begin
-            next_page[current_accumulator][current_chunk] <=
-              next_page[current_accumulator][current_chunk] + 3'd1;
-            placed_count[current_accumulator] <= placed_count[current_accumulator] + 6'd1;
-            if (current_kind == ENTRY_HOST) begin
-              host_pending <= 1'b0;
+            if (result_placed) begin
+              next_page[current_accumulator][current_chunk] <=
+                next_page[current_accumulator][current_chunk] + 3'd1;
+              placed_count[current_accumulator] <= placed_count[current_accumulator] + 6'd1;
+              if (current_kind == ENTRY_HOST) host_pending <= 1'b0;
             end
             if (result_seal) phase[current_accumulator] <= PHASE_SUMMARY;
             if (current_transfer && result_placed) begin
               step <= STEP_TRANSFER;
               if (current_source == SOURCE_RBUF) rbuf_start <= 1'b1;
             end else begin
-              step <= STEP_IDLE;
+              // an unplaced host write still holds its payload
+              step       <= (current_source == SOURCE_RBUF) ? STEP_REFUSE : STEP_IDLE;
+              post_count <= '0;
               if (current_member != NO_MEMBER) claimed[current_member] <= 1'b0;
             end
           end
 
         STEP_FETCH:
           if (summary_ready && !summary_start) step <= STEP_TRANSFER;
+
+        // A refused write hands its payload slot back without a transfer.
+        // Start and done cross to the link as separate toggles, so done
+        // follows start by COMMAND_DELAY cycles and can never arrive first.
+        STEP_REFUSE: begin
+          post_count <= post_count + 4'd1;
+          if (post_count == '0) rbuf_start <= 1'b1;
+          if (post_count == 4'(COMMAND_DELAY)) begin
+            rbuf_done    <= 1'b1;
+            host_pending <= 1'b0;
+            step         <= STEP_IDLE;
+          end
+        end
 
         STEP_TRANSFER: begin
           if (request) issued <= issued + 10'd1;
