@@ -82,6 +82,7 @@ pnr: $(BUILD)/synth/$(TOP).json
 
 ooc:
 	flow/ooc.sh $(BUILD)/ooc
+	flow/ooc_link.sh $(BUILD)/ooc_link
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/sim

@@ -306,3 +306,174 @@ Not run
 Hold time, a full-device place and route with these changes, seed 4, and
 the commit engine, dispatcher and register file alone were not run. The
 before figures of core_top for seeds 2 and 3 were not run.
+
+Host link
+---------
+
+The units of the link layer are timed by ``flow/ooc_link.sh``, which follows
+ooc.sh with three differences. Every port of a unit gets a flop in its own
+clock in a generated harness, because out of context nextpnr does not time
+paths that start or end at a port, and the framer's worst logic starts at
+``rx_word``. Each clock has its own ``create_clock`` in an SDC file read with
+``--sdc``, which nextpnr 0.11.1 accepts ("constraining clock net 'clk_rx' to
+200.00 MHz"), so clk_rx and clk_tx are timed at 200 MHz and clk_core at
+125 MHz. The ECP5 cell library is read as in synth.tcl, because the replay
+buffer instantiates PDPW16KD cells. The script also fails when a constrained
+clock is not reported or an unconstrained one is, and it stops nextpnr after
+30 minutes.
+
+link_phy_rx and link_phy_tx cannot be placed out of context. nextpnr stops
+with "DELAYF 'lane_path[7].input_delay' must be connected directly to top
+level input or output" and "ODDRX2F 'lane_path[7].serializer' Q output must
+be connected only to a top level output". They were not timed here, and their
+figures remain those of the PHY placement run in the link PHY specification.
+
+Results
+~~~~~~~
+
+The table gives the post-route maximum frequency in MHz of
+``SEED=n flow/ooc_link.sh FOLDER`` for seeds 1, 2 and 3. Before is the link
+RTL of commit 082f1c1 and after is this revision, both run with the script of
+this revision.
+
+================  ========  ======  ===================  ===================
+Unit              Clock     Target  Before (1, 2, 3)     After (1, 2, 3)
+================  ========  ======  ===================  ===================
+link_rx_framer    clk_rx    200     120.5, 125.0, 125.6  219.6, 223.6, 235.7
+link_tx_builder   clk_tx    200     107.0, 104.0, 105.2  236.1, 227.0, 224.0
+link_core_port    clk_core  125     143.8, 147.1, 148.6  218.9, 232.0, 214.0
+host_link_layer   clk_rx    200     129.6, 125.4, 133.4  232.4, 229.3, 200.6
+host_link_layer   clk_tx    200     110.0, 116.6, 107.1  212.4, 208.7, 224.3
+host_link_layer   clk_core  125     112.9, 116.2, 117.8  149.4, 148.9, 180.4
+================  ========  ======  ===================  ===================
+
+The layer's clk_rx on seed 3 passes with 0.02 ns to spare. Its worst path
+runs from the framer's word register through the SECDED share of a half word
+into payload_check (5 LUT levels, 3.69 ns of routing). The worst clk_tx path
+of seeds 1 and 3 runs from idles_owed through the start choice into the send
+pointer's enable, and the worst clk_core path from the transaction queue's
+free count through msg_ready into its LUT RAM write enable (seed 1,
+6.69 ns).
+
+Synthesis of host_link_layer alone (``synth_ecp5 -nowidelut``) gives 2,269
+LUT4, 179 CCU2C, 105 TRELLIS_DPR16X4, 2,349 TRELLIS_FF, 8 DP16KD and
+8 PDPW16KD, against 1,909, 205, 105, 1,477 and 16 DP16KD before.
+
+Receive path
+~~~~~~~~~~~~
+
+The worst path ran from the framer state through the start-value multiplexer
+and crc32_word into crc (seed 1, 9 LUT levels, 8.30 ns). crc32_word is
+written as 32 one-bit steps, and the mapping kept a deep chain. Over a word
+the step is linear, so every bit is now the parity of a fixed mask of at most
+17 bits of crc, F of the arriving word is formed a stage earlier, and crc
+holds 32'hFFFF_FFFF between packets, so no multiplexer sits in the loop. The
+closing word is checked against F^-1 of it, formed in the input stage against
+the input of the last step, so CHECK only combines eight registered zero
+flags. The state is one-hot, a packet's outcome is known from header word 3,
+the sequence compares are registered at word 1 and the SECDED check bits are
+built half a core word at a time. Two input stages carry the word, its valid
+flag, rx_link_up and rst_rx together.
+
+Transmit path
+~~~~~~~~~~~~~
+
+The worst path ran from seq_oldest through the host ACK window compare,
+seq_oldest_next and the send pointer compare into the header registers
+(seed 1, 10 LUT levels and four carry chains, 9.34 ns). The window is now kept
+as three counts from the oldest packet (outstanding, released but not
+retired, and sent), each within 0 to 32, and retire is a register. A host ACK
+is measured in one cycle and applied in the next. The header of the next
+packet is loaded in every idle cycle from a registered table read, the start
+choice uses registered flags, the PHY status is registered, and the credit
+and replay timers count down to a sign bit.
+
+The replay payload read then became the worst path. A DP16KD without its
+output register drives its data 4.26 ns after the clock ("clk-to-q 4.26
+Source unit.replay_payload.memory.0.4.DOB1"), 6.57 ns to word_c. Yosys does
+not infer that register, so link_block_ram instantiates eight PDPW16KD with
+REGMODE "OUTREG" for the replay buffer (0.74 ns in the same timing model).
+Each cell holds nine bits of every word and is written as a 36-bit row with
+one byte enable set, the lane order that yosys chooses for a RAM with a wide
+write port. A first form in four banks of 512 words placed on seed 3 only. On
+seeds 1 and 2 the static placer kept 25 % of the EBRs overlapping for
+40 minutes and was stopped. The receive buffer is read in the core clock and
+remains inferred.
+
+Crossings and core side
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The Gray counters register their binary value, and each FIFO registers its
+free count from the cycle before, less a write made in that cycle, so the
+count is never too high. The core port holds the command queue's head in a
+register and checks read-data words in two steps, syndrome and parity first
+and the correction one cycle later.
+
+Yosys' abc9 mapping relaxes every path towards the worst delay of the
+netlist, so shallow logic is deepened until it is near critical. It reported
+2,815 ps for the layer at one stage of this work and 2,577 ps once the core
+port held its command head in a register. The
+framer's 32-bit idle compare was mapped into 6 LUT levels for that reason,
+and the core-side decode was shortened although it met 125 MHz. In the full
+image the deepest core paths set this delay for the link as well.
+
+Latency
+~~~~~~~
+
+The latencies that change are listed below in cycles. The link specification
+fixes none of them. It asks for an ACK within 1 µs of the packet boundary and
+a CREDIT at least every 10 µs, and the two-cycle rbuf_data read is unchanged.
+
+=================================================  ======  ======  =======
+Step                                               Before  After   Clock
+=================================================  ======  ======  =======
+rx_word to the framer                              0       2       rx
+tx_link_up to the builder                          0       1       tx
+Host ACK or NAK, crossing to the window            0       1       tx
+ACK or NAK owed, crossing to the reply choice      0       1       tx
+Gray counter, source register to binary count      2       3       dest
+Packet word issued to the output FIFO              3       5       tx
+Transaction queue head to packet table             1       2       tx
+Command queue head to cmd_valid                    0       1       core
+Last read-data word to RD_DATA queued              1       2       core
+Replay start to send pointer rewind                0       2       tx
+=================================================  ======  ======  =======
+
+The transaction queue and the command queue now give at most one entry every
+second cycle. Messages are refused while the last word of a read-data block
+is checked, so a message taken after that word still follows the RD_DATA. A
+packet can start a cycle later after a table write or a drag of the send
+pointer, and a CREDIT updates its sent limits one cycle after its start.
+The unit testbench's peer measured a longest ACK latency of 0.22, 0.22, 0.26
+and 5.79 µs in its four parts (0.19, 0.19, 0.22 and 5.71 µs before) and a
+longest CREDIT interval of 10.01, 10.01, 12.37 and 12.39 µs (10.01, 10.01,
+12.35 and 12.37 µs before).
+
+Checks
+~~~~~~
+
+``make -f mk/unit_link.mk unit-link`` (build folder moved with
+``LINK_BUILD``) gave 27 passed, 0 failed before and after, with the wrong
+CRC-32 run rejected, and the same testbench under Icarus
+(``link-icarus``) gave 27 passed, 0 failed with this revision. The two-step read-data check was compared with
+secded_decode in an Icarus bench outside the repository on 512 words with
+zero to three flipped bits, with no mismatch, and the same bench reported 93
+mismatches with the parity term removed. The PDPW16KD form was checked the
+same way against a behavioural model of the cell written from the yosys
+mapping, with no mismatch in 3,000 reads and 2,997 with the byte enables
+reversed. That model checks the lane order and the latency, not the cell.
+The whole design's sources elaborate with ``read_slang -D SYNTHESIS`` as in
+synth.tcl and give the eight PDPW16KD instances.
+
+ooc_link.sh exits with status 2 and "ooc_link.sh: 3 unit(s) below target" on
+the RTL before these changes. A stand-in nextpnr-ecp5 that wrote a passing
+Max frequency line and died with a segmentation fault made it stop with
+status 1 and "framer: no Max frequency line after routing (nextpnr exit
+139)", and an unknown unit name stops it with status 1.
+
+Not run
+~~~~~~~
+
+Hold time, the PHY units, seed 4, a full-device place and route, the
+top-level testbench, the four-state run and a simulation of the synthesized
+netlist with the PDPW16KD cells were not run with these changes.

@@ -341,22 +341,26 @@ changes.
 Size
 ----
 
-The link layer was read with ``yosys -p "read_slang <rtl/link files>
---top host_link_layer; synth_ecp5 -nowidelut -top host_link_layer; stat"``
-(yosys 0.69). The resulting cell counts are listed below. The PHY is not
-included.
+The link layer was read with ``yosys -p "read_slang -D SYNTHESIS <rtl/link
+files> --top host_link_layer; synth_ecp5 -nowidelut -top host_link_layer;
+stat"`` (yosys 0.69). The resulting cell counts are listed below. The PHY is
+not included.
 
 =====================  ======
 Cell                   Count
 =====================  ======
-LUT4                   1,909
-CCU2C                  205
+LUT4                   2,261
+CCU2C                  179
 TRELLIS_DPR16X4        105
-TRELLIS_FF             1,477
-DP16KD                 16
+TRELLIS_FF             2,349
+DP16KD                 8
+PDPW16KD               8
 =====================  ======
 
-The receive buffer and the replay payloads take eight DP16KD each. Counting
-two LUTs for each CCU2C and each TRELLIS_DPR16X4, the layer takes about
-2,530 LUTs of the 5,000 planned for the whole link. Placement and timing were
-not run.
+The receive buffer takes eight DP16KD. The replay payloads take eight
+PDPW16KD, instantiated for synthesis with their output register, because
+Yosys does not infer that register and the block RAM's clock-to-out alone
+was 4.26 ns of the 6.67 ns word clock. Counting two LUTs for each CCU2C and
+each TRELLIS_DPR16X4, the layer takes about 2,830 LUTs of the 5,000 planned
+for the whole link. Its out-of-context timing is in the out-of-context run
+record, and its full-device timing in the routed run record.

@@ -246,7 +246,8 @@ module host_link_layer
   logic [73:0] queue_read_data;
   logic        queue_read;
 
-  link_block_ram #(.WIDTH(64), .ADDRESS_BITS(11)) replay_payload (
+  // The tx side reads with the EBR output register, two cycles.
+  link_block_ram #(.WIDTH(64), .ADDRESS_BITS(11), .OUTPUT_REGISTER(1'b1)) replay_payload (
     .write_clk     (clk_core),
     .write_enable  (payload_write),
     .write_address (payload_write_address),

@@ -38,7 +38,26 @@ module link_async_fifo #(
     else if (write_enable) write_pointer <= write_pointer + 1'b1;
   end
 
-  assign write_free = (ADDRESS_BITS+1)'(DEPTH) - (write_pointer - read_pointer_at_write);
+  // Free space is registered from the pointers of the previous cycle and
+  // lowered by a write made in that cycle. A read that reaches the write side
+  // in between is counted one cycle late, so the figure is never too high.
+  logic [ADDRESS_BITS:0] free_before;
+  logic [ADDRESS_BITS:0] free_before_less_one;
+  logic                  wrote;
+
+  always_ff @(posedge write_clk) begin
+    if (write_reset) begin
+      free_before          <= (ADDRESS_BITS+1)'(DEPTH);
+      free_before_less_one <= (ADDRESS_BITS+1)'(DEPTH - 1);
+      wrote                <= 1'b0;
+    end else begin
+      free_before          <= (ADDRESS_BITS+1)'(DEPTH) - (write_pointer - read_pointer_at_write);
+      free_before_less_one <= (ADDRESS_BITS+1)'(DEPTH - 1) - (write_pointer - read_pointer_at_write);
+      wrote                <= write_enable;
+    end
+  end
+
+  assign write_free = wrote ? free_before_less_one : free_before;
 
   // Read side
   always_ff @(posedge read_clk) begin

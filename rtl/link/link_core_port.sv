@@ -78,15 +78,34 @@ module link_core_port
   // --------------------------------------------------------------------------
   // Commands
   // --------------------------------------------------------------------------
-  logic command_take;
+  // The head of the command queue is moved into a register before the core
+  // sees it, so no LUT RAM read reaches the core or the slot logic. A command
+  // every other cycle is far more than the link delivers.
+  logic        command_take;
+  logic        head_valid;
+  logic [73:0] head;
+  logic        head_write;
 
-  assign cmd_valid    = command_valid && ports_open;
-  assign cmd_type     = command_data[73:66];
-  assign cmd_tag      = command_data[65:34];
-  assign cmd_arg      = command_data[33:2];
-  assign cmd_slot     = command_data[1:0];
+  assign command_read = command_valid && !head_valid;
+  assign cmd_valid    = head_valid && ports_open;
+  assign cmd_type     = head[73:66];
+  assign cmd_tag      = head[65:34];
+  assign cmd_arg      = head[33:2];
+  assign cmd_slot     = head[1:0];
   assign command_take = cmd_valid && cmd_ready;
-  assign command_read = command_take;
+
+  always_ff @(posedge clk_core) begin
+    if (link_reset)        head_valid <= 1'b0;
+    else if (command_read) head_valid <= 1'b1;
+    else if (command_take) head_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!head_valid) begin
+      head       <= command_data;
+      head_write <= command_data[73:66] == PKT_WRITE;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Receive buffer read, two cycles
@@ -138,7 +157,7 @@ module link_core_port
       slot_reading  <= '0;
     end else begin
       if (command_take) begin
-        if (cmd_type == PKT_WRITE) slot_taken[cmd_slot] <= 1'b1;
+        if (head_write) slot_taken[cmd_slot] <= 1'b1;
         else                       commands_taken <= commands_taken + 1'b1;
       end
 
@@ -167,24 +186,26 @@ module link_core_port
   // --------------------------------------------------------------------------
   // Read-data blocks
   // --------------------------------------------------------------------------
-  logic [3:0]     payload_busy;
-  logic [3:0]     free_sync;
-  logic [3:0]     free_seen;
-  logic [2:0]     free_slot;
-  logic           block_active;
-  logic [1:0]     block_slot;
-  logic [8:0]     block_word;
-  logic [31:0]    block_tag;
-  logic [31:0]    block_arg;
-  logic           word_valid;
-  logic           word_uncorrectable;
-  logic [71:0]    word_data;
-  logic           block_push;
-
-  // A corrected word needs no action, so the corrected flag is left unused.
-  /* verilator lint_off UNUSEDSIGNAL */
-  secded_result_t checked;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  payload_busy;
+  logic [3:0]  free_sync;
+  logic [3:0]  free_seen;
+  logic [2:0]  free_slot;
+  logic        block_active;
+  logic [1:0]  block_slot;
+  logic [8:0]  block_word;
+  logic [31:0] block_tag;
+  logic [31:0] block_arg;
+  logic        word_valid;
+  logic [71:0] word_data;
+  logic        check_valid;
+  logic [8:0]  check_word;
+  logic [63:0] check_data;
+  logic [6:0]  check_syndrome;
+  logic        check_parity;
+  logic [63:0] check_fixed;
+  logic        check_uncorrectable;
+  logic        block_push;
+  logic        block_closing;
 
   link_sync_bits #(.WIDTH(4)) free_synchronizer (
     .clk      (clk_core),
@@ -200,9 +221,8 @@ module link_core_port
   end
 
   assign txb_space  = ports_open && !block_active && !free_slot[2] && queue_free != 5'd0;
-  assign block_push = word_valid && block_word == 9'd511;
-  assign checked            = secded_decode(word_data);
-  assign word_uncorrectable = checked.uncorrectable;
+  assign block_push    = check_valid && check_word == 9'd511;
+  assign block_closing = word_valid && block_word == 9'd511;
 
   always_ff @(posedge clk_core) begin
     if (link_reset) begin
@@ -220,8 +240,31 @@ module link_core_port
     end
   end
 
+  // Words are checked in two steps: the syndrome and the parity first, the
+  // correction and the write one cycle later. The same rules as
+  // secded_decode apply, split at its register.
+  function automatic logic [6:0] data_position(input int data_bit);
+    int b;
+    b = 0;
+    for (int p = 3; p < 72; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        if (b == data_bit) return 7'(p);
+        b++;
+      end
+    end
+    return 7'd0;
+  endfunction
+
+  for (genvar b = 0; b < 64; b++) begin : data_bits
+    localparam logic [6:0] POSITION = data_position(b);
+
+    assign check_fixed[b] = check_data[b] ^ (check_parity && check_syndrome == POSITION);
+  end
+
+  assign check_uncorrectable = check_syndrome > 7'd71 || (check_syndrome != 7'd0 && !check_parity);
+
   always_ff @(posedge clk_core) begin
-    if (link_reset) begin
+    if (link_reset || rst_core) begin
       block_active        <= 1'b0;
       block_slot          <= '0;
       block_word          <= '0;
@@ -229,19 +272,21 @@ module link_core_port
       block_arg           <= '0;
       word_valid          <= 1'b0;
       word_data           <= '0;
-      uncorrectable_words <= '0;
-    end else if (rst_core) begin
-      block_active        <= 1'b0;
-      block_slot          <= '0;
-      block_word          <= '0;
-      block_tag           <= '0;
-      block_arg           <= '0;
-      word_valid          <= 1'b0;
-      word_data           <= '0;
+      check_valid         <= 1'b0;
+      check_word          <= '0;
+      check_data          <= '0;
+      check_syndrome      <= '0;
+      check_parity        <= 1'b0;
       uncorrectable_words <= '0;
     end else begin
       word_valid <= txb_write && block_active;
       word_data  <= txb_data;
+
+      check_valid    <= word_valid;
+      check_word     <= block_word;
+      check_data     <= word_data[63:0];
+      check_syndrome <= secded_syndrome(word_data[63:0]) ^ word_data[70:64];
+      check_parity   <= ^word_data;
 
       if (txb_start && txb_space) begin
         block_active <= 1'b1;
@@ -251,25 +296,25 @@ module link_core_port
         block_arg    <= txb_arg;
       end
 
-      if (word_valid) begin
-        block_word <= block_word + 1'b1;
-        if (word_uncorrectable && uncorrectable_words != 16'hFFFF)
-          uncorrectable_words <= uncorrectable_words + 1'b1;
-      end
+      if (word_valid) block_word <= block_word + 1'b1;
+      if (check_valid && check_uncorrectable && uncorrectable_words != 16'hFFFF)
+        uncorrectable_words <= uncorrectable_words + 1'b1;
       if (block_push) block_active <= 1'b0;
     end
   end
 
-  assign payload_write   = word_valid;
-  assign payload_address = {block_slot, block_word};
-  assign payload_data    = checked.data;
+  assign payload_write   = check_valid;
+  assign payload_address = {block_slot, check_word};
+  assign payload_data    = check_fixed;
 
   // --------------------------------------------------------------------------
   // Transaction queue
   // --------------------------------------------------------------------------
   // One entry is kept back while a block is open, so its RD_DATA always finds
-  // room behind the messages that were queued during the block.
-  assign msg_ready   = ports_open && !block_push &&
+  // room behind the messages that were queued during the block. Messages are
+  // also refused while the last word is checked, so a message taken after the
+  // last word was written stays behind the RD_DATA.
+  assign msg_ready   = ports_open && !block_closing && !block_push &&
                        queue_free > (block_active ? 5'd1 : 5'd0);
   assign queue_write = block_push || (msg_valid && msg_ready);
   assign queue_data  = block_push ? {PKT_RD_DATA, block_tag, block_arg, block_slot}

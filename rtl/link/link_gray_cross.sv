@@ -37,6 +37,10 @@ module link_gray_cross #(
     return binary;
   endfunction
 
-  assign dest_count = gray_to_binary(dest_gray);
+  // The binary count is registered, so its users see a flop.
+  always_ff @(posedge dest_clk) begin
+    if (dest_reset) dest_count <= '0;
+    else            dest_count <= gray_to_binary(dest_gray);
+  end
 
 endmodule

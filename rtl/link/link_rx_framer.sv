@@ -46,13 +46,6 @@ module link_rx_framer
   // --------------------------------------------------------------------------
   // Framing state
   // --------------------------------------------------------------------------
-  typedef enum logic [2:0] {
-    HUNT,
-    READY,
-    HEADER,
-    PAYLOAD,
-    CHECK
-  } frame_state_t;
 
   typedef enum logic [1:0] {
     SEQ_NEW,
@@ -63,9 +56,16 @@ module link_rx_framer
   localparam logic [7:0] START_TRANSACTION = 8'hFB;
   localparam logic [7:0] START_CONTROL     = 8'hFC;
 
-  frame_state_t state;
+  // One-hot framing state. Word 0 of a header is taken in READY and words 1
+  // to 3 each have their own state.
+  logic         at_hunt;
+  logic         at_ready;
+  logic         at_word1;
+  logic         at_word2;
+  logic         at_word3;
+  logic         at_payload;
+  logic         at_check;
   logic [1:0]   idle_count;
-  logic [1:0]   header_index;
   logic [9:0]   payload_index;
   logic [31:0]  crc;
   logic         control_packet;
@@ -75,16 +75,29 @@ module link_rx_framer
   seq_class_t   seq_class;
   logic         has_room;
   logic [1:0]   packet_slot;
+  logic         seq_equal;
+  logic         seq_behind;
+  logic         seq_duplicate;
   logic [31:0]  low_word;
+  logic [7:0]   low_check;
+  logic [7:0]   payload_check;
   logic [2:0]   free_slot;
   logic [63:0]  payload_word;
 
   logic         framing_reset;
   logic         word;
   logic         idle_word;
-  logic         start_word;
   logic         header_good;
   logic [31:0]  crc_next;
+  logic         crc_good;
+  logic         go;
+  logic         crc_load;
+
+  // Outcome of a packet with a good CRC, known from header word 3
+  logic         outcome_host;
+  logic         outcome_accept;
+  logic         outcome_duplicate;
+  logic         outcome_reject;
 
   // Outcome of a finished packet, one cycle
   logic         event_accept;
@@ -104,18 +117,24 @@ module link_rx_framer
   logic         host_pending_nak;
   logic [11:0]  host_pending_number;
 
+  logic [31:0]  raw_word;
+  logic         raw_valid;
+  logic         raw_link_up;
+  logic         raw_hold;
+  logic [31:0]  raw_inverse;
+  logic         raw_idle;
+  logic         raw_header;
+  logic         raw_control;
+  logic         raw_low_zero;
+  logic         raw_seq_zero;
+
   logic [7:0]   word_start;
   logic [7:0]   word_type;
   logic [15:0]  word_length;
 
-  assign word_start    = rx_word[31:24];
-  assign word_type     = rx_word[23:16];
-  assign word_length   = rx_word[15:0];
-  assign framing_reset = rst_rx || !rx_link_up;
-  assign word          = rx_word_valid;
-  assign idle_word     = rx_word == 32'h0;
-  assign start_word    = word_start == START_TRANSACTION || word_start == START_CONTROL;
-  assign crc_next      = crc32_word((state == READY || state == HUNT) ? 32'hFFFF_FFFF : crc, rx_word);
+  assign word_start  = rx_word[31:24];
+  assign word_type   = rx_word[23:16];
+  assign word_length = rx_word[15:0];
 
   // Word 0 checks: start byte, type for this direction, length
   always_comb begin
@@ -148,112 +167,279 @@ module link_rx_framer
   assign free_slot = pick_slot(slot_held, slot_reading);
 
   // --------------------------------------------------------------------------
+  // CRC-32 masks
+  // --------------------------------------------------------------------------
+  // Over a whole word the step is linear, F(crc ^ word) = F(crc) ^ F(word),
+  // and every bit of F is the parity of at most 17 input bits. Its inverse
+  // has at most 22 bits a row.
+  function automatic logic [31:0] crc32_mask(input logic [4:0] bit_index);
+    logic [31:0] mask;
+    logic [31:0] column;
+    for (int i = 0; i < 32; i++) begin
+      column  = crc32_word(32'h1 << i, 32'h0);
+      mask[i] = column[bit_index];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] crc32_inverse_mask(input logic [4:0] bit_index);
+    logic [31:0] rows    [32];
+    logic [31:0] inverse [32];
+    logic [31:0] swap;
+    int          pivot;
+    for (int row = 0; row < 32; row++) begin
+      rows[row]    = crc32_mask(5'(row));
+      inverse[row] = 32'h1 << row;
+    end
+    for (int column = 0; column < 32; column++) begin
+      pivot = column;
+      while (!rows[pivot][column]) pivot++;
+      swap = rows[column];    rows[column]    = rows[pivot];    rows[pivot]    = swap;
+      swap = inverse[column]; inverse[column] = inverse[pivot]; inverse[pivot] = swap;
+      for (int row = 0; row < 32; row++)
+        if (row != column && rows[row][column]) begin
+          rows[row]    ^= rows[column];
+          inverse[row] ^= inverse[column];
+        end
+    end
+    return inverse[bit_index];
+  endfunction
+
+  logic [31:0] inverse_next;
+  logic [31:0] step_next;
+  logic [31:0] crc_fold;
+
+  for (genvar j = 0; j < 32; j++) begin : crc_bits
+    localparam logic [31:0] STEP_MASK    = crc32_mask(5'(j));
+    localparam logic [31:0] INVERSE_MASK = crc32_inverse_mask(5'(j));
+
+    assign inverse_next[j] = ^(~rx_word & INVERSE_MASK);
+    assign step_next[j]    = ^(raw_word & STEP_MASK);
+    assign crc_fold[j]     = ^(crc & STEP_MASK);
+  end
+
+  // --------------------------------------------------------------------------
+  // Input stages
+  // --------------------------------------------------------------------------
+  // The word, its valid flag, rx_link_up and rst_rx pass two registers
+  // together, raw and in, and the framer and the sequence rules see the in
+  // copy as they would see the PHY outputs, so the delay changes no outcome.
+  // Everything that needs only the word is worked out on the way.
+  logic [31:0] in_word;
+  logic        in_valid;
+  logic        in_link_up;
+  logic        in_hold;
+  logic        in_idle;
+  logic        in_header;
+  logic        in_control;
+  logic        in_low_zero;
+  logic        in_seq_zero;
+  logic [31:0] in_step;
+
+  always_ff @(posedge clk_rx) begin
+    raw_word     <= rx_word;
+    raw_valid    <= rx_word_valid && rx_link_up && !rst_rx;
+    raw_link_up  <= rx_link_up;
+    raw_hold     <= rst_rx || !rx_link_up;
+    raw_inverse  <= inverse_next;
+    raw_idle     <= rx_word == 32'h0;
+    raw_header   <= header_good;
+    raw_control  <= word_start == START_CONTROL;
+    raw_low_zero <= rx_word[19:0] == 20'h0;
+    raw_seq_zero <= rx_word[31:20] == 12'h0;
+  end
+
+  always_ff @(posedge clk_rx) begin
+    in_word     <= raw_word;
+    in_valid    <= raw_valid;
+    in_link_up  <= raw_link_up;
+    in_hold     <= raw_hold;
+    in_idle     <= raw_idle;
+    in_header   <= raw_header;
+    in_control  <= raw_control;
+    in_low_zero <= raw_low_zero;
+    in_seq_zero <= raw_seq_zero;
+    in_step     <= step_next;
+  end
+
+  assign framing_reset = in_hold;
+  assign word          = in_valid;
+  assign idle_word     = in_idle;
+  assign crc_load      = (at_ready && in_header) || at_word1 || at_word2 || at_word3 || at_payload;
+
+  // --------------------------------------------------------------------------
+  // CRC step and check
+  // --------------------------------------------------------------------------
+  // crc holds the initial value in HUNT and READY, which keeps a start mux out
+  // of the loop.
+  assign crc_next = crc_fold ^ in_step;
+
+  assign seq_duplicate = 12'(in_word[31:20] - expected) >= 12'd2048;
+
+  // With crc = F(x), the word c closes the packet exactly when F^-1(~c)
+  // equals x. While the framer takes the last word before c, raw holds c, so
+  // the difference is formed then and CHECK only combines eight zero flags.
+  // x moves with every word and is used only after a step, because CHECK
+  // always follows one.
+  logic [31:0] crc_input;
+  logic [31:0] crc_input_next;
+  logic [31:0] check_difference;
+  logic [7:0]  check_zero;
+
+  assign crc_input_next   = word ? crc ^ in_word : crc_input;
+  assign check_difference = raw_inverse ^ crc_input_next;
+
+  always_ff @(posedge clk_rx) begin
+    crc_input <= crc_input_next;
+    for (int k = 0; k < 8; k++) check_zero[k] <= check_difference[4*k +: 4] == 4'h0;
+  end
+
+  assign crc_good = &check_zero;
+
+  // --------------------------------------------------------------------------
   // Framer
   // --------------------------------------------------------------------------
+  logic ready_bad;
+  logic word1_bad;
+  logic state_lost;
+
+  assign go         = word && !link_reset;
+  assign ready_bad  = at_ready && !idle_word && !in_header;
+  assign word1_bad  = at_word1 && (!in_low_zero || (control_packet && !in_seq_zero));
+  assign state_lost = !(at_hunt || at_ready || at_word1 || at_word2 || at_word3 || at_payload || at_check);
+
+  // Outcome of a finished packet and of a bad header word
   always_ff @(posedge clk_rx) begin
-    event_accept    <= 1'b0;
-    event_duplicate <= 1'b0;
-    event_reject    <= 1'b0;
-    event_host_ack  <= 1'b0;
-    event_bad       <= 1'b0;
-    payload_write   <= 1'b0;
+    event_accept    <= go && at_check && crc_good && outcome_accept;
+    event_duplicate <= go && at_check && crc_good && outcome_duplicate;
+    event_host_ack  <= go && at_check && crc_good && outcome_host;
+    event_reject    <= go && (ready_bad || word1_bad || (at_check && (!crc_good || outcome_reject)));
+    event_bad       <= go && (ready_bad || word1_bad || (at_check && !crc_good));
+  end
 
-    if (link_reset || framing_reset) begin
-      state         <= HUNT;
-      idle_count    <= '0;
-      header_index  <= '0;
-      payload_index <= '0;
+  // Every word outside a header or payload sets crc to its initial value, so
+  // READY always starts a packet from 32'hFFFF_FFFF. HUNT needs two idle
+  // words before READY, which also clears a CRC left by a bad word 1.
+  always_ff @(posedge clk_rx) begin
+    if (link_reset || framing_reset) crc <= '1;
+    else if (word)                   crc <= crc_load ? crc_next : '1;
+  end
+
+  // State
+  always_ff @(posedge clk_rx) begin
+    if (link_reset || framing_reset || state_lost) begin
+      at_hunt    <= 1'b1;
+      at_ready   <= 1'b0;
+      at_word1   <= 1'b0;
+      at_word2   <= 1'b0;
+      at_word3   <= 1'b0;
+      at_payload <= 1'b0;
+      at_check   <= 1'b0;
+      idle_count <= '0;
     end else if (word) begin
-      case (state)
-        HUNT, READY: begin
-          if (idle_word) begin
-            if (idle_count != 2'd3) idle_count <= idle_count + 1'b1;
-            if (state == HUNT && idle_count >= 2'd1) state <= READY;
-          end else if (state == HUNT) begin
-            idle_count <= '0;
-          end else if (start_word && header_good) begin
-            control_packet <= rx_word[31:24] == START_CONTROL;
-            packet_type    <= rx_word[23:16];
-            crc            <= crc_next;
-            header_index   <= 2'd1;
-            state          <= HEADER;
-          end else begin
-            event_reject <= 1'b1;
-            event_bad    <= 1'b1;
-            idle_count   <= '0;
-            state        <= HUNT;
+      if (at_hunt || at_ready) begin
+        if (idle_word) begin
+          if (idle_count != 2'd3) idle_count <= idle_count + 1'b1;
+          if (at_hunt && idle_count != 2'd0) begin
+            at_hunt  <= 1'b0;
+            at_ready <= 1'b1;
           end
-        end
-
-        HEADER: begin
-          crc          <= crc_next;
-          header_index <= header_index + 1'b1;
-          case (header_index)
-            2'd1: begin
-              if (rx_word[19:0] != 20'h0 || (control_packet && rx_word[31:20] != 12'h0)) begin
-                event_reject <= 1'b1;
-                event_bad    <= 1'b1;
-                idle_count   <= '0;
-                state        <= HUNT;
-              end
-              if (rx_word[31:20] == expected) begin
-                seq_class   <= SEQ_NEW;
-                has_room    <= command_free != 6'd0 &&
-                               (packet_type != PKT_WRITE || !free_slot[2]);
-                packet_slot <= free_slot[1:0];
-              end else if (12'(rx_word[31:20] - expected) >= 12'd2048) begin
-                seq_class <= SEQ_DUPLICATE;
-                has_room  <= 1'b0;
-              end else begin
-                seq_class <= SEQ_AHEAD;
-                has_room  <= 1'b0;
-              end
-            end
-            2'd2: packet_tag <= rx_word;
-            default: begin
-              packet_arg    <= rx_word;
-              payload_index <= '0;
-              if (packet_type == PKT_WRITE) state <= PAYLOAD;
-              else                          state <= CHECK;
-            end
-          endcase
-        end
-
-        PAYLOAD: begin
-          crc           <= crc_next;
-          payload_index <= payload_index + 1'b1;
-          if (!payload_index[0]) begin
-            low_word <= rx_word;
-          end else begin
-            payload_write   <= !control_packet && seq_class == SEQ_NEW && has_room;
-            payload_address <= {packet_slot, payload_index[9:1]};
-            payload_word    <= {rx_word, low_word};
-          end
-          if (payload_index == 10'd1023) state <= CHECK;
-        end
-
-        CHECK: begin
+        end else if (at_hunt || !in_header) begin
           idle_count <= '0;
-          if (rx_word != ~crc) begin
-            event_reject <= 1'b1;
-            event_bad    <= 1'b1;
-            state        <= HUNT;
-          end else begin
-            state <= READY;
-            if (control_packet) begin
-              event_host_ack <= 1'b1;
-            end else begin
-              case (seq_class)
-                SEQ_NEW:       if (has_room) event_accept <= 1'b1; else event_reject <= 1'b1;
-                SEQ_DUPLICATE: event_duplicate <= 1'b1;
-                default:       event_reject <= 1'b1;
-              endcase
-            end
-          end
+          at_hunt    <= 1'b1;
+          at_ready   <= 1'b0;
+        end else begin
+          at_ready <= 1'b0;
+          at_word1 <= 1'b1;
         end
+      end
 
-        default: state <= HUNT;
-      endcase
+      if (at_word1) begin
+        at_word1 <= 1'b0;
+        if (word1_bad) begin
+          idle_count <= '0;
+          at_hunt    <= 1'b1;
+        end else begin
+          at_word2 <= 1'b1;
+        end
+      end
+
+      if (at_word2) begin
+        at_word2 <= 1'b0;
+        at_word3 <= 1'b1;
+      end
+
+      if (at_word3) begin
+        at_word3   <= 1'b0;
+        at_payload <= packet_type == PKT_WRITE;
+        at_check   <= packet_type != PKT_WRITE;
+      end
+
+      if (at_payload && payload_index == 10'd1023) begin
+        at_payload <= 1'b0;
+        at_check   <= 1'b1;
+      end
+
+      if (at_check) begin
+        idle_count <= '0;
+        at_check   <= 1'b0;
+        at_ready   <= crc_good;
+        at_hunt    <= !crc_good;
+      end
+    end
+  end
+
+  // Packet fields. They need no reset, because each is loaded before the
+  // state that reads it.
+  always_ff @(posedge clk_rx) begin
+    payload_write <= 1'b0;
+
+    if (word) begin
+      if (at_ready) begin
+        control_packet <= in_control;
+        packet_type    <= in_word[23:16];
+      end
+
+      // E changes one cycle after a packet is accepted, which is no later
+      // than word 1 of the next packet, so the compares here see it. The
+      // slot and the room are taken for every class, and only a new packet
+      // uses them.
+      if (at_word1) begin
+        seq_equal   <= in_word[31:20] == expected;
+        seq_behind  <= seq_duplicate;
+        packet_slot <= free_slot[1:0];
+        has_room    <= command_free != 6'd0 && (packet_type != PKT_WRITE || !free_slot[2]);
+      end
+
+      if (at_word2) begin
+        packet_tag <= in_word;
+        if (seq_equal)       seq_class <= SEQ_NEW;
+        else if (seq_behind) seq_class <= SEQ_DUPLICATE;
+        else                 seq_class <= SEQ_AHEAD;
+      end
+
+      if (at_word3) begin
+        packet_arg        <= in_word;
+        outcome_host      <= control_packet;
+        outcome_accept    <= !control_packet && seq_class == SEQ_NEW && has_room;
+        outcome_duplicate <= !control_packet && seq_class == SEQ_DUPLICATE;
+        outcome_reject    <= !control_packet && seq_class != SEQ_DUPLICATE &&
+                             !(seq_class == SEQ_NEW && has_room);
+        payload_index     <= '0;
+      end
+
+      if (at_payload) begin
+        payload_index <= payload_index + 1'b1;
+        if (!payload_index[0]) begin
+          low_word  <= in_word;
+          low_check <= secded_encode({32'h0, in_word});
+        end else begin
+          payload_write   <= outcome_accept && !link_reset;
+          payload_address <= {packet_slot, payload_index[9:1]};
+          payload_word    <= {in_word, low_word};
+          payload_check   <= low_check ^ secded_encode({in_word, 32'h0});
+        end
+      end
     end
   end
 
@@ -335,7 +521,7 @@ module link_rx_framer
       end
 
       // A lost clock ends the gap: the host replays everything after training.
-      if (!rx_link_up) begin
+      if (!in_link_up) begin
         nak_sent <= 1'b0;
         nak_owed <= 1'b0;
       end
@@ -350,8 +536,11 @@ module link_rx_framer
   // --------------------------------------------------------------------------
   // Outputs to the buffers
   // --------------------------------------------------------------------------
-  // Check bits are generated between the assembly register and the EBR input.
-  assign payload_data = {secded_encode(payload_word), payload_word};
+  // The check bits are linear in the data, so each half of a core word
+  // brings its own share and the EBR input comes straight from registers.
+  // The shares are formed here rather than in the input stages, where Yosys
+  // would merge their XOR trees with those of the CRC and deepen both.
+  assign payload_data = {payload_check, payload_word};
 
   assign command_write = event_accept;
   assign command_data  = {packet_type, packet_tag, packet_arg, packet_slot};
