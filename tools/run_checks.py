@@ -31,6 +31,7 @@ CHECKS = [
     ("unit link",          ["make", "--no-print-directory", "-f", "mk/unit_link.mk", "unit-link"]),
     ("unit rotation",      ["make", "--no-print-directory", "-f", "mk/unit_rotation.mk", "unit-rotation"]),
     ("top-level",          ["make", "--no-print-directory", "-f", "mk/top.mk", "top-test"]),
+    ("four-state",         ["make", "--no-print-directory", "-f", "mk/top.mk", "top-four-state"]),
     ("synthesis and pack", ["make", "--no-print-directory", "pack"]),
     ("planted faults",     ["make", "--no-print-directory", "faults"]),
 ]

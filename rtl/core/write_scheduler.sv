@@ -843,7 +843,8 @@ module write_scheduler
               if (current_source == SOURCE_RBUF) rbuf_start <= 1'b1;
             end else begin
               // an unplaced host write still holds its payload
-              step       <= (current_source == SOURCE_RBUF) ? STEP_REFUSE : STEP_IDLE;
+              if (current_source == SOURCE_RBUF) step <= STEP_REFUSE;
+              else                               step <= STEP_IDLE;
               post_count <= '0;
               if (current_member != NO_MEMBER) claimed[current_member] <= 1'b0;
             end
