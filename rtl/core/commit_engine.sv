@@ -363,17 +363,21 @@ module commit_engine
     free_two = |(handle_is_free & (handle_is_free - 1'b1));
   end
 
-  // Reserve: free stripes and carriers not yet acknowledged, registered
-  logic [4:0]  carriers_waiting;
-  logic [21:0] reserve_count;
+  // Reserve: free stripes and carriers not yet acknowledged, registered.
+  // The threshold is compared before the register rather than after it, so
+  // host_now keeps the timing of the sum but leaves the flop with no logic
+  // in front of stripe_host and host_stall.
+  logic [4:0] carriers_waiting;
+  logic       host_now;
 
   always_ff @(posedge clk)
     if (rst) begin
       carriers_waiting <= '0;
-      reserve_count    <= '0;
+      host_now         <= 1'b0;
     end else begin
       carriers_waiting <= 5'(popcount_handles(~handle_is_free & ~handle_is_open & ~handle_blocks));
-      reserve_count    <= {1'b0, free_count} + 22'(carriers_waiting);
+      host_now         <= {1'b0, free_count} + 22'(carriers_waiting) >=
+                          22'(CARRIER_RESERVE + RELOCATION_RESERVE);
     end
 
   // Head of the sealed stripes and its commit condition
@@ -381,7 +385,6 @@ module commit_engine
   logic    head_sealed;
   logic    head_committed;
   logic    running;
-  logic    host_now;
 
   // The head handle is taken from a register, trusted only when neither
   // pointer moved in the cycle before.
@@ -408,7 +411,6 @@ module commit_engine
                           handle_swapped[head_handle] && !handle_failed[head_handle] &&
                           handle_durable[head_handle] == handle_expected[head_handle];
   assign running        = phase == PHASE_RUN;
-  assign host_now       = reserve_count >= 22'(CARRIER_RESERVE + RELOCATION_RESERVE);
 
   // Retired stripes leave the table once acknowledged. The comparison is
   // registered and dropped for one cycle after each release, because the

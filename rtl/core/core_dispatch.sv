@@ -103,7 +103,10 @@ module core_dispatch
   assign write_tag      = cmd_tag;
   assign write_block    = cmd_arg[BLOCK_BITS-1:0];
   assign write_slot     = cmd_slot;
-  assign accepted_valid = take && is_write;
+  // Taken from write_ready directly rather than through cmd_ready, which
+  // also carries the read path's ready and would lengthen the path into
+  // the commit engine. Both give the same count.
+  assign accepted_valid = cmd_valid && is_write && write_ready && !rst;
   assign accepted_tag   = cmd_tag;
 
   assign read_valid = cmd_valid && is_read && !rst;

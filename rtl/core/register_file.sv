@@ -83,7 +83,6 @@ module register_file
   localparam logic [15:0] REG_ACC_ERRORS     = 16'h001B;
   localparam logic [15:0] REG_SCRATCH        = 16'h001F;
   localparam logic [15:0] REG_MEMBER_BASE    = 16'h0020;
-  localparam logic [15:0] REG_MEMBER_END     = 16'h0054;
 
   localparam logic [31:0] ID_VALUE = 32'h4252_0001;
 
@@ -152,21 +151,51 @@ module register_file
   assign event_interrupt = |event_pending;
 
   // --------------------------------------------------------------------------
+  // Read request stage
+  // --------------------------------------------------------------------------
+  // Reads are answered a cycle later, from a registered address and status
+  // word, to keep the port handshakes and host_stall out of the read
+  // multiplexer's cycle. Writes still land in the cycle after they are taken,
+  // so a read still returns every write taken before it.
+  logic        read_pending;
+  logic        read_for_link;
+  logic [15:0] read_address;
+  logic [5:0]  status_word;
+
+  always_ff @(posedge clk) begin
+    read_pending  <= access && !access_write && !rst;
+    read_for_link <= take_link;
+    read_address  <= access_address;
+    status_word   <= {sdram_ready, startup_done, internal_error, host_stall, power_fail, link_up};
+  end
+
+  // --------------------------------------------------------------------------
   // Read multiplexer
   // --------------------------------------------------------------------------
+  // The ranges are decoded from address bits, because compares and the
+  // member offset otherwise become carry chains in the read path. The member
+  // registers run from 0x0020 to 0x0053.
   logic [31:0] read_value;
-  logic [5:0]  member_field;
+  logic [1:0]  member_field;
   logic [3:0]  member_index;
+  logic        link_range;
+  logic        accumulator_range;
+  logic        member_range;
 
-  assign member_field  = access_address[5:0] - REG_MEMBER_BASE[5:0];
-  assign member_index  = member_field[5:2];
+  assign link_range        = read_address[15:3] == REG_LINK_BASE[15:3] && !(read_address[2] && |read_address[1:0]);
+  assign accumulator_range = read_address[15:2] == REG_ACC_BASE[15:2] && read_address[1:0] != 2'b11;
+  assign member_range      = read_address[15:7] == REG_MEMBER_BASE[15:7] &&
+                             (read_address[6:5] == 2'b01 ||
+                              (read_address[6:5] == 2'b10 &&
+                               !(read_address[4] && |read_address[3:2])));
+  assign member_field      = read_address[1:0];
+  assign member_index      = {!read_address[5], read_address[4:2]};
 
   always_comb begin
     read_value = 32'h0;
-    case (access_address)
+    case (read_address)
       REG_ID:             read_value = ID_VALUE;
-      REG_STATUS:         read_value = {26'h0, sdram_ready, startup_done, internal_error,
-                                        host_stall, power_fail, link_up};
+      REG_STATUS:         read_value = {26'h0, status_word};
       REG_FLUSH_TIME:     read_value = {16'h0, flush_time_us};
       REG_MEMBER_PRESENT: read_value = {19'h0, member_present};
       REG_MEMBER_FAILED:  read_value = {19'h0, member_failed};
@@ -183,12 +212,12 @@ module register_file
       REG_ACC_ERRORS:     read_value = {29'h0, accumulator_uncorrectable};
       REG_SCRATCH:        read_value = scratch;
       default: begin
-        if (access_address >= REG_LINK_BASE && access_address < REG_LINK_BASE + 16'd5)
-          read_value = {16'h0, link_counters[access_address[2:0]]};
-        else if (access_address >= REG_ACC_BASE && access_address < REG_ACC_BASE + 16'd3)
-          read_value = {16'h0, accumulator_corrected[access_address[1:0]]};
-        else if (access_address >= REG_MEMBER_BASE && access_address < REG_MEMBER_END) begin
-          case (member_field[1:0])
+        if (link_range)
+          read_value = {16'h0, link_counters[read_address[2:0]]};
+        else if (accumulator_range)
+          read_value = {16'h0, accumulator_corrected[read_address[1:0]]};
+        else if (member_range) begin
+          case (member_field)
             2'd0: read_value = {30'h0, member_failed[member_index], member_present[member_index]};
             2'd1: read_value = member_sec_count[member_index];
             2'd2: read_value = {16'h0, member_crc_errors[member_index]};
@@ -213,17 +242,17 @@ module register_file
       horizon_high_latch <= '0;
       ack_high_latch     <= '0;
       seq_high_latch     <= '0;
-    end else if (access && !access_write) begin
-      if (take_link) begin
+    end else if (read_pending) begin
+      if (read_for_link) begin
         link_response  <= 1'b1;
         link_read_data <= read_value;
       end else begin
         board_response  <= 1'b1;
         board_read_data <= read_value;
       end
-      if (access_address == REG_HORIZON_LOW) horizon_high_latch <= horizon[47:32];
-      if (access_address == REG_ACK_LOW)     ack_high_latch     <= acknowledged[47:32];
-      if (access_address == REG_SEQ_LOW)     seq_high_latch     <= next_seq[47:32];
+      if (read_address == REG_HORIZON_LOW) horizon_high_latch <= horizon[47:32];
+      if (read_address == REG_ACK_LOW)     ack_high_latch     <= acknowledged[47:32];
+      if (read_address == REG_SEQ_LOW)     seq_high_latch     <= next_seq[47:32];
     end
   end
 
