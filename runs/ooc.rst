@@ -307,6 +307,33 @@ Hold time, a full-device place and route with these changes, seed 4, and
 the commit engine, dispatcher and register file alone were not run. The
 before figures of core_top for seeds 2 and 3 were not run.
 
+Third pass
+==========
+
+The third pass shortens the three core_top paths left by the second pass in
+the register file, the dispatcher and the commit engine. Its before figures
+are the working tree at commit 6150cd0 with the commit engine's refusal of
+writes after power fail added (commit a66814b), and its after figures are
+commit 046aa5d. The runs were made with ``SEED=n flow/ooc.sh FOLDER core``
+for seeds 1 and 2. Seeds 3 and 4 were not run.
+
+====================================  ==========  ==========
+core_top                              Seed 1      Seed 2
+====================================  ==========  ==========
+Before                                109.84 MHz  107.26 MHz
+Register read, dispatcher, reserve    117.84 MHz  123.15 MHz
+Address decode from bits              126.63 MHz  117.26 MHz
+====================================  ==========  ==========
+
+The register file now answers a read one cycle later from a registered
+address, port choice and status word, and decodes its address ranges from
+bits instead of compares. The dispatcher counts an accepted write from the
+write queue's ready alone, which a Yosys equivalence check proved equal to
+the old form. The commit engine registers its host-stripe compare in the
+same cycle as before. The worst path on seed 1 is now the allocator's ring
+count (7.90 ns) and on seed 2 the accepted-write count into the unplaced
+total (8.53 ns), which is the next fix.
+
 Host link
 ---------
 
