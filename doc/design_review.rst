@@ -48,7 +48,9 @@ that the named test does not exist yet, so nothing covers the row today.
        host write of x kills every live entry of x in the open stripes.
      - Commit-pipeline Murphi model, rule switch R1 (model run). Top-level
        directed test of a rewrite across two open stripes with the older
-       sealing last, checked after retirement and after a restart (planned).
+       sealing last, checked after retirement (top-level case r1, run in
+       make test, passes) and after a restart (case r1_restart, fails
+       because the start-up rebuild is not built).
    * - R2
      - The mover reads x from victim V, the host rewrites x in open stripe X,
        then the move lands at a later slot of X. Later placement wins and
@@ -92,17 +94,20 @@ that the named test does not exist yet, so nothing covers the row today.
      - Horizon is the highest retired sequence number. The flush pads open
        stripes, then seals one carrier once the horizon has reached the
        highest sealed number. One free stripe is kept for the carrier.
-     - Murphi model, rule switch R6 (model run). Directed tests of a flush
-       with nothing open, behind a slow member, and writes ending on a stripe
-       boundary (planned).
+     - Murphi model, rule switch R6 (model run). Top-level cases flush_empty
+       (flush with nothing open) and boundary (writes ending on a stripe
+       boundary, then one carrier), run in make test and passing. A flush
+       behind a slow member (planned).
    * - R7
      - The summary was placed before the seal, so it carried no sequence
        number or horizon and stale live flags.
      - Major
      - Seal on the 39th block: sequence number, horizon and live flags in one
        step with retirement held off, then build and place the summary.
-     - Murphi model, rule switch R7 (model run). Testbench check of every
-       summary read back against the reference model (planned).
+     - Murphi model, rule switch R7 (model run). The top-level testbench
+       decodes every summary on the members' flash with the reference model
+       and checks the sequence number, horizon and live flags (every case,
+       run in make test).
    * - R8
      - A member buffer used in both directions is a DP16KD pair with 18-bit
        ports, which caps the write bus at 375 MB/s against 369 MB/s of load.
@@ -327,8 +332,7 @@ its test is named so the case stays covered.
      - Holds
      - None needed. Step 2 does not wait for the write, and the carrier's
        retirement releases the handles.
-     - Top-level case r1 (run in make test, fails at commit 711bd99 because
-       the case is not reached, see the known issues).
+     - Top-level case r1 (run in make test, passes).
    * - R33
      - A write, a flush and a write back to back cost an extra sparse stripe
        per flush.
@@ -336,7 +340,9 @@ its test is named so the case stays covered.
      - None in the image. At most one extra stripe per flush, because the
        scheduler holds one write. Sparse stripes are reclaimed only by
        overwrites until the mover is built.
-     - Top-level flush_empty with W, F, W (planned).
+     - Top-level case flush_empty, a write, a flush and a write back to back
+       with two or three seals and the free count checked (run in make test,
+       passes).
    * - R34
      - A write hole or an out-of-order completion through the owed-write
        rule.
@@ -380,9 +386,10 @@ its test is named so the case stays covered.
      - A lookup answered after the fault or with an error carries an error
        flag, and the read is answered with RD_ERR. Lookups after the fault
        are not sent to the SDRAM.
-     - Top-level reset_sdram (run in make test). Its reads after the fault
-       are answered with RD_ERR. The case still fails later, at read-back
-       after the restart, because the start-up rebuild is not built.
+     - Top-level reset_sdram (run in make test). Reads in flight at the
+       SDRAM reset and after it are answered with data or RD_ERR, never
+       zeros. The case still fails later, at read-back after the restart,
+       because the start-up rebuild is not built.
 
 Findings of the project's own work
 ==================================

@@ -137,6 +137,7 @@
     logic [31:0] completed;
     longint      seq_start;
     longint      seq_end;
+    int          requests;
     begin_step("flush on an idle sled", 800.0);
     bc_read48(REG_NEXT_SEQ, seq_start);
     host_flush(completed);
@@ -156,7 +157,55 @@
     if (completed != next_tag - 1) fail($sformatf("second FLUSH_DONE carries %0d", completed));
     expect_quiet(200.0, "after a flush with nothing open");
     read_range(40, 3);
+
+    // The second write is queued right behind the flush, so it can reach
+    // an open stripe before the flush pads it and cost one stripe more.
+    begin_step("write, flush and write", 2_500.0);
+    free_count_check("before a write, a flush and a write");
+    bc_read48(REG_NEXT_SEQ, seq_start);
+    host_write(43);
+    requests = peer.pending_made;
+    fork
+      host_flush(completed);
+      begin
+        while (peer.pending_made == requests) #(10.0);
+        host_write(44);
+      end
+    join
+    bc_read48(REG_NEXT_SEQ, seq_end);
+    if (seq_end - seq_start < 2 || seq_end - seq_start > 3)
+      fail($sformatf("flush between two writes sealed %0d stripes, a padded stripe, at most one more and a carrier expected",
+                     seq_end - seq_start));
+    else note($sformatf("flush between two writes sealed %0d stripes", seq_end - seq_start));
+    host_flush(completed);
+    expect_quiet(200.0, "after the write behind the flush");
+    free_count_check("after a write, a flush and a write");
+    read_range(43, 2);
     closing_checks(1'b1, 1'b1);
+  endtask
+
+  // At rest every stripe is free, open, holding a live block or the newest
+  // carrier, so a stripe that the free ring lost shows in FREE_COUNT.
+  task automatic free_count_check(input string where);
+    logic [31:0] value;
+    longint      horizon;
+    longint      highest;
+    int          entry;
+    bit          live [int];
+    int          opened;
+    rebuild_from_flash(horizon, highest);
+    foreach (block_tags[b]) begin
+      entry = ref_su_table_entry(int'(b));
+      if (entry[31]) live[int'(entry[25:6])] = 1'b1;
+    end
+    opened = $countones(dut.core.stripe_open);
+    bc_read(REG_FREE_COUNT, value);
+    if (value != STRIPE_COUNT - live.num() - opened - 1)
+      fail($sformatf("%s: FREE_COUNT %0d, expected %0d of %0d stripes (%0d holding live blocks, %0d open, one carrier)",
+                     where, value, STRIPE_COUNT - live.num() - opened - 1, STRIPE_COUNT, live.num(), opened));
+    else
+      note($sformatf("%s: FREE_COUNT %0d (%0d stripes holding live blocks, %0d open, one carrier)", where, value,
+                     live.num(), opened));
   endtask
 
   // ==========================================================================
@@ -184,87 +233,180 @@
   endtask
 
   // ==========================================================================
+  // Writes steered by the observed placement
+  // ==========================================================================
+  // The placer takes the fullest open stripe that has a free member for one
+  // of its empty slots, so a write sent while those members are busy lands
+  // in another stripe. Writes that must reach the leading stripe wait until
+  // one of its members with room has an empty write buffer.
+  task automatic wait_placed(input int unsigned tag, input real limit_us, input string what, output bit placed);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (!placed_serial.exists(tag) && $realtime < deadline) #(100.0);
+    placed = placed_serial.exists(tag);
+    if (!placed) fail($sformatf("%s: write tag %0d was not placed within %0.0f us", what, tag, limit_us));
+  endtask
+
+  task automatic write_to_leader(input int unsigned block, input string what, output bit placed);
+    int  leader;
+    real deadline;
+    leader = leading_accumulator();
+    if (leader >= 0 && open_blocks[leader] > 0) begin
+      deadline = $realtime + 400_000.0;
+      while (room_members_free(leader) == 0 && $realtime < deadline) #(100.0);
+      if (room_members_free(leader) == 0) begin
+        fail($sformatf("%s: no member with room in the leading stripe %0d had an empty write buffer for 400 us",
+                       what, dut.core.stripe_index[leader]));
+        placed = 1'b0;
+        return;
+      end
+    end
+    host_write(block);
+    wait_placed(next_tag - 1, 200.0, what, placed);
+  endtask
+
+  // The kept summary with a given sequence number, with its host entries
+  // and the oldest write tag that their pages hold
+  task automatic stripe_of_seq(input longint wanted, output bit found, output int stripe, output int kind,
+                               output longint horizon, output int hosts, output int unsigned oldest_tag);
+    bit [4095:0] sector;
+    bit          written;
+    longint      sequence_number;
+    int          mask;
+    bit [1247:0] entries;
+    logic [31:0] entry;
+    logic [63:0] words [512];
+    int          page_kind;
+    int unsigned block;
+    int unsigned tag;
+    found      = 1'b0;
+    stripe     = -1;
+    kind       = -1;
+    horizon    = -1;
+    hosts      = 0;
+    oldest_tag = 32'hFFFF_FFFF;
+    for (int s = 0; s < STRIPE_COUNT && !found; s++) begin
+      summary_sector(s, sector, written);
+      if (!written || ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
+      if (sequence_number != wanted) continue;
+      found  = 1'b1;
+      stripe = s;
+      for (int slot = 0; slot < BLOCK_SLOTS; slot++) begin
+        entry = entries[32*slot +: 32];
+        if (entry[30:29] != 2'd1) continue;
+        hosts++;
+        flash_page(slot_member(s, slot), s, slot % 4, words, written);
+        decode_page(words, page_kind, block, tag);
+        if (page_kind == 1 && tag < oldest_tag) oldest_tag = tag;
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Writes ending on a stripe boundary
   // ==========================================================================
+  // A burst of three stripes' worth of writes leaves some stripes part-filled
+  // wherever members were busy, so single writes follow until no open stripe
+  // holds a block. Every data stripe must then be full of host blocks.
+  localparam int BOUNDARY_WRITE_LIMIT = 8 * BLOCK_SLOTS;
+
   task automatic case_boundary();
     logic [31:0] completed;
     logic [31:0] value;
     longint      start_seq;
     longint      now_seq;
-    int unsigned first;
-    bit [4095:0] sector;
-    bit          written;
-    longint      sequence_number;
-    longint      horizon;
-    int          mask;
+    int          writes;
+    int          stripes;
+    bit          placed;
+    bit          found;
+    int          stripe;
     int          kind;
-    bit [1247:0] entries;
-    bit          carrier_found;
+    longint      horizon;
+    int          hosts;
+    int unsigned oldest_tag;
 
     begin_step("boundary writes", 2_000.0);
     set_flush_time(65535);
     bc_read48(REG_NEXT_SEQ, start_seq);
-    first = next_tag;
-    for (int i = 0; i < 3 * BLOCK_SLOTS; i++) host_write(200 + i);
+    writes = 0;
+    for (int i = 0; i < 3 * BLOCK_SLOTS; i++) begin
+      host_write(200 + writes);
+      writes++;
+    end
+    wait_placed(next_tag - 1, 500.0, "boundary burst", placed);
+    if (!placed) return;
+
+    begin_step("boundary fill", 3_000.0);
+    note($sformatf("after the burst, open stripes hold %0d, %0d and %0d blocks", open_blocks[0], open_blocks[1],
+                   open_blocks[2]));
+    while (blocks_open() != 0) begin
+      if (writes >= BOUNDARY_WRITE_LIMIT) begin
+        fail($sformatf("open stripes still hold %0d blocks after %0d writes, the stripe boundary was not reached",
+                       blocks_open(), writes));
+        return;
+      end
+      write_to_leader(200 + writes, "boundary fill", placed);
+      writes++;
+      if (!placed) return;
+    end
+    stripes = writes / BLOCK_SLOTS;
+    note($sformatf("no open stripe holds a block after %0d writes", writes));
+    if (writes % BLOCK_SLOTS != 0) begin
+      fail($sformatf("%0d writes left no open stripe holding a block, which is no whole number of stripes", writes));
+      return;
+    end
 
     begin_step("boundary seals", 3_000.0);
-    wait_seq(start_seq + 3, 1_500.0, "three stripes of 39 blocks");
-    wait_horizon(start_seq + 2, 1_500.0, "three stripes retire");
+    wait_seq(start_seq + stripes, 1_500.0, $sformatf("%0d stripes of 39 blocks", stripes));
+    wait_horizon(start_seq + stripes - 1, 1_500.0, "every data stripe retires");
     #(20_000.0);
     bc_read48(REG_NEXT_SEQ, now_seq);
-    if (now_seq != start_seq + 3) fail($sformatf("117 blocks gave %0d seals, not three full stripes", now_seq - start_seq));
-    bc_read(REG_COMPLETED_TAG, value);
-    if (value >= next_tag - 1 || peer.completed_tag >= next_tag - 1)
-      fail($sformatf("completed tag %0d covers the last stripe before any summary recorded it", value));
+    if (now_seq != start_seq + stripes)
+      fail($sformatf("%0d writes gave %0d seals, not %0d full stripes", writes, now_seq - start_seq, stripes));
+    for (int i = 0; i < stripes; i++) begin
+      stripe_of_seq(start_seq + i, found, stripe, kind, horizon, hosts, oldest_tag);
+      if (!found) fail($sformatf("no durable summary with the seq %0d of a data stripe", start_seq + i));
+      else if (kind != 0 || hosts != BLOCK_SLOTS)
+        fail($sformatf("stripe %0d seq %0d is kind %0d with %0d host entries, a full data stripe expected", stripe,
+                       start_seq + i, kind, hosts));
+    end
+    if (found) begin
+      bc_read(REG_COMPLETED_TAG, value);
+      if (value >= oldest_tag || peer.completed_tag >= oldest_tag)
+        fail($sformatf("completed tag %0d (WR_DONE %0d) covers write %0d of the last data stripe before any summary recorded it",
+                       value, peer.completed_tag, oldest_tag));
+    end
 
     begin_step("boundary flush", 1_500.0);
     host_flush(completed);
     bc_read48(REG_NEXT_SEQ, now_seq);
-    if (now_seq != start_seq + 4) fail($sformatf("flush with nothing open sealed %0d stripes, one carrier expected",
-                                                 now_seq - start_seq - 3));
-    carrier_found = 1'b0;
-    for (int s = 0; s < STRIPE_COUNT; s++) begin
-      summary_sector(s, sector, written);
-      if (!written || ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
-      if (sequence_number != start_seq + 3) continue;
-      carrier_found = 1'b1;
-      if (kind != 1 || horizon != start_seq + 2)
-        fail($sformatf("stripe %0d seq %0d is kind %0d with horizon %0d, a carrier recording %0d expected",
-                       s, sequence_number, kind, horizon, start_seq + 2));
-    end
-    if (!carrier_found) fail($sformatf("no durable summary with the carrier's seq %0d", start_seq + 3));
+    if (now_seq != start_seq + stripes + 1)
+      fail($sformatf("flush with nothing open sealed %0d stripes, one carrier expected", now_seq - start_seq - stripes));
+    stripe_of_seq(start_seq + stripes, found, stripe, kind, horizon, hosts, oldest_tag);
+    if (!found) fail($sformatf("no durable summary with the carrier's seq %0d", start_seq + stripes));
+    else if (kind != 1 || horizon != start_seq + stripes - 1)
+      fail($sformatf("stripe %0d seq %0d is kind %0d with horizon %0d, a carrier recording %0d expected", stripe,
+                     start_seq + stripes, kind, horizon, start_seq + stripes - 1));
 
     begin_step("boundary read-back", 2_500.0);
-    read_range(200, 3 * BLOCK_SLOTS);
+    read_range(200, writes);
     closing_checks(1'b1, 1'b1);
   endtask
 
   // ==========================================================================
   // R1: a block rewritten into a second open stripe that seals first
   // ==========================================================================
-  // Pairs of one block written back to back sit at every phase of the
-  // accumulator rotation, so under any turn order some first copy lands in
-  // a stripe that seals after the stripe of its second copy.
-  task automatic r1_sequence(output int unsigned blocks [$], output int unsigned pairs [$]);
-    int i;
-    int filler;
-    blocks = {};
-    pairs  = {};
-    filler = 0;
-    i = 0;
-    while (blocks.size() < 3 * BLOCK_SLOTS) begin
-      if (i < 19 && blocks.size() == 6 * i + i % 3) begin
-        blocks.push_back(500 + i);
-        blocks.push_back(500 + i);
-        pairs.push_back(500 + i);
-        i++;
-      end else begin
-        blocks.push_back(600 + filler);
-        filler++;
-      end
-    end
-  endtask
+  // Writes go out as a burst, which lets a block land in a stripe other than
+  // the fullest whenever the fullest one's members are busy. Such a block is
+  // written again once the burst has been placed, into the fullest stripe,
+  // and the pair counts when that stripe seals while the first is open.
+  localparam int R1_PAIRS       = 3;
+  localparam int R1_WRITE_LIMIT = 8 * BLOCK_SLOTS;
+  localparam int R1_IN_FLIGHT   = 3;
 
+  int unsigned r1_blocks [$];
+
+  // Pairs on flash whose first copy sits in the later-sealed stripe
   task automatic r1_count(output int reached);
     bit [4095:0] sector;
     bit          written;
@@ -288,7 +430,7 @@
       if (!written || ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
       for (int slot = 0; slot < BLOCK_SLOTS; slot++) begin
         entry = entries[32*slot +: 32];
-        if (entry[30:29] != 2'd1 || entry[24:0] < 500 || entry[24:0] >= 519) continue;
+        if (entry[30:29] != 2'd1) continue;
         flash_page(slot_member(s, slot), s, slot % 4, words, written);
         decode_page(words, page_kind, block, tag);
         if (page_kind == 1) begin
@@ -298,30 +440,113 @@
       end
     end
     reached = 0;
-    for (int unsigned b = 500; b < 519; b++) begin
-      if (!block_tags.exists(b) || block_tags[b].size() != 2) continue;
-      first  = block_tags[b][0];
-      second = block_tags[b][1];
-      if (!seq_of_tag.exists(first) || !seq_of_tag.exists(second)) continue;
+    foreach (r1_blocks[i]) begin
+      first  = block_tags[r1_blocks[i]][0];
+      second = block_tags[r1_blocks[i]][1];
+      if (!seq_of_tag.exists(first) || !seq_of_tag.exists(second)) begin
+        fail($sformatf("block %0d: tag %0d or tag %0d is not in a kept summary", r1_blocks[i], first, second));
+        continue;
+      end
       if (stripe_of_tag[first] != stripe_of_tag[second] && seq_of_tag[first] > seq_of_tag[second]) begin
         reached++;
-        note($sformatf("R1 order: block %0d tag %0d in stripe %0d seq %0d, tag %0d in stripe %0d seq %0d", b,
-                       first, stripe_of_tag[first], seq_of_tag[first], second, stripe_of_tag[second],
+        note($sformatf("R1 order: block %0d tag %0d in stripe %0d seq %0d, tag %0d in stripe %0d seq %0d",
+                       r1_blocks[i], first, stripe_of_tag[first], seq_of_tag[first], second, stripe_of_tag[second],
                        seq_of_tag[second]));
-      end
+      end else
+        fail($sformatf("block %0d: tag %0d in stripe %0d seq %0d does not follow tag %0d in stripe %0d seq %0d",
+                       r1_blocks[i], first, stripe_of_tag[first], seq_of_tag[first], second, stripe_of_tag[second],
+                       seq_of_tag[second]));
     end
   endtask
 
+  function automatic bit serial_open(input int serial);
+    for (int a = 0; a < ACCUMULATORS; a++) if (open_serial[a] == serial) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic case_r1();
     logic [31:0] completed;
-    int unsigned blocks [$];
-    int unsigned pairs [$];
+    int unsigned filler;
+    int unsigned examined;
+    int unsigned lagging [$];
+    int unsigned block;
+    int unsigned first_tag;
+    int          leader;
+    int          lead_serial;
+    int          pair_block  [$];
+    int          first_of    [$];
+    int          second_of   [$];
+    int          confirmed;
+    int          writes;
+    bit          placed;
     int          reached;
 
-    begin_step("R1 writes", 2_000.0);
+    begin_step("R1 writes", 4_000.0);
     set_flush_time(65535);
-    r1_sequence(blocks, pairs);
-    foreach (blocks[i]) host_write(blocks[i]);
+    r1_blocks = {};
+    filler    = 600;
+    writes    = 0;
+    confirmed = 0;
+    examined  = next_tag;
+    while (confirmed < R1_PAIRS) begin
+      if (writes >= R1_WRITE_LIMIT) begin
+        fail($sformatf("%0d of %0d rewrites sealed ahead of their first copy after %0d writes, R1 was not reached",
+                       confirmed, R1_PAIRS, writes));
+        break;
+      end
+
+      // burst
+      host_write(filler);
+      filler++;
+      writes++;
+      while (next_tag - examined >= R1_IN_FLIGHT) begin
+        if (placed_serial.exists(examined)) begin
+          if (placed_lagging[examined]) lagging.push_back(examined);
+          examined++;
+        end else #(100.0);
+      end
+
+      // second copy of a block that went to a stripe behind the fullest
+      if (lagging.size() != 0) begin
+        wait_placed(next_tag - 1, 200.0, "R1 burst", placed);
+        if (!placed) break;
+        for (; examined < next_tag; examined++) if (placed_lagging[examined]) lagging.push_back(examined);
+        while (lagging.size() != 0) begin
+          first_tag = lagging.pop_front();
+          block     = write_block_of[first_tag - 1];
+          leader    = leading_accumulator();
+          if (!serial_open(placed_serial[first_tag]) || leader < 0 ||
+              open_serial[leader] == placed_serial[first_tag]) continue;
+          lead_serial = open_serial[leader];
+          write_to_leader(block, "R1 second copy", placed);
+          writes++;
+          examined++;
+          if (!placed) break;
+          if (placed_serial[next_tag - 1] != lead_serial) begin
+            note($sformatf("block %0d: second copy missed the fullest stripe", block));
+            continue;
+          end
+          note($sformatf("block %0d: tag %0d in stripe %0d, tag %0d in the fullest stripe %0d", block, first_tag,
+                         placed_stripe[first_tag], next_tag - 1, placed_stripe[next_tag - 1]));
+          pair_block.push_back(block);
+          first_of.push_back(placed_serial[first_tag]);
+          second_of.push_back(lead_serial);
+        end
+        if (!placed) break;
+      end
+
+      // a pair counts once its second stripe has sealed ahead of the first
+      for (int i = pair_block.size() - 1; i >= 0; i--)
+        if (sealed_before(second_of[i], first_of[i])) begin
+          r1_blocks.push_back(pair_block[i]);
+          pair_block.delete(i);
+          first_of.delete(i);
+          second_of.delete(i);
+          confirmed++;
+        end
+    end
+    note($sformatf("%0d rewrites sealed ahead of their first copy after %0d writes", confirmed, writes));
+
     begin_step("R1 flush", 3_000.0);
     host_flush(completed);
 
@@ -330,13 +555,23 @@
     if (reached == 0) fail("no rewritten block had its first copy in the later-sealed stripe, so R1 was not exercised");
 
     begin_step("R1 reads after retirement", 1_500.0);
-    foreach (pairs[i]) host_read(pairs[i]);
+    foreach (r1_blocks[i]) host_read(r1_blocks[i]);
     read_range(600, 20);
     summary_check(1'b1, "R1 after retirement");
+    closing_checks(1'b1, 1'b1);
+  endtask
 
+  // The same blocks after a core restart, which must map them again from
+  // the summaries
+  task automatic case_r1_restart();
+    begin_step("R1 restart", 100.0);
+    if (r1_blocks.size() == 0) begin
+      fail("no R1 pair to read, r1_restart must follow a passing r1 in its run");
+      return;
+    end
     restart_core("R1 restart");
     begin_step("R1 reads after the restart", 1_500.0);
-    foreach (pairs[i]) host_read(pairs[i]);
+    foreach (r1_blocks[i]) host_read(r1_blocks[i]);
     wait_reads(3_000.0);
     read_range(600, 20);
     closing_checks(1'b1, 1'b1);
@@ -505,6 +740,13 @@
   // ==========================================================================
   // Reset of the SDRAM domain alone
   // ==========================================================================
+  function automatic int early_unanswered(input int unsigned tags [$]);
+    int count;
+    count = 0;
+    foreach (tags[i]) if (read_handle.exists(tags[i])) count++;
+    return count;
+  endfunction
+
   task automatic case_reset_sdram();
     logic [31:0] completed;
     logic [31:0] status;
@@ -514,12 +756,18 @@
     longint      horizon_before;
     longint      horizon_after;
     int unsigned first;
+    int          in_flight;
+    int unsigned early_reads [$];
+    real         deadline;
     begin_step("reset sdram setup", 2_500.0);
     bc_write(REG_SCRATCH, 32'h5A5A_0D0E);
     set_flush_time(200);
     for (int i = 0; i < 10; i++) host_write(510 + i);
     host_flush(completed);
 
+    // The reset request follows the fourth of ten reads of the acknowledged
+    // blocks 510 to 519, so some are in lookup or on a member when it lands.
+    // Each must return its data or RD_ERR, never zeros.
     begin_step("reset sdram traffic", 1_500.0);
     allow_read_errors = 1'b1;
     first = next_tag;
@@ -528,10 +776,32 @@
       begin
         wait_writes_sent(first, 4);
         fork
-          probe_reset_window(RESET_SDRAM);
-          bc_write(REG_CONTROL, 32'(1) << RESET_SDRAM);
+          for (int i = 0; i < 10; i++) begin
+            host_read(510 + i);
+            early_reads.push_back(next_read_tag - 1);
+          end
+          begin
+            while (early_reads.size() < 4) #(100.0);
+            fork
+              probe_reset_window(RESET_SDRAM);
+              bc_write(REG_CONTROL, 32'(1) << RESET_SDRAM);
+            join
+          end
         join
         note("reset of sdram requested over the board port");
+
+        in_flight = 0;
+        foreach (blocks_in_flight_at_reset[i])
+          if (blocks_in_flight_at_reset[i] >= 510 && blocks_in_flight_at_reset[i] < 520) in_flight++;
+        if (in_flight == 0) fail("no read of an acknowledged block was in flight when the sdram reset started");
+        else note($sformatf("%0d reads of acknowledged blocks in flight when the sdram reset started", in_flight));
+        deadline = $realtime + 300_000.0;
+        do #(1_000.0);
+        while (early_unanswered(early_reads) != 0 && $realtime < deadline);
+        foreach (early_reads[i])
+          if (read_handle.exists(early_reads[i]))
+            fail($sformatf("read of block %0d sent around the sdram reset has no RD_DATA or RD_ERR after 300 us",
+                           read_block_of[early_reads[i]]));
       end
     join
 
@@ -825,6 +1095,7 @@
       "idle_five":   case_idle_five();
       "boundary":    case_boundary();
       "r1":          case_r1();
+      "r1_restart":  case_r1_restart();
       "lost_clock":  case_lost_clock();
       "reset_rx":    case_reset_link(RESET_RX, "rx", 420);
       "reset_tx":    case_reset_link(RESET_TX, "tx", 720);

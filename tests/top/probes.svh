@@ -25,6 +25,144 @@
     end
 
   // ==========================================================================
+  // Placements
+  // ==========================================================================
+  // Each accumulator's open stripe gets a serial number of its own, so a
+  // stripe index that is freed and opened again is never taken for the
+  // earlier stripe. Proposals are answered in order, so a result belongs to
+  // the oldest proposal still waiting.
+  typedef struct {
+    int          accumulator;
+    int          kind;
+    int unsigned tag;
+    int          slot;
+    int          stripe;
+  } proposal_t;
+
+  proposal_t   proposals [$];
+  int          next_serial = 0;
+  int          open_serial [ACCUMULATORS];
+  int          open_fill   [ACCUMULATORS];
+  int          open_blocks [ACCUMULATORS];
+  bit [38:0]   open_slots  [ACCUMULATORS];
+  int          seals_seen  = 0;
+  int          seal_rank   [int];
+  int          placed_serial [int unsigned];
+  int          placed_stripe [int unsigned];
+  bit          placed_lagging [int unsigned];
+  int          last_placed_member = 0;
+  real         last_placed_time   = -1.0e9;
+
+  function automatic void new_open_stripe(input int a);
+    open_serial[a] = next_serial;
+    open_fill[a]   = 0;
+    open_blocks[a] = 0;
+    open_slots[a]  = '0;
+    next_serial++;
+  endfunction
+
+  initial for (int a = 0; a < ACCUMULATORS; a++) new_open_stripe(a);
+
+  always @(posedge dut.clk_core) begin
+    proposal_t item;
+    if (dut.core.rst) begin
+      if (proposals.size() != 0 || open_fill[0] + open_fill[1] + open_fill[2] != 0) begin
+        proposals.delete();
+        for (int a = 0; a < ACCUMULATORS; a++) new_open_stripe(a);
+      end
+    end else begin
+      if (dut.core.place_valid && dut.core.place_ready) begin
+        item.accumulator = int'(dut.core.place_accumulator);
+        item.kind        = int'(dut.core.place_kind);
+        item.tag         = dut.core.place_tag;
+        item.slot        = int'(dut.core.place_slot);
+        item.stripe      = int'(dut.core.stripe_index[dut.core.place_accumulator]);
+        proposals.push_back(item);
+      end
+      if (dut.core.result_valid) begin
+        if (proposals.size() == 0) fail("a placement result came with no proposal waiting");
+        else begin
+          item = proposals.pop_front();
+          if (dut.core.result_placed) begin
+            if (item.kind == int'(ENTRY_HOST)) begin
+              // behind a fuller open stripe, or one as full on a lower accumulator
+              placed_lagging[item.tag] = 1'b0;
+              for (int b = 0; b < ACCUMULATORS; b++)
+                if (b != item.accumulator && dut.core.stripe_open[b] &&
+                    (open_fill[b] > open_fill[item.accumulator] ||
+                     (open_fill[b] == open_fill[item.accumulator] && b < item.accumulator)))
+                  placed_lagging[item.tag] = 1'b1;
+              open_blocks[item.accumulator]++;
+              placed_serial[item.tag] = open_serial[item.accumulator];
+              placed_stripe[item.tag] = item.stripe;
+              last_placed_member      = slot_member(item.stripe, item.slot);
+              last_placed_time        = $realtime;
+            end
+            open_fill[item.accumulator]++;
+            open_slots[item.accumulator][item.slot] = 1'b1;
+            if (debug_stripes && item.kind == int'(ENTRY_HOST))
+              note($sformatf("tag %0d placed in accumulator %0d stripe %0d slot %0d, fills %0d %0d %0d, buffers empty %04h",
+                             item.tag, item.accumulator, item.stripe, item.slot, open_fill[0], open_fill[1],
+                             open_fill[2], dut.core.member_wbuf_empty));
+          end
+          if (dut.core.result_seal) begin
+            seal_rank[open_serial[item.accumulator]] = seals_seen;
+            seals_seen++;
+            if (debug_stripes)
+              note($sformatf("accumulator %0d stripe %0d sealed with %0d slots, %0d host blocks", item.accumulator,
+                             item.stripe, open_fill[item.accumulator], open_blocks[item.accumulator]));
+            new_open_stripe(item.accumulator);
+          end
+        end
+      end
+    end
+  end
+
+  // True when the stripe of the first serial sealed before that of the
+  // second, which may still be open
+  function automatic bit sealed_before(input int first, input int second);
+    if (!seal_rank.exists(first)) return 1'b0;
+    return !seal_rank.exists(second) || seal_rank[first] < seal_rank[second];
+  endfunction
+
+  // The open stripe that a host block goes to when its members are free:
+  // the fullest, the lower accumulator on a tie. -1 when none is open.
+  function automatic int leading_accumulator();
+    int best;
+    best = -1;
+    for (int a = 0; a < ACCUMULATORS; a++)
+      if (dut.core.stripe_open[a] && (best < 0 || open_fill[a] > open_fill[best])) best = a;
+    return best;
+  endfunction
+
+  // Members that hold a free slot of an accumulator's open stripe, and
+  // which of them can take a page now
+  function automatic bit [12:0] room_members(input int a);
+    bit [12:0] members;
+    members = '0;
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++)
+      if (!open_slots[a][slot]) members[slot_member(int'(dut.core.stripe_index[a]), slot)] = 1'b1;
+    return members;
+  endfunction
+
+  // The write buffer of a member reads empty for a few microseconds after
+  // a page is placed for it, until the page crosses the write bus, so that
+  // member counts as busy for 10 us after the placement.
+  function automatic bit [12:0] room_members_free(input int a);
+    bit [12:0] free;
+    free = room_members(a) & 13'(dut.core.member_wbuf_empty);
+    if ($realtime < last_placed_time + 10_000.0) free[last_placed_member] = 1'b0;
+    return free;
+  endfunction
+
+  function automatic int blocks_open();
+    int total;
+    total = 0;
+    for (int a = 0; a < ACCUMULATORS; a++) total += open_blocks[a];
+    return total;
+  endfunction
+
+  // ==========================================================================
   // Ports held off in reset
   // ==========================================================================
   // A port into a domain may take nothing from the first cycle of that
@@ -90,8 +228,9 @@
     endcase
   endfunction
 
-  real reset_started;
-  real reset_ended;
+  real         reset_started;
+  real         reset_ended;
+  int unsigned blocks_in_flight_at_reset [$];
 
   task automatic probe_reset_window(input int control_bit);
     real deadline;
@@ -102,6 +241,8 @@
       return;
     end
     reset_started = $realtime;
+    blocks_in_flight_at_reset = {};
+    foreach (read_handle[tag]) if (read_sent.exists(tag)) blocks_in_flight_at_reset.push_back(read_block_of[tag]);
     while (reset_level(control_bit)) #(1.0);
     reset_ended = $realtime;
     domain_edge(control_bit);

@@ -23,14 +23,14 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # list is in order of expected length, longest first, so that four jobs end
 # close together.
 RUNS = [
+    ("flush_rules", ["flush_empty", "boundary"], 12_000),
     ("idle_five",   ["idle_five"],               9_000),
-    ("r1",          ["r1"],                      9_000),
+    ("reset_mem",   ["reset_mem"],               9_000),
+    ("r1",          ["r1", "r1_restart"],        9_000),
+    ("link_errors", ["frames", "lost_clock"],    9_000),
+    ("power_fail",  ["power_fail"],              8_000),
     ("reset_core",  ["reset_core"],              9_000),
     ("reset_sdram", ["reset_sdram"],             9_000),
-    ("flush_rules", ["flush_empty", "boundary"], 11_000),
-    ("link_errors", ["frames", "lost_clock"],    9_000),
-    ("reset_mem",   ["reset_mem"],               9_000),
-    ("power_fail",  ["power_fail"],              8_000),
     ("link_resets", ["reset_rx", "reset_tx"],    8_000),
     ("board_port",  ["regs_meet", "reset_bc"],   6_000),
     ("checker_selftest", ["checker_selftest"],   100),

@@ -50,6 +50,7 @@ module tb_top;
   localparam logic [15:0] REG_HORIZON       = 16'h0008;
   localparam logic [15:0] REG_ACKNOWLEDGED  = 16'h000A;
   localparam logic [15:0] REG_NEXT_SEQ      = 16'h000C;
+  localparam logic [15:0] REG_FREE_COUNT    = 16'h000E;
   localparam logic [15:0] REG_COMPLETED_TAG = 16'h000F;
   localparam logic [15:0] REG_LINK_COUNTERS = 16'h0010;
   localparam logic [15:0] REG_SCRATCH       = 16'h001F;
@@ -449,6 +450,7 @@ module tb_top;
   bit          flip_read_bit     = 1'b0;
   bit          bad_q             = 1'b0;
   bit          orphan_read [int unsigned];
+  bit          read_sent   [int unsigned];
 
   function automatic logic [63:0] seed(input int unsigned block, input int unsigned tag, input int word);
     return 64'(ref_seed_word(int'(block), int'(tag), word));
@@ -476,6 +478,7 @@ module tb_top;
     read_block_of[tag] = block;
     reads_outstanding++;
     peer.read_block(block, tag);
+    read_sent[tag] = 1'b1;
   endtask
 
   function automatic void stall_report();
@@ -591,6 +594,8 @@ module tb_top;
       read_handle.delete(tag);
     end
     if (!allow_read_errors) fail($sformatf("RD_ERR status %08h for tag %08h", status, tag));
+    else if (read_block_of.exists(tag))
+      note($sformatf("RD_ERR status %08h for a read of block %0d", status, read_block_of[tag]));
   end
 
   // ==========================================================================
