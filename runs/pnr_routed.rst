@@ -11,8 +11,9 @@ pnr`` (``flow/pnr.sh`` with the member floorplan of ``flow/floorplan.py``,
 the static placer and router2), in a clean checkout of that commit. Every
 clock is constrained through the LPF, and no allow-fail or
 allow-unconstrained option was given. All four seeds routed and packed.
-The placement density of seed 2 is in ``placement.png`` (drawn by
-``tools/placement_png.py`` from nextpnr's placed SVG).
+The placement density of seed 1 of the second run (commit 046aa5d) is in
+``placement.png`` (drawn by ``tools/placement_png.py`` from nextpnr's placed
+SVG).
 
 Utilization
 -----------
@@ -119,8 +120,42 @@ were retimed (their out-of-context figures are in ``ooc.rst``). The summary
 writer's CRC path, 22.5 ns and the core's worst path at 7a9c1d0, no longer
 appears among the worst paths.
 
+Second routed run, commit 046aa5d
+---------------------------------
+
+The same flow was run again (``make synth``, ``make pnr``, four seeds side by
+side in a clean checkout) on commit 046aa5d, which adds the link retiming,
+the refusal of writes after power fail and the core register, dispatcher
+and reserve paths. All four seeds routed and packed in 19 to 21 minutes. The
+design then takes 47,860 logic cells, 34,295 flip-flops and 173 EBRs (165
+DP16KD and 8 PDPW16KD), with the same I/O and PLLs.
+
+=============  =========  ==========  ==========  ==========  ==========
+Clock          Target     Seed 1      Seed 2      Seed 3      Seed 4
+=============  =========  ==========  ==========  ==========  ==========
+clk_core       93.75 MHz  69.49 MHz   75.35 MHz   72.64 MHz   67.19 MHz
+clk_mem        100 MHz    83.18 MHz   83.70 MHz   88.36 MHz   74.63 MHz
+clk_sdram      125 MHz    117.66 MHz  107.37 MHz  108.65 MHz  125.25 MHz
+clk_rx         150 MHz    151.49 MHz  134.41 MHz  145.86 MHz  130.58 MHz
+clk_tx         150 MHz    159.36 MHz  141.40 MHz  130.04 MHz  133.78 MHz
+ref_clk        25 MHz     297.00 MHz  326.69 MHz  265.75 MHz  262.54 MHz
+bc_sck         25 MHz     142.73 MHz  166.28 MHz  147.45 MHz  132.98 MHz
+=============  =========  ==========  ==========  ==========  ==========
+
+Both link clocks meet 150 MHz on seed 1, and clk_sdram meets 125 MHz on
+seed 4. No seed meets every clock. The worst paths are now reset fan-outs.
+On every seed the clk_mem path starts at the one synchronizer of the mem
+reset and ends in a member's bus logic on another edge of the die (10 to
+11.6 ns of routing), and on three seeds the clk_core path starts at the
+board port's reset register and ends in the read path (11.8 to 13.4 ns of
+routing). The clk_sdram path runs from the request FIFO's synchronized
+pointer into the controller's valid flag with 10 to 11 logic levels. The
+next fixes are a local reset register for each member and for each core
+unit, so that a reset crosses the die through registers, and a registered
+FIFO empty flag in the SDRAM arbiter.
+
 Not run or not met
 ------------------
 
-Hold is not reported by this nextpnr. The link, member and further core
-retiming done after 6150cd0 is not in this run.
+Hold is not reported by this nextpnr. The member retiming begun after
+046aa5d is in neither run.
