@@ -59,21 +59,19 @@ The figures below name the commit and run they come from. Run records are in
   coefficient (`make ref-test`).
 - Unit tests pass for the accumulator, SDRAM controller, member controller,
   core write and read paths, host link and stripe rotation, and the planted
-  faults are all caught (CI run of `.ci/run` on a clean clone at commit
-  046aa5d with an empty HOME: 13 of 15 checks passed in 23 min 6 s; the
-  top-level check failed as listed in the known issues, and the planted-fault
-  check failed because two rows pointed at lines since rewritten, so those
-  rows were withdrawn and drawn again afterwards).
+  faults are all caught (`.ci/run` on a clean clone of commit c16adad with an
+  empty HOME: 14 of 15 checks passed and the set passed in 21 min 59 s; the
+  top-level check failed as listed in the known issues).
 - The top-level testbench drives the image through its pins with twelve
   members at full width and a spare: host writes and reads back through the
   link with CRC errors, replay and a drifting forwarded clock, flushes, idle
   carriers, stripe boundaries, the R1 rewrite order, link and board resets,
   the register map, power fail and reads across an SDRAM reset pass (twelve
-  of sixteen cases with the testbench of commit 15b5200,
-  `make -f mk/top.mk top-test`, about 19 minutes with four jobs).
+  of sixteen cases at commit c16adad, `make -f mk/top.mk top-test` in the
+  CI run above, 20 minutes with four jobs).
 - A four-state run under Icarus shows no unknown output pin from 20 µs to
   40 µs after power-on, and a planted X on a member clock is caught
-  (`make -f mk/top.mk top-four-state`, commit 046aa5d, in every CI run).
+  (`make -f mk/top.mk top-four-state`, commit c16adad, in every CI run).
 - The whole design is synthesized, packed, placed and routed on four seeds
   with every clock constrained and no allow-fail option, at commits 6150cd0
   and 046aa5d. At 046aa5d it takes 47,860 logic cells of 83,640, 34,295
