@@ -271,9 +271,11 @@ that the named test does not exist yet, so nothing covers the row today.
      - The relocation mover is not built, so once the free stripes are used
        no victim can be emptied and host writes stop for good.
      - Critical
-     - The relocation mover empties the victims that the host names. The
-       stall still does not end in the image, because of row P6.
-     - Top-level case move_space (outside the CI set, fails, see row P6).
+     - The relocation mover empties the victims that the host names, and
+       host writes resume once the moves have freed enough stripes (row
+       P6).
+     - Top-level case move_space (outside the CI set, fails on two checks
+       after every write has completed, see row P6).
        Top-level run move_order moves victims with every RELOC_DONE status
        0x00 (in the top-level set).
    * - R23
@@ -669,17 +671,27 @@ Rows found while building the image are listed below.
        idle accumulator took every stripe that a move freed as an empty
        relocation-only stripe, which the reserve did not count. In top-level
        move_space the freed victims 4 and 6 were granted again at once with
-       the free count at 3 and 2, and five host writes stayed stalled.
+       the free count at 3 and 2, and five host writes stayed stalled. With
+       those stripes counted, the four writes that waited through the
+       case's flush each padded a stripe of their own as they landed, so
+       after two of them the reserve was below five again and 3 of 902
+       writes never completed.
      - Major
-     - Open in the image. The reference model allocates an open stripe only
-       when its first block arrives. A fix that counts the open stripes
-       without blocks with the reserve, and holds the other empty stripes
-       off host blocks while a first block is placed, was tried: with it
-       move_space still ended at its 12,000 µs deadline with 899 of 902
-       writes completed, so a further cause remains, and the fix is not in
-       the image.
+     - In the image. The host test of an empty open stripe counts the other
+       open stripes without blocks with the reserve, and the other empty
+       stripes refuse host blocks while a first block is placed. The writes
+       owed to a flush are placed as usual and the last of them pads every
+       stripe that took one. In a traced move_space run with both changes
+       all 980 writes completed. The case still fails on two checks. Its
+       flush passes a write that waits for a credit, and the testbench
+       expects FLUSH_DONE to cover that write as well. At the end the
+       resumed writes have spent two stripes (four owed writes in one, the
+       write behind the flush in another), the reserve is four and host
+       stall is raised again, so five victims of about 21 live blocks free
+       too little for this case.
      - Reference-model test relocation_reserve (run in make ref-test).
-       Top-level case move_space (outside the CI set, fails).
+       Top-level case move_space (outside the CI set, fails on the two
+       checks above).
    * - P7
      - A relocation rejected at retirement as an internal error stays live in
        its summary, so a later start-up applies a move that the running table

@@ -17,6 +17,7 @@ units=(
   "placer      write_scheduler        rtl/core/write_scheduler.sv                                  125"
   "accumulator pq_accumulator         rtl/core/pq_ram.sv,rtl/core/pq_accumulator.sv                125"
   "commit      commit_engine          rtl/core/commit_ram.sv,rtl/core/commit_block_index.sv,rtl/core/commit_free_queue.sv,rtl/core/commit_rebuild.sv,rtl/core/stripe_allocator.sv,rtl/core/commit_engine.sv 125"
+  "rebuild     commit_rebuild         rtl/core/commit_ram.sv,rtl/core/commit_rebuild.sv            125"
   "read_path   read_path              rtl/core/read_path.sv                                        125"
   "solver      erasure_solver         rtl/core/erasure_solver.sv                                   125"
   "read_bus    read_bus_tree          rtl/core/read_bus_tree.sv                                    125"
@@ -25,8 +26,9 @@ units=(
   "dispatch    core_dispatch          rtl/core/core_dispatch.sv                                    125"
   "mover       relocation_mover       rtl/core/relocation_mover.sv                                 125"
   "summary     summary_writer         rtl/core/summary_writer.sv                                   125"
+  "membership  membership             rtl/core/membership.sv                                       125"
   "registers   register_file          rtl/core/register_file.sv                                    125"
-  "core        core_top               rtl/core/pq_ram.sv,rtl/core/pq_accumulator.sv,rtl/core/commit_ram.sv,rtl/core/commit_block_index.sv,rtl/core/commit_free_queue.sv,rtl/core/commit_rebuild.sv,rtl/core/stripe_allocator.sv,rtl/core/commit_engine.sv,rtl/core/summary_writer.sv,rtl/core/write_bus_tree.sv,rtl/core/write_scheduler.sv,rtl/core/relocation_mover.sv,rtl/core/member_command_arbiter.sv,rtl/core/read_bus_tree.sv,rtl/core/erasure_solver.sv,rtl/core/read_path.sv,rtl/core/core_dispatch.sv,rtl/core/register_file.sv,rtl/core/core_top.sv 125"
+  "core        core_top               rtl/core/pq_ram.sv,rtl/core/pq_accumulator.sv,rtl/core/commit_ram.sv,rtl/core/commit_block_index.sv,rtl/core/commit_free_queue.sv,rtl/core/commit_rebuild.sv,rtl/core/membership.sv,rtl/core/stripe_allocator.sv,rtl/core/commit_engine.sv,rtl/core/summary_writer.sv,rtl/core/write_bus_tree.sv,rtl/core/write_scheduler.sv,rtl/core/relocation_mover.sv,rtl/core/member_command_arbiter.sv,rtl/core/read_bus_tree.sv,rtl/core/erasure_solver.sv,rtl/core/read_path.sv,rtl/core/core_dispatch.sv,rtl/core/register_file.sv,rtl/core/core_top.sv 125"
   "member      member_fabric          rtl/member/member_sync.sv,rtl/member/member_reset_sync.sv,rtl/member/member_buffer.sv,rtl/member/member_bus.sv,rtl/member/member_fabric.sv 133"
 )
 

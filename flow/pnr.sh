@@ -14,17 +14,23 @@ status=0
 # Place and route
 # ----------------------------------------------------------------------------
 # Clock constraints come from the FREQUENCY lines of the LPF and are carried
-# through the PLLs and clock dividers by nextpnr. The floorplan holds each
-# member controller at its pins. router2 is used because router1 did not
-# converge on this design.
+# through the PLLs and clock dividers by nextpnr. The floorplan gives every
+# unit with block RAMs its own sites. router2 is used because router1 did not
+# converge on this design. HEATMAP=1 keeps router2's congestion maps of
+# every iteration (about 4 MB each).
 start=$(date +%s)
+heatmap=()
+[ -n "${HEATMAP:-}" ] && heatmap=(--router2-heatmap "$out/heat")
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" \
   --lpf constraints/bourges.lpf --placer static --router router2 --seed "$seed" \
   --pre-place flow/floorplan.py --textcfg "$out/bourges_top.config" \
   --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placed.svg" \
-  -l "$out/nextpnr.log" > /dev/null 2>&1
+  "${heatmap[@]}" -l "$out/nextpnr.log" > "$out/console.log" 2>&1
 route_status=$?
 echo "seed $seed: nextpnr exit $route_status after $(( $(date +%s) - start )) s"
+
+# The floorplan script prints to the console only, not to the log
+grep '^Info: floorplan' "$out/console.log" || { echo "seed $seed: no floorplan lines"; status=1; }
 
 # A timing miss ends nextpnr with exit 1 after a complete route, so the
 # design is still packed. Any other failure leaves no configuration.

@@ -159,6 +159,7 @@ void ArrayModel::format() {
   record.generation     = 1;
   record.member_set     = 0x0FFF;
   record.array_identity = config_.array_identity;
+  record.stripe_count   = config_.stripe_count;
   for (int m = 0; m < kArrayMembers; m++) {
     record.position = m;
     members_[m].record[record.generation & 1] = encode_membership(record);
@@ -468,6 +469,7 @@ void ArrayModel::remove_member(int member) {
       record.generation     = generation_;
       record.member_set     = member_set_;
       record.array_identity = config_.array_identity;
+      record.stripe_count   = config_.stripe_count;
       PendingWrite write;
       write.id     = next_write_++;
       write.member = m;

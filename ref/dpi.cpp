@@ -152,12 +152,13 @@ int ref_summary_decode(const svBitVecVal* sector, int stripe, long long* sequenc
 }
 
 void ref_membership_build(int position, long long generation, int member_set, long long identity,
-                          svBitVecVal* sector) {
+                          int stripe_count, svBitVecVal* sector) {
   MembershipRecord record;
   record.position       = position;
   record.generation     = static_cast<uint64_t>(generation);
   record.member_set     = static_cast<uint16_t>(member_set);
   record.array_identity = static_cast<uint64_t>(identity);
+  record.stripe_count   = static_cast<uint32_t>(stripe_count);
   put_sector(sector, encode_membership(record));
 }
 

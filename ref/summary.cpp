@@ -114,6 +114,7 @@ Sector encode_membership(const MembershipRecord& record) {
   set_sector_word(sector, 1, record.generation & kSequenceMask);
   set_sector_word(sector, 2, record.member_set & 0x1FFFu);
   set_sector_word(sector, 3, record.array_identity);
+  set_sector_word(sector, 4, record.stripe_count & 0x1FFFFFu);
   seal_crc(sector);
   return sector;
 }
@@ -129,6 +130,7 @@ SectorCheck decode_membership(const Sector& sector, int expected_position, Membe
     record->generation     = sector_word(sector, 1) & kSequenceMask;
     record->member_set     = static_cast<uint16_t>(sector_word(sector, 2) & 0x1FFF);
     record->array_identity = sector_word(sector, 3);
+    record->stripe_count   = static_cast<uint32_t>(sector_word(sector, 4) & 0x1FFFFFu);
   }
   return kSectorGood;
 }

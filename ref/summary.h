@@ -63,6 +63,7 @@ struct MembershipRecord {
   uint64_t generation     = 0;
   uint16_t member_set     = 0;
   uint64_t array_identity = 0;
+  uint32_t stripe_count   = 0;
 };
 
 struct TableEntry {

@@ -346,3 +346,117 @@ so the earlier pass depended on the timing of the traffic. The check is kept
 and listed as failing. A relocation-only stripe that is padded whole wastes a
 free stripe while free stripes are scarce, and sending moves to a
 relocation-only stripe first would avoid that. It is not done here.
+
+7 Pages owed in the placer
+--------------------------
+
+The write-path unit bench was right to fail, and the placer of section 6 was
+wrong against the specification. A relocation-only stripe comes out of the
+stripes held back for relocation (commit protocol, free stripes and
+reserves) and takes no host block. Every move that the placer sends to
+another stripe leaves it to be padded whole by the next flush, which spends
+a reserve stripe without moving a block. Moves now go to a relocation-only
+stripe first and otherwise to the fullest open stripe as before, and the
+check is kept unchanged.
+
+With that rule the bench failed two other checks, both from one request. It
+asked for a carrier on accumulator 2, whose first stripe took no block in
+the whole random traffic, because an empty open stripe gets none while a
+fuller one has a ready member. The request was served only at the start of
+the space-low phase, so the random traffic had no carrier and the space-low
+phase counted the carrier among its three relocation-only seals (78 moves
+found instead of 117). The bench now gives the carrier to whichever
+accumulator opens next, unless that one is due to become relocation-only,
+and every check is kept.
+
+The placer of section 6 gave a block to the ready member with the most free
+data pages in the open stripes. That count sees a member that holds P or Q
+of an open stripe as four pages ahead, although it must write those pages at
+drain priority right after the seal, and the stripes then wait for it while
+it drains. The placer now counts the pages that each member still owes to
+the stripes the accumulators hold (data, summary, P and Q, and drain pages
+not yet started) and gives the block to the ready member that owes the most.
+The rule and its derivation are in the specification (core partition, slot
+choice). The member choice was also folded into the second stage of the job
+choice, so a job is again taken after three idle cycles. The placer alone
+(``flow/ooc.sh FOLDER placer``, seed 1) reached 131.54 MHz against
+125 MHz.
+
+The runs below were made with ``python3 tests/rate/run_rate.py --build
+FOLDER +trace_us=50`` at the default settings, each from a copy of ``rtl``
+and ``tests``. Runs 17 and 18 were copied from the working tree on top of
+commit 74493b2, which held an uncommitted change to the commit engine, and
+run 19 from commit 74493b2 itself. Each had ``write_scheduler.sv`` replaced
+by the placer named.
+
+======  =====================================================================
+Run     Placer
+======  =====================================================================
+17      Run 15 with moves sent to a relocation-only stripe first
+18      Pages owed, member choice in its own register stage (four idle
+        cycles)
+19      Pages owed, member choice folded into stage 2 (three idle cycles),
+        the placer of this change
+======  =====================================================================
+
+They gave the figures below against runs 12 and 15. Run 17 took 1,144 s of
+wall time, run 18 1,203 s and run 19 1,824 s, on a machine with a load
+average of about 30.
+
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+Run  Writes      Completed   Reads       Busy    Credits  Placer      Open   Lag        Verdict
+                                                          waiting
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+12   276.7 MB/s  272.7 MB/s  150.1 MB/s  78.5%   3.60     82.1%       2.67   594 µs     FAIL
+15   294.8 MB/s  248.1 MB/s  150.4 MB/s  83.1%   2.90     60.1%       2.86   107 µs     FAIL
+17   294.8 MB/s  248.1 MB/s  150.4 MB/s  83.1%   2.90     60.1%       2.86   107 µs     FAIL
+18   299.6 MB/s  252.8 MB/s  149.8 MB/s  83.6%   1.65     20.1%       2.90   0 µs       PASS
+19   299.4 MB/s  240.0 MB/s  150.0 MB/s  83.5%   1.62     18.9%       2.88   0 µs       PASS
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+
+Run 17 gave the figures of run 15 to the last digit, because it sends no
+RELOCATE. Counting pages owed (runs 18 and 19) took the writes to the
+offered rate. The host was never behind its schedule in the window, the
+write credits held fell from 2.90 to 1.62 on average, and the placer held a
+block that no stripe could take for 18.9% of the window, 11.7% with a member
+free, against 60.1% and 52.9% in run 15. The writes of run 19 read 0.2%
+below 300 MB/s and the reads 0.01% below 150 MB/s, inside the counting
+resolution of the bench, while the host sent 299.97 MB/s against 300 MB/s
+offered.
+
+The trace of run 19 shows why the placer still waits. In most lines every
+array member has room in some open stripe, and the placer holds a block
+only while every write buffer is full.
+
+::
+
+   TRACE 8408.4 us sent 422 placed 420 ... seals 12 ... credits 3 rx 1
+     replay 1 waiting 0 placer 1 open 3 wbuf 0111111111111
+     room 0111111111001 0011111111100 0001111111000
+
+Over the 156 trace lines of the window each array member had an empty write
+buffer and no room in 1% to 11% of the lines, against 5% to 25% in the 151
+lines of run 17. The members that read most now set
+the pace: members 6 and 10 read 32 and 34 pages in the window, against 12
+for member 2, and their buses were held 95.6% of the window (device
+occupied 94.9%, busy 87.7%). That device time is the next limit. At 300 MB/s
+the busiest members keep about 5% of their time, and a longer burst of
+reads on one member would hold the stripes back again.
+
+The completions of run 19 (240.0 MB/s over 11 WR_DONE) are short of the
+blocks placed. Its 14 seals took 7,783 µs, so the sealed blocks came to
+287.3 MB/s while 299.4 MB/s were placed, and 23 more blocks sat in the
+open stripes at the end of the window than at its start. A stripe seals
+only when its slowest member has written its chunk, and the members ahead
+fill the next stripes meanwhile, so over a short window the open stripes can
+run ahead of the seals by up to their 117 slots.
+
+No pad was placed in the windows of runs 17 to 19, and the seals of run 19
+came 423 µs to 806 µs apart, so review row R24 still holds.
+
+Not covered: the runs were made with host writes only, so the move rule was
+run only in the write-path unit bench, and the mix of host and relocation
+writes at 300 MB/s is not measured. Run 19 was built without the
+membership-record job of the placer and the membership unit, which were
+added to the working tree at the same time, so the rate of the tree with
+both is not measured.

@@ -34,6 +34,7 @@ CHECKS = [
     ("unit mover",         ["make", "--no-print-directory", "-f", "mk/unit_mover.mk", "unit-mover"]),
     ("unit link",          ["make", "--no-print-directory", "-f", "mk/unit_link.mk", "unit-link"]),
     ("unit rebuild",       ["make", "--no-print-directory", "-f", "mk/unit_rebuild.mk", "unit-rebuild"]),
+    ("unit membership",    ["make", "--no-print-directory", "-f", "mk/unit_membership.mk", "unit-membership"]),
     ("unit rotation",      ["make", "--no-print-directory", "-f", "mk/unit_rotation.mk", "unit-rotation"]),
     ("unit solver",        ["make", "--no-print-directory", "-f", "mk/unit_solver.mk", "unit-solver"]),
     ("top-level",          ["make", "--no-print-directory", "-f", "mk/top.mk", "top-test"]),

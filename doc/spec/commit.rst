@@ -90,8 +90,12 @@ start-up (below).
 Commit and retirement
 ---------------------
 
-A stripe commits when every present member reports every page that the stripe
-sent it as durable, with the device cache off. The head sealed stripe (lowest
+A stripe commits when every member of the durable membership set reports
+every page that the stripe sent it as durable, with the device cache off, and
+every member of that set is in the stripe's mask and has not failed. A member
+that fails therefore holds every sealed stripe until a generation without it
+is durable (Member failure).
+The head sealed stripe (lowest
 sequence number) retires when it has committed. For each live entry in slot
 order its table entry is replaced by a compare-and-write through the SDRAM
 arbiter. The valid count of the stripe that held the old entry drops by one,
@@ -119,6 +123,11 @@ After the carrier commits, every earlier stripe is acknowledged, nothing
 counts for the timer and the image goes quiet. A flush from the host completes
 when the completed tag covers every write received before the flush.
 
+Writes received before step 1 but placed after it are padded as well. They
+are placed as usual, and the last of them pads every open stripe that took
+one of them, so a sled low on space spends one stripe on them rather than one
+for each write.
+
 Free stripes and reserves
 -------------------------
 
@@ -140,14 +149,23 @@ keeps its stripe until the next carrier commits, so two reserve stripes are
 kept for carriers: the newest carrier, or a free stripe in its place, and a
 free stripe for the next one. Three more are kept for relocation. An open
 stripe is allocated only while at least two reserve stripes remain after the
-allocation, and it accepts host blocks only while at least five remain.
-Otherwise it accepts relocation blocks only. A carrier may take the last free
-stripe.
+allocation. A carrier may take the last free stripe.
+
+An open stripe can be allocated before its first block arrives, and its mode
+(host or relocation-only) is decided when its first block is placed. It
+accepts host blocks only while at least five stripes remain besides it,
+counted over the reserve and the other open stripes that hold no block yet.
+Otherwise it accepts relocation blocks only. An open stripe without blocks
+can still take moves or become a carrier, so it serves either reserve.
+Without these stripes in the count, an idle accumulator would take every
+stripe that a move frees, and host writes would never resume.
 
 While no open stripe accepts host blocks, host writes wait in the receive
 buffer, credits are not returned, and the space-low status bit and event are
 raised. In that mode moves fill the open stripe with the most placed blocks
-first, so emptying a victim never costs more stripes than it frees.
+first, so emptying a victim never costs more stripes than it frees. Host
+writes are placed again as soon as an open stripe without blocks passes the
+test above.
 
 Reads
 -----
@@ -164,8 +182,11 @@ Start-up
 
 Start-up runs before the host may write:
 
-1. Read the membership record of every member and take the newest generation.
-   Members outside its set are absent.
+1. Read both record copies of every array member and take the newest good
+   generation. Members outside its set, and members of the set that are not
+   present, are absent. The record's stripe count is used. When no member
+   holds a good copy, the array is formed (Membership record in the data
+   layout).
 2. Read the summary of every stripe (solving it from survivors when its member
    is absent). Keep summaries whose CRC, magic and stripe index match and
    whose sequence number is not zero.

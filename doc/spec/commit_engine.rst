@@ -85,14 +85,13 @@ state               2       Free, open, sealed or retired
 stripe              20      Stripe index
 sequence            48      Given at seal
 horizon             48      Commit horizon recorded at seal
-mask                13      Summary mask (open mask within the present members)
+mask                13      Summary mask (open mask within the usable members)
 kind                2       stripe_kind_t
 oldest tag          32      Oldest write tag to complete, with a valid flag
 blocks              1       The stripe holds a host or relocation block
 swapped             1       stripe_retired was seen
-durable count       6       Durable reports received
-expected count      6       4 × popcount(open mask)
-failed              1       A write of the stripe reported an error
+complete            12      Member m has reported the last page of its chunk
+                            durable
 ==================  ======  ==================================================
 
 The host or relocation-only mode is kept for each accumulator, because it
@@ -195,9 +194,21 @@ without a register.
 Commit and retirement
 ---------------------
 
-Each durable report raises its handle's count, and an error report marks the
-handle failed. The head sealed stripe has committed when its count equals
-4 × popcount(mask) and stripe_retired was seen. Retirement then walks slots 0
+A durable report names its handle and member, and whether the page was the
+last of the stripe's chunk on that member (page 3, which for data chunk 9 is
+the summary). The placer keeps a four-entry ring of these flags per member in
+command order, because a member answers its writes in order and holds at most
+four commands. A good report of a last page sets the member's complete bit.
+Earlier pages need no count of their own: they were answered before it, and
+a failed one has taken the member out of the array.
+
+The head sealed stripe has committed when stripe_retired was seen, a
+membership generation is durable, and every member of the durable set is in
+the stripe's mask, usable and complete. The test is registered from the
+handle that the retire pointer names, beside the head register. A report for
+a member outside the durable set is not checked against the handle table,
+since such a member may answer after its stripe has retired without it.
+Retirement then walks slots 0
 to 38 one at a time, and the main sequence returns to idle between slots so
 placements are not held off for a whole stripe. For every live host or
 relocation entry the steps below run through port 0, each waiting for its
@@ -280,10 +291,13 @@ retired. It ends the flush when the flag is clear, and otherwise seals the
 next carrier at once rather than one flush period later.
 
 Host writes taken before step 1 but not yet placed are counted at step 1.
-Each of them pads the stripe it lands in and leaves step 2 pending again.
-Step 2 does not wait for them, because a write waiting for space can need
-the carrier's acknowledgement to free a stripe. A write taken just after
-step 1 can be counted with them, which pads one more stripe.
+Each of them leaves step 2 pending again as it lands, and marks its
+accumulator. The last of them pads every marked open stripe, its own
+included, and a seal or a grant clears the mark. Step 2 does not wait for
+them, because a write waiting for space can need the carrier's
+acknowledgement to free a stripe. A write taken just after step 1 can be
+counted with them. While the last of them waits, the stripes that took the
+others stay open until it lands or the timer expires.
 
 Free queue
 ----------
@@ -329,6 +343,11 @@ keeps every registration in view. An assertion checks
 that no stripe is freed with a lookup outstanding or under a registered
 read.
 
+lookup_ready is formed from registers and the table arbiter's ready. The
+flag that opens the lookup is registered from the same input as the free
+candidate, so it is exactly its complement, and lookups open one cycle after
+start-up ends.
+
 Allocator
 ---------
 
@@ -352,12 +371,26 @@ Carrier                    A stripe is prefetched
 Ordinary open stripe       At least two reserve stripes remain after the grant
 =========================  ====================================================
 
-An open stripe is relocation-only unless at least five reserve stripes remain
-after its grant. Until its first block the engine follows the reserve of the
-moment instead (host-capable while the reserve is five or more), so an empty
-stripe opened in relocation-only mode becomes host-capable when space
-recovers. host_stall is raised while no open stripe accepts host blocks and
-the reserve is below five.
+An open stripe without blocks follows the reserve of the moment, and its
+mode is frozen by its first block. It is host-capable while the free
+stripes, the unacknowledged carriers and the other open stripes without
+blocks add up to five or more. For the last group the engine counts the
+accumulators whose open stripe holds no block and takes one off when there
+are any. The sum reaches host_now two cycles after a change of the open
+stripes and three cycles after a change of the free count or the carriers,
+which pass one more register to keep the handle count off the adder. The
+free count and the carriers therefore move together, and a carrier released
+just as its stripe reaches the ring is not counted twice. A grant shows in
+the free count and in the open stripes in the same cycle. The allocator's
+open_relocation applies the plain reserve at the grant and is replaced at
+the first block.
+
+A stripe that takes its first block leaves this count two cycles after the
+result. From the cycle in which such a placement is taken until three
+cycles after its result, the other open stripes without blocks refuse host
+blocks, so two of them never take a first host block on the strength of the
+same spare stripe. host_stall is raised while no open stripe accepts host
+blocks and host_now is low.
 
 Initialization
 --------------
@@ -367,15 +400,15 @@ The table is rebuilt from the stripe summaries at every start by
 the read path's page fetch port. The sequence is listed below.
 
 1. After reset the block index clears its 1024 buckets (1024 cycles).
-2. Once the table arbiter is up and every array member reports ready, the
-   stripe count is the smallest floor(SEC_COUNT / 32) − 1 over the present
-   array members, limited to 2^20. Fewer than ten present members or fewer
-   than nine stripes hold the start back.
+2. Once the table arbiter is up and the membership unit has named the array
+   (start-up step 1), the stripe count is the one kept in the membership
+   record. Fewer than ten usable array members or fewer than nine stripes
+   hold the start back.
 3. Port 3 writes zero to LOGICAL_BLOCKS table entries and to both words of
    every stripe record, because the SDRAM is not trusted after a power cut.
 4. Pass one fetches slot 39 of every stripe and keeps the valid summaries.
-   Each kept summary's sequence number and mask (summary mask and
-   member_present) are written into its record with a count of zero, and
+   Each kept summary's sequence number and mask (summary mask within the
+   usable members) are written into its record with a count of zero, and
    H, M and the number of kept summaries that record H are found.
 5. Pass two reads the record of every stripe and fetches again each one
    whose sequence number is nonzero and at most H. The live host and
@@ -401,8 +434,10 @@ the read path's page fetch port. The sequence is listed below.
 
 A summary is kept when its magic, its stripe index and its CRC-32 match
 (word 63 holds the CRC in bits 31:0 and zero above) and its sequence number
-is not zero, because zero marks a record with no committed contents. An
-unreadable summary (fetch status 2) is not kept. The beats are decoded as
+is not zero, because zero marks a record with no committed contents. When
+the member that holds slot 39 is usable, the page was read straight from it,
+and the summary is kept only if its own mask holds that member (review row
+R40). An unreadable summary (fetch status 2) is not kept. The beats are decoded as
 they arrive by one decoder, because the pages of different fetches never
 interleave. Their check bits are not used, since the CRC covers the page.
 
@@ -451,6 +486,55 @@ of H.
 
 Carriers go through an accumulator like any stripe. The engine grants a
 stripe with stripe_pad set and the placer fills it with pads.
+
+Membership unit
+---------------
+
+The membership unit (``membership``) sits beside the engine in the core and
+runs start-up step 1 before the rebuild, then keeps the membership record up
+to date. Its outputs to the engine are listed below.
+
+==============  ======  =====================================================
+Signal          Width   Meaning
+==============  ======  =====================================================
+array_ready     1       Step 1 has named the array
+array_valid     1       A generation of array_members is durable
+array_members   13      Member set of the newest durable generation, or of
+                        the array being formed
+member_usable   13      Members of array_members that are present and have
+                        not failed or had a write fail
+array_stripes   21      Stripe count kept in the record
+array_lost      1       A third array member is out, sticky until reset
+==============  ======  =====================================================
+
+Step 1 waits until every array member reports ready. It then reads page 0
+and page 1 of the reserved chunk of every array member that is present, not
+failed and at least two chunks long, two page reads per member issued in
+member order. The reads go through the read side of the member arbiters, and
+the words come back over the read bus, while the read path and the fetch port
+are held off (record_reading). A record is checked as its 64 words arrive,
+with the CRC split into a registered word term and a state term as in the
+rebuild, and the read buffer is then released so the member's second read
+can go ahead. The newest good copy gives the set, the generation, the
+identity and the stripe count. Without a good copy the array is formed from
+the members read, with no generation durable.
+
+A generation is written whenever the usable members differ from the durable
+set, or no generation is durable yet, and fewer than three array members are
+out. The unit offers one member at a time to the placer (record_valid, the
+member, its reserved chunk and the copy by generation parity). The placer
+takes the offer ahead of every other job, moves the page over the write bus
+from the unit's word port (three cycles from read to data, word 63 being the
+CRC of words 0 to 62) and issues MEMBER_WRITE with tag 0x40. The unit takes
+the done of that tag itself, and the placer leaves it out of the durable
+reports. When every member of the generation has answered, the generation
+becomes durable if every answer was good. Otherwise the failed member is out
+and the next generation starts. Each generation number is used once, so a
+generation that failed on one member is never taken for durable.
+
+Step 1 takes two page reads and 128 bus beats per member, and a generation
+takes one page write per member, the transfers one after the other on the
+write bus and the device writes side by side.
 
 Power fail and faults
 ---------------------
@@ -510,14 +594,9 @@ events[1]           1       Rise of internal_error
 Not built
 ---------
 
-The following parts of the commit protocol are not in this build:
-
-* membership records and member failure: start-up step 1 is skipped and
-  every present array member is trusted, member_failed is not used, a failed
-  write leaves its stripe uncommitted, and the head of the sealed stripes then
-  waits until reset;
-* a bound check of lookup_block against LOGICAL_BLOCKS, which the dispatcher
-  must apply.
+The following part of the commit protocol is not in this build: a bound
+check of lookup_block against LOGICAL_BLOCKS, which the dispatcher must
+apply.
 
 The engine has no input of its own for the hold of a victim by a pending
 move. The mover fetches each page through a lookup, which registers a read

@@ -66,6 +66,98 @@ rbuf_done for the write's payload slot with no transfer, so the write credit
 returns and the write is never completed. A host write answered with
 result_placed low is handed back in the same way.
 
+Slot choice
+-----------
+
+The placer runs one job at a time on the write bus. A job is offered only to
+a member whose write buffer is empty and not claimed by an earlier job, and
+the pages of one chunk are filled in order. The kinds of job are taken in
+the order below.
+
+=====  ==========================  ============================================
+Order  Job                         Stripe and member
+=====  ==========================  ============================================
+1      Membership record           Member named by the membership unit
+2      Summary (slot 39)           Lowest accumulator with a sealed stripe
+3      Parity drain                Lowest draining accumulator, P before Q
+4      Pad on an absent member     Lowest accumulator and chunk, no transfer
+5      Flush or carrier pad        Lowest accumulator and chunk
+6      Host block or move          Stripe first, then member (below)
+=====  ==========================  ============================================
+
+Host blocks and moves take turns when both wait. A host block goes into the
+fullest open stripe that accepts host blocks and has a ready member. A move
+goes into a relocation-only stripe when one has a ready member, and
+otherwise into the fullest open stripe that is not being padded. The
+fullest stripe is the one with the most placed slots, the lower accumulator
+on a tie. Inside the chosen stripe the block goes to the ready member that
+owes the most pages, the lower member on a tie.
+
+A member owes four pages to every stripe that an accumulator holds, from the
+open until the last page of the stripe's drain has started. The summary
+counts as page 3 of chunk 9. The count of a member is the sum over the three
+accumulators of the terms below, for stripes whose mask holds the member.
+
+========================  ===============  ====================================
+Stripe                    Member holds     Pages owed
+========================  ===============  ====================================
+Open                      Data chunk k     4 minus the pages placed in chunk k
+Open                      P or Q           4
+Sealed, summary waiting   Data chunk 9     1
+Sealed, summary waiting   P or Q           4
+Summary placed            P or Q           4
+Draining                  P or Q           Its pages not yet started
+========================  ===============  ====================================
+
+The rule follows from the room that the open stripes leave. A stripe seals
+only when every member of its mask has written its four pages, so the
+stripes move at the pace of the member with the most work left. A member can
+write ahead of the others only into its own free pages in the open stripes,
+at most four in each stripe where it holds a data chunk (three in chunk 9).
+With three stripes open that is at most 12 pages, or 1.1 ms of writing at
+45 MB/s, and a member that holds P or Q of an open stripe has four pages less.
+A member whose write buffer is empty and whose free pages are used up idles
+until the fullest stripe seals, whatever its own load. At 300 MB/s of writes
+and 150 MB/s of reads a device is busy 84% of the time (derived sizes), and
+the random reads do not spread evenly over a few stripe times, so the
+members that read less reach the end of their room first.
+
+Host blocks arrive one every 13.7 µs at 300 MB/s, and a page takes a member
+91 µs, so the placer usually holds one block for several ready members. The
+block goes to the member that owes the most, because that member sets when
+the stripes seal, and a member that owes less keeps its free pages for a
+time when the members behind it have full buffers. The parity pages are
+counted because a member that holds P or Q of an open stripe must write them
+at drain priority after the seal. Counted as owed, they keep that member
+ahead on its data chunks in the other stripes. Counting only free data pages
+treats it as four pages ahead, and the stripes then wait for it while it
+drains.
+
+The stripe is still chosen before the member, so the stripes fill and seal
+one after another and the flush timer does not pad them at full load. An
+open stripe without blocks therefore takes no block while a fuller stripe
+has a ready member, and at light load it can stay empty for a long time.
+Choosing the member first and then its fullest stripe spreads the blocks
+over the three stripes, which then fill side by side, and it lowered the
+write rate (First sustained rate run, section 6).
+
+A summary goes ahead of the parity drains. Chunk 9 of stripe s sits on
+member (s - 1) mod 12, the P member of stripe s - 1. When stripe s - 1
+sealed just before, that member drains four P pages, and behind them the
+summary of s could wait up to four page times while its accumulator stays
+out of the open set. A drain holds only the next swap of its own
+accumulator.
+
+A move goes to a relocation-only stripe first because no host block can
+fill that stripe. Sent to the fullest stripe instead, moves take slots that
+host blocks could use, and a flush pads the relocation-only stripe whole, so
+a stripe from the relocation reserve is spent without moving a block.
+
+The choice is three register stages deep and works on state up to three
+cycles old, so a job is taken only after three idle cycles. The counts of
+owed pages run two cycles behind the room. They change only which ready
+member is preferred, never whether a slot is free.
+
 Summary port
 ------------
 
@@ -102,6 +194,8 @@ open_relocation       in     1       The stripe accepts relocation blocks only
 open_handle           out    4       Handle given to the new open stripe
 durable_valid         in     1       A member reported one written page durable
 durable_handle        in     4       Stripe handle from the command tag
+durable_member        in     4       The member that reported it
+durable_last          in     1       The page was the last of the stripe's chunk there
 durable_error         in     1       The write failed (member status not OK)
 free_valid            out    1       A stripe meets every free condition
 free_stripe           out    20      It goes back to the ring
@@ -134,8 +228,12 @@ stripe's index and handle, only after stripe_retired for that accumulator.
 A slot whose data chunk sits on a member outside stripe_mask is placed as a
 pad by the placer and its page is not written. P and Q take it as zeros. A
 sealed stripe expects four durable pages from every member of its mask (its
-data chunks, the summary, P and Q), so it commits after 4 × popcount(mask)
-durable reports.
+data chunks, the summary, P and Q). Each member writes its pages of one
+stripe in order, so the report of page 3 completes that member, and the
+stripe commits once every member of the durable membership set has done so
+(commit engine, commit and retirement). A member that leaves the array is
+treated as outside stripe_mask from then on, so its remaining slots become
+pads and its parity pages are not written.
 
 A carrier is an open stripe that the commit engine marks with stripe_pad
 while it holds no block. The placer fills its 39 slots with zero pages, it
@@ -203,8 +301,8 @@ Read path
 ---------
 
 The read path serves host reads and internal page fetches through 16 read
-slots. A slot is taken at the lookup, and host reads and fetches take the
-free slot in turn. Fetches never hold more than 8 slots, held ones included,
+slots. A host read takes its slot at the lookup and a fetch takes one when
+the port accepts it, and host reads and fetches take the free slot in turn. Fetches never hold more than 8 slots, held ones included,
 so at least 8 slots always remain for host reads. A slot is not taken again
 until the commit engine has been sent the release of its last registration.
 
@@ -213,6 +311,10 @@ one read buffer. Member reads are issued oldest first. One page at a time
 then leaves the member read buffers on the read bus, or a solver's memory,
 and goes to the link, to a fetch requester or into a solver. Host pages,
 fetched pages and survivor pages take turns at that point.
+
+A member's answer to a read reaches its slot in the cycle after the member
+gives it. Answers of several members in one cycle reach their slots one per
+cycle, the lowest member first.
 
 A page on a member that is absent (member_present low or member_failed
 high) is solved when at most two of the twelve array members are absent.
@@ -270,7 +372,11 @@ The rules of the port are listed below.
   from the member that holds it, or solves it when that member is absent.
   It needs no lookup and takes no registration.
 * A fetch by block looks up fetch_block as a host read does, which
-  registers the read in flight against the stripe named by the entry. An
+  registers the read in flight against the stripe named by the entry. The
+  fetch is accepted without waiting for the lookup port, and its lookup is
+  offered from the next cycle, ahead of host reads. A second fetch by block
+  waits until that lookup has been taken, and a fetch by stripe and slot
+  does not. An
   entry that differs from fetch_expect in its mapped flag, stripe or slot
   ends the fetch with status 1 and no beats, and the registration is
   released at once. A lookup answered with lookup_error ends it with

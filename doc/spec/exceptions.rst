@@ -46,13 +46,36 @@ fault arrived.
 Member failure
 --------------
 
-A member write that fails twice, or any time-out, marks the member failed.
-Before any stripe commits without that member, the membership record is
-rewritten with a new generation on every present member. Stripes in flight
-then commit on the remaining members, and their records carry the reduced
-mask. With one or two members absent, reads of their pages are solved from
-the survivors. With a third member absent the image stops taking writes and
-reports the condition, because no stripe could be recovered.
+A member leaves the array when its controller reports status_failed (a
+command that failed twice, or a busy time-out after the last token), or when
+any of its page writes ends with a status other than MEMBER_OK, including a
+membership record write. A member is also out when it is in the newest
+membership set but not present or failed at start-up. A member that has left
+stays out until a core reset. Its pages are then treated as absent by the
+placer, the read path and the start-up scan.
+
+The membership unit (``membership``) then writes the next generation, with
+the member left out of the set, to every member still in the array, and waits
+for every write to be durable. Only then does the commit engine use the
+reduced set. A record write that fails takes that member out as well, and the
+unit starts another generation at once, so the durable set always has a
+record on each of its members.
+
+A stripe commits only when every member of the durable set is in its mask,
+is still usable and has reported the last page of its chunk durable (commit
+engine, commit and retirement). So a stripe that lost a member after it was
+opened, and a stripe opened after the loss without that member, both wait
+for the generation that leaves the member out. They then commit on the
+remaining members, and their stripe records carry the reduced mask. A page
+still pending on the failed member no longer holds its stripe, and its done,
+if one comes, is ignored.
+
+With a third array member out, no stripe could be recovered. The image then
+stops as after power fail: nothing is placed, sealed or retired, host writes
+are refused, the completed tag stays where it is and reads go on. No record is
+written for such a set. MEMBER_FAILED shows every array member that is out,
+and each change raises the member-failed event (event bit 2), so the host
+sees three or more bits set. There is no status bit of its own.
 
 Uncorrectable accumulator error
 -------------------------------
@@ -86,9 +109,12 @@ the summary and the stripe record leave it out, and P and Q still include
 every data chunk, so each stripe can be read back with up to two members
 missing. At read time a page on an absent member is solved from ten
 survivors, and with three or more members absent it is answered as
-unreadable (core partition, read path). At start-up a summary on an absent member is solved in the same
-way, and a member outside the newest membership record is treated as absent
-until it has been rebuilt.
+unreadable (core partition, read path). At start-up a summary on an absent
+member is solved in the same way, and a member outside the newest membership
+record is treated as absent until it has been rebuilt. A slot-39 page read
+straight from its member is kept only when the summary's own mask holds that
+member, because a member left out of a stripe still holds an older page
+there.
 
 Core reset
 ----------

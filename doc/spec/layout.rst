@@ -125,21 +125,38 @@ Membership record
 -----------------
 
 The last whole chunk of every member is reserved for the membership record and
-holds no stripe. The record occupies one 512-byte sector and is written to two
-copies, sector 0 of the chunk for even generations and sector 8 for odd ones,
-so a torn write leaves the other copy readable.
+holds no stripe. For a member with SEC_COUNT sectors this is chunk
+min(floor(SEC_COUNT / 32), 2^20) − 1, so it always has a 20-bit chunk index.
+The record occupies one 512-byte sector and is written to two copies, sector 0
+of the chunk for even generations and sector 8 for odd ones, so a torn write
+leaves the other copy readable. Each copy is written as a whole page (sectors
+0 to 7 or 8 to 15) whose other sectors are zero. The fields are placed as
+follows.
 
 =====  ========  ==============================================
 Word   Bits      Field
 =====  ========  ==============================================
 0      31:0      Magic and version, 0x4252_4D01
 0      35:32     This member's position (0 to 12)
+0      63:36     Zero
 1      47:0      Generation
 2      12:0      Member set (bit m set when member m is in the array)
 3      63:0      Array identity, chosen when the array is formed
-4–62   —         Zero
-63     31:0      CRC-32 over bytes 0 to 503
+4      20:0      Stripe count, fixed when the array is formed
+4      63:21     Zero
+5–62   —         Zero
+63     31:0      CRC-32 over bytes 0 to 503, as in the summary
+63     63:32     Zero
 =====  ========  ==============================================
 
-The stripe count is the smallest over the array members of
-floor(SEC_COUNT / 32) − 1, limited to 2^20.
+A record is good when its magic, its position and its CRC match. The newest
+good copy over all members names the array. The array is formed when no
+member holds a good copy, with every array member present at that start, as
+generation 1 (odd copy). Its stripe count is then the smallest reserved chunk
+index over the members of the set, so every stripe lies below the reserved
+chunk of every member, and the count is at most 2^20 − 1. The count is kept in
+every later generation and is never taken from the members again, so a
+smaller member that is absent at one start cannot shrink the array at the
+next. The identity is the core cycle count at formation beside SEC_COUNT of
+member 0. It tells two formations apart in most cases and is not checked at
+start-up.

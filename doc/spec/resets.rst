@@ -106,10 +106,12 @@ the port and is taken in the next.
 
 A handshake between two units of one domain needs no reset term, because
 both units clear on the same edge and a transfer seen at that edge is
-dropped by both. The read path and the relocation mover leave the term out
-of their handshakes, and the dispatcher out of the valids it sends to the
-placer, the read path and the mover, so their reset nets stay out of those
-paths.
+dropped by both. The placer, the read path and the relocation mover leave
+the term out of their handshakes, and the dispatcher out of the valids it
+sends to the placer, the read path and the mover, so their reset nets stay
+out of those paths. The member command arbiters leave it out as well,
+because the core side of each member closes its ``cmd_ready`` with its own
+flop.
 
 The top-level testbench checks the ports against ``rst_<d>`` itself (check
 Reset hold-off of the testbench), so a transfer taken at a clock edge at

@@ -132,8 +132,12 @@ hold slot 39 on consecutive members. A member reads a 4 KiB page in 51 µs at
 80 MB/s, so a page arrives every 6.4 µs. An entry is applied one at a time,
 with the arbiter's isolated read time of 203 ns (19 cycles) when another row
 is open. A first mapping is a table read and a write with the rebuild's own
-registers and steps, about 25 cycles. A replacement adds the two record
-reads, the registered comparison and the count update, about 57 cycles.
+registers and steps, about 26 cycles. A replacement adds the two record
+reads, the registered comparison and the count update, about 58 cycles.
+Both include the cycle of the rebuild's request register, which the rebuild
+unit test measured at about one cycle an entry (scenario "apply bound, first
+mappings": 22,125 cycles for 1,000 entries without the register and 23,177
+with it).
 
 The steps take the times below.
 
@@ -143,12 +147,12 @@ Step                   Work                                                Time
 Clear                  31.5 million sequential words at 92 million words    0.34 s
                        per second (SDRAM controller, measured)
 Pass one               2^20 pages at 6.4 µs                                 6.7 s
-Pass two               29.4 million × 25 cycles and 11.5 million × 57        14.8 s
+Pass two               29.4 million × 26 cycles and 11.5 million × 58        15.3 s
                        cycles, with its 6.7 s of page reads alongside
-Ring                   2^20 record pairs, about 19 cycles each              0.21 s
+Ring                   2^20 record pairs, about 20.5 cycles each            0.23 s
 Steps 8 to 10          At most 18 stripes one after the other, each about    0.01 s
                        0.5 ms (16 KiB a member at 45 MB/s)
-Total                                                                      22.1 s
+Total                                                                      22.6 s
 =====================  ==================================================  ========
 
 This is above the plan's estimate of 10 to 20 s, because the entries are

@@ -53,9 +53,11 @@ module commit_engine
   output logic [ACCUMULATORS-1:0]          stripe_pad,
   input  logic [ACCUMULATORS-1:0]          stripe_retired,
 
-  // Durability
+  // Durability, by member
   input  logic                             durable_valid,
   input  logic [3:0]                       durable_handle,
+  input  logic [3:0]                       durable_member,
+  input  logic                             durable_last,
   input  logic                             durable_error,
 
   // Read lookup
@@ -90,14 +92,12 @@ module commit_engine
   output logic                             startup_done,
   output logic [7:0]                       events,
 
-  // Members
-  input  logic [MEMBERS-1:0]               member_ready,
-  input  logic [MEMBERS-1:0]               member_present,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Membership handling is not built, so failures are not acted on here.
-  input  logic [MEMBERS-1:0]               member_failed,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [MEMBERS-1:0][31:0]         member_sec_count,
+  // Membership
+  input  logic                             array_ready,
+  input  logic                             array_valid,
+  input  logic [12:0]                      array_members,
+  input  logic [MEMBERS-1:0]               member_usable,
+  input  logic [20:0]                      array_stripes,
 
   // Table arbiter
   output logic [3:0]                       sdram_req_valid,
@@ -183,13 +183,6 @@ module commit_engine
     return ({2'b00, nibble[0]} + {2'b00, nibble[1]}) + ({2'b00, nibble[2]} + {2'b00, nibble[3]});
   endfunction
 
-  function automatic logic [5:0] page_total(input logic [12:0] mask);
-    logic [5:0] total;
-    total = '0;
-    for (int m = 0; m < 13; m++) total = total + {3'b000, mask[m], 2'b00};
-    return total;
-  endfunction
-
   // ==========================================================================
   // State
   // ==========================================================================
@@ -206,9 +199,7 @@ module commit_engine
   logic [HANDLES-1:0]              handle_blocks;
   logic [HANDLES-1:0]              handle_tagged;
   logic [HANDLES-1:0]              handle_swapped;
-  logic [HANDLES-1:0]              handle_failed;
-  logic [HANDLES-1:0][5:0]         handle_durable;
-  logic [HANDLES-1:0][5:0]         handle_expected;
+  logic [HANDLES-1:0][11:0]        handle_complete;
 
   // Distributed RAM fields, one writer each
   stripe_t                         handle_stripe  [HANDLES];
@@ -237,6 +228,7 @@ module commit_engine
   stripe_t [ACCUMULATORS-1:0]      accumulator_stripe;
   logic [ACCUMULATORS-1:0][12:0]   accumulator_mask;
   logic [ACCUMULATORS-1:0]         accumulator_pad;
+  logic [ACCUMULATORS-1:0]         accumulator_owed;
   logic [ACCUMULATORS-1:0]         accumulator_swap_wait;
   handle_t [ACCUMULATORS-1:0]      accumulator_summary;
 
@@ -416,16 +408,41 @@ module commit_engine
   // The threshold is compared before the register rather than after it, so
   // host_now keeps the timing of the sum but leaves the flop with no logic
   // in front of stripe_host and host_stall.
-  logic [4:0] carriers_waiting;
-  logic       host_now;
+  //
+  // For the host test the open stripes without blocks count as well, all
+  // but the one that would take the block. Stripes are granted ahead of
+  // their first block, so without them every stripe freed by a move is
+  // granted again at once and the stall never lifts. The carriers enter
+  // host_spare from their register to keep the handle popcount off the
+  // adder, and the free count is delayed by the same cycle, so a carrier
+  // released as its stripe reaches the ring is never counted twice.
+  logic [4:0]  carriers_now;
+  logic [4:0]  carriers_waiting;
+  logic [20:0] free_held;
+  logic [1:0]  open_spare;
+  logic [4:0]  host_spare;
+  logic        host_now;
+
+  assign carriers_now = popcount_handles(~handle_is_free & ~handle_is_open & ~handle_blocks);
+
+  always_comb
+    unique case (accumulator_open & ~accumulator_filled)
+      3'b011, 3'b101, 3'b110: open_spare = 2'd1;
+      3'b111:                 open_spare = 2'd2;
+      default:                open_spare = 2'd0;
+    endcase
 
   always_ff @(posedge clk)
     if (rst) begin
       carriers_waiting <= '0;
+      free_held        <= '0;
+      host_spare       <= '0;
       host_now         <= 1'b0;
     end else begin
-      carriers_waiting <= 5'(popcount_handles(~handle_is_free & ~handle_is_open & ~handle_blocks));
-      host_now         <= {1'b0, free_count} + 22'(carriers_waiting) >=
+      carriers_waiting <= carriers_now;
+      free_held        <= free_count;
+      host_spare       <= carriers_waiting + 5'(open_spare);
+      host_now         <= {1'b0, free_held} + 22'(host_spare) >=
                           22'(CARRIER_RESERVE + RELOCATION_RESERVE);
     end
 
@@ -445,20 +462,32 @@ module commit_engine
   assign sealing_now  = main_state == MAIN_ENTRY && pending_seal;
   assign retiring_now = main_state == MAIN_RETIRE_RECORD_HIGH && table_response;
 
+  // A stripe commits on the members of the durable membership set only.
+  // Each of them must be in its mask, be usable and have reported the last
+  // page of its chunk durable. A member that failed after the stripe opened
+  // therefore holds the stripe until a generation without it is durable.
+  handle_t     head_next;
+  logic [11:0] head_members;
+  logic        head_members_ready;
+
+  assign head_next    = order[retire_pointer[3:0]];
+  assign head_members = handle_mask[head_next][11:0] & handle_complete[head_next] & member_usable[11:0];
+
   always_ff @(posedge clk)
     if (rst) begin
-      head_register <= '0;
-      head_fresh    <= 1'b0;
+      head_register      <= '0;
+      head_fresh         <= 1'b0;
+      head_members_ready <= 1'b0;
     end else begin
-      head_register <= order[retire_pointer[3:0]];
-      head_fresh    <= !sealing_now && !retiring_now;
+      head_register      <= head_next;
+      head_fresh         <= !sealing_now && !retiring_now;
+      head_members_ready <= array_valid && (array_members[11:0] & ~head_members) == '0;
     end
 
   assign head_handle    = head_register;
   assign head_sealed    = seal_pointer != retire_pointer;
   assign head_committed = head_fresh && head_sealed && handle_state[head_handle] == HANDLE_SEALED &&
-                          handle_swapped[head_handle] && !handle_failed[head_handle] &&
-                          handle_durable[head_handle] == handle_expected[head_handle];
+                          handle_swapped[head_handle] && head_members_ready;
   assign running        = phase == PHASE_RUN;
 
   // Retired stripes leave the table once acknowledged. The comparison is
@@ -666,7 +695,7 @@ module commit_engine
 
   assign retire_entry  = {1'b1, 5'b00000, retire_stripe, retire_slot};
   assign old_entry     = table_entry_t'(table_answer.data);
-  assign retire_record = {handle_mask[retire_handle], retire_count, retire_seq[44:32]};
+  assign retire_record = {handle_mask[retire_handle] & array_members, retire_count, retire_seq[44:32]};
   assign old_record    = record_word1_t'(table_answer.data);
 
   // ==========================================================================
@@ -845,14 +874,13 @@ module commit_engine
       handle_tagged         <= '0;
       accumulator_host      <= '0;
       handle_swapped        <= '0;
-      handle_failed         <= '0;
-      handle_durable        <= '0;
-      handle_expected       <= '0;
+      handle_complete       <= '0;
       accumulator_open      <= '0;
       accumulator_handle    <= '0;
       accumulator_stripe    <= '0;
       accumulator_mask      <= '0;
       accumulator_pad       <= '0;
+      accumulator_owed      <= '0;
       accumulator_swap_wait <= '0;
       accumulator_summary   <= '0;
       order                 <= '0;
@@ -938,10 +966,12 @@ module commit_engine
       // ----------------------------------------------------------------------
       // Durable reports and swaps
       // ----------------------------------------------------------------------
-      if (durable_valid) begin
-        if (durable_error) handle_failed[durable_handle] <= 1'b1;
-        else handle_durable[durable_handle] <= handle_durable[durable_handle] + 6'd1;
-      end
+      // A member's pages of one stripe finish in command order, and any
+      // failed write takes the member out of the array, so the last page
+      // reported durable completes the member's chunk.
+      if (durable_valid && durable_last && !durable_error && durable_member < 4'(ARRAY_MEMBERS) &&
+          (handle_state[durable_handle] == HANDLE_OPEN || handle_state[durable_handle] == HANDLE_SEALED))
+        handle_complete[durable_handle][durable_member] <= 1'b1;
 
       for (int a = 0; a < ACCUMULATORS; a++)
         if (stripe_retired[a]) begin
@@ -999,15 +1029,14 @@ module commit_engine
             handle_tagged[decide_handle]     <= 1'b0;
             accumulator_host[open_accumulator]   <= !open_relocation;
             handle_swapped[decide_handle]    <= 1'b0;
-            handle_failed[decide_handle]     <= 1'b0;
-            handle_durable[decide_handle]    <= '0;
-            handle_expected[decide_handle]   <= page_total(member_present[12:0] & ARRAY_MASK);
+            handle_complete[decide_handle]   <= '0;
             handle_stripe[decide_handle]     <= grant_stripe;
             accumulator_open[open_accumulator]   <= 1'b1;
             accumulator_handle[open_accumulator] <= decide_handle;
             accumulator_stripe[open_accumulator] <= grant_stripe;
-            accumulator_mask[open_accumulator]   <= member_present[12:0] & ARRAY_MASK;
+            accumulator_mask[open_accumulator]   <= member_usable[12:0] & ARRAY_MASK;
             accumulator_pad[open_accumulator]    <= open_carrier;
+            accumulator_owed[open_accumulator]   <= 1'b0;
             if (open_carrier) begin
               carrier_busy        <= 1'b1;
               carrier_accumulator <= open_accumulator;
@@ -1130,14 +1159,19 @@ module commit_engine
             end
             if (pending_kind == ENTRY_HOST) unplaced <= unplaced + 17'(accepted_valid) - 17'd1;
 
-            // A write taken before the flush but still unplaced at step 1 pads
-            // its stripe as it lands and raises step 2 again. Step 2 is not
-            // held for it, because a write waiting for space may need the
-            // carrier's acknowledgement to free a stripe.
+            // Writes taken before the flush but still unplaced at step 1 raise
+            // step 2 again as they land, and the last of them pads every
+            // stripe that took one. Padding at each of them would spend a
+            // stripe per write, which a sled low on space cannot give. Step 2
+            // is not held for them, because a write waiting for space may need
+            // the carrier's acknowledgement to free a stripe.
             if (pending_kind == ENTRY_HOST && flush_owed != '0) begin
-              flush_owed                           <= flush_owed - 17'd1;
-              accumulator_pad[pending_accumulator] <= 1'b1;
-              flush_pending                        <= 1'b1;
+              flush_owed                            <= flush_owed - 17'd1;
+              flush_pending                         <= 1'b1;
+              accumulator_owed[pending_accumulator] <= 1'b1;
+              if (flush_owed == 17'd1)
+                for (int a = 0; a < ACCUMULATORS; a++)
+                  if (accumulator_owed[a] || a == int'(pending_accumulator)) accumulator_pad[a] <= 1'b1;
             end
 
             result_valid  <= 1'b1;
@@ -1159,12 +1193,13 @@ module commit_engine
                                                      (phase == PHASE_RESEAL_WAIT)  ? STRIPE_RESEAL :
                                                                                      STRIPE_CARRIER;
               handle_mask[pending_handle]         <= accumulator_mask[pending_accumulator] &
-                                                     member_present[12:0];
+                                                     member_usable[12:0];
               next_seq                            <= next_seq + 48'd1;
               order[seal_pointer[3:0]]            <= pending_handle;
               seal_pointer                        <= seal_pointer + 5'd1;
               accumulator_open[pending_accumulator]      <= 1'b0;
               accumulator_pad[pending_accumulator]       <= 1'b0;
+              accumulator_owed[pending_accumulator]      <= 1'b0;
               accumulator_swap_wait[pending_accumulator] <= 1'b1;
               accumulator_summary[pending_accumulator]   <= pending_handle;
               // The carrier's seal leaves the flush pending. A stripe sealed
@@ -1341,6 +1376,29 @@ module commit_engine
   // ==========================================================================
   // Open-stripe outputs
   // ==========================================================================
+  // A first block leaves host_spare two cycles after its result. Until
+  // then the other empty stripes refuse host blocks, so two of them can
+  // never both take a first host block on the same spare stripe.
+  logic       first_block_busy;
+  logic [1:0] first_block_tail;
+  logic       first_block_hold;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      first_block_busy <= 1'b0;
+      first_block_tail <= '0;
+    end else if (place_valid && place_ready && !accumulator_filled[place_accumulator] &&
+                 (place_kind == ENTRY_HOST || place_kind == ENTRY_RELOCATION)) begin
+      first_block_busy <= 1'b1;
+      first_block_tail <= 2'd3;
+    end else if (first_block_busy) begin
+      if (main_state == MAIN_IDLE) first_block_busy <= 1'b0;
+    end else if (first_block_tail != '0) begin
+      first_block_tail <= first_block_tail - 2'd1;
+    end
+
+  assign first_block_hold = first_block_busy || first_block_tail != '0;
+
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++) begin
       stripe_open[a]   = accumulator_open[a];
@@ -1348,10 +1406,9 @@ module commit_engine
       stripe_handle[a] = accumulator_handle[a];
       stripe_mask[a]   = accumulator_mask[a];
       stripe_pad[a]    = accumulator_open[a] && accumulator_pad[a];
-      // an empty stripe follows the free count until its first block
+      // an empty stripe follows the reserve until its first block
       stripe_host[a]   = accumulator_open[a] && !accumulator_pad[a] && running && !stopped &&
-                         (accumulator_filled[a] ? accumulator_host[a]
-                                                               : host_now);
+                         (accumulator_filled[a] ? accumulator_host[a] : host_now && !first_block_hold);
     end
 
   // ==========================================================================
@@ -1534,20 +1591,29 @@ module commit_engine
   logic [READ_SLOTS-1:0] read_match;
   logic                  head_steady;
   logic                  answered_before;
+  logic                  free_next;
+  logic                  lookups_idle;
 
+  assign free_next = running && !fault && head_steady && queue_valid && queue_acknowledged &&
+                     read_match == '0 && !queue_pop;
+
+  // lookup_open is the complement of free_candidate, taken from the same
+  // input, so lookup_ready is formed from registers and the table's ready.
+  // It opens one cycle after start-up ends.
   always_ff @(posedge clk)
     if (rst) begin
       read_match      <= '0;
       head_steady     <= 1'b0;
       answered_before <= 1'b0;
       free_candidate  <= 1'b0;
+      lookup_open     <= 1'b0;
     end else begin
       for (int r = 0; r < READ_SLOTS; r++)
         read_match[r] <= read_held[r] && read_stripe[r] == queue_stripe;
       head_steady     <= queue_valid && !queue_pop;
       answered_before <= lookup_done;
-      free_candidate  <= running && !fault && head_steady && queue_valid && queue_acknowledged &&
-                         read_match == '0 && !queue_pop;
+      free_candidate  <= free_next;
+      lookup_open     <= running && !free_next;
     end
 
   assign free_valid         = free_candidate && queue_valid && lookups_outstanding == '0 &&
@@ -1557,8 +1623,7 @@ module commit_engine
   // After the fault the table is not read. A lookup is answered here with an
   // error once every lookup sent to the table has returned, so the two kinds
   // of answer never meet in one cycle.
-  assign lookup_open        = running && !free_candidate;
-  assign lookup_ready       = lookup_open && (fault ? lookups_outstanding == '0 : sdram_req_ready[1]);
+  assign lookup_ready       = lookup_open && (fault ? lookups_idle : sdram_req_ready[1]);
   assign lookup_response    = sdram_resp[1];
   assign lookup_answer      = table_entry_t'(lookup_response.data);
 
@@ -1570,6 +1635,7 @@ module commit_engine
     lookup_done <= 1'b0;
     if (rst) begin
       lookups_outstanding <= '0;
+      lookups_idle        <= 1'b1;
       read_held           <= '0;
       read_stripe         <= '0;
       lookup_entry        <= '0;
@@ -1578,6 +1644,9 @@ module commit_engine
     end else begin
       lookups_outstanding <= lookups_outstanding + 5'(sdram_req_valid[1] && sdram_req_ready[1])
                                                  - 5'(sdram_resp_valid[1]);
+      lookups_idle        <= !(sdram_req_valid[1] && sdram_req_ready[1]) &&
+                             (lookups_outstanding == 5'd0 ||
+                              (lookups_outstanding == 5'd1 && sdram_resp_valid[1]));
       if (read_release) read_held[release_id] <= 1'b0;
       if (sdram_resp_valid[1]) begin
         lookup_done    <= 1'b1;
@@ -1648,9 +1717,9 @@ module commit_engine
   ) rebuild (
     .clk              (clk),
     .rst              (rst),
-    .member_ready     (member_ready),
-    .member_present   (member_present),
-    .member_sec_count (member_sec_count),
+    .array_ready      (array_ready),
+    .array_members    (member_usable),
+    .array_stripes    (array_stripes),
     .table_up         (table_up),
     .req_valid        (sdram_req_valid[3]),
     .req_ready        (sdram_req_ready[3]),
@@ -1742,12 +1811,14 @@ module commit_engine
         else $error("relocation compare-and-write found its source moved");
       assert (!(queue_pop && (lookups_outstanding != '0 || read_holds_head)))
         else $error("stripe freed under a read");
-      assert (!(durable_valid && handle_state[durable_handle] != HANDLE_OPEN &&
-                handle_state[durable_handle] != HANDLE_SEALED))
+      // A member taken out of the array may still answer for a stripe that
+      // has retired without it.
+      assert (!(durable_valid && array_members[durable_member] &&
+                handle_state[durable_handle] != HANDLE_OPEN && handle_state[durable_handle] != HANDLE_SEALED))
         else $error("durable report for a stripe not in flight");
-      assert (!(durable_valid && !durable_error &&
-                handle_durable[durable_handle] == handle_expected[durable_handle]))
-        else $error("more durable reports than pages");
+      assert (!(durable_valid && durable_last && !durable_error && durable_member < 4'(ARRAY_MEMBERS) &&
+                handle_complete[durable_handle][durable_member]))
+        else $error("last page of a chunk reported twice");
       assert (!(place_valid && place_ready && (!accumulator_open[place_accumulator] ||
                                                place_slot >= 6'(BLOCK_SLOTS))))
         else $error("placement outside an open stripe");
@@ -1762,6 +1833,13 @@ module commit_engine
       assert (!(stopped_before && (next_seq != next_seq_before || horizon != horizon_before ||
                                    completed_change)))
         else $error("seal, retirement or completion after power fail or the fault");
+      // open_spare counts by accumulator what the reserve counts by handle
+      for (int a = 0; a < ACCUMULATORS; a++)
+        assert (!(accumulator_open[a] && (!handle_is_open[accumulator_handle[a]] ||
+                                          accumulator_filled[a] != handle_blocks[accumulator_handle[a]])))
+          else $error("open accumulator and its handle disagree");
+      assert (popcount_handles(handle_is_open) == popcount_handles(16'(accumulator_open)))
+        else $error("open handles and open accumulators differ in number");
     end
 `endif
 

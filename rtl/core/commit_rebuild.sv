@@ -14,12 +14,11 @@ module commit_rebuild
   input  logic                     clk,
   input  logic                     rst,
 
-  // The spare holds no chunk, so it is not waited for
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [MEMBERS-1:0]       member_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [MEMBERS-1:0]       member_present,
-  input  logic [MEMBERS-1:0][31:0] member_sec_count,
+  // Start-up step 1: the members in the newest membership set that are
+  // usable, and the stripe count kept in its record
+  input  logic                     array_ready,
+  input  logic [MEMBERS-1:0]       array_members,
+  input  logic [20:0]              array_stripes,
   input  logic                     table_up,
 
   // Table arbiter port
@@ -63,11 +62,10 @@ module commit_rebuild
   output logic                     fault
 );
 
-  localparam logic [26:0] STRIPE_LIMIT = 27'h10_0000;
   // Ten members give a stripe every data chunk, so fewer cannot start.
   localparam int MINIMUM_MEMBERS = 10;
   // Three open stripes, two start-up carriers and both reserves
-  localparam logic [26:0] MINIMUM_STRIPES = 27'd9;
+  localparam logic [20:0] MINIMUM_STRIPES = 21'd9;
   localparam int IDS = 16;
 
   // Response routing, carried in the request tag
@@ -130,16 +128,6 @@ module commit_rebuild
     RING_END
   } ring_state_t;
 
-  typedef enum logic [2:0] {
-    SOURCE_NONE,
-    SOURCE_CLEAR,
-    SOURCE_RECORD,
-    SOURCE_SCAN,
-    SOURCE_APPLY,
-    SOURCE_RING,
-    SOURCE_STALE
-  } source_t;
-
   function automatic logic [31:0] crc32_double(input logic [31:0] crc, input logic [63:0] data);
     return crc32_word(crc32_word(crc, data[31:0]), data[63:32]);
   endfunction
@@ -192,31 +180,16 @@ module commit_rebuild
 
   rebuild_state_t state;
   logic           pass_two;
-  logic           accepted;
-  source_t        source;
+  logic           sent;
   logic [4:0]     outstanding;
-  logic           accepted_before;
 
   // ==========================================================================
   // Array size
   // ==========================================================================
   logic [3:0]  member;
   logic [3:0]  present_count;
-  logic [26:0] smallest;
-  logic        array_ready;
   logic        sample_valid;
   logic        sample_present;
-  logic [26:0] sample_chunks;
-  logic [26:0] smallest_next;
-  // Sectors below one chunk do not count
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] selected_count;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign selected_count = member_sec_count[member];
-  assign smallest_next  = (sample_chunks == '0) ? '0 :
-                          (sample_chunks - 27'd1 < smallest) ? sample_chunks - 27'd1 : smallest;
-  assign array_ready    = &member_ready[ARRAY_MEMBERS-1:0];
 
   // ==========================================================================
   // Fetch slots
@@ -257,6 +230,9 @@ module commit_rebuild
   logic [31:0] crc;
   logic        magic_good;
   logic        index_good;
+  logic [3:0]  holder_rotation;
+  logic [3:0]  holder;
+  logic        holder_trusted;
   seq_t        summary_seq;
   seq_t        summary_horizon;
   logic [12:0] summary_mask;
@@ -288,6 +264,9 @@ module commit_rebuild
       crc             <= '0;
       magic_good      <= 1'b0;
       index_good      <= 1'b0;
+      holder_rotation <= '0;
+      holder          <= '0;
+      holder_trusted  <= 1'b0;
       summary_seq     <= '0;
       summary_horizon <= '0;
       summary_mask    <= '0;
@@ -296,12 +275,22 @@ module commit_rebuild
     end else begin
       if (beat_valid) begin
         if (beat_word == 9'd0) begin
-          magic_good <= beat_data[31:0] == SUMMARY_MAGIC;
-          index_good <= beat_data[51:32] == id_stripe[beat_id];
+          magic_good      <= beat_data[31:0] == SUMMARY_MAGIC;
+          index_good      <= beat_data[51:32] == id_stripe[beat_id];
+          holder_rotation <= stripe_rotation(id_stripe[beat_id]);
         end
-        if (beat_word == 9'd1) summary_seq     <= beat_data[47:0];
+        if (beat_word == 9'd1) begin
+          summary_seq <= beat_data[47:0];
+          holder      <= data_member(holder_rotation, 4'(DATA_CHUNKS - 1));
+        end
         if (beat_word == 9'd2) summary_horizon <= beat_data[47:0];
-        if (beat_word == 9'd3) summary_mask    <= beat_data[12:0];
+        // A page read straight from its member is trusted only when the
+        // summary's own mask holds that member, since a member left out of
+        // the stripe keeps an older page there. A solved page passes.
+        if (beat_word == 9'd3) begin
+          summary_mask   <= beat_data[12:0];
+          holder_trusted <= !array_members[holder] || beat_data[6'(holder)];
+        end
       end
 
       // CRC-32 over words 0 to 62, held in word 63
@@ -311,8 +300,8 @@ module commit_rebuild
         if (term_word == 9'd63) begin
           result_valid <= 1'b1;
           result_id    <= term_id;
-          result_good  <= magic_good && index_good && check_upper_zero && check_word == ~crc &&
-                          summary_seq != '0;
+          result_good  <= magic_good && index_good && holder_trusted && check_upper_zero &&
+                          check_word == ~crc && summary_seq != '0;
         end
       end
     end
@@ -419,86 +408,125 @@ module commit_rebuild
     return SDRAM_RECORD_BASE + 25'({stripe, high});
   endfunction
 
-  always_comb begin
-    req       = '0;
-    req_valid = 1'b0;
-    source    = SOURCE_NONE;
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+  // Each source names its request by a want flag, and a fixed priority picks
+  // one. The request is loaded into the output register, and its source
+  // moves on at the load, so the arbiter's ready reaches only the load
+  // enable and never the choice. Requests leave in the order they were
+  // loaded.
+  logic           load;
+  logic           want_clear;
+  logic           want_record;
+  logic           want_apply;
+  logic           want_scan;
+  logic           want_ring;
+  logic           want_stale;
+  logic           taken_clear;
+  logic           taken_record;
+  logic           taken_apply;
+  logic           taken_scan;
+  logic           taken_ring;
+  logic           taken_stale;
+  logic           wanted_valid;
+  sdram_request_t wanted;
 
-    if (state == REBUILD_TABLE || state == REBUILD_RECORDS) begin
-      source      = SOURCE_CLEAR;
-      req.op      = SDRAM_WRITE;
-      req.address = (state == REBUILD_TABLE ? SDRAM_TABLE_BASE : SDRAM_RECORD_BASE) + position;
-    end else if (record_pending != '0) begin
-      source      = SOURCE_RECORD;
-      req.op      = SDRAM_WRITE;
-      req.address = record_address(record_stripe, record_pending[1]);
-      req.data    = record_pending[1] ? record_high : record_low;
+  assign load        = !req_valid || req_ready;
+  assign want_clear  = state == REBUILD_TABLE || state == REBUILD_RECORDS;
+  assign want_record = record_pending != '0;
+  assign want_apply  = apply_state == APPLY_TABLE || apply_state == APPLY_SEQ_LOW ||
+                       apply_state == APPLY_SEQ_HIGH || apply_state == APPLY_WRITE ||
+                       apply_state == APPLY_DROP || apply_state == APPLY_COUNT;
+  assign want_scan   = state == REBUILD_PASS_TWO &&
+                       (scan_state == SCAN_READ_LOW || scan_state == SCAN_READ_HIGH);
+  assign want_ring   = state == REBUILD_RING &&
+                       (ring_state == RING_READ_LOW || ring_state == RING_READ_HIGH ||
+                        ring_state == RING_STALE || ring_state == RING_FREE ||
+                        ring_state == RING_CLEAR_LOW || ring_state == RING_CLEAR_HIGH);
+  assign want_stale  = stale_reading;
+
+  assign taken_clear  = load && want_clear;
+  assign taken_record = load && want_record && !want_clear;
+  assign taken_apply  = load && want_apply && !want_clear && !want_record;
+  assign taken_scan   = load && want_scan && !want_clear && !want_record && !want_apply;
+  assign taken_ring   = load && want_ring && !want_clear && !want_record && !want_apply && !want_scan;
+  assign taken_stale  = load && want_stale && !want_clear && !want_record && !want_apply && !want_scan &&
+                        !want_ring;
+
+  assign wanted_valid = want_clear || want_record || want_apply || want_scan || want_ring || want_stale;
+
+  always_comb begin
+    wanted = '0;
+
+    if (want_clear) begin
+      wanted.op      = SDRAM_WRITE;
+      wanted.address = (state == REBUILD_TABLE ? SDRAM_TABLE_BASE : SDRAM_RECORD_BASE) + position;
+    end else if (want_record) begin
+      wanted.op      = SDRAM_WRITE;
+      wanted.address = record_address(record_stripe, record_pending[1]);
+      wanted.data    = record_pending[1] ? record_high : record_low;
     end else if (apply_state == APPLY_TABLE) begin
-      source      = SOURCE_APPLY;
-      req.op      = SDRAM_READ;
-      req.address = SDRAM_TABLE_BASE + 25'(apply_block);
-      req.tag     = TAG_APPLY;
+      wanted.op      = SDRAM_READ;
+      wanted.address = SDRAM_TABLE_BASE + 25'(apply_block);
+      wanted.tag     = TAG_APPLY;
     end else if (apply_state == APPLY_SEQ_LOW || apply_state == APPLY_SEQ_HIGH) begin
-      source      = SOURCE_APPLY;
-      req.op      = SDRAM_READ;
-      req.address = record_address(apply_old, apply_state == APPLY_SEQ_HIGH);
-      req.tag     = TAG_APPLY;
+      wanted.op      = SDRAM_READ;
+      wanted.address = record_address(apply_old, apply_state == APPLY_SEQ_HIGH);
+      wanted.tag     = TAG_APPLY;
     end else if (apply_state == APPLY_WRITE) begin
-      source      = SOURCE_APPLY;
-      req.op      = SDRAM_WRITE;
-      req.address = SDRAM_TABLE_BASE + 25'(apply_block);
-      req.data    = {1'b1, 5'b00000, apply_stripe, apply_slot};
+      wanted.op      = SDRAM_WRITE;
+      wanted.address = SDRAM_TABLE_BASE + 25'(apply_block);
+      wanted.data    = {1'b1, 5'b00000, apply_stripe, apply_slot};
     end else if (apply_state == APPLY_DROP) begin
       // minus one in the six-bit field
-      source      = SOURCE_APPLY;
-      req.op      = SDRAM_ADD;
-      req.address = record_address(apply_old, 1'b1);
-      req.data    = COUNT_MASK;
-      req.mask    = COUNT_MASK;
+      wanted.op      = SDRAM_ADD;
+      wanted.address = record_address(apply_old, 1'b1);
+      wanted.data    = COUNT_MASK;
+      wanted.mask    = COUNT_MASK;
     end else if (apply_state == APPLY_COUNT) begin
-      source      = SOURCE_APPLY;
-      req.op      = SDRAM_ADD;
-      req.address = record_address(apply_stripe, 1'b1);
-      req.data    = 32'(apply_count) << 13;
-      req.mask    = COUNT_MASK;
-    end else if (state == REBUILD_PASS_TWO &&
-                 (scan_state == SCAN_READ_LOW || scan_state == SCAN_READ_HIGH)) begin
-      source      = SOURCE_SCAN;
-      req.op      = SDRAM_READ;
-      req.address = record_address(scan_stripe[19:0], scan_state == SCAN_READ_HIGH);
-      req.tag     = TAG_SCAN;
+      wanted.op      = SDRAM_ADD;
+      wanted.address = record_address(apply_stripe, 1'b1);
+      wanted.data    = 32'(apply_count) << 13;
+      wanted.mask    = COUNT_MASK;
+    end else if (want_scan) begin
+      wanted.op      = SDRAM_READ;
+      wanted.address = record_address(scan_stripe[19:0], scan_state == SCAN_READ_HIGH);
+      wanted.tag     = TAG_SCAN;
     end else if (state == REBUILD_RING &&
                  (ring_state == RING_READ_LOW || ring_state == RING_READ_HIGH)) begin
-      source      = SOURCE_RING;
-      req.op      = SDRAM_READ;
-      req.address = record_address(ring_stripe[19:0], ring_state == RING_READ_HIGH);
-      req.tag     = TAG_RING;
+      wanted.op      = SDRAM_READ;
+      wanted.address = record_address(ring_stripe[19:0], ring_state == RING_READ_HIGH);
+      wanted.tag     = TAG_RING;
     end else if (state == REBUILD_RING && ring_state == RING_STALE) begin
-      source      = SOURCE_RING;
-      req.op      = SDRAM_WRITE;
-      req.address = SDRAM_SCRATCH_BASE + 25'(stale_count[19:0]);
-      req.data    = 32'(ring_stripe[19:0]);
+      wanted.op      = SDRAM_WRITE;
+      wanted.address = SDRAM_SCRATCH_BASE + 25'(stale_count[19:0]);
+      wanted.data    = 32'(ring_stripe[19:0]);
     end else if (state == REBUILD_RING && ring_state == RING_FREE) begin
-      source      = SOURCE_RING;
-      req.op      = SDRAM_WRITE;
-      req.address = SDRAM_RING_BASE + 25'(free_stripes[19:0]);
-      req.data    = 32'(ring_stripe[19:0]);
+      wanted.op      = SDRAM_WRITE;
+      wanted.address = SDRAM_RING_BASE + 25'(free_stripes[19:0]);
+      wanted.data    = 32'(ring_stripe[19:0]);
     end else if (state == REBUILD_RING &&
                  (ring_state == RING_CLEAR_LOW || ring_state == RING_CLEAR_HIGH)) begin
-      source      = SOURCE_RING;
-      req.op      = SDRAM_WRITE;
-      req.address = record_address(ring_stripe[19:0], ring_state == RING_CLEAR_HIGH);
-    end else if (stale_reading) begin
-      source      = SOURCE_STALE;
-      req.op      = SDRAM_READ;
-      req.address = SDRAM_SCRATCH_BASE + 25'(stale_index[19:0]);
-      req.tag     = TAG_STALE;
+      wanted.op      = SDRAM_WRITE;
+      wanted.address = record_address(ring_stripe[19:0], ring_state == RING_CLEAR_HIGH);
+    end else if (want_stale) begin
+      wanted.op      = SDRAM_READ;
+      wanted.address = SDRAM_SCRATCH_BASE + 25'(stale_index[19:0]);
+      wanted.tag     = TAG_STALE;
     end
-
-    req_valid = source != SOURCE_NONE;
   end
 
-  assign accepted = req_valid && req_ready;
+  always_ff @(posedge clk)
+    if (rst) begin
+      req_valid <= 1'b0;
+      req       <= '0;
+    end else if (load) begin
+      req_valid <= wanted_valid;
+      req       <= wanted;
+    end
+
+  assign sent = req_valid && req_ready;
 
   // Responses
   // Responses are registered before they are routed by their tag, and
@@ -564,14 +592,11 @@ module commit_rebuild
       pass_two        <= 1'b0;
       member          <= '0;
       present_count   <= '0;
-      smallest        <= STRIPE_LIMIT;
       sample_valid    <= 1'b0;
       sample_present  <= 1'b0;
-      sample_chunks   <= '0;
       position        <= '0;
       last            <= '0;
       outstanding     <= '0;
-      accepted_before <= 1'b0;
       done            <= 1'b0;
       stripe_count    <= '0;
       free_stripes    <= '0;
@@ -622,9 +647,7 @@ module commit_rebuild
       stale_reading   <= 1'b0;
       stale_asked     <= 1'b0;
     end else begin
-      // counted a cycle late, off the request mux; no answer comes that soon
-      accepted_before <= accepted;
-      outstanding     <= outstanding + 5'(accepted_before) - 5'(answer_valid);
+      outstanding     <= outstanding + 5'(sent) - 5'(answer_valid);
       if (answer_valid && answer_error) fault <= 1'b1;
 
       // ----------------------------------------------------------------------
@@ -636,9 +659,10 @@ module commit_rebuild
         free_next   = id_free;
         flight_next = in_flight;
 
-        if (fetch_taken) begin
-          fetch_valid <= 1'b0;
-        end else if (!fetch_valid && scan_state == SCAN_FETCH && scan_stripe != stripe_count &&
+        // fetch_valid is low whenever a fetch is raised, so the take only
+        // clears the flag and stays out of the slot and count updates
+        if (fetch_taken) fetch_valid <= 1'b0;
+        if (!fetch_valid && scan_state == SCAN_FETCH && scan_stripe != stripe_count &&
                      id_available &&
                      (state == REBUILD_PASS_ONE || state == REBUILD_PASS_TWO)) begin
           fetch_valid            <= 1'b1;
@@ -676,7 +700,7 @@ module commit_rebuild
           record_pending <= 2'b11;
           record_stripe  <= id_stripe[result_id];
           record_low     <= summary_seq[31:0];
-          record_high    <= {summary_mask & member_present[12:0], 6'd0, summary_seq[44:32]};
+          record_high    <= {summary_mask & 13'(array_members), 6'd0, summary_seq[44:32]};
           if (summary_seq > highest_seq) highest_seq <= summary_seq;
           if (summary_horizon > start_horizon) begin
             start_horizon   <= summary_horizon;
@@ -688,7 +712,7 @@ module commit_rebuild
       end
 
       // low word first, then the high word
-      if (source == SOURCE_RECORD && accepted) record_pending <= {1'b0, record_pending[1]};
+      if (taken_record) record_pending <= {1'b0, record_pending[1]};
 
       // ----------------------------------------------------------------------
       // Scan: the second pass reads each record before it fetches
@@ -701,12 +725,12 @@ module commit_rebuild
       unique case (scan_state)
         // The low word can come back before the high read is taken
         SCAN_READ_LOW:
-          if (source == SOURCE_SCAN && accepted) begin
+          if (taken_scan) begin
             scan_got   <= 1'b0;
             scan_state <= SCAN_READ_HIGH;
           end
         SCAN_READ_HIGH:
-          if (source == SOURCE_SCAN && accepted) scan_state <= SCAN_WAIT;
+          if (taken_scan) scan_state <= SCAN_WAIT;
         SCAN_WAIT:
           if (resp_scan && scan_got) begin
             scan_wanted <= scan_seq != '0 && {3'b000, scan_seq} <= start_horizon;
@@ -774,7 +798,7 @@ module commit_rebuild
             end
 
           APPLY_TABLE:
-            if (source == SOURCE_APPLY && accepted) apply_state <= APPLY_TABLE_WAIT;
+            if (taken_apply) apply_state <= APPLY_TABLE_WAIT;
 
           APPLY_TABLE_WAIT:
             if (resp_apply) begin
@@ -791,13 +815,13 @@ module commit_rebuild
             end
 
           APPLY_SEQ_LOW:
-            if (source == SOURCE_APPLY && accepted) begin
+            if (taken_apply) begin
               apply_got   <= 1'b0;
               apply_state <= APPLY_SEQ_HIGH;
             end
 
           APPLY_SEQ_HIGH:
-            if (source == SOURCE_APPLY && accepted) apply_state <= APPLY_SEQ_WAIT;
+            if (taken_apply) apply_state <= APPLY_SEQ_WAIT;
 
           APPLY_SEQ_WAIT:
             if (resp_apply && apply_got) begin
@@ -814,17 +838,17 @@ module commit_rebuild
             end
 
           APPLY_WRITE:
-            if (source == SOURCE_APPLY && accepted) begin
+            if (taken_apply) begin
               apply_count <= apply_count + 6'd1;
               if (apply_drop) apply_state <= APPLY_DROP;
               else            next_slot = 1'b1;
             end
 
           APPLY_DROP:
-            if (source == SOURCE_APPLY && accepted) next_slot = 1'b1;
+            if (taken_apply) next_slot = 1'b1;
 
           APPLY_COUNT:
-            if (source == SOURCE_APPLY && accepted) apply_state <= APPLY_FREE;
+            if (taken_apply) apply_state <= APPLY_FREE;
 
           default:
             apply_state <= APPLY_IDLE;
@@ -856,12 +880,12 @@ module commit_rebuild
 
         unique case (ring_state)
           RING_READ_LOW:
-            if (source == SOURCE_RING && accepted) begin
+            if (taken_ring) begin
               ring_got   <= 1'b0;
               ring_state <= RING_READ_HIGH;
             end
           RING_READ_HIGH:
-            if (source == SOURCE_RING && accepted) ring_state <= RING_WAIT;
+            if (taken_ring) ring_state <= RING_WAIT;
           RING_WAIT:
             if (resp_ring && ring_got) begin
               ring_stale <= {3'b000, ring_seq} > start_horizon;
@@ -874,19 +898,19 @@ module commit_rebuild
             else                 ring_next = 1'b1;
           // a stale record is cleared, the engine writes it again at the reseal
           RING_STALE:
-            if (source == SOURCE_RING && accepted) begin
+            if (taken_ring) begin
               stale_count <= stale_count + 21'd1;
               ring_state  <= RING_CLEAR_LOW;
             end
           RING_FREE:
-            if (source == SOURCE_RING && accepted) begin
+            if (taken_ring) begin
               free_stripes <= free_stripes + 21'd1;
               ring_next = 1'b1;
             end
           RING_CLEAR_LOW:
-            if (source == SOURCE_RING && accepted) ring_state <= RING_CLEAR_HIGH;
+            if (taken_ring) ring_state <= RING_CLEAR_HIGH;
           RING_CLEAR_HIGH:
-            if (source == SOURCE_RING && accepted) ring_next = 1'b1;
+            if (taken_ring) ring_next = 1'b1;
           default: ;
         endcase
 
@@ -906,7 +930,7 @@ module commit_rebuild
       if (state == REBUILD_DONE && !stale_valid && !stale_reading && !stale_asked &&
           !(stale_take && stale_valid) && stale_index != stale_count)
         stale_reading <= 1'b1;
-      if (source == SOURCE_STALE && accepted) begin
+      if (taken_stale) begin
         stale_reading <= 1'b0;
         stale_asked   <= 1'b1;
       end
@@ -924,23 +948,18 @@ module commit_rebuild
           if (table_up && array_ready) begin
             member        <= '0;
             present_count <= '0;
-            smallest      <= STRIPE_LIMIT;
             sample_valid  <= 1'b0;
             state         <= REBUILD_SIZE;
           end
 
-        // smallest floor(SEC_COUNT / 32) - 1 over the present array members
+        // usable members of the array, and the stripe count of its record
         REBUILD_SIZE: begin
           sample_valid   <= member < 4'(ARRAY_MEMBERS);
-          sample_present <= member_present[member];
-          sample_chunks  <= selected_count[31:5];
+          sample_present <= array_members[member];
           if (member != 4'(ARRAY_MEMBERS)) member <= member + 4'd1;
-          if (sample_valid && sample_present) begin
-            present_count <= present_count + 4'd1;
-            smallest      <= smallest_next;
-          end
+          if (sample_valid && sample_present) present_count <= present_count + 4'd1;
           if (!sample_valid && member == 4'(ARRAY_MEMBERS)) begin
-            if (present_count < 4'(MINIMUM_MEMBERS) || smallest < MINIMUM_STRIPES) begin
+            if (present_count < 4'(MINIMUM_MEMBERS) || array_stripes < MINIMUM_STRIPES) begin
               state <= REBUILD_WAIT;
             end else begin
               position <= '0;
@@ -952,18 +971,18 @@ module commit_rebuild
 
         // The SDRAM is not trusted after a power cut
         REBUILD_TABLE:
-          if (accepted) begin
+          if (taken_clear) begin
             position <= position + 25'd1;
             if (position == last) begin
               position     <= '0;
-              last         <= {3'b000, smallest[20:0] - 21'd1, 1'b1};
-              stripe_count <= 21'(smallest);
+              last         <= {3'b000, array_stripes - 21'd1, 1'b1};
+              stripe_count <= array_stripes;
               state        <= REBUILD_RECORDS;
             end
           end
 
         REBUILD_RECORDS:
-          if (accepted) begin
+          if (taken_clear) begin
             position <= position + 25'd1;
             if (position == last) begin
               scan_stripe <= '0;
@@ -993,7 +1012,7 @@ module commit_rebuild
           if (ring_state == RING_END) state <= REBUILD_DRAIN;
 
         REBUILD_DRAIN:
-          if (outstanding == '0 && !accepted && !accepted_before && !resp_valid) begin
+          if (outstanding == '0 && !req_valid && !resp_valid) begin
             done  <= 1'b1;
             state <= REBUILD_DONE;
           end

@@ -225,6 +225,76 @@ module core_top
   );
 
   // ==========================================================================
+  // Membership
+  // ==========================================================================
+  // Start-up step 1 reads the records through the read side of the member
+  // arbiters and the read bus while the read path is still idle, and the
+  // read path sees neither dones nor beats until it ends. Records are
+  // written by the placer like any page.
+  logic                 array_ready, array_valid, array_lost;
+  logic [12:0]          array_members;
+  logic [MEMBERS-1:0]   member_usable, member_out;
+  logic [20:0]          array_stripes;
+  logic                 record_reading;
+  logic [MEMBERS-1:0]   record_cmd_valid, record_release;
+  member_cmd_t          record_cmd;
+  logic                 record_bus_read;
+  logic [3:0]           record_bus_member;
+  logic [8:0]           record_bus_word;
+  logic                 record_valid, record_page, record_start, record_word_read;
+  logic [3:0]           record_member;
+  stripe_t              record_chunk;
+  logic [8:0]           record_word_index;
+  logic [71:0]          record_word_data;
+  logic [MEMBERS-1:0]   reader_cmd_valid, reader_cmd_ready, reader_done_valid;
+  member_cmd_t          reader_cmd;
+  logic                 bus_read, bus_data_valid;
+  logic [3:0]           bus_member;
+  logic [8:0]           bus_word;
+  logic [71:0]          bus_data;
+
+  membership #(
+    .MEMBERS (MEMBERS)
+  ) membership_unit (
+    .clk                (clk),
+    .rst                (unit_reset[RESET_COMMIT]),
+    .member_ready       (member_ready),
+    .member_present     (member_present),
+    .member_failed      (member_failed),
+    .member_sec_count   (member_sec_count),
+    .member_done_valid  (member_done_valid),
+    .member_done        (member_done),
+    .reading            (record_reading),
+    .read_cmd_valid     (record_cmd_valid),
+    .read_cmd_ready     (reader_cmd_ready),
+    .read_cmd           (record_cmd),
+    .read_release       (record_release),
+    .bus_read           (record_bus_read),
+    .bus_member         (record_bus_member),
+    .bus_word           (record_bus_word),
+    .bus_data_valid     (bus_data_valid),
+    .bus_data           (bus_data),
+    .record_valid       (record_valid),
+    .record_member      (record_member),
+    .record_chunk       (record_chunk),
+    .record_page        (record_page),
+    .record_start       (record_start),
+    .record_word_read   (record_word_read),
+    .record_word_index  (record_word_index),
+    .record_word_data   (record_word_data),
+    .ready              (array_ready),
+    .array_valid        (array_valid),
+    .array_members      (array_members),
+    .member_usable      (member_usable),
+    .array_stripes      (array_stripes),
+    .array_lost         (array_lost)
+  );
+
+  // Members out of the array once step 1 has named it, for the placer and
+  // the MEMBER_FAILED register
+  assign member_out = array_ready ? MEMBERS'(ARRAY_MEMBERS'('1)) & ~member_usable : '0;
+
+  // ==========================================================================
   // Commit engine and allocator
   // ==========================================================================
   logic        place_valid, place_ready;
@@ -246,8 +316,8 @@ module core_top
   stripe_t [ACCUMULATORS-1:0]    stripe_index;
   logic [ACCUMULATORS-1:0][3:0]  stripe_handle;
   logic [ACCUMULATORS-1:0][12:0] stripe_mask;
-  logic        durable_valid, durable_error;
-  logic [3:0]  durable_handle;
+  logic        durable_valid, durable_error, durable_last;
+  logic [3:0]  durable_handle, durable_member;
   logic        lookup_valid, lookup_ready, lookup_done, lookup_error, read_release;
   block_t      lookup_block;
   logic [3:0]  lookup_id, lookup_done_id, release_id;
@@ -306,6 +376,8 @@ module core_top
     .stripe_retired      (stripe_retired),
     .durable_valid       (durable_valid),
     .durable_handle      (durable_handle),
+    .durable_member      (durable_member),
+    .durable_last        (durable_last),
     .durable_error       (durable_error),
     .lookup_valid        (lookup_valid),
     .lookup_ready        (lookup_ready),
@@ -324,7 +396,9 @@ module core_top
     .flush_time_us       (flush_time_us),
     .accepted_tag        (accepted_tag),
     .accepted_valid      (accepted_valid),
-    .power_fail          (power_fail || WRITES_DISABLED),
+    // A third member out of the array leaves no stripe recoverable, so the
+    // engine stops as after power fail.
+    .power_fail          (power_fail || WRITES_DISABLED || array_lost),
     .host_stall          (host_stall),
     .horizon             (horizon),
     .acknowledged        (acknowledged),
@@ -333,10 +407,11 @@ module core_top
     .internal_error      (internal_error),
     .startup_done        (startup_done),
     .events              (commit_events),
-    .member_ready        (member_ready),
-    .member_present      (member_present),
-    .member_failed       (member_failed),
-    .member_sec_count    (member_sec_count),
+    .array_ready         (array_ready),
+    .array_valid         (array_valid),
+    .array_members       (array_members),
+    .member_usable       (member_usable),
+    .array_stripes       (array_stripes),
     .sdram_req_valid     (sdram_req_valid),
     .sdram_req_ready     (sdram_req_ready),
     .sdram_req           (sdram_req),
@@ -378,8 +453,6 @@ module core_top
   write_beat_t [ACCUMULATORS-1:0] accumulator_beat;
   logic [MEMBERS-1:0]        placer_cmd_valid, placer_cmd_ready, placer_done_valid;
   member_cmd_t [MEMBERS-1:0] placer_cmd;
-  logic [MEMBERS-1:0]        reader_cmd_valid, reader_cmd_ready, reader_done_valid;
-  member_cmd_t               reader_cmd;
 
   write_scheduler #(
     .MEMBERS (MEMBERS)
@@ -430,7 +503,18 @@ module core_top
     .stripe_retired            (stripe_retired),
     .durable_valid             (durable_valid),
     .durable_handle            (durable_handle),
+    .durable_member            (durable_member),
+    .durable_last              (durable_last),
     .durable_error             (durable_error),
+    // The fallback image never writes a membership record
+    .record_valid              (record_valid && !WRITES_DISABLED),
+    .record_member             (record_member),
+    .record_chunk              (record_chunk),
+    .record_page               (record_page),
+    .record_start              (record_start),
+    .record_word_read          (record_word_read),
+    .record_word_index         (record_word_index),
+    .record_word_data          (record_word_data),
     .summary_start             (summary_start),
     .summary_start_accumulator (summary_start_accumulator),
     .summary_ready             (summary_ready),
@@ -447,6 +531,7 @@ module core_top
     .drain_word                (drain_word),
     .drain_data                (drain_data),
     .beat                      (write_beat),
+    .member_out                (member_out),
     .member_wbuf_empty         (member_wbuf_empty),
     .member_cmd_valid          (placer_cmd_valid),
     .member_cmd_ready          (placer_cmd_ready),
@@ -522,9 +607,9 @@ module core_top
       .write_ready      (placer_cmd_ready[m]),
       .write_cmd        (placer_cmd[m]),
       .write_done_valid (placer_done_valid[m]),
-      .read_valid       (reader_cmd_valid[m]),
+      .read_valid       (record_reading ? record_cmd_valid[m] : reader_cmd_valid[m]),
       .read_ready       (reader_cmd_ready[m]),
-      .read_cmd         (reader_cmd),
+      .read_cmd         (record_reading ? record_cmd : reader_cmd),
       .read_done_valid  (reader_done_valid[m]),
       .cmd_valid        (member_cmd_valid[m]),
       .cmd_ready        (member_cmd_ready[m]),
@@ -613,7 +698,7 @@ module core_top
   stripe_t     fetch_stripe;
   logic [5:0]  fetch_slot;
 
-  assign fetch_valid         = rebuild_fetch_valid || mover_fetch_valid;
+  assign fetch_valid         = (rebuild_fetch_valid || mover_fetch_valid) && !record_reading;
   assign fetch_dest          = read_dest_t'(rebuild_fetch_valid ? READ_TO_CORE : mover_fetch_dest);
   assign fetch_id            = rebuild_fetch_valid ? rebuild_fetch_id : mover_fetch_id;
   assign fetch_by_block      = !rebuild_fetch_valid && mover_fetch_by_block;
@@ -622,15 +707,16 @@ module core_top
   assign fetch_stripe        = rebuild_fetch_valid ? rebuild_fetch_stripe : mover_fetch_stripe;
   assign fetch_slot          = rebuild_fetch_valid ? 6'(SUMMARY_SLOT) : mover_fetch_slot;
   assign rebuild_fetch_ready = fetch_ready && rebuild_fetch_valid;
-  assign mover_fetch_ready   = fetch_ready && !rebuild_fetch_valid;
+  assign mover_fetch_ready   = fetch_ready && !rebuild_fetch_valid && !record_reading;
 
   // ==========================================================================
   // Read path and erasure solvers
   // ==========================================================================
-  logic        bus_read, bus_data_valid;
-  logic [3:0]  bus_member;
-  logic [8:0]  bus_word;
-  logic [71:0] bus_data;
+  logic [MEMBERS-1:0] path_cmd_valid, path_rbuf_release;
+  member_cmd_t        path_cmd;
+  logic               path_bus_read;
+  logic [3:0]         path_bus_member;
+  logic [8:0]         path_bus_word;
   logic [1:0]       solver_start, solver_ready, solver_idle, solver_failed;
   logic [1:0][3:0]  solver_wanted, solver_other;
   logic [1:0]       solver_in_valid, solver_out_read, solver_out_valid;
@@ -700,18 +786,18 @@ module core_top
     .lookup_error      (lookup_error),
     .read_release      (read_release),
     .release_id        (release_id),
-    .member_cmd_valid  (reader_cmd_valid),
-    .member_cmd_ready  (reader_cmd_ready),
-    .member_cmd        (reader_cmd),
-    .member_done_valid (reader_done_valid),
+    .member_cmd_valid  (path_cmd_valid),
+    .member_cmd_ready  (reader_cmd_ready & {MEMBERS{!record_reading}}),
+    .member_cmd        (path_cmd),
+    .member_done_valid (reader_done_valid & {MEMBERS{!record_reading}}),
     .member_done       (member_done),
-    .member_present    (member_present),
+    .member_present    (member_usable),
     .member_failed     (member_failed),
-    .rbuf_release      (member_rbuf_release),
-    .bus_read          (bus_read),
-    .bus_member        (bus_member),
-    .bus_word          (bus_word),
-    .bus_data_valid    (bus_data_valid),
+    .rbuf_release      (path_rbuf_release),
+    .bus_read          (path_bus_read),
+    .bus_member        (path_bus_member),
+    .bus_word          (path_bus_word),
+    .bus_data_valid    (bus_data_valid && !record_reading),
     .bus_data          (bus_data),
     .solver_start      (solver_start),
     .solver_wanted     (solver_wanted),
@@ -738,6 +824,13 @@ module core_top
     .read_error_tag    (read_error_tag),
     .read_error_status (read_error_status)
   );
+
+  assign reader_cmd_valid    = path_cmd_valid;
+  assign reader_cmd          = path_cmd;
+  assign member_rbuf_release = path_rbuf_release | record_release;
+  assign bus_read            = record_reading ? record_bus_read : path_bus_read;
+  assign bus_member          = record_reading ? record_bus_member : path_bus_member;
+  assign bus_word            = record_reading ? record_bus_word : path_bus_word;
 
   read_bus_tree #(
     .MEMBERS (MEMBERS)
@@ -772,7 +865,7 @@ module core_top
       sdram_fault_seen   <= 1'b0;
       startup_seen       <= 1'b0;
     end else begin
-      member_failed_seen <= member_failed;
+      member_failed_seen <= member_failed | member_out;
       uncorrectable_seen <= accumulator_uncorrectable;
       power_fail_seen    <= power_fail;
       sdram_fault_seen   <= sdram_fault;
@@ -785,7 +878,7 @@ module core_top
                         sdram_fault && !sdram_fault_seen,
                         power_fail && !power_fail_seen,
                         |(accumulator_uncorrectable & ~uncorrectable_seen),
-                        |(member_failed & ~member_failed_seen),
+                        |((member_failed | member_out) & ~member_failed_seen),
                         commit_events[1:0]};
 
   // The register read multiplexer reached the status registers of all
@@ -799,7 +892,7 @@ module core_top
 
   always_ff @(posedge clk) begin
     present_copy       <= member_present;
-    failed_copy        <= member_failed;
+    failed_copy        <= member_failed | member_out;
     sec_count_copy     <= member_sec_count;
     crc_errors_copy    <= member_crc_errors;
     timeouts_copy      <= member_timeouts;

@@ -37,11 +37,13 @@ module member_command_arbiter
   logic last_was_read;
   logic pick_read;
 
+  // No reset term here. The member's core side refuses commands from the
+  // first cycle of a core reset, and both requesters clear on the same edge.
   assign pick_read   = read_valid && (!write_valid || !last_was_read);
-  assign cmd_valid   = (write_valid || read_valid) && !rst;
+  assign cmd_valid   = write_valid || read_valid;
   assign cmd         = pick_read ? read_cmd : write_cmd;
-  assign write_ready = cmd_ready && !pick_read && !rst;
-  assign read_ready  = cmd_ready && pick_read && !rst;
+  assign write_ready = cmd_ready && !pick_read;
+  assign read_ready  = cmd_ready && pick_read;
 
   always_ff @(posedge clk) begin
     if (rst) last_was_read <= 1'b0;

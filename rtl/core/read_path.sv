@@ -104,26 +104,13 @@ module read_path
   output logic [31:0]               read_error_status
 );
 
-  typedef enum logic [3:0] {
-    SLOT_FREE,
-    SLOT_LOOKUP,
-    SLOT_QUEUED,
-    SLOT_MEMBER,
-    SLOT_READY,
-    SLOT_ZERO,
-    SLOT_ERROR,
-    SLOT_SOLVE,
-    SLOT_SOLVING,
-    SLOT_HELD
-  } slot_state_t;
-
-  localparam logic [31:0] STATUS_MEMBER_ERROR  = 32'h0000_0100;
-  localparam logic [31:0] STATUS_MEMBER_ABSENT = 32'h0000_0200;
-  localparam logic [31:0] STATUS_TABLE_FAULT   = 32'h0000_0400;
-
-  // Fetch end status
-  localparam logic [31:0] END_STALE      = 32'd1;
-  localparam logic [31:0] END_UNREADABLE = 32'd2;
+  // Slot status, bits 10:8 and 1:0 of the RD_ERR status or the fetch end
+  // status. The other bits of the RD_ERR status are always zero.
+  localparam logic [4:0] STATUS_MEMBER_ERROR  = 5'b001_00;
+  localparam logic [4:0] STATUS_MEMBER_ABSENT = 5'b010_00;
+  localparam logic [4:0] STATUS_TABLE_FAULT   = 5'b100_00;
+  localparam logic [4:0] END_STALE            = 5'b000_01;
+  localparam logic [4:0] END_UNREADABLE       = 5'b000_10;
 
   localparam int FETCH_SLOTS = SLOTS_IN_FLIGHT - HOST_SLOTS;
   localparam int SOLVERS     = 2;
@@ -132,22 +119,25 @@ module read_path
   localparam logic [3:0] ROLE_P = 4'd10;
   localparam logic [3:0] ROLE_Q = 4'd11;
 
-  slot_state_t state  [SLOTS_IN_FLIGHT];
-  logic [31:0] tag    [SLOTS_IN_FLIGHT];
-  block_t      block  [SLOTS_IN_FLIGHT];
+  // Slot states, one-hot by slot. A slot in none of them is free.
+  logic [SLOTS_IN_FLIGHT-1:0] slot_used;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_lookup;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_queued;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_member;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_ready;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_zero;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_error;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_solve;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_solving;
+  logic [SLOTS_IN_FLIGHT-1:0] slot_held;
+
   logic [3:0]  member [SLOTS_IN_FLIGHT];
-  logic [24:0] sector [SLOTS_IN_FLIGHT];
-  logic [3:0]  chunk  [SLOTS_IN_FLIGHT];
-  logic [3:0]  rotation_of [SLOTS_IN_FLIGHT];
-  logic [31:0] status [SLOTS_IN_FLIGHT];
+  logic [4:0]  status [SLOTS_IN_FLIGHT];
   logic [SLOTS_IN_FLIGHT-1:0] registered;
   logic [SLOTS_IN_FLIGHT-1:0] fetch;
   logic [SLOTS_IN_FLIGHT-1:0] by_block;
   logic [SLOTS_IN_FLIGHT-1:0] solved;
   logic [SLOTS_IN_FLIGHT-1:0] solver_of;
-  read_dest_t  dest     [SLOTS_IN_FLIGHT];
-  logic [3:0]  fetch_number [SLOTS_IN_FLIGHT];
-  logic [26:0] expected [SLOTS_IN_FLIGHT];
 
   logic [MEMBERS-1:0] member_busy;
   logic [MEMBERS-1:0] usable;
@@ -205,30 +195,43 @@ module read_path
   logic [SLOTS_IN_FLIGHT-1:0] end_rest;
   logic                       slot_taken;
   logic [SLOTS_IN_FLIGHT-1:0] allocated;
+  logic [SLOTS_IN_FLIGHT-1:0] error_sent;
 
   always_comb
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-      free_now[s]  = state[s] == SLOT_FREE && !allocated[s] && !release_pending[s];
-      error_now[s] = state[s] == SLOT_ERROR && !fetch[s];
-      end_now[s]   = state[s] == SLOT_ERROR && fetch[s];
+      free_now[s]  = !slot_used[s] && !allocated[s] && !release_pending[s];
+      error_now[s] = slot_error[s] && !fetch[s] && !error_sent[s];
+      end_now[s]   = slot_error[s] && fetch[s];
     end
 
   assign free_rest  = free_now & ~free_first;
   assign error_rest = error_now & ~error_first;
-  assign end_rest   = end_now & ~end_first;
+  assign end_rest   = end_now & ~(end_first & {SLOTS_IN_FLIGHT{end_taken}});
 
   always_ff @(posedge clk) begin
     free_found  <= !rst && (slot_taken ? |free_rest : |free_now);
     free_first  <= rst ? '0 : slot_taken ? lowest_slot(free_rest) : lowest_slot(free_now);
     error_found <= !rst && (error_taken ? |error_rest : |error_now);
     error_first <= rst ? '0 : error_taken ? lowest_slot(error_rest) : lowest_slot(error_now);
-    end_found   <= !rst && (end_taken ? |end_rest : |end_now);
-    end_first   <= rst ? '0 : end_taken ? lowest_slot(end_rest) : lowest_slot(end_now);
+    end_found   <= !rst && |end_rest;
+    end_first   <= rst ? '0 : lowest_slot(end_rest);
   end
 
   assign free_slot  = slot_of(free_first);
   assign error_slot = slot_of(error_first);
   assign end_slot   = slot_of(end_first);
+
+  logic [4:0] error_status;
+  logic [1:0] end_status;
+
+  always_comb begin
+    error_status = '0;
+    end_status   = '0;
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
+      error_status = error_status | ({5{error_first[s]}} & status[s]);
+      end_status   = end_status | ({2{end_first[s]}} & status[s][1:0]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Requester choice
@@ -238,28 +241,47 @@ module read_path
   // lookup before start-up ends never blocks a fetch by stripe and slot.
   // lookup_valid must not depend on lookup_ready, because the table arbiter
   // forms its ready from the valid.
-  logic prefer_fetch;
-  logic fetch_room;
-  logic fetch_taken_last;
-  logic direct_pending;
-  logic host_offer;
-  logic fetch_offer;
-  logic pick_fetch;
-  logic read_taken;
-  logic fetch_taken;
+  //
+  // A fetch by block takes its slot without waiting for the lookup, so
+  // fetch_ready does not hang on lookup_ready. Its lookup is held here and
+  // offered from the next cycle, ahead of host reads. A second fetch by
+  // block waits for it, and a fetch by stripe and slot does not.
+  logic       prefer_fetch;
+  logic       fetch_room;
+  logic       fetch_taken_last;
+  logic       direct_pending;
+  logic       host_offer;
+  logic       fetch_offer;
+  logic       pick_fetch;
+  logic       read_taken;
+  logic       fetch_taken;
+  logic       lookup_held;
+  block_t     held_block;
+  logic [3:0] held_slot;
 
-  assign host_offer  = read_valid && free_found;
-  assign fetch_offer = fetch_valid && free_found && fetch_room && !fetch_taken_last && !direct_pending;
+  assign host_offer  = read_valid && free_found && !lookup_held;
+  assign fetch_offer = fetch_valid && free_found && fetch_room && !fetch_taken_last && !direct_pending &&
+                       !(fetch_by_block && lookup_held);
   assign pick_fetch  = fetch_offer && (!host_offer || prefer_fetch);
 
-  assign lookup_valid = pick_fetch ? fetch_by_block : host_offer;
-  assign lookup_block = pick_fetch ? fetch_block : read_block;
-  assign lookup_id    = free_slot;
-  assign read_ready   = lookup_ready && free_found && !pick_fetch;
-  assign fetch_ready  = pick_fetch && (!fetch_by_block || lookup_ready);
+  assign lookup_valid = lookup_held || (host_offer && !pick_fetch);
+  assign lookup_block = lookup_held ? held_block : read_block;
+  assign lookup_id    = lookup_held ? held_slot : free_slot;
+  assign read_ready   = lookup_ready && free_found && !pick_fetch && !lookup_held;
+  assign fetch_ready  = pick_fetch;
   assign read_taken   = read_valid && read_ready;
   assign fetch_taken  = fetch_valid && fetch_ready;
   assign slot_taken   = read_taken || fetch_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst)                                 lookup_held <= 1'b0;
+    else if (fetch_taken && fetch_by_block) lookup_held <= 1'b1;
+    else if (lookup_ready)                   lookup_held <= 1'b0;
+    if (fetch_taken && fetch_by_block) begin
+      held_block <= fetch_block;
+      held_slot  <= free_slot;
+    end
+  end
 
   // A fetch slot is counted from the cycle after its take, and at most one
   // fetch is taken in two cycles, so the registered room is never one take
@@ -289,16 +311,40 @@ module read_path
   logic        allocated_by_block;
   logic [26:0] allocated_expected;
 
+  logic        allocated_valid;
+  logic [3:0]  allocated_slot;
+
   always_ff @(posedge clk) begin
     allocated          <= (rst || !slot_taken) ? '0 : free_first;
+    allocated_valid    <= !rst && slot_taken;
+    allocated_slot     <= free_slot;
     allocated_fetch    <= pick_fetch;
     allocated_tag      <= read_tag;
-    allocated_block    <= pick_fetch ? fetch_block : read_block;
+    allocated_block    <= read_block;
     allocated_dest     <= fetch_dest;
     allocated_number   <= fetch_id;
     allocated_by_block <= fetch_by_block;
     allocated_expected <= {fetch_expect[31], fetch_expect[25:0]};
   end
+
+  // --------------------------------------------------------------------------
+  // Request fields
+  // --------------------------------------------------------------------------
+  // Fields written once per slot and read by slot number are kept in LUT
+  // RAM, one copy for each read port. A row is read only after the slot has
+  // been taken and written, so the stores need no reset.
+  (* ram_style = "distributed" *) logic [31:0] tag_store      [SLOTS_IN_FLIGHT];
+  (* ram_style = "distributed" *) block_t      block_store    [SLOTS_IN_FLIGHT];
+  (* ram_style = "distributed" *) logic [5:0]  fetch_store    [SLOTS_IN_FLIGHT];
+  (* ram_style = "distributed" *) logic [27:0] expected_store [SLOTS_IN_FLIGHT];
+
+  always_ff @(posedge clk)
+    if (allocated_valid) begin
+      tag_store[allocated_slot]      <= allocated_tag;
+      block_store[allocated_slot]    <= allocated_block;
+      fetch_store[allocated_slot]    <= {allocated_dest, allocated_number};
+      expected_store[allocated_slot] <= {allocated_fetch && allocated_by_block, allocated_expected};
+    end
 
   // A fetch by stripe and slot needs no lookup. Its entry enters the answer
   // pipeline in the next cycle without a lookup answer, as if the table had
@@ -356,7 +402,11 @@ module read_path
   logic        located_usable;
   logic [3:0]  located_chunk;
   logic [3:0]  located_rotation;
-  logic [24:0] located_sector;
+  logic [21:0] located_page;
+
+  logic        answer_bypass;
+
+  assign answer_bypass = allocated_valid && allocated_slot == lookup_done_id;
 
   always_ff @(posedge clk) begin
     answer_valid    <= !rst && (lookup_done || direct_pending);
@@ -365,9 +415,9 @@ module read_path
     answer_direct   <= !lookup_done;
     answer_entry    <= lookup_done ? table_entry_t'(lookup_entry) : direct_entry;
     // an answer may come in the cycle its slot is still being written
-    answer_compare  <= lookup_done && (allocated[lookup_done_id] ? allocated_fetch && allocated_by_block
-                                                                  : fetch[lookup_done_id] && by_block[lookup_done_id]);
-    answer_expected <= allocated[lookup_done_id] ? allocated_expected : expected[lookup_done_id];
+    answer_compare  <= lookup_done && (answer_bypass ? allocated_fetch && allocated_by_block
+                                                     : expected_store[lookup_done_id][27]);
+    answer_expected <= answer_bypass ? allocated_expected : expected_store[lookup_done_id][26:0];
 
     rotated_valid  <= !rst && answer_valid;
     rotated_id     <= answer_id;
@@ -388,13 +438,26 @@ module read_path
     located_usable   <= usable[data_member(rotation, 4'(rotated_entry.slot[5:2]))];
     located_chunk    <= 4'(rotated_entry.slot[5:2]);
     located_rotation <= rotation;
-    located_sector   <= {rotated_entry.stripe, rotated_entry.slot[1:0], 3'b000};
+    located_page     <= {rotated_entry.stripe, rotated_entry.slot[1:0]};
   end
+
+  // Location fields, written with the answer. The page index gives the
+  // sector of every member read, the other fields start a solve.
+  (* ram_style = "distributed" *) logic [21:0] page_store     [SLOTS_IN_FLIGHT];
+  (* ram_style = "distributed" *) logic [7:0]  solve_store    [SLOTS_IN_FLIGHT];
+  (* ram_style = "distributed" *) logic [3:0]  member_store   [SLOTS_IN_FLIGHT];
+
+  always_ff @(posedge clk)
+    if (located_valid) begin
+      page_store[located_id]   <= located_page;
+      solve_store[located_id]  <= {located_rotation, located_chunk};
+      member_store[located_id] <= located_member;
+    end
 
   // ==========================================================================
   // Degraded reads
   // ==========================================================================
-  // A page on an absent member waits in SLOT_SOLVE for one of the two
+  // A page on an absent member waits in slot_solve for one of the two
   // solvers. The solver's engine reads the same page index from the
   // survivors, streams each into the solver, and then marks the slot ready
   // with the solved page.
@@ -403,9 +466,8 @@ module read_path
   logic [SOLVERS-1:0] engine_error;
   logic [3:0]         engine_slot           [SOLVERS];
   logic [3:0]         engine_rotation       [SOLVERS];
-  logic [24:0]        engine_sector         [SOLVERS];
   logic [SOLVERS-1:0] engine_request;
-  logic [3:0]         engine_request_member [SOLVERS];
+  logic [MEMBERS-1:0] engine_survivor       [SOLVERS];
   logic [SOLVERS-1:0] engine_stream;
   logic [3:0]         engine_stream_member  [SOLVERS];
 
@@ -434,15 +496,15 @@ module read_path
 
   always_comb
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
-      solve_now[s] = state[s] == SLOT_SOLVE;
+      solve_now[s] = slot_solve[s];
 
   assign take_slot      = slot_of(solve_first);
   assign engine_take[0] = solve_found && !engine_busy[0];
   assign engine_take[1] = solve_found && !engine_busy[1] && engine_busy[0];
 
   always_ff @(posedge clk) begin
-    solve_found <= !rst && (|engine_take ? |(solve_now & ~solve_first) : |solve_now);
-    solve_first <= rst ? '0 : |engine_take ? lowest_slot(solve_now & ~solve_first) : lowest_slot(solve_now);
+    solve_found <= !rst && |(solve_now & ~(solve_first & {SLOTS_IN_FLIGHT{|engine_take}}));
+    solve_first <= rst ? '0 : lowest_slot(solve_now & ~(solve_first & {SLOTS_IN_FLIGHT{|engine_take}}));
   end
 
   // ==========================================================================
@@ -473,7 +535,7 @@ module read_path
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
-      eligible[s] <= !rst && state[s] == SLOT_QUEUED && !member_busy[member[s]];
+      eligible[s] <= !rst && slot_queued[s] && !member_busy[member[s]];
 
   always_comb begin
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
@@ -495,17 +557,13 @@ module read_path
     choice_members = MEMBERS'(1) << choice_member;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < SLOTS_IN_FLIGHT; s++) older[s] <= '0;
-    end else if (|allocated) begin
-      for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-        if (allocated[s]) older[s] <= '0;
-        for (int t = 0; t < SLOTS_IN_FLIGHT; t++)
-          if (allocated[t]) older[s][t] <= state[s] != SLOT_FREE;
-      end
-    end
-  end
+  // A taken slot clears its row and sets its column for every slot in use,
+  // so each bit needs only its flop's reset and enable
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      for (int t = 0; t < SLOTS_IN_FLIGHT; t++)
+        if (rst || allocated[s]) older[s][t] <= 1'b0;
+        else if (allocated[t])   older[s][t] <= slot_used[s];
 
   // The command is held one-hot by slot and by member, so its acceptance is
   // a short AND-OR. It has no reset term, because the arbiters and the
@@ -513,10 +571,9 @@ module read_path
   assign member_cmd_valid = issue_members & {MEMBERS{issue_valid}};
   assign issue_accept     = issue_valid && |(issue_members & member_cmd_ready);
 
-  // A slot moves to SLOT_MEMBER one cycle after its command is taken, so the
+  // A slot moves to slot_member one cycle after its command is taken, so the
   // slot states do not hang on the members' cmd_ready. Its member is busy
-  // from the issue on, so the slot cannot be chosen again, and a done in
-  // that cycle takes priority.
+  // from the issue on, so the slot cannot be chosen again.
   logic [SLOTS_IN_FLIGHT-1:0] issued_slots;
 
   always_ff @(posedge clk) issued_slots <= (rst || !issue_accept) ? '0 : issue_slots;
@@ -534,6 +591,11 @@ module read_path
   assign slot_issue         = choice_found && (issue_turn || !(|engine_request));
   assign engine_issue       = |engine_request && !slot_issue;
   assign engine_issue_index = !engine_request[0];
+
+  // A survivor read takes the page index of the slot being solved
+  logic [21:0] issue_page;
+
+  assign issue_page = page_store[slot_issue ? slot_of(choice_slots) : engine_slot[engine_issue_index]];
 
   // ==========================================================================
   // Delivery sequencer
@@ -577,10 +639,10 @@ module read_path
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-      host_slots[s]  <= !rst && !fetch[s] && (state[s] == SLOT_READY || state[s] == SLOT_ZERO) &&
+      host_slots[s]  <= !rst && !fetch[s] && (slot_ready[s] || slot_zero[s]) &&
                         !(send_busy && send_slot == 4'(s));
-      fetch_slots[s] <= !rst && fetch[s] && state[s] == SLOT_READY && !(send_busy && send_slot == 4'(s));
-      zero_slots[s]  <= state[s] == SLOT_ZERO;
+      fetch_slots[s] <= !rst && fetch[s] && slot_ready[s] && !(send_busy && send_slot == 4'(s));
+      zero_slots[s]  <= slot_zero[s];
     end
 
   // Round robin from send_pointer: the lowest ready slot at or above the
@@ -673,12 +735,8 @@ module read_path
       fields.zero   = fields.zero | (pick[s] & zero_slots[s]);
       fields.solved = fields.solved | (pick[s] & solved[s]);
       fields.solver = fields.solver | (pick[s] & solver_of[s]);
-      fields.member = fields.member | ({4{pick[s]}} & member[s]);
-      fields.tag    = fields.tag | ({32{pick[s]}} & tag[s]);
-      fields.block  = fields.block | ({BLOCK_BITS{pick[s]}} & block[s]);
-      fields.dest   = read_dest_t'(fields.dest | ({2{pick[s]}} & dest[s]));
-      fields.number = fields.number | ({4{pick[s]}} & fetch_number[s]);
     end
+    fields.member = member_store[fields.slot];
     return fields;
   endfunction
 
@@ -686,8 +744,16 @@ module read_path
   pick_fields_t fetch_fields;
   pick_fields_t ready_fields;
 
-  assign host_fields  = fields_of(host_pick);
-  assign fetch_fields = fields_of(fetch_pick);
+  // A host page needs its tag and block, a fetched page its dest and number
+  always_comb begin
+    host_fields         = fields_of(host_pick);
+    host_fields.tag     = tag_store[host_fields.slot];
+    host_fields.block   = block_store[host_fields.slot];
+    fetch_fields        = fields_of(fetch_pick);
+    fetch_fields.dest   = read_dest_t'(fetch_store[fetch_fields.slot][5:4]);
+    fetch_fields.number = fetch_store[fetch_fields.slot][3:0];
+  end
+
   assign ready_fields = start_fetch ? fetch_fields : host_fields;
 
   assign ready_slot   = ready_fields.slot;
@@ -745,12 +811,17 @@ module read_path
   assign send_end = send_done && send_kind == SEND_FETCH;
 
   assign read_error_valid  = error_found;
-  assign read_error_tag    = tag[error_slot];
-  assign read_error_status = status[error_slot];
+  assign read_error_tag    = tag_store[error_slot];
+  assign read_error_status = {21'h0, error_status[4:2], 6'h0, error_status[1:0]};
   assign error_taken       = read_error_valid && read_error_ready;
 
   // An end of a page sent goes first, and an error end waits a cycle
   assign end_taken = end_found && !send_end;
+
+  // A slot whose error the dispatcher took is freed one cycle later from a
+  // register, so the slot states do not hang on the message port's ready.
+  // It is left out of the error choice meanwhile.
+  always_ff @(posedge clk) error_sent <= (rst || !error_taken) ? '0 : error_first;
 
   always_ff @(posedge clk) begin
     fetch_end_valid <= !rst && (send_end || end_taken);
@@ -759,10 +830,10 @@ module read_path
       fetch_end_id     <= send_number;
       fetch_end_status <= 2'd0;
       fetch_end_hold   <= send_slot;
-    end else begin
-      fetch_end_dest   <= dest[end_slot];
-      fetch_end_id     <= fetch_number[end_slot];
-      fetch_end_status <= status[end_slot][1:0];
+    end else if (end_taken) begin
+      fetch_end_dest   <= read_dest_t'(fetch_store[end_slot][5:4]);
+      fetch_end_id     <= fetch_store[end_slot][3:0];
+      fetch_end_status <= end_status;
       fetch_end_hold   <= end_slot;
     end
   end
@@ -770,13 +841,11 @@ module read_path
   // ==========================================================================
   // Slot events
   // ==========================================================================
-  // Each event is decoded per slot first, so the state of a slot takes one
-  // short priority multiplexer. A free wins over a member done, a done over
-  // an issue and an issue over a lookup answer.
+  // Each event is decoded per slot first, so each state flop of a slot takes
+  // a short AND-OR of its own events.
   logic [SLOTS_IN_FLIGHT-1:0] locate_hit;
   logic [SLOTS_IN_FLIGHT-1:0] done_hit;
-  logic [SLOTS_IN_FLIGHT-1:0] done_failed;
-  logic [1:0]                 done_status [SLOTS_IN_FLIGHT];
+  logic                       done_failed;
   logic [SLOTS_IN_FLIGHT-1:0] finish_hit;
   logic [SLOTS_IN_FLIGHT-1:0] error_hit;
   logic [SLOTS_IN_FLIGHT-1:0] end_hit;
@@ -785,15 +854,73 @@ module read_path
   logic [SLOTS_IN_FLIGHT-1:0] solved_hit;
   logic [SLOTS_IN_FLIGHT-1:0] unsolved_hit;
   logic [SLOTS_IN_FLIGHT-1:0] release_now;
-  logic [MEMBERS-1:0]         done_match;
+  logic [SLOTS_IN_FLIGHT-1:0] go_queued;
+  logic [SLOTS_IN_FLIGHT-1:0] go_zero;
+  logic [SLOTS_IN_FLIGHT-1:0] go_solve;
+  logic [SLOTS_IN_FLIGHT-1:0] go_error;
+  logic [SLOTS_IN_FLIGHT-1:0] go_ready;
+  logic [SLOTS_IN_FLIGHT-1:0] go_held;
+  logic [SLOTS_IN_FLIGHT-1:0] go_free;
+
+  // Member dones
+  // The dones of slot reads are taken one per cycle and reach the slots a
+  // cycle later, so the slots see one slot number and not a compare per
+  // member. A done that meets another waits in its member's flag. A member
+  // has one read at a time, so its next done comes long after.
+  logic [MEMBERS-1:0] slot_done;
+  logic [MEMBERS-1:0] done_offer;
+  logic [MEMBERS-1:0] done_pick;
+  logic [MEMBERS-1:0] done_waiting;
+  logic [3:0]         waiting_slot   [MEMBERS];
+  logic [1:0]         waiting_status [MEMBERS];
+  logic [3:0]         offer_slot     [MEMBERS];
+  logic [1:0]         offer_status   [MEMBERS];
+  logic [3:0]         picked_slot;
+  logic [1:0]         picked_status;
+  logic               done_valid;
+  logic [3:0]         done_slot;
+  logic [1:0]         done_status;
+
+  always_comb
+    for (int m = 0; m < MEMBERS; m++) begin
+      slot_done[m]    = member_done_valid[m] && !member_done[m].tag[6];
+      done_offer[m]   = slot_done[m] || done_waiting[m];
+      offer_slot[m]   = done_waiting[m] ? waiting_slot[m] : member_done[m].tag[3:0];
+      offer_status[m] = done_waiting[m] ? waiting_status[m] : member_done[m].status;
+    end
+
+  assign done_pick = done_offer & ~(done_offer - MEMBERS'(1));
+
+  always_comb begin
+    picked_slot   = '0;
+    picked_status = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      picked_slot   = picked_slot | ({4{done_pick[m]}} & offer_slot[m]);
+      picked_status = picked_status | ({2{done_pick[m]}} & offer_status[m]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_valid   <= !rst && |done_offer;
+    done_slot    <= picked_slot;
+    done_status  <= picked_status;
+    done_waiting <= rst ? '0 : done_offer & ~done_pick;
+    for (int m = 0; m < MEMBERS; m++)
+      if (slot_done[m]) begin
+        waiting_slot[m]   <= member_done[m].tag[3:0];
+        waiting_status[m] <= member_done[m].status;
+      end
+  end
+
+  assign done_failed = done_status != MEMBER_OK;
 
   always_comb
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
       locate_hit[s]   = located_valid && located_id == 4'(s);
       finish_hit[s]   = send_done && send_kind != SEND_SURVIVOR && send_slot == 4'(s);
-      error_hit[s]    = error_taken && error_first[s];
+      error_hit[s]    = error_sent[s];
       end_hit[s]      = end_taken && end_first[s];
-      hold_hit[s]     = fetch_release && fetch_release_hold == 4'(s) && state[s] == SLOT_HELD;
+      hold_hit[s]     = fetch_release && fetch_release_hold == 4'(s) && slot_held[s];
       take_hit[s]     = |engine_take && solve_first[s];
       solved_hit[s]   = 1'b0;
       unsolved_hit[s] = 1'b0;
@@ -802,19 +929,24 @@ module read_path
         unsolved_hit[s] = unsolved_hit[s] | (engine_report[e][s] & engine_error[e]);
       end
 
-      // one read is outstanding per slot, so one member at most answers it
-      done_hit[s]    = 1'b0;
-      done_status[s] = '0;
-      for (int m = 0; m < MEMBERS; m++) begin
-        done_match[m]  = member_done_valid[m] && !member_done[m].tag[6] && member_done[m].tag[3:0] == 4'(s);
-        done_hit[s]    = done_hit[s] | done_match[m];
-        done_status[s] = done_status[s] | ({2{done_match[m]}} & member_done[m].status);
-      end
-      done_failed[s] = done_status[s] != MEMBER_OK;
+      done_hit[s]     = done_valid && done_slot == 4'(s);
+
+      // Next states. Each event comes only in the state that waits for it,
+      // and at most one comes to a slot in a cycle.
+      go_queued[s] = locate_hit[s] && !located_error && !located_stale && located_mapped && located_usable;
+      go_zero[s]   = locate_hit[s] && !located_error && !located_stale && !located_mapped && !fetch[s];
+      go_solve[s]  = (locate_hit[s] && !located_error && !located_stale && located_mapped && !located_usable ||
+                      done_hit[s] && done_failed && !fetch[s]) && !absent_over_two;
+      go_error[s]  = locate_hit[s] && (located_error || located_stale || (!located_mapped && fetch[s]) ||
+                                       (located_mapped && !located_usable && absent_over_two)) ||
+                     done_hit[s] && done_failed && (fetch[s] || absent_over_two) ||
+                     unsolved_hit[s];
+      go_ready[s]  = done_hit[s] && !done_failed || solved_hit[s];
+      go_held[s]   = finish_hit[s] && fetch[s] && by_block[s];
+      go_free[s]   = error_hit[s] || end_hit[s] || hold_hit[s] || finish_hit[s] && !(fetch[s] && by_block[s]);
 
       // registrations given back to the commit engine
-      release_now[s] = registered[s] &&
-                       ((finish_hit[s] && !(fetch[s] && by_block[s])) || error_hit[s] || end_hit[s] || hold_hit[s]);
+      release_now[s] = registered[s] && go_free[s];
     end
 
   // ==========================================================================
@@ -823,43 +955,36 @@ module read_path
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
-        state[s]        <= SLOT_FREE;
-        tag[s]          <= '0;
-        block[s]        <= '0;
-        member[s]       <= '0;
-        sector[s]       <= '0;
-        chunk[s]        <= '0;
-        rotation_of[s]  <= '0;
-        status[s]       <= '0;
-        dest[s]         <= READ_TO_LINK;
-        fetch_number[s] <= '0;
-        expected[s]     <= '0;
+        member[s] <= '0;
+        status[s] <= '0;
       end
-      registered  <= '0;
-      fetch       <= '0;
-      by_block    <= '0;
-      solved      <= '0;
-      solver_of   <= '0;
-      fetch_owned <= '0;
+      slot_used    <= '0;
+      slot_lookup  <= '0;
+      slot_queued  <= '0;
+      slot_member  <= '0;
+      slot_ready   <= '0;
+      slot_zero    <= '0;
+      slot_error   <= '0;
+      slot_solve   <= '0;
+      slot_solving <= '0;
+      slot_held    <= '0;
+      registered   <= '0;
+      fetch        <= '0;
+      by_block     <= '0;
+      solved       <= '0;
+      solver_of    <= '0;
+      fetch_owned  <= '0;
     end else begin
       for (int s = 0; s < SLOTS_IN_FLIGHT; s++) begin
         if (allocated[s]) begin
-          tag[s]          <= allocated_tag;
-          block[s]        <= allocated_block;
-          fetch[s]        <= allocated_fetch;
-          dest[s]         <= allocated_dest;
-          fetch_number[s] <= allocated_number;
-          by_block[s]     <= allocated_fetch && allocated_by_block;
-          expected[s]     <= allocated_expected;
-          solved[s]       <= 1'b0;
-          registered[s]   <= 1'b0;
+          fetch[s]      <= allocated_fetch;
+          by_block[s]   <= allocated_fetch && allocated_by_block;
+          solved[s]     <= 1'b0;
+          registered[s] <= 1'b0;
         end
         if (locate_hit[s]) begin
-          registered[s]  <= located_mapped && !located_direct;
-          member[s]      <= located_member;
-          sector[s]      <= located_sector;
-          chunk[s]       <= located_chunk;
-          rotation_of[s] <= located_rotation;
+          registered[s] <= located_mapped && !located_direct;
+          member[s]     <= located_member;
         end
         if (take_hit[s]) solver_of[s] <= !engine_take[0];
         if (solved_hit[s]) solved[s] <= 1'b1;
@@ -871,30 +996,22 @@ module read_path
           status[s] <= END_STALE;
         else if (locate_hit[s] && located_mapped && !located_usable)
           status[s] <= fetch[s] ? END_UNREADABLE : STATUS_MEMBER_ABSENT;
-        else if (done_hit[s] && done_failed[s])
-          status[s] <= fetch[s] ? END_UNREADABLE : STATUS_MEMBER_ERROR | 32'(done_status[s]);
+        else if (done_hit[s] && done_failed)
+          status[s] <= fetch[s] ? END_UNREADABLE : STATUS_MEMBER_ERROR | 5'(done_status);
 
-        if (error_hit[s] || end_hit[s] || hold_hit[s])          state[s] <= SLOT_FREE;
-        else if (finish_hit[s])                                  state[s] <= slot_state_t'((fetch[s] && by_block[s]) ? SLOT_HELD
-                                                                                                                     : SLOT_FREE);
-        else if (done_hit[s] && done_failed[s])                  state[s] <= slot_state_t'((fetch[s] || absent_over_two) ? SLOT_ERROR
-                                                                                                                         : SLOT_SOLVE);
-        else if (done_hit[s])                                    state[s] <= SLOT_READY;
-        else if (solved_hit[s])                                  state[s] <= SLOT_READY;
-        else if (unsolved_hit[s])                                state[s] <= SLOT_ERROR;
-        else if (take_hit[s])                                    state[s] <= SLOT_SOLVING;
-        else if (issued_slots[s])                                state[s] <= SLOT_MEMBER;
-        else if (locate_hit[s] && located_error)                 state[s] <= SLOT_ERROR;
-        else if (locate_hit[s] && located_stale)                 state[s] <= SLOT_ERROR;
-        else if (locate_hit[s] && !located_mapped)               state[s] <= slot_state_t'(fetch[s] ? SLOT_ERROR : SLOT_ZERO);
-        else if (locate_hit[s] && !located_usable)               state[s] <= slot_state_t'(absent_over_two ? SLOT_ERROR
-                                                                                                           : SLOT_SOLVE);
-        else if (locate_hit[s])                                  state[s] <= SLOT_QUEUED;
-        else if (allocated[s])                                   state[s] <= SLOT_LOOKUP;
+        slot_used[s]    <= (slot_used[s] || allocated[s]) && !go_free[s];
+        slot_lookup[s]  <= allocated[s] || slot_lookup[s] && !locate_hit[s];
+        slot_queued[s]  <= go_queued[s] || slot_queued[s] && !issued_slots[s];
+        slot_member[s]  <= issued_slots[s] || slot_member[s] && !done_hit[s];
+        slot_ready[s]   <= go_ready[s] || slot_ready[s] && !finish_hit[s];
+        slot_zero[s]    <= go_zero[s] || slot_zero[s] && !finish_hit[s];
+        slot_error[s]   <= go_error[s] || slot_error[s] && !(error_hit[s] || end_hit[s]);
+        slot_solve[s]   <= go_solve[s] || slot_solve[s] && !take_hit[s];
+        slot_solving[s] <= take_hit[s] || slot_solving[s] && !(solved_hit[s] || unsolved_hit[s]);
+        slot_held[s]    <= go_held[s] || slot_held[s] && !hold_hit[s];
 
         if (fetch_taken && free_first[s]) fetch_owned[s] <= 1'b1;
-        else if (error_hit[s] || end_hit[s] || hold_hit[s] || (finish_hit[s] && !(fetch[s] && by_block[s])))
-          fetch_owned[s] <= 1'b0;
+        else if (go_free[s])              fetch_owned[s] <= 1'b0;
       end
     end
   end
@@ -930,7 +1047,6 @@ module read_path
     logic [3:0]               wanted_member;
     logic [3:0]               slot;
     logic [3:0]               rotation_value;
-    logic [24:0]              page_sector;
     logic [3:0]               wanted_role;
     logic [3:0]               other_role;
     logic [MEMBERS-1:0]       pending;
@@ -940,7 +1056,7 @@ module read_path
     logic                     failed;
     logic                     start;
     logic                     request;
-    logic [3:0]               request_member;
+    logic [MEMBERS-1:0]       request_survivor;
     logic                     stream;
     logic [3:0]               stream_member;
     logic [MEMBERS-1:0]       done_members;
@@ -999,10 +1115,9 @@ module read_path
               failed         <= 1'b0;
               streamed       <= '0;
               slot           <= take_slot;
-              rotation_value <= rotation_of[take_slot];
-              page_sector    <= sector[take_slot];
-              wanted_member  <= member[take_slot];
-              wanted_role    <= chunk[take_slot];
+              rotation_value <= solve_store[take_slot][7:4];
+              wanted_member  <= member_store[take_slot];
+              wanted_role    <= solve_store[take_slot][3:0];
             end
 
           ENGINE_SETUP: begin
@@ -1045,12 +1160,13 @@ module read_path
         endcase
 
         // survivor reads
-        request        <= |(pending & ~member_busy) && !request_taken;
-        request_member <= first_member(pending & ~member_busy);
+        // the lowest member still wanted, one-hot
+        request          <= |(pending & ~member_busy) && !request_taken;
+        request_survivor <= (pending & ~member_busy) & ~((pending & ~member_busy) - MEMBERS'(1));
         if (request_taken) begin
-          pending[request_member] <= 1'b0;
-          issued[request_member]  <= 1'b1;
-          request                 <= 1'b0;
+          pending <= pending & ~request_survivor;
+          issued  <= issued | request_survivor;
+          request <= 1'b0;
         end
         for (int m = 0; m < MEMBERS; m++) begin
           if (done_members[m]) issued[m] <= 1'b0;
@@ -1077,9 +1193,8 @@ module read_path
     assign engine_error[e]          = failed;
     assign engine_slot[e]           = slot;
     assign engine_rotation[e]       = rotation_value;
-    assign engine_sector[e]         = page_sector;
     assign engine_request[e]        = request;
-    assign engine_request_member[e] = request_member;
+    assign engine_survivor[e]       = request_survivor;
     assign engine_stream[e]         = stream;
     assign engine_stream_member[e]  = stream_member;
     assign solver_start[e]          = start;
@@ -1129,7 +1244,7 @@ module read_path
         issue_valid   <= 1'b1;
         issue_slots   <= choice_slots;
         issue_members <= choice_members;
-        issue_sector  <= sector[slot_of(choice_slots)];
+        issue_sector  <= {issue_page, 3'b000};
         issue_tag     <= {4'b1000, slot_of(choice_slots)};
         issue_quiet   <= '0;
         issue_turn    <= 1'b0;
@@ -1137,12 +1252,12 @@ module read_path
       end else if (issue_quiet == 2'd2 && engine_issue) begin
         issue_valid   <= 1'b1;
         issue_slots   <= '0;
-        issue_members <= MEMBERS'(1) << engine_request_member[engine_issue_index];
-        issue_sector  <= engine_sector[engine_issue_index];
+        issue_members <= engine_survivor[engine_issue_index];
+        issue_sector  <= {issue_page, 3'b000};
         issue_tag     <= {3'b110, engine_issue_index, engine_slot[engine_issue_index]};
         issue_quiet   <= '0;
         issue_turn    <= 1'b1;
-        member_busy   <= member_busy | (MEMBERS'(1) << engine_request_member[engine_issue_index]);
+        member_busy   <= member_busy | engine_survivor[engine_issue_index];
       end
 
       // a failed read frees its member at once
@@ -1221,8 +1336,23 @@ module read_path
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && fetch_release && state[fetch_release_hold] != SLOT_HELD)
+    if (!rst && fetch_release && !slot_held[fetch_release_hold])
       $error("fetch_release of read slot %0d, which holds no fetch", fetch_release_hold);
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
+      if (!rst && (allocated[s] && slot_used[s] || locate_hit[s] && !slot_lookup[s] ||
+                   issued_slots[s] && !slot_queued[s] || done_hit[s] && !slot_member[s] ||
+                   take_hit[s] && !slot_solve[s] || (solved_hit[s] || unsolved_hit[s]) && !slot_solving[s] ||
+                   finish_hit[s] && !(slot_ready[s] || slot_zero[s]) || (error_hit[s] || end_hit[s]) && !slot_error[s] ||
+                   $countones({allocated[s], locate_hit[s], issued_slots[s], done_hit[s], take_hit[s],
+                               solved_hit[s] || unsolved_hit[s], finish_hit[s], error_hit[s] || end_hit[s] || hold_hit[s]}) > 1))
+        $error("read slot %0d: event outside its state", s);
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < MEMBERS; m++)
+      if (!rst && slot_done[m] && done_waiting[m])
+        $error("member %0d answered a read while its last done still waits", m);
 `endif
 
 endmodule

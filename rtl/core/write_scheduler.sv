@@ -65,7 +65,19 @@ module write_scheduler
   // Durability to the commit engine
   output logic                       durable_valid,
   output logic [3:0]                 durable_handle,
+  output logic [3:0]                 durable_member,
+  output logic                       durable_last,
   output logic                       durable_error,
+
+  // Membership record writes, one member at a time
+  input  logic                       record_valid,
+  input  logic [3:0]                 record_member,
+  input  stripe_t                    record_chunk,
+  input  logic                       record_page,
+  output logic                       record_start,
+  output logic                       record_word_read,
+  output logic [8:0]                 record_word_index,
+  input  logic [71:0]                record_word_data,
 
   // Summary writer
   output logic                       summary_start,
@@ -90,6 +102,7 @@ module write_scheduler
   output write_beat_t                beat,
 
   // Members
+  input  logic [MEMBERS-1:0]         member_out,
   input  logic [MEMBERS-1:0]         member_wbuf_empty,
   output logic [MEMBERS-1:0]         member_cmd_valid,
   input  logic [MEMBERS-1:0]         member_cmd_ready,
@@ -101,6 +114,7 @@ module write_scheduler
   localparam int RBUF_LATENCY    = 2;
   localparam int MOVER_LATENCY   = 2;
   localparam int SUMMARY_LATENCY = 1;
+  localparam int RECORD_LATENCY  = 3;
   localparam int DRAIN_LATENCY   = 4;
   // A member command waits for the beats to pass the bus tree and the
   // buffer write, so the member can never read the page before it is there.
@@ -116,7 +130,8 @@ module write_scheduler
     SOURCE_RBUF,
     SOURCE_SUMMARY,
     SOURCE_DRAIN,
-    SOURCE_MOVER
+    SOURCE_MOVER,
+    SOURCE_RECORD
   } source_t;
 
   typedef enum logic [2:0] {
@@ -145,7 +160,7 @@ module write_scheduler
   block_t      host_block;
   logic [1:0]  host_slot;
 
-  assign write_ready = !host_pending && !rst;
+  assign write_ready = !host_pending;
 
   // --------------------------------------------------------------------------
   // Relocation holding register
@@ -158,7 +173,7 @@ module write_scheduler
   logic        move_buffer;
   logic        move_turn;
 
-  assign reloc_ready = !move_pending && !rst;
+  assign reloc_ready = !move_pending;
 
   // Refusal after power fail or an SDRAM fault. It is registered, and a
   // placement that the commit engine takes meanwhile is answered unplaced.
@@ -194,7 +209,8 @@ module write_scheduler
   // Member tables
   // --------------------------------------------------------------------------
   // parity_member holds the P member (0) and the Q member (1) of the drain,
-  // and the present flags say whether the stripe's mask holds each member.
+  // and the present flags say whether the stripe's mask holds each member
+  // and the member is still in the array.
   logic [3:0]             chunk_member   [ACCUMULATORS][DATA_CHUNKS];
   logic [3:0]             parity_member  [ACCUMULATORS][2];
   logic [DATA_CHUNKS-1:0] chunk_present  [ACCUMULATORS];
@@ -211,12 +227,12 @@ module write_scheduler
     for (int a = 0; a < ACCUMULATORS; a++) begin
       for (int k = 0; k < DATA_CHUNKS; k++) begin
         chunk_member[a][k]  <= data_member(open_rotation[a], 4'(k));
-        chunk_present[a][k] <= open_mask[a][chunk_member[a][k]];
+        chunk_present[a][k] <= open_mask[a][chunk_member[a][k]] && !member_out[chunk_member[a][k]];
       end
       parity_member[a][0] <= p_member(drain_rotation[a]);
       parity_member[a][1] <= q_member(drain_rotation[a]);
       for (int i = 0; i < 2; i++)
-        parity_present[a][i] <= drain_mask[a][parity_member[a][i]];
+        parity_present[a][i] <= drain_mask[a][parity_member[a][i]] && !member_out[parity_member[a][i]];
 
       if (rst || phase[a] != PHASE_OPEN) open_age[a] <= '0;
       else if (open_age[a] != 2'd3)      open_age[a] <= open_age[a] + 2'd1;
@@ -262,9 +278,8 @@ module write_scheduler
   logic [ACCUMULATORS-1:0] summary_candidate;
   logic [DATA_CHUNKS-1:0]  absent_candidate [ACCUMULATORS];
   logic [DATA_CHUNKS-1:0]  pad_candidate    [ACCUMULATORS];
-  logic [DATA_CHUNKS-1:0]  host_candidate   [ACCUMULATORS];
-  logic [DATA_CHUNKS-1:0]  move_candidate   [ACCUMULATORS];
   logic [5:0]              placed_count     [ACCUMULATORS];
+  logic                    record_candidate;
 
   // fuller_a_b: stripe a holds at least as many slots as stripe b
   logic fuller_0_1, fuller_0_2, fuller_1_2;
@@ -275,6 +290,7 @@ module write_scheduler
         page_room[a][k] = (k == DATA_CHUNKS - 1) ? next_page[a][k] < 3'd3 : next_page[a][k] < 3'd4;
 
   always_ff @(posedge clk) begin
+    record_candidate <= record_valid && available[record_member];
     fuller_0_1 <= placed_count[0] >= placed_count[1];
     fuller_0_2 <= placed_count[0] >= placed_count[2];
     fuller_1_2 <= placed_count[1] >= placed_count[2];
@@ -289,13 +305,97 @@ module write_scheduler
         absent_candidate[a][k] <= open_settled[a] && !chunk_present[a][k] && page_room[a][k];
         pad_candidate[a][k]    <= open_settled[a] && stripe_pad[a] && chunk_present[a][k] &&
                                   available[chunk_member[a][k]] && page_room[a][k];
-        host_candidate[a][k]   <= open_settled[a] && host_allowed[a] && !stripe_pad[a] && chunk_present[a][k] &&
-                                  available[chunk_member[a][k]] && page_room[a][k];
-        move_candidate[a][k]   <= open_settled[a] && !stripe_pad[a] && chunk_present[a][k] &&
-                                  available[chunk_member[a][k]] && page_room[a][k];
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Job choice, stage 1: host and move room by member
+  // --------------------------------------------------------------------------
+  // member_chunk is the data chunk of each array member in each open stripe,
+  // NO_CHUNK where the member holds P or Q. It follows the rotation register
+  // a cycle later, like chunk_member.
+  localparam logic [3:0] NO_CHUNK = 4'd15;
+
+  // Each select compares the rotation with a constant, so every bit is one
+  // LUT rather than an adder chain.
+  function automatic logic [3:0] chunk_on_member(input logic [3:0] rotation, input int member);
+    logic [3:0] chunk;
+    chunk = NO_CHUNK;
+    for (int k = 0; k < DATA_CHUNKS; k++)
+      if (rotation == 4'((member + 2 * ARRAY_MEMBERS - 2 - k) % ARRAY_MEMBERS)) chunk = 4'(k);
+    return chunk;
+  endfunction
+
+  logic [3:0]               member_chunk     [ACCUMULATORS][ARRAY_MEMBERS];
+  logic [2:0]               member_next_page [ACCUMULATORS][ARRAY_MEMBERS];
+  logic [ARRAY_MEMBERS-1:0] member_has_room  [ACCUMULATORS];
+  logic [ARRAY_MEMBERS-1:0] host_room        [ACCUMULATORS];
+  logic [ARRAY_MEMBERS-1:0] move_room        [ACCUMULATORS];
+  logic [1:0]               member_page      [ACCUMULATORS][ARRAY_MEMBERS];
+  logic [3:0]               member_owed      [ACCUMULATORS][ARRAY_MEMBERS];
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < ACCUMULATORS; a++)
+      for (int m = 0; m < ARRAY_MEMBERS; m++)
+        member_chunk[a][m] <= chunk_on_member(open_rotation[a], m);
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++)
+      for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+        member_next_page[a][m] = 3'd4;
+        for (int k = 0; k < DATA_CHUNKS; k++)
+          if (member_chunk[a][m] == 4'(k)) member_next_page[a][m] = next_page[a][k];
+        member_has_room[a][m] = open_settled[a] && open_mask[a][m] && !member_out[m] &&
+                                member_chunk[a][m] != NO_CHUNK &&
+                                member_next_page[a][m] < ((member_chunk[a][m] == 4'(DATA_CHUNKS - 1)) ? 3'd3 : 3'd4);
+      end
+
+  // A member owes four pages to every stripe that an accumulator holds, from
+  // the open until the last page of its drain has started: its data chunk
+  // (the summary included), or its P or Q pages.
+  function automatic logic [2:0] stripe_owed(input logic [1:0] a, input logic [3:0] m);
+    if (!open_mask[a][m] || !(open_settled[a] || phase[a] == PHASE_SUMMARY || phase[a] == PHASE_SWAP))
+      return 3'd0;
+    if (member_chunk[a][m] == NO_CHUNK) return 3'd4;
+    if (phase[a] == PHASE_SWAP)         return 3'd0;
+    return 3'd4 - member_next_page[a][m];
+  endfunction
+
+  function automatic logic [2:0] drain_owed(input logic [1:0] a, input logic [3:0] m);
+    logic [2:0] pages;
+    pages = '0;
+    for (int j = 0; j < 8; j++)
+      if (drain_settled[a] && parity_present[a][j / 4] && parity_member[a][j / 4] == m &&
+          !drain_done_pages[a][j])
+        pages = pages + 3'd1;
+    return pages;
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < ACCUMULATORS; a++)
+      for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+        host_room[a][m]   <= available[m] && host_allowed[a] && !stripe_pad[a] && member_has_room[a][m];
+        move_room[a][m]   <= available[m] && !stripe_pad[a] && member_has_room[a][m];
+        member_page[a][m] <= member_next_page[a][m][1:0];
+        member_owed[a][m] <= 4'(stripe_owed(2'(a), 4'(m))) + 4'(drain_owed(2'(a), 4'(m)));
+      end
+
+  // Member order: the member that owes the most pages first, then the lower
+  // member. The order runs two cycles behind the room, which changes only the
+  // preference and never whether a slot is free.
+  logic [4:0]               member_owed_total [ARRAY_MEMBERS];
+  logic [ARRAY_MEMBERS-1:0] member_before     [ARRAY_MEMBERS];
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      member_owed_total[m] <= 5'(member_owed[0][m]) + 5'(member_owed[1][m]) + 5'(member_owed[2][m]);
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      for (int n = 0; n < ARRAY_MEMBERS; n++)
+        member_before[m][n] <= member_owed_total[m] > member_owed_total[n] ||
+                               (member_owed_total[m] == member_owed_total[n] && m <= n);
 
   // --------------------------------------------------------------------------
   // Job choice, stage 2: lowest candidate of each kind and accumulator
@@ -339,8 +439,6 @@ module write_scheduler
   logic [DATA_CHUNKS-1:0][3:0] chunk_members [ACCUMULATORS];
   logic [DATA_CHUNKS-1:0]      absent_first  [ACCUMULATORS];
   logic [DATA_CHUNKS-1:0]      pad_first     [ACCUMULATORS];
-  logic [DATA_CHUNKS-1:0]      host_first    [ACCUMULATORS];
-  logic [DATA_CHUNKS-1:0]      move_first    [ACCUMULATORS];
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++) begin
@@ -350,8 +448,37 @@ module write_scheduler
       end
       absent_first[a] = lowest_chunk(absent_candidate[a]);
       pad_first[a]    = lowest_chunk(pad_candidate[a]);
-      host_first[a]   = lowest_chunk(host_candidate[a]);
-      move_first[a]   = lowest_chunk(move_candidate[a]);
+    end
+
+  // In each stripe the ready member that no other ready member comes before,
+  // one-hot, and its chunk and page as an AND-OR
+  logic [ARRAY_MEMBERS-1:0] host_choice      [ACCUMULATORS];
+  logic [ARRAY_MEMBERS-1:0] move_choice      [ACCUMULATORS];
+  logic [3:0]               host_choice_member [ACCUMULATORS];
+  logic [3:0]               host_choice_chunk  [ACCUMULATORS];
+  logic [1:0]               host_choice_page   [ACCUMULATORS];
+  logic [3:0]               move_choice_member [ACCUMULATORS];
+  logic [3:0]               move_choice_chunk  [ACCUMULATORS];
+  logic [1:0]               move_choice_page   [ACCUMULATORS];
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++) begin
+      host_choice_member[a] = '0;
+      host_choice_chunk[a]  = '0;
+      host_choice_page[a]   = '0;
+      move_choice_member[a] = '0;
+      move_choice_chunk[a]  = '0;
+      move_choice_page[a]   = '0;
+      for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+        host_choice[a][m] = host_room[a][m] && &(~host_room[a] | member_before[m]);
+        move_choice[a][m] = move_room[a][m] && &(~move_room[a] | member_before[m]);
+        host_choice_member[a] = host_choice_member[a] | ({4{host_choice[a][m]}} & 4'(m));
+        host_choice_chunk[a]  = host_choice_chunk[a]  | ({4{host_choice[a][m]}} & member_chunk[a][m]);
+        host_choice_page[a]   = host_choice_page[a]   | ({2{host_choice[a][m]}} & member_page[a][m]);
+        move_choice_member[a] = move_choice_member[a] | ({4{move_choice[a][m]}} & 4'(m));
+        move_choice_chunk[a]  = move_choice_chunk[a]  | ({4{move_choice[a][m]}} & member_chunk[a][m]);
+        move_choice_page[a]   = move_choice_page[a]   | ({2{move_choice[a][m]}} & member_page[a][m]);
+      end
     end
 
   logic [ACCUMULATORS-1:0] drain_found;
@@ -399,15 +526,15 @@ module write_scheduler
       pad_page[a]     <= page_of(pad_first[a], chunk_pages[a]);
       pad_member[a]   <= member_of(pad_first[a], chunk_members[a]);
 
-      host_found[a]   <= |host_candidate[a];
-      host_chunk[a]   <= chunk_of(host_first[a]);
-      host_page[a]    <= page_of(host_first[a], chunk_pages[a]);
-      host_member[a]  <= member_of(host_first[a], chunk_members[a]);
+      host_found[a]   <= |host_room[a];
+      host_chunk[a]   <= host_choice_chunk[a];
+      host_page[a]    <= host_choice_page[a];
+      host_member[a]  <= host_choice_member[a];
 
-      move_found[a]   <= |move_candidate[a];
-      move_chunk[a]   <= chunk_of(move_first[a]);
-      move_page[a]    <= page_of(move_first[a], chunk_pages[a]);
-      move_member[a]  <= member_of(move_first[a], chunk_members[a]);
+      move_found[a]   <= |move_room[a];
+      move_chunk[a]   <= move_choice_chunk[a];
+      move_page[a]    <= move_choice_page[a];
+      move_member[a]  <= move_choice_member[a];
     end
 
   // --------------------------------------------------------------------------
@@ -424,6 +551,7 @@ module write_scheduler
   source_t     job_source;
   write_kind_t job_write_kind;
   logic        job_summary;
+  logic        job_record;
   logic [2:0]  job_drain_page;
   logic        pick_found;
   logic        pick_placement;
@@ -436,6 +564,7 @@ module write_scheduler
   source_t     pick_source;
   write_kind_t pick_write_kind;
   logic        pick_summary;
+  logic        pick_record;
   logic [2:0]  pick_drain_page;
 
   function automatic logic [1:0] lowest_accumulator(input logic [ACCUMULATORS-1:0] bits);
@@ -443,6 +572,7 @@ module write_scheduler
   endfunction
 
   logic [1:0] drain_a, summary_a, absent_a, pad_a, host_a, move_a;
+  logic       move_first_0_1, move_first_0_2, move_first_1_2;
 
   always_comb begin
     drain_a   = lowest_accumulator(drain_found);
@@ -458,19 +588,28 @@ module write_scheduler
     else
       host_a = 2'd2;
 
-    if (move_found[0] && (!move_found[1] || fuller_0_1) && (!move_found[2] || fuller_0_2))
+    // a relocation-only stripe first, then the fullest
+    move_first_0_1 = (!host_allowed[0] && host_allowed[1]) || (host_allowed[0] == host_allowed[1] && fuller_0_1);
+    move_first_0_2 = (!host_allowed[0] && host_allowed[2]) || (host_allowed[0] == host_allowed[2] && fuller_0_2);
+    move_first_1_2 = (!host_allowed[1] && host_allowed[2]) || (host_allowed[1] == host_allowed[2] && fuller_1_2);
+    if (move_found[0] && (!move_found[1] || move_first_0_1) && (!move_found[2] || move_first_0_2))
       move_a = 2'd0;
-    else if (move_found[1] && (!move_found[2] || fuller_1_2))
+    else if (move_found[1] && (!move_found[2] || move_first_1_2))
       move_a = 2'd1;
     else
       move_a = 2'd2;
   end
 
-  // Parity drains first, then summaries, because both hold a swap. Slots on
-  // absent members become pads without a transfer, then pad fill for a flush
-  // or a carrier, then host blocks and moves in turn. A move may go into any
-  // open stripe that is not being padded, so moves keep going while host
-  // writes wait for space.
+  // A membership record goes first, because no stripe commits while one is
+  // being written. Summaries and parity drains come next, because both hold
+  // a swap. A summary goes ahead of a drain: chunk 9 of a stripe sits on the
+  // P member of the stripe before it, and behind four P pages the summary
+  // would keep its accumulator out of the open set. Slots on absent members
+  // become pads without a transfer, then pad fill for a flush or a carrier,
+  // then host blocks and moves in turn. A move goes to a relocation-only
+  // stripe first, because no host block can fill that one and a flush would
+  // pad it whole, and otherwise into any open stripe that is not being
+  // padded, so moves keep going while host writes wait for space.
   logic host_go;
   logic move_go;
 
@@ -489,18 +628,16 @@ module write_scheduler
     pick_source      = SOURCE_ZERO;
     pick_write_kind  = WRITE_DATA;
     pick_summary     = 1'b0;
+    pick_record      = 1'b0;
     pick_drain_page  = '0;
 
-    if (|drain_found) begin
+    if (record_candidate) begin
       pick_found       = 1'b1;
       pick_transfer    = 1'b1;
-      pick_accumulator = drain_a;
-      pick_page        = drain_page_pick[drain_a][1:0];
-      pick_member      = drain_member_pick[drain_a];
-      pick_source      = SOURCE_DRAIN;
-      pick_write_kind  = WRITE_P;
-      if (drain_page_pick[drain_a][2]) pick_write_kind = WRITE_Q;
-      pick_drain_page  = drain_page_pick[drain_a];
+      pick_record      = 1'b1;
+      pick_page        = {1'b0, record_page};
+      pick_member      = record_member;
+      pick_source      = SOURCE_RECORD;
     end else if (|summary_found) begin
       pick_found       = 1'b1;
       pick_transfer    = 1'b1;
@@ -510,6 +647,16 @@ module write_scheduler
       pick_page        = 2'd3;
       pick_member      = summary_member_pick[summary_a];
       pick_source      = SOURCE_SUMMARY;
+    end else if (|drain_found) begin
+      pick_found       = 1'b1;
+      pick_transfer    = 1'b1;
+      pick_accumulator = drain_a;
+      pick_page        = drain_page_pick[drain_a][1:0];
+      pick_member      = drain_member_pick[drain_a];
+      pick_source      = SOURCE_DRAIN;
+      pick_write_kind  = WRITE_P;
+      if (drain_page_pick[drain_a][2]) pick_write_kind = WRITE_Q;
+      pick_drain_page  = drain_page_pick[drain_a];
     end else if (|absent_found) begin
       pick_found       = 1'b1;
       pick_placement   = 1'b1;
@@ -562,6 +709,7 @@ module write_scheduler
     job_source      <= pick_source;
     job_write_kind  <= pick_write_kind;
     job_summary     <= pick_summary;
+    job_record      <= pick_record;
     job_drain_page  <= pick_drain_page;
   end
 
@@ -586,7 +734,7 @@ module write_scheduler
   logic [1:0]  current_rbuf_slot;
   logic        current_buffer;
 
-  assign place_valid       = step == STEP_PROPOSE && !rst;
+  assign place_valid       = step == STEP_PROPOSE;
   assign place_kind        = current_kind;
   assign place_block       = (current_kind == ENTRY_HOST)       ? host_block :
                              (current_kind == ENTRY_RELOCATION) ? move_block : '0;
@@ -607,6 +755,8 @@ module write_scheduler
   assign reloc_word         = issued[8:0];
   assign summary_word_read  = request && current_source == SOURCE_SUMMARY;
   assign summary_word_index = issued[8:0];
+  assign record_word_read   = request && current_source == SOURCE_RECORD;
+  assign record_word_index  = issued[8:0];
   assign drain_parity       = current_write_kind == WRITE_Q;
   assign drain_page         = current_page;
   assign drain_word         = issued[8:0];
@@ -652,6 +802,11 @@ module write_scheduler
         beat_word  = delay_word[MOVER_LATENCY - 1];
         beat_data  = reloc_data;
       end
+      SOURCE_RECORD: begin
+        beat_valid = delay_valid[RECORD_LATENCY - 1];
+        beat_word  = delay_word[RECORD_LATENCY - 1];
+        beat_data  = record_word_data;
+      end
       default: begin
         beat_valid = request;
         beat_word  = issued[8:0];
@@ -682,23 +837,54 @@ module write_scheduler
   logic               command_issue;
   member_cmd_t        command_next;
 
-  assign member_cmd_valid = command_pending & {MEMBERS{!rst}};
+  assign member_cmd_valid = command_pending;
 
   assign command_issue       = step == STEP_POST && post_count == 4'(COMMAND_DELAY) &&
                                current_member != NO_MEMBER;
   assign command_next.op     = MEMBER_WRITE;
   assign command_next.sector = {current_stripe, current_page, 3'b000};
-  assign command_next.tag    = {2'b00,
+  // Tag bit 6 marks a membership record, whose done goes to the membership
+  // unit and not to the commit engine.
+  assign command_next.tag    = (current_source == SOURCE_RECORD) ? 8'h40 : {2'b00,
                                 (current_source == SOURCE_SUMMARY) ? 2'd1 :
                                 (current_source == SOURCE_DRAIN)   ? ((current_write_kind == WRITE_Q) ? 2'd3 : 2'd2) :
                                                                      2'd0,
                                 current_handle};
 
+  // The last page of a stripe's chunk on a member is page 3 for data, P and
+  // Q alike (the summary is page 3 of data chunk 9).
+  logic [MEMBERS-1:0] command_last;
+
   for (genvar m = 0; m < MEMBERS; m++) begin : command
     always_ff @(posedge clk)
-      if (rst)                                          member_cmd[m] <= '0;
-      else if (command_issue && current_member == 4'(m)) member_cmd[m] <= command_next;
+      if (rst) begin
+        member_cmd[m]   <= '0;
+        command_last[m] <= 1'b0;
+      end else if (command_issue && current_member == 4'(m)) begin
+        member_cmd[m]   <= command_next;
+        command_last[m] <= current_page == 2'd3 && current_source != SOURCE_RECORD;
+      end
   end
+
+  // A member answers its writes in order and holds at most four commands,
+  // so a four-entry ring per member tells each done whether it ends a chunk.
+  logic [MEMBERS-1:0][3:0] ring_last;
+  logic [MEMBERS-1:0][1:0] ring_in;
+  logic [MEMBERS-1:0][1:0] ring_out;
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < MEMBERS; m++)
+      if (rst) begin
+        ring_last[m] <= '0;
+        ring_in[m]   <= '0;
+        ring_out[m]  <= '0;
+      end else begin
+        if (member_cmd_valid[m] && member_cmd_ready[m]) begin
+          ring_last[m][ring_in[m]] <= command_last[m];
+          ring_in[m]               <= ring_in[m] + 2'd1;
+        end
+        if (member_done_valid[m]) ring_out[m] <= ring_out[m] + 2'd1;
+      end
 
   // --------------------------------------------------------------------------
   // Durability reports, one per cycle
@@ -706,19 +892,26 @@ module write_scheduler
   logic [MEMBERS-1:0]      done_pending;
   logic [MEMBERS-1:0][3:0] done_handle;
   logic [MEMBERS-1:0]      done_error;
+  logic [MEMBERS-1:0]      done_last;
   logic                    report_found;
   logic [MEMBERS-1:0]      report_select;
   logic [3:0]              report_handle;
+  logic [3:0]              report_member;
+  logic                    report_last;
   logic                    report_error;
 
-  // The lowest pending member is selected one-hot, so the handle and error
-  // are an AND-OR rather than a multiplexer behind a priority encoder.
+  // The lowest pending member is selected one-hot, so the handle, member and
+  // error are an AND-OR rather than a multiplexer behind a priority encoder.
   always_comb begin
     report_handle = '0;
+    report_member = '0;
+    report_last   = 1'b0;
     report_error  = 1'b0;
     for (int m = 0; m < MEMBERS; m++) begin
       report_select[m] = done_pending[m] && (done_pending & MEMBERS'((1 << m) - 1)) == '0;
       report_handle    = report_handle | ({4{report_select[m]}} & done_handle[m]);
+      report_member    = report_member | ({4{report_select[m]}} & 4'(m));
+      report_last      = report_last | (report_select[m] & done_last[m]);
       report_error     = report_error | (report_select[m] & done_error[m]);
     end
     report_found = |done_pending;
@@ -731,6 +924,7 @@ module write_scheduler
     rbuf_start     <= 1'b0;
     rbuf_done      <= 1'b0;
     summary_start  <= 1'b0;
+    record_start   <= 1'b0;
     swap           <= '0;
     stripe_retired <= '0;
     durable_valid  <= 1'b0;
@@ -759,7 +953,10 @@ module write_scheduler
       done_pending  <= '0;
       done_handle   <= '0;
       done_error    <= '0;
+      done_last     <= '0;
       durable_handle <= '0;
+      durable_member <= '0;
+      durable_last   <= 1'b0;
       durable_error <= 1'b0;
       summary_start_accumulator <= '0;
       current_transfer   <= 1'b0;
@@ -850,11 +1047,12 @@ module write_scheduler
         end
       end
 
-      // durability
+      // durability, record writes left out
       for (int m = 0; m < MEMBERS; m++)
-        if (member_done_valid[m]) begin
+        if (member_done_valid[m] && !member_done[m].tag[6]) begin
           done_pending[m] <= 1'b1;
           done_handle[m]  <= member_done[m].tag[3:0];
+          done_last[m]    <= ring_last[m][ring_out[m]];
           done_error[m]   <= member_done[m].status != MEMBER_OK;
         end else if (report_select[m]) begin
           done_pending[m] <= 1'b0;
@@ -862,6 +1060,8 @@ module write_scheduler
       if (report_found) begin
         durable_valid  <= 1'b1;
         durable_handle <= report_handle;
+        durable_member <= report_member;
+        durable_last   <= report_last;
         durable_error  <= report_error;
       end
 
@@ -892,8 +1092,9 @@ module write_scheduler
             current_source      <= job_source;
             current_write_kind  <= job_write_kind;
             current_summary     <= job_summary;
-            current_stripe      <= (job_source == SOURCE_DRAIN) ? drain_stripe[job_accumulator]
-                                                                : open_stripe[job_accumulator];
+            current_stripe      <= (job_source == SOURCE_DRAIN)  ? drain_stripe[job_accumulator] :
+                                   (job_source == SOURCE_RECORD) ? record_chunk
+                                                                 : open_stripe[job_accumulator];
             current_handle      <= (job_source == SOURCE_DRAIN) ? drain_handle[job_accumulator]
                                                                 : open_handle[job_accumulator];
             current_rbuf_slot   <= host_slot;
@@ -906,6 +1107,9 @@ module write_scheduler
               summary_start             <= 1'b1;
               summary_start_accumulator <= job_accumulator;
               step                      <= STEP_FETCH;
+            end else if (job_record) begin
+              record_start <= 1'b1;
+              step         <= STEP_TRANSFER;
             end else begin
               step <= STEP_TRANSFER;
               drain_done_pages[job_accumulator][job_drain_page] <= 1'b1;

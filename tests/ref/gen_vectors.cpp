@@ -122,6 +122,7 @@ int main() {
   record.generation = 3;
   record.member_set = 0x0FFF;
   record.array_identity = 0x0123456789ABCDEFULL;
+  record.stripe_count = 0xE8EBF;
   sector = encode_membership(record);
   for (int w = 0; w < 64; w++) std::printf("membership_word %02x %016" PRIx64 "\n", w, sector_word(sector, w));
 

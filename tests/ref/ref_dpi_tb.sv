@@ -34,7 +34,7 @@ module ref_dpi_tb;
                                                       output bit [1247:0] entries);
   import "DPI-C" function void     ref_membership_build(input int position, input longint generation,
                                                         input int member_set, input longint identity,
-                                                        output bit [4095:0] sector);
+                                                        input int stripe_count, output bit [4095:0] sector);
   import "DPI-C" function int      ref_membership_check(input bit [4095:0] sector, input int position);
   import "DPI-C" function void     ref_stripe_record(input longint sequence_number, input int mask,
                                                      input int count, output int word0, output int word1);
@@ -443,8 +443,8 @@ module ref_dpi_tb;
     start_group();
     ref_su_begin(8);
     for (int m = 0; m < 13; m++) begin
-      ref_membership_build(m, 2, 13'h0FFF, 64'h0123_4567_89AB_CDEF, even);
-      ref_membership_build(m, 1, 13'h0FFF, 64'h0123_4567_89AB_CDEF, odd);
+      ref_membership_build(m, 2, 13'h0FFF, 64'h0123_4567_89AB_CDEF, 40, even);
+      ref_membership_build(m, 1, 13'h0FFF, 64'h0123_4567_89AB_CDEF, 40, odd);
       if (m == 3) expect_equal(unsigned'(ref_membership_check(even, 4)), 3, "membership position");
       expect_equal(unsigned'(ref_membership_check(even, m)), 0, "membership check");
       ref_su_membership(m, int'(m < 12), even, odd);

@@ -367,12 +367,14 @@ TEST(membership_round_trip) {
   record.generation = 0x0000ABCDEF01ULL;
   record.member_set = 0x0FDF;
   record.array_identity = 0x0123456789ABCDEFULL;
+  record.stripe_count   = 0xF1234;
   Sector sector = encode_membership(record);
   CHECK((sector_word(sector, 0) & 0xFFFFFFFF) == 0x42524D01u);
+  CHECK(sector_word(sector, 4) == 0xF1234u);
   MembershipRecord decoded;
   CHECK(decode_membership(sector, 5, &decoded) == kSectorGood);
   CHECK(decoded.generation == record.generation && decoded.member_set == record.member_set);
-  CHECK(decoded.array_identity == record.array_identity);
+  CHECK(decoded.array_identity == record.array_identity && decoded.stripe_count == record.stripe_count);
   CHECK(decode_membership(sector, 4, nullptr) == kSectorBadIndex);
   sector[100] ^= 0x10;
   CHECK(decode_membership(sector, 5, nullptr) == kSectorBadCrc);

@@ -1131,25 +1131,28 @@
     part_index = part_names.size();
   endtask
 
+  // Each case and each area dispatcher runs in a forked process. Verilator
+  // inlines every task but gives each process a separate C++ function, so
+  // gcc never gets all cases as one function, which took most of the build.
   task automatic run_case(input string name);
     case (name)
-      "frames":      case_frames();
-      "flush_empty": case_flush_empty();
-      "idle_five":   case_idle_five();
-      "boundary":    case_boundary();
-      "r1":          case_r1();
-      "r1_restart":  case_r1_restart();
-      "lost_clock":  case_lost_clock();
-      "reset_rx":    case_reset_link(RESET_RX, "rx", 420);
-      "reset_tx":    case_reset_link(RESET_TX, "tx", 720);
-      "reset_session": case_reset_session();
-      "reset_core":  case_reset_core();
-      "reset_mem":   case_reset_mem();
-      "reset_sdram": case_reset_sdram();
-      "reset_bc":    case_reset_bc();
-      "regs_meet":   case_regs_meet();
-      "power_fail":  case_power_fail();
-      "checker_selftest": case_checker_selftest();
+      "frames":      fork case_frames(); join
+      "flush_empty": fork case_flush_empty(); join
+      "idle_five":   fork case_idle_five(); join
+      "boundary":    fork case_boundary(); join
+      "r1":          fork case_r1(); join
+      "r1_restart":  fork case_r1_restart(); join
+      "lost_clock":  fork case_lost_clock(); join
+      "reset_rx":    fork case_reset_link(RESET_RX, "rx", 420); join
+      "reset_tx":    fork case_reset_link(RESET_TX, "tx", 720); join
+      "reset_session": fork case_reset_session(); join
+      "reset_core":  fork case_reset_core(); join
+      "reset_mem":   fork case_reset_mem(); join
+      "reset_sdram": fork case_reset_sdram(); join
+      "reset_bc":    fork case_reset_bc(); join
+      "regs_meet":   fork case_regs_meet(); join
+      "power_fail":  fork case_power_fail(); join
+      "checker_selftest": fork case_checker_selftest(); join
       default:       run_area_case(name);
     endcase
   endtask
@@ -1165,10 +1168,11 @@
 
   task automatic run_area_case(input string name);
     bit found;
-    run_rebuild_case(name, found);
-    if (!found) run_degraded_case(name, found);
-    if (!found) run_mover_case(name, found);
-    if (!found) run_flash_case(name, found);
-    if (!found) run_powercut_case(name, found);
+    fork run_rebuild_case(name, found); join
+    if (!found) fork run_degraded_case(name, found); join
+    if (!found) fork run_mover_case(name, found); join
+    if (!found) fork run_flash_case(name, found); join
+    if (!found) fork run_powercut_case(name, found); join
+    if (!found) fork run_membership_case(name, found); join
     if (!found) fail($sformatf("no case named %s", name));
   endtask

@@ -29,10 +29,17 @@
   endtask
 
   // A member leaves after a few of a burst of reads, and reads go on until
-  // MEMBER_FAILED shows it
+  // MEMBER_FAILED shows it. A member is only found failed by a command sent
+  // to it, so the check applies when one of the written blocks, or a
+  // survivor that a degraded read of them needs, sits on that member.
   task automatic degraded_remove(input int m);
     logic [31:0] value;
     real         deadline;
+    bit          reached;
+    reached = 1'b0;
+    for (int unsigned t = next_tag - DEGRADED_BLOCKS; t < next_tag; t++)
+      if (placed_member.exists(t) && (placed_member[t] == m || members_removed[placed_member[t]]))
+        reached = 1'b1;
     begin_step($sformatf("removal of member %0d", m), 3_000.0);
     allow_read_errors = 1'b1;
     for (int i = 0; i < 20; i++) begin
@@ -50,7 +57,11 @@
       wait_reads(1_000.0);
       bc_read(REG_FAILED, value);
     end
-    if (!value[m]) fail($sformatf("MEMBER_FAILED %04h does not show member %0d after its removal", value, m));
+    if (!value[m] && reached)
+      fail($sformatf("MEMBER_FAILED %04h does not show member %0d after its removal", value, m));
+    if (!value[m] && !reached)
+      note($sformatf("no written block is on member %0d, so no read reaches it and MEMBER_FAILED %04h may leave it out",
+                     m, value));
     note($sformatf("MEMBER_FAILED %04h, %0d read errors so far", value, read_errors));
     allow_read_errors = 1'b0;
   endtask
@@ -65,8 +76,10 @@
     real         double_us;
     bit          holds [int];
 
+    // A flush time near the pad time of a stripe seals nearly every write
+    // alone, and 40 such stripes do not fit the 32-stripe test array.
     begin_step("degraded writes", 4_000.0);
-    set_flush_time(30);
+    set_flush_time(300);
     for (int i = 0; i < DEGRADED_BLOCKS; i++) host_write(DEGRADED_FIRST + i);
     wait_completed(next_tag - 1, 3_500.0, "writes before the removals");
 
@@ -100,7 +113,7 @@
   task automatic run_degraded_case(input string name, output bit found);
     found = 1'b1;
     case (name)
-      "degraded": case_degraded();
+      "degraded": fork case_degraded(); join
       default:    found = 1'b0;
     endcase
   endtask

@@ -421,10 +421,10 @@
   task automatic run_flash_case(input string name, output bit found);
     found = 1'b1;
     case (name)
-      "flash_update":    case_flash_update();
-      "flash_protect":   case_flash_protect();
-      "flash_power_cut": case_flash_power_cut();
-      "fallback_image":  case_fallback_image();
+      "flash_update":    fork case_flash_update(); join
+      "flash_protect":   fork case_flash_protect(); join
+      "flash_power_cut": fork case_flash_power_cut(); join
+      "fallback_image":  fork case_fallback_image(); join
       default: found = 1'b0;
     endcase
   endtask

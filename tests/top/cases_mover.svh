@@ -419,10 +419,10 @@
   task automatic run_mover_case(input string name, output bit found);
     found = 1'b1;
     case (name)
-      "move_order":   case_move_order();
-      "victim_twice": case_victim_twice();
-      "move_space":   case_move_space();
-      "move_restart": case_move_restart();
+      "move_order":   fork case_move_order(); join
+      "victim_twice": fork case_victim_twice(); join
+      "move_space":   fork case_move_space(); join
+      "move_restart": fork case_move_restart(); join
       default:        found = 1'b0;
     endcase
   endtask

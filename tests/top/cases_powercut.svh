@@ -548,14 +548,14 @@
     case (name)
       "powercut_ci": begin
         phases = {CUT_DURABLE, CUT_RETIRE, CUT_ACK};
-        case_power_cuts(phases.size(), phases);
+        fork case_power_cuts(phases.size(), phases); join
       end
       "powercut_full": begin
         if (!$value$plusargs("cuts=%d", cuts)) cuts = 2 * CUT_PHASES;
-        case_power_cuts(cuts, phases);
+        fork case_power_cuts(cuts, phases); join
       end
       default:
-        if (removal_members(name, members)) case_removal(members);
+        if (removal_members(name, members)) fork case_removal(members); join
         else found = 1'b0;
     endcase
   endtask

@@ -119,15 +119,15 @@
 
   always #(20_000.0)
     if (rebuild_trace)
-      note($sformatf("engine phase %0d main %0d free %0d stall %0d open %b host %b pad %b place %b%b refused %0d error %0d fault %0d seq %0d horizon %0d ack %0d handles %04h head %0d durable %0d of %0d failed %b swapped %b wbuf empty %b placer step %0d present %b",
+      note($sformatf("engine phase %0d main %0d free %0d stall %0d open %b host %b pad %b place %b%b refused %0d error %0d fault %0d seq %0d horizon %0d ack %0d handles %04h head %0d complete %03h mask %04h swapped %b wbuf empty %b placer step %0d present %b",
                      dut.core.commit.phase, dut.core.commit.main_state, dut.core.free_count, dut.core.host_stall,
                      dut.core.stripe_open, dut.core.stripe_host, dut.core.stripe_pad, dut.core.place_valid,
                      dut.core.place_ready, dut.core.writes_refused, dut.core.internal_error, dut.core.commit.fault,
                      dut.core.commit.next_seq, dut.core.commit.horizon, dut.core.commit.acknowledged,
                      dut.core.commit.handle_is_free, dut.core.commit.head_handle,
-                     dut.core.commit.handle_durable[dut.core.commit.head_handle],
-                     dut.core.commit.handle_expected[dut.core.commit.head_handle],
-                     dut.core.commit.handle_failed, dut.core.commit.handle_swapped,
+                     dut.core.commit.handle_complete[dut.core.commit.head_handle],
+                     dut.core.commit.handle_mask[dut.core.commit.head_handle],
+                     dut.core.commit.handle_swapped,
                      dut.core.member_wbuf_empty, dut.core.placer.step, dut.core.member_present));
 
   // ==========================================================================
@@ -261,9 +261,9 @@
   task automatic run_rebuild_case(input string name, output bit found);
     found = 1'b1;
     case (name)
-      "r4":         case_r4(1'b0);
-      "r4_busy":    case_r4(1'b1);
-      "reseal_cut": case_reseal_cut();
+      "r4":         fork case_r4(1'b0); join
+      "r4_busy":    fork case_r4(1'b1); join
+      "reseal_cut": fork case_reseal_cut(); join
       default: found = 1'b0;
     endcase
   endtask

@@ -49,6 +49,7 @@
   int          seal_rank   [int];
   int          placed_serial [int unsigned];
   int          placed_stripe [int unsigned];
+  int          placed_member [int unsigned];
   bit          placed_lagging [int unsigned];
   int          last_placed_member = 0;
   real         last_placed_time   = -1.0e9;
@@ -96,6 +97,7 @@
               placed_serial[item.tag] = open_serial[item.accumulator];
               placed_stripe[item.tag] = item.stripe;
               last_placed_member      = slot_member(item.stripe, item.slot);
+              placed_member[item.tag] = last_placed_member;
               last_placed_time        = $realtime;
             end
             open_fill[item.accumulator]++;

@@ -24,13 +24,14 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # step named. The list is in order of expected length, longest first, so that
 # the jobs end close together.
 RUNS = [
-    ("move_order",  ["move_order", "victim_twice", "move_restart"], 25_000),
+    ("move_order",  ["move_order", "move_restart"], 25_000),
     ("r4",          ["r4"],                      16_000),
     ("reseal_cut",  ["reseal_cut"],              16_000),
     ("powercut",    ["powercut_ci"],             16_000),
     ("flush_rules", ["flush_empty", "boundary"], 12_000),
     ("degraded",    ["degraded"],                12_000),
     ("removal_6_8", ["remove_6_8"],              12_000),
+    ("victim_twice", ["victim_twice"],           12_000),
     ("link_resets", ["reset_rx", "reset_tx", "reset_session"], 10_000),
     ("idle_five",   ["idle_five"],               9_000),
     ("reset_mem",   ["reset_mem"],               9_000),
@@ -40,6 +41,8 @@ RUNS = [
     ("reset_sdram", ["reset_sdram"],             9_000),
     ("flash", ["flash_update", "flash_protect", "flash_power_cut"], 9_000),
     ("power_fail",  ["power_fail"],              8_000),
+    ("member_record",     ["member_record"],     8_000),
+    ("member_write_fail", ["member_write_fail"], 8_000),
     ("board_port",  ["regs_meet", "reset_bc"],   6_000),
     ("checker_selftest", ["checker_selftest"],   100),
     # Outside the CI set
@@ -47,10 +50,13 @@ RUNS = [
     ("removal_pq",  ["remove_4", "remove_4_5"],  22_000, "full"),
     ("r4_busy",     ["r4_busy"],                 16_000, "full"),
     ("removal_1_9", ["remove_1_9"],              12_000, "full"),
+    ("member_return_stale", ["member_return_stale"], 16_000, "full"),
+    ("member_third", ["member_third"],           12_000, "full"),
 ]
 
 # Runs on a planted bad input. Each passes only when the simulation fails
-# and its first error is the one the fault must cause.
+# and its first error is the one the fault must cause. Nothing after that
+# error is judged, so +stop_at_first_error ends the simulation there.
 BAD_INPUTS = [
     ("scoreboard_flipped_read", ["checker_selftest"], ["+tb_flip_read_bit"], 100,
      r"read of block \d+: block \d+ read back data that decodes to no write"),
@@ -315,7 +321,8 @@ def plan(names, full=False):
         if full or "full" not in entry[3:]:
             runs.append(run)
     for name, parts, extra, simulated, expected in BAD_INPUTS:
-        run = (name, parts, [f"+timeout_us={simulated}"] + extra, wall_limit(simulated), expected)
+        run = (name, parts, [f"+timeout_us={simulated}", "+stop_at_first_error"] + extra,
+               wall_limit(simulated), expected)
         every.append(run)
         runs.append(run)
     if not names:

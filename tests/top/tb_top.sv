@@ -150,6 +150,12 @@ module tb_top;
     step_deadline = $realtime + limit_us * 1000.0;
   endtask
 
+  // A planted-fault run is judged on its first error alone
+  initial if ($test$plusargs("stop_at_first_error")) begin
+    wait (errors != 0);
+    finish_case();
+  end
+
   initial forever begin
     #(10_000.0);
     if (step_deadline > 0.0 && $realtime > step_deadline) begin
@@ -1248,6 +1254,7 @@ module tb_top;
   // Cases
   // ==========================================================================
   `include "cases.svh"
+  `include "cases_membership.svh"
 
   // ==========================================================================
   // Main

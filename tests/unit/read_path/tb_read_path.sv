@@ -765,6 +765,7 @@ module tb_read_path;
   int          order_violations = 0;
   int          in_flight = 0;
   int          most_in_flight = 0;
+  longint      dones_met = 0;
   longint      reads_answered = 0;
   longint      zero_blocks = 0;
   longint      data_blocks = 0;
@@ -819,11 +820,16 @@ module tb_read_path;
   int unsigned txb_space_percent = 70;
   bit          txb_hold = 0;
 
+  // A fetch by block sends its lookup after its take, before any host read
+  bit          fetch_lookup_owed = 0;
+  block_t      owed_block;
+
   always_ff @(posedge clk) begin
     txb_space <= !txb_hold && percent(txb_space_percent);
 
     if (rst) begin
-      packet_open = 0;
+      packet_open       = 0;
+      fetch_lookup_owed = 0;
     end else begin
       // reads taken from the link
       if (cmd_valid && cmd_ready && cmd_type == PKT_READ) begin
@@ -836,7 +842,12 @@ module tb_read_path;
         in_flight++;
         if (in_flight > most_in_flight) most_in_flight = in_flight;
       end
-      if (lookup_valid && lookup_ready && !(fetch_valid && fetch_ready)) begin
+      if (lookup_valid && lookup_ready && fetch_lookup_owed) begin
+        if (lookup_block != owed_block)
+          violation($sformatf("lookup of block 0x%0h, but the fetch taken before it was of block 0x%0h",
+                              lookup_block, owed_block));
+        fetch_lookup_owed = 0;
+      end else if (lookup_valid && lookup_ready && !(fetch_valid && fetch_ready)) begin
         if (!reads.exists(read_tag))
           violation($sformatf("lookup for read tag 0x%0h, which the link never sent", read_tag));
         else if (reads[read_tag].block != lookup_block)
@@ -858,6 +869,16 @@ module tb_read_path;
             violation($sformatf("member %0d: read command tag 0x%0h while the member is absent", m, member_cmd[m].tag));
           if (member_cmd[m].tag[6]) survivor_reads++;
         end
+
+      // Slot-read dones of several members in one cycle reach their slots
+      // one per cycle, so the scoreboard must see those cycles too
+      begin
+        int slot_dones;
+        slot_dones = 0;
+        for (int m = 0; m < MEMBERS; m++)
+          slot_dones += int'(reader_done_valid[m] && !member_done[m].tag[6]);
+        if (slot_dones > 1) dones_met++;
+      end
       for (int m = 0; m < MEMBERS; m++)
         if (member_cmd_valid[m] && member_cmd_ready[m] && member_cmd[m].tag[7] && !member_cmd[m].tag[6] &&
             !fetch_slot_busy[member_cmd[m].tag[3:0]]) begin
@@ -1115,6 +1136,11 @@ module tb_read_path;
         fetch_open[id]       = expected_fetch(request);
         fetch_beats_done[id] = 0;
         fetch_slot_of[id] = int'(reader.free_slot);
+        if (fetch_by_block) begin
+          if (fetch_lookup_owed) violation("fetch by block taken before the previous one sent its lookup");
+          fetch_lookup_owed = 1;
+          owed_block        = fetch_block;
+        end
         if (fetch_slot_busy[fetch_slot_of[id]]) violation($sformatf("fetch taken into busy slot %0d", fetch_slot_of[id]));
         fetch_slot_busy[fetch_slot_of[id]] = 1;
         fetch_slots_used++;
@@ -1973,13 +1999,15 @@ module tb_read_path;
     check(flush_dones > 0 && reloc_dones > 0 && nop_dones == nops_sent,
           $sformatf("%0d FLUSH_DONE, %0d RELOC_DONE, %0d of %0d placer NOPs answered", flush_dones, reloc_dones,
                     nop_dones, nops_sent));
+    check(dones_met > 0, "no cycle with slot-read dones of two members");
     check(fetch_ends[0] > 0 && fetch_ends[1] > 0 && fetch_ends[2] > 0 && holds_released > 0,
           $sformatf("fetch ends: %0d sent, %0d stale, %0d unreadable, %0d holds released", fetch_ends[0],
                     fetch_ends[1], fetch_ends[2], holds_released));
     $display("INFO %0d fetches: %0d sent (%0d solved), %0d stale, %0d unreadable, %0d holds released, %0d fetch slots at most",
              fetches_taken, fetch_ends[0], fetches_solved, fetch_ends[1], fetch_ends[2], holds_released,
              most_fetch_slots);
-    $display("INFO %0d host reads solved, %0d survivor reads", solved_blocks, survivor_reads);
+    $display("INFO %0d host reads solved, %0d survivor reads, %0d cycles with slot-read dones of two or more members",
+             solved_blocks, survivor_reads, dones_met);
     $display("INFO %0d reads issued to their member after a later read of that member", order_violations);
     $display("INFO %0d FLUSH_DONE, %0d RELOC_DONE, %0d placer NOPs, %0d reads in flight at most",
              flush_dones, reloc_dones, nops_sent, most_in_flight);

@@ -17,7 +17,7 @@ module tb_rebuild;
                                                   output bit [1247:0] entries);
   import "DPI-C" function void ref_membership_build(input int position, input longint generation,
                                                     input int member_set, input longint identity,
-                                                    output bit [4095:0] sector);
+                                                    input int stripe_count, output bit [4095:0] sector);
   import "DPI-C" function void ref_su_begin(input int stripe_count);
   import "DPI-C" function void ref_su_membership(input int member, input int attached,
                                                  input bit [4095:0] even, input bit [4095:0] odd);
@@ -73,11 +73,6 @@ module tb_rebuild;
   stripe_t                stale_stripe;
   logic                   stale_take;
   logic                   fault;
-  logic [12:0][31:0]      sec_count;
-
-  for (genvar m = 0; m < 13; m++) begin : sizes
-    assign sec_count[m] = (m < 12) ? 32'((STRIPES + 1) * 32) : 32'd0;
-  end
 
   commit_rebuild #(
     .MEMBERS        (13),
@@ -85,9 +80,9 @@ module tb_rebuild;
   ) dut (
     .clk              (clk),
     .rst              (rst),
-    .member_ready     (13'h1FFF),
-    .member_present   (PRESENT),
-    .member_sec_count (sec_count),
+    .array_ready      (1'b1),
+    .array_members    (PRESENT),
+    .array_stripes    (21'(STRIPES)),
     .table_up         (1'b1),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
@@ -351,9 +346,9 @@ module tb_rebuild;
       table_writes = 0;
     end else begin
       if (int'(dut.state) >= 4 && int'(dut.state) <= 6) step_cycles[int'(dut.state) - 4]++;
-      if (dut.accepted && int'(dut.apply_state) == 4) table_reads++;
-      if (dut.accepted && int'(dut.apply_state) == 6) compares++;
-      if (dut.accepted && int'(dut.apply_state) == 10) table_writes++;
+      if (dut.taken_apply && int'(dut.apply_state) == 4) table_reads++;
+      if (dut.taken_apply && int'(dut.apply_state) == 6) compares++;
+      if (dut.taken_apply && int'(dut.apply_state) == 10) table_writes++;
     end
 
   task automatic report_cycles();
@@ -384,7 +379,7 @@ module tb_rebuild;
     ref_su_begin(STRIPES);
     odd = '0;
     for (int m = 0; m < 12; m++) begin
-      ref_membership_build(m, 1, 32'h0FFF, 1, even);
+      ref_membership_build(m, 1, 32'h0FFF, 1, STRIPES, even);
       ref_su_membership(m, 1, even, odd);
     end
     for (int s = 0; s < STRIPES; s++) ref_su_summary(s, unreadable[s] ? 0 : 1, sector[s]);

@@ -159,8 +159,8 @@ module commit_standin
             record.handle      = free_handle();
             record.stripe      = fresh_stripe();
             record.accumulator = a;
-            record.carrier     = carrier_next[a];
-            record.host        = !relocation_next[a] && !space_low && !carrier_next[a];
+            record.carrier     = carrier_next[a] || (carrier_any && !relocation_next[a]);
+            record.host        = !relocation_next[a] && !space_low && !record.carrier;
             record.mask        = random_mask();
             record.kept        = keep_pages;
             if (record.number == error_on_number) begin
@@ -176,6 +176,7 @@ module commit_standin
             by_stripe[record.stripe]  = record;
             by_handle[record.handle]  = record;
             open_record[a]            = record;
+            if (record.carrier) carrier_any = 0;
             carrier_next[a]           = 0;
             relocation_next[a]        = 0;
             may_open[a]               = 0;

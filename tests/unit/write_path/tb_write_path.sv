@@ -991,8 +991,10 @@ module tb_write_path;
     host_remaining = 240;
     move_remaining = 160;
     while (host_placed < 120) @(posedge clk);
+    // An empty open stripe gets no block while a fuller one has a ready
+    // member, so the carrier goes to whichever accumulator opens next.
     relocation_next[1] = 1;
-    carrier_next[2]    = 1;
+    carrier_any        = 1;
     host_remaining += 200;
     move_remaining += 60;
     while (host_placed < 260) @(posedge clk);

@@ -79,6 +79,7 @@ package write_path_pkg;
   int unsigned drop_percent     = 30;
   bit          move_results [$];
   bit          carrier_next     [ACCUMULATORS] = '{0, 0, 0};
+  bit          carrier_any      = 0;
   bit          pad_request      [ACCUMULATORS] = '{0, 0, 0};
   int          error_on_number  = -1;
   seq_t        next_sequence    = 48'h8765_4321_0000;

@@ -1,0 +1,608 @@
+// ============================================================================
+// membership.sv : membership record read, choice and rewrite
+// ============================================================================
+
+module membership
+  import raid_pkg::*;
+#(
+  parameter int MEMBERS = 13
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // Member status and every done, before the command arbiters. The spare
+  // holds no record, so it is not waited for.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [MEMBERS-1:0]         member_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [MEMBERS-1:0]         member_present,
+  input  logic [MEMBERS-1:0]         member_failed,
+  input  logic [MEMBERS-1:0][31:0]   member_sec_count,
+  input  logic [MEMBERS-1:0]         member_done_valid,
+  input  member_done_t [MEMBERS-1:0] member_done,
+
+  // Record reads at start-up, in place of the read path
+  output logic                       reading,
+  output logic [MEMBERS-1:0]         read_cmd_valid,
+  input  logic [MEMBERS-1:0]         read_cmd_ready,
+  output member_cmd_t                read_cmd,
+  output logic [MEMBERS-1:0]         read_release,
+  output logic                       bus_read,
+  output logic [3:0]                 bus_member,
+  output logic [8:0]                 bus_word,
+  input  logic                       bus_data_valid,
+  // The CRC covers the record, so the check bits are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [71:0]                bus_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Record writes through the placer, one member at a time
+  output logic                       record_valid,
+  output logic [3:0]                 record_member,
+  output stripe_t                    record_chunk,
+  output logic                       record_page,
+  input  logic                       record_start,
+  input  logic                       record_word_read,
+  input  logic [8:0]                 record_word_index,
+  output logic [71:0]                record_word_data,
+
+  // Array
+  output logic                       ready,
+  output logic                       array_valid,
+  output logic [12:0]                array_members,
+  output logic [MEMBERS-1:0]         member_usable,
+  output logic [20:0]                array_stripes,
+  output logic                       array_lost
+);
+
+  localparam logic [12:0] ARRAY_MASK = 13'((1 << ARRAY_MEMBERS) - 1);
+  // Both copies of one member are read under these tags, with the copy in
+  // bit 0. Bit 7 routes the done to the read side of the arbiter.
+  localparam logic [7:0]  READ_TAG   = 8'hF0;
+  // Bit 6 marks a record write on the write side
+  localparam logic [7:0]  WRITE_TAG  = 8'h40;
+  // Ten members give a stripe every data chunk
+  localparam int          LOST_AFTER = ARRAY_MEMBERS - DATA_CHUNKS;
+
+  typedef enum logic [2:0] {
+    STEP_WAIT,
+    STEP_ISSUE,
+    STEP_COLLECT,
+    STEP_DECIDE,
+    STEP_FORM,
+    STEP_RUN
+  } step_t;
+
+  typedef enum logic [1:0] {
+    WRITER_IDLE,
+    WRITER_PREPARE,
+    WRITER_OFFER,
+    WRITER_WAIT
+  } writer_t;
+
+  // ==========================================================================
+  // CRC-32 of a 64-bit word
+  // ==========================================================================
+  // The step is linear, so it splits into a share of the running value and
+  // a share of the word, each a set of XOR reductions over constant masks.
+  // The masks are flat vectors, row i at bits i × width upwards.
+  function automatic logic [31:0] crc32_double(input logic [31:0] crc, input logic [63:0] data);
+    return crc32_word(crc32_word(crc, data[31:0]), data[63:32]);
+  endfunction
+
+  function automatic logic [32*64-1:0] crc_data_masks();
+    logic [32*64-1:0] masks;
+    logic [31:0]      column;
+    masks = '0;
+    for (int j = 0; j < 64; j++) begin
+      column = crc32_double(32'h0, 64'h1 << j);
+      for (int i = 0; i < 32; i++) masks[i*64 + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [32*32-1:0] crc_state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
+    masks = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = crc32_double(32'h1 << j, 64'h0);
+      for (int i = 0; i < 32; i++) masks[i*32 + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*64-1:0] CRC_DATA  = crc_data_masks();
+  localparam logic [32*32-1:0] CRC_STATE = crc_state_masks();
+  localparam logic [31:0]      CRC_START = crc32_double(32'hFFFF_FFFF, 64'h0);
+
+  function automatic logic [31:0] crc_data_term(input logic [63:0] data);
+    logic [31:0] term;
+    for (int i = 0; i < 32; i++) term[i] = ^(data & CRC_DATA[i*64 +: 64]);
+    return term;
+  endfunction
+
+  function automatic logic [31:0] crc_state_term(input logic [31:0] state);
+    logic [31:0] term;
+    for (int i = 0; i < 32; i++) term[i] = ^(state & CRC_STATE[i*32 +: 32]);
+    return term;
+  endfunction
+
+  // Last whole chunk of a member, from SEC_COUNT / 32 and limited to the
+  // 20-bit chunk index
+  function automatic stripe_t last_chunk(input logic [26:0] chunks);
+    logic [20:0] limited;
+    limited = (chunks[26:20] != '0) ? 21'h10_0000 : {1'b0, chunks[19:0]};
+    return stripe_t'(limited - 21'd1);
+  endfunction
+
+  function automatic logic [3:0] lowest_member(input logic [12:0] set);
+    logic [3:0] first;
+    first = '0;
+    for (int m = 12; m >= 0; m--)
+      if (set[m]) first = 4'(m);
+    return first;
+  endfunction
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  step_t        step;
+  logic [3:0]   scan_member;
+  logic         scan_copy;
+  logic [11:0]  readable;
+  logic [5:0]   answers_due;
+  logic [11:0]  page_waiting;
+
+  // Page in service
+  logic         serving;
+  logic [3:0]   serve_member;
+  logic [6:0]   sent_words;
+  logic [6:0]   got_words;
+  logic         release_due;
+
+  // Newest good copy so far
+  logic         found;
+  seq_t         best_generation;
+  logic [12:0]  best_set;
+  logic [63:0]  best_identity;
+  logic [20:0]  best_stripes;
+
+  // Array as written, and the generation being written
+  seq_t         last_generation;
+  logic [12:0]  writing_set;
+  seq_t         writing_generation;
+  logic [63:0]  identity;
+  logic [31:0]  cycles;
+  logic [12:0]  out_seen;
+  logic [12:0]  wanted;
+
+  writer_t      writer;
+  logic [12:0]  to_send;
+  logic [12:0]  to_answer;
+  logic         write_failed;
+
+  // ==========================================================================
+  // Members out of the array
+  // ==========================================================================
+  // A write that fails, whatever its status, leaves a chunk that is not
+  // durable, so the member cannot stay in any stripe's mask. The dones come
+  // from three sides of the die and are registered here first.
+  logic [12:0] write_error;
+  logic [12:0] read_answer;
+  logic [12:0] read_good;
+  logic [12:0] record_answer;
+
+  always_ff @(posedge clk)
+    for (int m = 0; m < 13; m++)
+      if (m < MEMBERS && !rst && member_done_valid[m]) begin
+        write_error[m]   <= member_done[m].op == MEMBER_WRITE && member_done[m].status != MEMBER_OK;
+        read_answer[m]   <= member_done[m].op == MEMBER_READ && member_done[m].tag[7:1] == READ_TAG[7:1];
+        read_good[m]     <= member_done[m].op == MEMBER_READ && member_done[m].tag[7:1] == READ_TAG[7:1] &&
+                            member_done[m].status == MEMBER_OK;
+        record_answer[m] <= member_done[m].op == MEMBER_WRITE && member_done[m].tag == WRITE_TAG;
+      end else begin
+        write_error[m]   <= 1'b0;
+        read_answer[m]   <= 1'b0;
+        read_good[m]     <= 1'b0;
+        record_answer[m] <= 1'b0;
+      end
+
+  logic [12:0] present13;
+  logic [12:0] failed13;
+
+  assign present13 = 13'(member_present);
+  assign failed13  = 13'(member_failed);
+  assign wanted    = array_members & present13 & ~out_seen & ARRAY_MASK;
+
+  always_comb
+    for (int m = 0; m < MEMBERS; m++)
+      member_usable[m] = (m < 13) && ready && wanted[m];
+
+  // ==========================================================================
+  // Start-up step 1: both copies of every member
+  // ==========================================================================
+  // Read commands, one at a time from a register
+  logic       issue_valid;
+  logic       issue_taken;
+  logic [3:0] issue_member;
+
+  assign issue_taken = issue_valid && read_cmd_ready[issue_member];
+
+  always_comb begin
+    read_cmd_valid               = '0;
+    read_cmd_valid[issue_member] = issue_valid;
+  end
+
+  // Reserved chunk of chunk_member, two register stages behind it
+  logic [3:0]  chunk_member;
+  logic [26:0] chunk_count;
+  stripe_t     chunk_last;
+  logic [1:0]  chunk_wait;
+  logic        chunk_ready;
+
+  always_ff @(posedge clk) begin
+    chunk_count <= member_sec_count[chunk_member][31:5];
+    chunk_last  <= last_chunk(chunk_count);
+  end
+
+  assign chunk_ready = chunk_wait == '0;
+
+  // Words 0 to 63 of the page in service, in order
+  assign bus_read   = serving && sent_words != 7'd64;
+  assign bus_member = serve_member;
+  assign bus_word   = {2'b00, sent_words};
+  assign reading    = step == STEP_ISSUE || step == STEP_COLLECT;
+
+  always_comb begin
+    read_release = '0;
+    read_release[serve_member] = release_due;
+  end
+
+  // ==========================================================================
+  // Record words and their CRC
+  // ==========================================================================
+  // Step 1 reads records and the writer forms them, never at once, so both
+  // share one CRC datapath of three stages: the word, its CRC term, then the
+  // running value. Word 63 is the CRC of words 0 to 62, which the running
+  // value holds by the time word 63 reaches the last stage. The placer reads
+  // word 0 in the cycle that carries record_start, while the offer still
+  // names the member.
+  logic        word_valid;
+  logic [8:0]  word_index;
+  logic [63:0] word;
+  logic        term_valid;
+  logic [8:0]  term_index;
+  logic [63:0] term_word;
+  logic [31:0] term;
+  logic [31:0] crc;
+  logic [63:0] out_word;
+
+  always_ff @(posedge clk) begin
+    word_valid <= !rst && (reading ? bus_data_valid && serving : record_word_read);
+    word_index <= reading ? {3'b000, got_words[5:0]} : record_word_index;
+    word       <= bus_data[63:0];
+    if (!reading) begin
+      word <= '0;
+      unique case (record_word_index)
+        9'd0:    word <= {28'h0, record_member, MEMBERSHIP_MAGIC};
+        9'd1:    word <= {16'h0, writing_generation};
+        9'd2:    word <= {51'h0, writing_set};
+        9'd3:    word <= identity;
+        9'd4:    word <= {43'h0, array_stripes};
+        default: ;
+      endcase
+    end
+
+    term_valid <= !rst && word_valid;
+    term_index <= word_index;
+    term_word  <= word;
+    term       <= crc_data_term(word);
+
+    if (term_valid) begin
+      if (term_index == 9'd0)      crc <= CRC_START ^ term;
+      else if (term_index < 9'd63) crc <= crc_state_term(crc) ^ term;
+    end
+    record_word_data <= {secded_encode(out_word), out_word};
+  end
+
+  assign out_word = (term_index == 9'd63) ? {32'h0, ~crc} : term_word;
+
+  // --------------------------------------------------------------------------
+  // Record check
+  // --------------------------------------------------------------------------
+  logic        magic_good;
+  seq_t        copy_generation;
+  logic [12:0] copy_set;
+  logic [63:0] copy_identity;
+  logic [20:0] copy_stripes;
+  logic        result_valid;
+  logic        result_good;
+  logic        result_newer;
+
+  always_ff @(posedge clk) begin
+    result_valid <= !rst && reading && term_valid && term_index == 9'd63;
+    result_good  <= magic_good && term_word[63:32] == '0 && term_word[31:0] == ~crc;
+    result_newer <= !found || copy_generation > best_generation;
+
+    if (reading && word_valid) begin
+      if (word_index == 9'd0)
+        magic_good <= word[31:0] == MEMBERSHIP_MAGIC && word[35:32] == serve_member;
+      if (word_index == 9'd1) copy_generation <= word[47:0];
+      if (word_index == 9'd2) copy_set        <= word[12:0];
+      if (word_index == 9'd3) copy_identity   <= word;
+      if (word_index == 9'd4) copy_stripes    <= word[20:0];
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  logic [3:0]  out_count;
+  logic        too_many_out;
+  logic [3:0]  next_member;
+
+  always_comb begin
+    out_count = '0;
+    for (int m = 0; m < ARRAY_MEMBERS; m++) out_count = out_count + {3'b000, !wanted[m]};
+  end
+
+  // wanted_seen is the set that too_many_out was formed from
+  logic [12:0] wanted_seen;
+
+  always_ff @(posedge clk) begin
+    too_many_out <= !rst && out_count > 4'(LOST_AFTER);
+    wanted_seen  <= wanted;
+  end
+
+  assign next_member = lowest_member(to_send);
+
+  always_ff @(posedge clk) begin
+    release_due <= 1'b0;
+    if (chunk_wait != '0) chunk_wait <= chunk_wait - 2'd1;
+
+    if (rst) begin
+      chunk_member       <= '0;
+      chunk_wait         <= '0;
+      issue_valid        <= 1'b0;
+      issue_member       <= '0;
+      read_cmd           <= '0;
+      step               <= STEP_WAIT;
+      scan_member        <= '0;
+      scan_copy          <= 1'b0;
+      readable           <= '0;
+      answers_due        <= '0;
+      page_waiting       <= '0;
+      serving            <= 1'b0;
+      serve_member       <= '0;
+      sent_words         <= '0;
+      got_words          <= '0;
+      found              <= 1'b0;
+      best_generation    <= '0;
+      best_set           <= '0;
+      best_identity      <= '0;
+      best_stripes       <= '0;
+      ready              <= 1'b0;
+      array_valid        <= 1'b0;
+      array_members      <= '0;
+      array_stripes      <= '0;
+      array_lost         <= 1'b0;
+      last_generation    <= '0;
+      writing_set        <= '0;
+      writing_generation <= '0;
+      identity           <= '0;
+      cycles             <= '0;
+      out_seen           <= '0;
+      writer             <= WRITER_IDLE;
+      to_send            <= '0;
+      to_answer          <= '0;
+      write_failed       <= 1'b0;
+      record_valid       <= 1'b0;
+      record_member      <= '0;
+      record_chunk       <= '0;
+      record_page        <= 1'b0;
+    end else begin
+      cycles   <= cycles + 32'd1;
+      out_seen <= (out_seen | failed13 | write_error) & ARRAY_MASK;
+
+      // ----------------------------------------------------------------------
+      // Record pages read back
+      // ----------------------------------------------------------------------
+      for (int m = 0; m < 12; m++)
+        if (read_good[m]) page_waiting[m] <= 1'b1;
+      if (step == STEP_COLLECT || step == STEP_ISSUE)
+        answers_due <= answers_due + 6'(issue_taken) - 6'($countones(read_answer));
+
+      if (!serving && page_waiting != '0) begin
+        serving      <= 1'b1;
+        serve_member <= lowest_member({1'b0, page_waiting});
+        sent_words   <= '0;
+        got_words    <= '0;
+      end
+      if (bus_read) sent_words <= sent_words + 7'd1;
+      if (serving && bus_data_valid) got_words <= got_words + 7'd1;
+
+      // the copy is judged, then the read buffer is given back
+      if (result_valid) begin
+        if (result_good && result_newer) begin
+          found           <= 1'b1;
+          best_generation <= copy_generation;
+          best_set        <= copy_set;
+          best_identity   <= copy_identity;
+          best_stripes    <= copy_stripes;
+        end
+        serving                    <= 1'b0;
+        release_due                <= 1'b1;
+        page_waiting[serve_member] <= 1'b0;
+      end
+
+      unique case (step)
+        // --------------------------------------------------------------------
+        // Start-up step 1
+        // --------------------------------------------------------------------
+        STEP_WAIT:
+          if (&member_ready[ARRAY_MEMBERS-1:0]) begin
+            for (int m = 0; m < 12; m++)
+              readable[m] <= member_present[m] && !member_failed[m] && member_sec_count[m][31:6] != '0;
+            scan_member  <= '0;
+            scan_copy    <= 1'b0;
+            chunk_member <= '0;
+            chunk_wait   <= 2'd2;
+            step         <= STEP_ISSUE;
+          end
+
+        // copy 0 then copy 1 of each member, skipping members not read
+        STEP_ISSUE: begin
+          logic advance;
+          advance = 1'b0;
+          if (issue_valid) begin
+            if (issue_taken) begin
+              issue_valid <= 1'b0;
+              advance = 1'b1;
+            end
+          end else if (chunk_member != scan_member) begin
+            chunk_member <= scan_member;
+            chunk_wait   <= 2'd2;
+          end else if (chunk_ready) begin
+            if (readable[scan_member]) begin
+              issue_valid     <= 1'b1;
+              issue_member    <= scan_member;
+              read_cmd.op     <= MEMBER_READ;
+              read_cmd.sector <= {chunk_last, 1'b0, scan_copy, 3'b000};
+              read_cmd.tag    <= READ_TAG | {7'h00, scan_copy};
+            end else begin
+              advance = 1'b1;
+            end
+          end
+          if (advance) begin
+            scan_copy <= !scan_copy;
+            if (scan_copy) scan_member <= scan_member + 4'd1;
+            if (scan_copy && scan_member == 4'(ARRAY_MEMBERS - 1)) step <= STEP_COLLECT;
+          end
+        end
+
+        STEP_COLLECT:
+          if (answers_due == '0 && page_waiting == '0 && !serving && !release_due && !result_valid)
+            step <= STEP_DECIDE;
+
+        // The newest good copy names the array. Without one the array is
+        // formed from the members present now.
+        STEP_DECIDE:
+          if (found) begin
+            array_members   <= best_set & ARRAY_MASK;
+            array_stripes   <= best_stripes;
+            identity        <= best_identity;
+            last_generation <= best_generation;
+            array_valid     <= 1'b1;
+            ready           <= 1'b1;
+            step            <= STEP_RUN;
+          end else begin
+            array_members   <= {1'b0, readable};
+            array_stripes   <= 21'h1F_FFFF;
+            identity        <= {member_sec_count[0], cycles};
+            last_generation <= '0;
+            scan_member     <= '0;
+            chunk_member    <= '0;
+            chunk_wait      <= 2'd2;
+            step            <= STEP_FORM;
+          end
+
+        // stripe count: the smallest reserved chunk over the members
+        STEP_FORM:
+          if (chunk_member != scan_member) begin
+            chunk_member <= scan_member;
+            chunk_wait   <= 2'd2;
+          end else if (chunk_ready) begin
+            if (readable[scan_member] && 21'(chunk_last) < array_stripes) array_stripes <= 21'(chunk_last);
+            scan_member <= scan_member + 4'd1;
+            if (scan_member == 4'(ARRAY_MEMBERS - 1)) begin
+              ready <= 1'b1;
+              step  <= STEP_RUN;
+            end
+          end
+
+        default: ;
+      endcase
+
+      // ----------------------------------------------------------------------
+      // Generations
+      // ----------------------------------------------------------------------
+      // A new generation is written whenever the members that should be in
+      // the array differ from the durable set, or none is durable yet. A
+      // third member out stops the writes for good.
+      if (step == STEP_RUN && too_many_out && wanted == wanted_seen) array_lost <= 1'b1;
+
+      for (int m = 0; m < 13; m++)
+        if (record_answer[m]) to_answer[m] <= 1'b0;
+      if (|(record_answer & write_error)) write_failed <= 1'b1;
+
+      unique case (writer)
+        WRITER_IDLE:
+          if (step == STEP_RUN && !array_lost && !too_many_out && wanted == wanted_seen &&
+              (!array_valid || wanted != array_members)) begin
+            writing_set        <= wanted;
+            writing_generation <= last_generation + 48'd1;
+            last_generation    <= last_generation + 48'd1;
+            to_send            <= wanted;
+            write_failed       <= 1'b0;
+            writer             <= WRITER_PREPARE;
+          end
+
+        WRITER_PREPARE:
+          if (to_send != '0) begin
+            if (chunk_member != next_member) begin
+              chunk_member <= next_member;
+              chunk_wait   <= 2'd2;
+            end else if (chunk_ready) begin
+              record_valid  <= 1'b1;
+              record_member <= next_member;
+              record_chunk  <= chunk_last;
+              record_page   <= writing_generation[0];
+              writer        <= WRITER_OFFER;
+            end
+          end else if (to_answer == '0) begin
+            if (!write_failed) begin
+              array_members <= writing_set;
+              array_valid   <= 1'b1;
+            end
+            writer <= WRITER_IDLE;
+          end
+
+        // An offer stays up until the placer takes it, because its job choice
+        // works on requests a few cycles old.
+        WRITER_OFFER:
+          if (record_start) begin
+            record_valid             <= 1'b0;
+            to_send[record_member]   <= 1'b0;
+            to_answer[record_member] <= 1'b1;
+            writer                   <= WRITER_WAIT;
+          end
+
+        // the placer reads the words before it takes another job
+        default:
+          writer <= WRITER_PREPARE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+`ifndef SYNTHESIS
+  logic [9:0] expected_index;
+
+  // The placer reads word 0 in the cycle in which record_start is seen
+  always_ff @(posedge clk) begin
+    if (rst) expected_index <= '0;
+    else if (record_word_read) expected_index <= (record_start ? 10'd0 : expected_index) + 10'd1;
+    if (!rst && record_word_read && {1'b0, record_word_index} != (record_start ? 10'd0 : expected_index))
+      $error("membership: record word %0d read out of order (expected %0d)", record_word_index,
+             record_start ? 10'd0 : expected_index);
+    if (!rst && record_start && writer != WRITER_OFFER)
+      $error("membership: record write started without an offer");
+    if (!rst && |(record_answer & ~to_answer))
+      $error("membership: record write answered that was not issued");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,470 @@
+// ============================================================================
+// tb_membership.sv : membership unit against the reference record format
+// ============================================================================
+
+module tb_membership;
+  import raid_pkg::*;
+
+  import "DPI-C" function void ref_membership_build(input int position, input longint generation,
+                                                    input int member_set, input longint identity,
+                                                    input int stripe_count, output bit [4095:0] sector);
+  import "DPI-C" function int  ref_membership_check(input bit [4095:0] sector, input int position);
+  import "DPI-C" function void tb_exit(input int status);
+
+  localparam int MEMBERS      = 13;
+  localparam int SECTORS      = 1056;
+  localparam int RECORD_CHUNK = SECTORS / 32 - 1;
+  localparam int BUS_LATENCY  = 6;
+
+  // ==========================================================================
+  // Clock and unit
+  // ==========================================================================
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic [MEMBERS-1:0]         member_present;
+  logic [MEMBERS-1:0]         member_failed;
+  logic [MEMBERS-1:0][31:0]   member_sec_count;
+  logic [MEMBERS-1:0]         member_done_valid;
+  member_done_t [MEMBERS-1:0] member_done;
+  logic                       reading;
+  logic [MEMBERS-1:0]         read_cmd_valid;
+  logic [MEMBERS-1:0]         read_cmd_ready;
+  member_cmd_t                read_cmd;
+  logic [MEMBERS-1:0]         read_release;
+  logic                       bus_read;
+  logic [3:0]                 bus_member;
+  logic [8:0]                 bus_word;
+  logic                       bus_data_valid;
+  logic [71:0]                bus_data;
+  logic                       record_valid;
+  logic [3:0]                 record_member;
+  stripe_t                    record_chunk;
+  logic                       record_page;
+  logic                       record_start;
+  logic                       record_word_read;
+  logic [8:0]                 record_word_index;
+  logic [71:0]                record_word_data;
+  logic                       ready;
+  logic                       array_valid;
+  logic [12:0]                array_members;
+  logic [MEMBERS-1:0]         member_usable;
+  logic [20:0]                array_stripes;
+  logic                       array_lost;
+
+  membership #(
+    .MEMBERS (MEMBERS)
+  ) dut (
+    .clk               (clk),
+    .rst               (rst),
+    .member_ready      ({MEMBERS{1'b1}}),
+    .member_present    (member_present),
+    .member_failed     (member_failed),
+    .member_sec_count  (member_sec_count),
+    .member_done_valid (member_done_valid),
+    .member_done       (member_done),
+    .reading           (reading),
+    .read_cmd_valid    (read_cmd_valid),
+    .read_cmd_ready    (read_cmd_ready),
+    .read_cmd          (read_cmd),
+    .read_release      (read_release),
+    .bus_read          (bus_read),
+    .bus_member        (bus_member),
+    .bus_word          (bus_word),
+    .bus_data_valid    (bus_data_valid),
+    .bus_data          (bus_data),
+    .record_valid      (record_valid),
+    .record_member     (record_member),
+    .record_chunk      (record_chunk),
+    .record_page       (record_page),
+    .record_start      (record_start),
+    .record_word_read  (record_word_read),
+    .record_word_index (record_word_index),
+    .record_word_data  (record_word_data),
+    .ready             (ready),
+    .array_valid       (array_valid),
+    .array_members     (array_members),
+    .member_usable     (member_usable),
+    .array_stripes     (array_stripes),
+    .array_lost        (array_lost)
+  );
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+  int    passed = 0;
+  int    failed = 0;
+  int    errors = 0;
+  bit    flip_expected = 0;
+  bit    flipped = 0;
+  string scenario = "";
+
+  function automatic void check(input bit good, input string what);
+    if (good) return;
+    errors++;
+    if (errors <= 20) $display("FAIL %s: %s", scenario, what);
+  endfunction
+
+  // One expected generation goes through here, so +flip_expected can change it
+  function automatic longint expected_generation(input longint value);
+    if (flip_expected && !flipped) begin
+      flipped = 1;
+      return value ^ 64'h1;
+    end
+    return value;
+  endfunction
+
+  task automatic finish_scenario();
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s", scenario);
+    end else begin
+      failed++;
+      $display("FAIL %s: %0d errors%s", scenario, errors, flipped ? " (expected value flipped by +flip_expected)" : "");
+    end
+    errors = 0;
+  endtask
+
+  // ==========================================================================
+  // Member flash: both record copies of every member
+  // ==========================================================================
+  bit [4095:0] flash   [MEMBERS][2];
+  bit          written [MEMBERS][2];
+
+  function automatic void clear_flash();
+    for (int m = 0; m < MEMBERS; m++)
+      for (int c = 0; c < 2; c++) begin
+        flash[m][c]   = '0;
+        written[m][c] = 1'b0;
+      end
+  endfunction
+
+  function automatic void put_record(input int m, input longint generation, input int set, input int stripes,
+                                     input int position);
+    bit [4095:0] sector;
+    ref_membership_build(position, generation, set, 64'h0123_4567_89AB_CDEF, stripes, sector);
+    flash[m][generation % 2]   = sector;
+    written[m][generation % 2] = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Member stand-ins: record reads, read buffer, dones
+  // ==========================================================================
+  // Each member serves its reads in order after a delay and holds the next
+  // read until the read buffer is released, as the controller does.
+  // Rings of 16 entries, indexed by free-running counts
+  bit [4095:0]  read_buffer [MEMBERS];
+  int           read_ring   [MEMBERS][16];
+  int           read_in     [MEMBERS];
+  int           read_out    [MEMBERS];
+  bit           buffer_full [MEMBERS];
+  int           reads_seen;
+  member_done_t done_ring   [MEMBERS][16];
+  int           done_in     [MEMBERS];
+  int           done_out    [MEMBERS];
+
+  // Read dones, record write dones from the placer stand-in and failing data
+  // writes meet here, one done per member and cycle
+  function automatic void give_done(input int m, input member_op_t op, input logic [7:0] tag,
+                                    input member_status_t status);
+    member_done_t done;
+    done.op     = op;
+    done.tag    = tag;
+    done.status = status;
+    done_ring[m][done_in[m] % 16] = done;
+    done_in[m]++;
+  endfunction
+
+  always @(posedge clk)
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (done_out[m] != done_in[m]) begin
+        member_done_valid[m] <= 1'b1;
+        member_done[m]       <= done_ring[m][done_out[m] % 16];
+        done_out[m]++;
+      end else begin
+        member_done_valid[m] <= 1'b0;
+      end
+    end
+
+  assign read_cmd_ready = {MEMBERS{1'b1}};
+
+  always @(posedge clk)
+    if (!rst)
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (read_cmd_valid[m]) begin
+          if (read_cmd.op != MEMBER_READ || read_cmd.sector[24:5] != stripe_t'(member_sec_count[m] / 32 - 1) ||
+              read_cmd.sector[4] || read_cmd.sector[2:0] != 3'b000)
+            check(0, $sformatf("member %0d read of sector %0d is not a record copy", m, read_cmd.sector));
+          read_ring[m][read_in[m] % 16] = int'(read_cmd.sector[3]) | (int'(read_cmd.tag) << 1);
+          read_in[m]++;
+          reads_seen++;
+        end
+        if (read_release[m]) begin
+          if (!buffer_full[m]) check(0, $sformatf("member %0d read buffer released while empty", m));
+          buffer_full[m] = 1'b0;
+        end
+      end
+
+  for (genvar m = 0; m < MEMBERS; m++) begin : reader
+    initial forever begin
+      int entry;
+      @(posedge clk);
+      if (read_out[m] != read_in[m] && !buffer_full[m]) begin
+        entry = read_ring[m][read_out[m] % 16];
+        read_out[m]++;
+        repeat (20 + 3 * m) @(posedge clk);
+        if (written[m][entry & 1]) begin
+          read_buffer[m] = flash[m][entry & 1];
+          buffer_full[m] = 1'b1;
+          give_done(m, MEMBER_READ, 8'(entry >> 1), MEMBER_OK);
+        end else begin
+          // a copy never written reads as zeros
+          read_buffer[m] = '0;
+          buffer_full[m] = 1'b1;
+          give_done(m, MEMBER_READ, 8'(entry >> 1), MEMBER_OK);
+        end
+      end
+    end
+  end
+
+  // Read bus with a fixed latency
+  logic [BUS_LATENCY-1:0] bus_valid_line;
+  logic [71:0]            bus_data_line [BUS_LATENCY];
+
+  always @(posedge clk) begin
+    bus_valid_line <= {bus_valid_line[BUS_LATENCY-2:0], bus_read && !rst};
+    bus_data_line[0] <= {8'h00, bus_word < 9'd64 ? read_buffer[bus_member][64*bus_word[5:0] +: 64] : 64'h0};
+    for (int i = 1; i < BUS_LATENCY; i++) bus_data_line[i] <= bus_data_line[i-1];
+    if (bus_read && !buffer_full[bus_member]) check(0, $sformatf("bus read of member %0d with no page", bus_member));
+  end
+
+  assign bus_data_valid = bus_valid_line[BUS_LATENCY-1];
+  assign bus_data       = bus_data_line[BUS_LATENCY-1];
+
+  // ==========================================================================
+  // Placer stand-in: record writes
+  // ==========================================================================
+  bit [MEMBERS-1:0] write_fails;
+  int               records_written;
+
+  // Driven and sampled on the falling edge, clear of the unit's own edge
+  initial begin
+    record_start      = 1'b0;
+    record_word_read  = 1'b0;
+    record_word_index = '0;
+    forever begin
+      @(negedge clk);
+      if (!rst && record_valid) begin
+        int          m;
+        int          page;
+        bit [4095:0] sector;
+        bit          good_checks;
+        repeat (2 + $urandom_range(0, 6)) @(negedge clk);
+        m    = int'(record_member);
+        page = int'(record_page);
+        if (int'(record_chunk) != int'(member_sec_count[m] / 32 - 1))
+          check(0, $sformatf("member %0d record offered for chunk %0d", m, record_chunk));
+        // as in the placer, word 0 is read in the cycle of record_start
+        good_checks = 1'b1;
+        fork
+          begin
+            for (int i = 0; i < 512; i++) begin
+              record_start      <= i == 0;
+              record_word_read  <= 1'b1;
+              record_word_index <= 9'(i);
+              @(negedge clk);
+            end
+            record_word_read <= 1'b0;
+          end
+          begin
+            repeat (3) @(negedge clk);
+            for (int i = 0; i < 512; i++) begin
+              if (i < 64) sector[64*i +: 64] = record_word_data[63:0];
+              else if (record_word_data[63:0] != '0) good_checks = 1'b0;
+              if (record_word_data[71:64] != secded_encode(record_word_data[63:0])) good_checks = 1'b0;
+              @(negedge clk);
+            end
+          end
+        join
+        check(good_checks, $sformatf("member %0d record page has a bad check byte or data past word 63", m));
+        repeat (30) @(negedge clk);
+        if (write_fails[m]) begin
+          give_done(m, MEMBER_WRITE, 8'h40, MEMBER_DEVICE);
+        end else begin
+          flash[m][page]   = sector;
+          written[m][page] = 1'b1;
+          records_written++;
+          give_done(m, MEMBER_WRITE, 8'h40, MEMBER_OK);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks of the records on flash
+  // ==========================================================================
+  // Every member of the set holds the generation in the copy of its parity,
+  // equal to the reference record with the identity that the unit chose.
+  task automatic check_generation(input longint generation, input int set, input int stripes);
+    bit [4095:0] expected;
+    longint      identity;
+    int          copy;
+    copy     = int'(generation % 2);
+    identity = 0;
+    for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+      if (!set[m]) continue;
+      if (!written[m][copy] || ref_membership_check(flash[m][copy], m) != 0) begin
+        check(0, $sformatf("member %0d has no good record in copy %0d", m, copy));
+        continue;
+      end
+      if (identity == 0) identity = longint'(flash[m][copy][192 +: 64]);
+      ref_membership_build(m, expected_generation(generation), set, identity, stripes, expected);
+      check(flash[m][copy] == expected,
+            $sformatf("member %0d record (generation %0d, set %03h, stripes %0d) differs from the reference for generation %0d, set %03h, %0d stripes",
+                      m, longint'(flash[m][copy][64 +: 48]), flash[m][copy][128 +: 13], flash[m][copy][256 +: 21],
+                      generation, set, stripes));
+    end
+  endtask
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+  task automatic start(input string name, input logic [12:0] present, input int small_member, input int small_sectors);
+    scenario = name;
+    rst <= 1'b1;
+    member_present <= present;
+    member_failed  <= '0;
+    write_fails    = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_sec_count[m] <= (m == small_member) ? 32'(small_sectors) : 32'(SECTORS);
+      read_in[m]     = 0;
+      read_out[m]    = 0;
+      done_in[m]     = 0;
+      done_out[m]    = 0;
+      buffer_full[m] = 1'b0;
+    end
+    reads_seen      = 0;
+    records_written = 0;
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+  endtask
+
+  task automatic wait_for(input string what, ref logic flag, input int limit);
+    int cycles;
+    cycles = 0;
+    while (!flag && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(flag, $sformatf("%s not seen within %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_members(input logic [12:0] set, input int limit);
+    int cycles;
+    cycles = 0;
+    while (array_members != set && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(array_members == set, $sformatf("array members %03h, expected %03h", array_members, set));
+  endtask
+
+  // Blank members: the array is formed with the smallest reserved chunk
+  task automatic scenario_formation();
+    clear_flash();
+    start("formation", 13'h1FFF, 7, 20 * 32 + 5);
+    wait_for("ready", ready, 20_000);
+    check(!array_valid, "a generation is durable before any record is written");
+    check(reads_seen == 24, $sformatf("%0d record reads, expected 24", reads_seen));
+    wait_for("array_valid", array_valid, 50_000);
+    check(array_members == 13'h0FFF, $sformatf("array members %03h", array_members));
+    check(array_stripes == 21'd19, $sformatf("stripe count %0d, expected 19", array_stripes));
+    check(records_written == 12, $sformatf("%0d records written, expected 12", records_written));
+    check_generation(1, 13'h0FFF, 19);
+    check(member_usable == 13'h0FFF, $sformatf("usable %04h", member_usable));
+    finish_scenario();
+  endtask
+
+  // The newest good copy wins over a bad CRC, a wrong position and older ones
+  task automatic scenario_choice();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 3, 13'h0FFF, 25, m);
+      if (m != 2) put_record(m, 4, 13'h0FFF, 25, m);
+    end
+    put_record(2, 4, 13'h0FFF, 25, 2);
+    flash[2][0][1000] = !flash[2][0][1000];
+    put_record(9, 6, 13'h07FF, 27, 8);
+    start("newest good copy", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 20_000);
+    check(array_valid, "the record found is not taken as durable");
+    check(array_members == 13'h0FFF, $sformatf("array members %03h, expected 0FFF", array_members));
+    check(array_stripes == 21'd25, $sformatf("stripe count %0d, expected the record's 25", array_stripes));
+    repeat (3000) @(posedge clk);
+    check(records_written == 0, $sformatf("%0d records written with nothing changed", records_written));
+    finish_scenario();
+  endtask
+
+  // A member of the set that does not answer at start-up is written out
+  task automatic scenario_absent_at_start();
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("member absent at start", 13'h1FDF, -1, 0);
+    wait_for("ready", ready, 20_000);
+    check(array_members == 13'h0FFF && array_valid, "generation 4 not taken");
+    check(member_usable == 13'h0FDF, $sformatf("usable %04h, expected 0FDF", member_usable));
+    for (int cycles = 0; cycles < 50_000 && array_members == 13'h0FFF; cycles++) @(posedge clk);
+    check(records_written == 11, $sformatf("set changed after %0d of 11 records", records_written));
+    wait_members(13'h0FDF, 10);
+    check_generation(5, 13'h0FDF, 25);
+    finish_scenario();
+  endtask
+
+  // A data write fails on member 3, and the record write of member 8 fails
+  // too: generation 5 is never taken, generation 6 leaves both out. A third
+  // member out then stops the unit.
+  task automatic scenario_failures();
+    int records_before;
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("write failures", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 20_000);
+    repeat (100) @(posedge clk);
+    write_fails[8] = 1'b1;
+    give_done(3, MEMBER_WRITE, 8'h05, MEMBER_TIMEOUT);
+    for (int cycles = 0; cycles < 100_000 && array_members != 13'h0EF7; cycles++) begin
+      @(posedge clk);
+      check(array_members == 13'h0FFF || array_members == 13'h0EF7,
+            $sformatf("array members %03h while generations are written", array_members));
+    end
+    check(array_members == 13'h0EF7, $sformatf("array members %03h, expected 0EF7", array_members));
+    check_generation(6, 13'h0EF7, 25);
+    check(!array_lost, "array lost with two members out");
+    records_before = records_written;
+    member_failed[0] <= 1'b1;
+    repeat (20) @(posedge clk);
+    check(array_lost, "a third member out does not stop the unit");
+    repeat (3000) @(posedge clk);
+    check(records_written == records_before, "a record was written for a set with three members out");
+    check(array_members == 13'h0EF7, "the durable set changed after the third member");
+    finish_scenario();
+  endtask
+
+  initial begin
+    if ($test$plusargs("flip_expected")) flip_expected = 1;
+    member_done_valid = '0;
+    member_done       = '0;
+    for (int m = 0; m < MEMBERS; m++) buffer_full[m] = 1'b0;
+    member_present   = '0;
+    member_failed    = '0;
+    member_sec_count = '0;
+    scenario_formation();
+    scenario_choice();
+    scenario_absent_at_start();
+    scenario_failures();
+    $display("%0d passed, %0d failed", passed, failed);
+    tb_exit(failed == 0 ? 0 : 1);
+  end
+
+endmodule

@@ -138,7 +138,7 @@ review of the changed specification.
 | No seed meets every clock | Third routed run, before the new units: best of seeds 1 to 3, core 75.0 MHz (target 93.75), mem 102.9 (100), sdram 138.8 (125), rx 159.5 (150), tx 147.7 (150); seed 4 did not route. The core paths run through the register file's status read and the placer and read path handshakes. |
 | Write rate 276.7 MB/s against 300 | Rate run at the assumed device speeds, reads at 150.1 MB/s (`runs/rate.rst`). Members that drain fast fill their chunks in every open stripe and idle. A member-balancing placer reached 294.8 MB/s but broke a write-path unit check and is not in the image. |
 | Membership handling is not built | No persistent member record, drop-out or return (R5, R19); a mem reset alone stalls retirement (R18, case reset_mem); after a member removal the sled takes no writes (cases remove_6_8, remove_4, remove_1_9), and start-up with an absent member does not finish. |
-| Host writes stay stalled after moves free space | Case move_space: freed stripes are granted again as empty relocation-only open stripes (review row P6). |
+| Case move_space fails after its writes resume | Every write completes once the moves free space, but FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with the reserve at four and host stall raised again (review row P6). |
 | Degraded read case fails before its reads | Case degraded stops in its write step; degraded reads are tested in the unit benches only. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
