@@ -460,3 +460,39 @@ writes at 300 MB/s is not measured. Run 19 was built without the
 membership-record job of the placer and the membership unit, which were
 added to the working tree at the same time, so the rate of the tree with
 both is not measured.
+
+8 Run of the image with the membership unit
+-------------------------------------------
+
+Run 20 was made with ``make rate`` from commit b166702, which holds the
+placer of run 19 together with the membership unit and the smaller read
+path. It took 860 s of wall time, and 959 s with the build, beside four
+nextpnr runs and a top-level run.
+
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+Run  Writes      Completed   Reads       Busy    Credits  Placer      Open   Lag        Verdict
+                                                          waiting
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+19   299.4 MB/s  240.0 MB/s  150.0 MB/s  83.5%   1.62     18.9%       2.88   0 µs       PASS
+20   300.0 MB/s  241.2 MB/s  149.7 MB/s  83.8%   1.69     21.0%       2.90   0 µs       PASS
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+
+The report of run 20 gives the lines below.
+
+::
+
+   Writes into stripes              300.0 MB/s  300.0 MB/s
+   Reads returned                   149.7 MB/s  150.0 MB/s
+   Member bus held (mean, max)     90.8%  95.5%
+   Device busy (mean, max)         83.8%  87.9%  84% busy
+   Device occupied (mean, max)     90.2%  94.9%  88.8% occupancy
+   Placer waiting for a member     21.0%        (15.3% with a member free)
+   Seal spacing (min, max)          423    806  us
+   Window                            7824 us, 14 seals
+
+The membership unit writes no record while every member is good, so it
+costs the run nothing. The completions are short of the writes as in run 19,
+because the open stripes run ahead of the seals over a window of 14 seals.
+Run 20 sent no RELOCATE, so the mix of host and relocation writes at
+300 MB/s is still not measured, and the device occupancy of the busiest
+member (94.9%) is above the 88.8% of the plan.
