@@ -49,10 +49,10 @@ committed files by the targets above.
 ## Status
 
 The figures below name the commit and run they come from. Run records are in
-`runs/`. The units of the requirements are all in the image except
-membership handling (the persistent member record, member drop-out and
-return, review rows R5, R18 and R19), and the whole image is not yet routed
-at full size.
+`runs/`. Every unit of the requirements is in the image, membership handling
+included, but the whole image does not route at full size and no clock meets
+its target at full size. Member removal (pulling a member) still stops the
+writes, while a member that fails by error or time-out is handled.
 
 ### Met
 
@@ -85,6 +85,18 @@ at full size.
 - Relocation mover: RELOCATE empties host-named victims through the page
   fetch port with a hold on each source, and the R2 and R3 orders pass at the
   top level (move_order, victim_twice, move_restart).
+- Membership: the membership unit reads both record copies of every member
+  at start-up and names the array, writes a new generation when a member
+  fails, and a stripe commits on the durable membership set. The top-level
+  cases reset_mem (R18), member_record (R5, R19), member_write_fail (R19),
+  member_return_stale (R5, R40) and member_third pass (top-level runs of
+  commit b166702, CI set and full set).
+- Write rate: run 20 of commit b166702 placed 300.0 MB/s of host writes with
+  149.7 MB/s of reads at the assumed device speeds (`runs/rate.rst`,
+  section 8). It sent no RELOCATE.
+- Read path with its slot fields in distributed RAM: 4,232 logic cells and
+  1,732 FFs, 128.6 MHz out of context against 125 MHz (seed 1, commit
+  b166702; 8,480 cells and 123.4 MHz at commit 74493b2).
 - Two erasure solvers serve degraded host reads and the start-up scan.
   Out of context one solver reaches 191 MHz against 125 MHz, with 2,150
   LUT4 and 4 EBRs.
@@ -112,19 +124,17 @@ at full size.
   against a skew allowance with `tools/hold_report.py`, which is seen to
   pass a clean design and reject a skewed one in CI.
 
-### Checks at commit afa531c
+### Checks at commit b166702
 
-The CI set was run in a worktree holding exactly the tree of commit afa531c
-(`make test` by its checks, on a machine shared with other jobs). The 19
-checks other than the top-level set passed, synthesis and the fallback pack
-taking about 11 minutes each. The top-level CI set ran 23 runs eight at a
-time in 50 minutes, 27 of them building the testbench: 22 passed with
-degraded and reset_mem failing as listed, and removal_6_8 failed as it does
-today. That run had read the known issues before remove_6_8 was added to
-them, so it counted the run as failed. A `.ci/run` on a clean clone of
-afa531c with an empty HOME then passed the whole set, 20 of 20 checks with
-the listed cases failing as listed, in 49 minutes. The CI set now takes well over the twenty minutes
-aimed at, because the testbench compiles into one C++ function of 12 MB.
+In a worktree of commit b166702 the 13 checks from lint to the unit solver
+passed (`tools/run_checks.py` by name, eight at a time). The top-level CI set
+(`make -f mk/top.mk top-test`, 314 s build, 1,552 s in all) passed every run
+except the listed degraded and remove_6_8, and three listed cases passed and
+were taken off the known issues. The runs outside the CI set
+(`run_tests.py --full`, 1,585 s) gave r4_busy, member_return_stale and
+member_third passing, and move_space, remove_4 and remove_1_9 failing as
+listed. The CI run of the landing commit is described in the commit that
+records it.
 
 ### Open
 
@@ -134,16 +144,17 @@ review of the changed specification.
 
 | Issue | Reason |
 |---|---|
-| The image with every unit does not route | The fourth routed run (new units in, 61,442 logic cells, 73%, and 190 EBRs) did not route on any seed: router2 came down to 1,477 overused wires at best and rose again (`runs/pnr_routed.rst`). |
-| No seed meets every clock | Third routed run, before the new units: best of seeds 1 to 3, core 75.0 MHz (target 93.75), mem 102.9 (100), sdram 138.8 (125), rx 159.5 (150), tx 147.7 (150); seed 4 did not route. The core paths run through the register file's status read and the placer and read path handshakes. |
-| Write rate 276.7 MB/s against 300 | Rate run at the assumed device speeds, reads at 150.1 MB/s (`runs/rate.rst`). Members that drain fast fill their chunks in every open stripe and idle. A member-balancing placer reached 294.8 MB/s but broke a write-path unit check and is not in the image. |
-| Membership handling is not built | No persistent member record, drop-out or return (R5, R19); a mem reset alone stalls retirement (R18, case reset_mem); after a member removal the sled takes no writes (cases remove_6_8, remove_4, remove_1_9), and start-up with an absent member does not finish. |
-| Case move_space fails after its writes resume | Every write completes once the moves free space, but FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with the reserve at four and host stall raised again (review row P6). |
-| Degraded read case fails before its reads | Case degraded stops in its write step; degraded reads are tested in the unit benches only. |
+| The image with every unit does not route | Fifth routed run, commit b166702 (64,022 logic cells, 76%, 40,747 FFs, 190 EBRs): on all four seeds router2 was still above 29,000 overused wires after 30 to 52 iterations and rising when it was stopped at the session limit. The placer's estimates were core 42 to 50 MHz (93.75), mem 76 to 88 (100), sdram 88 to 114 (125), rx 113 to 133 (150), tx 109 to 142 (150). |
+| No seed meets every clock | Last routed run, before the new units (third run): best of seeds 1 to 3, core 75.0 MHz (target 93.75), mem 102.9 (100), sdram 138.8 (125), rx 159.5 (150), tx 147.7 (150). |
+| Rate with relocation not measured | Run 20 met 300 MB/s with host writes only. The mix of host and relocation writes at 300 MB/s is not measured, and the busiest member's device occupancy, 94.9%, is above the plan's 88.8%. |
+| Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken, a read with two members absent is answered RD_ERR 0x200, and the start-up after the restart does not finish. Not traced. |
+| Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
+| Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED stays 0000, the reads with it absent return without error, and with member 2 pulled too a read is answered RD_ERR 0x200. |
+| Changed specification not yet reviewed | The membership, commit-on-durable-set, reserve and read-path fetch changes of commit b166702 have had no design review of their own. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
 | LUT counts above the estimate | The requirements estimate 47,900 LUTs; synthesis counts 50,364 LUT4 and 2,890 CCU2C. The start-up rebuild alone is about 2,900 LUTs against 2,400 for rebuild, registers and counters, and the member and link buffers take the EBRs derived in the plan. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
-| CI set takes about an hour | The testbench's cases are inlined by Verilator into one coroutine of 12 MB of C++, whose compile alone took 27 minutes on the loaded machine; marking the case tasks as not inlined is refused because they use module variables. |
+| CI set takes about 50 minutes | The testbench now builds in about 5 minutes, but the top-level CI set runs about 26 minutes and the whole set about 50 on this machine, against about twenty aimed at. |
 | Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s. |
