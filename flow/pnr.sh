@@ -14,8 +14,8 @@ status=0
 # Place and route
 # ----------------------------------------------------------------------------
 # Clock constraints come from the FREQUENCY lines of the LPF and are carried
-# through the PLLs and clock dividers by nextpnr. The floorplan gives every
-# unit with block RAMs its own sites. router2 is used because router1 did not
+# through the PLLs and clock dividers by nextpnr. The floorplan holds the
+# block RAMs of each member's page buffers at its pins. router2 is used because router1 did not
 # converge on this design. HEATMAP=1 keeps router2's congestion maps of
 # every iteration (about 4 MB each).
 start=$(date +%s)

@@ -459,3 +459,34 @@ the run was stopped after about 90 minutes. The density rises from 57% to
 found the congestion in the core centre (floorplan, section Reasons). No Fmax or hold figure comes from this run. The
 design of the image therefore has no routed result at full size with every
 unit in, which stays a known issue.
+
+Fifth run
+---------
+
+Commit b166702, with the membership unit, the placer that counts the pages
+each member owes and the read path with its slot fields in distributed RAM,
+was synthesized (``make synth``) and placed and routed on seeds 1 to 4 with
+``make pnr`` on a machine shared with other jobs. The packed design takes
+64,022 logic cells (76%), 40,747 FFs (48%) and 190 DP16KD (91%), about 2,600
+logic cells more than the fourth run although the read path alone fell by
+about 4,200 cells out of context.
+
+No seed routed. The runs were stopped at the session limit, after about
+three hours, with router2 still climbing. The last iteration of each seed is
+listed below.
+
+======  =========  ================
+Seed    Iteration  Overused wires
+======  =========  ================
+1       52         33,493
+2       30         29,351
+3       36         35,646
+4       34         30,852
+======  =========  ================
+
+The placer's estimates before routing were core 42.2 to 49.8 MHz (target
+93.75), mem 76.1 to 88.2 (100), sdram 88.1 to 113.7 (125), rx 113.4 to
+133.2 (150) and tx 108.9 to 141.5 (150). These are not routed figures.
+Against the fourth run the overuse is an order of magnitude higher at the
+same iterations, and the cause was not traced in this run. No Fmax or hold
+figure comes from it.
