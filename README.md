@@ -149,7 +149,7 @@ review of the changed specification.
 | Rate with relocation not measured | Run 20 met 300 MB/s with host writes only. The mix of host and relocation writes at 300 MB/s is not measured, and the busiest member's device occupancy, 94.9%, is above the plan's 88.8%. |
 | Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken, a read with two members absent is answered RD_ERR 0x200, and the start-up after the restart does not finish. Not traced. |
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
-| Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED stays 0000, the reads with it absent return without error, and with member 2 pulled too a read is answered RD_ERR 0x200. |
+| Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED still reads 0000 about 1.25 ms later, while the reads with it absent return without error. Not traced. |
 | Changed specification not yet reviewed | The membership, commit-on-durable-set, reserve and read-path fetch changes of commit b166702 have had no design review of their own. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
