@@ -133,8 +133,10 @@ except the listed degraded and remove_6_8, and three listed cases passed and
 were taken off the known issues. The runs outside the CI set
 (`run_tests.py --full`, 1,585 s) gave r4_busy, member_return_stale and
 member_third passing, and move_space, remove_4 and remove_1_9 failing as
-listed. The CI run of the landing commit is described in the commit that
-records it.
+listed. A `.ci/run` on a clean clone of 0252f5e with an empty HOME took
+27 minutes: 20 of 21 checks passed, and the four-state run failed because
+Icarus refuses variable indexes that the membership change added (listed
+as a known issue). No CI run was made after the check was listed.
 
 ### Open
 
@@ -155,6 +157,7 @@ review of the changed specification.
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
 | LUT counts above the estimate | The requirements estimate 47,900 LUTs; synthesis counts 50,364 LUT4 and 2,890 CCU2C. The start-up rebuild alone is about 2,900 LUTs against 2,400 for rebuild, registers and counters, and the member and link buffers take the EBRs derived in the plan. |
+| Four-state run does not elaborate | Icarus refuses seven variable indexes in membership.sv, commit_engine.sv and write_scheduler.sv added with the membership change, so the four-state check fails (listed). |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
 | CI set takes about 50 minutes | The testbench now builds in about 5 minutes, but the top-level CI set runs about 26 minutes and the whole set about 50 on this machine, against about twenty aimed at. |
 | Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s. |
