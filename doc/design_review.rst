@@ -720,3 +720,39 @@ Rows found while building the image are listed below.
        most free pages reached 294.8 MB/s, still short, and broke a write
        path unit check, so it is not in the image.
      - Rate run (make rate, runs/rate.rst, fails).
+
+Review of the membership change
+-------------------------------
+
+The membership, commit-on-durable-set, reserve and fetch changes of commit
+b166702 were worked by hand against the requirements and the changed
+specification. No finding below has a fix or a covering test yet. Each is
+listed with its severity.
+
+=====  ========  ===========================================================
+Row    Severity  Finding
+=====  ========  ===========================================================
+M1     Critical  With the slot-39 member out, the pad rule leaves the summary
+                 out of P and Q, so it cannot be solved at the next start.
+M2     Critical  A stripe sealed without a failed member before the record
+                 leaving it out is durable can leave an old slot-39 page
+                 that passes the mask check after a cut and a return.
+M3     Critical  A member that loses presence briefly while idle is left out
+                 of a stripe's mask without leaving the array, and the
+                 stripe never commits.
+M4     Critical  A member without a good record of its own (blank or
+                 swapped) is still trusted.
+M5     Critical  The array identity is never checked, so a foreign member
+                 with a newer record names the array.
+M6     Major     A record write that a member never accepts holds every
+                 commit.
+M7     Major     Whether a block placed just before its member leaves still
+                 enters P and Q is not stated.
+M8     Minor     Start-up can take a record write that never completed.
+M9     Minor     Two rules for forming the array disagree.
+M10    Minor     The host reserve counts one stripe high for a cycle after a
+                 grant.
+M11    Minor     Both record copies share one chunk and are written without
+                 the reliable write mode.
+M12    Minor     A write-buffer error takes a healthy member out for good.
+=====  ========  ===========================================================

@@ -152,7 +152,7 @@ review of the changed specification.
 | Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken, a read with two members absent is answered RD_ERR 0x200, and the start-up after the restart does not finish. Not traced. |
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
 | Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED still reads 0000 about 1.25 ms later, while the reads with it absent return without error. Not traced. |
-| Changed specification not yet reviewed | The membership, commit-on-durable-set, reserve and read-path fetch changes of commit b166702 have had no design review of their own. |
+| Review of the membership change open | A review of the changed specification of commit b166702, worked by hand, found five critical faults (M1 to M5 in `doc/design_review.rst`), among them the summary left out of P and Q when its member is out, and an unchecked array identity. None is fixed or tested. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
