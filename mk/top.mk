@@ -30,11 +30,13 @@ $(TOP_VVP): $(TOP_ROOT)/rtl/files.f $(TOP_RTL) $(TOP_BENCH) $(TOP_TESTS)/tb_conf
 	@mkdir -p $(TOP_BUILD)
 	iverilog -g2012 -I$(TOP_TESTS) -s tb_four_state -o $@ $(TOP_RTL) $(TOP_BENCH)
 
-# The planted X must be caught first, so the real verdict is the last line
+# The planted X must be caught first, so the real verdict is the last line.
+# An $error of the RTL fails the run as well.
 top-four-state: top-four-state-bad
 	vvp -n $(TOP_VVP) > $(TOP_BUILD)/four_state.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|NOTE|PASS|FAIL)' $(TOP_BUILD)/four_state.log | head -16; \
-	  test $$status -eq 0 && grep -qx 'PASS four_state' $(TOP_BUILD)/four_state.log
+	  test $$status -eq 0 && grep -qx 'PASS four_state' $(TOP_BUILD)/four_state.log && \
+	  ! grep -q '^ERROR' $(TOP_BUILD)/four_state.log
 
 top-four-state-bad: $(TOP_VVP)
 	@vvp -n $(TOP_VVP) +four_state_force_x > $(TOP_BUILD)/four_state_bad.log 2>&1; \

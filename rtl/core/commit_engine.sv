@@ -971,7 +971,7 @@ module commit_engine
       // reported durable completes the member's chunk.
       if (durable_valid && durable_last && !durable_error && durable_member < 4'(ARRAY_MEMBERS) &&
           (handle_state[durable_handle] == HANDLE_OPEN || handle_state[durable_handle] == HANDLE_SEALED))
-        handle_complete[durable_handle][durable_member] <= 1'b1;
+        handle_complete[durable_handle] <= handle_complete[durable_handle] | 12'(1 << durable_member);
 
       for (int a = 0; a < ACCUMULATORS; a++)
         if (stripe_retired[a]) begin
@@ -1817,7 +1817,7 @@ module commit_engine
                 handle_state[durable_handle] != HANDLE_OPEN && handle_state[durable_handle] != HANDLE_SEALED))
         else $error("durable report for a stripe not in flight");
       assert (!(durable_valid && durable_last && !durable_error && durable_member < 4'(ARRAY_MEMBERS) &&
-                handle_complete[durable_handle][durable_member]))
+                (handle_complete[durable_handle] & 12'(1 << durable_member)) != '0))
         else $error("last page of a chunk reported twice");
       assert (!(place_valid && place_ready && (!accumulator_open[place_accumulator] ||
                                                place_slot >= 6'(BLOCK_SLOTS))))

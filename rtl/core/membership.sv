@@ -242,7 +242,7 @@ module membership
   logic        chunk_ready;
 
   always_ff @(posedge clk) begin
-    chunk_count <= member_sec_count[chunk_member][31:5];
+    chunk_count <= 27'(member_sec_count[chunk_member] >> 5);
     chunk_last  <= last_chunk(chunk_count);
   end
 
@@ -443,7 +443,7 @@ module membership
         STEP_WAIT:
           if (&member_ready[ARRAY_MEMBERS-1:0]) begin
             for (int m = 0; m < 12; m++)
-              readable[m] <= member_present[m] && !member_failed[m] && member_sec_count[m][31:6] != '0;
+              readable[m] <= member_present[m] && !member_failed[m] && member_sec_count[m] > 32'd63;
             scan_member  <= '0;
             scan_copy    <= 1'b0;
             chunk_member <= '0;

@@ -1345,8 +1345,10 @@ module read_path
                    issued_slots[s] && !slot_queued[s] || done_hit[s] && !slot_member[s] ||
                    take_hit[s] && !slot_solve[s] || (solved_hit[s] || unsolved_hit[s]) && !slot_solving[s] ||
                    finish_hit[s] && !(slot_ready[s] || slot_zero[s]) || (error_hit[s] || end_hit[s]) && !slot_error[s] ||
-                   $countones({allocated[s], locate_hit[s], issued_slots[s], done_hit[s], take_hit[s],
-                               solved_hit[s] || unsolved_hit[s], finish_hit[s], error_hit[s] || end_hit[s] || hold_hit[s]}) > 1))
+                   // summed because Icarus 13 takes $countones of these bits as above one with all clear
+                   int'(allocated[s]) + int'(locate_hit[s]) + int'(issued_slots[s]) + int'(done_hit[s]) +
+                   int'(take_hit[s]) + int'(solved_hit[s] || unsolved_hit[s]) + int'(finish_hit[s]) +
+                   int'(error_hit[s] || end_hit[s] || hold_hit[s]) > 1))
         $error("read slot %0d: event outside its state", s);
 
   always_ff @(posedge clk)

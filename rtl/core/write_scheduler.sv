@@ -880,7 +880,7 @@ module write_scheduler
         ring_out[m]  <= '0;
       end else begin
         if (member_cmd_valid[m] && member_cmd_ready[m]) begin
-          ring_last[m][ring_in[m]] <= command_last[m];
+          ring_last[m] <= ring_last[m] & ~(4'd1 << ring_in[m]) | 4'(command_last[m]) << ring_in[m];
           ring_in[m]               <= ring_in[m] + 2'd1;
         end
         if (member_done_valid[m]) ring_out[m] <= ring_out[m] + 2'd1;
@@ -1052,7 +1052,7 @@ module write_scheduler
         if (member_done_valid[m] && !member_done[m].tag[6]) begin
           done_pending[m] <= 1'b1;
           done_handle[m]  <= member_done[m].tag[3:0];
-          done_last[m]    <= ring_last[m][ring_out[m]];
+          done_last[m]    <= |(ring_last[m] & 4'd1 << ring_out[m]);
           done_error[m]   <= member_done[m].status != MEMBER_OK;
         end else if (report_select[m]) begin
           done_pending[m] <= 1'b0;
