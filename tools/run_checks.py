@@ -46,6 +46,9 @@ CHECKS = [
 
 WORKERS = int(os.environ.get("CHECK_WORKERS", "6"))
 
+# The longest checks are started first, so the short ones fill in beside them
+START_FIRST = ["top-level", "synthesis and pack", "fallback pack", "planted faults", "four-state"]
+
 
 def known_issues(path=os.path.join("tests", "known_issues.txt")):
     """Checks listed as known failures. Entries with a slash name single
@@ -80,9 +83,11 @@ def main():
     log_dir = os.path.join("build", "checks")
     os.makedirs(log_dir, exist_ok=True)
     selected = [(name, command) for name, command in CHECKS if not only or name in only]
+    rank = {name: position for position, name in enumerate(START_FIRST)}
+    order = sorted(selected, key=lambda check: rank.get(check[0], len(START_FIRST)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=WORKERS) as pool:
-        futures = [(name, pool.submit(run, name, command, log_dir)) for name, command in selected]
-        results = [(name, future.result()) for name, future in futures]
+        started = {name: pool.submit(run, name, command, log_dir) for name, command in order}
+        results = [(name, started[name].result()) for name, _ in selected]
 
     passed = failed = unexpected = 0
     for name, (status, seconds, log_path) in results:

@@ -124,7 +124,7 @@ def build(build_dir, references, defines=()):
     # thirteen eMMC models alone give 19 MB of C++ and the build takes nine
     # minutes instead of four.
     command = [
-        "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
+        "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "8",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--unroll-count", "4",
         "--top-module", "tb_top", "--Mdir", os.path.join(build_dir, "verilator"), "-o", "tb_top",
         "-I" + os.path.join(ROOT, "tests", "top"), "-I" + os.path.join(ROOT, "rtl", "common"),
