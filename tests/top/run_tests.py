@@ -52,6 +52,15 @@ RUNS = [
     ("removal_1_9", ["remove_1_9"],              12_000, "full"),
     ("member_return_stale", ["member_return_stale"], 16_000, "full"),
     ("member_third", ["member_third"],           12_000, "full"),
+    # Review of the membership change, rows M1 to M6
+    ("m1_summary_absent", ["m1_summary_absent"], 16_000, "full"),
+    ("m2_stale_summary",  ["m2_stale_summary"],  16_000, "full"),
+    ("m3_presence_idle",  ["m3_presence_idle"],  9_000,  "full"),
+    ("m4_blank",          ["m4_blank"],          12_000, "full"),
+    ("m4_swapped",        ["m4_swapped"],        12_000, "full"),
+    ("m5_foreign",        ["m5_foreign"],        12_000, "full"),
+    ("m6_record_held",    ["m6_record_held"],    12_000, "full"),
+    ("m6_record_refused", ["m6_record_refused"], 12_000, "full"),
 ]
 
 # Runs on a planted bad input. Each passes only when the simulation fails

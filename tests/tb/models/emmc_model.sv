@@ -139,6 +139,16 @@ module emmc_model #(
   bit             drop_next_command  = 1'b0;
   bit             stuck_busy         = 1'b0;
 
+  // Sector ranges of written blocks that hold busy until a reset, or that
+  // are refused with a negative token. A first sector of -1 disables a range.
+  longint         hold_first         = -1;
+  longint         hold_last          = -1;
+  longint         refuse_first       = -1;
+  longint         refuse_last        = -1;
+  int             busy_holds         = 0;
+  int             sector_refusals    = 0;
+  bit             range_holding      = 1'b0;
+
   // Work handed from the command process to the data process
   job_t           job             = JOB_NONE;
   longint         job_sector      = 0;
@@ -286,6 +296,12 @@ module emmc_model #(
     cached_keys.delete();
     cached_values.delete();
   endfunction
+
+  function automatic void erase_contents();
+    durable_keys.delete();
+    durable_values.delete();
+    drop_cache();
+  endfunction
 `else
   bit [4095:0]    durable [longint];
   bit [4095:0]    cached  [longint];
@@ -325,6 +341,11 @@ module emmc_model #(
   function automatic void drop_cache();
     cached.delete();
   endfunction
+
+  function automatic void erase_contents();
+    durable.delete();
+    cached.delete();
+  endfunction
 `endif
 
   // Newest contents of a sector as a read returns them (never written is zero)
@@ -362,6 +383,24 @@ module emmc_model #(
     stuck_busy = on;
   endtask
 
+  // Busy is held on a written block in the range until the device is reset
+  // or powered off, so a page that ends in the range is never programmed
+  // past that block.
+  task automatic hold_busy_range(input longint first, input longint last);
+    hold_first = first;
+    hold_last  = last;
+  endtask
+
+  task automatic refuse_write_range(input longint first, input longint last);
+    refuse_first = first;
+    refuse_last  = last;
+  endtask
+
+  // A new device in place of this one: every sector reads as never written
+  task automatic erase_all();
+    erase_contents();
+  endtask
+
   task automatic set_absent(input bit on);
     absent = on;
     if (on) device_reset();
@@ -382,6 +421,10 @@ module emmc_model #(
   function automatic void fault(input string text);
     protocol_errors++;
     if (protocol_errors <= 20) $error("%s: %s", NAME, text);
+  endfunction
+
+  function automatic bit in_range(input longint sector, input longint first, input longint last);
+    return first >= 0 && sector >= first && sector <= last;
   endfunction
 
   function automatic bit alive();
@@ -616,6 +659,11 @@ module emmc_model #(
     corrupt_next_block = 1'b0;
     drop_next_command  = 1'b0;
     stuck_busy         = 1'b0;
+    hold_first         = -1;
+    hold_last          = -1;
+    refuse_first       = -1;
+    refuse_last        = -1;
+    range_holding      = 1'b0;
     drop_cache();
     ext_csd[EXT_HS_TIMING]   = 8'h00;
     ext_csd[EXT_BUS_WIDTH]   = 8'h00;
@@ -808,7 +856,9 @@ module emmc_model #(
   // ==========================================================================
   task automatic illegal(input int index, input device_state_t reported);
     illegal_commands++;
-    fault($sformatf("command %0d in state %0d", index, reported));
+    // A host that gives up on a held busy may stop it with an illegal CMD12,
+    // which a device in that state refuses without harm.
+    if (!range_holding) fault($sformatf("command %0d in state %0d", index, reported));
     status_errors[ILLEGAL_COMMAND] = 1'b1;
   endtask
 
@@ -1290,6 +1340,7 @@ module emmc_model #(
 
   task automatic run_write(input int my_epoch);
     int          received;
+    bit          held;
     bit          got;
     bit          crc_good;
     bit          corrupt;
@@ -1300,8 +1351,9 @@ module emmc_model #(
     while (my_epoch == epoch && !stop_request) begin
       receive_block(my_epoch, got, crc_good, block, started);
       if (!got) break;
-      corrupt            = corrupt_next_block;
+      corrupt            = corrupt_next_block || in_range(job_sector + longint'(received), refuse_first, refuse_last);
       corrupt_next_block = 1'b0;
+      if (in_range(job_sector + longint'(received), refuse_first, refuse_last)) sector_refusals++;
       // A bad CRC16 is answered on the bus, so it is counted, not flagged.
       if (!crc_good || corrupt) crc_rejects++;
 
@@ -1328,8 +1380,12 @@ module emmc_model #(
       // Busy is driven in line, not forked, so that a device faster than
       // the bus still releases DAT0 after its busy has reached the line.
       drive_dat_later(8'h01, 8'hFE, random_between(CMD_DELAY_MIN, CMD_DELAY_MAX), !high_speed(), my_epoch);
-      while (($realtime < done_time || stuck_busy) && my_epoch == epoch)
-        #(stuck_busy ? 100.0 : step_toward(done_time));
+      held = in_range(job_sector + longint'(received), hold_first, hold_last);
+      if (held) busy_holds++;
+      range_holding = held;
+      while (($realtime < done_time || stuck_busy || held) && my_epoch == epoch)
+        #((stuck_busy || held) ? 100.0 : step_toward(done_time));
+      range_holding = 1'b0;
       if (my_epoch != epoch) return;
 
       // programmed: durable now, or cached when the cache is on
