@@ -108,8 +108,13 @@ that the named test does not exist yet, so nothing covers the row today.
        highest sealed number. One free stripe is kept for the carrier.
      - Murphi model, rule switch R6 (model run). Top-level cases flush_empty
        (flush with nothing open) and boundary (writes ending on a stripe
-       boundary, then one carrier), run in make test and passing. A flush
-       behind a slow member (planned).
+       boundary, then one carrier), run in make test and passing. Top-level
+       case flush_slow_member (outside the CI set): in each of three rounds
+       one member holds busy for 600 to 1,200 µs under 50 writes and a
+       flush, and FLUSH_DONE came 1,710 to 2,287 µs after the flush and
+       covered every write before it (run on commit 3ffdc13 with the case
+       added). The case fails on
+       the order of row R31, see there.
    * - R7
      - The summary was placed before the seal, so it carried no sequence
        number or horizon and stale live flags.
@@ -376,8 +381,18 @@ its test is named so the case stays covered.
      - Holds
      - None needed. At most 15 other handles are in flight, so the gap stays
        far below 2^15.
-     - No test reaches sequence 2^16. A test-only starting sequence number
-       would be needed (planned).
+     - Top-level case seq_wrap (outside the CI set, passes on commit 3ffdc13
+       with the case added). The case puts a carrier summary of sequence
+       number 65,529 on the members' flash of a free stripe and restarts the
+       core, so start-up continues from it. Four rounds of one write and a
+       flush seal data stripes and carriers from 65,533 to 65,540, each flush
+       completes with a carrier that records its data stripe, and no stripe
+       is freed before A reaches the stripe that emptied it. Every carrier
+       records exactly the newest data sequence number, so the flag's
+       compare sees only equal values across 2^16. An unequal compare needs
+       the order of row R31, which no test reaches. With the free queue key
+       compared unsigned in a scratch copy of the engine, the case fails
+       because the stripe emptied by sequence number 65,537 is never freed.
    * - R31
      - An owed write lands in stripe Y, which seals before the carrier C
        because a member of C stalls, and retires after C. C's horizon does
@@ -386,7 +401,11 @@ its test is named so the case stays covered.
      - Minor
      - The carrier's seal no longer ends the flush. The step-2 test ends it
        once no stripe is sealed and no retired data stripe is unacknowledged.
-     - Top-level flush behind a slow member (planned).
+     - Top-level case flush_slow_member (outside the CI set) fails and is a
+       known issue: on commit 3ffdc13 with the case added, three rounds of a
+       slow member under 50 writes and a flush gave one carrier each that
+       covered every data stripe, so the row's order was never reached and
+       the fix is not exercised.
    * - R32
      - An owed write waits for a handle or a stripe while a slow member holds
        twelve handles.
@@ -421,8 +440,15 @@ its test is named so the case stays covered.
        register accesses behind them are answered. A flush after the fault
        is still never answered (known weakness).
      - Top-level power_fail for the refusal path (run in make test, passes).
-       Top-level reset_sdram with writes, a register read and a flush after
-       the reset (planned).
+       Top-level case fault_requests (outside the CI set, passes on commit
+       3ffdc13 with the case added): after an SDRAM reset six writes go out
+       within 34 µs on returned credits and are never completed, a register
+       read and a FLUSH behind them are answered, FLUSH_DONE with the
+       completed tag as it stood, and a read gets RD_ERR 0x0000_0400. The
+       weakness named in the fix no longer holds, because the specification
+       now answers such a FLUSH at once. With the flush answer after the
+       fault removed in a scratch copy of the engine, the case fails with
+       no FLUSH_DONE 200 µs after the flush.
    * - R36
      - A retirement step taken before the fault is answered after it, so a
        stripe retires and the completed tag moves after the fault.
@@ -430,15 +456,27 @@ its test is named so the case stays covered.
      - The last retirement step and the completed-tag scan are gated by the
        fault and by power fail, with an RTL assertion that nothing seals,
        retires or completes afterwards.
-     - Top-level reset_sdram with the reset timed on a retirement (planned).
+     - Top-level case fault_retire (outside the CI set, passes on commit
+       3ffdc13 with the case added): the SDRAM reset is requested when a
+       retirement starts and begins 2.8 µs later, the core sees the fault in
+       the retirement's index step, and from the next core cycle the next
+       sequence number, both horizons and the completed tag stay unchanged
+       for 400 µs. The case does not reach a record write answered without
+       error after the fault, which the gated last step is for. With
+       retirement left running after the fault in a scratch copy of the
+       engine, the case fails on HORIZON moving from 4 to 5.
    * - R37
      - Seals and a carrier after the fault seal with the frozen horizon and
        never retire.
      - Holds
      - None needed. None of their writes was completed, and the specified
        rebuild reseals them.
-     - Commit-pipeline model configuration with an SDRAM fault rule
-       (planned).
+     - Commit-pipeline model, configuration fault (make -f
+       mk/model_commit.mk model-commit). Seals and carriers stay enabled
+       after the fault, retirement, completion and grants stop, and a core
+       reset runs start-up again. No error in 1,478,071 states, and switch
+       OLD_FAULT_LATE_RETIRE gives its counterexample (run on commit 3ffdc13
+       with the configuration added).
    * - R38
      - A read whose lookup is answered with an error after an SDRAM fault
        returns 4 KiB of zeros without RD_ERR, and later lookups read the

@@ -25,6 +25,7 @@ COMMIT_CFG_wide  := MOVES=false READS=false PROGRESS=false STRIPES=5 \
                     BLOCKS=1 ACCUMULATORS=1
 COMMIT_CFG_pair  := POWER_CUTS=false PROGRESS=false
 COMMIT_CFG_mixed := READS=false PROGRESS=false ACCUMULATORS=1
+COMMIT_CFG_fault := POWER_CUTS=false MOVES=false READS=false SDRAM_FAULTS=true
 
 # sed expressions for a list of NAME=VALUE overrides
 commit_name  = $(word 1,$(subst =, ,$(1)))
@@ -73,20 +74,22 @@ endef
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
-COMMIT_PASS := flush moves reads power wide
+COMMIT_PASS := flush moves reads power wide fault
 
 $(eval $(call commit_pass,flush,$(COMMIT_LIMIT)))
 $(eval $(call commit_pass,moves,$(COMMIT_LIMIT)))
 $(eval $(call commit_pass,reads,$(COMMIT_LIMIT)))
 $(eval $(call commit_pass,power,$(COMMIT_LIMIT)))
 $(eval $(call commit_pass,wide,$(COMMIT_LIMIT)))
+$(eval $(call commit_pass,fault,$(COMMIT_LIMIT)))
 $(eval $(call commit_pass,pair,$(COMMIT_LONG)))
 $(eval $(call commit_pass,mixed,$(COMMIT_LONG)))
 
 COMMIT_FAULTS := no-block-index later-wins no-index-check carrier-rule \
                  summary-first no-startup-carrier reseal-own-horizon \
                  killed-tag timer-retired-only carriers-counted \
-                 one-carrier-stripe move-source-free startup-free-stripes
+                 one-carrier-stripe move-source-free startup-free-stripes \
+                 fault-late-retire
 
 $(eval $(call commit_fault,no-block-index,flush,OLD_NO_BLOCK_INDEX,one live entry per block in open stripes))
 $(eval $(call commit_fault,later-wins,moves,OLD_LATER_WINS,table holds completed data))
@@ -101,6 +104,7 @@ $(eval $(call commit_fault,carriers-counted,flush,OLD_CARRIERS_COUNTED,image goe
 $(eval $(call commit_fault,one-carrier-stripe,flush,OLD_ONE_CARRIER_STRIPE,deadlock))
 $(eval $(call commit_fault,move-source-free,moves,OLD_MOVE_SOURCE_FREE,table holds completed data))
 $(eval $(call commit_fault,startup-free-stripes,power,OLD_STARTUP_FREE_STRIPES,image goes quiet))
+$(eval $(call commit_fault,fault-late-retire,fault,OLD_FAULT_LATE_RETIRE,nothing retires after the fault))
 
 model-commit: $(addprefix commit-pass-,$(COMMIT_PASS)) $(addprefix commit-fault-,$(COMMIT_FAULTS))
 	@echo "model-commit: $(words $(COMMIT_PASS)) configurations passed, $(words $(COMMIT_FAULTS)) old rules refuted"

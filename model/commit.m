@@ -20,6 +20,7 @@ const
   READS            : true;
   MOVES            : true;
   PROGRESS         : true;   -- host pauses, quiet image reachable
+  SDRAM_FAULTS     : false;  -- table fault, then a core reset
 
   -- Each switch set to true restores one earlier rule.
   OLD_NO_BLOCK_INDEX      : false;  -- host write kills only in its own stripe
@@ -35,6 +36,7 @@ const
   OLD_ONE_CARRIER_STRIPE  : false;  -- one free stripe kept for carriers
   OLD_MOVE_SOURCE_FREE    : false;  -- victim may be freed under a pending move
   OLD_STARTUP_FREE_STRIPES: false;  -- steps 8 and 10 always take free stripes
+  OLD_FAULT_LATE_RETIRE   : false;  -- a retirement step finishes after the fault
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -148,6 +150,9 @@ var
   flushing        : boolean;
   inflight        : read_t;
   mover           : move_t;
+  faulted         : boolean;    -- SDRAM fault, until the next start-up
+  late_step       : boolean;    -- old rule: one retirement step still owed
+  fault_moved     : boolean;    -- a retirement after the fault
 
   -- survives power cuts
   flash           : array [stripe_t] of flash_t;
@@ -548,7 +553,7 @@ end;
 
 procedure settle();
 begin
-  if phase != SCAN & phase != DOWN then
+  if phase != SCAN & phase != DOWN & !faulted then
     complete();
     advance_phase();
   endif;
@@ -646,6 +651,9 @@ begin
   undefine last_reseal;
   flushing := false;
   stopped := false;
+  faulted := false;
+  late_step := false;
+  fault_moved := false;
   phase := SCAN;
 end;
 
@@ -654,8 +662,8 @@ end;
 -- ----------------------------------------------------------------------------
 ruleset s : stripe_t do
   rule "open stripe"
-    phase = RUN & stripe[s].state = FREE & open_count() < ACCUMULATORS
-    & reserve() >= CARRIER_RESERVE + 1
+    phase = RUN & !faulted & stripe[s].state = FREE
+    & open_count() < ACCUMULATORS & reserve() >= CARRIER_RESERVE + 1
   ==>
   var host : boolean;
   begin
@@ -673,7 +681,7 @@ endruleset;
 
 ruleset x : block_t; s : stripe_t do
   rule "host write"
-    phase = RUN & !stopped & !pending[WINDOW - 1].used
+    phase = RUN & !faulted & !stopped & !pending[WINDOW - 1].used
     & stripe[s].state = OPEN & stripe[s].hostok & stripe[s].fill < SLOTS
   ==>
   var t : tag_t; k : slot_t; added : boolean;
@@ -724,7 +732,7 @@ endruleset;
 
 ruleset v : stripe_t; k : slot_t do
   rule "move read"
-    MOVES & phase = RUN & !stopped & !mover.busy
+    MOVES & phase = RUN & !faulted & !stopped & !mover.busy
     & stripe[v].state = RETIRED & flash[v].summary.valid
     & flash[v].summary.live[k]
   ==>
@@ -752,7 +760,7 @@ end;
 
 ruleset s : stripe_t do
   rule "move place"
-    phase = RUN & mover.busy & move_allowed()
+    phase = RUN & !faulted & mover.busy & move_allowed()
     & stripe[s].state = OPEN & stripe[s].fill < SLOTS
   ==>
   var k : slot_t;
@@ -905,11 +913,15 @@ endruleset;
 -- ----------------------------------------------------------------------------
 ruleset s : stripe_t do
   rule "retire"
-    phase != SCAN & phase != DOWN
+    phase != SCAN & phase != DOWN & (!faulted | late_step)
     & stripe[s].state = SEALED & is_head(s) & committed(s)
   ==>
   var k : slot_t; x : block_t; v : stripe_t;
   begin
+    if faulted then
+      fault_moved := true;
+      late_step := false;
+    endif;
     if stripe[s].next < SLOTS then
       -- compare-and-write of one live entry
       k := stripe[s].next;
@@ -953,7 +965,7 @@ endruleset;
 
 ruleset s : stripe_t do
   rule "free stripe"
-    phase != SCAN & phase != DOWN
+    phase != SCAN & phase != DOWN & !faulted
     & stripe[s].state = RETIRED & stripe[s].count = 0
     & stripe[s].seq <= acked & stripe[s].emptier <= acked
     & !(inflight.busy & inflight.location.mapped & inflight.location.stripe = s)
@@ -970,7 +982,7 @@ endruleset;
 -- ----------------------------------------------------------------------------
 ruleset x : block_t do
   rule "read lookup"
-    READS & phase = RUN & !stopped & !inflight.busy
+    READS & phase = RUN & !faulted & !stopped & !inflight.busy
   ==>
   begin
     inflight.busy := true;
@@ -1017,6 +1029,29 @@ rule "host resumes"
 ==>
 begin
   stopped := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- SDRAM fault
+-- ----------------------------------------------------------------------------
+-- The table is untrusted from the fault on. Grants, placements, retirement,
+-- completion, freeing and lookups stop, while members finish their pages. The
+-- flush, seal and carrier rules stay enabled, which the design no longer
+-- allows, so seals after the fault with the frozen horizon are covered too.
+-- Only a core reset, taken as a cut, runs start-up again.
+rule "sdram fault"
+  SDRAM_FAULTS & !faulted & phase != SCAN & phase != DOWN
+==>
+begin
+  faulted := true;
+  late_step := OLD_FAULT_LATE_RETIRE;
+end;
+
+rule "core reset after the fault"
+  faulted & phase != DOWN
+==>
+begin
+  phase := DOWN;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -1082,6 +1117,8 @@ begin
   undefine pending;
   for i : window_t do pending[i].used := false; endfor;
   flushing := false;
+  faulted := false;
+  late_step := false;
   phase := SCAN;
   for s : stripe_t do stripe[s].state := FREE; endfor;
   settle();
@@ -1329,6 +1366,9 @@ invariant "free stripes hold no unacknowledged summary"
       (stripe[s].state = FREE & flash[s].summary.valid)
       -> flash[s].summary.seq <= acked
     endforall;
+
+invariant "nothing retires after the fault"
+  !fault_moved;
 
 liveness "image goes quiet"
   !PROGRESS | quiet();

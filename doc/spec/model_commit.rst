@@ -34,6 +34,16 @@ the volatile state is cleared. Start-up steps 2 to 7 run as one step, followed
 by steps 8 to 10 with their own seals, commits and retirements, and power can
 be cut again at any point of them. Membership (step 1) is not modelled.
 
+An SDRAM fault can strike at any step after start-up step 7. From then on the
+table is untrusted, so grants, placements, moves, retirement steps, freeing,
+lookups and completion stop, while the members finish the pages they hold.
+The flush, seal and carrier rules stay enabled after the fault, although the
+engine refuses every placement from then on and therefore never seals. The
+model then also covers stripes and carriers that seal after the fault with the
+frozen horizon (design review R37). Only a core reset leaves the fault. It is
+taken as a power cut, because a summary in flight may land, tear or never be
+written in either case, and start-up runs again.
+
 The host writes into any open stripe that accepts host blocks, keeps a window
 of unacknowledged writes, sends flushes and reads, names victims, and can
 stop sending until the image is quiet. The data version of a write is its
@@ -117,6 +127,8 @@ Retirement order                       Retired stripes lie at or below the
                                        and A never passes the commit horizon
 Free stripes                           No free stripe holds a summary above A
 Compare-and-write                      A retiring move finds its source
+Nothing retires after the fault        No retirement step is taken between
+                                       an SDRAM fault and the next start-up
 Image goes quiet (liveness)            From every state, a state can be
                                        reached with the image running, no
                                        flush pending, the timer stopped,
@@ -156,9 +168,11 @@ wide            Power cuts on 5 stripes, 1 block, 1 open    Reads, moves,
 pair            Moves and reads together, no liveness       Power, liveness
 mixed           Moves and power cuts, 1 open stripe, no     Reads, liveness
                 liveness
+fault           As flush, with SDRAM faults, each followed  Power cuts, reads,
+                by a core reset and start-up                moves
 ==============  ==========================================  ==================
 
-The first five run in ``model-commit``. The pair and mixed configurations take
+The first five and fault run in ``model-commit``. The pair and mixed configurations take
 longer than five minutes and run in ``model-commit-long``. No configuration
 combines reads with power cuts, because a read in flight is lost at a cut and
 the restart check covers what a later read would see.
@@ -202,6 +216,9 @@ OLD_MOVE_SOURCE_FREE      A victim can be freed under a    moves  Table holds
                           pending move                            completed data
 OLD_STARTUP_FREE_STRIPES  Start-up steps 8 and 10 always   power  Image goes quiet
                           take free stripes
+OLD_FAULT_LATE_RETIRE     A retirement step taken before   fault  Nothing retires
+                          the fault finishes after it             after the fault
+                          (R36)
 ========================  ===============================  =====  ====================
 
 OLD_NO_INDEX_CHECK first fails with a host write and a stale move of the same
@@ -263,6 +280,34 @@ Run                        Result  States       Rules fired   Time (s)
 pair                       pass    1,982,933    9,245,309     161
 mixed                      pass    11,172,673   30,490,946    465
 =========================  ======  ===========  ============  ========
+
+The fault configuration and its switch were run with ``make -f
+mk/model_commit.mk COMMIT_THREADS=2 commit-pass-fault
+commit-fault-fault-late-retire`` on the same machine, two threads per
+verifier, which took 3 min 47 s in all. The other runs above were made
+before the fault rule was added.
+
+=========================  ======  ===========  ============  ========
+Run                        Result  States       Rules fired   Time (s)
+=========================  ======  ===========  ============  ========
+fault                      pass    1,478,071    3,982,639     172
+OLD_FAULT_LATE_RETIRE      fail    10           19            0
+=========================  ======  ===========  ============  ========
+
+A whole run of ``make -k -f mk/model_commit.mk model-commit COMMIT_THREADS=2
+COMMIT_LIMIT=600`` after the fault rule was added took 25 min. Every
+configuration passed with the state counts above, and every switch gave its
+counterexample, but the target failed on OLD_KILLED_TAG, whose first error was
+"table holds completed data" instead of "completed writes are acknowledged".
+Both checks fail on that rule, and which one a thread finds first depends on
+the schedule. The model before the fault rule gave either message in three
+runs with two threads, so the target's check of the message is not reliable
+for this switch.
+
+OLD_FAULT_LATE_RETIRE lets one retirement step run after the fault, and only
+the check that states the rule fails. Completion stays stopped in that run,
+so the model shows no lost or early completion from the earlier rule, which
+agrees with design review R36 being minor.
 
 Findings
 --------
@@ -372,3 +417,6 @@ The model leaves out the following.
 * The space-low mode and the fullest-first rule for moves, for the reason
   given under Relocation reserve.
 * Reads during start-up, the lost link clock, and sequence numbers that wrap.
+* The SDRAM fault combined with power cuts, reads or moves, and a table that
+  returns wrong data before the fault is seen. The fault configuration keeps
+  the table of the model intact and only stops its use.

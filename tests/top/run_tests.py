@@ -61,6 +61,10 @@ RUNS = [
     ("m5_foreign",        ["m5_foreign"],        12_000, "full"),
     ("m6_record_held",    ["m6_record_held"],    12_000, "full"),
     ("m6_record_refused", ["m6_record_refused"], 12_000, "full"),
+    ("seq_wrap",    ["seq_wrap"],                16_000, "full"),
+    ("flush_slow_member", ["flush_slow_member"], 16_000, "full"),
+    ("fault_requests", ["fault_requests"],       10_000, "full"),
+    ("fault_retire", ["fault_retire"],           10_000, "full"),
 ]
 
 # Runs on a planted bad input. Each passes only when the simulation fails

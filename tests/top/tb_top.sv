@@ -479,6 +479,7 @@ module tb_top;
   int          reads_outstanding = 0;
   int          reads_returned    = 0;
   int          read_errors       = 0;
+  logic [31:0] last_read_error   = '0;
   bit          allow_read_errors = 1'b0;
   bit          flip_read_bit     = 1'b0;
   bit          bad_q             = 1'b0;
@@ -618,6 +619,7 @@ module tb_top;
     logic [31:0] status;
     peer.get_read_error(tag, status);
     read_errors++;
+    last_read_error = status;
     if (orphan_read.exists(tag)) begin
       orphan_read.delete(tag);
       continue;
@@ -1256,6 +1258,7 @@ module tb_top;
   `include "cases.svh"
   `include "cases_membership.svh"
   `include "cases_review_m.svh"
+  `include "cases_rows.svh"
 
   // ==========================================================================
   // Main

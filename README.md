@@ -151,6 +151,7 @@ review of the changed specification.
 | Rate with relocation not measured | Run 20 met 300 MB/s with host writes only. The mix of host and relocation writes at 300 MB/s is not measured, and the busiest member's device occupancy, 94.9%, is above the plan's 88.8%. |
 | Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken, a read with two members absent is answered RD_ERR 0x200, and the start-up after the restart does not finish. Not traced. |
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
+| Case flush_slow_member does not reach its order | Review row R31: with one member held busy under 50 writes and a flush, each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached and the case fails on that check (outside the CI set). |
 | Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED still reads 0000 about 1.25 ms later, while the reads with it absent return without error. Not traced. |
 | Review of the membership change open | A review of the changed specification of commit b166702, worked by hand, found five critical faults (M1 to M5 in `doc/design_review.rst`), among them the summary left out of P and Q when its member is out, and an unchecked array identity. None is fixed or tested. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
