@@ -764,33 +764,199 @@ Review of the membership change
 
 The membership, commit-on-durable-set, reserve and fetch changes of commit
 b166702 were worked by hand against the requirements and the changed
-specification. No finding below has a fix or a covering test yet. Each is
-listed with its severity.
+specification. The rows are listed below with their fix and cover. A row
+marked open has neither yet.
 
-=====  ========  ===========================================================
-Row    Severity  Finding
-=====  ========  ===========================================================
-M1     Critical  With the slot-39 member out, the pad rule leaves the summary
-                 out of P and Q, so it cannot be solved at the next start.
-M2     Critical  A stripe sealed without a failed member before the record
-                 leaving it out is durable can leave an old slot-39 page
-                 that passes the mask check after a cut and a return.
-M3     Critical  A member that loses presence briefly while idle is left out
-                 of a stripe's mask without leaving the array, and the
-                 stripe never commits.
-M4     Critical  A member without a good record of its own (blank or
-                 swapped) is still trusted.
-M5     Critical  The array identity is never checked, so a foreign member
-                 with a newer record names the array.
-M6     Major     A record write that a member never accepts holds every
-                 commit.
-M7     Major     Whether a block placed just before its member leaves still
-                 enters P and Q is not stated.
-M8     Minor     Start-up can take a record write that never completed.
-M9     Minor     Two rules for forming the array disagree.
-M10    Minor     The host reserve counts one stripe high for a cycle after a
-                 grant.
-M11    Minor     Both record copies share one chunk and are written without
-                 the reliable write mode.
-M12    Minor     A write-buffer error takes a healthy member out for good.
-=====  ========  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the slot-39 member out, the pad rule leaves the summary out of P
+       and Q, so it cannot be solved at the next start.
+     - Critical
+     - The specification now makes slot 39 an exception to the pad rule: the
+       summary always enters P and Q, and is written to its member only when
+       that member is in the mask and in the array. The placer already sent
+       the summary through the accumulator without a member (read in the
+       RTL).
+     - Write-path unit bench: every sealed stripe's P and Q are compared with
+       the summary folded in, with the slot-39 member out of the mask in the
+       random phase and in the held-row phase (make -f mk/unit_core.mk
+       core-write, passes). Top-level case planned from the specification.
+   * - M2
+     - A stripe sealed without a failed member before the record leaving it
+       out is durable can leave an old slot-39 page that passes the mask
+       check after a cut and a return. The same follows when the member's
+       summary write fails after P and Q have drained.
+     - Critical
+     - P and Q page 3, which carry the summary, are drained only once the
+       summary is durable on its member or a durable generation leaves that
+       member out (core partition, open stripes). The stale page then stands
+       only where no newer summary can be solved, and its entries are all
+       older than the table's.
+     - Write-path unit bench: every P and Q page 3 is checked against the
+       summary's done and the durable set, and a directed phase holds the
+       row of two stripes until the durable set drops their summary member
+       (core-write, passes; the check fails with the hold removed). The
+       device-speed rate of the bench moved from 418.1 to 416.9 MB/s.
+       Top-level case with a cut and a return planned.
+   * - M3
+     - A member that loses presence briefly while idle is left out of a
+       stripe's mask without leaving the array, and the stripe never
+       commits.
+     - Critical
+     - Open.
+     - None yet.
+   * - M4
+     - A member without a good record of its own (blank or swapped) is still
+       trusted.
+     - Critical
+     - A member is trusted only when one of its own good copies carries the
+       array's identity. A member of the set that is not trusted is absent
+       and left out of the first generation written.
+     - Membership unit bench, cases blank member and swapped members
+       (make -f mk/unit_membership.mk, passes, and both fail on the
+       unit before the fix). Reference-model test membership_trust.
+   * - M5
+     - The array identity is never checked, so a foreign member with a
+       newer record names the array.
+     - Critical
+     - Start-up step 1 reads every copy twice. The identity held by more
+       than half of the good copies names the array, and its newest copy
+       gives the set. Without a majority no member is trusted and the start
+       does not go on. The array is formed only when no good copy exists.
+     - Membership unit bench, cases foreign member and no majority identity
+       (passes, and both fail on the unit before the fix).
+       Reference-model test membership_trust.
+   * - M6
+     - A record write that a member never accepts holds every commit.
+     - Major
+     - Open.
+     - None yet.
+   * - M7
+     - Whether a block placed just before its member leaves still enters P
+       and Q is not stated.
+     - Major
+     - Stated: a placed block's transfer runs to its end and fills P and Q
+       with the member's write buffer, so the block stays live and is solved
+       once the member is out (read in the RTL, no change needed).
+     - No test drives a member out during a transfer (planned).
+   * - M8
+     - Start-up can take a record write that never completed.
+     - Minor
+     - A copy names the array only when more than half of the trusted
+       members of its set hold the same generation and set, newest first by
+       generation and then set. A generation cut short and then reused by a
+       start that did not see it is on two members at most, so the reused
+       one wins. Taking a partial generation that a majority holds is safe,
+       because every generation leaves members out of its predecessor.
+     - Membership unit bench, case reused generation, and reference-model
+       test membership_trust (both pass, and the bench case fails on the
+       unit before the fix).
+   * - M9
+     - Two rules for forming the array disagree.
+     - Minor
+     - Open.
+     - None yet.
+   * - M10
+     - The host reserve counts one stripe high for a cycle after a grant.
+     - Minor
+     - Open.
+     - None yet.
+   * - M11
+     - Both record copies share one chunk and are written without the
+       reliable write mode.
+     - Minor
+     - Open.
+     - None yet.
+   * - M12
+     - A write-buffer error takes a healthy member out for good.
+     - Minor
+     - Open.
+     - None yet.
+
+Review of the membership fixes
+------------------------------
+
+The specification with the fixes of rows M1, M2, M4, M5, M7 and M8 above
+was worked by hand against the requirements and the plan, together with
+rules for rows M3 and M6 (presence loss after start-up, an abandoned
+generation, a record write time-out and a hold of the placer on members
+owed a record) that are not in the image. No RTL or test was read for this
+review. Rows N3 and N7 concern only those rules. The image instead
+identifies a member that gives no CMD1 response at all as absent after four
+tries (member controller, identification), which row N4 asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Generation 6 (member 3 left) reaches 6 of its 11 members before a
+       cut. The next start names it by a bare majority and writes nothing
+       new, so stripes commit without member 3. A later start with member 0
+       absent finds only 5 of 10 holding it, falls back to generation 5 and
+       trusts member 3 with stale pages.
+     - Critical
+     - Open. Proposed: a named generation that some trusted, present member
+       of its set does not hold is written again as the next generation
+       before any stripe commits.
+     - None yet.
+   * - N2
+     - A cut during the first formation leaves good copies on three members
+       and none on nine. Every later start names generation 1 with nine
+       members absent and stops with array_lost, and no register re-forms
+       the array.
+     - Major
+     - Open. Proposed: no stripe commits under generation 1, and a start
+       whose newest named copy is generation 1 forms the array again.
+     - None yet.
+   * - N3
+     - A 2.1 s record time-out is shorter than a page write that the member
+       controller still treats as healthy (eight blocks of up to 250 ms
+       busy, run twice), so slow members are taken out.
+     - Major
+     - Concerns a rule that is not in the image.
+     - Not applicable.
+   * - N4
+     - With CMD1 failing at the first missing response, one lost R3 answer
+       at power-up makes a healthy member absent and the next generation
+       leaves it out for good.
+     - Major
+     - Four CMD1 tries without a response are needed before identification
+       fails. A member that answers late in every try is still lost.
+     - Member unit bench (make -f mk/unit_member.mk). No case drops one
+       response.
+   * - N5
+     - A reset of the mem domain alone drops every member's presence, so
+       every member leaves, array_lost rises and only a core reset restarts
+       the image, while the reset table reads as a recoverable event.
+     - Minor
+     - Open. The reset table is to state it, or the mem reset is to be
+       pulsed with the core reset.
+     - Top-level case reset_mem ends with a core restart and passes.
+   * - N6
+     - The commit protocol's start-up step 1 counts more than half of a
+       set, while the data layout and the membership unit count more than
+       half of its trusted members, so the two name different sets.
+     - Minor
+     - Open. The rule is to be stated once, in the data layout.
+     - None yet.
+   * - N7
+     - Stripes wait for a generation about 0.45 ms, not about one page
+       write, because a hold of the placer leaves queued commands and reads
+       in front of the record write.
+     - Minor
+     - Concerns a rule that is not in the image.
+     - Not applicable.

@@ -18,8 +18,12 @@ The floorplan holds the four block RAMs of each member in a rectangle at the
 edge that holds its pins, and leaves every logic cell to the placer, which
 pulls the member's logic in beside its buffers and pins.
 
-The core, the accumulators, the link and the SDRAM unit are not constrained.
-The placer puts the core and the accumulators in the middle rows, the link
+Each accumulator's 32 block RAMs (four 2048 x 72 buffers of eight block RAMs)
+are held in one block of the rows 70 and 82, and the accumulator's logic
+follows them into the rows between. The eight block RAMs of the two
+solvers are held at the left end of row 46, away from the members' edge.
+The core logic, the other block RAMs of the core, the link and the SDRAM
+unit are not constrained. The placer puts the core in the lower half of the die, the link
 towards its pins on the left edge and the SDRAM unit towards the right edge.
 
 2. Regions
@@ -48,6 +52,22 @@ Member  Columns     Rows        Block RAM sites      Pins
 12      114 to 125  25 to 48    row 46, 114 to 120   right edge, rows 29-35
 ======  ==========  ==========  ===================  =========================
 
+The accumulator regions below are given in the same coordinates. Each
+region holds 40 sites in rows 70 and 82, and neighbouring regions share one
+group of four sites in each row, so no region is exactly full. Member 11
+takes four sites of row 82 inside the third region.
+
+===========  ==========  ==========  ===================================
+Accumulator  Columns     Rows        Block RAM sites
+===========  ==========  ==========  ===================================
+0            2 to 47     69 to 83    rows 70 and 82, 4 to 46
+1            39 to 86    69 to 83    rows 70 and 82, 40 to 84
+2            77 to 125   69 to 83    rows 70 and 82, 78 to 120
+===========  ==========  ==========  ===================================
+
+The solvers' region spans columns 2 to 40 and rows 40 to 52, which holds
+the 16 sites of row 46 from column 4 to 37.
+
 3. Reasons
 ==========
 
@@ -73,3 +93,22 @@ rows 56 and 87, where the commit engine, the read path and the register
 file sit. Only about a quarter was in the member rows 0 to 31. The regions
 were therefore left as they are, and the retimed engine is not in the image.
 The figures are in the place-and-route run record.
+
+Without regions of their own the accumulators' 96 block RAMs took sites
+along the whole width of rows 70 and 82, and one buffer's eight block RAMs
+lay up to 112 columns apart while the accumulator's logic sat at one end.
+In the early iterations of router2 about half of the overuse then lay in
+the core rows, on the accumulators' and the commit engine's nets. With the
+accumulator regions that share fell to about 9 %. Regions that were
+exactly full were followed by a stall of the placer's refinement on three
+of four runs, which is why neighbouring regions share sites. The figures
+are in the place-and-route run record (sixth run).
+
+The solvers' block RAMs had taken row 46 below members 6 to 8, and their
+logic then sat in the middle of the members' edge, where every net between
+the core and the members passes. The solvers held 10 to 14 % of the
+remaining overuse there. Held at the left of row 46, they took their logic
+out of that area. On seed 4 router2 then had 1,459 overused wires at
+iteration 14 against 5,450 with the solvers free, and came down to 131 at
+iteration 57 before it rose again.
+

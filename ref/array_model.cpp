@@ -47,17 +47,51 @@ void StartupRebuild::add_membership(int member, bool attached, const Sector* cop
   }
 }
 
-// Step 1: newest generation wins, members outside its set are absent
+// Step 1: the identity of more than half of the good copies names the array,
+// and only members with a good copy of their own with it are trusted. Copies
+// are taken newest first, by generation and then by set, and a copy names
+// the array once more than half of the trusted members of its set hold the
+// same generation and set. Without a majority, or without such a copy, no
+// member is trusted.
 bool StartupRebuild::choose_membership() {
-  membership_found_ = false;
-  for (const MembershipRecord& record : records_) {
-    if (!membership_found_ || record.generation > generation_) {
-      membership_found_ = true;
-      generation_ = record.generation;
-      member_set_ = record.member_set;
+  membership_found_ = !records_.empty();
+  trusted_ = 0;
+  bool     majority = false;
+  uint64_t identity = 0;
+  for (const MembershipRecord& candidate : records_) {
+    size_t votes = 0;
+    for (const MembershipRecord& record : records_)
+      if (record.array_identity == candidate.array_identity) votes++;
+    if (2 * votes > records_.size()) {
+      majority = true;
+      identity = candidate.array_identity;
     }
   }
-  present_set_ = member_set_ & attached_;
+  std::vector<MembershipRecord> ordered;
+  for (const MembershipRecord& record : records_) {
+    if (!majority || record.array_identity != identity) continue;
+    trusted_ |= static_cast<uint16_t>(1u << record.position);
+    ordered.push_back(record);
+  }
+  std::sort(ordered.begin(), ordered.end(), [](const MembershipRecord& a, const MembershipRecord& b) {
+    return a.generation != b.generation ? a.generation > b.generation : a.member_set > b.member_set;
+  });
+  bool named = false;
+  for (const MembershipRecord& candidate : ordered) {
+    uint16_t holders = 0;
+    for (const MembershipRecord& record : ordered)
+      if (record.generation == candidate.generation && record.member_set == candidate.member_set)
+        holders |= static_cast<uint16_t>(1u << record.position);
+    uint16_t voters = trusted_ & candidate.member_set;
+    if (2 * __builtin_popcount(holders & voters) > __builtin_popcount(voters)) {
+      named       = true;
+      generation_ = candidate.generation;
+      member_set_ = candidate.member_set;
+      break;
+    }
+  }
+  if (!named) trusted_ = 0;
+  present_set_ = member_set_ & attached_ & trusted_;
   return membership_found_;
 }
 
@@ -234,7 +268,7 @@ bool ArrayModel::start_up() {
     note("start-up found no membership record");
     return false;
   }
-  member_set_ = rebuild.member_set();
+  member_set_ = rebuild.member_set() & rebuild.trusted();
   generation_ = rebuild.generation();
 
   for (uint32_t s = 0; s < config_.stripe_count; s++) {

@@ -72,6 +72,7 @@ class StartupRebuild {
   uint64_t generation() const { return generation_; }
   uint16_t member_set() const { return member_set_; }
   uint16_t present_set() const { return present_set_; }
+  uint16_t trusted() const { return trusted_; }
   uint64_t horizon() const { return horizon_; }
   uint64_t highest_sequence() const { return highest_; }
 
@@ -93,6 +94,7 @@ class StartupRebuild {
   uint16_t member_set_ = 0;
   uint16_t present_set_ = 0;
   uint16_t attached_ = 0;
+  uint16_t trusted_ = 0;
   std::vector<MembershipRecord> records_;
   std::vector<Summary>  summaries_;
   std::vector<bool>     kept_;

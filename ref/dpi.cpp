@@ -277,8 +277,9 @@ int ref_su_finish(long long* horizon, long long* highest) {
   return found;
 }
 
+// Members of the set that start-up trusts
 int ref_su_member_set() {
-  return rebuild()->member_set();
+  return rebuild()->member_set() & rebuild()->trusted();
 }
 
 int ref_su_table_entry(int block) {

@@ -182,11 +182,11 @@ Start-up
 
 Start-up runs before the host may write:
 
-1. Read both record copies of every array member and take the newest good
-   generation. Members outside its set, and members of the set that are not
-   present, are absent. The record's stripe count is used. When no member
-   holds a good copy, the array is formed (Membership record in the data
-   layout).
+1. Read both record copies of every array member. The newest good copy with
+   the array's identity that more than half of its set holds names the set,
+   and its stripe count is used. Members outside the set, and members of the
+   set that are not present or not trusted, are absent. When no member holds
+   a good copy, the array is formed (Membership record in the data layout).
 2. Read the summary of every stripe (solving it from survivors when its member
    is absent). Keep summaries whose CRC, magic and stripe index match and
    whose sequence number is not zero.

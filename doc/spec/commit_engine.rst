@@ -501,8 +501,8 @@ array_ready     1       Step 1 has named the array
 array_valid     1       A generation of array_members is durable
 array_members   13      Member set of the newest durable generation, or of
                         the array being formed
-member_usable   13      Members of array_members that are present and have
-                        not failed or had a write fail
+member_usable   13      Members of array_members that are trusted, present
+                        and have not failed or had a write fail
 array_stripes   21      Stripe count kept in the record
 array_lost      1       A third array member is out, sticky until reset
 ==============  ======  =====================================================
@@ -515,9 +515,28 @@ the words come back over the read bus, while the read path and the fetch port
 are held off (record_reading). A record is checked as its 64 words arrive,
 with the CRC split into a registered word term and a state term as in the
 rebuild, and the read buffer is then released so the member's second read
-can go ahead. The newest good copy gives the set, the generation, the
-identity and the stripe count. Without a good copy the array is formed from
-the members read, with no generation durable.
+can go ahead.
+
+Every copy is read again in each of several passes over the members. The
+first pass counts the good copies and finds the identity that more than half
+of them hold, if there is one, by a majority vote (one candidate and one
+counter). The second pass counts the good copies with that candidate
+identity, marks each member that holds one as trusted, and keeps the newest
+of them (by generation, then set) as the generation to check. The vote is
+taken only when the second count is more than half of the first. Each later
+pass marks the trusted members that hold the checked generation and set,
+and keeps the newest copy below it. The checked copy names the array (set,
+generation, identity and stripe count) when more than half of the trusted
+members of its set hold it. Otherwise the next copy is checked in another
+pass. When no copy passes, or the vote fails, no member is trusted, so more
+than two array members are out and array_lost rises. Without any good copy
+the array is formed from the members read, with no generation durable, and
+every member read is trusted. An array whose newest generation was written
+in full takes three passes.
+
+member_usable holds the members of the set that are trusted, present, not
+failed and have had no write fail. A member of the set that is not trusted
+is left out of the first generation that the unit writes.
 
 A generation is written whenever the usable members differ from the durable
 set, or no generation is durable yet, and fewer than three array members are
@@ -532,8 +551,8 @@ becomes durable if every answer was good. Otherwise the failed member is out
 and the next generation starts. Each generation number is used once, so a
 generation that failed on one member is never taken for durable.
 
-Step 1 takes two page reads and 128 bus beats per member, and a generation
-takes one page write per member, the transfers one after the other on the
+Step 1 takes two page reads and 128 bus beats per member and pass, and a
+generation takes one page write per member, the transfers one after the other on the
 write bus and the device writes side by side.
 
 Power fail and faults

@@ -225,15 +225,38 @@ stripe_retired        in     3       The summary is on the write bus and the acc
 stripe_open falls at the seal of the stripe and rises again, with the next
 stripe's index and handle, only after stripe_retired for that accumulator.
 
-A slot whose data chunk sits on a member outside stripe_mask is placed as a
-pad by the placer and its page is not written. P and Q take it as zeros. A
-sealed stripe expects four durable pages from every member of its mask (its
-data chunks, the summary, P and Q). Each member writes its pages of one
-stripe in order, so the report of page 3 completes that member, and the
+A block slot (0 to 38) whose data chunk sits on a member outside stripe_mask
+is placed as a pad by the placer and its page is not written. P and Q take it
+as zeros. Slot 39 is never a pad. The summary always enters P and Q, and it is
+written to its member only when that member is in stripe_mask and in the
+array. A sealed stripe expects four durable pages from every member of its
+mask (its data chunks, the summary, P and Q). Each member writes its pages of
+one stripe in order, so the report of page 3 completes that member, and the
 stripe commits once every member of the durable membership set has done so
 (commit engine, commit and retirement). A member that leaves the array is
-treated as outside stripe_mask from then on, so its remaining slots become
-pads and its parity pages are not written.
+treated as outside stripe_mask from then on, so its remaining block slots
+become pads and its parity pages are not written.
+
+A block placed on a member before it leaves keeps its placement. Its
+transfer, once the placement is taken, runs to its end and puts the page into
+P and Q in the same beats that fill the member's write buffer, so the block
+stays live and is solved from the survivors once the member is out. The
+write command to the member is still issued and may end with an error, which
+no longer holds the stripe (member failure).
+
+P and Q page 3 hold the summary. The placer drains them only once the
+summary is durable on the member of slot 39 (a good done for the summary
+page), or once a durable membership generation leaves that member out
+(array_valid high and the member clear in array_members). P and Q pages 0
+to 2 drain without this wait, and each parity member still writes its pages
+in order. Without the wait, a power cut before the generation is durable can
+leave P and Q that solve to the new summary while the member of slot 39,
+still in the newest durable set at the next start, is read directly and
+returns the summary of an earlier stripe in the same chunk. That summary
+passes every check, so the new stripe, which can lie above H, is neither
+resealed nor counted in M. With the wait, P and Q page 3 on flash solve to
+the new summary only when the member of slot 39 holds it too, or when the
+next start treats that member as absent and solves it.
 
 A carrier is an open stripe that the commit engine marks with stripe_pad
 while it holds no block. The placer fills its 39 slots with zero pages, it

@@ -50,9 +50,11 @@ A member leaves the array when its controller reports status_failed (a
 command that failed twice, or a busy time-out after the last token), or when
 any of its page writes ends with a status other than MEMBER_OK, including a
 membership record write. A member is also out when it is in the newest
-membership set but not present or failed at start-up. A member that has left
-stays out until a core reset. Its pages are then treated as absent by the
-placer, the read path and the start-up scan.
+membership set but not present, failed or not trusted at start-up (a member
+without a good record copy of its own with the array's identity, see the
+membership record in the data layout). A member that has left stays out until
+a core reset. Its pages are then treated as absent by the placer, the read
+path and the start-up scan.
 
 The membership unit (``membership``) then writes the next generation, with
 the member left out of the set, to every member still in the array, and waits
@@ -68,7 +70,13 @@ opened, and a stripe opened after the loss without that member, both wait
 for the generation that leaves the member out. They then commit on the
 remaining members, and their stripe records carry the reduced mask. A page
 still pending on the failed member no longer holds its stripe, and its done,
-if one comes, is ignored.
+if one comes, is ignored. A block placed on the member before it left has
+entered P and Q and stays live, and the summary enters P and Q whether or not
+its member is still written (core partition, open stripes). P and Q page 3,
+which carry the summary, wait until the summary is durable on its member or a
+generation without that member is durable, so that a power cut before the
+generation can never leave a summary that only P and Q hold while the next
+start trusts the member and reads an older page there.
 
 With a third array member out, no stripe could be recovered. The image then
 stops as after power fail: nothing is placed, sealed or retired, host writes
@@ -106,15 +114,17 @@ One or two members absent
 
 At write time an absent member's chunks are not written, the present mask of
 the summary and the stripe record leave it out, and P and Q still include
-every data chunk, so each stripe can be read back with up to two members
-missing. At read time a page on an absent member is solved from ten
+every placed block and the summary, so each stripe can be read back with up to
+two members missing. At read time a page on an absent member is solved from ten
 survivors, and with three or more members absent it is answered as
 unreadable (core partition, read path). At start-up a summary on an absent
 member is solved in the same way, and a member outside the newest membership
 record is treated as absent until it has been rebuilt. A slot-39 page read
 straight from its member is kept only when the summary's own mask holds that
 member, because a member left out of a stripe still holds an older page
-there.
+there. An older page left by an earlier stripe in the chunk passes that check,
+and the rule for P and Q page 3 (member failure) keeps it from standing in
+for a summary that P and Q would solve.
 
 Core reset
 ----------

@@ -30,6 +30,11 @@ P is the XOR of the ten data chunks and Q is the sum of g^k times data chunk k
 in GF(2^8) with the generator g = 0x02 and the field polynomial 0x11D
 (x^8 + x^4 + x^3 + x^2 + 1). Both are taken bytewise at equal offsets.
 
+Slot 39 is never a pad. The summary enters P and Q in every stripe, also when
+the member of data chunk 9 is outside the stripe's mask or has left the array
+and the page is not written there. A summary whose member is absent is
+therefore solved from the survivors like any other page.
+
 Byte and word order
 -------------------
 
@@ -149,14 +154,30 @@ Word   Bits      Field
 63     63:32     Zero
 =====  ========  ==============================================
 
-A record is good when its magic, its position and its CRC match. The newest
-good copy over all members names the array. The array is formed when no
-member holds a good copy, with every array member present at that start, as
-generation 1 (odd copy). Its stripe count is then the smallest reserved chunk
-index over the members of the set, so every stripe lies below the reserved
-chunk of every member, and the count is at most 2^20 − 1. The count is kept in
+A copy is good when its magic, its position and its CRC match. The identity
+held by more than half of the good copies over all members is the array's
+identity, and a member is trusted only when one of its own good copies holds
+it. A member that is blank, that sits in another member's place or that
+comes from another array therefore holds no good copy of its own with the
+identity, and it is absent even when the set names it.
+
+The good copies with that identity are taken newest first, by generation and
+then by set. The first one whose generation and set are held by more than
+half of the trusted members of that set names the array (set, generation and
+stripe count). A generation written in full is on every member of its set.
+One cut short is on fewer, and a later start that does not see it can write
+the same generation number with another set, so the number alone must not
+decide. When good copies exist but no identity holds more than half of them,
+or no copy is held by enough of its set, no member is trusted and start-up
+does not go on. The array is formed only when
+no member holds a good copy, with every array member present at that start,
+as generation 1 (odd copy). Its stripe count is then the smallest reserved
+chunk index over the members of the set, so every stripe lies below the
+reserved chunk of every member, and the count is at most 2^20 − 1. The count is kept in
 every later generation and is never taken from the members again, so a
 smaller member that is absent at one start cannot shrink the array at the
 next. The identity is the core cycle count at formation beside SEC_COUNT of
-member 0. It tells two formations apart in most cases and is not checked at
-start-up.
+member 0. It is kept in every later generation, and start-up checks it as
+above. Two formations that reach the same cycle count on members of the same
+size get the same identity, so the check tells arrays apart only as far as
+their identification times differ.

@@ -169,8 +169,12 @@ Free ring order             Stripes freed in one step join the ring in ascending
 Power fail                  Host writes and moves are refused, reads continue, and
                             the completed tag stays where it was.
 Power cut                   A page write lands whole or not at all.
-Membership at start-up      The newest generation among copies with good magic,
-                            CRC and position wins. Array identity is not checked.
+Membership at start-up      The identity of more than half of the copies with
+                            good magic, CRC and position names the array. Its
+                            newest copy held by more than half of the trusted
+                            members of its set gives the set. Only members with a
+                            good copy of their own with that identity are
+                            trusted.
 Start-up steps 9 and 10     All stale stripes are resealed together once the
                             start-up carrier has retired. Host writes are accepted
                             once the step 10 carrier has retired.

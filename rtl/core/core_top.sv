@@ -532,6 +532,8 @@ module core_top
     .drain_data                (drain_data),
     .beat                      (write_beat),
     .member_out                (member_out),
+    .array_valid               (array_valid),
+    .array_members             (array_members),
     .member_wbuf_empty         (member_wbuf_empty),
     .member_cmd_valid          (placer_cmd_valid),
     .member_cmd_ready          (placer_cmd_ready),
@@ -619,6 +621,10 @@ module core_top
     );
   end
 
+  // Status copies, written with the register copies below
+  logic [MEMBERS-1:0]            present_copy;
+  logic [MEMBERS-1:0][31:0]      sec_count_copy;
+
   // ==========================================================================
   // Relocation mover
   // ==========================================================================
@@ -646,8 +652,10 @@ module core_top
     .done_valid          (reloc_done_valid),
     .done_ready          (reloc_done_ready),
     .done_arg            (reloc_done_arg),
-    .member_present      (member_present),
-    .member_sec_count    (member_sec_count),
+    // The mover scans the copies, so that each member's sector count
+    // leaves its member on one net to one register and not to every reader.
+    .member_present      (present_copy),
+    .member_sec_count    (sec_count_copy),
     .fetch_valid         (mover_fetch_valid),
     .fetch_ready         (mover_fetch_ready),
     .fetch_dest          (mover_fetch_dest),
@@ -884,8 +892,7 @@ module core_top
   // The register read multiplexer reached the status registers of all
   // thirteen members on three edges of the die in one cycle, so the status
   // words are registered once beside it. A read returns them one cycle older.
-  logic [MEMBERS-1:0]            present_copy, failed_copy;
-  logic [MEMBERS-1:0][31:0]      sec_count_copy;
+  logic [MEMBERS-1:0]            failed_copy;
   logic [MEMBERS-1:0][15:0]      crc_errors_copy, timeouts_copy;
   logic [4:0][15:0]              link_counters_copy;
   logic [ACCUMULATORS-1:0][15:0] corrected_copy;

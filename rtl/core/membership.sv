@@ -161,11 +161,28 @@ module membership
   logic [6:0]   got_words;
   logic         release_due;
 
-  // Newest good copy so far
+  // Identity vote of the first pass. The second pass trusts the members
+  // that hold the voted identity and finds their newest copy. Each later
+  // pass checks one generation and finds the next older one.
+  logic         second_pass;
+  logic [63:0]  vote_identity;
+  logic [5:0]   vote_count;
+  logic [5:0]   good_copies;
+  logic [5:0]   matching_copies;
+  logic [12:0]  trusted;
+
+  // Generation under check, the members holding it, and the verdict
+  logic         checking;
+  seq_t         candidate_generation;
+  logic [12:0]  candidate_set;
+  logic [20:0]  candidate_stripes;
+  logic [11:0]  holders;
+  logic         named;
+
+  // Newest copy below the candidate in this pass
   logic         found;
   seq_t         best_generation;
   logic [12:0]  best_set;
-  logic [63:0]  best_identity;
   logic [20:0]  best_stripes;
 
   // Array as written, and the generation being written
@@ -213,7 +230,7 @@ module membership
 
   assign present13 = 13'(member_present);
   assign failed13  = 13'(member_failed);
-  assign wanted    = array_members & present13 & ~out_seen & ARRAY_MASK;
+  assign wanted    = array_members & present13 & trusted & ~out_seen & ARRAY_MASK;
 
   always_comb
     for (int m = 0; m < MEMBERS; m++)
@@ -319,11 +336,19 @@ module membership
   logic        result_valid;
   logic        result_good;
   logic        result_newer;
+  logic        result_below;
+  logic        result_equal;
 
+  // Copies are ordered by generation and then by set, so two records that
+  // share a generation number are checked one after the other.
   always_ff @(posedge clk) begin
     result_valid <= !rst && reading && term_valid && term_index == 9'd63;
     result_good  <= magic_good && term_word[63:32] == '0 && term_word[31:0] == ~crc;
-    result_newer <= !found || copy_generation > best_generation;
+    result_newer <= !found || copy_generation > best_generation ||
+                    (copy_generation == best_generation && copy_set > best_set);
+    result_below <= !checking || copy_generation < candidate_generation ||
+                    (copy_generation == candidate_generation && copy_set < candidate_set);
+    result_equal <= checking && copy_generation == candidate_generation && copy_set == candidate_set;
 
     if (reading && word_valid) begin
       if (word_index == 9'd0)
@@ -377,10 +402,21 @@ module membership
       serve_member       <= '0;
       sent_words         <= '0;
       got_words          <= '0;
+      second_pass        <= 1'b0;
+      vote_identity      <= '0;
+      vote_count         <= '0;
+      good_copies        <= '0;
+      matching_copies    <= '0;
+      trusted            <= '0;
+      checking             <= 1'b0;
+      candidate_generation <= '0;
+      candidate_set        <= '0;
+      candidate_stripes    <= '0;
+      holders              <= '0;
+      named                <= 1'b0;
       found              <= 1'b0;
       best_generation    <= '0;
       best_set           <= '0;
-      best_identity      <= '0;
       best_stripes       <= '0;
       ready              <= 1'b0;
       array_valid        <= 1'b0;
@@ -423,14 +459,36 @@ module membership
       if (serving && bus_data_valid) got_words <= got_words + 7'd1;
 
       // the copy is judged, then the read buffer is given back
-      if (result_valid) begin
-        if (result_good && result_newer) begin
+      if (result_valid && !second_pass && result_good) begin
+        good_copies <= good_copies + 6'd1;
+        if (vote_count == '0) begin
+          vote_identity <= copy_identity;
+          vote_count    <= 6'd1;
+        end else if (copy_identity == vote_identity) begin
+          vote_count <= vote_count + 6'd1;
+        end else begin
+          vote_count <= vote_count - 6'd1;
+        end
+      end
+
+      if (result_valid && second_pass && result_good && copy_identity == vote_identity) begin
+        if (!checking) begin
+          matching_copies <= matching_copies + 6'd1;
+          for (int m = 0; m < 12; m++)
+            if (serve_member == 4'(m)) trusted[m] <= 1'b1;
+        end
+        if (result_equal)
+          for (int m = 0; m < 12; m++)
+            if (serve_member == 4'(m)) holders[m] <= 1'b1;
+        if (result_below && result_newer) begin
           found           <= 1'b1;
           best_generation <= copy_generation;
           best_set        <= copy_set;
-          best_identity   <= copy_identity;
           best_stripes    <= copy_stripes;
         end
+      end
+
+      if (result_valid) begin
         serving                    <= 1'b0;
         release_due                <= 1'b1;
         page_waiting[serve_member] <= 1'b0;
@@ -481,22 +539,53 @@ module membership
           end
         end
 
+        // Every pass reads the same copies. A generation is taken once more
+        // than half of the trusted members of its set hold it. A generation
+        // written in full is on every member of its set, while one cut short
+        // and then reused by a later start is only on the members that were
+        // absent at that start, two at most.
         STEP_COLLECT:
-          if (answers_due == '0 && page_waiting == '0 && !serving && !release_due && !result_valid)
-            step <= STEP_DECIDE;
+          if (answers_due == '0 && page_waiting == '0 && !serving && !release_due && !result_valid) begin
+            logic majority;
+            logic held;
+            majority = {matching_copies, 1'b0} > {1'b0, good_copies};
+            held     = checking && {4'($countones(holders & trusted[11:0] & candidate_set[11:0])), 1'b0} >
+                                   {1'b0, 4'($countones(trusted[11:0] & candidate_set[11:0]))};
+            named    <= held;
+            if (second_pass && (good_copies == '0 || !majority || held || !found)) begin
+              step <= STEP_DECIDE;
+            end else begin
+              if (second_pass) begin
+                checking             <= 1'b1;
+                candidate_generation <= best_generation;
+                candidate_set        <= best_set;
+                candidate_stripes    <= best_stripes;
+                holders              <= '0;
+                found                <= 1'b0;
+              end
+              second_pass <= 1'b1;
+              scan_member <= '0;
+              scan_copy   <= 1'b0;
+              step        <= STEP_ISSUE;
+            end
+          end
 
-        // The newest good copy names the array. Without one the array is
+        // The checked generation with the voted identity names the array.
+        // Without a majority identity or a generation held by enough of its
+        // set no member is trusted, and without any good copy the array is
         // formed from the members present now.
         STEP_DECIDE:
-          if (found) begin
-            array_members   <= best_set & ARRAY_MASK;
-            array_stripes   <= best_stripes;
-            identity        <= best_identity;
-            last_generation <= best_generation;
+          if (good_copies != '0) begin
+            array_members   <= candidate_set & ARRAY_MASK;
+            array_stripes   <= candidate_stripes;
+            identity        <= vote_identity;
+            last_generation <= candidate_generation;
             array_valid     <= 1'b1;
             ready           <= 1'b1;
             step            <= STEP_RUN;
+            if (!named) trusted <= '0;
           end else begin
+            trusted         <= {1'b0, readable};
             array_members   <= {1'b0, readable};
             array_stripes   <= 21'h1F_FFFF;
             identity        <= {member_sec_count[0], cycles};

@@ -26,7 +26,7 @@ module read_bus_tree
 );
 
   // Data arrive five cycles after the request: request register, member
-  // buffer (two), side stage and final stage.
+  // buffer (two), group stage and final stage.
 
   // --------------------------------------------------------------------------
   // Request fan-out
@@ -53,33 +53,49 @@ module read_bus_tree
     end
   end
 
-  // Side stage: top members 0 to 8, right 9, 10 and 12, bottom 11
-  logic [71:0] top_data;
-  logic [71:0] right_data;
-  logic [71:0] bottom_data;
-  logic [1:0]  side;
-  logic        stage_valid;
+  // Group stage
+  // Each group of neighbouring members has its own register, so the 72-bit
+  // buffer outputs meet near their members and only one bus per group
+  // crosses to the core. A single top-edge register drew 648 wires from the
+  // whole edge into one spot and congested the routing above the core.
+  // Groups: top members 0 to 2, 3 to 5 and 6 to 8, right 9, 10 and 12,
+  // bottom 11.
+  localparam int GROUPS = 5;
+
+  function automatic logic [2:0] group_of(input logic [3:0] index);
+    if (index <= 4'd2)       return 3'd0;
+    else if (index <= 4'd5)  return 3'd1;
+    else if (index <= 4'd8)  return 3'd2;
+    else if (index == 4'd11) return 3'd4;
+    else                     return 3'd3;
+  endfunction
+
+  logic [GROUPS-1:0][71:0] group_data;
+  logic [2:0]              group;
+  logic                    stage_valid;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group_stage
+    always_ff @(posedge clk) begin
+      group_data[g] <= '0;
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_delay[2] == 4'(m) && group_of(4'(m)) == 3'(g)) group_data[g] <= rbuf_data[m];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    top_data    <= '0;
-    right_data  <= '0;
-    for (int m = 0; m < 9; m++)
-      if (member_delay[2] == 4'(m)) top_data <= rbuf_data[m];
-    if (member_delay[2] == 4'd9)  right_data <= rbuf_data[9];
-    if (member_delay[2] == 4'd10) right_data <= rbuf_data[10];
-    if (member_delay[2] == 4'd12) right_data <= rbuf_data[12];
-    bottom_data <= rbuf_data[11];
-    side        <= (member_delay[2] <= 4'd8) ? 2'd0 : (member_delay[2] == 4'd11) ? 2'd2 : 2'd1;
+    group       <= group_of(member_delay[2]);
     stage_valid <= !rst && read_delay[2];
   end
 
   // Final stage
   always_ff @(posedge clk) begin
     data_valid <= !rst && stage_valid;
-    case (side)
-      2'd0:    data <= top_data;
-      2'd1:    data <= right_data;
-      default: data <= bottom_data;
+    case (group)
+      3'd0:    data <= group_data[0];
+      3'd1:    data <= group_data[1];
+      3'd2:    data <= group_data[2];
+      3'd3:    data <= group_data[3];
+      default: data <= group_data[4];
     endcase
   end
 

@@ -17,52 +17,54 @@ module write_bus_tree
   output write_beat_t [ACCUMULATORS-1:0] accumulator_beat
 );
 
-  // Beats reach every leaf two cycles after they enter: one side stage and
+  // Beats reach every leaf two cycles after they enter: one group stage and
   // one leaf stage. Members 0 to 8 sit on the top, 9, 10 and 12 on the right
-  // and 11 at the bottom, so each side has its own copy of the beat.
+  // and 11 at the bottom. Each group of neighbouring members has its own copy
+  // of the beat, so no copy has to span a whole edge.
 
   // --------------------------------------------------------------------------
-  // Side stage
+  // Group stage
   // --------------------------------------------------------------------------
+  // Groups: top members 0 to 2, 3 to 5 and 6 to 8, right 9, 10 and 12,
+  // bottom 11
+  localparam int GROUPS = 5;
+
+  function automatic int group_of(input int index);
+    if (index <= 2)       return 0;
+    else if (index <= 5)  return 1;
+    else if (index <= 8)  return 2;
+    else if (index == 11) return 4;
+    else                  return 3;
+  endfunction
+
   // Member leaves use only the member, word and data fields
   /* verilator lint_off UNUSEDSIGNAL */
-  write_beat_t top_beat;
-  write_beat_t right_beat;
-  write_beat_t bottom_beat;
+  write_beat_t [GROUPS-1:0] group_beat;
   /* verilator lint_on UNUSEDSIGNAL */
   write_beat_t core_beat;
 
-  always_ff @(posedge clk) begin
-    top_beat    <= beat;
-    right_beat  <= beat;
-    bottom_beat <= beat;
-    core_beat   <= beat;
-    if (rst) begin
-      top_beat.valid    <= 1'b0;
-      right_beat.valid  <= 1'b0;
-      bottom_beat.valid <= 1'b0;
-      core_beat.valid   <= 1'b0;
+  for (genvar g = 0; g < GROUPS; g++) begin : group_copy
+    always_ff @(posedge clk) begin
+      group_beat[g] <= beat;
+      if (rst) group_beat[g].valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    core_beat <= beat;
+    if (rst) core_beat.valid <= 1'b0;
   end
 
   // --------------------------------------------------------------------------
   // Leaf stage
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MEMBERS; m++) begin
-      if (m <= 8) begin
-        wbuf_write[m] <= !rst && top_beat.valid && top_beat.member == 4'(m);
-        wbuf_word[m]  <= top_beat.word;
-        wbuf_data[m]  <= top_beat.data;
-      end else if (m == 11) begin
-        wbuf_write[m] <= !rst && bottom_beat.valid && bottom_beat.member == 4'(m);
-        wbuf_word[m]  <= bottom_beat.word;
-        wbuf_data[m]  <= bottom_beat.data;
-      end else begin
-        wbuf_write[m] <= !rst && right_beat.valid && right_beat.member == 4'(m);
-        wbuf_word[m]  <= right_beat.word;
-        wbuf_data[m]  <= right_beat.data;
-      end
+  for (genvar m = 0; m < MEMBERS; m++) begin : leaf
+    localparam int GROUP = group_of(m);
+
+    always_ff @(posedge clk) begin
+      wbuf_write[m] <= !rst && group_beat[GROUP].valid && group_beat[GROUP].member == 4'(m);
+      wbuf_word[m]  <= group_beat[GROUP].word;
+      wbuf_data[m]  <= group_beat[GROUP].data;
     end
   end
 

@@ -101,8 +101,10 @@ module write_scheduler
   // Write bus
   output write_beat_t                beat,
 
-  // Members
+  // Members, and the set of the newest durable membership generation
   input  logic [MEMBERS-1:0]         member_out,
+  input  logic                       array_valid,
+  input  logic [12:0]                array_members,
   input  logic [MEMBERS-1:0]         member_wbuf_empty,
   output logic [MEMBERS-1:0]         member_cmd_valid,
   input  logic [MEMBERS-1:0]         member_cmd_ready,
@@ -223,6 +225,9 @@ module write_scheduler
   logic [ACCUMULATORS-1:0] open_settled;
   logic [ACCUMULATORS-1:0] drain_settled;
 
+  // Member of data chunk 9 in each drain, which holds the summary
+  logic [3:0]  drain_summary_member [ACCUMULATORS];
+
   always_ff @(posedge clk)
     for (int a = 0; a < ACCUMULATORS; a++) begin
       for (int k = 0; k < DATA_CHUNKS; k++) begin
@@ -231,6 +236,7 @@ module write_scheduler
       end
       parity_member[a][0] <= p_member(drain_rotation[a]);
       parity_member[a][1] <= q_member(drain_rotation[a]);
+      drain_summary_member[a] <= data_member(drain_rotation[a], 4'(DATA_CHUNKS - 1));
       for (int i = 0; i < 2; i++)
         parity_present[a][i] <= drain_mask[a][parity_member[a][i]] && !member_out[parity_member[a][i]];
 
@@ -268,6 +274,70 @@ module write_scheduler
   always_ff @(posedge clk) host_allowed <= rst ? '0 : stripe_host;
 
   // --------------------------------------------------------------------------
+  // Summary rows of P and Q
+  // --------------------------------------------------------------------------
+  // P and Q page 3 hold the summary. They are drained only once the summary
+  // is durable on the member of slot 39, or once a durable generation leaves
+  // that member out. A cut before that could otherwise leave parity that
+  // solves to the new summary while the next start still trusts the member
+  // and reads the older summary of the chunk's earlier stripe from it.
+  logic [MEMBERS-1:0] summary_good;
+  logic [3:0]         summary_good_handle [MEMBERS];
+
+  for (genvar m = 0; m < MEMBERS; m++) begin : summary_done
+    always_ff @(posedge clk) begin
+      summary_good[m]        <= !rst && member_done_valid[m] && member_done[m].op == MEMBER_WRITE &&
+                                member_done[m].tag[7:4] == 4'b0001 && member_done[m].status == MEMBER_OK;
+      summary_good_handle[m] <= member_done[m].tag[3:0];
+    end
+  end
+
+  function automatic logic summary_durable_now(input logic [3:0] handle, input logic [3:0] member);
+    logic seen;
+    seen = 1'b0;
+    for (int m = 0; m < MEMBERS; m++)
+      if (summary_good[m] && summary_good_handle[m] == handle && member == 4'(m)) seen = 1'b1;
+    return seen;
+  endfunction
+
+  function automatic logic in_durable_set(input logic [3:0] member);
+    logic held;
+    held = 1'b0;
+    for (int m = 0; m < 13; m++)
+      if (member == 4'(m)) held = array_members[m];
+    return held;
+  endfunction
+
+  // The open stripe's flag clears when its summary job starts and passes to
+  // the drain at the swap, because the next summary of the same accumulator
+  // can start while the drain still waits.
+  logic [ACCUMULATORS-1:0] open_summary_durable;
+  logic [ACCUMULATORS-1:0] drain_summary_durable;
+  logic [ACCUMULATORS-1:0] summary_row_ready;
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < ACCUMULATORS; a++)
+      if (rst) begin
+        open_summary_durable[a]  <= 1'b0;
+        drain_summary_durable[a] <= 1'b0;
+        summary_row_ready[a]     <= 1'b0;
+      end else begin
+        if (summary_start && summary_start_accumulator == 2'(a))
+          open_summary_durable[a] <= 1'b0;
+        else if (summary_durable_now(open_handle[a], chunk_member[a][DATA_CHUNKS-1]))
+          open_summary_durable[a] <= 1'b1;
+
+        if (swap[a])
+          drain_summary_durable[a] <= open_summary_durable[a] ||
+                                      summary_durable_now(open_handle[a], chunk_member[a][DATA_CHUNKS-1]);
+        else if (summary_durable_now(drain_handle[a], drain_summary_member[a]))
+          drain_summary_durable[a] <= 1'b1;
+
+        summary_row_ready[a] <= drain_summary_durable[a] ||
+                                (array_valid && !in_durable_set(drain_summary_member[a]));
+      end
+
+  // --------------------------------------------------------------------------
   // Job choice, stage 1: candidate vectors
   // --------------------------------------------------------------------------
   // The job choice is three register stages deep and works on state up to
@@ -298,7 +368,8 @@ module write_scheduler
     for (int a = 0; a < ACCUMULATORS; a++) begin
       for (int j = 0; j < 8; j++)
         drain_candidate[a][j] <= drain_settled[a] && accumulator_draining[a] && !drain_done_pages[a][j] &&
-                                 (!parity_present[a][j / 4] || available[parity_member[a][j / 4]]);
+                                 (!parity_present[a][j / 4] || available[parity_member[a][j / 4]]) &&
+                                 (j % 4 != 3 || summary_row_ready[a]);
       summary_candidate[a] <= phase[a] == PHASE_SUMMARY &&
                               (!chunk_present[a][9] || available[chunk_member[a][9]]);
       for (int k = 0; k < DATA_CHUNKS; k++) begin

@@ -380,6 +380,77 @@ TEST(membership_round_trip) {
   CHECK(decode_membership(sector, 5, nullptr) == kSectorBadCrc);
 }
 
+// Blank, swapped and foreign members are not trusted, and without a
+// majority identity no member is
+TEST(membership_trust) {
+  const uint64_t kArray   = 0x0123456789ABCDEFULL;
+  const uint64_t kForeign = 0x7654321FEDCBA98ULL;
+  auto copy = [](int position, uint64_t generation, uint64_t identity) {
+    MembershipRecord record;
+    record.position       = position;
+    record.generation     = generation;
+    record.member_set     = 0x0FFF;
+    record.array_identity = identity;
+    record.stripe_count   = 25;
+    return encode_membership(record);
+  };
+  Sector blank{};
+
+  StartupRebuild mixed(25);
+  for (int m = 0; m < 12; m++) {
+    if (m == 5) {
+      mixed.add_membership(m, true, &blank, &blank);
+    } else if (m == 3 || m == 6) {
+      Sector even = copy(9 - m, 4, kArray);
+      Sector odd  = copy(9 - m, 3, kArray);
+      mixed.add_membership(m, true, &even, &odd);
+    } else if (m == 4) {
+      Sector even = copy(m, 50, kForeign);
+      Sector odd  = copy(m, 49, kForeign);
+      mixed.add_membership(m, true, &even, &odd);
+    } else {
+      Sector even = copy(m, 4, kArray);
+      Sector odd  = copy(m, 3, kArray);
+      mixed.add_membership(m, true, &even, &odd);
+    }
+  }
+  CHECK(mixed.choose_membership());
+  CHECK(mixed.generation() == 4 && mixed.member_set() == 0x0FFF);
+  CHECK(mixed.trusted() == 0x0F87);
+  CHECK(mixed.present_set() == 0x0F87);
+
+  StartupRebuild split(25);
+  for (int m = 0; m < 12; m++) {
+    Sector even = copy(m, m < 6 ? 4 : 8, m < 6 ? kArray : kForeign);
+    split.add_membership(m, true, &even, &blank);
+  }
+  CHECK(split.choose_membership());
+  CHECK(split.trusted() == 0 && split.present_set() == 0);
+
+  // Member 0 holds generation 8 with member 5 out, written only to it before
+  // a cut. The next start ran without member 0 and wrote generation 7 with
+  // member 0 out. Generation 8 is on one member of its set, so 7 names the
+  // array and member 0 stays out.
+  auto record_with = [](int position, uint64_t generation, uint16_t set) {
+    MembershipRecord record;
+    record.position       = position;
+    record.generation     = generation;
+    record.member_set     = set;
+    record.array_identity = 0x0123456789ABCDEFULL;
+    record.stripe_count   = 25;
+    return encode_membership(record);
+  };
+  StartupRebuild reused(25);
+  for (int m = 0; m < 12; m++) {
+    Sector even = m == 0 ? record_with(m, 8, 0x0FDF) : record_with(m, 6, 0x0FFF);
+    Sector odd  = m == 0 ? record_with(m, 7, 0x0FDF) : record_with(m, 7, 0x0FFE);
+    reused.add_membership(m, true, &even, &odd);
+  }
+  CHECK(reused.choose_membership());
+  CHECK(reused.generation() == 7 && reused.member_set() == 0x0FFE);
+  CHECK(reused.present_set() == 0x0FFE);
+}
+
 TEST(table_and_record_packing) {
   TableEntry entry{true, 0xFFFFF, 38};
   CHECK(pack_table_entry(entry) == (0x80000000u | (0xFFFFFu << 6) | 38u));

@@ -140,10 +140,13 @@ module tb_membership;
       end
   endfunction
 
+  localparam longint ARRAY_IDENTITY   = 64'h0123_4567_89AB_CDEF;
+  localparam longint FOREIGN_IDENTITY = 64'h7654_3210_FEDC_BA98;
+
   function automatic void put_record(input int m, input longint generation, input int set, input int stripes,
-                                     input int position);
+                                     input int position, input longint identity = ARRAY_IDENTITY);
     bit [4095:0] sector;
-    ref_membership_build(position, generation, set, 64'h0123_4567_89AB_CDEF, stripes, sector);
+    ref_membership_build(position, generation, set, identity, stripes, sector);
     flash[m][generation % 2]   = sector;
     written[m][generation % 2] = 1'b1;
   endfunction
@@ -376,7 +379,7 @@ module tb_membership;
     start("formation", 13'h1FFF, 7, 20 * 32 + 5);
     wait_for("ready", ready, 20_000);
     check(!array_valid, "a generation is durable before any record is written");
-    check(reads_seen == 24, $sformatf("%0d record reads, expected 24", reads_seen));
+    check(reads_seen == 48, $sformatf("%0d record reads, expected 48 (two passes)", reads_seen));
     wait_for("array_valid", array_valid, 50_000);
     check(array_members == 13'h0FFF, $sformatf("array members %03h", array_members));
     check(array_stripes == 21'd19, $sformatf("stripe count %0d, expected 19", array_stripes));
@@ -451,6 +454,116 @@ module tb_membership;
     finish_scenario();
   endtask
 
+  // A member of the set without a good copy of its own is not trusted and
+  // is written out of the set, and its flash is left as it was
+  task automatic untrusted(input string name, input logic [12:0] expected_usable);
+    bit [4095:0] flash_before [MEMBERS][2];
+    for (int m = 0; m < MEMBERS; m++)
+      for (int c = 0; c < 2; c++) flash_before[m][c] = flash[m][c];
+    start(name, 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 40_000);
+    check(array_members == 13'h0FFF && array_valid, $sformatf("generation 4 not taken (members %03h)", array_members));
+    check(array_stripes == 21'd25, $sformatf("stripe count %0d, expected 25", array_stripes));
+    check(member_usable == expected_usable, $sformatf("usable %04h, expected %04h", member_usable, expected_usable));
+    wait_members(expected_usable, 50_000);
+    check_generation(5, int'(expected_usable), 25);
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      if (expected_usable[m]) begin
+        check(longint'(flash[m][1][192 +: 64]) == ARRAY_IDENTITY,
+              $sformatf("member %0d generation 5 carries identity %016h", m, flash[m][1][192 +: 64]));
+      end else begin
+        check(flash[m][0] == flash_before[m][0] && flash[m][1] == flash_before[m][1],
+              $sformatf("untrusted member %0d had its record rewritten", m));
+      end
+    check(!array_lost, "array lost with two members untrusted");
+    finish_scenario();
+  endtask
+
+  // Member 5 is blank, as a new device in its place would be
+  task automatic scenario_blank_member();
+    clear_flash();
+    for (int m = 0; m < 12; m++)
+      if (m != 5) begin
+        put_record(m, 3, 13'h0FFF, 25, m);
+        put_record(m, 4, 13'h0FFF, 25, m);
+      end
+    untrusted("blank member", 13'h0FDF);
+  endtask
+
+  // Members 3 and 6 are swapped, so each holds the other's records
+  task automatic scenario_swapped_members();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      int position;
+      position = (m == 3) ? 6 : (m == 6) ? 3 : m;
+      put_record(m, 3, 13'h0FFF, 25, position);
+      put_record(m, 4, 13'h0FFF, 25, position);
+    end
+    untrusted("swapped members", 13'h0FB7);
+  endtask
+
+  // Member 4 comes from another array with a newer generation and a
+  // different stripe count
+  task automatic scenario_foreign_member();
+    clear_flash();
+    for (int m = 0; m < 12; m++)
+      if (m == 4) begin
+        put_record(m, 49, 13'h0FFF, 99, m, FOREIGN_IDENTITY);
+        put_record(m, 50, 13'h0FFF, 99, m, FOREIGN_IDENTITY);
+      end else begin
+        put_record(m, 3, 13'h0FFF, 25, m);
+        put_record(m, 4, 13'h0FFF, 25, m);
+      end
+    untrusted("foreign member", 13'h0FEF);
+  endtask
+
+  // Half of the members come from another array: no identity holds a
+  // majority, so no member is trusted, the array is lost and nothing is
+  // formed or written
+  task automatic scenario_no_majority();
+    clear_flash();
+    for (int m = 0; m < 12; m++)
+      if (m < 6) begin
+        put_record(m, 3, 13'h0FFF, 25, m);
+        put_record(m, 4, 13'h0FFF, 25, m);
+      end else begin
+        put_record(m, 6, 13'h0FFF, 31, m, FOREIGN_IDENTITY);
+        put_record(m, 7, 13'h0FFF, 31, m, FOREIGN_IDENTITY);
+      end
+    start("no majority identity", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 40_000);
+    repeat (20) @(posedge clk);
+    check(member_usable == '0, $sformatf("usable %04h with no majority identity", member_usable));
+    check(array_lost, "array not lost with no member trusted");
+    repeat (3000) @(posedge clk);
+    check(records_written == 0, $sformatf("%0d records written with no majority identity", records_written));
+    finish_scenario();
+  endtask
+
+  // Member 0 holds generation 8 with member 5 out, written only to it
+  // before a cut. The next start ran without member 0 and wrote generation
+  // 7 with member 0 out. Generation 8 is held by one member of its set, so
+  // generation 7 names the array, member 0 stays out and nothing is written.
+  task automatic scenario_reused_generation();
+    clear_flash();
+    for (int m = 0; m < 12; m++)
+      if (m == 0) begin
+        put_record(m, 7, 13'h0FDF, 25, m);
+        put_record(m, 8, 13'h0FDF, 25, m);
+      end else begin
+        put_record(m, 6, 13'h0FFF, 25, m);
+        put_record(m, 7, 13'h0FFE, 25, m);
+      end
+    start("reused generation", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_valid && array_members == 13'h0FFE,
+          $sformatf("array members %03h, expected 0FFE from the generation held by its set", array_members));
+    check(member_usable == 13'h0FFE, $sformatf("usable %04h, expected 0FFE", member_usable));
+    repeat (3000) @(posedge clk);
+    check(records_written == 0, $sformatf("%0d records written with nothing changed", records_written));
+    finish_scenario();
+  endtask
+
   initial begin
     if ($test$plusargs("flip_expected")) flip_expected = 1;
     member_done_valid = '0;
@@ -463,6 +576,11 @@ module tb_membership;
     scenario_choice();
     scenario_absent_at_start();
     scenario_failures();
+    scenario_blank_member();
+    scenario_swapped_members();
+    scenario_foreign_member();
+    scenario_no_majority();
+    scenario_reused_generation();
     $display("%0d passed, %0d failed", passed, failed);
     tb_exit(failed == 0 ? 0 : 1);
   end

@@ -162,6 +162,7 @@ module commit_standin
             record.carrier     = carrier_next[a] || (carrier_any && !relocation_next[a]);
             record.host        = !relocation_next[a] && !space_low && !record.carrier;
             record.mask        = random_mask();
+            if (absent_summary) record.mask[chunk_member(record.stripe, DATA_CHUNKS - 1)] = 1'b0;
             record.kept        = keep_pages;
             if (record.number == error_on_number) begin
               // first data page of chunk 0, when its member is in the mask

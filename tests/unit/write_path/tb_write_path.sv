@@ -87,6 +87,10 @@ module tb_write_path;
   logic [3:0]  durable_handle;
   logic        durable_error;
 
+  // Durable membership set as the placer sees it. Empty while the stand-in
+  // leaves random members out of stripes, all twelve otherwise.
+  logic [12:0] durable_set = '0;
+
   logic        summary_start;
   logic [1:0]  summary_start_accumulator;
   logic        summary_ready;
@@ -201,6 +205,8 @@ module tb_write_path;
     .drain_word                (drain_word),
     .drain_data                (drain_data),
     .beat                      (beat),
+    .array_valid               (1'b1),
+    .array_members             (durable_set),
     .member_wbuf_empty         (wbuf_empty),
     .member_cmd_valid          (placer_cmd_valid),
     .member_cmd_ready          (placer_cmd_ready),
@@ -633,6 +639,22 @@ module tb_write_path;
   int  last_page [longint];
   int  page_commands = 0;
 
+  // P and Q page 3 hold the summary, so they may be written only once the
+  // summary is durable on its member, or once the durable set leaves that
+  // member out.
+  bit  summary_durable [int];
+  int  summary_stripe_of [16];
+  bit  summary_row_written [int];
+  int  summary_rows_after_done = 0;
+  int  summary_rows_without_member = 0;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_done_valid[m] && member_done[m].op == MEMBER_WRITE && member_done[m].tag[7:4] == 4'b0001 &&
+            member_done[m].status == MEMBER_OK)
+          summary_durable[summary_stripe_of[member_done[m].tag[3:0]]] = 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst)
       for (int m = 0; m < MEMBERS; m++)
@@ -668,6 +690,24 @@ module tb_write_path;
                                   m, stripe, page));
             if (kind != 0 && !record.sealed)
               violation($sformatf("member %0d stripe 0x%0h: page kind %0d written before the seal", m, stripe, kind));
+            if (kind == 1) begin
+              summary_durable[stripe]                  = 1'b0;
+              summary_stripe_of[int'(command.tag[3:0])] = stripe;
+            end
+            if ((kind == 2 || kind == 3) && page == 3) begin
+              int holder;
+              holder = chunk_member(stripe, DATA_CHUNKS - 1);
+              summary_row_written[stripe] = 1'b1;
+              if (!durable_set[holder]) summary_rows_without_member++;
+              else if (record.mask[holder] && summary_durable.exists(stripe) && summary_durable[stripe])
+                summary_rows_after_done++;
+              else if (record.mask[holder])
+                violation($sformatf("member %0d stripe 0x%0h: %s page 3 written before the summary is durable on member %0d",
+                                    m, stripe, kind == 2 ? "P" : "Q", holder));
+              else
+                violation($sformatf("member %0d stripe 0x%0h: %s page 3 written while member %0d of the summary is out of the stripe but in the durable set",
+                                    m, stripe, kind == 2 ? "P" : "Q", holder));
+            end
             key = page_key(m, stripe);
             if (page != (last_page.exists(key) ? last_page[key] + 1 : 0))
               violation($sformatf("member %0d stripe 0x%0h: page %0d written out of order", m, stripe, page));
@@ -1095,6 +1135,54 @@ module tb_write_path;
              stall_moves);
     drop_percent = 30;
 
+    // Every member in the durable set from here on. With the member of slot
+    // 39 left out of each new stripe, P and Q page 3 wait until the durable
+    // set drops that member, while pages 0 to 2 drain.
+    if (!stalled()) begin
+      int held;
+      int drained_early;
+      durable_set    = 13'h0FFF;
+      first_record   = records.size();
+      absent_summary = 1;
+      host_before    = host_placed;
+      host_remaining = 2 * BLOCK_SLOTS;
+      open_enable    = 1;
+      begin
+        longint start;
+        start = cycle;
+        do begin
+          @(posedge clk);
+          stall_seals = 0;
+          for (int i = first_record; i < records.size(); i++) if (records[i].sealed) stall_seals++;
+        end while (stall_seals < 2 && cycle - start < 600_000 && !stalled());
+      end
+      wait_cycles(20_000);
+      held          = 0;
+      drained_early = 0;
+      for (int i = first_record; i < records.size(); i++)
+        if (records[i].sealed) begin
+          if (summary_row_written.exists(records[i].stripe) && summary_row_written[records[i].stripe])
+            drained_early++;
+          else
+            held++;
+        end
+      check(stall_seals >= 2 && held == stall_seals && drained_early == 0,
+            $sformatf("summary member out: %0d sealed, %0d with P and Q page 3 held, %0d written early",
+                      stall_seals, held, drained_early));
+      durable_set    = '0;
+      absent_summary = 0;
+      wait_until_placed(1_000_000);
+      flush_all(400_000);
+      for (int i = first_record; i < records.size(); i++)
+        if (records[i].sealed && records[i].kept) begin
+          check_stripe(records[i]);
+          check_durability(records[i]);
+        end
+      $display("INFO summary member out: %0d stripes held P and Q page 3 until the durable set dropped it",
+               held);
+      durable_set = 13'h0FFF;
+    end
+
     // The rate runs need all three accumulators, so they are skipped, and
     // fail, once the random traffic has stalled.
     if (stalled()) begin
@@ -1140,6 +1228,10 @@ module tb_write_path;
           if (!records[i].kept) check_durability(records[i]);
         end
       $display("INFO %0d stripes sealed in all, %0d cycles", sealed_count, cycle);
+      $display("INFO P and Q page 3: %0d written after the summary was durable, %0d with its member outside the durable set",
+               summary_rows_after_done, summary_rows_without_member);
+      check(summary_rows_after_done > 0 && summary_rows_without_member > 0,
+            "P and Q page 3 were not seen both after a durable summary and with the summary member out");
     end
 
     for (int a = 0; a < ACCUMULATORS; a++) begin

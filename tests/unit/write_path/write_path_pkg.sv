@@ -82,6 +82,7 @@ package write_path_pkg;
   bit          carrier_any      = 0;
   bit          pad_request      [ACCUMULATORS] = '{0, 0, 0};
   int          error_on_number  = -1;
+  bit          absent_summary   = 0;
   seq_t        next_sequence    = 48'h8765_4321_0000;
 
 endpackage

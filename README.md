@@ -153,7 +153,7 @@ review of the changed specification.
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
 | Case flush_slow_member does not reach its order | Review row R31: with one member held busy under 50 writes and a flush, each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached and the case fails on that check (outside the CI set). |
 | Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED still reads 0000 about 1.25 ms later, while the reads with it absent return without error. Not traced. |
-| Review of the membership change open | A review of the changed specification of commit b166702, worked by hand, found five critical faults (M1 to M5 in `doc/design_review.rst`), among them the summary left out of P and Q when its member is out, and an unchecked array identity. None is fixed or tested. |
+| Review of the membership change open | A review of the changed specification of commit b166702, worked by hand, found five critical faults (M1 to M5 in `doc/design_review.rst`). M1, M2, M4, M5 and M8 are fixed in the specification and the RTL and covered by unit tests (membership and write-path benches, reference model), and M7 is stated. M3, M6 and M9 to M12 are open, and no top-level case covers M1 to M5 yet. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
