@@ -45,7 +45,8 @@ Step  Command      Argument        Response   Check
                                               more with the clock running
 2     CMD0         0x0000_0000     none       none
 3     CMD1         0x40FF_8080     R3         Repeated until OCR bit 31 is set, at most
-                                              1 s. OCR bits 30:29 must be 10 (sector mode)
+                                              1 s. OCR bits 30:29 must be 10 (sector mode).
+                                              Four tries with no response fail the step
 4     CMD2         0x0000_0000     R2         CRC7 of the CID
 5     CMD3         0x0001_0000     R1         No error bit (RCA 1)
 6     CMD9         0x0001_0000     R2         CRC7 of the CSD

@@ -764,6 +764,7 @@ module member_bus
 
   step_t          step;
   logic           issued;
+  logic [1:0]     silent_tries;
   logic           response_seen;
   logic           data_seen;
   logic           attempt;
@@ -842,6 +843,7 @@ module member_bus
     if (rst) begin
       step           <= STEP_POWER_OFF;
       issued         <= 1'b0;
+      silent_tries   <= '0;
       ready          <= 1'b0;
       present        <= 1'b0;
       failed         <= 1'b0;
@@ -889,16 +891,21 @@ module member_bus
 
         STEP_GO_IDLE:
           if (step_done) begin
-            issued <= 1'b0;
-            step   <= STEP_OP_COND;
+            issued       <= 1'b0;
+            silent_tries <= '0;
+            step         <= STEP_OP_COND;
           end
 
+        // A device answers CMD1 from its first try, busy or not, so four
+        // tries with no answer at all end identification rather than a
+        // second of them. One lost response is still retried.
         STEP_OP_COND:
           if (step_done) begin
             issued <= 1'b0;
+            if (command_result == MEMBER_TIMEOUT) silent_tries <= silent_tries + 1'b1;
             if (command_result == MEMBER_OK && response_word[31])
               step <= step_t'((response_word[30:29] == 2'b10) ? STEP_ALL_CID : STEP_IDLE);
-            else if (timer_expired)
+            else if (timer_expired || command_result == MEMBER_TIMEOUT && silent_tries == 2'd3)
               step <= STEP_IDLE;
           end
 

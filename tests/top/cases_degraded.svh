@@ -28,10 +28,11 @@
                    DEGRADED_BLOCKS * 4096.0 / span_us));
   endtask
 
-  // A member leaves after a few of a burst of reads, and reads go on until
-  // MEMBER_FAILED shows it. A member is only found failed by a command sent
-  // to it, so the check applies when one of the written blocks, or a
-  // survivor that a degraded read of them needs, sits on that member.
+  // A member leaves after a few of a burst of reads, and reads of every
+  // written block go on until MEMBER_FAILED shows it. A member is only found
+  // failed by a command sent to it, so the check applies when one of the
+  // written blocks, or a survivor that a degraded read of them needs, sits
+  // on that member.
   task automatic degraded_remove(input int m);
     logic [31:0] value;
     real         deadline;
@@ -53,7 +54,7 @@
     deadline = $realtime + 1_000_000.0;
     value    = '0;
     while (!value[m] && $realtime < deadline) begin
-      for (int i = 0; i < DEGRADED_BLOCKS; i += 6) host_read(DEGRADED_FIRST + (i + m) % DEGRADED_BLOCKS);
+      for (int i = 0; i < DEGRADED_BLOCKS; i++) host_read(DEGRADED_FIRST + i);
       wait_reads(1_000.0);
       bc_read(REG_FAILED, value);
     end

@@ -479,6 +479,9 @@
           removal_limit = $realtime + 300_000.0;
           while (next_tag < first_tag + 12 + 20 * i && $realtime < removal_limit) #(200.0);
           if (members_removed[members[i]]) continue;
+          // A degraded read whose survivor leaves under it is answered
+          // RD_ERR 0x200 (core partition, read path)
+          if (i > 0) allow_read_errors = 1'b1;
           member_set_absent(members[i], 1'b1);
           durability_each = 1'b0;
           removed++;
