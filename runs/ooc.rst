@@ -653,3 +653,51 @@ route of this pass were not run. The single units were not timed alone in
 this pass. The figures of each row hold the state of the placer, the commit
 engine and the start-up rebuild at the time of its copy, so no row isolates
 the changes of this pass.
+
+Every unit alone, commit 3ffdc13
+--------------------------------
+
+Every unit of ``flow/ooc.sh``, the membership unit and the start-up rebuild
+among them for the first time, was synthesized and placed and routed alone
+on seed 1 from the RTL of commit 3ffdc13, three runs side by side on a
+machine shared with other jobs. The units below the target were run again on
+seed 2. The figures are listed against the unit's target, a third above its
+clock.
+
+=============  ================  ===========  =======
+Unit           Seed 1 (MHz)      Seed 2       Target
+=============  ================  ===========  =======
+accumulator    162.26                         125
+arbiter        626.17                         125
+commit         105.36            112.32       125
+dispatch       240.15                         125
+member         156.32 (mem)                   133
+membership     140.59                         125
+mover          171.56                         125
+placer         131.54            134.75       125
+read_bus       224.22                         125
+read_path      128.60            129.95       125
+rebuild        140.88                         125
+registers      159.92                         125
+solver         194.63                         125
+summary        172.65                         125
+write_bus      472.14                         125
+core           85.05                          125
+=============  ================  ===========  =======
+
+The commit engine is the only unit that misses alone. Its worst path (9.49
+ns, 7.30 ns of it routing) runs from the retirement pointer through the
+seal-order multiplexer and the handle's mask and completion flags to the
+durable-set compare. Together in ``core_top`` 1,863 of 40,944 endpoints miss
+8 ns. The worst path (11.76 ns) runs from the membership unit's array set
+through the usable set to the read path's count of absent members, a carry
+chain, and the largest groups start at the placer's step decode into the
+commit engine's idle decisions.
+
+A pass of fixes on a separate tree (a registered head for the durable-set
+check, one-hot grant writes, the placer's proposal from its own flop, the
+read path's member status sampled once, register writes a cycle later and
+the rebuild's request select one-hot) reached 137.72 MHz for the commit
+engine and 91.52 MHz for ``core_top`` (561 endpoints missing) on seed 1. That
+pass is not in the design: its top-level set was not completed, and the
+membership fixes changed the same files.

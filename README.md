@@ -85,12 +85,17 @@ writes, while a member that fails by error or time-out is handled.
 - Relocation mover: RELOCATE empties host-named victims through the page
   fetch port with a hold on each source, and the R2 and R3 orders pass at the
   top level (move_order, victim_twice, move_restart).
-- Membership: the membership unit reads both record copies of every member
-  at start-up and names the array, writes a new generation when a member
-  fails, and a stripe commits on the durable membership set. The top-level
-  cases reset_mem (R18), member_record (R5, R19), member_write_fail (R19),
-  member_return_stale (R5, R40) and member_third pass (top-level runs of
-  commit b166702, CI set and full set).
+- Membership: the membership unit reads every record copy at start-up,
+  names the array by the identity that more than half of the good copies
+  hold, trusts a member only with a good copy of its own carrying that
+  identity, writes a new generation when a member fails, and a stripe
+  commits on the durable membership set. The summary always enters P and Q,
+  and P and Q page 3 wait for the summary to be durable on its member or for
+  a generation without that member (review rows M1, M2, M4, M5, M8). The
+  membership and write-path unit benches cover these rules and fail on the
+  unit before the fix. The top-level cases reset_mem (R18), member_record
+  (R5, R19), member_write_fail (R19), member_return_stale (R5, R40),
+  member_third and degraded pass (see Checks below).
 - Write rate: run 20 of commit b166702 placed 300.0 MB/s of host writes with
   149.7 MB/s of reads at the assumed device speeds (`runs/rate.rst`,
   section 8). It sent no RELOCATE.
@@ -116,7 +121,9 @@ writes, while a member that fails by error or time-out is handled.
   checks every block and the parity of every committed stripe after the
   restart; across the partial full runs every phase of a stripe got a cut.
 - A four-state run under Icarus shows no unknown output pin from 20 µs to
-  40 µs after power-on, and a planted X on a member clock is caught.
+  40 µs after power-on and no RTL `$error`, and a planted X on a member
+  clock is caught. Icarus again elaborates the image after seven variable
+  indexes were written as shifts and masks.
 - Hold: nextpnr-ecp5 runs a min-delay analysis on this device, with a global
   clock taken as arriving at the same time at every sink, and the three
   routed seeds of the third run report no hold violation
@@ -124,19 +131,20 @@ writes, while a member that fails by error or time-out is handled.
   against a skew allowance with `tools/hold_report.py`, which is seen to
   pass a clean design and reject a skewed one in CI.
 
-### Checks at commit b166702
+### Checks of this landing
 
-In a worktree of commit b166702 the 13 checks from lint to the unit solver
-passed (`tools/run_checks.py` by name, eight at a time). The top-level CI set
-(`make -f mk/top.mk top-test`, 314 s build, 1,552 s in all) passed every run
-except the listed degraded and remove_6_8, and three listed cases passed and
-were taken off the known issues. The runs outside the CI set
-(`run_tests.py --full`, 1,585 s) gave r4_busy, member_return_stale and
-member_third passing, and move_space, remove_4 and remove_1_9 failing as
-listed. A `.ci/run` on a clean clone of 0252f5e with an empty HOME took
-27 minutes: 20 of 21 checks passed, and the four-state run failed because
-Icarus refuses variable indexes that the membership change added (listed
-as a known issue). No CI run was made after the check was listed.
+The changes of this landing were integrated in one tree and checked there
+before the merge. Lint, the four-state run (no RTL `$error`, planted X
+caught) and the member unit bench (7,407 passed) passed. Of the top-level
+runs on that tree, move_order, r4, reseal_cut, powercut, flush_rules,
+degraded and member_return_stale passed, the planted r4_without_reseal and
+reseal_own_horizon were rejected, and removal_pq and removal_1_9 failed as
+listed. The rest of the CI set was stopped to free the machine for the
+clean-clone CI run, which judges it. Before the merge the membership fixes
+passed the whole top-level CI set in a tree of their own (degraded and
+remove_6_8 failing as then listed), and the 14 restart and membership runs
+after their last step. The CI set at commit b166702 took about 31 minutes
+in the last landing CI; the longest checks now start first, not yet timed.
 
 ### Open
 
@@ -146,19 +154,18 @@ review of the changed specification.
 
 | Issue | Reason |
 |---|---|
-| The image with every unit does not route | Fifth routed run, commit b166702 (64,022 logic cells, 76%, 40,747 FFs, 190 EBRs): on all four seeds router2 was still above 29,000 overused wires after 30 to 52 iterations and rising when it was stopped at the session limit. The placer's estimates were core 42 to 50 MHz (93.75), mem 76 to 88 (100), sdram 88 to 114 (125), rx 113 to 133 (150), tx 109 to 142 (150). |
+| The image with every unit does not route | Sixth run, netlist of commit 3ffdc13 (51,646 LUT4, 76.5% of the logic cells) and the same with the grouped bus trees and accumulator regions now in main: no seed routed. router2's overuse fell to 3,214 to 5,450 wires by iterations 14 to 19 and then rose on every seed. The logic is above the static placer's 70% spreading target, so it leaves about 10% of the cells overlapping and legalisation moves them off their nets. The remaining overuse sits above the core in the middle of the members' edge: members' own nets and the core-to-member nets. The placer's estimates were core 42 to 50 MHz (93.75), mem 76 to 88 (100) (`runs/pnr_routed.rst`, Sixth run). |
 | No seed meets every clock | Last routed run, before the new units (third run): best of seeds 1 to 3, core 75.0 MHz (target 93.75), mem 102.9 (100), sdram 138.8 (125), rx 159.5 (150), tx 147.7 (150). |
 | Rate with relocation not measured | Run 20 met 300 MB/s with host writes only. The mix of host and relocation writes at 300 MB/s is not measured, and the busiest member's device occupancy, 94.9%, is above the plan's 88.8%. |
-| Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken, a read with two members absent is answered RD_ERR 0x200, and the start-up after the restart does not finish. Not traced. |
+| Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken within 800 µs, and remove_4_5 does not finish its setup. The start-up after the restart with the members absent now finishes, and a read with two members absent answered RD_ERR 0x200 is allowed by the read path rule. Not traced further. |
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
 | Case flush_slow_member does not reach its order | Review row R31: with one member held busy under 50 writes and a flush, each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached and the case fails on that check (outside the CI set). |
-| Degraded read case fails | Member 1 is pulled with reads in flight and MEMBER_FAILED still reads 0000 about 1.25 ms later, while the reads with it absent return without error. Not traced. |
-| Review of the membership change open | A review of the changed specification of commit b166702, worked by hand, found five critical faults (M1 to M5 in `doc/design_review.rst`). M1, M2, M4, M5 and M8 are fixed in the specification and the RTL and covered by unit tests (membership and write-path benches, reference model), and M7 is stated. M3, M6 and M9 to M12 are open, and no top-level case covers M1 to M5 yet. |
+| Review of the membership change open | M1, M2, M4, M5 and M8 are fixed and covered by unit benches, and M7 is stated. M3 (a member that loses presence briefly, deadlock), M6 (a record write never accepted) and M9 to M12 are open. The top-level cases for M1 to M6 are in the full set, with their results in the known issues. |
+| Review of the membership fixes | Rows N1 to N7 of `doc/design_review.rst`, all open: a generation named by a bare majority is never rewritten, so a later start can fall back past it and trust a member with stale pages (N1, critical); a cut during the first formation leaves an array that no start can name (N2); a mem-domain reset alone takes every member out until a core reset (N5). |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
 | LUT counts above the estimate | The requirements estimate 47,900 LUTs; synthesis counts 50,364 LUT4 and 2,890 CCU2C. The start-up rebuild alone is about 2,900 LUTs against 2,400 for rebuild, registers and counters, and the member and link buffers take the EBRs derived in the plan. |
-| Four-state run does not elaborate | Icarus refuses seven variable indexes in membership.sv, commit_engine.sv and write_scheduler.sv added with the membership change, so the four-state check fails (listed). |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
 | CI set takes about 50 minutes | The testbench now builds in about 5 minutes, but the top-level CI set runs about 26 minutes and the whole set about 50 on this machine, against about twenty aimed at. |
 | Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s. |
