@@ -490,3 +490,188 @@ The placer's estimates before routing were core 42.2 to 49.8 MHz (target
 Against the fourth run the overuse is an order of magnitude higher at the
 same iterations, and the cause was not traced in this run. No Fmax or hold
 figure comes from it.
+
+Sixth run
+---------
+
+The netlist of commit 3ffdc13 (``make synth``, 539 s, 51,646 LUT4, 3,202
+CCU2C, 40,867 flip-flops, 578 DPR16X4 and 190 EBRs) was placed with
+``flow/pnr.sh`` and ``--no-route`` on seeds 1 and 2, then placed and routed
+with router2's congestion maps (``HEATMAP=1``) on the same seeds. The fixes
+below were then placed and routed on seeds 1 to 4 on a machine shared with
+other jobs. No run routed, and every router2 run was stopped by hand.
+
+Cause
+~~~~~
+
+The packed design takes 76.5 % of the logic cells and 91 % of the EBRs. The
+static placer aims its spreading at 70 % for every cell group, so it adds
+no spacers to the logic cells and leaves about 10 % of them overlapping,
+and its final legalisation moves them away from their nets. On seed 1 it
+added 144,427 to the estimated wirelength (465,716 before, 610,278 after),
+and 37 % of the commit engine's cells, 30 % of the placer's and up to 26 %
+of a member's ended more than 30 tiles from the median of their own unit.
+The accumulators' 96 EBRs, with no region of their own, were spread over
+the whole width of rows 70 and 82. One 2048 x 72 buffer of accumulator 0
+used sites at columns 4 to 116 in both rows, while the accumulator's logic
+sat at columns 8 to 41, so every address and data bit of its 32 EBRs
+crossed the core.
+
+The router's maps put the overuse in two places. In the early iterations
+about half of it lay in the core rows (rows 56 to 95), mostly on the
+accumulators' and the commit engine's own nets. What remained and grew after
+iteration 19 lay above the core in the middle of the members' edge
+(columns 40 to 95, rows 8 to 47), where the members' own logic is densest
+and where every net between the core and the thirteen members converges.
+The congestion maps of seed 1 name the nets below at iteration 26.
+
+===============================================  ======================
+Nets                                             Share of the overuse
+===============================================  ======================
+Member controllers, their own nets               37.5 %
+Core to member nets (sector count, read data,    18.6 %
+completions, write data, counters)
+Status copies and register read multiplexer      12.8 %
+Read bus, top-edge multiplexer                   5.5 %
+Placer, solvers, read path, membership, commit   17.3 %
+Other units                                      8.3 %
+===============================================  ======================
+
+The member sector counts (``member_sec_count``, 32 bits from each member)
+were the largest single group of core-to-member nets, because the
+membership unit, the mover and the register copies each select them with
+their own 13-to-1 multiplexer.
+
+The placer's estimate of clk_core was 49.75 MHz on seed 1 and 43.97 MHz
+on seed 2. A timing walk of the placed netlist with nextpnr's placement
+delay estimate (the placer prints no path) found the worst clk_core paths
+to be one combinational handshake through six units placed across the die:
+the link's command queue (column 28, row 87), the dispatcher, the read
+path's lookup offer, the commit engine's lookup port, the table arbiter's
+fixed-priority grant beside the SDRAM pins (column 114), and back through
+the commit engine and the read path to the placer and the link's command
+port. Routing alone was about 12 ns of it. The next paths were the
+start-up rebuild's 48-bit horizon compare and the allocator's ring count,
+both carry chains behind the same handshake.
+
+Fix
+~~~
+
+The floorplan now holds each accumulator's 32 EBRs in one block of rows 70
+and 82 (section Regions of the floorplan). The first version made two of
+the blocks exactly full, and on three of four runs the placer's refinement
+then ran for more than 40 minutes without a new log line and was stopped.
+Neighbouring blocks now share one group of four sites in each row, and no
+run stalled after that.
+
+The read bus and the write bus each gained a register per group of three
+neighbouring members on the top edge in place of one register for the whole
+edge, with the same latency, so 72-bit buses from nine members no longer
+meet in one spot. The mover reads the registered status copies of the
+sector counts. The runs' tree also had the dispatcher take a read into a
+holding register, so that the link's cmd_ready no longer waited for the read
+path, the commit engine and the table arbiter. That change is not in the
+design, because it changes the read path's acceptance and its top-level set
+was run only in that tree. The last runs also hold the solvers' EBRs at the left of row 46 (section Regions of
+the floorplan), because the solvers sat in the congested area.
+
+Runs
+~~~~
+
+The runs are listed below with router2's lowest and last count of overused
+wires and the iterations at which they were seen. The clock figures, in
+MHz, are the placer's estimates, because no run routed.
+
+==========  ====  ====================  ==========  ==========  =====  =====  ======  ======  ======
+Netlist     Seed  Floorplan             Lowest, at  Last, at    core   mem    sdram   rx      tx
+==========  ====  ====================  ==========  ==========  =====  =====  ======  ======  ======
+3ffdc13     1     committed             3,214, 19   6,222, 31   49.75  78.72  113.74  117.83  125.05
+3ffdc13     2     committed             8,010, 14   8,262, 15   43.97  88.10  89.75   113.37  141.50
+with fixes  1     accumulators, full    5,189, 17   11,211, 30  42.13  76.16  107.60  144.26  171.79
+with fixes  3     accumulators, shared  6,896, 10   8,035, 21   44.09  87.76  93.88   161.47  168.04
+with fixes  4     accumulators, shared  5,450, 14   6,391, 20   39.55  78.72  115.37  163.11  182.32
+with fixes  4     and solvers           131, 57     4,208, 91   47.32  79.18  95.55   135.45  152.18
+with fixes  1     and solvers           2,743, 18   5,228, 29   40.75  88.28  89.25   141.62  162.47
+==========  ====  ====================  ==========  ==========  =====  =====  ======  ======  ======
+
+The clock targets are 93.75 MHz (core), 100 MHz (mem), 125 MHz (sdram) and
+150 MHz (rx, tx). ref_clk and bc_sck were estimated at 121 MHz or more
+against 25 MHz on every run.
+
+The accumulator blocks removed the congestion of the core rows. At
+iteration 17 of seed 1 only 9 % of the overuse lay in rows 56 to 95,
+against 48 % at iteration 12 before, and the accumulators' nets held 1 %
+of it. The overuse at the members' edge did not fall. In the fixed runs it
+held 66 % of the total in rows 0 to 31 and 25 % in rows 32 to 55, on the
+members' own nets (30 %), the core-to-member nets (15 %), the solvers
+(10 to 14 %), the status copies, the register read multiplexer, the
+membership unit's and the mover's sector count multiplexers (about 25 %
+together) and the read bus group select (6 %). The estimate of clk_core did
+not rise. The same timing walk of a fixed placement (seed 4, with the solver
+trial) shows why: the worst clk_core path (about 25 ns in the walk, which
+reads about 15 % slower than the placer) now enters the same handshake from
+the page fetch port, with the start-up rebuild's fetch request, the read
+path's fetch offer, the commit engine's lookup port, the table arbiter's
+grant, and the commit engine's lookup count and the allocator's carry chain
+behind it. The handshake between the read path, the commit engine's lookup
+port and the table arbiter, whose req_ready follows every port's req_valid
+in the same cycle, is the limit of the core, and it spans the die from the
+read path to the SDRAM pins.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The best seed of the committed design and of the fixed design are compared
+below.
+
+==================================  ======================  ======================
+Figure                              3ffdc13, best seed (1)  With fixes, seed 4
+==================================  ======================  ======================
+Lowest overused wires, iteration    3,214 at 19             131 at 57
+Overuse in rows 56 to 95            48 % (iteration 12)     1 % (iteration 79)
+Legalisation added to wirelength    144,427                 125,189
+clk_core estimate                   49.75 MHz               47.32 MHz
+clk_mem estimate                    78.72 MHz               79.18 MHz
+clk_sdram estimate                  113.74 MHz              95.55 MHz
+clk_rx estimate                     117.83 MHz              135.45 MHz
+clk_tx estimate                     125.05 MHz              152.18 MHz
+==================================  ======================  ======================
+
+Placement took 15 to 20 minutes per seed and router2 one to two minutes per
+iteration early on, with four runs and other jobs on the machine. No log
+holds a hold line, because no run reached the end of routing.
+
+Checks
+~~~~~~
+
+``make lint`` passes on the changed RTL. The core unit tests pass (write
+path 2,183 passed and read path 1,553 passed, 0 failed, each with its
+flipped-bit run reported as expected). Before its check was changed, the
+read path test failed once with the dispatcher change ("with the transmit
+port held: 17 reads taken, 7 waiting on the link"), because the holding
+register takes one read more off the link, and the check now expects 17
+and 7. Icarus elaborates the three changed core units alone. The top-level
+CI set (``tests/top/run_tests.py``, two jobs, then the shorter runs in a
+second call with ``--no-build``) passed 19 runs, failed degraded and
+removal_6_8 as listed, and caught all five planted faults. The floorplan's
+new counts stop the script when one accumulator or solver block RAM is
+missing, which was seen with a stand-in for nextpnr's context.
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+No seed routed, so no routed Fmax, hold bound or bitstream comes from this
+run, and the clock figures above are estimates. With every fix, seed 1
+came down to 2,743 overused wires against 3,214 before, and seed 4 to
+131, so the result still depends much on the seed. The overuse left lies at the
+members' edge, on the members' own nets, the core-to-member nets, the status
+copies and the sector count and register multiplexers. Those multiplexers
+select among thirteen members in the core, and moving the selection to the
+members' side, as the read and write buses now do, is the next fix. The
+clk_core estimate stays near 45 MHz on every seed because of the handshake
+between the read path, the commit engine's lookup port and the table
+arbiter, which needs a registered stage between the read path and the
+commit engine or in the arbiter's ports. The latter changes the acceptance
+order that the SDRAM specification states, so it was not made here. The
+timing walk used for the paths is a rough estimate of its own and was not
+checked against a routed report.
