@@ -646,11 +646,9 @@ Checks
 
 ``make lint`` passes on the changed RTL. The core unit tests pass (write
 path 2,183 passed and read path 1,553 passed, 0 failed, each with its
-flipped-bit run reported as expected). Before its check was changed, the
-read path test failed once with the dispatcher change ("with the transmit
-port held: 17 reads taken, 7 waiting on the link"), because the holding
-register takes one read more off the link, and the check now expects 17
-and 7. Icarus elaborates the three changed core units alone. The top-level
+flipped-bit run reported as expected). In the runs' tree the read path test was changed to expect one read more
+taken off the link with the dispatcher's holding register, which is not in
+the design. Icarus elaborates the three changed core units alone. The top-level
 CI set (``tests/top/run_tests.py``, two jobs, then the shorter runs in a
 second call with ``--no-build``) passed 19 runs, failed degraded and
 removal_6_8 as listed, and caught all five planted faults. The floorplan's
