@@ -11,8 +11,9 @@ pnr`` (``flow/pnr.sh`` with the member floorplan of ``flow/floorplan.py``,
 the static placer and router2), in a clean checkout of that commit. Every
 clock is constrained through the LPF, and no allow-fail or
 allow-unconstrained option was given. All four seeds routed and packed.
-The placement density of seed 1 of the third run is in ``placement.png``
-(drawn by ``tools/placement_png.py`` from nextpnr's placed SVG).
+The placement density of the sixth run's seed 4 with the bus-tree and
+floorplan fixes is in ``placement.png`` (drawn by ``tools/placement_png.py``
+from nextpnr's placed SVG). Earlier pictures are not kept.
 
 Utilization
 -----------
@@ -350,8 +351,6 @@ clk_tx         150 MHz    159.36 MHz   161.63 MHz   147.67 MHz
 The reset fixes bring clk_mem and clk_sdram to their targets on some seeds.
 clk_core does not improve, because the paths behind the reset fan-out are
 as long. The spread between seeds is as large as the changes between runs.
-The placement density of seed 1 of the final run is in
-``placement.png``.
 
 Checks
 ~~~~~~
@@ -553,6 +552,37 @@ the commit engine and the read path to the placer and the link's command
 port. Routing alone was about 12 ns of it. The next paths were the
 start-up rebuild's 48-bit horizon compare and the allocator's ring count,
 both carry chains behind the same handshake.
+
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+The cells of the 3ffdc13 netlist were counted by the instance path that
+their names keep, as LUT equivalents (LUT4, plus two per CCU2C and four per
+DPR16X4), against the rows of the plan's unit table. The counting script
+was not kept.
+
+=====================================  ==============  ===========  ======  ====
+Plan unit                              Plan LUTs, EBR  LUT equiv.   FF      EBR
+=====================================  ==============  ===========  ======  ====
+Host link                              5,000, 16       4,771        3,507   16
+Member controller (13)                 18,200, 52      17,041       17,431  52
+P/Q accumulator (3)                    7,200, 96       6,797        4,529   96
+Two-erasure solver (2)                 6,000, 8        3,407        1,312   8
+Commit engine with membership          4,500, 12       7,195        3,495   11
+SDRAM controller and table arbiter     2,500, 4        2,031        1,537   0
+Placer, mover, summary, allocator      3,500, 4        10,403       3,682   4
+Rebuild, registers, board port, flash  2,400, 2        4,344        2,021   3
+Read path, bus trees, dispatcher       none            4,495        3,060   0
+=====================================  ==============  ===========  ======  ====
+
+The netlist holds 60,362 LUT equivalents (51,646 LUT4) against the
+requirements' 47,900 LUTs. The placer (``write_scheduler``, 7,304) alone is
+twice the plan's row for the placer, mover and summary writer together.
+The commit engine with the membership unit is 2,700 over its row, the
+rebuild, registers and flash update 1,900 over theirs, and the read path
+has no row of its own. The members, the accumulators and the link are at or
+below the plan.
 
 Fix
 ~~~

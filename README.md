@@ -165,7 +165,7 @@ review of the changed specification.
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
-| LUT counts above the estimate | The requirements estimate 47,900 LUTs; synthesis counts 50,364 LUT4 and 2,890 CCU2C. The start-up rebuild alone is about 2,900 LUTs against 2,400 for rebuild, registers and counters, and the member and link buffers take the EBRs derived in the plan. |
+| LUT counts above the estimate | The requirements estimate 47,900 LUTs. Synthesis of this landing's RTL counts 52,621 LUT4, 3,242 CCU2C and 578 DPR16X4, which pack into 65,109 logic cells (78%), with 41,135 FFs and 190 EBRs (synthesis and pack of the integration tree). Per unit (`runs/pnr_routed.rst`, Sixth run, cells per unit) the placer alone is twice the plan's row for placer, mover and summary writer, the commit engine with membership is 2,700 over its row and the read path has none. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
 | CI set takes about 50 minutes | The testbench now builds in about 5 minutes, but the top-level CI set runs about 26 minutes and the whole set about 50 on this machine, against about twenty aimed at. |
 | Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s. |
