@@ -788,7 +788,9 @@ marked open has neither yet.
      - Write-path unit bench: every sealed stripe's P and Q are compared with
        the summary folded in, with the slot-39 member out of the mask in the
        random phase and in the held-row phase (make -f mk/unit_core.mk
-       core-write, passes). Top-level case planned from the specification.
+       core-write, passes). Top-level case m1_summary_absent passes (full
+       set, integration tree of commit 935adad). It passed before the fix
+       too, because the RTL already folded the summary in.
    * - M2
      - A stripe sealed without a failed member before the record leaving it
        out is durable can leave an old slot-39 page that passes the mask
@@ -805,14 +807,15 @@ marked open has neither yet.
        row of two stripes until the durable set drops their summary member
        (core-write, passes; the check fails with the hold removed). The
        device-speed rate of the bench moved from 418.1 to 416.9 MB/s.
-       Top-level case with a cut and a return planned.
+       Top-level case m2_stale_summary failed for this reason before the
+       fix, and after it no longer reaches its setup (listed).
    * - M3
      - A member that loses presence briefly while idle is left out of a
        stripe's mask without leaving the array, and the stripe never
        commits.
      - Critical
      - Open.
-     - None yet.
+     - Top-level case m3_presence_idle fails (listed).
    * - M4
      - A member without a good record of its own (blank or swapped) is still
        trusted.
@@ -823,6 +826,8 @@ marked open has neither yet.
      - Membership unit bench, cases blank member and swapped members
        (make -f mk/unit_membership.mk, passes, and both fail on the
        unit before the fix). Reference-model test membership_trust.
+       Top-level cases m4_blank and m4_swapped fail on 3ffdc13 and pass
+       after the fix (full set, integration tree of commit 935adad).
    * - M5
      - The array identity is never checked, so a foreign member with a
        newer record names the array.
@@ -833,12 +838,15 @@ marked open has neither yet.
        does not go on. The array is formed only when no good copy exists.
      - Membership unit bench, cases foreign member and no majority identity
        (passes, and both fail on the unit before the fix).
-       Reference-model test membership_trust.
+       Reference-model test membership_trust. Top-level case m5_foreign
+       fails on 3ffdc13 and passes after the fix (full set, same run).
    * - M6
      - A record write that a member never accepts holds every commit.
      - Major
      - Open.
-     - None yet.
+     - Top-level cases m6_record_held and m6_record_refused pass, because
+       the member controller's own time-outs end both, so neither reaches
+       the row.
    * - M7
      - Whether a block placed just before its member leaves still enters P
        and Q is not stated.

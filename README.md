@@ -160,7 +160,7 @@ review of the changed specification.
 | Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken within 800 µs, and remove_4_5 does not finish its setup. The start-up after the restart with the members absent now finishes, and a read with two members absent answered RD_ERR 0x200 is allowed by the read path rule. Not traced further. |
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
 | Case flush_slow_member does not reach its order | Review row R31: with one member held busy under 50 writes and a flush, each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached and the case fails on that check (outside the CI set). |
-| Review of the membership change open | M1, M2, M4, M5 and M8 are fixed and covered by unit benches, and M7 is stated. M3 (a member that loses presence briefly, deadlock), M6 (a record write never accepted) and M9 to M12 are open. The top-level cases for M1 to M6 are in the full set, with their results in the known issues. |
+| Review of the membership change open | M1, M2, M4, M5 and M8 are fixed and covered by unit benches, the top-level cases m4_blank, m4_swapped and m5_foreign fail before the fix and pass after it, and M7 is stated. The case m2_stale_summary no longer reaches its setup under the fixed rule (listed). M3 (a member that loses presence briefly, deadlock), M6 (a record write never accepted) and M9 to M12 are open. The top-level cases for M1 to M6 are in the full set, with their results in the known issues. |
 | Review of the membership fixes | Rows N1 to N7 of `doc/design_review.rst`, all open: a generation named by a bare majority is never rewritten, so a later start can fall back past it and trust a member with stale pages (N1, critical); a cut during the first formation leaves an array that no start can name (N2); a mem-domain reset alone takes every member out until a core reset (N5). |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
