@@ -133,18 +133,18 @@ writes, while a member that fails by error or time-out is handled.
 
 ### Checks of this landing
 
-The changes of this landing were integrated in one tree and checked there
-before the merge. Lint, the four-state run (no RTL `$error`, planted X
-caught) and the member unit bench (7,407 passed) passed. Of the top-level
-runs on that tree, move_order, r4, reseal_cut, powercut, flush_rules,
-degraded and member_return_stale passed, the planted r4_without_reseal and
-reseal_own_horizon were rejected, and removal_pq and removal_1_9 failed as
-listed. The rest of the CI set was stopped to free the machine for the
-clean-clone CI run, which judges it. Before the merge the membership fixes
-passed the whole top-level CI set in a tree of their own (degraded and
-remove_6_8 failing as then listed), and the 14 restart and membership runs
-after their last step. The CI set at commit b166702 took about 31 minutes
-in the last landing CI; the longest checks now start first, not yet timed.
+A `.ci/run` on a clean clone of commit 935adad with an empty HOME passed
+all 21 checks in 30 min 56 s, on a machine shared with other simulations
+for part of the run. The top-level CI set built in 353 s and took 1,833 s
+in all: every run passed, degraded among them, the five planted inputs were
+rejected, and removal_6_8 failed as listed. The top-level set is the
+longest check, so starting it first did not shorten the whole run.
+
+The runs outside the CI set were made on the integration tree of the same
+RTL: member_return_stale, m1_summary_absent, m4_blank, m4_swapped and
+m5_foreign passed, and removal_pq, removal_1_9, m2_stale_summary and
+m3_presence_idle failed as listed. move_space, r4_busy, member_third, the
+M6 cases and the cases of rows R30 to R36 were not run on this RTL.
 
 ### Open
 
@@ -167,5 +167,5 @@ review of the changed specification.
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
 | LUT counts above the estimate | The requirements estimate 47,900 LUTs. Synthesis of this landing's RTL counts 52,621 LUT4, 3,242 CCU2C and 578 DPR16X4, which pack into 65,109 logic cells (78%), with 41,135 FFs and 190 EBRs (synthesis and pack of the integration tree). Per unit (`runs/pnr_routed.rst`, Sixth run, cells per unit) the placer alone is twice the plan's row for placer, mover and summary writer, the commit engine with membership is 2,700 over its row and the read path has none. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
-| CI set takes about 50 minutes | The testbench now builds in about 5 minutes, but the top-level CI set runs about 26 minutes and the whole set about 50 on this machine, against about twenty aimed at. |
-| Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s. |
+| CI takes about 31 minutes | The clean-clone CI run of 935adad took 30 min 56 s against about twenty aimed at. The top-level set alone took 1,833 s (353 s build), with the longest run, move_order, near 15 minutes. A shorter bring-up or fewer long runs in the CI set is needed. |
+| Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s, and a rate run after the page-3 hold of row M2 (the write-path unit bench moved from 418.1 to 416.9 MB/s at device speed), and the out-of-context timing of the changed units. |
