@@ -345,6 +345,7 @@ module bourges_top
   core_top #(
     .MEMBERS         (MEMBERS),
     .TABLE_BLOCKS    (TABLE_BLOCKS),
+    .MS_CYCLES       (MS_CYCLES),
     .WRITES_DISABLED (FALLBACK)
   ) core (
     .clk                 (clk_core),

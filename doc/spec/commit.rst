@@ -92,9 +92,9 @@ Commit and retirement
 
 A stripe commits when every member of the durable membership set reports
 every page that the stripe sent it as durable, with the device cache off, and
-every member of that set is in the stripe's mask and has not failed. A member
-that fails therefore holds every sealed stripe until a generation without it
-is durable (Member failure).
+every member of that set is in the stripe's mask and has not left the array.
+A member that leaves therefore holds every sealed stripe until a generation
+without it is durable (Member failure).
 The head sealed stripe (lowest
 sequence number) retires when it has committed. For each live entry in slot
 order its table entry is replaced by a compare-and-write through the SDRAM
@@ -127,6 +127,12 @@ Writes received before step 1 but placed after it are padded as well. They
 are placed as usual, and the last of them pads every open stripe that took
 one of them, so a sled low on space spends one stripe on them rather than one
 for each write.
+
+The timer does not run while a stripe padded in step 1 still holds blocks
+and is filling, because its seal is due. A timer that expired in that time
+would pad every stripe opened since, after one or two blocks each, and the
+new pads would share the members with the old ones. The timer starts again
+from zero when the last padded data stripe seals.
 
 Free stripes and reserves
 -------------------------
@@ -182,11 +188,12 @@ Start-up
 
 Start-up runs before the host may write:
 
-1. Read both record copies of every array member. The newest good copy with
-   the array's identity that more than half of its set holds names the set,
-   and its stripe count is used. Members outside the set, and members of the
-   set that are not present or not trusted, are absent. When no member holds
-   a good copy, the array is formed (Membership record in the data layout).
+1. Read both record copies of every array member and name the array by the
+   rule of the membership record in the data layout, which also gives when
+   the array is formed and when a generation must be written before any
+   stripe commits. The named set's stripe count is used. Members outside the
+   set, and members of the set that are not present or not trusted, are
+   absent.
 2. Read the summary of every stripe (solving it from survivors when its member
    is absent). Keep summaries whose CRC, magic and stripe index match and
    whose sequence number is not zero.

@@ -85,7 +85,7 @@ state               2       Free, open, sealed or retired
 stripe              20      Stripe index
 sequence            48      Given at seal
 horizon             48      Commit horizon recorded at seal
-mask                13      Summary mask (open mask within the usable members)
+mask                13      Summary mask (open mask within member_in_array)
 kind                2       stripe_kind_t
 oldest tag          32      Oldest write tag to complete, with a valid flag
 blocks              1       The stripe holds a host or relocation block
@@ -138,8 +138,10 @@ Placement
 
 The placer proposes one placement at a time. The engine takes it when its
 main sequence is idle, placements are accepted (start-up format done, no
-power fail, no fault) and the block index is ready, and answers with
-result_valid. The steps are listed below.
+power fail, no fault), the block index is ready and no stripe is granted in
+the same cycle, and answers with result_valid. A grant goes first because it
+is decided a cycle ahead from registers, and the placement is taken in a
+later cycle. The steps are listed below.
 
 =============  =============================================================
 Kind           Steps
@@ -203,9 +205,11 @@ Earlier pages need no count of their own: they were answered before it, and
 a failed one has taken the member out of the array.
 
 The head sealed stripe has committed when stripe_retired was seen, a
-membership generation is durable, and every member of the durable set is in
-the stripe's mask, usable and complete. The test is registered from the
-handle that the retire pointer names, beside the head register. A report for
+membership generation is durable (array_valid), and every member of the
+durable set is in the stripe's mask, still in the array and complete. The
+test is registered from the head register, which holds the handle that the
+retire pointer names, so the commit is decided only when neither pointer has
+moved in the two cycles before. A report for
 a member outside the durable set is not checked against the handle table,
 since such a member may answer after its stripe has retired without it.
 Retirement then walks slots 0
@@ -265,7 +269,9 @@ Flush timer and carrier
 
 The flush timer counts microseconds from a fractional divider of the core
 clock (CLOCK_KHZ, default 93,750) while a handle with blocks is in flight. It
-restarts at every seal and clears while nothing counts. Its period is
+restarts at every seal and clears while nothing counts or a padded stripe
+with blocks is still open (the stripe_pad flag of a stripe that holds
+blocks). Its period is
 flush_time_us, and a value of zero selects 1000 µs. Expiry and flush_request
 both run flush step 1, which sets stripe_pad on every open stripe that holds
 blocks, and leave flush step 2 pending.
@@ -343,7 +349,8 @@ keeps every registration in view. An assertion checks
 that no stripe is freed with a lookup outstanding or under a registered
 read.
 
-lookup_ready is formed from registers and the table arbiter's ready. The
+lookup_ready is formed from registers and the table arbiter's registered
+grant of port 1, so it never depends on lookup_valid in the same cycle. The
 flag that opens the lookup is registered from the same input as the free
 candidate, so it is exactly its complement, and lookups open one cycle after
 start-up ends.
@@ -494,18 +501,28 @@ The membership unit (``membership``) sits beside the engine in the core and
 runs start-up step 1 before the rebuild, then keeps the membership record up
 to date. Its outputs to the engine are listed below.
 
-==============  ======  =====================================================
-Signal          Width   Meaning
-==============  ======  =====================================================
-array_ready     1       Step 1 has named the array
-array_valid     1       A generation of array_members is durable
-array_members   13      Member set of the newest durable generation, or of
-                        the array being formed
-member_usable   13      Members of array_members that are trusted, present
-                        and have not failed or had a write fail
-array_stripes   21      Stripe count kept in the record
-array_lost      1       A third array member is out, sticky until reset
-==============  ======  =====================================================
+===============  ======  =====================================================
+Signal           Width   Meaning
+===============  ======  =====================================================
+array_ready      1       Step 1 has named the array
+array_valid      1       A generation of array_members numbered 2 or higher is
+                         durable
+array_members    13      Member set of the newest durable generation, or of
+                         the array being formed
+member_in_array  13      Members of array_members that are trusted and have not
+                         left the array
+member_usable    13      Members of member_in_array whose controller is ready
+                         and present
+array_stripes    21      Stripe count kept in the record
+array_lost       1       A third array member is out, or a mem reset cut a
+                         page write, sticky until reset
+===============  ======  =====================================================
+
+The commit engine and the placer take member_in_array, so a member whose
+controller is in reset or identifying stays in the masks of new stripes and
+its pages wait at its closed command port. The read path and the relocation
+mover take member_usable and solve such a member's pages from the others.
+MEMBER_FAILED shows the array members outside member_in_array.
 
 Step 1 waits until every array member reports ready. It then reads page 0
 and page 1 of the reserved chunk of every array member that is present, not
@@ -529,27 +546,65 @@ and keeps the newest copy below it. The checked copy names the array (set,
 generation, identity and stripe count) when more than half of the trusted
 members of its set hold it. Otherwise the next copy is checked in another
 pass. When no copy passes, or the vote fails, no member is trusted, so more
-than two array members are out and array_lost rises. Without any good copy
-the array is formed from the members read, with no generation durable, and
-every member read is trusted. An array whose newest generation was written
-in full takes three passes.
+than two array members are out and array_lost rises. Without any good copy,
+or when the checked copy that names the array is generation 1, the array is
+formed from the members read, with no generation durable, and every member
+read is trusted. A formation keeps the voted identity when there is one. An
+array whose newest generation was written in full takes three passes.
 
-member_usable holds the members of the set that are trusted, present, not
-failed and have had no write fail. A member of the set that is not trusted
-is left out of the first generation that the unit writes.
+The named generation is taken as durable (array_valid) only when the pass that
+checked it found every member of its set holding it. Otherwise array_valid
+stays low and the writer starts the next generation at once.
 
-A generation is written whenever the usable members differ from the durable
-set, or no generation is durable yet, and fewer than three array members are
-out. The unit offers one member at a time to the placer (record_valid, the
-member, its reserved chunk and the copy by generation parity). The placer
-takes the offer ahead of every other job, moves the page over the write bus
-from the unit's word port (three cycles from read to data, word 63 being the
-CRC of words 0 to 62) and issues MEMBER_WRITE with tag 0x40. The unit takes
-the done of that tag itself, and the placer leaves it out of the durable
-reports. When every member of the generation has answered, the generation
-becomes durable if every answer was good. Otherwise the failed member is out
-and the next generation starts. Each generation number is used once, so a
+A member leaves the array, for good until a core reset, when its controller
+reports status_failed, when any of its page writes is answered with a status
+other than MEMBER_OK, when its record write times out (below), and when its
+controller is ready but not present after step 1. A failed write is held for
+255 cycles first. If the member's status_ready is low at any point of that
+time, the answer came from a mem reset, so no member leaves and array_lost
+rises instead (reset table). The controller's status shows the reset only
+after the reset has ended, while the cut writes are answered from its first
+cycle, which sets the length of the wait. A member of the set that is
+not trusted at step 1 is out from the start and is left out of the first
+generation that the unit writes. While a controller is not ready its member is
+judged on none of these except the dones it gives, because presence is not
+known during identification.
+
+A generation is written whenever member_in_array differs from the durable
+set, or no generation numbered 2 or higher is durable yet, and fewer than
+three array members are out. The unit offers one member at a time to the
+placer (record_valid, the member, its reserved chunk and the copy by
+generation parity). The placer takes the offer ahead of every other job,
+moves the page over the write bus from the unit's word port (three cycles
+from read to data, word 63 being the CRC of words 0 to 62) and issues
+MEMBER_WRITE with tag 0x40. The unit takes the done of that tag itself, and
+the placer leaves it out of the durable reports. When every member of the
+generation has answered, the generation becomes durable if every answer was
+good and no member of its set has left meanwhile. Otherwise the next
+generation starts. Each generation number is used once in a run, so a
 generation that failed on one member is never taken for durable.
+
+A generation is given up as soon as one answer fails or a member of its set
+leaves the array. No further member is offered. The writes already issued to
+members still in the array are waited for, because a member answers in order
+and an old done must not answer the next generation's write. The dones of
+members that have left are ignored whenever they come.
+
+Every record write is timed, from the offer until the placer starts it and
+from then until every issued write of the generation has answered. The count
+restarts at every start and every answer, and runs out after RECORD_LIMIT_MS
+(30,000) times MS_CYCLES core cycles, about 32 s in the image because a
+member millisecond is MS_CYCLES cycles of the faster mem clock. The limit
+must exceed the longest time that the member controller takes over commands
+that it still answers as healthy. A page write has eight busy phases of up to
+250 ms and may run twice with a CMD12 recovery between, about 4.3 s, and a
+record write can wait behind the four commands of a member's queue and the one
+on its bus, about 22 s. When the count runs out, the member whose offer is up,
+or every member whose write is unanswered, leaves the array, and the
+generation is given up. An offer is withdrawn by lowering record_valid, and
+the unit takes a record_start in the next eight cycles as the start of that
+write, because the placer picks its job from a copy of record_valid two
+cycles old.
 
 Step 1 takes two page reads and 128 bus beats per member and pass, and a
 generation takes one page write per member, the transfers one after the other on the

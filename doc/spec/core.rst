@@ -72,7 +72,7 @@ Slot choice
 The placer runs one job at a time on the write bus. A job is offered only to
 a member whose write buffer is empty and not claimed by an earlier job, and
 the pages of one chunk are filled in order. The kinds of job are taken in
-the order below.
+the order below, except that jobs 5 and 6 take turns.
 
 =====  ==========================  ============================================
 Order  Job                         Stripe and member
@@ -81,8 +81,8 @@ Order  Job                         Stripe and member
 2      Summary (slot 39)           Lowest accumulator with a sealed stripe
 3      Parity drain                Lowest draining accumulator, P before Q
 4      Pad on an absent member     Lowest accumulator and chunk, no transfer
-5      Flush or carrier pad        Lowest accumulator and chunk
-6      Host block or move          Stripe first, then member (below)
+5      Host block or move          Stripe first, then member (below)
+6      Flush or carrier pad        Lowest accumulator and chunk
 =====  ==========================  ============================================
 
 Host blocks and moves take turns when both wait. A host block goes into the
@@ -140,6 +140,19 @@ has a ready member, and at light load it can stay empty for a long time.
 Choosing the member first and then its fullest stripe spreads the blocks
 over the three stripes, which then fill side by side, and it lowered the
 write rate (First sustained rate run, section 6).
+
+Flush and carrier pads take turns with host blocks and moves. After a block
+is placed, the next job is a pad when one has a ready member, and after a
+pad the next job is a block when one waits. Either kind goes alone when the
+other has nothing ready. A padded stripe takes no block, so a pad and a block
+never compete for a slot, only for a member's write buffer. A flush pads
+every open stripe that holds blocks, and an open stripe that held none, or
+one opened after the flush, goes on taking host blocks. Ranked ahead of the
+blocks, the pads would take every member that empties its write buffer while
+any padded stripe has room on it, so host writes would wait for the whole
+flush even with such a stripe open. Ranked behind them, the pads would wait
+until the host writes pause, and with them the completion of the blocks
+already in the padded stripes.
 
 A summary goes ahead of the parity drains. Chunk 9 of stripe s sits on
 member (s - 1) mod 12, the P member of stripe s - 1. When stripe s - 1
@@ -290,6 +303,14 @@ lookup_error          out    1       With lookup_done: the table is not trusted,
 read_release          in     1       The page of read slot release_id left the member buffer
 release_id            in     4
 ====================  =====  ======  =====================================================
+
+lookup_ready follows the table arbiter's registered grant of port 1
+(section Arbiter ports of the SDRAM controller and table arbiter), so a
+lookup is taken at the earliest in the cycle after it is first offered and
+lookup_ready never depends on lookup_valid. Lookups are answered in the order
+taken. A lookup taken after the acceptance of a retirement's compare-and-write
+to the same block returns the new entry, and one taken before it returns the
+old entry.
 
 Completion and control
 ----------------------

@@ -49,22 +49,37 @@ Member failure
 A member leaves the array when its controller reports status_failed (a
 command that failed twice, or a busy time-out after the last token), or when
 any of its page writes ends with a status other than MEMBER_OK, including a
-membership record write. A member is also out when it is in the newest
-membership set but not present, failed or not trusted at start-up (a member
-without a good record copy of its own with the array's identity, see the
-membership record in the data layout). A member that has left stays out until
-a core reset. Its pages are then treated as absent by the placer, the read
-path and the start-up scan.
+membership record write. It also leaves when its controller has finished
+identification (status_ready) without status_present, and when its record
+write is not started or not answered within the record time-out of the
+membership unit. A member is also out when it is in the newest membership set
+but not present, failed or not trusted at start-up (a member without a good
+record copy of its own with the array's identity, see the membership record
+in the data layout). A member that has left stays out until a core reset. Its
+pages are then treated as absent by the placer, the read path and the
+start-up scan. A failed page write is judged 255 core cycles after its
+answer, and when the member's controller shows a mem reset within that time
+(status_ready low), the write was cut by the reset. No member then leaves,
+and the image stops as a mem reset in the reset table describes.
+
+A member whose controller is not ready, because the mem domain is in reset or
+identification is running, has not left. It stays in the masks of stripes
+opened and sealed meanwhile, and its pages wait until its command port opens
+again, while reads solve its pages from the other members. Presence is judged
+again when the controller is ready, so a member that is identified again
+simply carries on, and one that is not leaves. Every stripe whose mask lacks
+a member of the durable set is therefore followed by a generation without
+that member.
 
 The membership unit (``membership``) then writes the next generation, with
 the member left out of the set, to every member still in the array, and waits
 for every write to be durable. Only then does the commit engine use the
-reduced set. A record write that fails takes that member out as well, and the
-unit starts another generation at once, so the durable set always has a
+reduced set. A record write that fails or times out takes that member out as
+well, and the unit starts another generation, so the durable set always has a
 record on each of its members.
 
 A stripe commits only when every member of the durable set is in its mask,
-is still usable and has reported the last page of its chunk durable (commit
+is still in the array and has reported the last page of its chunk durable (commit
 engine, commit and retirement). So a stripe that lost a member after it was
 opened, and a stripe opened after the loss without that member, both wait
 for the generation that leaves the member out. They then commit on the

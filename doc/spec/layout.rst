@@ -164,20 +164,41 @@ identity, and it is absent even when the set names it.
 The good copies with that identity are taken newest first, by generation and
 then by set. The first one whose generation and set are held by more than
 half of the trusted members of that set names the array (set, generation and
-stripe count). A generation written in full is on every member of its set.
-One cut short is on fewer, and a later start that does not see it can write
-the same generation number with another set, so the number alone must not
-decide. When good copies exist but no identity holds more than half of them,
-or no copy is held by enough of its set, no member is trusted and start-up
-does not go on. The array is formed only when
-no member holds a good copy, with every array member present at that start,
-as generation 1 (odd copy). Its stripe count is then the smallest reserved
-chunk index over the members of the set, so every stripe lies below the
-reserved chunk of every member, and the count is at most 2^20 − 1. The count is kept in
-every later generation and is never taken from the members again, so a
-smaller member that is absent at one start cannot shrink the array at the
-next. The identity is the core cycle count at formation beside SEC_COUNT of
-member 0. It is kept in every later generation, and start-up checks it as
+stripe count). This is the only majority rule for generations, and start-up
+applies it as stated here. A generation written in full is on every member of
+its set. One cut short is on fewer, and a later start that does not see it can
+write the same generation number with another set, so the number alone must
+not decide. When good copies exist but no identity holds more than half of
+them, or no copy is held by enough of its set, no member is trusted and
+start-up does not go on.
+
+The named generation is durable only when every member of its set holds it.
+Otherwise start-up writes the next generation number, with the members of the
+set that are trusted and present, before any stripe commits. A generation
+named by a bare majority could otherwise lose that majority at a later start
+with one of its holders absent, and the start would fall back to an older
+generation and trust a member that missed every stripe committed since. The
+next number goes to the other copy, so this write leaves the named
+generation in place on its holders. If that number was already used by a
+generation cut short at an earlier start, the new write replaces it on every
+member of the new set, so the old one is left on at most the members absent
+now.
+
+The array is formed only when no member holds a good copy, with every array
+member present at that start. The set is then every member read, and the
+unit writes generation 1 (odd copy) to it and, once that is durable,
+generation 2. No stripe commits under generation 1, so a cut during formation
+never leaves data on an array that a later start cannot name. A start that
+names generation 1 forms the array again from the members read, keeping the
+identity that it voted for, so that two formations cut short never split the
+vote. The stripe count of a formation is the smallest reserved chunk index over
+the members of the set, so every stripe lies below the reserved chunk of every
+member, and the count is at most 2^20 − 1. The count is kept in every later
+generation and is never taken from the members again, so a smaller member
+that is absent at one start cannot shrink the array at the next.
+
+The identity is the core cycle count at the first formation beside SEC_COUNT
+of member 0. It is kept in every later generation, and start-up checks it as
 above. Two formations that reach the same cycle count on members of the same
 size get the same identity, so the check tells arrays apart only as far as
 their identification times differ.

@@ -33,8 +33,16 @@ core     Everything in the core restarts, including the commit engine, so the
          the core had taken, so their write credits return. Members finish the
          command in progress and then idle.
 mem      Every member controller aborts its command, reports every accepted
-         command as timed out, and repeats identification. The commit engine
-         treats a timed-out write as a member failure for that stripe.
+         command as timed out, and repeats identification. The array and its
+         membership are kept. Members stay in the array while they identify,
+         new stripes keep them in their masks and their pages wait, so a mem
+         reset with no member write outstanding loses nothing and needs no
+         core reset. A member that is not present after identification
+         leaves the array. A page write that the reset cuts is not sent
+         again, so its stripe could only commit without that member. Such a
+         write therefore takes no member out and instead stops the image as
+         after power fail, with array_lost, until a core reset runs start-up
+         with every member. Acknowledged data is never lost.
 sdram    The SDRAM controller reruns its initialization and refresh stops
          while the reset lasts. Requests in flight are answered with an error
          flag. Table contents are not trusted afterwards, so the commit engine

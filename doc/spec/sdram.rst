@@ -120,7 +120,15 @@ cycles.
 Requests from all ports execute in the order in which the arbiter accepted
 them, one at a time, and their responses come back in that order. A request
 therefore sees the effect of every request accepted before it, whatever port
-that request came from.
+that request came from. Priority is decided on the offers of the cycle
+before acceptance, so a request offered on port 0 in a cycle in which port 2
+holds the grant is accepted after the request of port 2. A request that is
+offered after the acceptance of a write on another port always executes
+after that write, so a read of a table entry never overtakes a write of the
+entry that was accepted before it. The unit test checks this with requests
+to one word on two ports, each offered in the cycle after the one before it
+was taken, and fails when a request taken on port 3 can be passed by a later
+one from a port of higher priority.
 
 Arbiter ports
 -------------
@@ -152,13 +160,21 @@ Port   Requester                                           Priority
 3      Start-up rebuild and register access                Lowest
 =====  ==================================================  =========
 
-req_ready[p] is high for the lowest-numbered valid port when the link is up
-and fewer than 16 requests are outstanding over all ports. It therefore
-depends on req_valid of the ports above it, and req_valid must not depend on
-req_ready. A port can be held off for as long as a higher port requests in
-every cycle. At most one request is accepted and one response delivered per
-core cycle. An isolated read takes 160 ns from acceptance to response when
-its row is open and 203 ns when another row of its bank is open.
+The grant is registered. In every cycle the arbiter grants the
+lowest-numbered port whose req_valid was high in the cycle before, and
+req_ready[p] is high for the granted port while the link is up and fewer than
+16 requests are outstanding over all ports. req_ready is thus formed from
+registers and never depends on req_valid in the same cycle, so the handshake
+does not run from one requester through the arbiter to another. req_valid
+must not depend on req_ready either. A request is accepted at the earliest in
+the cycle after it is first offered. A port that keeps req_valid high keeps
+the grant while no lower-numbered port requests, and then has one request accepted
+in every cycle. A grant to a port that has withdrawn its request is lost for
+that cycle. A port can be
+held off for as long as a lower-numbered port requests in every cycle. At most one
+request is accepted and one response delivered per core cycle. An isolated
+read takes 160 ns from acceptance to response when its row is open and
+203 ns when another row of its bank is open.
 
 Clock crossing
 --------------

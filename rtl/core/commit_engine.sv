@@ -452,9 +452,11 @@ module commit_engine
   logic    head_committed;
   logic    running;
 
-  // The head handle is taken from a register, trusted only when neither
-  // pointer moved in the cycle before.
+  // The head handle is taken from a register. The member check reads the
+  // table at that register, so both are trusted only when neither pointer
+  // moved in the two cycles before.
   handle_t head_register;
+  logic    head_settled;
   logic    head_fresh;
   logic    sealing_now;
   logic    retiring_now;
@@ -471,16 +473,19 @@ module commit_engine
   logic        head_members_ready;
 
   assign head_next    = order[retire_pointer[3:0]];
-  assign head_members = handle_mask[head_next][11:0] & handle_complete[head_next] & member_usable[11:0];
+  assign head_members = handle_mask[head_register][11:0] & handle_complete[head_register] &
+                        member_usable[11:0];
 
   always_ff @(posedge clk)
     if (rst) begin
       head_register      <= '0;
+      head_settled       <= 1'b0;
       head_fresh         <= 1'b0;
       head_members_ready <= 1'b0;
     end else begin
       head_register      <= head_next;
-      head_fresh         <= !sealing_now && !retiring_now;
+      head_settled       <= !sealing_now && !retiring_now;
+      head_fresh         <= head_settled && !sealing_now && !retiring_now;
       head_members_ready <= array_valid && (array_members[11:0] & ~head_members) == '0;
     end
 
@@ -537,6 +542,7 @@ module commit_engine
   logic flush_settled;
   logic carrier_wanted;
   logic counting;
+  logic padding;
 
   // A retired data stripe is unacknowledged while its sequence number lies
   // above A. The flag is kept at retirement, because an acknowledged handle
@@ -547,8 +553,8 @@ module commit_engine
   logic        data_covered;
   logic [15:0] data_key;
 
-  assign flush_settled  = running && flush_pending && !carrier_busy && !head_sealed &&
-                          !(|(accumulator_pad & accumulator_blocks));
+  assign padding        = |(accumulator_pad & accumulator_blocks);
+  assign flush_settled  = running && flush_pending && !carrier_busy && !head_sealed && !padding;
   assign carrier_wanted = flush_settled && data_waiting && !power_failed;
   assign counting       = |(~handle_is_free & handle_blocks);
 
@@ -591,6 +597,7 @@ module commit_engine
   logic    decide_release;
   handle_t release_target;
   handle_t decide_handle;
+  logic [HANDLES-1:0] decide_handle_bit;
   logic [1:0] decide_accumulator;
   logic [1:0] decide_empty;
 
@@ -604,6 +611,7 @@ module commit_engine
       decide_release     <= 1'b0;
       release_target     <= '0;
       decide_handle      <= '0;
+      decide_handle_bit  <= HANDLES'(1);
       decide_accumulator <= '0;
       decide_empty       <= '0;
     end else begin
@@ -616,6 +624,7 @@ module commit_engine
                             release_seq <= acknowledged;
       release_target     <= release_handle;
       decide_handle      <= first_free_handle;
+      decide_handle_bit  <= HANDLES'(1) << first_free_handle;
       decide_accumulator <= first_idle;
       decide_empty       <= first_empty;
     end
@@ -627,10 +636,11 @@ module commit_engine
   logic    grant;
   stripe_t grant_stripe;
 
-  assign open_request     = main_state == MAIN_IDLE && settled && decide_open &&
-                            !place_valid && !flush_event && !in_place;
-  assign reuse_grant      = main_state == MAIN_IDLE && settled && decide_open &&
-                            !place_valid && !flush_event && in_place;
+  // settled is only set in the idle state, so the state is not decoded here.
+  // A grant goes ahead of a placement, which place_ready holds off for that
+  // cycle, so place_valid stays out of the grant.
+  assign open_request     = settled && decide_open && !flush_event && !in_place;
+  assign reuse_grant      = settled && decide_open && !flush_event && in_place;
   assign grant            = open_grant || reuse_grant;
   assign grant_stripe     = !reuse_grant ? open_stripe :
                             (phase == PHASE_RESEAL) ? stale_stripe : startup_stripe;
@@ -647,7 +657,7 @@ module commit_engine
     if (rst) accepting <= 1'b0;
     else     accepting <= phase != PHASE_FORMAT && !power_failed && !power_fail && !fault;
 
-  assign place_ready    = main_state == MAIN_IDLE && index_ready && accepting;
+  assign place_ready    = main_state == MAIN_IDLE && index_ready && accepting && !grant;
   assign writes_refused = stopped;
 
   // ==========================================================================
@@ -998,38 +1008,18 @@ module commit_engine
         // Choose the next step
         // --------------------------------------------------------------------
         MAIN_IDLE:
-          if (place_valid && place_ready) begin
-            pending_kind        <= place_kind;
-            pending_block       <= place_block;
-            pending_tag         <= place_tag;
-            pending_source      <= place_source;
-            pending_accumulator <= place_accumulator;
-            pending_slot        <= place_slot;
-            pending_handle      <= accumulator_handle[place_accumulator];
-            pending_seal        <= accumulator_placed[place_accumulator] == 6'(BLOCK_SLOTS - 1);
-            pending_blocks      <= accumulator_filled[place_accumulator];
-            pending_live        <= place_kind == ENTRY_HOST || place_kind == ENTRY_RELOCATION;
-            unique case (place_kind)
-              ENTRY_HOST:
-                main_state <= MAIN_HOST_LOOKUP;
-              ENTRY_RELOCATION: begin
-                table_valid   <= 1'b1;
-                table_request <= table_read(place_block);
-                main_state    <= MAIN_MOVE_TABLE;
+          if (grant) begin
+            for (int h = 0; h < HANDLES; h++)
+              if (decide_handle_bit[h]) begin
+                handle_state[h]    <= HANDLE_OPEN;
+                handle_blocks[h]   <= 1'b0;
+                handle_tagged[h]   <= 1'b0;
+                handle_swapped[h]  <= 1'b0;
+                handle_complete[h] <= '0;
               end
-              default:
-                main_state <= MAIN_ENTRY;
-            endcase
-
-          end else if (grant) begin
-            handle_state[decide_handle]      <= HANDLE_OPEN;
             accumulator_placed[open_accumulator] <= '0;
             accumulator_filled[open_accumulator] <= 1'b0;
-            handle_blocks[decide_handle]     <= 1'b0;
-            handle_tagged[decide_handle]     <= 1'b0;
             accumulator_host[open_accumulator]   <= !open_relocation;
-            handle_swapped[decide_handle]    <= 1'b0;
-            handle_complete[decide_handle]   <= '0;
             handle_stripe[decide_handle]     <= grant_stripe;
             accumulator_open[open_accumulator]   <= 1'b1;
             accumulator_handle[open_accumulator] <= decide_handle;
@@ -1058,6 +1048,29 @@ module commit_engine
               if (!startup_carrier_sealed) startup_stripe <= stale_stripe;
             end
             if (phase == PHASE_FINAL) startup_keep <= 1'b0;
+
+          end else if (place_valid && place_ready) begin
+            pending_kind        <= place_kind;
+            pending_block       <= place_block;
+            pending_tag         <= place_tag;
+            pending_source      <= place_source;
+            pending_accumulator <= place_accumulator;
+            pending_slot        <= place_slot;
+            pending_handle      <= accumulator_handle[place_accumulator];
+            pending_seal        <= accumulator_placed[place_accumulator] == 6'(BLOCK_SLOTS - 1);
+            pending_blocks      <= accumulator_filled[place_accumulator];
+            pending_live        <= place_kind == ENTRY_HOST || place_kind == ENTRY_RELOCATION;
+            unique case (place_kind)
+              ENTRY_HOST:
+                main_state <= MAIN_HOST_LOOKUP;
+              ENTRY_RELOCATION: begin
+                table_valid   <= 1'b1;
+                table_request <= table_read(place_block);
+                main_state    <= MAIN_MOVE_TABLE;
+              end
+              default:
+                main_state <= MAIN_ENTRY;
+            endcase
 
           end else if (flush_event) begin
             // flush step 1: pad every open stripe that holds blocks
@@ -1428,6 +1441,9 @@ module commit_engine
   // Flush timer
   // ==========================================================================
   // A fractional divider gives one tick per microsecond from CLOCK_KHZ.
+  // The timer stays clear while a padded data stripe is still filling,
+  // because its seal is due. An expiry then would only pad the stripes
+  // opened since, after one or two host blocks each.
 
   assign flush_limit = (flush_time_us == '0) ? 16'(DEFAULT_FLUSH) : flush_time_us;
 
@@ -1445,7 +1461,7 @@ module commit_engine
         tick_phase <= tick_phase + 18'd1000;
       end
 
-      if (!running || power_failed || !counting || sealing) begin
+      if (!running || power_failed || !counting || sealing || padding) begin
         timer_us <= '0;
       end else if (tick) begin
         if (timer_us + 16'd1 >= flush_limit) begin
@@ -1477,14 +1493,13 @@ module commit_engine
   logic [31:0] scan_result;
   handle_t     scan_handle;
 
-  assign scan_handle = handle_t'(scan_step - 5'd1);
-
   always_ff @(posedge clk) begin
     completed_change <= 1'b0;
     if (rst) begin
       any_accepted   <= 1'b0;
       last_accepted  <= '0;
       scan_step      <= '0;
+      scan_handle    <= '0;
       scan_dirty     <= 1'b0;
       scan_found     <= 1'b0;
       scan_reference <= '0;
@@ -1514,6 +1529,7 @@ module commit_engine
 
       if (scan_step == '0) begin
         scan_step      <= 5'(any_accepted);
+        scan_handle    <= '0;
         scan_dirty     <= 1'b0;
         scan_reference <= last_accepted;
         scan_found     <= unplaced != '0;
@@ -1526,7 +1542,8 @@ module commit_engine
         end
         scan_step <= '0;
       end else begin
-        scan_step <= scan_step + 5'd1;
+        scan_step   <= scan_step + 5'd1;
+        scan_handle <= scan_handle + 4'd1;
       end
     end
   end
@@ -1840,6 +1857,17 @@ module commit_engine
           else $error("open accumulator and its handle disagree");
       assert (popcount_handles(handle_is_open) == popcount_handles(16'(accumulator_open)))
         else $error("open handles and open accumulators differ in number");
+      // Register stages that stand in for decodes and pointers
+      assert (!(settled && main_state != MAIN_IDLE))
+        else $error("settled outside the idle state");
+      assert (!(grant && flush_event))
+        else $error("stripe grant together with a flush event");
+      assert (!(head_committed && head_handle != head_next))
+        else $error("commit decided on a stale head");
+      assert (!(decide_handle_bit != HANDLES'(1) << decide_handle))
+        else $error("decided handle and its bit differ");
+      assert (!(scan_step != '0 && scan_handle != handle_t'(scan_step - 5'd1)))
+        else $error("completion scan handle out of step");
     end
 `endif
 

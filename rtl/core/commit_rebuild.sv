@@ -456,66 +456,95 @@ module commit_rebuild
 
   assign wanted_valid = want_clear || want_record || want_apply || want_scan || want_ring || want_stale;
 
-  always_comb begin
-    wanted = '0;
+  // Each source forms its own request, and the sources are combined by
+  // one-hot selects in the priority order above. The chain of an if-else
+  // over every source was the longest path into req.
+  sdram_request_t clear_request;
+  sdram_request_t record_request;
+  sdram_request_t apply_request;
+  sdram_request_t scan_request;
+  sdram_request_t ring_request;
+  sdram_request_t stale_request;
+  logic [5:0]     wanted_select;
 
-    if (want_clear) begin
-      wanted.op      = SDRAM_WRITE;
-      wanted.address = (state == REBUILD_TABLE ? SDRAM_TABLE_BASE : SDRAM_RECORD_BASE) + position;
-    end else if (want_record) begin
-      wanted.op      = SDRAM_WRITE;
-      wanted.address = record_address(record_stripe, record_pending[1]);
-      wanted.data    = record_pending[1] ? record_high : record_low;
-    end else if (apply_state == APPLY_TABLE) begin
-      wanted.op      = SDRAM_READ;
-      wanted.address = SDRAM_TABLE_BASE + 25'(apply_block);
-      wanted.tag     = TAG_APPLY;
+  always_comb begin
+    clear_request         = '0;
+    clear_request.op      = SDRAM_WRITE;
+    clear_request.address = (state == REBUILD_TABLE ? SDRAM_TABLE_BASE : SDRAM_RECORD_BASE) + position;
+
+    record_request         = '0;
+    record_request.op      = SDRAM_WRITE;
+    record_request.address = record_address(record_stripe, record_pending[1]);
+    record_request.data    = record_pending[1] ? record_high : record_low;
+
+    apply_request = '0;
+    if (apply_state == APPLY_TABLE) begin
+      apply_request.op      = SDRAM_READ;
+      apply_request.address = SDRAM_TABLE_BASE + 25'(apply_block);
+      apply_request.tag     = TAG_APPLY;
     end else if (apply_state == APPLY_SEQ_LOW || apply_state == APPLY_SEQ_HIGH) begin
-      wanted.op      = SDRAM_READ;
-      wanted.address = record_address(apply_old, apply_state == APPLY_SEQ_HIGH);
-      wanted.tag     = TAG_APPLY;
+      apply_request.op      = SDRAM_READ;
+      apply_request.address = record_address(apply_old, apply_state == APPLY_SEQ_HIGH);
+      apply_request.tag     = TAG_APPLY;
     end else if (apply_state == APPLY_WRITE) begin
-      wanted.op      = SDRAM_WRITE;
-      wanted.address = SDRAM_TABLE_BASE + 25'(apply_block);
-      wanted.data    = {1'b1, 5'b00000, apply_stripe, apply_slot};
+      apply_request.op      = SDRAM_WRITE;
+      apply_request.address = SDRAM_TABLE_BASE + 25'(apply_block);
+      apply_request.data    = {1'b1, 5'b00000, apply_stripe, apply_slot};
     end else if (apply_state == APPLY_DROP) begin
       // minus one in the six-bit field
-      wanted.op      = SDRAM_ADD;
-      wanted.address = record_address(apply_old, 1'b1);
-      wanted.data    = COUNT_MASK;
-      wanted.mask    = COUNT_MASK;
+      apply_request.op      = SDRAM_ADD;
+      apply_request.address = record_address(apply_old, 1'b1);
+      apply_request.data    = COUNT_MASK;
+      apply_request.mask    = COUNT_MASK;
     end else if (apply_state == APPLY_COUNT) begin
-      wanted.op      = SDRAM_ADD;
-      wanted.address = record_address(apply_stripe, 1'b1);
-      wanted.data    = 32'(apply_count) << 13;
-      wanted.mask    = COUNT_MASK;
-    end else if (want_scan) begin
-      wanted.op      = SDRAM_READ;
-      wanted.address = record_address(scan_stripe[19:0], scan_state == SCAN_READ_HIGH);
-      wanted.tag     = TAG_SCAN;
-    end else if (state == REBUILD_RING &&
-                 (ring_state == RING_READ_LOW || ring_state == RING_READ_HIGH)) begin
-      wanted.op      = SDRAM_READ;
-      wanted.address = record_address(ring_stripe[19:0], ring_state == RING_READ_HIGH);
-      wanted.tag     = TAG_RING;
-    end else if (state == REBUILD_RING && ring_state == RING_STALE) begin
-      wanted.op      = SDRAM_WRITE;
-      wanted.address = SDRAM_SCRATCH_BASE + 25'(stale_count[19:0]);
-      wanted.data    = 32'(ring_stripe[19:0]);
-    end else if (state == REBUILD_RING && ring_state == RING_FREE) begin
-      wanted.op      = SDRAM_WRITE;
-      wanted.address = SDRAM_RING_BASE + 25'(free_stripes[19:0]);
-      wanted.data    = 32'(ring_stripe[19:0]);
-    end else if (state == REBUILD_RING &&
-                 (ring_state == RING_CLEAR_LOW || ring_state == RING_CLEAR_HIGH)) begin
-      wanted.op      = SDRAM_WRITE;
-      wanted.address = record_address(ring_stripe[19:0], ring_state == RING_CLEAR_HIGH);
-    end else if (want_stale) begin
-      wanted.op      = SDRAM_READ;
-      wanted.address = SDRAM_SCRATCH_BASE + 25'(stale_index[19:0]);
-      wanted.tag     = TAG_STALE;
+      apply_request.op      = SDRAM_ADD;
+      apply_request.address = record_address(apply_stripe, 1'b1);
+      apply_request.data    = 32'(apply_count) << 13;
+      apply_request.mask    = COUNT_MASK;
     end
+
+    scan_request         = '0;
+    scan_request.op      = SDRAM_READ;
+    scan_request.address = record_address(scan_stripe[19:0], scan_state == SCAN_READ_HIGH);
+    scan_request.tag     = TAG_SCAN;
+
+    ring_request = '0;
+    if (ring_state == RING_READ_LOW || ring_state == RING_READ_HIGH) begin
+      ring_request.op      = SDRAM_READ;
+      ring_request.address = record_address(ring_stripe[19:0], ring_state == RING_READ_HIGH);
+      ring_request.tag     = TAG_RING;
+    end else if (ring_state == RING_STALE) begin
+      ring_request.op      = SDRAM_WRITE;
+      ring_request.address = SDRAM_SCRATCH_BASE + 25'(stale_count[19:0]);
+      ring_request.data    = 32'(ring_stripe[19:0]);
+    end else if (ring_state == RING_FREE) begin
+      ring_request.op      = SDRAM_WRITE;
+      ring_request.address = SDRAM_RING_BASE + 25'(free_stripes[19:0]);
+      ring_request.data    = 32'(ring_stripe[19:0]);
+    end else if (ring_state == RING_CLEAR_LOW || ring_state == RING_CLEAR_HIGH) begin
+      ring_request.op      = SDRAM_WRITE;
+      ring_request.address = record_address(ring_stripe[19:0], ring_state == RING_CLEAR_HIGH);
+    end
+
+    stale_request         = '0;
+    stale_request.op      = SDRAM_READ;
+    stale_request.address = SDRAM_SCRATCH_BASE + 25'(stale_index[19:0]);
+    stale_request.tag     = TAG_STALE;
   end
+
+  assign wanted_select[0] = want_clear;
+  assign wanted_select[1] = want_record && !want_clear;
+  assign wanted_select[2] = want_apply && !want_clear && !want_record;
+  assign wanted_select[3] = want_scan && !want_clear && !want_record && !want_apply;
+  assign wanted_select[4] = want_ring && !want_clear && !want_record && !want_apply && !want_scan;
+  assign wanted_select[5] = want_stale && !want_clear && !want_record && !want_apply && !want_scan && !want_ring;
+
+  assign wanted = ({$bits(sdram_request_t){wanted_select[0]}} & clear_request)  |
+                  ({$bits(sdram_request_t){wanted_select[1]}} & record_request) |
+                  ({$bits(sdram_request_t){wanted_select[2]}} & apply_request)  |
+                  ({$bits(sdram_request_t){wanted_select[3]}} & scan_request)   |
+                  ({$bits(sdram_request_t){wanted_select[4]}} & ring_request)   |
+                  ({$bits(sdram_request_t){wanted_select[5]}} & stale_request);
 
   always_ff @(posedge clk)
     if (rst) begin

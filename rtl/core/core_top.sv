@@ -7,6 +7,7 @@ module core_top
 #(
   parameter int MEMBERS        = 13,
   parameter int TABLE_BLOCKS   = LOGICAL_BLOCKS,
+  parameter int MS_CYCLES      = 100_000,
   // Fallback image: the commit engine is held as after power fail
   parameter bit WRITES_DISABLED = 1'b0
 ) (
@@ -233,7 +234,7 @@ module core_top
   // written by the placer like any page.
   logic                 array_ready, array_valid, array_lost;
   logic [12:0]          array_members;
-  logic [MEMBERS-1:0]   member_usable, member_out;
+  logic [MEMBERS-1:0]   member_in_array, member_usable, member_out;
   logic [20:0]          array_stripes;
   logic                 record_reading;
   logic [MEMBERS-1:0]   record_cmd_valid, record_release;
@@ -254,7 +255,8 @@ module core_top
   logic [71:0]          bus_data;
 
   membership #(
-    .MEMBERS (MEMBERS)
+    .MEMBERS   (MEMBERS),
+    .MS_CYCLES (MS_CYCLES)
   ) membership_unit (
     .clk                (clk),
     .rst                (unit_reset[RESET_COMMIT]),
@@ -285,14 +287,15 @@ module core_top
     .ready              (array_ready),
     .array_valid        (array_valid),
     .array_members      (array_members),
+    .member_in_array    (member_in_array),
     .member_usable      (member_usable),
     .array_stripes      (array_stripes),
     .array_lost         (array_lost)
   );
 
   // Members out of the array once step 1 has named it, for the placer and
-  // the MEMBER_FAILED register
-  assign member_out = array_ready ? MEMBERS'(ARRAY_MEMBERS'('1)) & ~member_usable : '0;
+  // the MEMBER_FAILED register. A member identifying again is not out.
+  assign member_out = array_ready ? MEMBERS'(ARRAY_MEMBERS'('1)) & ~member_in_array : '0;
 
   // ==========================================================================
   // Commit engine and allocator
@@ -410,7 +413,7 @@ module core_top
     .array_ready         (array_ready),
     .array_valid         (array_valid),
     .array_members       (array_members),
-    .member_usable       (member_usable),
+    .member_usable       (member_in_array),
     .array_stripes       (array_stripes),
     .sdram_req_valid     (sdram_req_valid),
     .sdram_req_ready     (sdram_req_ready),

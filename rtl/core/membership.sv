@@ -5,16 +5,17 @@
 module membership
   import raid_pkg::*;
 #(
-  parameter int MEMBERS = 13
+  parameter int MEMBERS         = 13,
+  // Core cycles per member millisecond, and the record write time-out
+  parameter int MS_CYCLES       = 100_000,
+  parameter int RECORD_LIMIT_MS = 30_000
 ) (
   input  logic                       clk,
   input  logic                       rst,
 
   // Member status and every done, before the command arbiters. The spare
   // holds no record, so it is not waited for.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [MEMBERS-1:0]         member_ready,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [MEMBERS-1:0]         member_present,
   input  logic [MEMBERS-1:0]         member_failed,
   input  logic [MEMBERS-1:0][31:0]   member_sec_count,
@@ -50,6 +51,7 @@ module membership
   output logic                       ready,
   output logic                       array_valid,
   output logic [12:0]                array_members,
+  output logic [MEMBERS-1:0]         member_in_array,
   output logic [MEMBERS-1:0]         member_usable,
   output logic [20:0]                array_stripes,
   output logic                       array_lost
@@ -64,6 +66,15 @@ module membership
   // Ten members give a stripe every data chunk
   localparam int          LOST_AFTER = ARRAY_MEMBERS - DATA_CHUNKS;
 
+  localparam logic [63:0] RECORD_LIMIT = 64'(RECORD_LIMIT_MS) * 64'(MS_CYCLES);
+  localparam int          WAIT_BITS    = $clog2(RECORD_LIMIT + 64'd1);
+  // The placer picks its job from a copy of record_valid two cycles old
+  localparam logic [3:0]  WITHDRAW_CYCLES = 4'd8;
+  // A mem reset answers the writes it cuts before the controller's status
+  // shows it, which happens only once the reset has ended, so a failed write
+  // is judged this late.
+  localparam logic [7:0]  CUT_WINDOW = 8'd255;
+
   typedef enum logic [2:0] {
     STEP_WAIT,
     STEP_ISSUE,
@@ -73,10 +84,11 @@ module membership
     STEP_RUN
   } step_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WRITER_IDLE,
     WRITER_PREPARE,
     WRITER_OFFER,
+    WRITER_WITHDRAW,
     WRITER_WAIT
   } writer_t;
 
@@ -181,6 +193,7 @@ module membership
 
   // Newest copy below the candidate in this pass
   logic         found;
+  logic         formation_copies;
   seq_t         best_generation;
   logic [12:0]  best_set;
   logic [20:0]  best_stripes;
@@ -198,6 +211,20 @@ module membership
   logic [12:0]  to_send;
   logic [12:0]  to_answer;
   logic         write_failed;
+
+  // Record write time-out, and members whose dones are no longer waited for
+  logic [WAIT_BITS-1:0] record_wait;
+  logic                 record_overdue;
+  logic                 withdraw_overdue;
+  logic [3:0]           withdraw_count;
+  logic [12:0]          given_up;
+  logic [12:0]          late;
+  logic                 abandon;
+
+  // Failed writes waiting for the cut window, and a write cut by a mem reset
+  logic [12:0]          error_pending;
+  logic [7:0]           error_window;
+  logic                 reset_cut;
 
   // ==========================================================================
   // Members out of the array
@@ -226,15 +253,21 @@ module membership
       end
 
   logic [12:0] present13;
+  logic [12:0] ready13;
   logic [12:0] failed13;
 
   assign present13 = 13'(member_present);
+  assign ready13   = 13'(member_ready);
   assign failed13  = 13'(member_failed);
-  assign wanted    = array_members & present13 & trusted & ~out_seen & ARRAY_MASK;
+  assign wanted    = array_members & trusted & ~out_seen & ARRAY_MASK;
 
+  // A member identifying again after a mem reset stays in the array. Only
+  // the read side stops using it until it is ready and present.
   always_comb
-    for (int m = 0; m < MEMBERS; m++)
-      member_usable[m] = (m < 13) && ready && wanted[m];
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_in_array[m] = (m < 13) && ready && wanted[m];
+      member_usable[m]   = member_in_array[m] && member_present[m] && member_ready[m];
+    end
 
   // ==========================================================================
   // Start-up step 1: both copies of every member
@@ -382,6 +415,10 @@ module membership
 
   assign next_member = lowest_member(to_send);
 
+  // A generation whose set has lost a member can never become durable
+  assign abandon        = write_failed || |(writing_set & ~wanted);
+  assign record_overdue = 64'(record_wait) == RECORD_LIMIT;
+
   always_ff @(posedge clk) begin
     release_due <= 1'b0;
     if (chunk_wait != '0) chunk_wait <= chunk_wait - 2'd1;
@@ -415,6 +452,7 @@ module membership
       holders              <= '0;
       named                <= 1'b0;
       found              <= 1'b0;
+      formation_copies   <= 1'b0;
       best_generation    <= '0;
       best_set           <= '0;
       best_stripes       <= '0;
@@ -433,13 +471,34 @@ module membership
       to_send            <= '0;
       to_answer          <= '0;
       write_failed       <= 1'b0;
+      record_wait        <= '0;
+      withdraw_overdue   <= 1'b0;
+      withdraw_count     <= '0;
+      given_up           <= '0;
+      late               <= '0;
+      error_pending      <= '0;
+      error_window       <= '0;
+      reset_cut          <= 1'b0;
       record_valid       <= 1'b0;
       record_member      <= '0;
       record_chunk       <= '0;
       record_page        <= 1'b0;
     end else begin
-      cycles   <= cycles + 32'd1;
-      out_seen <= (out_seen | failed13 | write_error) & ARRAY_MASK;
+      cycles <= cycles + 32'd1;
+
+      // Presence is known only once identification has finished, so a
+      // member is judged on it only while its controller is ready.
+      out_seen <= (out_seen | failed13 | given_up | (error_window == 8'd1 && !reset_cut ? error_pending : 13'h0) |
+                   (step == STEP_RUN ? ready13 & ~present13 : 13'h0)) & ARRAY_MASK;
+
+      // A failed write whose member stops being ready within the window was
+      // cut by a mem reset. The page is not sent again, so no member leaves
+      // and the array is held until a core reset instead.
+      if (write_error != '0)          error_window <= CUT_WINDOW;
+      else if (error_window != 8'd0) error_window <= error_window - 8'd1;
+      if (write_error != '0)          error_pending <= error_pending | write_error;
+      else if (error_window == 8'd1) error_pending <= '0;
+      if (|((error_pending | write_error) & ~ready13)) reset_cut <= 1'b1;
 
       // ----------------------------------------------------------------------
       // Record pages read back
@@ -552,7 +611,10 @@ module membership
             held     = checking && {4'($countones(holders & trusted[11:0] & candidate_set[11:0])), 1'b0} >
                                    {1'b0, 4'($countones(trusted[11:0] & candidate_set[11:0]))};
             named    <= held;
-            if (second_pass && (good_copies == '0 || !majority || held || !found)) begin
+            if (second_pass && !checking && majority && found && best_generation == 48'd1) begin
+              formation_copies <= 1'b1;
+              step             <= STEP_DECIDE;
+            end else if (second_pass && (good_copies == '0 || !majority || held || !found)) begin
               step <= STEP_DECIDE;
             end else begin
               if (second_pass) begin
@@ -574,21 +636,24 @@ module membership
         // Without a majority identity or a generation held by enough of its
         // set no member is trusted, and without any good copy the array is
         // formed from the members present now.
+        // A generation 1 copy was never committed under, so the array is
+        // formed again from the members read, under the voted identity.
         STEP_DECIDE:
-          if (good_copies != '0) begin
+          if (good_copies != '0 && !formation_copies && !(named && candidate_generation == 48'd1)) begin
             array_members   <= candidate_set & ARRAY_MASK;
             array_stripes   <= candidate_stripes;
             identity        <= vote_identity;
             last_generation <= candidate_generation;
-            array_valid     <= 1'b1;
+            array_valid     <= named && (candidate_set[11:0] & ~holders) == '0;
             ready           <= 1'b1;
             step            <= STEP_RUN;
             if (!named) trusted <= '0;
           end else begin
             trusted         <= {1'b0, readable};
             array_members   <= {1'b0, readable};
+            array_valid     <= 1'b0;
             array_stripes   <= 21'h1F_FFFF;
-            identity        <= {member_sec_count[0], cycles};
+            identity        <= (good_copies != '0) ? vote_identity : {member_sec_count[0], cycles};
             last_generation <= '0;
             scan_member     <= '0;
             chunk_member    <= '0;
@@ -617,17 +682,28 @@ module membership
       // Generations
       // ----------------------------------------------------------------------
       // A new generation is written whenever the members that should be in
-      // the array differ from the durable set, or none is durable yet. A
-      // third member out stops the writes for good.
+      // the array differ from the durable set, or none numbered 2 or higher
+      // is durable yet. A third member out stops the writes for good.
       if (step == STEP_RUN && too_many_out && wanted == wanted_seen) array_lost <= 1'b1;
+      if (reset_cut) array_lost <= 1'b1;
 
-      for (int m = 0; m < 13; m++)
-        if (record_answer[m]) to_answer[m] <= 1'b0;
-      if (|(record_answer & write_error)) write_failed <= 1'b1;
+      // Dones of members that have left are no longer waited for. A member
+      // answers in order, so those still in the array are.
+      to_answer <= to_answer & ~record_answer & wanted;
+      late      <= (late & ~record_answer) | (to_answer & ~record_answer & ~wanted);
+      if (|(record_answer & write_error & to_answer)) write_failed <= 1'b1;
+
+      // record write time-out
+      if (!(writer == WRITER_OFFER || to_answer != '0) || record_start || |(record_answer & to_answer))
+        record_wait <= '0;
+      else if (!record_overdue)
+        record_wait <= record_wait + 1'b1;
+      if (record_overdue && writer != WRITER_OFFER && writer != WRITER_WITHDRAW) given_up <= given_up | to_answer;
 
       unique case (writer)
+        // a failed write still being judged would change the set again
         WRITER_IDLE:
-          if (step == STEP_RUN && !array_lost && !too_many_out && wanted == wanted_seen &&
+          if (step == STEP_RUN && !array_lost && !too_many_out && wanted == wanted_seen && error_window == '0 &&
               (!array_valid || wanted != array_members)) begin
             writing_set        <= wanted;
             writing_generation <= last_generation + 48'd1;
@@ -637,8 +713,10 @@ module membership
             writer             <= WRITER_PREPARE;
           end
 
+        // Generation 1 only marks a formation, so generation 2 follows it
+        // before any stripe can commit.
         WRITER_PREPARE:
-          if (to_send != '0) begin
+          if (to_send != '0 && !abandon) begin
             if (chunk_member != next_member) begin
               chunk_member <= next_member;
               chunk_wait   <= 2'd2;
@@ -650,21 +728,46 @@ module membership
               writer        <= WRITER_OFFER;
             end
           end else if (to_answer == '0) begin
-            if (!write_failed) begin
+            if (!abandon) begin
               array_members <= writing_set;
-              array_valid   <= 1'b1;
+              array_valid   <= writing_generation != 48'd1;
             end
-            writer <= WRITER_IDLE;
+            to_send <= '0;
+            writer  <= WRITER_IDLE;
+          end else begin
+            to_send <= '0;
           end
 
         // An offer stays up until the placer takes it, because its job choice
-        // works on requests a few cycles old.
+        // works on requests a few cycles old. It is withdrawn once it is
+        // overdue or the generation is given up.
         WRITER_OFFER:
           if (record_start) begin
             record_valid             <= 1'b0;
             to_send[record_member]   <= 1'b0;
             to_answer[record_member] <= 1'b1;
             writer                   <= WRITER_WAIT;
+          end else if (record_overdue || abandon) begin
+            record_valid     <= 1'b0;
+            withdraw_overdue <= record_overdue;
+            withdraw_count   <= WITHDRAW_CYCLES;
+            writer           <= WRITER_WITHDRAW;
+          end
+
+        // A start seen soon after the withdrawal was picked while the offer
+        // was still up, so it is the start of this write.
+        WRITER_WITHDRAW:
+          if (record_start) begin
+            to_send[record_member]   <= 1'b0;
+            to_answer[record_member] <= 1'b1;
+            writer                   <= WRITER_WAIT;
+          end else if (withdraw_count != '0) begin
+            withdraw_count <= withdraw_count - 4'd1;
+          end else begin
+            if (withdraw_overdue) given_up[record_member] <= 1'b1;
+            to_send[record_member] <= 1'b0;
+            write_failed           <= 1'b1;
+            writer                 <= WRITER_PREPARE;
           end
 
         // the placer reads the words before it takes another job
@@ -687,9 +790,9 @@ module membership
     if (!rst && record_word_read && {1'b0, record_word_index} != (record_start ? 10'd0 : expected_index))
       $error("membership: record word %0d read out of order (expected %0d)", record_word_index,
              record_start ? 10'd0 : expected_index);
-    if (!rst && record_start && writer != WRITER_OFFER)
+    if (!rst && record_start && writer != WRITER_OFFER && writer != WRITER_WITHDRAW)
       $error("membership: record write started without an offer");
-    if (!rst && |(record_answer & ~to_answer))
+    if (!rst && |(record_answer & ~to_answer & ~late))
       $error("membership: record write answered that was not issued");
   end
 `endif

@@ -145,12 +145,33 @@ module read_path
   logic [SLOTS_IN_FLIGHT-1:0] release_pending;
   logic [SLOTS_IN_FLIGHT-1:0] fetch_owned;
 
+  // At least three of the twelve bits set, from flags of three groups of four
+  // and without an adder, which synthesis would build as carry chains
+  function automatic logic three_or_more(input logic [11:0] bits);
+    logic [2:0] one;
+    logic [2:0] two;
+    logic [2:0] three;
+    for (int g = 0; g < 3; g++) begin
+      one[g]   = bits[4*g] | bits[4*g+1] | bits[4*g+2] | bits[4*g+3];
+      two[g]   = bits[4*g] & bits[4*g+1] | bits[4*g] & bits[4*g+2] | bits[4*g] & bits[4*g+3] |
+                 bits[4*g+1] & bits[4*g+2] | bits[4*g+1] & bits[4*g+3] | bits[4*g+2] & bits[4*g+3];
+      three[g] = bits[4*g] & bits[4*g+1] & bits[4*g+2] | bits[4*g] & bits[4*g+1] & bits[4*g+3] |
+                 bits[4*g] & bits[4*g+2] & bits[4*g+3] | bits[4*g+1] & bits[4*g+2] & bits[4*g+3];
+    end
+    return |three || two[0] & (one[1] | one[2]) || two[1] & (one[0] | one[2]) ||
+           two[2] & (one[0] | one[1]) || &one;
+  endfunction
+
   // Members that can be read, and whether more than two array members are
-  // gone. Both are registered, so a member lost in this cycle is seen in the
-  // next one.
+  // gone. The inputs are sampled first and both are formed from the same
+  // sample, so a member lost in this cycle is seen two cycles later, by every
+  // user at once.
+  logic [MEMBERS-1:0] usable_sampled;
+
   always_ff @(posedge clk) begin
-    usable          <= member_present & ~member_failed;
-    absent_over_two <= $countones(~(member_present[ARRAY_MEMBERS-1:0] & ~member_failed[ARRAY_MEMBERS-1:0])) > 2;
+    usable_sampled  <= member_present & ~member_failed;
+    usable          <= usable_sampled;
+    absent_over_two <= three_or_more(~usable_sampled[ARRAY_MEMBERS-1:0]);
   end
 
   // ==========================================================================
@@ -161,6 +182,13 @@ module read_path
     logic [SLOTS_IN_FLIGHT-1:0] first;
     for (int s = 0; s < SLOTS_IN_FLIGHT; s++)
       first[s] = bits[s] && (bits & SLOTS_IN_FLIGHT'((1 << s) - 1)) == '0;
+    return first;
+  endfunction
+
+  function automatic logic [MEMBERS-1:0] lowest_member(input logic [MEMBERS-1:0] bits);
+    logic [MEMBERS-1:0] first;
+    for (int m = 0; m < MEMBERS; m++)
+      first[m] = bits[m] && (bits & MEMBERS'((1 << m) - 1)) == '0;
     return first;
   endfunction
 
@@ -271,7 +299,9 @@ module read_path
   assign fetch_ready  = pick_fetch;
   assign read_taken   = read_valid && read_ready;
   assign fetch_taken  = fetch_valid && fetch_ready;
-  assign slot_taken   = read_taken || fetch_taken;
+  // A picked fetch is always taken and a host read is taken on lookup_ready,
+  // so the take is formed without read_ready and fetch_ready
+  assign slot_taken   = pick_fetch || host_offer && lookup_ready;
 
   always_ff @(posedge clk) begin
     if (rst)                                 lookup_held <= 1'b0;
@@ -889,7 +919,7 @@ module read_path
       offer_status[m] = done_waiting[m] ? waiting_status[m] : member_done[m].status;
     end
 
-  assign done_pick = done_offer & ~(done_offer - MEMBERS'(1));
+  assign done_pick = lowest_member(done_offer);
 
   always_comb begin
     picked_slot   = '0;
@@ -1162,7 +1192,7 @@ module read_path
         // survivor reads
         // the lowest member still wanted, one-hot
         request          <= |(pending & ~member_busy) && !request_taken;
-        request_survivor <= (pending & ~member_busy) & ~((pending & ~member_busy) - MEMBERS'(1));
+        request_survivor <= lowest_member(pending & ~member_busy);
         if (request_taken) begin
           pending <= pending & ~request_survivor;
           issued  <= issued | request_survivor;
@@ -1350,6 +1380,10 @@ module read_path
                    int'(take_hit[s]) + int'(solved_hit[s] || unsolved_hit[s]) + int'(finish_hit[s]) +
                    int'(error_hit[s] || end_hit[s] || hold_hit[s]) > 1))
         $error("read slot %0d: event outside its state", s);
+
+  always_ff @(posedge clk)
+    if (!rst && slot_taken != (read_taken || fetch_taken))
+      $error("slot take differs from the handshakes");
 
   always_ff @(posedge clk)
     for (int m = 0; m < MEMBERS; m++)

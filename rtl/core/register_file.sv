@@ -136,6 +136,33 @@ module register_file
   logic [15:0] ack_high_latch;
   logic [15:0] seq_high_latch;
 
+  // A write is decoded into one select per register and applied a cycle
+  // later. Reads sample their value a cycle after the access as well, so a
+  // read that follows a write still returns the written value.
+  logic        write_control;
+  logic        write_flush_time;
+  logic        write_event_status;
+  logic        write_event_mask;
+  logic        write_scratch;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_control      <= 1'b0;
+      write_flush_time   <= 1'b0;
+      write_event_status <= 1'b0;
+      write_event_mask   <= 1'b0;
+      write_scratch      <= 1'b0;
+    end else begin
+      write_control      <= access && access_write && access_address == REG_CONTROL;
+      write_flush_time   <= access && access_write && access_address == REG_FLUSH_TIME;
+      write_event_status <= access && access_write && access_address == REG_EVENT_STATUS;
+      write_event_mask   <= access && access_write && access_address == REG_EVENT_MASK;
+      write_scratch      <= access && access_write && access_address == REG_SCRATCH;
+    end
+    write_data <= access_data;
+  end
+
   always_ff @(posedge clk) begin
     flush_pulse   <= 1'b0;
     clear_errors  <= 1'b0;
@@ -149,20 +176,15 @@ module register_file
     end else begin
       event_status <= event_status | event_pulse;
 
-      if (access && access_write) begin
-        case (access_address)
-          REG_CONTROL: begin
-            flush_pulse   <= access_data[0];
-            clear_errors  <= access_data[1];
-            reset_request <= access_data[13:8];
-          end
-          REG_FLUSH_TIME:   flush_time_us <= (access_data[15:0] == 16'd0) ? 16'd1 : access_data[15:0];
-          REG_EVENT_STATUS: event_status  <= (event_status & ~access_data[7:0]) | event_pulse;
-          REG_EVENT_MASK:   event_mask    <= access_data[7:0];
-          REG_SCRATCH:      scratch       <= access_data;
-          default: ;
-        endcase
+      if (write_control) begin
+        flush_pulse   <= write_data[0];
+        clear_errors  <= write_data[1];
+        reset_request <= write_data[13:8];
       end
+      if (write_flush_time)   flush_time_us <= (write_data[15:0] == 16'd0) ? 16'd1 : write_data[15:0];
+      if (write_event_status) event_status  <= (event_status & ~write_data[7:0]) | event_pulse;
+      if (write_event_mask)   event_mask    <= write_data[7:0];
+      if (write_scratch)      scratch       <= write_data;
     end
   end
 
@@ -175,9 +197,9 @@ module register_file
   // Reads are answered two cycles later. The address, the status word and
   // the commit engine's counts are registered first, to keep the port
   // handshakes and host_stall out of the read multiplexer, so a read returns
-  // them as they were in the cycle of the access. Writes land in the cycle
-  // after they are taken, so a read still returns every write taken before
-  // it.
+  // them as they were in the cycle of the access. Writes land in the second
+  // cycle after they are taken, before a read taken in the next cycle selects
+  // its value, so a read still returns every write taken before it.
   logic        read_pending;
   logic        read_for_link;
   logic [15:0] read_address;

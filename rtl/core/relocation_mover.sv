@@ -336,16 +336,14 @@ module relocation_mover
     end else begin
       // queue and refusals
       if (done_valid && done_ready) answer_valid <= 1'b0;
+      // The answer register is free whenever a victim is taken, so it is
+      // loaded on every take and only a refusal raises answer_valid. The
+      // range compare then steers the status bits and not the load of all 32.
       if (victim_take) begin
-        if (out_of_range) begin
-          answer_valid <= 1'b1;
-          answer_arg   <= {STATUS_OUT_OF_RANGE, 4'h0, victim_arg[STRIPE_BITS-1:0]};
-        end else if (queue_full) begin
-          answer_valid <= 1'b1;
-          answer_arg   <= {STATUS_QUEUE_FULL, 4'h0, victim_arg[STRIPE_BITS-1:0]};
-        end else begin
-          queue_tail <= queue_tail + 1'b1;
-        end
+        answer_valid <= out_of_range || queue_full;
+        answer_arg   <= {out_of_range ? STATUS_OUT_OF_RANGE : STATUS_QUEUE_FULL, 4'h0,
+                         victim_arg[STRIPE_BITS-1:0]};
+        if (!out_of_range && !queue_full) queue_tail <= queue_tail + 1'b1;
       end
       // A victim taken while the queue has room is written at the tail, and
       // only one in range moves the tail on, so the range compare stays out

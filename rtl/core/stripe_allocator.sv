@@ -133,6 +133,14 @@ module stripe_allocator
   logic prefetch_return;
 
   assign accepted        = req_valid && req_ready;
+
+  // Ring word written and ring word read
+  logic ring_push;
+  logic ring_pop;
+
+  assign ring_push = accepted && push_state == PUSH_RING;
+  assign ring_pop  = accepted && push_state == PUSH_IDLE;
+
   assign prefetch_return = resp_valid && resp.tag == TAG_READ;
 
   always_ff @(posedge clk) begin
@@ -194,11 +202,11 @@ module stripe_allocator
         flight_next = in_flight;
         buffer_next = prefetched;
 
-        if (accepted && push_state == PUSH_RING) begin
+        if (ring_push) begin
           ring_tail  <= ring_tail + 20'd1;
           count_next = count_next + 21'd1;
         end
-        if (accepted && push_state == PUSH_IDLE) begin
+        if (ring_pop) begin
           ring_head   <= ring_head + 20'd1;
           count_next  = count_next - 21'd1;
           flight_next = flight_next + 2'd1;
@@ -219,8 +227,16 @@ module stripe_allocator
         in_flight  <= flight_next;
         prefetched <= buffer_next;
 
-        // registered from the next state, so never stale
-        ring_filled   <= load ? load_count != '0 : count_next != '0;
+        // registered from the next state, so never stale, and formed from
+        // compares of the present count to avoid the adder's carry chain
+        if (load)
+          ring_filled <= load_count != '0;
+        else if (ring_push && !ring_pop)
+          ring_filled <= 1'b1;
+        else if (ring_pop && !ring_push)
+          ring_filled <= ring_count != 21'd1;
+        else
+          ring_filled <= ring_count != '0;
         prefetch_room <= {1'b0, flight_next} + {1'b0, buffer_next} < 3'd2;
       end
 
@@ -234,6 +250,7 @@ module stripe_allocator
       assert (!(open_grant && prefetched == 2'd0)) else $error("grant without a stripe");
       assert (!(free_valid && free_ready && free_count >= 21'h10_0000 + 21'd1))
         else $error("free ring overflow");
+      assert (ring_filled == (ring_count != '0)) else $error("ring flag and ring count differ");
     end
 `endif
 

@@ -174,6 +174,7 @@ module write_scheduler
   logic [31:0] move_source;
   logic        move_buffer;
   logic        move_turn;
+  logic        pad_turn;
 
   assign reloc_ready = !move_pending;
 
@@ -676,11 +677,15 @@ module write_scheduler
   // a swap. A summary goes ahead of a drain: chunk 9 of a stripe sits on the
   // P member of the stripe before it, and behind four P pages the summary
   // would keep its accumulator out of the open set. Slots on absent members
-  // become pads without a transfer, then pad fill for a flush or a carrier,
-  // then host blocks and moves in turn. A move goes to a relocation-only
-  // stripe first, because no host block can fill that one and a flush would
-  // pad it whole, and otherwise into any open stripe that is not being
-  // padded, so moves keep going while host writes wait for space.
+  // become pads without a transfer. Pad fill for a flush or a carrier takes
+  // turns with the blocks, and host blocks and moves take turns among
+  // themselves. Ahead of the blocks, the pads held host writes for the whole
+  // flush even while another open stripe accepted them, and behind them the
+  // old blocks of the padded stripes waited for the host writes to pause.
+  // A move goes to a relocation-only stripe first, because no host block
+  // can fill that one and a flush would pad it whole, and otherwise into any
+  // open stripe that is not being padded, so moves keep going while host
+  // writes wait for space.
   logic host_go;
   logic move_go;
 
@@ -735,7 +740,7 @@ module write_scheduler
       pick_accumulator = absent_a;
       pick_chunk       = absent_chunk[absent_a];
       pick_page        = absent_page[absent_a];
-    end else if (|pad_found) begin
+    end else if (|pad_found && (pad_turn || !(host_go || move_go))) begin
       pick_found       = 1'b1;
       pick_placement   = 1'b1;
       pick_transfer    = 1'b1;
@@ -1007,6 +1012,7 @@ module write_scheduler
       move_source   <= '0;
       move_buffer   <= 1'b0;
       move_turn     <= 1'b0;
+      pad_turn      <= 1'b0;
       reloc_finish_buffer <= 1'b0;
       reloc_placed  <= 1'b0;
       current_buffer <= 1'b0;
@@ -1207,6 +1213,8 @@ module write_scheduler
               if (current_kind == ENTRY_HOST) host_pending <= 1'b0;
             end
             if (current_kind == ENTRY_HOST)       move_turn <= 1'b1;
+            if (current_kind != ENTRY_PAD)        pad_turn  <= 1'b1;
+            else if (current_transfer)            pad_turn  <= 1'b0;
             if (current_kind == ENTRY_RELOCATION) begin
               move_turn    <= 1'b0;
               move_pending <= 1'b0;

@@ -186,24 +186,38 @@ module table_arbiter
   // --------------------------------------------------------------------------
   // Acceptance, fixed priority with port 0 highest
   // --------------------------------------------------------------------------
+  // The grant is registered from the previous cycle's req_valid, so req_ready
+  // is formed from registers alone and no port's ready waits for another
+  // port's valid. A grant to a port that has dropped its request is lost for
+  // that cycle.
   logic                 request_full;
   logic                 accept;
+  logic                 open;
+  logic [PORT_BITS-1:0] next_port;
+  logic [PORTS-1:0]     grant;
   logic [PORT_BITS-1:0] grant_port;
   sdram_request_t       granted;
 
   always_comb begin
-    accept     = 1'b0;
-    grant_port = '0;
-    req_ready  = '0;
+    next_port = '0;
     for (int p = PORTS - 1; p >= 0; p--)
-      if (req_valid[p]) grant_port = PORT_BITS'(p);
-    if (link_state == LINK_UP && !sdram_down && !order_full && !request_full) begin
-      accept = |req_valid;
-      for (int p = 0; p < PORTS; p++)
-        req_ready[p] = grant_port == PORT_BITS'(p);
-    end
-    granted = req[grant_port];
+      if (req_valid[p]) next_port = PORT_BITS'(p);
   end
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      grant      <= '0;
+      grant_port <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        grant[p] <= req_valid[p] && next_port == PORT_BITS'(p);
+      grant_port <= next_port;
+    end
+
+  assign open      = link_state == LINK_UP && !sdram_down && !order_full && !request_full;
+  assign req_ready = open ? grant : '0;
+  assign accept    = |(req_valid & req_ready);
+  assign granted   = req[grant_port];
 
   assign order_push = accept;
 
@@ -320,6 +334,11 @@ module table_arbiter
   // Checks
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && grant != '0)
+      assert ($onehot(grant) && grant[grant_port])
+        else $error("table_arbiter: grant %b does not name port %0d alone", grant, grant_port);
+
   always @(posedge clk_core)
     if (!rst_core && response_pop)
       assert (response_head.tag == head_tag)

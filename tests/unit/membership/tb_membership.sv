@@ -15,6 +15,8 @@ module tb_membership;
   localparam int SECTORS      = 1056;
   localparam int RECORD_CHUNK = SECTORS / 32 - 1;
   localparam int BUS_LATENCY  = 6;
+  // One cycle per member millisecond, so the record time-out is 30,000 cycles
+  localparam int RECORD_LIMIT = 30_000;
 
   // ==========================================================================
   // Clock and unit
@@ -23,6 +25,7 @@ module tb_membership;
   logic rst = 1'b1;
   always #5 clk = ~clk;
 
+  logic [MEMBERS-1:0]         member_ready;
   logic [MEMBERS-1:0]         member_present;
   logic [MEMBERS-1:0]         member_failed;
   logic [MEMBERS-1:0][31:0]   member_sec_count;
@@ -49,16 +52,18 @@ module tb_membership;
   logic                       ready;
   logic                       array_valid;
   logic [12:0]                array_members;
+  logic [MEMBERS-1:0]         member_in_array;
   logic [MEMBERS-1:0]         member_usable;
   logic [20:0]                array_stripes;
   logic                       array_lost;
 
   membership #(
-    .MEMBERS (MEMBERS)
+    .MEMBERS   (MEMBERS),
+    .MS_CYCLES (1)
   ) dut (
     .clk               (clk),
     .rst               (rst),
-    .member_ready      ({MEMBERS{1'b1}}),
+    .member_ready      (member_ready),
     .member_present    (member_present),
     .member_failed     (member_failed),
     .member_sec_count  (member_sec_count),
@@ -85,6 +90,7 @@ module tb_membership;
     .ready             (ready),
     .array_valid       (array_valid),
     .array_members     (array_members),
+    .member_in_array   (member_in_array),
     .member_usable     (member_usable),
     .array_stripes     (array_stripes),
     .array_lost        (array_lost)
@@ -249,7 +255,10 @@ module tb_membership;
   // Placer stand-in: record writes
   // ==========================================================================
   bit [MEMBERS-1:0] write_fails;
+  bit [MEMBERS-1:0] never_taken;
+  bit [MEMBERS-1:0] answer_late;
   int               records_written;
+  int               offers_taken;
 
   // Driven and sampled on the falling edge, clear of the unit's own edge
   initial begin
@@ -258,12 +267,15 @@ module tb_membership;
     record_word_index = '0;
     forever begin
       @(negedge clk);
-      if (!rst && record_valid) begin
+      if (!rst && record_valid && !never_taken[record_member]) begin
         int          m;
         int          page;
         bit [4095:0] sector;
         bit          good_checks;
         repeat (2 + $urandom_range(0, 6)) @(negedge clk);
+        // the placer picks from a copy of record_valid two cycles old
+        if (!record_valid) continue;
+        offers_taken++;
         m    = int'(record_member);
         page = int'(record_page);
         if (int'(record_chunk) != int'(member_sec_count[m] / 32 - 1))
@@ -292,7 +304,16 @@ module tb_membership;
         join
         check(good_checks, $sformatf("member %0d record page has a bad check byte or data past word 63", m));
         repeat (30) @(negedge clk);
-        if (write_fails[m]) begin
+        if (answer_late[m]) begin
+          // answered well after the time-out, as a hung device might be
+          fork
+            automatic int late_member = m;
+            begin
+              repeat (RECORD_LIMIT + 5_000) @(negedge clk);
+              give_done(late_member, MEMBER_WRITE, 8'h40, MEMBER_OK);
+            end
+          join_none
+        end else if (write_fails[m]) begin
           give_done(m, MEMBER_WRITE, 8'h40, MEMBER_DEVICE);
         end else begin
           flash[m][page]   = sector;
@@ -336,9 +357,12 @@ module tb_membership;
   task automatic start(input string name, input logic [12:0] present, input int small_member, input int small_sectors);
     scenario = name;
     rst <= 1'b1;
+    member_ready   <= {MEMBERS{1'b1}};
     member_present <= present;
     member_failed  <= '0;
     write_fails    = '0;
+    never_taken    = '0;
+    answer_late    = '0;
     for (int m = 0; m < MEMBERS; m++) begin
       member_sec_count[m] <= (m == small_member) ? 32'(small_sectors) : 32'(SECTORS);
       read_in[m]     = 0;
@@ -349,6 +373,7 @@ module tb_membership;
     end
     reads_seen      = 0;
     records_written = 0;
+    offers_taken    = 0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
   endtask
@@ -373,18 +398,24 @@ module tb_membership;
     check(array_members == set, $sformatf("array members %03h, expected %03h", array_members, set));
   endtask
 
-  // Blank members: the array is formed with the smallest reserved chunk
+  // Blank members: the array is formed with the smallest reserved chunk, and
+  // generation 2 follows generation 1 before the array is valid
   task automatic scenario_formation();
     clear_flash();
     start("formation", 13'h1FFF, 7, 20 * 32 + 5);
     wait_for("ready", ready, 20_000);
     check(!array_valid, "a generation is durable before any record is written");
     check(reads_seen == 48, $sformatf("%0d record reads, expected 48 (two passes)", reads_seen));
-    wait_for("array_valid", array_valid, 50_000);
+    while (!array_valid) begin
+      @(posedge clk);
+      if (array_valid && records_written < 24)
+        check(0, $sformatf("array valid after %0d records, before generation 2", records_written));
+    end
     check(array_members == 13'h0FFF, $sformatf("array members %03h", array_members));
     check(array_stripes == 21'd19, $sformatf("stripe count %0d, expected 19", array_stripes));
-    check(records_written == 12, $sformatf("%0d records written, expected 12", records_written));
+    check(records_written == 24, $sformatf("%0d records written, expected 24", records_written));
     check_generation(1, 13'h0FFF, 19);
+    check_generation(2, 13'h0FFF, 19);
     check(member_usable == 13'h0FFF, $sformatf("usable %04h", member_usable));
     finish_scenario();
   endtask
@@ -401,11 +432,12 @@ module tb_membership;
     put_record(9, 6, 13'h07FF, 27, 8);
     start("newest good copy", 13'h1FFF, -1, 0);
     wait_for("ready", ready, 20_000);
-    check(array_valid, "the record found is not taken as durable");
+    check(!array_valid, "generation 4 taken as durable while members 2 and 9 do not hold it");
     check(array_members == 13'h0FFF, $sformatf("array members %03h, expected 0FFF", array_members));
     check(array_stripes == 21'd25, $sformatf("stripe count %0d, expected the record's 25", array_stripes));
-    repeat (3000) @(posedge clk);
-    check(records_written == 0, $sformatf("%0d records written with nothing changed", records_written));
+    wait_for("array_valid", array_valid, 50_000);
+    check(records_written == 12, $sformatf("%0d records written, expected 12", records_written));
+    check_generation(5, 13'h0FFF, 25);
     finish_scenario();
   endtask
 
@@ -415,11 +447,12 @@ module tb_membership;
     for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
     start("member absent at start", 13'h1FDF, -1, 0);
     wait_for("ready", ready, 20_000);
-    check(array_members == 13'h0FFF && array_valid, "generation 4 not taken");
+    check(array_members == 13'h0FFF && !array_valid, "generation 4 not named, or taken as durable without member 5");
     check(member_usable == 13'h0FDF, $sformatf("usable %04h, expected 0FDF", member_usable));
     for (int cycles = 0; cycles < 50_000 && array_members == 13'h0FFF; cycles++) @(posedge clk);
     check(records_written == 11, $sformatf("set changed after %0d of 11 records", records_written));
     wait_members(13'h0FDF, 10);
+    check(array_valid, "generation 5 not durable");
     check_generation(5, 13'h0FDF, 25);
     finish_scenario();
   endtask
@@ -462,7 +495,8 @@ module tb_membership;
       for (int c = 0; c < 2; c++) flash_before[m][c] = flash[m][c];
     start(name, 13'h1FFF, -1, 0);
     wait_for("ready", ready, 40_000);
-    check(array_members == 13'h0FFF && array_valid, $sformatf("generation 4 not taken (members %03h)", array_members));
+    check(array_members == 13'h0FFF && !array_valid,
+          $sformatf("generation 4 not named, or durable without every member (members %03h)", array_members));
     check(array_stripes == 21'd25, $sformatf("stripe count %0d, expected 25", array_stripes));
     check(member_usable == expected_usable, $sformatf("usable %04h, expected %04h", member_usable, expected_usable));
     wait_members(expected_usable, 50_000);
@@ -564,11 +598,194 @@ module tb_membership;
     finish_scenario();
   endtask
 
+  // Row N1. Member 3 left in generation 6, which reached members 0, 1, 2, 4,
+  // 5 and 6 before a cut. It names the array with 6 of 11, so generation 7
+  // must be written to all eleven before anything commits. A later start
+  // without member 0 must then name generation 7, not fall back to 5 with
+  // member 3 in it.
+  task automatic scenario_bare_majority();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 5, 13'h0FFF, 25, m);
+      if (m inside {0, 1, 2, 4, 5, 6}) put_record(m, 6, 13'h0FF7, 25, m);
+      else                             put_record(m, 4, 13'h0FFF, 25, m);
+    end
+    start("bare majority rewritten", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_members == 13'h0FF7, $sformatf("array members %03h, expected 0FF7 of generation 6", array_members));
+    check(!array_valid, "generation 6 taken as durable while five members of its set do not hold it");
+    wait_for("array_valid", array_valid, 50_000);
+    check(records_written == 11, $sformatf("%0d records written, expected 11", records_written));
+    check_generation(7, 13'h0FF7, 25);
+    finish_scenario();
+
+    start("bare majority, later start without member 0", 13'h1FFE, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_members == 13'h0FF7, $sformatf("array members %03h, expected 0FF7 of generation 7", array_members));
+    check(!member_in_array[3] && !member_usable[3], "member 3 trusted again after the fall back");
+    wait_members(13'h0FF6, 50_000);
+    check(array_valid, "generation 8 without member 0 not durable");
+    check_generation(8, 13'h0FF6, 25);
+    finish_scenario();
+  endtask
+
+  // Row N2. A cut during the first formation left generation 1 on members
+  // 0, 1 and 2 only. The start forms the array again with all twelve under
+  // the same identity instead of losing it.
+  task automatic scenario_cut_formation();
+    clear_flash();
+    for (int m = 0; m < 3; m++) put_record(m, 1, 13'h0FFF, 25, m);
+    start("formation cut short", 13'h1FFF, 4, 30 * 32);
+    wait_for("ready", ready, 60_000);
+    repeat (20) @(posedge clk);
+    check(!array_lost, "array lost after a formation cut short");
+    check(member_in_array == 13'h0FFF, $sformatf("members in the array %04h, expected 0FFF", member_in_array));
+    check(!array_valid, "array valid before generation 2");
+    wait_for("array_valid", array_valid, 60_000);
+    check(records_written == 24, $sformatf("%0d records written, expected 24", records_written));
+    check_generation(2, 13'h0FFF, 29);
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      check(longint'(flash[m][0][192 +: 64]) == ARRAY_IDENTITY,
+            $sformatf("member %0d generation 2 carries identity %016h", m, flash[m][0][192 +: 64]));
+    finish_scenario();
+  endtask
+
+  // Rows M3 and N5. Member 4 identifies again while idle, then every member
+  // does, as after a mem reset. Neither leaves the array or writes a record.
+  // A member that comes back ready but not present leaves.
+  task automatic scenario_identify_again();
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("identification again while idle", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_valid && array_members == 13'h0FFF, "generation 4 not taken");
+
+    member_ready[4]   <= 1'b0;
+    member_present[4] <= 1'b0;
+    repeat (200) @(posedge clk);
+    check(member_in_array == 13'h0FFF, $sformatf("member 4 left the array while identifying (%04h)", member_in_array));
+    check(member_usable == 13'h0FEF, $sformatf("usable %04h while member 4 identifies, expected 0FEF", member_usable));
+    member_present[4] <= 1'b1;
+    member_ready[4]   <= 1'b1;
+    repeat (3000) @(posedge clk);
+    check(member_usable == 13'h0FFF && member_in_array == 13'h0FFF,
+          $sformatf("usable %04h after member 4 identified again", member_usable));
+    check(records_written == 0 && offers_taken == 0, $sformatf("%0d records written for member 4", records_written));
+    finish_scenario();
+
+    scenario = "mem reset while idle";
+    member_ready   <= '0;
+    member_present <= '0;
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      if (array_lost || member_in_array != 13'h0FFF || array_members != 13'h0FFF) begin
+        check(0, $sformatf("during the mem reset: lost %0b, in array %04h, members %03h",
+                           array_lost, member_in_array, array_members));
+        break;
+      end
+    end
+    check(member_usable == '0, $sformatf("usable %04h during the mem reset", member_usable));
+    member_present <= 13'h1F7F;
+    member_ready   <= 13'h1FFF;
+    repeat (20) @(posedge clk);
+    check(!array_lost, "array lost after a mem reset");
+    check(member_in_array == 13'h0F7F, $sformatf("in array %04h, expected member 7 out", member_in_array));
+    wait_members(13'h0F7F, 50_000);
+    check_generation(5, 13'h0F7F, 25);
+    check(records_written == 11, $sformatf("%0d records written, expected 11", records_written));
+    finish_scenario();
+  endtask
+
+  // Row N5. A mem reset cuts a page write of member 3, whose time-out arrives
+  // a few cycles before the controllers show the reset. No member leaves and
+  // no record is written, and the array is held until a core reset.
+  task automatic scenario_reset_cuts_write();
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("mem reset cuts a write", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    give_done(3, MEMBER_WRITE, 8'h05, MEMBER_TIMEOUT);
+    repeat (12) @(posedge clk);
+    member_ready   <= '0;
+    member_present <= '0;
+    repeat (500) @(posedge clk);
+    member_present <= 13'h1FFF;
+    member_ready   <= 13'h1FFF;
+    repeat (3000) @(posedge clk);
+    check(array_lost, "the array is not held after a write cut by a mem reset");
+    check(member_in_array == 13'h0FFF, $sformatf("in array %04h after the mem reset, expected 0FFF", member_in_array));
+    check(records_written == 0 && offers_taken == 0, $sformatf("%0d records written", records_written));
+    finish_scenario();
+  endtask
+
+  // Row M6. Member 3 fails a data write. Member 6 never takes its record
+  // write, and later member 9 takes one but answers only after the time-out.
+  // Each leaves the array at the time-out and the next generation is
+  // written without it.
+  task automatic scenario_record_timeout();
+    int cycles;
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("record write never taken", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    never_taken[6] = 1'b1;
+    give_done(3, MEMBER_WRITE, 8'h05, MEMBER_TIMEOUT);
+    cycles = 0;
+    while (array_members != 13'h0FB7 && cycles < 4 * RECORD_LIMIT) begin
+      @(posedge clk);
+      cycles++;
+      if (member_in_array[6] == 1'b0 && cycles < RECORD_LIMIT)
+        check(0, $sformatf("member 6 out after %0d cycles, before the time-out", cycles));
+    end
+    check(array_members == 13'h0FB7 && array_valid,
+          $sformatf("array members %03h after %0d cycles, expected 0FB7", array_members, cycles));
+    check_generation(6, 13'h0FB7, 25);
+    check(!array_lost, "array lost with two members out");
+    finish_scenario();
+
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("record write answered late", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    answer_late[9] = 1'b1;
+    give_done(3, MEMBER_WRITE, 8'h05, MEMBER_TIMEOUT);
+    cycles = 0;
+    while (array_members != 13'h0DF7 && cycles < 4 * RECORD_LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(array_members == 13'h0DF7 && array_valid,
+          $sformatf("array members %03h after %0d cycles, expected 0DF7", array_members, cycles));
+    check_generation(6, 13'h0DF7, 25);
+    // the late done arrives here and must be ignored
+    repeat (RECORD_LIMIT) @(posedge clk);
+    check(array_members == 13'h0DF7 && !array_lost, "the late done changed the array");
+    finish_scenario();
+  endtask
+
+  // Row N6: the majority counts the trusted members of a set. Members 0 and
+  // 1 are absent, generation 6 is on 6 of the 10 others and names the array.
+  // Counting the whole set (6 of 12) would name generation 5 and write 6.
+  task automatic scenario_trusted_majority();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 5, 13'h0FFF, 25, m);
+      if (m >= 2 && m <= 7) put_record(m, 6, 13'h0FFF, 25, m);
+      else                  put_record(m, 4, 13'h0FFF, 25, m);
+    end
+    start("majority of the trusted members", 13'h1FFC, -1, 0);
+    wait_for("ready", ready, 60_000);
+    wait_members(13'h0FFC, 50_000);
+    check_generation(7, 13'h0FFC, 25);
+    finish_scenario();
+  endtask
+
   initial begin
     if ($test$plusargs("flip_expected")) flip_expected = 1;
     member_done_valid = '0;
     member_done       = '0;
     for (int m = 0; m < MEMBERS; m++) buffer_full[m] = 1'b0;
+    member_ready     = '0;
     member_present   = '0;
     member_failed    = '0;
     member_sec_count = '0;
@@ -581,6 +798,12 @@ module tb_membership;
     scenario_foreign_member();
     scenario_no_majority();
     scenario_reused_generation();
+    scenario_bare_majority();
+    scenario_cut_formation();
+    scenario_identify_again();
+    scenario_reset_cuts_write();
+    scenario_record_timeout();
+    scenario_trusted_majority();
     $display("%0d passed, %0d failed", passed, failed);
     tb_exit(failed == 0 ? 0 : 1);
   end

@@ -1336,20 +1336,32 @@ module tb_read_path;
     return 32'h0;
   endfunction
 
+  // The register file applies a write in the cycle after it is taken, so the
+  // model does the same, after that cycle's output checks
+  bit          delayed_write;
+  logic [15:0] delayed_address;
+  logic [31:0] delayed_data;
+
+  task automatic model_write(input logic [15:0] address, input logic [31:0] data);
+    case (address)
+      16'h0002: begin
+        control_due   = cycle + 1;
+        control_value = data;
+      end
+      16'h0003: model_flush_time = (data[15:0] == 0) ? 16'd1 : data[15:0];
+      16'h0006: model_event_status = model_event_status & ~data[7:0];
+      16'h0007: model_event_mask = data[7:0];
+      16'h001F: model_scratch = data;
+      default: ;
+    endcase
+  endtask
+
   task automatic model_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input bit from_link);
     if (write) begin
-      case (address)
-        16'h0002: begin
-          control_due   = cycle + 1;
-          control_value = data;
-        end
-        16'h0003: model_flush_time = (data[15:0] == 0) ? 16'd1 : data[15:0];
-        16'h0006: model_event_status = model_event_status & ~data[7:0];
-        16'h0007: model_event_mask = data[7:0];
-        16'h001F: model_scratch = data;
-        default: ;
-      endcase
+      delayed_write   = 1;
+      delayed_address = address;
+      delayed_data    = data;
     end else begin
       if (from_link) begin
         link_expect.push_back(model_read(address));
@@ -1371,7 +1383,8 @@ module tb_read_path;
       link_expect.delete();
       link_expect_address.delete();
       board_expect.delete();
-      control_due = -1;
+      control_due   = -1;
+      delayed_write = 0;
     end else begin
       // outputs against the model state before this cycle's accesses
       if (cycle == control_due) begin
@@ -1387,6 +1400,11 @@ module tb_read_path;
                             event_interrupt, model_event_status, model_event_mask));
       if (flush_time_us != model_flush_time)
         violation($sformatf("flush_time_us %0d, expected %0d", flush_time_us, model_flush_time));
+
+      if (delayed_write) begin
+        model_write(delayed_address, delayed_data);
+        delayed_write = 0;
+      end
 
       // accesses, the link first
       if (register_valid && board_valid) same_cycle_accesses++;

@@ -394,6 +394,27 @@ module sdram_bench
                sdram_ba, sdram_a[9:0], sdram_dq);
 
   // --------------------------------------------------------------------------
+  // Directed requests
+  // --------------------------------------------------------------------------
+  // One request on port p, offered at the next falling edge and held until
+  // taken, so a call right after another offers in the cycle after its take
+  task automatic offer(input int p, input sdram_op_t op, input int index, input logic [31:0] data);
+    if (clk_core !== 1'b0) @(negedge clk_core);
+    while (req_valid[p]) @(negedge clk_core);
+    req[p]           = '0;
+    req[p].op        = op;
+    req[p].address   = pool_address[index];
+    req[p].data      = data;
+    req[p].mask      = 32'hFFFF_FFFF;
+    req[p].tag       = next_tag[p];
+    next_tag[p]      = next_tag[p] + 4'd1;
+    request_index[p] = index;
+    req_valid[p]     = 1'b1;
+    @(negedge clk_core);
+    while (req_valid[p]) @(negedge clk_core);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   task automatic core_cycles(input int count);
@@ -472,6 +493,21 @@ module sdram_bench
     drain(2_000);
     check(low.refreshes - refreshes_before >= 4,
           $sformatf("only %0d refreshes during traffic", low.refreshes - refreshes_before));
+
+    // Same word on two ports. Each request is offered in the cycle after the
+    // one before it was taken, so a read that overtook the write taken just
+    // before it returns the old word.
+    for (int round = 0; round < 100; round++) begin
+      int index;
+      index = $urandom_range(3);
+      offer(3, SDRAM_WRITE, index, {$urandom});
+      offer(1, SDRAM_READ, index, 32'h0);
+      offer(3, SDRAM_ADD, index, 32'd1);
+      offer(0, SDRAM_READ, index, 32'h0);
+      offer(2, SDRAM_WRITE, index, {$urandom});
+      offer(1, SDRAM_READ, index, 32'h0);
+    end
+    drain(2_000);
 
     // reset of the SDRAM side alone in mid-traffic
     traffic = 1'b1;
