@@ -8,18 +8,21 @@ PC_BIN   := $(PC_BUILD)/top/verilator/tb_top
 PC_LOGS  := $(PC_BUILD)/full
 PC_ARGS  := +verilator+error+limit+1000000
 
-# Attempts of the power-cut run (two rounds of the eleven phases), its seed,
-# and simulations side by side for the removal runs
-CUTS ?= 22
-SEED ?= 1
-JOBS ?= 4
+# Simulations side by side, rounds of the phases in each power-cut
+# simulation, the first simulation's seed, and the cuts that every phase
+# needs over all simulations
+JOBS     ?= 3
+ROUNDS   ?= 2
+SEED     ?= 1
+MIN_CUTS ?= 1
+
+# TB_BUILD=0 runs an existing testbench binary without building it
+TB_BUILD ?= 1
 
 # Simulated-time limits in microseconds: the bring-up, then about 5 ms for
 # each cut attempt with its restart and read-back, and 12 ms for a removal.
 # The wall-clock limits allow 5 us of simulated time per second, as the
 # top-level runner does.
-CUT_US      := $(shell echo $$((3000 + 5000 * $(CUTS))))
-CUT_WALL    := $(shell echo $$((120 + $(CUT_US) / 5)))
 REMOVAL_US   := 12000
 REMOVAL_WALL := $(shell echo $$((120 + $(REMOVAL_US) / 5)))
 
@@ -32,19 +35,60 @@ REMOVAL_RESULTS := $(addprefix $(PC_LOGS)/,$(addsuffix .result,$(REMOVAL_CASES))
 .PHONY: powercut-build powercut-full removal-full removal-runs
 
 powercut-build:
+ifeq ($(TB_BUILD),0)
+	@test -x $(PC_BIN) || { echo "powercut-build: no testbench binary at $(PC_BIN)"; exit 1; }
+else
 	@mkdir -p $(PC_BUILD)/top
 	cd $(PC_ROOT) && python3 tests/top/run_tests.py --build $(PC_BUILD)/top --build-only
+endif
 
 # ------------------------------------------------------------------------------
 # Power cuts in every phase
 # ------------------------------------------------------------------------------
-powercut-full: powercut-build
+# Simulation N of JOBS cuts in phases 11 N / JOBS up to 11 (N + 1) / JOBS of
+# the eleven, with seed SEED + N, so the simulations share the phases out.
+# A simulation with resealing also cuts while waiting durable, which its
+# restart needs, so its limit allows one more attempt per round.
+PC_PHASES   := 11
+PC_SETS     := $(shell seq 0 $$(($(JOBS) - 1)))
+PC_STATUSES := $(foreach set,$(PC_SETS),$(PC_LOGS)/powercut_$(set).status)
+PC_SUMMARY  := python3 $(PC_ROOT)/tests/top/powercut_summary.py
+
+.PHONY: powercut-runs powercut-summary powercut-selftest
+
+powercut-full: powercut-selftest powercut-build
+	@test $(JOBS) -ge 1 -a $(JOBS) -le $(PC_PHASES) || \
+	  { echo "powercut-full: JOBS=$(JOBS) must share $(PC_PHASES) phases, 1 to $(PC_PHASES) simulations"; exit 1; }
 	@mkdir -p $(PC_LOGS)
-	@cd $(PC_ROOT) && timeout $(CUT_WALL) $(PC_BIN) $(PC_ARGS) +case=powercut_full +cuts=$(CUTS) \
-	  +seed=$(SEED) +timeout_us=$(CUT_US) > $(PC_LOGS)/powercut_full.log 2>&1; status=$$?; \
-	  grep -E '^(CUTS|PART|PASS|FAIL)|phase .* cuts,' $(PC_LOGS)/powercut_full.log; \
-	  echo "log: $(PC_LOGS)/powercut_full.log, exit status $$status"; \
-	  test $$status -eq 0 && grep -qx 'PASS powercut_full' $(PC_LOGS)/powercut_full.log
+	@rm -f $(PC_LOGS)/powercut_*.log $(PC_LOGS)/powercut_*.status
+	@$(MAKE) --no-print-directory -f $(PC_ROOT)/mk/powercut.mk -j $(JOBS) -k powercut-runs || true
+	@$(MAKE) --no-print-directory -f $(PC_ROOT)/mk/powercut.mk powercut-summary
+
+powercut-runs: $(PC_STATUSES)
+
+# The summary fails on a phase with fewer than MIN_CUTS cuts, and on any
+# simulation that fails, times out, has no status or prints a line that it
+# cannot parse
+powercut-summary:
+	@$(PC_SUMMARY) --min-cuts $(MIN_CUTS) $(PC_STATUSES:.status=.log) > $(PC_LOGS)/powercut_summary.txt; \
+	  status=$$?; cat $(PC_LOGS)/powercut_summary.txt; exit $$status
+
+powercut-selftest:
+	@$(PC_SUMMARY) --self-test
+
+$(PC_LOGS)/powercut_%.status:
+	@first=$$(($(PC_PHASES) * $* / $(JOBS))); \
+	  count=$$(($(PC_PHASES) * ($* + 1) / $(JOBS) - first)); \
+	  limit=$$((3000 + 5000 * $(ROUNDS) * (count + 1))); \
+	  args="+case=powercut_full +seed=$$(($(SEED) + $*)) +phase_first=$$first +phase_count=$$count"; \
+	  args="$$args +rounds=$(ROUNDS) +timeout_us=$$limit"; \
+	  echo "RUN $(PC_BIN) $(PC_ARGS) $$args" > $(PC_LOGS)/powercut_$*.log; \
+	  echo "powercut_$*: $$args"; \
+	  start=$$(date +%s); \
+	  cd $(PC_ROOT) && timeout $$((120 + limit / 5)) $(PC_BIN) $(PC_ARGS) $$args \
+	    >> $(PC_LOGS)/powercut_$*.log 2>&1; status=$$?; \
+	  echo "exit $$status seconds $$(($$(date +%s) - start))" > $@; \
+	  echo "powercut_$*: exit status $$status after $$(($$(date +%s) - start)) s"
 
 # ------------------------------------------------------------------------------
 # Every single and pair removal

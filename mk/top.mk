@@ -8,15 +8,19 @@ TOP_TESTS := $(TOP_ROOT)/tests/top
 
 .PHONY: top-test top-test-full top-four-state top-four-state-bad
 
+# Runs at a time, every core but two when not set
+TOP_JOBS  ?=
+TOP_FLAGS := $(if $(TOP_JOBS),--jobs $(TOP_JOBS))
+
 # Builds tb_top once with Verilator and runs the CI set of cases and planted inputs
 top-test:
 	@mkdir -p $(TOP_BUILD)
-	cd $(TOP_ROOT) && python3 $(TOP_TESTS)/run_tests.py --build $(TOP_BUILD)
+	cd $(TOP_ROOT) && python3 $(TOP_TESTS)/run_tests.py --build $(TOP_BUILD) $(TOP_FLAGS)
 
 # The CI set and the runs outside it
 top-test-full:
 	@mkdir -p $(TOP_BUILD)
-	cd $(TOP_ROOT) && python3 $(TOP_TESTS)/run_tests.py --build $(TOP_BUILD) --full
+	cd $(TOP_ROOT) && python3 $(TOP_TESTS)/run_tests.py --build $(TOP_BUILD) --full $(TOP_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Four-state run under Icarus

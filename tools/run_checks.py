@@ -46,8 +46,10 @@ CHECKS = [
 
 WORKERS = int(os.environ.get("CHECK_WORKERS", "6"))
 
-# The longest checks are started first, so the short ones fill in beside them
-START_FIRST = ["top-level", "synthesis and pack", "fallback pack", "planted faults", "four-state"]
+# The longest checks are started first, the longest unit check among them,
+# so the short ones fill in beside them
+START_FIRST = ["top-level", "synthesis and pack", "fallback pack", "unit membership", "planted faults",
+               "four-state"]
 
 
 def known_issues(path=os.path.join("tests", "known_issues.txt")):

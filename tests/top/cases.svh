@@ -1175,6 +1175,7 @@
     if (!found) fork run_powercut_case(name, found); join
     if (!found) fork run_membership_case(name, found); join
     if (!found) fork run_review_m_case(name, found); join
+    if (!found) fork run_review_n_case(name, found); join
     if (!found) fork run_rows_case(name, found); join
     if (!found) fail($sformatf("no case named %s", name));
   endtask

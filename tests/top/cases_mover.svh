@@ -178,73 +178,87 @@
   localparam int unsigned ORDER_FIRST = 100;
   localparam int          ORDER_COUNT = 120;
 
-  task automatic case_move_order();
-    logic [31:0] completed;
-    bit          used [int];
-    int          victim;
-    int          found;
-    int          blocks [$];
-    int          rounds;
-    bit          victim_done;
-    bit          reached;
+  bit order_victims [int];
 
+  task automatic order_writes();
+    logic [31:0] completed;
     begin_step("writes for the victims", 4_000.0);
     moves_requested = 1'b1;
     for (int i = 0; i < ORDER_COUNT; i++) host_write(ORDER_FIRST + i);
     host_flush(completed);
+  endtask
 
+  task automatic order_round(input int round, output bit named);
+    logic [31:0] completed;
+    int          victim;
+    int          found;
+    int          blocks [$];
+    bit          victim_done;
+
+    named  = 1'b0;
+    victim = fullest_stripe(ORDER_FIRST, ORDER_COUNT, 1, order_victims, found);
+    if (victim < 0 || found < 8) begin
+      fail($sformatf("round %0d: no stripe holds eight blocks of the range", round));
+      return;
+    end
+    named = 1'b1;
+    order_victims[victim] = 1'b1;
+    blocks_in_stripe(victim, ORDER_FIRST, ORDER_COUNT, blocks);
+    begin_step($sformatf("round %0d, victim %0d with %0d blocks", round, victim, blocks.size()), 4_000.0);
+    tracked_block.delete();
+    tracked_move.delete();
+    tracked_host.delete();
+    fetch_seen.delete();
+    sealed_in_round.delete();
+    foreach (blocks[i]) tracked_block[blocks[i]] = 1'b1;
+
+    victim_done = 1'b0;
+    peer.relocate(20'(victim));
+    fork
+      begin
+        relocation_result(victim, 8'h00, $sformatf("round %0d", round));
+        victim_done = 1'b1;
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          if (i == 1)
+            while (!(tracked_move.exists(blocks[i]) && sealed_in_round.exists(tracked_move[blocks[i]])) &&
+                   !victim_done)
+              #(100.0);
+          else
+            while (!tracked_move.exists(blocks[i]) && !victim_done) #(100.0);
+          if (tracked_move.exists(blocks[i])) host_write(blocks[i]);
+        end
+      end
+      begin
+        int gap [3] = '{1, 3, 8};
+        for (int i = 2; i >= 0; i--) begin
+          int target;
+          int trigger;
+          target  = blocks.size() - 3 + i;
+          trigger = (target - gap[i] > 2) ? target - gap[i] : 3;
+          while (!fetch_seen.exists(blocks[trigger]) && !victim_done) #(100.0);
+          if (!victim_done) host_write(blocks[target]);
+        end
+      end
+    join
+    host_flush(completed);
+    note($sformatf("after round %0d: host then move %0d same stripe, %0d other; move then host %0d same, %0d other",
+                   round, order_count[HOST_THEN_MOVE_SAME], order_count[HOST_THEN_MOVE_OTHER],
+                   order_count[MOVE_THEN_HOST_SAME], order_count[MOVE_THEN_HOST_OTHER]));
+  endtask
+
+  task automatic case_move_order();
+    int rounds;
+    bit named;
+    bit reached;
+
+    order_writes();
     rounds  = 0;
     reached = 1'b0;
     while (!reached && rounds < 4) begin
-      victim = fullest_stripe(ORDER_FIRST, ORDER_COUNT, 1, used, found);
-      if (victim < 0 || found < 8) begin
-        fail($sformatf("round %0d: no stripe holds eight blocks of the range", rounds));
-        break;
-      end
-      used[victim] = 1'b1;
-      blocks_in_stripe(victim, ORDER_FIRST, ORDER_COUNT, blocks);
-      begin_step($sformatf("round %0d, victim %0d with %0d blocks", rounds, victim, blocks.size()), 4_000.0);
-      tracked_block.delete();
-      tracked_move.delete();
-      tracked_host.delete();
-      fetch_seen.delete();
-      sealed_in_round.delete();
-      foreach (blocks[i]) tracked_block[blocks[i]] = 1'b1;
-
-      victim_done = 1'b0;
-      peer.relocate(20'(victim));
-      fork
-        begin
-          relocation_result(victim, 8'h00, $sformatf("round %0d", rounds));
-          victim_done = 1'b1;
-        end
-        begin
-          for (int i = 0; i < 3; i++) begin
-            if (i == 1)
-              while (!(tracked_move.exists(blocks[i]) && sealed_in_round.exists(tracked_move[blocks[i]])) &&
-                     !victim_done)
-                #(100.0);
-            else
-              while (!tracked_move.exists(blocks[i]) && !victim_done) #(100.0);
-            if (tracked_move.exists(blocks[i])) host_write(blocks[i]);
-          end
-        end
-        begin
-          int gap [3] = '{1, 3, 8};
-          for (int i = 2; i >= 0; i--) begin
-            int target;
-            int trigger;
-            target  = blocks.size() - 3 + i;
-            trigger = (target - gap[i] > 2) ? target - gap[i] : 3;
-            while (!fetch_seen.exists(blocks[trigger]) && !victim_done) #(100.0);
-            if (!victim_done) host_write(blocks[target]);
-          end
-        end
-      join
-      host_flush(completed);
-      note($sformatf("after round %0d: host then move %0d same stripe, %0d other; move then host %0d same, %0d other",
-                     rounds, order_count[HOST_THEN_MOVE_SAME], order_count[HOST_THEN_MOVE_OTHER],
-                     order_count[MOVE_THEN_HOST_SAME], order_count[MOVE_THEN_HOST_OTHER]));
+      order_round(rounds, named);
+      if (!named) break;
       reached = order_count[0] > 0 && order_count[1] > 0 && order_count[2] > 0 && order_count[3] > 0;
       rounds++;
     end
@@ -409,7 +423,19 @@
   // ==========================================================================
   // Moved blocks after a restart
   // ==========================================================================
+  // Alone in its run, the case first moves a victim of its own with the
+  // first round of move_order, host writes during the moves included.
   task automatic case_move_restart();
+    bit named;
+    if (part_index == 0) begin
+      order_writes();
+      order_round(0, named);
+      tracked_block.delete();
+      begin_step("moves settled before the restart", 3_000.0);
+      wait_moves_settled(2_000.0, "before the restart");
+      note($sformatf("%0d moves placed and %0d dropped before the restart", moves_placed_total,
+                     moves_dropped_total));
+    end
     restart_core("moved blocks");
     begin_step("read-back of moved blocks after the restart", 4_000.0);
     read_range(ORDER_FIRST, ORDER_COUNT);

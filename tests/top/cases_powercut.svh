@@ -195,10 +195,48 @@
     cut_armed       = 1'b1;
   endfunction
 
-  // Every round holds each phase once in a random order. Resealing follows
-  // a cut while waiting durable, which leaves a summary above the horizon,
-  // and the start-up rebuild follows another run-time cut. The plan never
-  // starts with a start-up phase.
+  // Phases of this simulation: +phase_count of them from +phase_first in
+  // the order of their numbers, wrapping, so that simulations side by side
+  // share the phases out. Every phase by default.
+  bit cut_subset [CUT_PHASES];
+  int cut_phase_first = 0;
+  int cut_phase_count = CUT_PHASES;
+
+  function automatic bit phase_subset_from_plusargs();
+    if (!$value$plusargs("phase_first=%d", cut_phase_first)) cut_phase_first = 0;
+    if (!$value$plusargs("phase_count=%d", cut_phase_count)) cut_phase_count = CUT_PHASES;
+    for (int p = 0; p < CUT_PHASES; p++) cut_subset[p] = 1'b0;
+    if (cut_phase_first < 0 || cut_phase_first >= CUT_PHASES || cut_phase_count < 1 ||
+        cut_phase_count > CUT_PHASES) begin
+      fail($sformatf("+phase_first=%0d +phase_count=%0d is outside the %0d phases", cut_phase_first,
+                     cut_phase_count, CUT_PHASES));
+      return 1'b0;
+    end
+    for (int i = 0; i < cut_phase_count; i++) cut_subset[(cut_phase_first + i) % CUT_PHASES] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // Run-time phases of one round. Resealing needs a cut while waiting
+  // durable before it, which leaves a summary above the horizon, and the
+  // start-up rebuild needs any run-time cut before it, so a subset with a
+  // start-up phase takes that cut too.
+  function automatic void round_phases(output int run_time [$]);
+    run_time = {};
+    for (int p = 0; p < CUT_PHASES; p++) if (cut_subset[p] && !startup_phase(p)) run_time.push_back(p);
+    if (cut_subset[CUT_RESEAL] && !cut_subset[CUT_DURABLE]) run_time.push_back(CUT_DURABLE);
+    if (cut_subset[CUT_REBUILD] && run_time.size() == 0) run_time.push_back(CUT_FILLING);
+  endfunction
+
+  function automatic int round_size();
+    int run_time [$];
+    round_phases(run_time);
+    return run_time.size() + int'(cut_subset[CUT_RESEAL]) + int'(cut_subset[CUT_REBUILD]);
+  endfunction
+
+  // Every round holds each phase of the subset once in a random order.
+  // Resealing follows the cut while waiting durable, and the start-up
+  // rebuild follows another run-time cut. The plan never starts with a
+  // start-up phase.
   function automatic void plan_rounds(input int cuts);
     int run_time [$];
     int round [$];
@@ -206,8 +244,7 @@
     int other;
     cut_plan = {};
     while (cut_plan.size() < cuts) begin
-      run_time = {CUT_FILLING, CUT_SEAL, CUT_SUMMARY, CUT_DURABLE, CUT_RETIRE, CUT_ACK, CUT_CARRIER, CUT_FREEING,
-                  CUT_MOVE};
+      round_phases(run_time);
       for (int i = run_time.size() - 1; i > 0; i--) begin
         other           = cut_random_below(i + 1);
         swap            = run_time[i];
@@ -216,14 +253,27 @@
       end
       round = {};
       other = cut_random_below(run_time.size());
-      if (run_time[other] == CUT_DURABLE) other = (other + 1) % run_time.size();
+      if (run_time[other] == CUT_DURABLE && cut_subset[CUT_RESEAL]) other = (other + 1) % run_time.size();
       foreach (run_time[i]) begin
         round.push_back(run_time[i]);
-        if (run_time[i] == CUT_DURABLE) round.push_back(CUT_RESEAL);
-        if (i == other) round.push_back(CUT_REBUILD);
+        if (run_time[i] == CUT_DURABLE && cut_subset[CUT_RESEAL]) round.push_back(CUT_RESEAL);
+        if (i == other && cut_subset[CUT_REBUILD]) round.push_back(CUT_REBUILD);
       end
       foreach (round[i]) if (cut_plan.size() < cuts) cut_plan.push_back(round[i]);
     end
+  endfunction
+
+  // Every cut and missed attempt gets a CUT or MISS line, so the summary
+  // counts the cuts of a run that stops early too.
+  function automatic void count_cut(input int phase);
+    phase_cuts[phase]++;
+    $display("CUT %s %0.1f us", phase_key(phase), $realtime / 1000.0);
+  endfunction
+
+  function automatic void count_miss(input int phase, input string reason);
+    phase_misses[phase]++;
+    phase_reason[phase] = reason;
+    $display("MISS %s %0.1f us", phase_key(phase), $realtime / 1000.0);
   endfunction
 
   // ==========================================================================
@@ -258,6 +308,31 @@
     note($sformatf("RELOCATE of stripe %0d (seq %0d)", victim, stripe_seq[victim]));
   endtask
 
+  // A stripe still open at the end keeps the summary of its last seal on
+  // flash, and the closing checks judge its pages by that summary. The
+  // blocks already on its pages are listed with their write tags, so a
+  // mismatch can be traced to the writes that left them.
+  task automatic open_stripe_pages(input int stripe);
+    logic [63:0] words [512];
+    bit          written;
+    int          kind;
+    int unsigned block;
+    int unsigned tag;
+    int          count;
+    string       line;
+    count = 0;
+    line  = "";
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++) begin /*verilator unroll_disable*/
+      flash_page(slot_member(stripe, slot), stripe, slot % 4, words, written);
+      decode_page(words, kind, block, tag);
+      if (kind == 0) continue;
+      count++;
+      line = {line, kind == 1 ? $sformatf(" %0d:%0d/%0d", slot, block, tag) : $sformatf(" %0d:garbage", slot)};
+    end
+    note($sformatf("open stripe %0d holds %0d pages on flash (slot:block/tag):%s", stripe, count,
+                   count == 0 ? " none" : line));
+  endtask
+
   // ==========================================================================
   // Power cuts in every phase
   // ==========================================================================
@@ -271,6 +346,8 @@
     string line;
     real   deadline;
     bit    wanted [CUT_PHASES];
+    int    total_cuts;
+    int    total_misses;
     logic [31:0] result;
     logic [31:0] completed;
     int unsigned block;
@@ -288,6 +365,9 @@
     line = "";
     foreach (cut_plan[i]) line = {line, (i == 0) ? "" : ", ", phase_name(cut_plan[i])};
     note($sformatf("power cuts with seed %0d, %0d attempts: %s", cut_seed, cut_plan.size(), line));
+    line = "";
+    foreach (cut_plan[i]) line = {line, (i == 0) ? "" : ",", phase_key(cut_plan[i])};
+    $display("PLAN seed %0d attempts %0d: %s", cut_seed, cut_plan.size(), line);
 
     begin_step("cut traffic", 500.0);
     set_flush_time(CUT_FLUSH_US);
@@ -304,8 +384,7 @@
       // A start-up phase needs a restart, and is armed after the power cut
       // of the attempt before it.
       if (startup_phase(phase)) begin
-        phase_misses[phase]++;
-        phase_reason[phase] = "no restart came before the attempt";
+        count_miss(phase, "no restart came before the attempt");
         index++;
         continue;
       end
@@ -334,8 +413,7 @@
       if (!cut_fired) begin
         cut_armed    = 1'b0;
         hold_traffic = 1'b0;
-        phase_misses[phase]++;
-        phase_reason[phase] = refused ? reason : $sformatf("not reached within %0.0f us", attempt_limit(phase));
+        count_miss(phase, refused ? reason : $sformatf("not reached within %0.0f us", attempt_limit(phase)));
         note($sformatf("%s: %s", where, phase_reason[phase]));
         index++;
         continue;
@@ -343,8 +421,8 @@
 
       // cut, then any start-up phases that follow it in the plan
       forever begin
-        phase_cuts[phase]++;
-        note($sformatf("%s: power_fail_n falls, %s", where, cut_detail));
+        count_cut(phase);
+        note($sformatf("%s: power_fail_n falls, %s, next write tag %0d", where, cut_detail, next_tag));
         power_cycle(where, 1'b1);
         index++;
         if (index < cut_plan.size() && startup_phase(cut_plan[index])) begin
@@ -357,9 +435,8 @@
       end
       if (cut_armed) begin
         cut_armed = 1'b0;
-        phase_misses[phase]++;
-        phase_reason[phase] = $sformatf("start-up ended before the phase was reached (last window %0d cycles)",
-                                        window_last[phase]);
+        count_miss(phase, $sformatf("start-up ended before the phase was reached (last window %0d cycles)",
+                                    window_last[phase]));
         note($sformatf("%s: %s", where, phase_reason[phase]));
         index++;
       end
@@ -378,10 +455,13 @@
     host_flush(completed);
     read_back(cut_written, "final read-back");
 
-    line = "";
-    for (int p = 0; p < CUT_PHASES; p++)
-      line = {line, $sformatf("%s%s=%0d", (p == 0) ? "" : " ", phase_name(p), phase_cuts[p])};
-    $display("CUTS seed %0d: %s", cut_seed, line);
+    total_cuts   = 0;
+    total_misses = 0;
+    for (int p = 0; p < CUT_PHASES; p++) begin
+      total_cuts   += phase_cuts[p];
+      total_misses += phase_misses[p];
+    end
+    $display("CUTS seed %0d cuts %0d missed %0d", cut_seed, total_cuts, total_misses);
     for (int p = 0; p < CUT_PHASES; p++) begin
       if (!wanted[p]) continue;
       note($sformatf("phase %-16s %0d cuts, %0d attempts missed%s", phase_name(p), phase_cuts[p], phase_misses[p],
@@ -396,6 +476,8 @@
         line = {line, $sformatf(" stripe %0d (%0d host blocks placed, pad %b)", dut.core.stripe_index[a],
                                 fill_blocks[a], dut.core.stripe_pad[a])};
     note({"open after the flush:", line == "" ? " none" : line});
+    for (int a = 0; a < ACCUMULATORS; a++)
+      if (dut.core.stripe_open[a]) open_stripe_pages(int'(dut.core.stripe_index[a]));
     hold_traffic = 1'b0;
     closing_checks(1'b1, 1'b1);
   endtask
@@ -541,10 +623,13 @@
   // ==========================================================================
   // Dispatch
   // ==========================================================================
-  // powercut_ci cuts in three fixed phases. powercut_full takes +cuts=N
-  // attempts (22 by default, two rounds of every phase) in a seeded order.
+  // powercut_ci cuts in three fixed phases. powercut_full takes +rounds=R
+  // rounds (two by default) of the phases chosen by +phase_first and
+  // +phase_count (every phase by default), or +cuts=N attempts of them, in a
+  // seeded order.
   task automatic run_powercut_case(input string name, output bit found);
     int cuts;
+    int rounds;
     int members [$];
     int phases [$];
     found = 1'b1;
@@ -554,8 +639,11 @@
         fork case_power_cuts(phases.size(), phases); join
       end
       "powercut_full": begin
-        if (!$value$plusargs("cuts=%d", cuts)) cuts = 2 * CUT_PHASES;
-        fork case_power_cuts(cuts, phases); join
+        if (phase_subset_from_plusargs()) begin
+          if (!$value$plusargs("rounds=%d", rounds)) rounds = 2;
+          if (!$value$plusargs("cuts=%d", cuts)) cuts = rounds * round_size();
+          fork case_power_cuts(cuts, phases); join
+        end
       end
       default:
         if (removal_members(name, members)) fork case_removal(members); join

@@ -24,8 +24,11 @@
   localparam real RECORD_HELD_US      = 4_000.0;
   localparam real RECORD_REFUSED_US   = 1_500.0;
 
-  // Sequence number of the planted summary of an earlier occupant
+  // Planted summary of an earlier occupant, and how long P and Q page 3
+  // are watched while its member holds the new summary page
   localparam longint PLANTED_SEQ      = 1;
+  localparam int     PLANTED_ENTRIES  = 12;
+  localparam real    SUMMARY_WAIT_US  = 600.0;
 
   // ==========================================================================
   // Member model access
@@ -183,16 +186,18 @@
     end
   endtask
 
-  // A valid summary of an earlier occupant in slot 39 of a stripe: a
-  // carrier with no entries, whose mask holds every array member
+  // A valid summary of an earlier occupant in slot 39 of a stripe. Its
+  // live entries name the first review blocks, which the case writes and
+  // acknowledges in newer stripes before it plants the page.
   task automatic plant_earlier_summary(input int m, input int stripe, output bit [4095:0] sector);
     bit [1247:0] entries;
     entries = '0;
-    ref_summary_build(stripe, PLANTED_SEQ, 0, ARRAY_MASK, int'(STRIPE_CARRIER), entries, sector);
+    for (int i = 0; i < PLANTED_ENTRIES; i++) entries[32*i +: 32] = 32'h8000_0000 | (32'(1) << 29) | 32'(REVIEW_FIRST + i);
+    ref_summary_build(stripe, PLANTED_SEQ, 0, ARRAY_MASK, 0, entries, sector);
     flash_write(m, longint'(stripe) * 32 + 24, sector);
     for (int s = 1; s < 8; s++) flash_write(m, longint'(stripe) * 32 + 24 + s, '0);
-    note($sformatf("stripe %0d: member %0d slot 39 given the summary of an earlier occupant (carrier, seq %0d, mask %03h)",
-                   stripe, m, PLANTED_SEQ, ARRAY_MASK));
+    note($sformatf("stripe %0d: member %0d slot 39 given the summary of an earlier occupant (seq %0d, mask %03h, blocks %0d to %0d live)",
+                   stripe, m, PLANTED_SEQ, ARRAY_MASK, REVIEW_FIRST, REVIEW_FIRST + PLANTED_ENTRIES - 1));
   endtask
 
   task automatic review_power_down(input string where);
@@ -409,18 +414,21 @@
   // Row M2: an earlier occupant's summary on a member that missed a stripe
   // ==========================================================================
   // Stripe S is filled through the leading stripe. Its slot 39 member X
-  // holds the summary of an earlier occupant of the chunk and keeps busy on
-  // the first block of S's summary page, so X never takes it, while P and Q
-  // of S become durable on the others. X is then pulled and leaves the
-  // array, and every record write of the generation without X is held in
-  // busy, so no member holds that generation at the cut. X is fitted again
-  // while the board is off. The summary of S lies above H in its P and Q,
-  // so start-up must find it and reseal S, whatever X holds in slot 39.
+  // holds the summary of an earlier occupant of the chunk, whose live
+  // entries name blocks acknowledged since in newer stripes, and keeps busy
+  // on the first block of S's summary page. P and Q page 3 of S must then
+  // wait, so S's summary cannot be solved from the other eleven members,
+  // and X is pulled and leaves.
   //
-  // The summary of S still holds X in its mask. A stripe sealed after X has
-  // left sends its parity after the record writes of the same members, so
-  // its summary cannot be durable while no record without X is.
-  task automatic case_m2_stale_summary();
+  // With the generation held, every record write of the generation without
+  // X is held in busy and the power is cut. X returns trusted, its earlier
+  // page stands in slot 39 of S, and every block must read back exactly,
+  // because the page's entries are older than the table's. With the
+  // generation written, S's summary may become solvable from the others
+  // only once every member in service holds that generation. After the cut
+  // X returns outside the set, S's summary is solved from the others and
+  // every block reads back exactly.
+  task automatic case_m2_stale(input bit generation_written);
     int unsigned blocks [$];
     int          stripe;
     int          stale_member;
@@ -430,10 +438,13 @@
     int          kind;
     int          mask;
     int          member_set;
+    int          reduced_set;
+    bit [12:0]   behind;
     bit          valid;
     bit          placed;
     bit          found;
     bit          written;
+    bit          solvable;
     bit [4095:0] planted;
     bit [4095:0] sector;
     longint      seal_seq;
@@ -441,7 +452,7 @@
     longint      sequence_number;
     longint      generation;
     longint      identity;
-    longint      next_after;
+    longint      restart_seq;
     logic [31:0] value;
     logic [31:0] completed;
     real         deadline;
@@ -449,7 +460,7 @@
     begin_step("m2 setup", 2_500.0);
     start_watch();
     set_flush_time(65535);
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < PLANTED_ENTRIES; i++) begin
       host_write(REVIEW_FIRST + i);
       blocks.push_back(REVIEW_FIRST + i);
     end
@@ -458,7 +469,7 @@
 
     // S is the leading stripe after a few more writes
     begin_step("m2 fill", 3_000.0);
-    writes = 12;
+    writes = PLANTED_ENTRIES;
     for (int i = 0; i < 4; i++) begin
       write_to_leader(REVIEW_FIRST + writes, "m2 fill", placed);
       blocks.push_back(REVIEW_FIRST + writes);
@@ -468,12 +479,14 @@
     leader       = leading_accumulator();
     stripe       = int'(dut.core.stripe_index[leader]);
     stale_member = slot_member(stripe, SUMMARY_SLOT);
+    reduced_set  = ARRAY_MASK & ~(1 << stale_member);
     note($sformatf("stripe %0d leads with %0d blocks, slot 39 on member %0d", stripe, open_blocks[leader],
                    stale_member));
     plant_earlier_summary(stale_member, stripe, planted);
     model_hold_busy(stale_member, longint'(stripe) * 32 + 24, longint'(stripe) * 32 + 24);
-    for (int m = 0; m < ARRAY_MEMBERS; m++)
-      if (m != stale_member) model_hold_busy(m, RECORD_SECTOR, RECORD_SECTOR + 15);
+    if (!generation_written)
+      for (int m = 0; m < ARRAY_MEMBERS; m++)
+        if (m != stale_member) model_hold_busy(m, RECORD_SECTOR, RECORD_SECTOR + 15);
     bc_read48(REG_NEXT_SEQ, seal_seq);
     while ((!stripe_seq.exists(stripe) || stripe_seq[stripe] < seal_seq) && writes < 12 + 2 * BLOCK_SLOTS) begin
       write_to_leader(REVIEW_FIRST + writes, "m2 fill", placed);
@@ -488,54 +501,89 @@
     sealed = stripe_seq[stripe];
     note($sformatf("stripe %0d sealed as seq %0d after %0d writes", stripe, sealed, writes));
 
-    // P and Q of S durable while X holds its summary page
-    begin_step("m2 parity durable", 1_500.0);
+    // P and Q page 3 wait while X holds the summary page
+    begin_step("m2 summary held", 1_500.0);
     durability_each = 1'b0;
-    deadline = $realtime + 1_000_000.0;
-    valid    = 1'b0;
-    while ((!valid || sequence_number != sealed) && $realtime < deadline) begin
+    deadline = $realtime + SUMMARY_WAIT_US * 1000.0;
+    solvable = 1'b0;
+    while (!solvable && $realtime < deadline) begin
       #(20_000.0);
       summary_without(stripe, stale_member, valid, sequence_number, mask, kind);
-    end
-    if (!valid || sequence_number != sealed) begin
-      fail($sformatf("stripe %0d seq %0d: its summary was not solvable from the other eleven members within 1000 us of the seal, so the case is not reached",
-                     stripe, sealed));
-      return;
+      solvable = valid && sequence_number == sealed;
     end
     if (model_busy_holds(stale_member) == 0) begin
       fail($sformatf("member %0d never received the summary page of stripe %0d, so the case is not reached",
                      stale_member, stripe));
       return;
     end
-    note($sformatf("stripe %0d: summary of seq %0d durable in P and Q, member %0d holds busy on its page", stripe,
-                   sealed, stale_member));
+    if (solvable)
+      fail($sformatf("stripe %0d seq %0d: its summary could be solved from the members other than %0d while that member held its page in busy and no generation without it was durable",
+                     stripe, sealed, stale_member));
+    else note($sformatf("stripe %0d seq %0d: summary not solvable from the other eleven members for %0.0f us after the seal, member %0d holds busy on its page",
+                        stripe, sealed, SUMMARY_WAIT_US, stale_member));
 
-    // X leaves the array, and the generation without it is held
-    begin_step("m2 member out", 2_000.0);
+    // X leaves the array
+    begin_step("m2 member out", 2_500.0);
     member_set_absent(stale_member, 1'b1);
     members_down[stale_member] = 1'b1;
     wait_member_failed(stale_member, 1_000.0, "m2 member out");
-    deadline = $realtime + 500_000.0;
-    do begin
-      #(10_000.0);
-      holding = 0;
-      for (int m = 0; m < ARRAY_MEMBERS; m++)
-        if (m != stale_member && model_busy_holds(m) != 0) holding++;
-    end while (holding < ARRAY_MEMBERS - 1 && $realtime < deadline);
-    note($sformatf("%0d of %0d members hold their record write of the generation without member %0d in busy", holding,
-                   ARRAY_MEMBERS - 1, stale_member));
-    if (holding == 0) begin
-      fail($sformatf("no member received a record write within 500 us of member %0d leaving, so the case is not reached",
-                     stale_member));
-      return;
-    end
-    for (int m = 0; m < ARRAY_MEMBERS; m++) begin
-      own_record(m, found, generation, member_set, identity);
-      if (found && generation > record_generation) begin
-        fail($sformatf("member %0d already holds generation %0d with set %03h at the cut, so the case is not reached", m,
-                       generation, member_set));
+
+    if (!generation_written) begin
+      // every record write of the generation without X held, then the cut
+      deadline = $realtime + 500_000.0;
+      do begin
+        #(10_000.0);
+        holding = 0;
+        for (int m = 0; m < ARRAY_MEMBERS; m++)
+          if (m != stale_member && model_busy_holds(m) != 0) holding++;
+      end while (holding < ARRAY_MEMBERS - 1 && $realtime < deadline);
+      note($sformatf("%0d of %0d members hold their record write of the generation without member %0d in busy",
+                     holding, ARRAY_MEMBERS - 1, stale_member));
+      if (holding == 0) begin
+        fail($sformatf("no member received a record write within 500 us of member %0d leaving, so the case is not reached",
+                       stale_member));
         return;
       end
+      for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+        own_record(m, found, generation, member_set, identity);
+        if (found && generation > record_generation) begin
+          fail($sformatf("member %0d already holds generation %0d with set %03h at the cut, so the case is not reached",
+                         m, generation, member_set));
+          return;
+        end
+      end
+      summary_without(stripe, stale_member, valid, sequence_number, mask, kind);
+      if (valid && sequence_number == sealed)
+        fail($sformatf("stripe %0d seq %0d: its summary could be solved from the members other than %0d before any generation without that member was durable",
+                       stripe, sealed, stale_member));
+    end
+    else begin
+      // S's summary reaches P and Q only after the generation without X
+      deadline = $realtime + 1_500_000.0;
+      solvable = 1'b0;
+      behind   = '0;
+      while (!solvable && $realtime < deadline) begin
+        #(10_000.0);
+        summary_without(stripe, stale_member, valid, sequence_number, mask, kind);
+        solvable = valid && sequence_number == sealed;
+        if (solvable)
+          for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+            if (m == stale_member) continue;
+            own_record(m, found, generation, member_set, identity);
+            if (!found || generation <= record_generation || member_set != reduced_set) behind[m] = 1'b1;
+          end
+      end
+      if (!solvable) begin
+        fail($sformatf("stripe %0d seq %0d: its summary was not solvable from the members other than %0d within 1500 us of that member leaving",
+                       stripe, sealed, stale_member));
+        return;
+      end
+      if (behind != '0)
+        fail($sformatf("stripe %0d seq %0d: its summary could be solved from the members other than %0d while members %03h held no generation without it",
+                       stripe, sealed, stale_member, behind));
+      else note($sformatf("stripe %0d: summary of seq %0d solvable from the other eleven members once the generation without member %0d was on all of them",
+                          stripe, sealed, stale_member));
+      host_flush(completed);
     end
     flash_read(stale_member, longint'(stripe) * 32 + 24, sector, written);
     if (sector != planted) begin
@@ -546,41 +594,27 @@
 
     // cut, X fitted again
     review_power_down("m2");
+    member_durability("m2 power off");
     member_set_absent(stale_member, 1'b0);
-    members_down[stale_member] = 1'b0;
+    if (!generation_written) members_down[stale_member] = 1'b0;
     note($sformatf("member %0d fitted again with the earlier summary in slot 39 of stripe %0d", stale_member, stripe));
-    first_seal_seq   = -1;
-    first_seal_watch = 1'b1;
     review_power_up("m2 restart");
-    first_seal_watch = 1'b0;
-
-    // Start-up numbers its seals above every sequence number on the array,
-    // and the summary of S in its P and Q is one of them
-    begin_step("m2 after the restart", 500.0);
-    if (first_seal_seq < 0) fail("no seal was seen during the start-up after the cut");
-    else if (first_seal_seq <= sealed)
-      fail($sformatf("the first seal after the restart took seq %0d, not above seq %0d that stripe %0d holds in its P and Q, so the earlier occupant's page on member %0d was taken as its summary",
-                     first_seal_seq, sealed, stripe, stale_member));
-    else note($sformatf("the first seal after the restart took seq %0d", first_seal_seq));
-    summary_without(stripe, stale_member, valid, sequence_number, mask, kind);
-    if (!valid || sequence_number <= sealed)
-      fail($sformatf("stripe %0d was not resealed at start-up: slot 39 solved from the members other than %0d is %s, and seq %0d above H was sealed there before the cut",
-                     stripe, stale_member,
-                     valid ? $sformatf("the summary of seq %0d kind %0d", sequence_number, kind) : "no valid summary",
-                     sealed));
-    bc_read48(REG_NEXT_SEQ, next_after);
-    if (next_after <= sealed)
-      fail($sformatf("NEXT_SEQ is %0d after the restart, not above seq %0d that stripe %0d holds in its P and Q",
-                     next_after, sealed, stripe));
+    if (!dut.core.startup_done) return;
+    bc_read48(REG_NEXT_SEQ, restart_seq);
     bc_read(REG_FAILED, value);
-    flash_read(stale_member, longint'(stripe) * 32 + 24, sector, written);
-    if (!value[stale_member] && sector == planted)
-      fail($sformatf("member %0d is in service after the restart and still holds the earlier occupant's page as the summary of stripe %0d",
-                     stale_member, stripe));
-    note($sformatf("after the restart: NEXT_SEQ %0d, MEMBER_FAILED %04h", next_after, value));
+    note($sformatf("after the restart: NEXT_SEQ %0d, MEMBER_FAILED %04h", restart_seq, value));
+    if (generation_written) begin
+      expect_failed(13'(1 << stale_member), "m2 restart");
+      summary_without(stripe, stale_member, valid, sequence_number, mask, kind);
+      if (!valid || sequence_number < sealed)
+        fail($sformatf("stripe %0d: slot 39 solved from the members other than %0d is %s after the restart, not seq %0d or a reseal",
+                       stripe, stale_member,
+                       valid ? $sformatf("the summary of seq %0d", sequence_number) : "no valid summary", sealed));
+    end
 
     read_blocks(blocks, 3_000.0, "m2 read-back after the restart");
     review_fresh_writes(REVIEW_FIRST + 100, 20, "m2 writes after the restart", blocks);
+    if (generation_written) masks_leave_out(restart_seq, 13'(1 << stale_member), "m2");
     read_blocks(blocks, 3_000.0, "m2 read-back at the end");
     member_closing("m2 end");
   endtask
@@ -950,7 +984,8 @@
     found = 1'b1;
     case (name)
       "m1_summary_absent": fork case_m1_summary_absent(); join
-      "m2_stale_summary":  fork case_m2_stale_summary(); join
+      "m2_stale_summary":  fork case_m2_stale(1'b0); join
+      "m2_stale_written":  fork case_m2_stale(1'b1); join
       "m3_presence_idle":  fork case_m3_presence_idle(); join
       "m4_blank":          fork case_m4_blank(); join
       "m4_swapped":        fork case_m4_swapped(); join

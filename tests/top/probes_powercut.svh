@@ -35,6 +35,24 @@
     endcase
   endfunction
 
+  // Names without spaces for the CUT lines that the summary parses
+  function automatic string phase_key(input int phase);
+    case (phase)
+      CUT_FILLING: return "filling";
+      CUT_SEAL:    return "seal";
+      CUT_SUMMARY: return "summary";
+      CUT_DURABLE: return "durable";
+      CUT_RETIRE:  return "retirement";
+      CUT_ACK:     return "acknowledgement";
+      CUT_CARRIER: return "carrier";
+      CUT_FREEING: return "freeing";
+      CUT_MOVE:    return "move";
+      CUT_REBUILD: return "rebuild";
+      CUT_RESEAL:  return "reseal";
+      default:     return "unknown";
+    endcase
+  endfunction
+
   // Windows after an event, in core cycles. A completion reaches the link
   // in a few microseconds, and a freed stripe is written back to the ring
   // within a few table requests.

@@ -8,8 +8,10 @@ import concurrent.futures
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -24,7 +26,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # step named. The list is in order of expected length, longest first, so that
 # the jobs end close together.
 RUNS = [
-    ("move_order",  ["move_order", "move_restart"], 25_000),
+    ("move_order",  ["move_order"],              25_000),
+    ("move_restart", ["move_restart"],           16_000),
     ("r4",          ["r4"],                      16_000),
     ("reseal_cut",  ["reseal_cut"],              16_000),
     ("powercut",    ["powercut_ci"],             16_000),
@@ -55,12 +58,17 @@ RUNS = [
     # Review of the membership change, rows M1 to M6
     ("m1_summary_absent", ["m1_summary_absent"], 16_000, "full"),
     ("m2_stale_summary",  ["m2_stale_summary"],  16_000, "full"),
+    ("m2_stale_written",  ["m2_stale_written"],  16_000, "full"),
     ("m3_presence_idle",  ["m3_presence_idle"],  9_000,  "full"),
     ("m4_blank",          ["m4_blank"],          12_000, "full"),
     ("m4_swapped",        ["m4_swapped"],        12_000, "full"),
     ("m5_foreign",        ["m5_foreign"],        12_000, "full"),
     ("m6_record_held",    ["m6_record_held"],    12_000, "full"),
     ("m6_record_refused", ["m6_record_refused"], 12_000, "full"),
+    # Review of the membership fixes, rows N1, N2 and N5
+    ("n1_bare_majority",   ["n1_bare_majority"],   24_000, "full"),
+    ("n2_first_formation", ["n2_first_formation"], 14_000, "full"),
+    ("n5_reset_mem",       ["n5_reset_mem"],       12_000, "full"),
     ("seq_wrap",    ["seq_wrap"],                16_000, "full"),
     ("flush_slow_member", ["flush_slow_member"], 16_000, "full"),
     ("fault_requests", ["fault_requests"],       10_000, "full"),
@@ -91,6 +99,15 @@ FALLBACK_RUNS = [
 
 RUN_ARGS = ["+verilator+error+limit+1000000"]
 
+
+def bring_up_limit():
+    """The testbench's own limit on the bring-up, in microseconds."""
+    with open(os.path.join(ROOT, "tests", "top", "tb_config.svh")) as handle:
+        found = re.search(r"^`define TB_BRING_UP_US\s+([\d.]+)", handle.read(), re.MULTILINE)
+    if not found:
+        raise RuntimeError("no TB_BRING_UP_US in tests/top/tb_config.svh")
+    return float(found.group(1))
+
 # The wall-clock limit follows from the simulated-time limit at 5 us of
 # simulated time per second, a quarter of the speed measured on a loaded
 # machine, so the simulation's own deadlines come first.
@@ -120,7 +137,7 @@ def ref_sources():
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-def build(build_dir, references, defines=()):
+def build(build_dir, references, defines=(), jobs=8):
     sources = rtl_files() + [
         os.path.join(ROOT, "tests", "tb", "ecp5", "ecp5_models.sv"),
         os.path.join(ROOT, "tests", "tb", "models", "link_peer.sv"),
@@ -129,6 +146,7 @@ def build(build_dir, references, defines=()):
         os.path.join(ROOT, "tests", "tb", "models", "spi_flash_model.sv"),
         os.path.join(ROOT, "tests", "top", "tb_top.sv"),
         os.path.join(ROOT, "tests", "top", "tb_exit.cpp"),
+        os.path.join(ROOT, "tests", "top", "tb_fork.cpp"),
     ] + references
     missing = [name for name in sources if not os.path.exists(name)]
     if missing:
@@ -137,7 +155,7 @@ def build(build_dir, references, defines=()):
     # thirteen eMMC models alone give 19 MB of C++ and the build takes nine
     # minutes instead of four.
     command = [
-        "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "8",
+        "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--unroll-count", "4",
         "--top-module", "tb_top", "--Mdir", os.path.join(build_dir, "verilator"), "-o", "tb_top",
         "-I" + os.path.join(ROOT, "tests", "top"), "-I" + os.path.join(ROOT, "rtl", "common"),
@@ -158,6 +176,10 @@ def build(build_dir, references, defines=()):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+# Cases that start without a bring-up of the sled
+NO_BRING_UP = {"checker_selftest", "fallback_image"}
+
+
 def run_case(binary, log_dir, name, plusargs, limit):
     log_path = os.path.join(log_dir, name + ".log")
     command = [binary] + RUN_ARGS + plusargs
@@ -174,6 +196,114 @@ def run_case(binary, log_dir, name, plusargs, limit):
     with open(log_path, errors="replace") as log:
         text = log.read()
     return status, text, seconds, log_path
+
+
+# ----------------------------------------------------------------------------
+# Runs forked from one bring-up
+# ----------------------------------------------------------------------------
+# The simulation is deterministic, so a run forked from the sled once it is
+# ready starts in exactly the state that a bring-up of its own would reach.
+# Its log begins with the lines of the shared bring-up, as a run of its own
+# would. Runs with test switches or without a bring-up still run alone.
+class SharedBringUp:
+    def __init__(self, binary, log_dir):
+        self.log_path = os.path.join(log_dir, "bring_up.log")
+        command_read, self.command_write = os.pipe()
+        reply_read, reply_write = os.pipe()
+        self.command = [binary] + RUN_ARGS + [f"+fork_command_fd={command_read}",
+                                              f"+fork_reply_fd={reply_write}"]
+        self.limit = wall_limit(bring_up_limit())
+        self.lock = threading.Lock()
+        self.ready = threading.Event()
+        self.ready_seconds = None
+        self.pids = {}
+        self.exits = {}
+        self.ended = {}
+        self.started = time.time()
+        with open(self.log_path, "w") as log:
+            log.write(" ".join(self.command) + "\n")
+            log.flush()
+            self.process = subprocess.Popen(self.command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                            pass_fds=(command_read, reply_write))
+        os.close(command_read)
+        os.close(reply_write)
+        threading.Thread(target=self.listen, args=(reply_read,), daemon=True).start()
+        threading.Thread(target=self.watch, daemon=True).start()
+
+    def listen(self, reply_read):
+        with os.fdopen(reply_read) as replies:
+            for line in replies:
+                words = line.split()
+                with self.lock:
+                    if words[:1] == ["ready"]:
+                        self.ready_seconds = time.time() - self.started
+                        self.ready.set()
+                    elif words[:1] == ["started"] and len(words) == 3:
+                        self.pids[words[1]] = int(words[2])
+                    elif words[:1] == ["exited"] and len(words) == 3:
+                        self.exits[words[1]] = int(words[2])
+                        self.event(words[1]).set()
+        # The server has ended: every run still waiting ends with it
+        with self.lock:
+            self.ready.set()
+            for event in self.ended.values():
+                event.set()
+
+    def watch(self):
+        if not self.ready.wait(self.limit):
+            self.process.kill()
+
+    def event(self, name):
+        if name not in self.ended:
+            self.ended[name] = threading.Event()
+        return self.ended[name]
+
+    def bring_up_text(self):
+        with open(self.log_path, errors="replace") as log:
+            return log.read().split("\n", 1)[-1]
+
+    def run(self, log_dir, name, parts, simulated, limit):
+        """Forks one run: (status, text, seconds, log path) as run_case gives."""
+        log_path = os.path.join(log_dir, name + ".log")
+        self.ready.wait()
+        with open(log_path, "w") as log:
+            log.write(" ".join(self.command + [f"+case={','.join(parts)}", f"+timeout_us={simulated}"]) + "\n")
+            log.write(self.bring_up_text())
+        start = time.time()
+        with self.lock:
+            waiting = self.event(name)
+            serving = self.ready_seconds is not None and not waiting.is_set()
+            if serving:
+                os.write(self.command_write,
+                         f"run\t{name}\t{','.join(parts)}\t{simulated}\t{log_path}\n".encode())
+        status = 1
+        if serving:
+            if waiting.wait(limit):
+                status = self.exits.get(name, 1)
+            else:
+                with self.lock:
+                    pid = self.pids.get(name)
+                if pid is not None:
+                    try:
+                        os.kill(pid, signal.SIGKILL)
+                    except ProcessLookupError:
+                        pass
+                waiting.wait(30)
+                status = None
+        seconds = time.time() - start
+        with open(log_path, errors="replace") as log:
+            text = log.read()
+        if not serving:
+            text += "FAIL bring_up: the shared bring-up ended before the sled was ready\n"
+        return status, text, seconds, log_path
+
+    def close(self):
+        os.close(self.command_write)
+        try:
+            return self.process.wait(timeout=60)
+        except subprocess.TimeoutExpired:
+            self.process.kill()
+            return self.process.wait()
 
 
 def first_error(text):
@@ -358,9 +488,15 @@ def plan(names, full=False):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "top"))
-    parser.add_argument("--jobs", type=int, default=8)
+    # Every core but two by default. The other checks of make test hold most
+    # cores only while they build and synthesize, and the runs go on after.
+    cores = os.cpu_count() or 1
+    parser.add_argument("--jobs", type=int, default=max(1, cores - 2))
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--build-jobs", type=int, default=8)
+    parser.add_argument("--separate", action="store_true",
+                        help="give every run a bring-up of its own instead of forking it")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--full", action="store_true", help="also the runs outside the CI set")
     parser.add_argument("--fallback", action="store_true",
@@ -375,7 +511,7 @@ def main():
     if not self_test():
         return 1
     known = known_cases()
-    jobs = max(1, min(options.jobs, 8))
+    jobs = max(1, min(options.jobs, cores))
     started = time.time()
 
     runs, unknown = plan(options.names, options.full)
@@ -392,7 +528,7 @@ def main():
     if not options.no_build:
         try:
             built, reason = build(build_dir, ref_sources(),
-                                  ["TB_FALLBACK"] if options.fallback else [])
+                                  ["TB_FALLBACK"] if options.fallback else [], options.build_jobs)
         except (OSError, RuntimeError) as error:
             built, reason = False, str(error)
     elif not os.path.exists(binary):
@@ -414,9 +550,27 @@ def main():
         print(f"{passed} passed, {failed} failed")
         return 1
 
+    # Runs that need a bring-up of their own start first, beside the shared one
+    forked = [run for run in runs if run[4] is None and not NO_BRING_UP.intersection(run[1])
+              and len(run[2]) == 1 and run[2][0].startswith("+timeout_us=")]
+    if options.separate or len(forked) < 2:
+        forked = []
+    runs = [run for run in runs if run not in forked] + forked
+    shared = None
+    try:
+        if forked:
+            shared = SharedBringUp(binary, log_dir)
+    except (OSError, RuntimeError) as error:
+        print(f"shared bring-up not started: {error}")
+        return 1
+
+    def start(name, parts, args, limit):
+        if shared is not None and any(run[0] == name for run in forked):
+            return shared.run(log_dir, name, parts, int(args[0].split("=", 1)[1]), limit)
+        return run_case(binary, log_dir, name, ["+case=" + ",".join(parts)] + args, limit)
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_case, binary, log_dir, name, ["+case=" + ",".join(parts)] + args, limit)
-                   for name, parts, args, limit, _ in runs]
+        futures = [pool.submit(start, name, parts, args, limit) for name, parts, args, limit, _ in runs]
         for (name, parts, args, limit, expected), future in zip(runs, futures):
             status, text, seconds, log_path = future.result()
             detail = f"{seconds:6.1f} s  {os.path.relpath(log_path, ROOT)}"
@@ -436,6 +590,18 @@ def main():
                 passed += 1
             else:
                 failed += 1
+
+    if shared is not None:
+        status = shared.close()
+        if shared.ready_seconds is None:
+            print(f"FAIL bring-up shared by {len(forked)} runs: ended before the sled was ready, "
+                  f"{os.path.relpath(shared.log_path, ROOT)}")
+        else:
+            print(f"bring-up shared by {len(forked)} runs: ready in {shared.ready_seconds:.0f} s, "
+                  f"{os.path.relpath(shared.log_path, ROOT)}")
+        if status != 0:
+            print(f"FAIL the shared bring-up exited with {status}")
+            failed += 1
 
     print(f"{passed} passed, {failed} failed, {time.time() - started:.0f} s in all")
     return 0 if failed == 0 else 1

@@ -104,6 +104,8 @@ module tb_top;
   import "DPI-C" function int     ref_su_finish(output longint horizon, output longint highest);
   import "DPI-C" function int     ref_su_table_entry(input int block);
   import "DPI-C" function void    tb_exit(input int status);
+  import "DPI-C" function int     tb_fork_serve(input int command_fd, input int reply_fd,
+                                                output string parts, output real limit_us);
 
   // ==========================================================================
   // Verdict
@@ -1258,6 +1260,7 @@ module tb_top;
   `include "cases.svh"
   `include "cases_membership.svh"
   `include "cases_review_m.svh"
+  `include "cases_review_n.svh"
   `include "cases_rows.svh"
 
   // ==========================================================================
@@ -1265,6 +1268,9 @@ module tb_top;
   // ==========================================================================
   initial begin
     real limit_us;
+    int  command_fd;
+    int  reply_fd;
+    bit  forked;
     void'($value$plusargs("case=%s", case_name));
     flip_read_bit = $test$plusargs("tb_flip_read_bit") != 0;
     bad_q         = $test$plusargs("tb_bad_q") != 0;
@@ -1272,9 +1278,19 @@ module tb_top;
     if (!$value$plusargs("timeout_us=%f", limit_us)) limit_us = 100_000.0;
     ref_sb_reset();
 
+    // Runs forked after one bring-up. The server returns only in a forked
+    // run, which then takes its parts and its limit from the runner.
+    if ($value$plusargs("fork_command_fd=%d", command_fd) &&
+        $value$plusargs("fork_reply_fd=%d", reply_fd)) begin
+      case_name = "bring_up";
+      bring_up();
+      if (tb_fork_serve(command_fd, reply_fd, case_name, limit_us) == 0) tb_exit(0);
+      forked = 1'b1;
+    end
+
     fork
       begin
-        #(limit_us * 1000.0);
+        #(limit_us * 1000.0 - $realtime);
         fail($sformatf("simulated time limit of %0.0f us reached", limit_us));
         finish_case();
       end
@@ -1283,7 +1299,7 @@ module tb_top;
     split_parts(case_name);
     // The fallback image never finishes start-up, so its case brings the
     // sled up on its own
-    if (case_name != "checker_selftest" && case_name != "fallback_image") bring_up();
+    if (case_name != "checker_selftest" && case_name != "fallback_image" && !forked) bring_up();
     if (errors == 0) run_parts();
     finish_case();
   end
