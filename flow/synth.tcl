@@ -46,6 +46,10 @@ wreduce
 peepopt
 opt_clean
 share
+# Compares against a constant are mapped to LUT trees, as synth_ecp5
+# -cmp2softlogic does, because a carry chain and the cells that nextpnr adds
+# around it take more logic cells.
+techmap -map +/cmp2softlogic.v
 techmap -map +/cmp2lut.v -D LUT_WIDTH=4
 opt_expr
 opt_clean

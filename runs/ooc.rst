@@ -701,3 +701,142 @@ the rebuild's request select one-hot) reached 137.72 MHz for the commit
 engine and 91.52 MHz for ``core_top`` (561 endpoints missing) on seed 1. That
 pass is not in the design: its top-level set was not completed, and the
 membership fixes changed the same files.
+
+Sixth pass
+==========
+
+This pass carries the fixes of the 3ffdc13 pass above into the current
+tree, registers the table arbiter's grant, and times every changed unit and
+``core_top`` alone on seeds 1 and 2, two runs side by side. The runs were
+made with ``SEED=n flow/ooc.sh FOLDER UNIT`` in copies of commit e3c7989
+with the changes of this pass. The placer's proposal flop, its owed counts
+registered before the sum and the membership unit's ``reading`` flop of the
+3ffdc13 pass are not in this tree, so ``write_scheduler`` and
+``membership`` are those of e3c7989.
+
+Failing endpoints were counted from the routed delays that nextpnr writes
+with ``--sdf``, as the setup slack of every flop and block RAM input at
+8 ns, by a script outside the repository. Its worst slack equals nextpnr's
+critical path on both ``core_top`` seeds (−3.915 ns and −2.899 ns).
+
+Results
+-------
+
+The post-route maximum frequency of each unit is given below in MHz, with
+the failing endpoints out of all endpoints. The table arbiter is timed at
+125 MHz on clk_core and 167 MHz on clk_sdram, a third above each clock.
+
+==========  ==========  ====================  ====================  ==================
+Unit        Target      Seed 1                Seed 2                Failing endpoints
+==========  ==========  ====================  ====================  ==================
+core        125         83.93                 91.75                 1,206 and 644
+                                                                    of 43,986
+commit      125         129.23                123.98                0 and 1 of 13,184
+read_path   125         133.89                126.84                0 of 4,914
+rebuild     125         140.83                141.10                0 of 3,767
+registers   125         167.59                158.10                0 of 886
+mover       125         182.88                181.46                0 of 2,420
+table       125, 167    135.83, 176.55        133.30, 183.25        none
+==========  ==========  ====================  ====================  ==================
+
+The worst path of each run starts and ends at the registers below.
+
+=========  ====  =====================================  =====================================
+Unit       Seed  Start                                  End
+=========  ====  =====================================  =====================================
+core       1     membership ``candidate_set``           membership ``candidate_set`` enable
+core       2     membership ``trusted``                 membership ``candidate_set`` enable
+commit     1     ``in_place``                           ``main_state`` enable
+commit     2     ``pending_source``                     block index ``probe_count`` enable
+read_path  1, 2  ``fetch_owned``                        ``fetch_room``
+rebuild    1, 2  ``scan_stripe``                        ``scan_state``
+registers  1, 2  ``read_address``                       ``other_word``
+mover      1, 2  staging block RAM output               ``reloc_data``
+table      1     ``link_state`` (clk_core)              ``order_count``
+table      2     ``sdram_down`` (clk_core)              ``order_count``
+=========  ====  =====================================  =====================================
+
+Both ``core_top`` paths run through the membership unit's second pass,
+which compares two population counts of the trusted, holding and candidate
+sets (carry chains) and loads the candidate generation and set from the
+verdict in the same cycle (seed 1, 11.91 ns, 8.43 ns of it routing). The
+second pass came with the membership fixes after 3ffdc13. The next groups
+of failing endpoints on seed 1 end in the commit engine (704), the placer
+(190), the membership unit (173) and the read path (116). Their worst paths
+run from the commit engine's ``decide_open`` into the placer's ``claimed``
+(−2.59 ns) and the engine's ``flush_pending`` (−2.17 ns), and inside the
+read path from ``send_done`` to ``end_found`` (−1.98 ns). On seed 2 the
+membership step reaches the read path's ``done_slot`` (−2.48 ns) and the
+placer's chunk counts reach its owed counts (−2.02 ns), the two paths that
+the placer and membership changes left out of this tree address.
+
+A copy of the same tree that adds the placer's proposal flop and owed
+counts, the membership unit's ``reading`` flop, and pass verdicts of the
+membership unit compared a cycle ahead of STEP_COLLECT's end gave
+``core_top`` 95.26 MHz on seed 1 (933 failing endpoints) and 94.43 MHz on
+seed 2 (701). Those changes are not in the design. Its worst paths run from
+the commit engine's ``settled`` through the allocator's reserve flag and the
+placement ready into the placer's ``claimed`` (seed 1, 10.50 ns, 12 levels),
+and from the membership unit's ``issue_valid`` into its count of answers
+due (seed 2, 10.59 ns). The read path's ``fetch_room`` still reaches the
+commit engine's count of outstanding lookups (−2.23 ns on seed 2).
+
+The commit engine alone misses on seed 2 by 66 ps at one endpoint. The
+relocation check compares the table answer with ``pending_source`` and
+starts a block index lookup in the same cycle. Registering the comparison
+would end the path, at one cycle per relocation.
+
+Table arbiter
+-------------
+
+The handshake that limits clk_core in the full device runs from the read
+path's lookup offer through the commit engine's lookup port to the table
+arbiter's fixed-priority grant and back (Full-size place and route, routed,
+section Sixth run). Paths that start or end at a port are not timed
+out of context, so the figures above do not show it. The grant is now a
+register, loaded from the previous cycle's requests, and ``req_ready`` is
+formed from the grant, the link state and the queue flags alone. The read
+path's offer now ends at the arbiter's request FIFO and order queue, and
+``lookup_ready`` starts at the arbiter's registers. The acceptance order
+that follows is stated in the specification (SDRAM controller and table
+arbiter, Operations and Arbiter ports), and the SDRAM unit test checks it.
+No full-device run has been made with this change.
+
+Before and after
+----------------
+
+The figures of commit 3ffdc13 (section Every unit alone, commit 3ffdc13)
+are compared below with this pass. Seed 2 was not run at 3ffdc13 for the
+units that met their target there.
+
+==========  ====================  ====================
+Unit        3ffdc13, seeds 1, 2   This pass, seeds 1, 2
+==========  ====================  ====================
+core        85.05                 83.93, 91.75
+commit      105.36, 112.32        129.23, 123.98
+read_path   128.60, 129.95        133.89, 126.84
+rebuild     140.88                140.83, 141.10
+registers   159.92                167.59, 158.10
+mover       171.56                182.88, 181.46
+==========  ====================  ====================
+
+Checks
+------
+
+``make lint`` passes on this tree. The unit tests pass: SDRAM 9,885 checks
+with the new same-word case, core write path 2,457 and read path 1,571,
+mover 30 and rebuild 29, each with 0 failed and its bad-input run reported.
+The new SDRAM case, with the random traffic phases left out, failed 617 of
+2,542 checks on an arbiter that holds a request taken on port 3 while later
+requests of higher ports pass it. The top-level cases move_order, powercut,
+degraded, r1 and reset_core passed on this tree (1,756 s on two jobs), and
+the four-state run under Icarus passed. The copy with the placer and
+membership changes passed the membership unit test (9 passed) and was not
+run at the top level.
+
+Not run
+-------
+
+Seeds 3 and 4, hold time and a full-device place and route were not run, so
+the effect of the registered grant on the handshake across the die is not
+measured. The rest of the top-level set was not run on this tree.

@@ -703,3 +703,199 @@ commit engine or in the arbiter's ports. The latter changes the acceptance
 order that the SDRAM specification states, so it was not made here. The
 timing walk used for the paths is a rough estimate of its own and was not
 checked against a routed report.
+
+Seventh run
+-----------
+
+The netlist of commit e3c7989 was synthesized with ``flow/synth.tcl`` and
+with the mapping variants below, and placed and routed with the nextpnr
+command of ``flow/pnr.sh`` with only its placer and router options changed,
+three runs side by side on a machine shared with other jobs (load average 18
+to 31 on 15 cores). The LPF constrains every clock and no allow-fail option
+was given. No run routed, so no routed Fmax, hold figure or bitstream comes
+from this run, and the clock figures below are the placer's estimates.
+
+Cause
+~~~~~
+
+The sixth run found the logic above the static placer's 70 % spreading
+target, so about 10 % of the cells overlap and legalisation moves them off
+their nets. Two ways out were measured: fewer logic cells from synthesis,
+and a placer and router that cope with the density. router2 logs no
+congestion line of its own, so the overuse was located with its heat maps
+(``HEATMAP=1``).
+
+Synthesis
+~~~~~~~~~
+
+The ``synth_ecp5`` of Yosys 0.69 maps with ABC9 by default and has no
+``-abc9`` option, so the committed netlist is already mapped by ABC9. Each
+variant was packed with ``--pack-only`` before placing. The counts are
+given below, with ABC's delay estimate and depth in LUT levels.
+
+=====================  ======  =====  =======  ===========  =========  ======
+Mapping                LUT4    CCU2C  DPR16X4  Logic cells  ABC delay  Levels
+=====================  ======  =====  =======  ===========  =========  ======
+Committed              52,621  3,242  578      65,109       5,872 ps   13
+Wide LUTs allowed      52,755  3,235  578      65,221       4,872 ps   10
+Area-oriented ABC      52,492  3,253  578      not packed   9,420 ps   19
+Constant compares      52,525  2,659  578      63,309       6,117 ps   13
+in soft logic
+=====================  ======  =====  =======  ===========  =========  ======
+
+Every variant keeps 41,255 flip-flops and 190 EBRs. The committed netlist
+takes 77.8 % of the logic cells and the soft-logic compares take 75.7 %.
+Mapping constant compares to LUT trees (``techmap -map +/cmp2softlogic.v``,
+which ``synth_ecp5 -cmp2softlogic`` also runs) removes 583 CCU2C and about
+540 of the cells that nextpnr adds around carry chains, 1,800 logic cells
+in all, at the same depth. The map was checked for equivalence with
+``equiv_make``, ``equiv_simple`` and ``equiv_induct`` on the RTL of the two
+units checked that hold constant compares: all 362 points of the stripe
+allocator and all 4,077 points of the write scheduler were proven. A copy
+of the map with the two branches of its carry recurrence swapped left one
+point unproven, so the check does fail on a wrong map. The SDRAM unit could
+not be checked because its pad primitives have no SAT model, and the
+member controller, its bus fabric and the commit engine did not finish.
+
+Wide LUTs (without ``-nowidelut``) add 5,579 PFUMX and 102 L6MUX21 and save
+no cell. An area-oriented ``&if -a`` in place of ABC's delay-oriented
+mapping saves 129 LUT4 at six more levels, because the default mapping
+already recovers area off the critical path. ``-dff`` was stopped after 30
+minutes in one ABC call with every flip-flop in the network, against 12.5
+minutes for the whole committed synthesis. The 578 DPR16X4 are read
+asynchronously and the 18 free EBRs only synchronously, so moving them
+needs RTL changes. Only the soft-logic compares were kept.
+
+Placer
+~~~~~~
+
+The HeAP placer with its defaults (``--placer heap``, maximum density
+0.9) placed the committed netlist legally in 38 to 43 minutes, with a final
+wirelength of 668,678 and 650,568 on seeds 1 and 2, against 527,105 for
+the static placer on the soft-logic netlist (seed 2). HeAP fills regions up
+to its maximum density, and the members' edge is where the logic is
+densest. Its overuse stayed at about twice the static placer's, as the
+table below shows, and HeAP was dropped.
+
+=========================  =======  ======  ======  ======  ============
+Run                        It. 1    It. 5   It. 8   It. 10  Lowest, at
+=========================  =======  ======  ======  ======  ============
+HeAP, committed, seed 1    100,889  29,190  --      --      29,190, 5
+HeAP, committed, seed 2    100,258  27,916  22,631  23,552  22,631, 8
+Static, soft compares,     92,093   15,952  8,383   6,836   5,893, 13
+seed 2
+=========================  =======  ======  ======  ======  ============
+
+Router
+~~~~~~
+
+In every route of the sixth run router2's overuse fell to a minimum and
+then rose. Its present-congestion weight grows with every iteration, and
+``--router2-alt-weights`` holds it at 5 with half the history weight
+instead. Because the static placement does not depend on the router
+options, seed 2 of the soft-logic netlist was routed with both schedules
+from the same placement. The overused wires are given below.
+
+===========  ======  ======  ======  ======  ============
+Weights      It. 5   It. 10  It. 20  It. 30  Lowest, at
+===========  ======  ======  ======  ======  ============
+Default      15,952  6,836   7,763   12,691  5,893, 13
+Alternative  22,031  13,931  9,256   7,373   4,946, 71
+===========  ======  ======  ======  ======  ============
+
+The alternative schedule does not rise, but it falls slowly and stayed
+between 4,900 and 5,700 overused wires from iteration 55 to 78, when it was
+stopped. It was not kept. The default schedule on a second copy of the same
+run, with heat maps, repeated the first copy iteration by iteration.
+
+Where the overuse lies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The heat maps of the default schedule (seed 2) put the overuse at the
+members' edge, as in the sixth run. At iteration 13, the minimum, 70 % of
+it lay in rows 0 to 31, 21 % in rows 32 to 55 and 9 % in the core rows, and
+28 % in the 16 by 16 tiles at columns 48 to 63 and rows 16 to 31, below
+members 4 and 5. By iteration 17 the core rows held 3 %. The nets of
+iteration 13 are grouped below.
+
+============================================================  ==========
+Nets                                                          Share
+============================================================  ==========
+Member controllers, their own nets                            32.3 %
+Core to member nets (sector counts, write and read data,      13.5 %
+completions)
+Write scheduler (move room, next page, command state)         13.5 %
+Register file (status read multiplexer, member index)         6.7 %
+Read bus group select and data                                6.2 %
+Membership unit (chunk count)                                 4.8 %
+Sector count copies                                           3.2 %
+Other units                                                   19.8 %
+============================================================  ==========
+
+The sector counts and the selections among them hold 16.6 %: the
+top-level ``member_sec_count`` nets and their copies, the register read
+multiplexer, the membership unit's chunk count and the mover's scan. Every one of these
+is a selection among the thirteen members made in the core, the fix that
+the sixth run named, and none of them changes with a flow setting.
+
+Runs
+~~~~
+
+The runs are listed below. Placement took 19 to 30 minutes for the static
+placer and 38 to 43 minutes for HeAP. The clock figures, in MHz, are the
+placer's estimates against the targets of 93.75 (core), 100 (mem), 125
+(sdram) and 150 (rx, tx).
+
+==============  ======  =======  ====  ==========  ==========  =====  =====  ======  ======  ======
+Netlist         Placer  Weights  Seed  Lowest, at  Last, at    core   mem    sdram   rx      tx
+==============  ======  =======  ====  ==========  ==========  =====  =====  ======  ======  ======
+Committed       HeAP    default  1     29,190, 5   29,190, 5   51.81  79.89  156.89  156.91  179.60
+Committed       HeAP    default  2     22,631, 8   23,552, 10  43.56  83.31  152.16  142.63  146.11
+Soft compares   static  alt.     2     4,946, 71   5,045, 78   45.96  71.40  124.25  129.05  168.38
+Soft compares   static  default  2     5,893, 13   12,691, 30  45.96  71.40  124.25  129.05  168.38
+==============  ======  =======  ====  ==========  ==========  =====  =====  ======  ======  ======
+
+Seed 3 of the HeAP trial was stopped during placement to free its core.
+On seeds 1, 3, 4 and 5 of the soft-logic netlist the static placer's
+refinement stopped logging after its iteration 10 and ran on for 11 to 28
+minutes without a new line, and those runs were stopped. On seed 5 a debugger
+found the main thread in one function of the stripped binary on three
+samples.
+The sixth run saw the same stall with block RAM regions that were exactly
+full, but no region is full here, and the cause was not found. Seed 2
+finished its refinement in 540 to 595 s on all three tries. Seed 1 carried the heat
+maps of the alternative schedule, so none were kept for it.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The committed flow on this commit and the best run of each trial are
+compared below.
+
+=================================  ===================  ====================
+Figure                             Committed flow       Seventh run, static,
+                                                        soft compares, seed 2
+=================================  ===================  ====================
+Logic cells                        65,109 (77.8 %)      63,309 (75.7 %)
+COMB overlap before legalisation   about 10 %           9.8 %
+Legalisation added to wirelength   125,189 (sixth run,  143,047
+                                   seed 4)
+Lowest overused wires, iteration   131 at 57 (sixth     5,893 at 13 (default),
+                                   run, seed 4)         4,946 at 71 (alt.)
+clk_core estimate                  47.32 MHz (sixth     45.96 MHz
+                                   run, seed 4)
+=================================  ===================  ====================
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+No seed routed, so the routed Fmax of every clock, the hold and min-delay
+lines of the log, the hold bound of ``tools/hold_report.py`` and a
+placement picture were not produced, and ``placement.png`` stays the sixth
+run's. The stalls left one static placement of the soft-logic netlist, so
+the comparison of the router schedules rests on seed 2 alone. The
+soft-logic compares are checked for equivalence on two units only, and the
+top-level testbench, which runs on the RTL, does not see the mapping. The
+out-of-context flows (``flow/ooc.sh``, ``flow/ooc_link.sh``) keep their own
+synthesis script and were not changed. The flow settings measured here do
+not remove the congestion at the members' edge.
