@@ -496,3 +496,224 @@ because the open stripes run ahead of the seals over a window of 14 seals.
 Run 20 sent no RELOCATE, so the mix of host and relocation writes at
 300 MB/s is still not measured, and the device occupancy of the busiest
 member (94.9%) is above the 88.8% of the plan.
+
+9 Runs of main with relocation in the mix
+-----------------------------------------
+
+Run 21 was made with ``make rate RATE_ARGS=+trace_us=50`` from commit
+e3c7989, which adds the page-3 hold of review row M2 (P and Q page 3 wait
+for the summary) to the image of run 20. The build and the first 11 minutes
+of the run were held to two cores, and the run took 1,149 s of wall time,
+1,348 s with the build, on a machine with a load average of about 25. It
+gave the figures of run 20 within the resolution of a window of 14 seals,
+so the hold costs the write path nothing that this run can see.
+
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+Run  Writes      Completed   Reads       Busy    Credits  Placer      Open   Lag        Verdict
+                                                          waiting
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+20   300.0 MB/s  241.2 MB/s  149.7 MB/s  83.8%   1.69     21.0%       2.90   0 µs       PASS
+21   299.9 MB/s  264.4 MB/s  150.2 MB/s  84.1%   1.69     21.9%       2.85   0 µs       PASS
+===  ==========  ==========  ==========  ======  =======  ==========  =====  =========  =======
+
+The busiest member of run 21 was busy 88.9% and occupied 95.7% of the
+window, against 87.9% and 94.9% in run 20.
+
+The requirement asks for 300 MB/s of host and relocation writes with
+150 MB/s of reads, and counts the relocation reads in those 150 MB/s.
+Neither the requirement nor the plan gives the share of relocation. Every
+moved block is read once, so a relocation rate of R MB/s leaves
+300 − R MB/s for host writes and 150 − R MB/s for host reads, and R can be
+at most 150 MB/s. The main mix is that limit, 150 MB/s of host writes and
+150 MB/s of relocation with no host reads, which is also the run that the
+review table plans for row R45. A second mix at 30 MB/s of relocation (10%)
+tests a share near what the mover moved in the first.
+
+For these runs the testbench was extended. With ``+relocate_mbps`` the host
+names victims at a paced rate of live blocks, and the window reports host and
+relocation MB/s placed and retired, the mover's reads and their latency, the
+victims named and the staging buffers in use, beside the bus, device, credit
+and buffer figures of the earlier runs (``tests/rate/README.rst``). The read
+check now compares the host reads and the mover's reads together with
+150 MB/s, and is unchanged when no RELOCATE is sent. Runs 22 and 24 were
+built from commit e3c7989 with that testbench before ``+flush_time_us`` was
+added to it. Runs 23, 25 and 26 were built from a copy of the same tree with
+the final testbench and the change to the mover of section 11, which is not
+in the image.
+
+======  =====================================================================
+Run     Settings
+======  =====================================================================
+21      ``make rate RATE_ARGS=+trace_us=50``, commit e3c7989
+22      150 MB/s host writes, 150 MB/s relocation, no host reads,
+        warm-up 8 seals, window 36 seals (``make -f mk/rate.mk rate-mix``)
+23      As run 22 with the mover of section 11
+24      270 MB/s host writes, 30 MB/s relocation, 120 MB/s host reads,
+        working set 1,024 blocks, warm-up 8 seals, window 36 seals
+25      As run 23 with the flush timer at 5,000 µs (``+flush_time_us=5000``)
+26      As run 24 with the mover of section 11
+======  =====================================================================
+
+Runs 22 to 26 were made with ``python3 tests/rate/run_rate.py --no-build
+--build FOLDER --wall-limit 7200`` and the plusargs of their settings, with
+``+timeout_us=90000 +trace_us=50``. Run 22 has the settings of the target
+``make -f mk/rate.mk rate-mix``, which was written after it. Each took
+1,653 s to 2,155 s of wall time, two side by side, and run 23 375 s more for
+its build on one core. They gave the figures below.
+"Into stripes" is host and relocation blocks placed, the figure that the
+check compares with 300 MB/s, and "reads" is the host reads and the mover's
+reads together.
+
+===  ==========  ==========  ==========  ==========  ==========  ==========  ======  =======  =======
+Run  Host        Relocation  Pads        Into        Reads       Mover       Busy    Fetch    Verdict
+     placed      placed                  stripes                 reads               latency
+===  ==========  ==========  ==========  ==========  ==========  ==========  ======  =======  =======
+22   158.1 MB/s  28.6 MB/s   101.4 MB/s  186.7 MB/s  38.1 MB/s   38.1 MB/s   70.0%   162 µs   FAIL
+23   150.0 MB/s  38.5 MB/s   119.1 MB/s  188.5 MB/s  53.7 MB/s   53.7 MB/s   75.4%   108 µs   FAIL
+24   264.7 MB/s  23.7 MB/s   0           288.4 MB/s  147.6 MB/s  27.4 MB/s   80.8%   259 µs   FAIL
+25   150.1 MB/s  67.6 MB/s   0           217.6 MB/s  77.5 MB/s   77.5 MB/s   57.7%   94 µs    FAIL
+26   263.8 MB/s  31.0 MB/s   0           294.9 MB/s  152.0 MB/s  31.8 MB/s   82.7%   147 µs   FAIL
+===  ==========  ==========  ==========  ==========  ==========  ==========  ======  =======  =======
+
+The other figures of runs 22 and 24 are listed below.
+
+==================================  ==============  ==============
+Figure                              Run 22          Run 24
+==================================  ==============  ==============
+Host writes offered                 150 MB/s        270 MB/s
+Relocation offered, named           150, 70.7 MB/s  30, 31.3 MB/s
+Relocation retired                  23.9 MB/s       20.9 MB/s
+Host writes completed (WR_DONE)     142.0 MB/s      257.2 MB/s
+Host reads returned                 none            120.2 MB/s
+Victims named, mean                 3.95 of 4       1.03 of 4
+Staging buffers fetching, mean      1.47 of 2       1.72 of 2
+Device busy, mean and maximum       70.0%, 75.1%    80.8%, 84.0%
+Device occupied, mean and maximum   74.4%, 80.2%    87.1%, 90.7%
+Write credits held, mean            2.64 of 4       3.13 of 4
+All four write credits held         55.6% of time   61.8% of time
+Placer waiting (a member free)      56.4% (47.2%)   64.8% (56.6%)
+Seal spacing, shortest and longest  23, 1,367 µs    387, 728 µs
+Host lag behind schedule, maximum   1,466 µs        387 µs
+Window                              19,223 µs       20,179 µs
+==================================  ==============  ==============
+
+Run 22 placed 158.1 MB/s of host blocks against 150 MB/s offered, because
+the host had fallen behind before the window opened and sent back to back
+inside it. The victims named in runs 22 and 23 held 70.7 and 95.4 MB/s of
+live blocks, but with four victims queued each one waited several
+milliseconds, and the host rewrote many of their blocks meanwhile (its
+working set of 390 blocks takes 10.6 ms at 150 MB/s). Those fetches ended
+stale without a member read. Of the pages read, those rewritten before
+their placement were dropped by the move rule, so the mover read 36.2 MB/s
+of pages in run 22 and placed 28.6 MB/s of moves.
+
+10 Cause of the shortfall with relocation
+-----------------------------------------
+
+Runs 22 to 25 fall short because the mover moves far less than is
+offered. It has two staging buffers and issues a page fetch only into a
+free one, and both were mostly waiting for their pages
+(``mover_fetching_mean`` 1.47 to 1.72 of 2), so its rate is at most two
+pages per fetch latency. The latency is that of a member read
+queued behind the member's page writes, 162 µs in run 22 and 259 µs at the
+full write load of run 24, which caps the mover near 50 MB/s and 32 MB/s.
+Slots are also visited in order, so the two fetches in flight mostly go to
+the four pages of one chunk on one member and wait for each other. The mover
+read 38.1 MB/s in run 22 and 27.4 MB/s in run 24, below even the 30 MB/s
+share. Review row R45 predicted this limit (about 20 MB/s at full write
+load), and the row is still open.
+
+At 150 MB/s of host writes a second effect sets in. A stripe seals after
+39 blocks, so the seals of 150 MB/s alone come 1,065 µs apart, longer than
+the 1,000 µs default of the flush timer, which restarts at every seal.
+Whenever the moves did not fill the gap, the timer padded every open stripe
+that held blocks. Pads took 101.4 MB/s of the write bus and the members in
+run 22, and were being placed in 36% of the 50 µs trace intervals. A padded
+stripe takes no host block, so all four write credits were held 55.6% of the
+window and the host fell behind by up to 1,466 µs. The trace below shows
+one such stretch, with every open stripe padding (``host 000``), the host
+stopped with four credits and four slots, the mover waiting on two member
+reads and 193 blocks owed to the offered relocation rate.
+
+::
+
+   TRACE 12638.4 us sent 348 placed 344 pads 340 completed 225 ... seals 17
+     free 50 ... host 000 credits 4 rx 4 replay 0 waiting 1 placer 1 open 0
+     ... moves 70/70 victims 4 owed 193.4 mover 6 queue 3 fetching 2 staged 0
+
+Run 24 placed no pad, because 300 MB/s into stripes seals every 530 µs.
+There the host writes were also short, 264.7 MB/s of 270 MB/s, and the
+placer waited for a member 64.8% of the window against 21.9% in run 21,
+56.6% with a member free. The working set of run 24 is larger than that of
+run 21, so the two are not a like-for-like pair. Four page reads in a row
+on one member were suspected of putting that member behind the others (the
+member slack of section 2), but run 26, which spreads the reads, waited
+more (75.8%), so the cause of the host shortfall at this mix was not found
+and was not traced further. With the mover short of its 30 MB/s the reads
+of run 24 were short as well, and the run failed on both checks.
+
+11 Mover fetch order
+--------------------
+
+The change below was tried and is not in the image. With it the top-level
+case move_order no longer reached its order of a host write and a move in
+another stripe within four rounds, and the specification's end of the
+victim sequence was left after slot 38 (design review, row T4). The mover visits the slots
+of a victim chunk by chunk (0, 4, ..., 36, then 1, 5, ..., 37, then 2, ...,
+38, then 3, ..., 35) instead of in order, so two fetches in a row go to two
+members. Nothing else changes. The mover unit bench (``make -f
+mk/unit_mover.mk unit-mover``) passed with it, 30 passed and 0 failed, and
+the top-level cases and the write-path unit bench were not run on it.
+
+The change gave the figures below against the runs of the image.
+
+===  ==========  ==========  ==========  ==========  =======  ==========  =======
+Run  Mover       Relocation  Into        Reads       Fetch    Placer      Verdict
+     reads       placed      stripes                 latency  waiting
+===  ==========  ==========  ==========  ==========  =======  ==========  =======
+22   38.1 MB/s   28.6 MB/s   186.7 MB/s  38.1 MB/s   162 µs   56.4%       FAIL
+23   53.7 MB/s   38.5 MB/s   188.5 MB/s  53.7 MB/s   108 µs   59.8%       FAIL
+25   77.5 MB/s   67.6 MB/s   217.6 MB/s  77.5 MB/s   94 µs    0.0%        FAIL
+24   27.4 MB/s   23.7 MB/s   288.4 MB/s  147.6 MB/s  259 µs   64.8%       FAIL
+26   31.8 MB/s   31.0 MB/s   294.9 MB/s  152.0 MB/s  147 µs   75.8%       FAIL
+===  ==========  ==========  ==========  ==========  =======  ==========  =======
+
+With the chunk-by-chunk order the two fetches in flight go to two members,
+and at the mix of run 22 the fetch latency fell from 162 µs to 108 µs, so
+the mover read 41% more and placed 35% more (run 23). The writes into stripes
+hardly moved, because the flush timer padded as before (119.1 MB/s of pads).
+With the timer also set to 5,000 µs (run 25), no pad was placed, the host
+kept its schedule with 0.65 credits held on average, and the mover placed
+67.6 MB/s. Its buffers were fetching 1.73 of 2 on average at a latency of
+94 µs while the members were busy 57.7%, so the two staging pages alone set
+its rate. Moving 150 MB/s at that latency needs about four pages in flight
+(150 MB/s × 94 µs / 4 KiB = 3.4), and more at full write load. That is more
+staging memory for the mover and a wider buffer number at the placer
+interface, which is not a small change and was not tried. The flush time of
+run 25 shows only what the pads cost, and whether the default of 1,000 µs
+should change is not decided by these runs.
+
+At the mix of run 24 the change brought the mover to the offered rate
+(run 26). It read 31.8 MB/s at a fetch latency of 147 µs against 259 µs,
+placed 31.0 MB/s of moves and retired 28.3 MB/s, and the reads reached
+152.0 MB/s and passed. The host writes stayed short at 263.8 MB/s, with all
+four credits held 77.0% of the window and the placer waiting 75.8%, so the
+writes into stripes reached 294.9 MB/s, 1.7% below 300 MB/s, and the run
+failed on that check.
+
+12 Not covered
+--------------
+
+Runs 22, 23 and 25 send no host reads, so the data that the mover moved was
+never read back. Runs 24 and 26 read random completed blocks, moved ones included,
+and every read returned a write of its block that was not older than the
+newest completed one. The flash contents, parity and summaries are not
+checked by this testbench. The victims are chosen by the testbench's own
+rule (most live blocks, paced), and its working sets are written in order,
+so every block is rewritten within 10.6 to 15.5 ms and many named blocks go
+stale before the mover reaches them. A host that moves cold data would give
+the mover more pages per victim. Space-low mode was not reached (at least
+26 free stripes), and degraded reads, a removed member and the hot spare
+were not run. Runs 21, 22 and 24 are the image of commit e3c7989, and runs
+23, 25 and 26 are that image with a change that is not in it. Each mix was
+run once, in a window of 36 seals.

@@ -15,7 +15,10 @@
   localparam int LEVEL_HOST_WAIT = 4;
   localparam int LEVEL_OPEN      = 5;
   localparam int LEVEL_ROOM_WAIT = 6;
-  localparam int LEVEL_BUS       = 7;
+  localparam int LEVEL_VICTIMS   = 7;
+  localparam int LEVEL_FETCHING  = 8;
+  localparam int LEVEL_STAGED    = 9;
+  localparam int LEVEL_BUS       = 10;
   localparam int LEVEL_DEVICE    = LEVEL_BUS + MEMBER_COUNT;
   localparam int LEVEL_PROGRAM   = LEVEL_DEVICE + MEMBER_COUNT;
   localparam int LEVEL_WBUF      = LEVEL_PROGRAM + MEMBER_COUNT;
@@ -50,6 +53,9 @@
     level_full[LEVEL_RX_SLOTS] = 4.0;
     level_full[LEVEL_REPLAY]   = 4.0;
     level_full[LEVEL_OPEN]     = 3.0;
+    level_full[LEVEL_VICTIMS]  = 4.0;
+    level_full[LEVEL_FETCHING] = 2.0;
+    level_full[LEVEL_STAGED]   = 2.0;
   end
 
   function automatic void level_set(input int index, input real value);
@@ -126,6 +132,25 @@
 
   always @(dut.core.stripe_open or dut.core.stripe_host)
     level_set(LEVEL_OPEN, real'(ones({1'b0, dut.core.stripe_open & dut.core.stripe_host})));
+
+  // ==========================================================================
+  // Mover levels
+  // ==========================================================================
+  // Staging buffers waiting for a member read, and those holding a page
+  // offered to or being read by the placer
+  function automatic int mover_buffers(input int wanted_low, input int wanted_high);
+    int count;
+    count = 0;
+    for (int b = 0; b < 2; b++)
+      if (int'(dut.core.mover.buffer_state[b]) >= wanted_low && int'(dut.core.mover.buffer_state[b]) <= wanted_high)
+        count++;
+    return count;
+  endfunction
+
+  always @(dut.core.mover.buffer_state[0] or dut.core.mover.buffer_state[1]) begin
+    level_set(LEVEL_FETCHING, real'(mover_buffers(1, 1)));
+    level_set(LEVEL_STAGED,   real'(mover_buffers(2, 3)));
+  end
 
   // ==========================================================================
   // Member levels

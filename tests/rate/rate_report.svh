@@ -19,6 +19,14 @@
     longint reads_sent;
     longint reads_returned;
     longint relocations_sent;
+    longint victim_blocks;
+    longint moves_retired;
+    longint host_retired;
+    longint mover_pages;
+    longint mover_summaries;
+    longint mover_fetches;
+    real    mover_fetch_time;
+    real    relocation_owed;
     int     written [MEMBER_COUNT];
     int     read    [MEMBER_COUNT];
   } snapshot_t;
@@ -38,6 +46,14 @@
     shot.reads_sent       = reads_sent;
     shot.reads_returned   = reads_returned;
     shot.relocations_sent = relocations_sent;
+    shot.victim_blocks    = victim_blocks;
+    shot.moves_retired    = moves_retired;
+    shot.host_retired     = host_retired;
+    shot.mover_pages      = mover_pages;
+    shot.mover_summaries  = mover_summaries;
+    shot.mover_fetches    = mover_fetches;
+    shot.mover_fetch_time = mover_fetch_time;
+    shot.relocation_owed  = relocation_owed;
     shot.written          = sectors_written;
     shot.read             = sectors_read;
     return shot;
@@ -56,6 +72,7 @@
       writer();
       reader();
       if (relocate_us > 0.0) relocator();
+      if (relocate_mb > 0.0) relocation_pacer();
     join_none
 
     // warm-up ends on a seal, once reads have run for a while
@@ -137,6 +154,9 @@
     real   moves_mb;
     real   sent_mb;
     real   read_mb_done;
+    real   mover_read_mb;
+    real   read_total_mb;
+    longint fetches;
     real   completed_mb;
     int    completions;
     real   bus_data   [ARRAY];
@@ -157,6 +177,10 @@
     moves_mb     = mb_per_s(window_end.moves_placed - window_start.moves_placed, span);
     sent_mb      = mb_per_s(window_end.writes_sent - window_start.writes_sent, span);
     read_mb_done = mb_per_s(window_reads_back, span);
+    mover_read_mb = mb_per_s(window_end.mover_pages + window_end.mover_summaries -
+                             window_start.mover_pages - window_start.mover_summaries, span);
+    read_total_mb = read_mb_done + mover_read_mb;
+    fetches       = window_end.mover_fetches - window_start.mover_fetches;
     completed_mb = completion_rate(window_start.time_ns, window_end.time_ns, completions);
 
     for (int k = 0; k < 6; k++) begin
@@ -202,6 +226,18 @@
     figure("read_latency_mean",      read_latency_sum / 1000.0 / real'(window_reads_back > 0 ? window_reads_back : 1), "us");
     figure("read_latency_max",       read_latency_max / 1000.0, "us");
     figure("read_lag_max",           read_lag_max / 1000.0, "us");
+    figure("relocation_offered",     relocate_mb, "MB/s");
+    figure("relocation_named",       mb_per_s(window_end.victim_blocks - window_start.victim_blocks, span), "MB/s");
+    figure("relocation_owed_growth", mb_per_s(longint'(window_end.relocation_owed - window_start.relocation_owed), span), "MB/s");
+    figure("relocation_retired",     mb_per_s(window_end.moves_retired - window_start.moves_retired, span), "MB/s");
+    figure("host_retired",           mb_per_s(window_end.host_retired - window_start.host_retired, span), "MB/s");
+    figure("relocation_read",        mover_read_mb, "MB/s");
+    figure("relocation_summary_read", mb_per_s(window_end.mover_summaries - window_start.mover_summaries, span), "MB/s");
+    figure("relocation_fetch_latency_mean", fetches > 0 ? (window_end.mover_fetch_time - window_start.mover_fetch_time) / 1000.0 / real'(fetches) : 0.0, "us");
+    figure("read_total",             read_total_mb, "MB/s");
+    figure("victims_named_mean",     level_mean(LEVEL_VICTIMS, span), "of 4");
+    figure("mover_fetching_mean",    level_mean(LEVEL_FETCHING, span), "of 2");
+    figure("mover_staged_mean",      level_mean(LEVEL_STAGED, span), "of 2");
     figure("bus_data_mean",          sum[0] / ARRAY, "");
     figure("bus_data_max",           top[0], "");
     figure("bus_held_mean",          sum[1] / ARRAY, "");
@@ -245,7 +281,10 @@
     $display("  Writes into stripes            %7.1f MB/s  %5.1f MB/s", placed_mb + moves_mb, TARGET_WRITE_MB);
     $display("    of which relocation          %7.1f MB/s", moves_mb);
     $display("  Writes completed               %7.1f MB/s  %5.1f MB/s", completed_mb, TARGET_WRITE_MB);
-    $display("  Reads returned                 %7.1f MB/s  %5.1f MB/s", read_mb_done, TARGET_READ_MB);
+    $display("  Relocation named, retired      %7.1f %5.1f  %5.1f MB/s offered", mb_per_s(window_end.victim_blocks - window_start.victim_blocks, span),
+             mb_per_s(window_end.moves_retired - window_start.moves_retired, span), relocate_mb);
+    $display("  Reads, host and mover          %7.1f %5.1f", read_mb_done, mover_read_mb);
+    $display("  Reads returned in all          %7.1f MB/s  %5.1f MB/s", read_total_mb, TARGET_READ_MB);
     $display("  Member bus data (mean, max)    %5.1f%% %5.1f%%  43%% data", 100.0 * sum[0] / ARRAY, 100.0 * top[0]);
     $display("  Member bus held (mean, max)    %5.1f%% %5.1f%%  ", 100.0 * sum[1] / ARRAY, 100.0 * top[1]);
     $display("  Device busy (mean, max)        %5.1f%% %5.1f%%  84%% busy", 100.0 * sum[2] / ARRAY, 100.0 * top[2]);
@@ -264,8 +303,9 @@
     if (completed_mb < 0.0) fail("fewer than two write completions in the window");
     if (placed_mb + moves_mb < (1.0 - TOLERANCE) * TARGET_WRITE_MB)
       fail($sformatf("writes into stripes %0.1f MB/s, below %0.0f MB/s", placed_mb + moves_mb, TARGET_WRITE_MB));
-    if (read_mb_done < (1.0 - TOLERANCE) * TARGET_READ_MB)
-      fail($sformatf("reads %0.1f MB/s, below %0.0f MB/s", read_mb_done, TARGET_READ_MB));
+    // Relocation reads count toward the read rate, as in the requirement
+    if (read_total_mb < (1.0 - TOLERANCE) * TARGET_READ_MB)
+      fail($sformatf("reads %0.1f MB/s, below %0.0f MB/s", read_total_mb, TARGET_READ_MB));
   endtask
 
   // ==========================================================================

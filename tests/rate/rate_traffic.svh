@@ -43,6 +43,14 @@
   longint      pads_placed       = 0;
   longint      seals             = 0;
   longint      relocations_sent  = 0;
+  longint      victim_blocks     = 0;
+  longint      moves_retired     = 0;
+  longint      host_retired      = 0;
+  longint      mover_pages       = 0;
+  longint      mover_summaries   = 0;
+  longint      mover_fetches     = 0;
+  real         mover_fetch_time  = 0.0;
+  real         relocation_owed   = 0.0;
   longint      relocation_status [int unsigned];
   real         read_latency_sum  = 0.0;
   real         read_latency_max  = 0.0;
@@ -73,6 +81,14 @@
     if (errors != 0) return;
     peer.reg_read(REG_ID, value);
     if (value != IMAGE_ID) fail($sformatf("ID over the link reads %08h", value));
+
+    // flush timer, left at its reset value unless +flush_time_us is given
+    if (flush_time_us > 0) begin
+      peer.reg_write(REG_FLUSH_TIME, 32'(flush_time_us));
+      peer.reg_read(REG_FLUSH_TIME, value);
+      if (value != 32'(flush_time_us)) fail($sformatf("FLUSH_TIME reads %0d after a write of %0d", value, flush_time_us));
+      else note($sformatf("flush timer set to %0d us", flush_time_us));
+    end
     if (dut.member_present != 13'(ALL_MEMBERS))
       fail($sformatf("members present %04h, all thirteen are fitted", dut.member_present));
     if (sum_of(device_faults) != 0) fail($sformatf("the eMMC models saw %0d faults in bring-up", sum_of(device_faults)));
@@ -83,25 +99,38 @@
   // Placements and seals
   // ==========================================================================
   // Proposals are answered in order, so a result belongs to the oldest one
-  // still waiting.
+  // still waiting. The stripe of every block's live copy is followed through
+  // host writes and moves, so a victim's live count is known.
   int          proposal_kind   [$];
   int unsigned proposal_tag    [$];
+  int unsigned proposal_block  [$];
   int          proposal_stripe [$];
-  int          stripe_of_tag   [int unsigned];
+  int          copy_stripe     [int unsigned];
+  int unsigned tag_stripe      [int unsigned];
   int          stripe_live     [int];
-  int unsigned stripe_last_tag [int];
   bit          stripe_sealed   [int];
+  longint      stripe_order    [int];
+  longint      retired_order   = 0;
   real         seal_times      [$];
+
+  function automatic void move_copy(input int unsigned block, input int stripe);
+    if (copy_stripe.exists(block) && stripe_live.exists(copy_stripe[block]) && stripe_live[copy_stripe[block]] > 0)
+      stripe_live[copy_stripe[block]]--;
+    copy_stripe[block] = stripe;
+    if (!stripe_live.exists(stripe)) stripe_live[stripe] = 0;
+    stripe_live[stripe]++;
+  endfunction
 
   always @(posedge dut.clk_core) begin
     int          kind;
     int unsigned tag;
-    int          stripe;
     int unsigned block;
+    int          stripe;
     if (!dut.core.rst) begin
       if (dut.core.place_valid && dut.core.place_ready) begin
         proposal_kind.push_back(int'(dut.core.place_kind));
         proposal_tag.push_back(dut.core.place_tag);
+        proposal_block.push_back(int'(dut.core.place_block));
         proposal_stripe.push_back(int'(dut.core.stripe_index[dut.core.place_accumulator]));
       end
       if (dut.core.result_valid && proposal_kind.size() == 0)
@@ -109,6 +138,7 @@
       if (dut.core.result_valid && proposal_kind.size() != 0) begin
         kind   = proposal_kind.pop_front();
         tag    = proposal_tag.pop_front();
+        block  = proposal_block.pop_front();
         stripe = proposal_stripe.pop_front();
         if (dut.core.result_placed) begin
           case (kind)
@@ -116,37 +146,54 @@
             int'(ENTRY_RELOCATION): moves_placed++;
             default:                pads_placed++;
           endcase
+
+          // first placement after a seal: the stripe was freed and reopened
+          if (stripe_sealed.exists(stripe) && stripe_sealed[stripe]) stripe_live[stripe] = 0;
+          stripe_sealed[stripe] = 1'b0;
+
           if (kind == int'(ENTRY_HOST) && tag >= 1 && tag < next_tag) begin
-            block = block_of_tag[tag - 1];
-            if (!stripe_live.exists(stripe)) stripe_live[stripe] = 0;
-            if (newest_tag[block] == tag) begin
-              stripe_of_tag[tag] = stripe;
-              stripe_live[stripe]++;
-            end
-            stripe_last_tag[stripe] = tag;
-            stripe_sealed[stripe]   = 1'b0;
+            tag_stripe[tag] = stripe;
+            if (newest_tag[block_of_tag[tag - 1]] == tag) move_copy(block_of_tag[tag - 1], stripe);
           end
+          if (kind == int'(ENTRY_RELOCATION)) move_copy(block, stripe);
         end
         if (dut.core.result_seal) begin
           seals++;
           seal_times.push_back($realtime);
           stripe_sealed[stripe] = 1'b1;
+          stripe_order[stripe]  = seals;
         end
       end
     end
   end
 
-  // A newer write of a block takes its live count from the stripe of the
-  // older copy.
-  function automatic void note_overwrite(input int unsigned block);
-    int unsigned old_tag;
-    if (!newest_tag.exists(block)) return;
-    old_tag = newest_tag[block];
-    if (stripe_of_tag.exists(old_tag)) begin
-      stripe_live[stripe_of_tag[old_tag]]--;
-      stripe_of_tag.delete(old_tag);
+  // Retirements by kind, from the commit engine's count of entries retired
+  // in the stripe at the head
+  int retire_count_seen = 0;
+
+  always @(posedge dut.clk_core)
+    if (int'(dut.core.commit.retire_count) != retire_count_seen) begin
+      if (int'(dut.core.commit.retire_count) == retire_count_seen + 1) begin
+        if (dut.core.commit.retire_relocation) moves_retired++;
+        else                                   host_retired++;
+      end
+      retire_count_seen = int'(dut.core.commit.retire_count);
     end
-  endfunction
+
+  // Member reads of the mover: summaries and pages answered with data
+  real mover_fetch_start [4];
+
+  always @(posedge dut.clk_core)
+    if (!dut.core.rst) begin
+      if (dut.core.mover_fetch_valid && dut.core.mover_fetch_ready)
+        mover_fetch_start[dut.core.mover_fetch_id[1:0]] = $realtime;
+      if (dut.core.fetch_end_valid && dut.core.fetch_end_dest == READ_TO_MOVER && dut.core.fetch_end_status == 2'd0) begin
+        if (dut.core.fetch_end_id == 4'd2) mover_summaries++;
+        else                               mover_pages++;
+        mover_fetches++;
+        mover_fetch_time += $realtime - mover_fetch_start[dut.core.fetch_end_id[1:0]];
+      end
+    end
 
   // ==========================================================================
   // Writes
@@ -162,7 +209,6 @@
     next_tag++;
     for (int w = 0; w < 512; w++) data[w] = data_word(block, tag, w);
     block_of_tag.push_back(block);
-    note_overwrite(block);
     newest_tag[block] = tag;
     level_set(LEVEL_WAITING, 1.0);
     peer.write_block(block, tag, data);
@@ -202,6 +248,11 @@
       block = block_of_tag[t - 1];
       if (!acked_tag.exists(block)) acked_blocks.push_back(block);
       acked_tag[block] = t;
+      if (tag_stripe.exists(t)) begin
+        if (stripe_order.exists(int'(tag_stripe[t])) && stripe_order[int'(tag_stripe[t])] > retired_order)
+          retired_order = stripe_order[int'(tag_stripe[t])];
+        tag_stripe.delete(t);
+      end
     end
     if (tag > acked_upto) acked_upto = tag;
     completion_time.push_back($realtime);
@@ -295,33 +346,67 @@
   // ==========================================================================
   // Relocation requests
   // ==========================================================================
-  // With +relocate_us the host names a victim at that interval: the sealed
-  // stripe with the fewest live host blocks whose writes are all complete
-  // and which is not already named. It keeps at most four victims named,
-  // the depth of the mover's queue. Moved blocks are not followed into their
-  // new stripes, so a victim's count is cleared by its RELOC_DONE.
-  localparam int VICTIM_QUEUE = 4;
+  // A victim is a sealed stripe with live blocks whose retirement is known
+  // from a completed write of the same or a later stripe, and which is not
+  // already named. At most four are named at once, the depth of the mover's
+  // queue. With +relocate_us the host names the victim with the fewest live
+  // blocks at that interval. With +relocate_mbps it names the victim with the
+  // most live blocks whenever the blocks owed at that rate cover its count,
+  // so the live blocks named follow the offered rate. When the mover falls
+  // behind, the blocks owed grow and are figured as the relocation owed.
+  localparam int  VICTIM_QUEUE    = 4;
+  localparam real RELOCATE_POLL   = 1_000.0;
 
   bit victim_named [int];
 
-  task automatic relocator();
+  function automatic int pick_victim(input bit fullest);
     int best;
     int best_live;
+    best      = -1;
+    best_live = fullest ? 0 : 40;
+    foreach (stripe_live[s])
+      if (stripe_sealed.exists(s) && stripe_sealed[s] && stripe_order.exists(s) &&
+          stripe_order[s] <= retired_order && !victim_named.exists(s) && stripe_live[s] > 0 &&
+          (fullest ? stripe_live[s] > best_live : stripe_live[s] < best_live)) begin
+        best      = s;
+        best_live = stripe_live[s];
+      end
+    return best;
+  endfunction
+
+  task automatic name_victim(input int victim);
+    victim_named[victim] = 1'b1;
+    level_set(LEVEL_VICTIMS, real'(victim_named.num()));
+    victim_blocks += longint'(stripe_live[victim]);
+    peer.relocate(20'(victim));
+    relocations_sent++;
+  endtask
+
+  task automatic relocator();
+    int victim;
     while (traffic_on) begin
       #(relocate_us * 1000.0);
       if (victim_named.num() >= VICTIM_QUEUE) continue;
-      best      = -1;
-      best_live = 40;
-      foreach (stripe_live[s])
-        if (stripe_sealed.exists(s) && stripe_sealed[s] && !victim_named.exists(s) && stripe_live[s] > 0 &&
-            stripe_live[s] < best_live && stripe_last_tag[s] <= acked_upto) begin
-          best      = s;
-          best_live = stripe_live[s];
-        end
-      if (best < 0) continue;
-      victim_named[best] = 1'b1;
-      peer.relocate(20'(best));
-      relocations_sent++;
+      victim = pick_victim(1'b0);
+      if (victim >= 0) name_victim(victim);
+    end
+  endtask
+
+  task automatic relocation_pacer();
+    real per_block;
+    real last;
+    int  victim;
+    per_block = BLOCK_BYTES * 1000.0 / relocate_mb;
+    last      = $realtime;
+    while (traffic_on) begin
+      #(RELOCATE_POLL);
+      relocation_owed += ($realtime - last) / per_block;
+      last             = $realtime;
+      if (victim_named.num() >= VICTIM_QUEUE) continue;
+      victim = pick_victim(1'b1);
+      if (victim < 0 || relocation_owed < real'(stripe_live[victim])) continue;
+      relocation_owed -= real'(stripe_live[victim]);
+      name_victim(victim);
     end
   endtask
 
@@ -338,6 +423,7 @@
     relocation_status[result[31:24]]++;
     if (result[31:24] == RELOCATION_DONE || result[31:24] == RELOCATION_PAGE_ERROR) stripe_live[victim] = 0;
     victim_named.delete(victim);
+    level_set(LEVEL_VICTIMS, real'(victim_named.num()));
   end
 
   // ==========================================================================
@@ -370,12 +456,14 @@
         members = "";
         for (int m = 0; m < ARRAY; m++)
           members = {members, $sformatf(" %0d/%0d", sectors_written[m], sectors_read[m])};
-        $display("TRACE %0.1f us sent %0d placed %0d pads %0d completed %0d reads %0d/%0d seals %0d free %0d handles %0d host %03b credits %0.0f rx %0.0f replay %0.0f waiting %0.0f placer %0.0f open %0.0f wbuf %013b room%s sectors%s",
+        $display("TRACE %0.1f us sent %0d placed %0d pads %0d completed %0d reads %0d/%0d seals %0d free %0d handles %0d host %03b credits %0.0f rx %0.0f replay %0.0f waiting %0.0f placer %0.0f open %0.0f wbuf %013b room%s sectors%s moves %0d/%0d victims %0d owed %0.1f mover %0d queue %0d fetching %0.0f staged %0.0f",
                  $realtime / 1000.0, writes_sent, host_placed, pads_placed, acked_upto, reads_returned, reads_sent,
                  seals, dut.core.free_count, $countones(dut.core.commit.handle_is_free), dut.core.stripe_host,
                  level_value[LEVEL_CREDITS], level_value[LEVEL_RX_SLOTS],
                  level_value[LEVEL_REPLAY], level_value[LEVEL_WAITING], level_value[LEVEL_HOST_WAIT],
-                 level_value[LEVEL_OPEN], ~dut.core.member_wbuf_empty, room_text(), members);
+                 level_value[LEVEL_OPEN], ~dut.core.member_wbuf_empty, room_text(), members,
+                 moves_placed, mover_pages, victim_named.num(), relocation_owed, int'(dut.core.mover.state),
+                 int'(dut.core.mover.queue_count), level_value[LEVEL_FETCHING], level_value[LEVEL_STAGED]);
         $fflush();
       end
   end

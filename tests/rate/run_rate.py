@@ -18,13 +18,15 @@ FIGURES = [
     "window_us", "window_seals", "write_offered", "write_sent", "write_placed",
     "relocation_placed", "write_into_stripes", "write_completed", "write_lag_max",
     "read_offered", "read_issued", "read_returned", "read_latency_mean", "read_latency_max",
+    "relocation_offered", "relocation_named", "relocation_retired", "host_retired",
+    "relocation_read", "read_total",
     "bus_data_mean", "bus_held_mean", "device_busy_mean", "device_occupied_mean",
     "credits_mean", "credits_peak", "rx_slots_mean", "rx_slots_peak",
     "replay_kib_mean", "replay_kib_peak",
 ]
 
 # A full-length run covers about 12.5 ms of simulated time at 15 to 20 us of
-# simulated time per second, so the wall-clock limit is twice that.
+# simulated time per second, so the default wall-clock limit is twice that.
 WALL_LIMIT = 3600
 
 
@@ -89,6 +91,8 @@ def main():
     parser.add_argument("--define", action="append", default=[],
                         help="Verilog define for the build, e.g. RATE_EMMC_WRITE_MB=30.0")
     parser.add_argument("--log", default="rate.log")
+    parser.add_argument("--wall-limit", type=int, default=WALL_LIMIT,
+                        help="wall-clock limit of the run in seconds, for longer windows")
     parser.add_argument("plusargs", nargs="*", help="plusargs for tb_rate, e.g. +write_mbps=400")
     options = parser.parse_args()
     started = time.time()
@@ -123,7 +127,7 @@ def main():
         log.flush()
         try:
             status = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=WALL_LIMIT).returncode
+                                    timeout=options.wall_limit).returncode
         except subprocess.TimeoutExpired:
             status = None
     seconds = time.time() - run_start
@@ -141,7 +145,7 @@ def main():
     missing = [name for name in FIGURES if name not in found]
     verdict = re.search(r"^(PASS|FAIL) rate", text, re.MULTILINE)
     if status is None:
-        print(f"FAIL rate: wall-clock limit of {WALL_LIMIT} s reached")
+        print(f"FAIL rate: wall-clock limit of {options.wall_limit} s reached")
         return 1
     if status < 0:
         print(f"FAIL rate: killed by signal {-status}")

@@ -40,7 +40,8 @@ module tb_rate;
   localparam real    SECTOR_BYTES   = 512.0;
   localparam real    BUS_MB         = 100.0;
 
-  localparam logic [15:0] REG_ID   = 16'h0000;
+  localparam logic [15:0] REG_ID         = 16'h0000;
+  localparam logic [15:0] REG_FLUSH_TIME = 16'h0003;
   localparam logic [31:0] IMAGE_ID = 32'h4252_0001;
 
   // Counting resolution of the rate checks. The write figure counts blocks
@@ -52,7 +53,9 @@ module tb_rate;
   real write_mb        = 300.0;
   real read_mb         = 150.0;
   real relocate_us     = 0.0;
+  real relocate_mb     = 0.0;
   real turnaround_ns   = 10_000.0;
+  int  flush_time_us   = 0;
   int  working_set     = 390;
   int  warmup_seals    = 4;
   int  measure_seals   = 14;
@@ -216,7 +219,9 @@ module tb_rate;
     void'($value$plusargs("write_mbps=%f", write_mb));
     void'($value$plusargs("read_mbps=%f", read_mb));
     void'($value$plusargs("relocate_us=%f", relocate_us));
+    void'($value$plusargs("relocate_mbps=%f", relocate_mb));
     void'($value$plusargs("turnaround_ns=%f", turnaround_ns));
+    void'($value$plusargs("flush_time_us=%d", flush_time_us));
     void'($value$plusargs("working_set=%d", working_set));
     void'($value$plusargs("warmup_seals=%d", warmup_seals));
     void'($value$plusargs("measure_seals=%d", measure_seals));
@@ -227,8 +232,13 @@ module tb_rate;
       fail($sformatf("working set of %0d blocks is outside 1 to %0d", working_set, `TB_TABLE_BLOCKS));
       finish_run();
     end
+    if (relocate_mb > 0.0 && relocate_us > 0.0) begin
+      fail("+relocate_mbps and +relocate_us are exclusive");
+      finish_run();
+    end
     note($sformatf("offered %0.1f MB/s of writes over %0d blocks and %0.1f MB/s of reads, device %0.1f and %0.1f MB/s, peer turnaround %0.1f us",
                    write_mb, working_set, read_mb, `RATE_EMMC_WRITE_MB, `RATE_EMMC_READ_MB, turnaround_ns / 1000.0));
+    if (relocate_mb > 0.0) note($sformatf("offered %0.1f MB/s of relocation", relocate_mb));
 
     fork
       begin
