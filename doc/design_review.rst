@@ -814,8 +814,19 @@ marked open has neither yet.
        stripe's mask without leaving the array, and the stripe never
        commits.
      - Critical
-     - Open.
-     - Top-level case m3_presence_idle fails (listed).
+     - A member whose controller is not ready (mem reset, identification)
+       stays in the array and in new stripes' masks, and its pages wait. It
+       is judged on presence once its controller is ready again, and leaves
+       for good if it is not present, so a mask without a member of the
+       durable set is always followed by a generation without it. The commit
+       engine and the placer take member_in_array, the read path
+       member_usable.
+     - Membership unit bench, case identification again while idle (fails on
+       the unit before the fix). Top-level case m3_presence_idle failed before
+       the fix (listed) and passes after it: every member present again
+       550 µs after the mem reset, MEMBER_FAILED 0000, 45 reads exact
+       (run_tests.py --full on the RTL of this change, with reset_mem,
+       member_record, member_write_fail and member_return_stale, all passing).
    * - M4
      - A member without a good record of its own (blank or swapped) is still
        trusted.
@@ -843,10 +854,17 @@ marked open has neither yet.
    * - M6
      - A record write that a member never accepts holds every commit.
      - Major
-     - Open.
-     - Top-level cases m6_record_held and m6_record_refused pass, because
-       the member controller's own time-outs end both, so neither reaches
-       the row.
+     - Every record write is timed from its offer to its start and from its
+       start to its answer, and a member that exceeds 30,000 member
+       milliseconds (about 32 s, above the 22 s that a healthy member can
+       take, row N3) leaves the array and the generation is given up. An
+       offer is withdrawn by lowering record_valid with an eight-cycle window
+       for a start that was already picked.
+     - Membership unit bench, cases record write never taken and record write
+       answered late (both fail on the unit before the fix). The top-level
+       cases m6_record_held and m6_record_refused pass on the RTL of this
+       change (run_tests.py --full), but the member controller's own
+       time-outs end both, so neither reaches the record time-out.
    * - M7
      - Whether a block placed just before its member leaves still enters P
        and Q is not stated.
@@ -917,26 +935,48 @@ tries (member controller, identification), which row N4 asked for.
        absent finds only 5 of 10 holding it, falls back to generation 5 and
        trusts member 3 with stale pages.
      - Critical
-     - Open. Proposed: a named generation that some trusted, present member
-       of its set does not hold is written again as the next generation
-       before any stripe commits.
-     - None yet.
+     - As proposed. The named generation is durable only when every member of
+       its set holds it, and otherwise the next number is written to the
+       members in the array before any stripe commits. It goes to the other
+       copy, so the named one stays in place. Worked by hand for the row's
+       case, a cut during the rewrite and a failed generation followed at
+       once by another, for sets of ten to twelve members. Not proved in
+       general.
+     - Membership unit bench, case bare majority rewritten, with a later
+       start without member 0 that must name the rewritten generation (fails
+       on the unit before the fix, which falls back to the older generation
+       with member 3 in it). Top-level case n1_bare_majority (full set)
+       passes, and fails on the image before the fix, where the first
+       restart commits a stripe without writing the generation again.
    * - N2
      - A cut during the first formation leaves good copies on three members
        and none on nine. Every later start names generation 1 with nine
        members absent and stops with array_lost, and no register re-forms
        the array.
      - Major
-     - Open. Proposed: no stripe commits under generation 1, and a start
-       whose newest named copy is generation 1 forms the array again.
-     - None yet.
+     - As proposed. Generation 1 only marks a formation: generation 2 is
+       written to the same set as soon as it is durable, array_valid needs a
+       generation of 2 or higher, and a start that names generation 1, or
+       whose newest copy with the identity is generation 1, forms the array
+       again under the voted identity.
+     - Membership unit bench, cases formation (generations 1 and 2) and
+       formation cut short (fails on the unit before the fix, which loses the
+       array). Top-level case n2_first_formation (full set) fails before the
+       fix and still fails after it, on the testbench's stripe-phase probe
+       (a summary of sequence 1 read with no seal of that number), which has
+       not been traced (listed).
    * - N3
      - A 2.1 s record time-out is shorter than a page write that the member
        controller still treats as healthy (eight blocks of up to 250 ms
        busy, run twice), so slow members are taken out.
      - Major
-     - Concerns a rule that is not in the image.
-     - Not applicable.
+     - The time-out in the image is 30,000 member milliseconds (about 32 s).
+       A healthy member can take about 22 s: four queued commands and the one
+       on its bus, each a page write of eight busy phases of up to 250 ms run
+       twice with a recovery.
+     - Membership unit bench, case record write never taken checks that the
+       member stays in for the whole limit. The bound itself is derived, not
+       measured.
    * - N4
      - With CMD1 failing at the first missing response, one lost R3 answer
        at power-up makes a healthy member absent and the next generation
@@ -951,16 +991,33 @@ tries (member controller, identification), which row N4 asked for.
        every member leaves, array_lost rises and only a core reset restarts
        the image, while the reset table reads as a recoverable event.
      - Minor
-     - Open. The reset table is to state it, or the mem reset is to be
-       pulsed with the core reset.
-     - Top-level case reset_mem ends with a core restart and passes.
+     - A mem reset keeps the array and its membership. Members stay in the
+       array while they identify and leave only if they come back without
+       presence, so a reset with no member write outstanding needs no core
+       reset. A page write that the reset cuts takes no member out: a failed
+       write is judged 255 cycles late, and if its member's controller shows
+       the reset meanwhile, array_lost holds the image until a core reset,
+       because the placer does not send the cut page again (row R18). Stated
+       in the reset table.
+     - Membership unit bench, cases mem reset while idle and mem reset cuts a
+       write (both fail on the unit before the fix). Top-level cases
+       m3_presence_idle (idle, no core reset) and reset_mem (mid-traffic, then
+       a core restart) pass in the same run as row M3. A first version that
+       took a member out for a cut write failed reset_mem, because the member
+       stayed out after the restart. Top-level case n5_reset_mem (full set,
+       a mem reset in mid-traffic with no page write cut) passes, and fails
+       on the image before the fix, where the writes around the reset never
+       complete.
    * - N6
      - The commit protocol's start-up step 1 counts more than half of a
        set, while the data layout and the membership unit count more than
        half of its trusted members, so the two name different sets.
      - Minor
-     - Open. The rule is to be stated once, in the data layout.
-     - None yet.
+     - Stated once, in the data layout: more than half of the trusted members
+       of the set. Start-up step 1 refers to it. The RTL already counted so
+       and is unchanged in this respect.
+     - Membership unit bench, case majority of the trusted members. It passes
+       on the unit before the fix too, since only the text changed.
    * - N7
      - Stripes wait for a generation about 0.45 ms, not about one page
        write, because a hold of the placer leaves queued commands and reads
@@ -968,3 +1025,156 @@ tries (member controller, identification), which row N4 asked for.
      - Minor
      - Concerns a rule that is not in the image.
      - Not applicable.
+
+Review of the membership and table-order changes
+------------------------------------------------
+
+The specification with the fixes of rows N1, N2, N5, N6, M3 and M6 above,
+and the change that registers the table arbiter's grant, was worked by hand
+against the requirements and the plan. No RTL or test was read. The cases
+of a read lookup and a table write to the same entry, a core reset with
+requests queued and a port held off gave no fault. Rows S1, S2 and S5 to S7
+were then fixed in the specification and the membership unit, but the
+review below found two critical faults in that fix, so it is not in the
+image and the rows stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Generation g+1 (set 0 to 10) reaches members 0 to 4 before a cut.
+       The next start names g, held by every member of its set, and writes
+       nothing. A later start with members 6 and 7 absent finds g+1 on 5 of
+       the 9 trusted members of its set, names it, counts member 11 out as
+       well and raises array_lost, although g would have started.
+     - Major
+     - Open. Proposed: write a new generation, numbered above every good
+       copy seen, whenever a trusted member holds a newer good copy.
+     - None yet.
+   * - S2
+     - A start that names generation 1 forms the array again from the
+       members it reads. With members 10 and 11 absent the new array has
+       both out for good and runs with no margin.
+     - Major
+     - Open. Proposed: every array member present for any formation.
+     - None yet.
+   * - S3
+     - The table-order change edited the commit test from its older text and
+       would have brought back "usable" in place of the durable set.
+     - Minor
+     - Merged on the membership text: the test names array_valid and
+       members still in the array, and is taken from the head register.
+     - Specification text only (commit engine, Commit test).
+   * - S4
+     - "A port that keeps req_valid high keeps the grant" contradicts the
+       lowest-numbered-port rule when a lower port requests.
+     - Minor
+     - Stated as keeping the grant while no lower-numbered port requests.
+     - SDRAM unit bench, acceptance order case (make -f mk/unit_sdram.mk,
+       passes, and fails on an arbiter with a planted wrong order).
+   * - S5
+     - Forming again from generation 1 trusts every member read, so a
+       member of another array is overwritten.
+     - Minor
+     - Open. Proposed: form again only from trusted and blank members.
+     - None yet.
+   * - S6
+     - A mem reset that cuts only a membership record write raises
+       array_lost and stops the image, though no data is at stake.
+     - Minor
+     - Open. The proposed fix (give up the generation and write the next)
+       gave rows T1 and T2 below.
+     - None yet.
+   * - S7
+     - A new record offer within eight cycles of a withdrawn one can have
+       its start booked to the withdrawn write.
+     - Minor
+     - Open. Proposed: hold off new offers for eight cycles.
+     - None yet.
+
+Review of the flush, mover and second membership changes
+--------------------------------------------------------
+
+Three further changes were worked by hand against the requirements and the
+plan: the flush timer held clear while a padded data stripe is still
+filling, with pad fill taking turns with host blocks and moves (in the
+image); a mover visit order by chunk (not in the image, see below); and the
+fixes of rows S1, S2 and S5 to S7 (not in the image). No RTL or test was
+read. Flushes with one to three open stripes, carriers, a member absent or
+leaving, power fail during a pending flush and stripes whose writes stop
+gave no unbounded wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the fix of row S6, a generation given up after a mem reset is
+       followed by the next number, which has the other parity and
+       overwrites the copy of the last durable generation. A cut during
+       that write and a later start with the failed member absent name an
+       older set that trusts a member with stale pages.
+     - Critical
+     - The fix of row S6 is not in the image. Any later fix must never
+       write into the copy of the newest durable or named generation until
+       a newer one is durable.
+     - Not applicable to the image.
+   * - T2
+     - The same numbering can leave every copy on exactly 6 of 12 members,
+       so no copy has a majority and an array that holds data never starts.
+     - Critical
+     - As row T1.
+     - Not applicable to the image.
+   * - T3
+     - A first formation whose generation 1 is given up or fails on one
+       member goes on to generation 2. A cut then leaves generation 2 on a
+       minority with six members blank, and every start raises array_lost.
+     - Major
+     - Open. Proposed: repeat generation 1 until it is durable on every
+       member, and raise array_lost when a member fails during formation.
+     - None yet.
+   * - T4
+     - The mover visit order by chunk kept the end after slot 38, which is
+       then the 30th slot visited, so page-3 blocks would never move.
+     - Major
+     - The visit order is not in the image: with it the top-level case
+       move_order no longer reached its order within four rounds. The mover
+       visits slots 0 to 38 in order, and review row R45 stays open.
+     - Top-level case move_order (CI set) on the image without the change.
+   * - T5
+     - The order called chunk by chunk was page by page, and a sparse
+       victim still fetched twice in a row from one member.
+     - Minor
+     - As row T4.
+     - Not applicable to the image.
+   * - T6
+     - The flush-timer hold is worded two ways, and the reference model and
+       the Murphi model of the commit pipeline still run the timer without
+       it, so the model's liveness result predates the hold.
+     - Minor
+     - Open.
+     - None yet.
+   * - T7
+     - A record read cut by a mem reset during start-up step 1 makes a
+       healthy member look blank, so it is dropped from the array.
+     - Minor
+     - Open. Proposed: restart step 1 on a failed record read.
+     - None yet.
+   * - T8
+     - The reference model's membership rule lacks the formation, durability
+       and numbering rules of rows N1 and N2, so its start-up check and the
+       specification disagree.
+     - Minor
+     - Open.
+     - None yet.

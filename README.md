@@ -31,7 +31,7 @@ The test command is `make test`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI set, six checks at a time: lint, documents, pin plan, flow settings, hold report self-test, reference model, unit tests (accumulator, SDRAM, member, core paths, mover, rebuild, solver, link, stripe rotation), top-level testbench (CI set of runs, eight at a time), four-state run under Icarus, synthesis and packing of the production and fallback images, planted faults. Prints one line per check and `N passed, M failed`. |
+| `make test` | The CI set, six checks at a time: lint, documents, pin plan, flow settings, hold report self-test, reference model, unit tests (accumulator, SDRAM, member, core paths, mover, rebuild, solver, link, stripe rotation), top-level testbench (CI set of runs forked from one bring-up of the sled, on every core but two), four-state run under Icarus, synthesis and packing of the production and fallback images, planted faults. Prints one line per check and `N passed, M failed`. |
 | `make synth` | Synthesizes the whole design into `build/synth/`. |
 | `make pack` | Synthesizes and packs the design for the device and prints the utilization. |
 | `make pack-fallback` | The same for the fallback image (`FALLBACK=1`, host writes refused). |
@@ -41,7 +41,7 @@ The test command is `make test`.
 | `make ooc` | Times the core, member and host link units out of context at a third above their clocks (outside CI). |
 | `make top-test-full` | The top-level CI set and the runs kept out of it for their length (outside CI). |
 | `make rate` | Sustained 300 MB/s writes with 150 MB/s reads through the pins, at the assumed device speeds (outside CI, about 15 to 30 minutes). |
-| `make powercut-full`, `make removal-full` | Power cuts in every phase of a stripe, and every single and double member removal (outside CI). |
+| `make powercut-full`, `make removal-full` | Power cuts in every phase of a stripe and during start-up, as `JOBS` simulations side by side (three by default) that share the phases out, with a summary of the cuts per phase that fails on a phase without a cut, and every single and double member removal (outside CI). |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files by the targets above.
@@ -51,8 +51,9 @@ committed files by the targets above.
 The figures below name the commit and run they come from. Run records are in
 `runs/`. Every unit of the requirements is in the image, membership handling
 included, but the whole image does not route at full size and no clock meets
-its target at full size. Member removal (pulling a member) still stops the
-writes, while a member that fails by error or time-out is handled.
+its target at full size. After a member is pulled the writes are now taken,
+but the stripes padded for a flush complete too slowly, while a member that
+fails by error or time-out is handled.
 
 ### Met
 
@@ -91,14 +92,28 @@ writes, while a member that fails by error or time-out is handled.
   identity, writes a new generation when a member fails, and a stripe
   commits on the durable membership set. The summary always enters P and Q,
   and P and Q page 3 wait for the summary to be durable on its member or for
-  a generation without that member (review rows M1, M2, M4, M5, M8). The
-  membership and write-path unit benches cover these rules and fail on the
-  unit before the fix. The top-level cases reset_mem (R18), member_record
+  a generation without that member (review rows M1, M2, M4, M5, M8). A
+  generation named by a bare majority is written again before any stripe
+  commits (N1), generation 1 only marks a formation (N2), a member that is
+  identifying again stays in the array (M3, N5), and a record write that is
+  never started or answered times out after 30,000 member milliseconds (M6).
+  The membership and write-path unit benches cover these rules and fail on
+  the unit before the fix. The top-level cases reset_mem (R18), member_record
   (R5, R19), member_write_fail (R19), member_return_stale (R5, R40),
-  member_third and degraded pass (see Checks below).
-- Write rate: run 20 of commit b166702 placed 300.0 MB/s of host writes with
-  149.7 MB/s of reads at the assumed device speeds (`runs/rate.rst`,
-  section 8). It sent no RELOCATE.
+  member_third, degraded, m3_presence_idle, n1_bare_majority and
+  n5_reset_mem pass, and the last three fail on the image before the fix
+  (see Checks below).
+- Write rate with host writes only: run 21 of commit e3c7989, after the
+  page-3 hold of row M2, placed 299.9 MB/s of host writes with 150.2 MB/s of
+  reads at the assumed device speeds (`runs/rate.rst`, section 9), as run 20
+  of commit b166702 did before it.
+- Table arbiter: the grant is a register loaded from the previous cycle's
+  requests, so no port's ready depends on another port's valid, and the
+  acceptance order is stated in the specification and checked by the SDRAM
+  unit bench, which fails on an arbiter with a planted wrong order. Out of
+  context at 125 MHz the commit engine reaches 129.23 and 123.98 MHz on seeds
+  1 and 2 (105.36 and 112.32 at commit 3ffdc13), the read path 133.89 and
+  126.84 MHz (`runs/ooc.rst`, Sixth pass, e3c7989 with that pass's changes).
 - Read path with its slot fields in distributed RAM: 4,232 logic cells and
   1,732 FFs, 128.6 MHz out of context against 125 MHz (seed 1, commit
   b166702; 8,480 cells and 123.4 MHz at commit 74493b2).
@@ -119,7 +134,10 @@ writes, while a member that fails by error or time-out is handled.
   of a reset (specification, Reset tree).
 - Power cuts: the top-level CI case powercut cuts power at random points and
   checks every block and the parity of every committed stripe after the
-  restart; across the partial full runs every phase of a stripe got a cut.
+  restart. The full set (`make powercut-full`, three simulations on commit
+  e3c7989) cut every phase of a stripe and of start-up at least twice, 24
+  cuts in all, with every read-back exact (`runs/powercut.rst`). Two of its
+  three simulations fail their closing checks (see Open).
 - A four-state run under Icarus shows no unknown output pin from 20 µs to
   40 µs after power-on and no RTL `$error`, and a planted X on a member
   clock is caught. Icarus again elaborates the image after seven variable
@@ -133,18 +151,21 @@ writes, while a member that fails by error or time-out is handled.
 
 ### Checks of this landing
 
-A `.ci/run` on a clean clone of commit 935adad with an empty HOME passed
-all 21 checks in 30 min 56 s, on a machine shared with other simulations
-for part of the run. The top-level CI set built in 353 s and took 1,833 s
-in all: every run passed, degraded among them, the five planted inputs were
-rejected, and removal_6_8 failed as listed. The top-level set is the
-longest check, so starting it first did not shorten the whole run.
+CI_RESULT_PARAGRAPH
 
-The runs outside the CI set were made on the integration tree of the same
-RTL: member_return_stale, m1_summary_absent, m4_blank, m4_swapped and
-m5_foreign passed, and removal_pq, removal_1_9, m2_stale_summary and
-m3_presence_idle failed as listed. move_space, r4_busy, member_third, the
-M6 cases and the cases of rows R30 to R36 were not run on this RTL.
+The whole top-level set, CI runs and full-set runs (`python3
+tests/top/run_tests.py --full --jobs 10`), ran on the integration tree of
+this landing with the mover's visit order by chunk still in: 42 runs
+passed, the six listed ones failed as listed (move_space, removal_pq,
+flush_slow_member, n2_first_formation, removal_6_8, removal_1_9), the
+planted inputs were rejected, n1_bare_majority and n5_reset_mem passed and
+were taken off the list, and move_order failed because it did not reach
+its order of a host write and a move in another stripe within four rounds.
+The visit order was then taken out, and move_order, move_restart and
+victim_twice passed on the tree of this landing (`--jobs 4`, 1,132 s). The unit benches of the changed units passed
+on the same tree: core paths (2,466 and 1,571 checks), membership (18
+scenarios), mover (30), rebuild (29) and SDRAM (9,885). The full
+power-cut set ran on commit e3c7989 (`runs/powercut.rst`).
 
 ### Open
 
@@ -154,18 +175,20 @@ review of the changed specification.
 
 | Issue | Reason |
 |---|---|
-| The image with every unit does not route | Sixth run, netlist of commit 3ffdc13 (51,646 LUT4, 76.5% of the logic cells) and the same with the grouped bus trees and accumulator regions now in main: no seed routed. router2's overuse fell to 3,214 to 5,450 wires by iterations 14 to 19 and then rose on every seed. The logic is above the static placer's 70% spreading target, so it leaves about 10% of the cells overlapping and legalisation moves them off their nets. The remaining overuse sits above the core in the middle of the members' edge: members' own nets and the core-to-member nets. The placer's estimates were core 42 to 50 MHz (93.75), mem 76 to 88 (100) (`runs/pnr_routed.rst`, Sixth run). |
+| The image with every unit does not route | Sixth and seventh runs (`runs/pnr_routed.rst`). The logic is above the static placer's 70% spreading target, so it leaves about 10% of the cells overlapping and legalisation moves them off their nets, and router2's overuse falls to a few thousand wires and then rises on every seed. The best seed so far came down to 131 overused wires (sixth run, seed 4). In the seventh run the HeAP placer left about twice the static placer's overuse, router2's alternative weights stalled near 5,000 overused wires, and the constant compares in soft logic (now in the flow) took 1,800 logic cells off without routing a seed. The remaining overuse sits above the core in the middle of the members' edge. The placer's estimates were core 42 to 52 MHz (93.75), mem 71 to 88 (100). |
 | No seed meets every clock | Last routed run, before the new units (third run): best of seeds 1 to 3, core 75.0 MHz (target 93.75), mem 102.9 (100), sdram 138.8 (125), rx 159.5 (150), tx 147.7 (150). |
-| Rate with relocation not measured | Run 20 met 300 MB/s with host writes only. The mix of host and relocation writes at 300 MB/s is not measured, and the busiest member's device occupancy, 94.9%, is above the plan's 88.8%. |
-| Member removal stops the writes | After a member is pulled (cases remove_6_8, remove_4, remove_1_9) the writes are not all taken within 800 µs, and remove_4_5 does not finish its setup. The start-up after the restart with the members absent now finishes, and a read with two members absent answered RD_ERR 0x200 is allowed by the read path rule. Not traced further. |
+| Rate with relocation short | With relocation in the mix no run reaches 300 MB/s (`runs/rate.rst`, sections 9 to 12, commit e3c7989). At 150 MB/s of host writes and 150 MB/s of relocation (run 22) 186.7 MB/s went into stripes, 28.6 MB/s of it relocation and 101.4 MB/s pads, with 38.1 MB/s of mover reads. At 270 MB/s of host writes and 30 MB/s of relocation (run 24) 288.4 MB/s went into stripes with 147.6 MB/s of reads. The mover has two staging pages, so it moves at most two pages per member read time (review row R45), and at 150 MB/s of host writes stripes seal more than the 1,000 µs flush time apart, so the timer pads them. A mover visit order by chunk raised run 24's mix to 294.9 MB/s but is not in the image (design review, row T4). The busiest member of run 21 was busy 88.9% and occupied 95.7%, above the plan's 88.8% occupancy. |
+| Member removal completes too slowly | Flush and carrier pads now take turns with host blocks and moves, and the flush timer is held while a padded stripe that holds blocks is still filling, so every write around the removal of member 4 is taken within 800 µs (29 before). The stripes padded for a flush just after the removal still fill slowly, because host placement prefers the members that hold their free pages, so the completed tag stays at 40 (remove_4, remove_6_8, remove_1_9 listed). In remove_6_8 member 8 is still not found failed 1 ms after its removal, so reads that need it are answered RD_ERR in the read-back with both members absent. remove_4_5 does not finish its setup. The change to the flush rule has no top-level case of its own beyond these and flush_rules. |
 | Case move_space fails after its writes resume | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and the case ends with host stall raised again (review row P6). |
 | Case flush_slow_member does not reach its order | Review row R31: with one member held busy under 50 writes and a flush, each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached and the case fails on that check (outside the CI set). |
-| Review of the membership change open | M1, M2, M4, M5 and M8 are fixed and covered by unit benches, the top-level cases m4_blank, m4_swapped and m5_foreign fail before the fix and pass after it, and M7 is stated. The case m2_stale_summary no longer reaches its setup under the fixed rule (listed). M3 (a member that loses presence briefly, deadlock), M6 (a record write never accepted) and M9 to M12 are open. The top-level cases for M1 to M6 are in the full set, with their results in the known issues. |
-| Review of the membership fixes | Rows N1 to N7 of `doc/design_review.rst`, all open: a generation named by a bare majority is never rewritten, so a later start can fall back past it and trust a member with stale pages (N1, critical); a cut during the first formation leaves an array that no start can name (N2); a mem-domain reset alone takes every member out until a core reset (N5). |
+| Review of the membership change open | M1 to M6 and M8 are fixed and covered by unit benches and top-level cases, and M7 is stated. m2_stale_summary was rebuilt for the fixed rule together with m2_stale_written, and both pass, but neither was seen failing, because the fix was already in. M9 to M12 are open. The top-level cases m6_record_held and m6_record_refused pass, ended by the member controller's own time-outs before the record time-out. |
+| Review of the membership fixes | Rows N1, N2, N3, N5 and N6 are fixed and covered by the membership unit bench, and n1_bare_majority and n5_reset_mem pass at the top level. N1 was worked by hand for sets of ten to twelve members and is not proved in general. n2_first_formation still fails on a testbench probe that was not traced (listed). A mem reset that cuts a page write still needs a core reset, because the cut page is not sent again (row R18), although no member leaves. The reference model does not yet follow the N1 and N2 rules (row T8). |
+| Review rows S1 to S7 and T1 to T8 | Two later reviews of the changed specification (`doc/design_review.rst`). S3 and S4 are fixed in the text. S1 (a newer generation cut short can stop a later start), S2 (forming again with members absent), S5 to S7, T3 (a formation given up or failing on one member), T6 (flush hold missing from the models), T7 and T8 are open. A fix of S1, S2 and S5 to S7 was written and passes the membership unit bench, but the second review found that its numbering after a given-up generation overwrites the last durable copy (T1, T2, critical), so it is not in the image. |
 | Review findings R39 to R55 | Among them: an unreadable summary in start-up pass one is dropped (R39), a member absent at write time can serve as a survivor (R40), a completed tag after a core reset can cover lost writes (R41), and three deadlocks with space low (R42 to R44). |
 | Hold bound of the image not yet computed | No routed run of the image has used the detailed timing report, and the 0.3 ns skew allowance is an assumed figure, to be replaced by the data sheet's. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
-| LUT counts above the estimate | The requirements estimate 47,900 LUTs. Synthesis of this landing's RTL counts 52,621 LUT4, 3,242 CCU2C and 578 DPR16X4, which pack into 65,109 logic cells (78%), with 41,135 FFs and 190 EBRs (synthesis and pack of the integration tree). Per unit (`runs/pnr_routed.rst`, Sixth run, cells per unit) the placer alone is twice the plan's row for placer, mover and summary writer, the commit engine with membership is 2,700 over its row and the read path has none. |
+| LUT counts above the estimate | The requirements estimate 47,900 LUTs. `make pack` of this landing's RTL, with constant compares in soft logic, counts 52,801 LUT4, 2,655 CCU2C and 578 DPR16X4, which pack into 63,569 logic cells (76.0%), with 41,284 FFs and 190 EBRs. At commit e3c7989 the same flow gave 63,309 logic cells and the flow before it 65,109 (`runs/pnr_routed.rst`, Seventh run). Per unit (`runs/pnr_routed.rst`, Sixth run, cells per unit) the placer alone is twice the plan's row for placer, mover and summary writer, the commit engine with membership is 2,700 over its row and the read path has none. |
+| Kept reseal summary over other pages | In the full power-cut set two of three simulations fail their closing checks on a stripe open again at the end, whose kept summary is a reseal while its data pages are not zero and its P and Q do not hold. The write tags on the pages show a later use of the stripe that a cut stopped before its own summary was written, so the start-up keeps the older summary over pages that are not its own (`runs/powercut.rst`, Closing-check failures). Not fixed. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
-| CI takes about 31 minutes | The clean-clone CI run of 935adad took 30 min 56 s against about twenty aimed at. The top-level set alone took 1,833 s (353 s build), with the longest run, move_order, near 15 minutes. A shorter bring-up or fewer long runs in the CI set is needed. |
-| Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full power-cut and removal sets at their real length, a rate run with relocation at 150 MB/s, and a rate run after the page-3 hold of row M2 (the write-path unit bench moved from 418.1 to 416.9 MB/s at device speed), and the out-of-context timing of the changed units. |
+| CI time | The top-level runs now fork from one bring-up of the sled and run on every core but two, and move_restart has its own run. The figure of this landing is under Checks of this landing. |
+| Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full removal set at its real length, `make ooc` on the merged tree (the out-of-context figures are of e3c7989 with the timing pass only, and core_top missed 125 MHz there at 83.93 and 91.75 MHz), and a rate run after the flush change. |
