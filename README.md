@@ -151,7 +151,7 @@ fails by error or time-out is handled.
 
 ### Checks of this landing
 
-CI_RESULT_PARAGRAPH
+No clean-clone `.ci/run` of this landing has finished yet. The last one, of commit 935adad, passed all 21 checks in 30 min 56 s.
 
 The whole top-level set, CI runs and full-set runs (`python3
 tests/top/run_tests.py --full --jobs 10`), ran on the integration tree of
