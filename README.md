@@ -151,7 +151,12 @@ fails by error or time-out is handled.
 
 ### Checks of this landing
 
-No clean-clone `.ci/run` of this landing has finished yet. The last one, of commit 935adad, passed all 21 checks in 30 min 56 s.
+A `.ci/run` on a clean clone of commit e779e13 with an empty HOME passed
+all 21 checks in 22 min 24 s (30 min 56 s at commit 935adad). The
+top-level CI set built in 361 s and took 1,339.5 s in all, with 21 runs
+forked from one bring-up that was ready in 154 s: every run passed, the
+five planted inputs were rejected, and removal_6_8 failed as listed. The
+user CPU of the whole run was 274 min.
 
 The whole top-level set, CI runs and full-set runs (`python3
 tests/top/run_tests.py --full --jobs 10`), ran on the integration tree of
@@ -190,5 +195,5 @@ review of the changed specification.
 | LUT counts above the estimate | The requirements estimate 47,900 LUTs. `make pack` of this landing's RTL, with constant compares in soft logic, counts 52,801 LUT4, 2,655 CCU2C and 578 DPR16X4, which pack into 63,569 logic cells (76.0%), with 41,284 FFs and 190 EBRs. At commit e3c7989 the same flow gave 63,309 logic cells and the flow before it 65,109 (`runs/pnr_routed.rst`, Seventh run). Per unit (`runs/pnr_routed.rst`, Sixth run, cells per unit) the placer alone is twice the plan's row for placer, mover and summary writer, the commit engine with membership is 2,700 over its row and the read path has none. |
 | Kept reseal summary over other pages | In the full power-cut set two of three simulations fail their closing checks on a stripe open again at the end, whose kept summary is a reseal while its data pages are not zero and its P and Q do not hold. The write tags on the pages show a later use of the stripe that a cut stopped before its own summary was written, so the start-up keeps the older summary over pages that are not its own (`runs/powercut.rst`, Closing-check failures). Not fixed. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
-| CI time | The top-level runs now fork from one bring-up of the sled and run on every core but two, and move_restart has its own run. The figure of this landing is under Checks of this landing. |
+| CI time | The clean-clone CI run of e779e13 took 22 min 24 s against about twenty minutes aimed at. The top-level set (1,339.5 s) is still the longest check, and the unit membership bench (606.5 s) and the two syntheses (774.2 and 735.0 s) follow. |
 | Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full removal set at its real length, `make ooc` on the merged tree (the out-of-context figures are of e3c7989 with the timing pass only, and core_top missed 125 MHz there at 83.93 and 91.75 MHz), and a rate run after the flush change. |
