@@ -840,3 +840,31 @@ Not run
 Seeds 3 and 4, hold time and a full-device place and route were not run, so
 the effect of the registered grant on the handshake across the die is not
 measured. The rest of the top-level set was not run on this tree.
+
+Landed tree, commit e2873eb
+===========================
+
+The units that the membership fixes, the pad turns and the timing pass
+changed were timed again on the RTL of commit e2873eb (the same RTL as
+68aa12c), with ``SEED=n flow/ooc.sh FOLDER UNIT``, six runs side by side.
+The post-route maximum frequency is given below in MHz against 125 MHz.
+
+==========  ========  ========  ==================================================
+Unit        Seed 1    Seed 2    Worst path (seed 1)
+==========  ========  ========  ==================================================
+core        88.10     88.70     membership ``trusted`` to ``candidate_set`` enable
+membership  89.61               ``candidate_set`` to ``candidate_set`` enable
+commit      123.46    138.05    ``settled`` to ``flush_pending``
+placer      123.85              ``idle_count`` to ``drain_done_pages`` reset
+==========  ========  ========  ==================================================
+
+The membership unit alone now misses by 2.8 ns. Its worst path counts the
+members of the candidate set in a carry chain, compares the count, and
+loads the candidate set from the verdict in the same cycle (11.16 ns, 7.67
+ns of it routing). The rules of rows N1 and N2 added that second count to
+the start-up pass, and the same path bounds ``core_top`` on both seeds.
+Registering the verdict, as the membership part of the sixth pass did on an
+earlier form of the unit, is the fix, and it is not in this tree. The
+commit engine misses on seed 1 by 0.10 ns and the placer by 0.07 ns, the
+placer on its idle count after the pad turn was added to its job choice.
+Seed 2 was not run for the membership unit and the placer.
