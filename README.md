@@ -196,4 +196,5 @@ review of the changed specification.
 | Kept reseal summary over other pages | In the full power-cut set two of three simulations fail their closing checks on a stripe open again at the end, whose kept summary is a reseal while its data pages are not zero and its P and Q do not hold. The write tags on the pages show a later use of the stripe that a cut stopped before its own summary was written, so the start-up keeps the older summary over pages that are not its own (`runs/powercut.rst`, Closing-check failures). Not fixed. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench has pull-ups on the member buses and checks reset and idle only. |
 | CI time | The clean-clone CI run of e779e13 took 22 min 24 s against about twenty minutes aimed at. The top-level set (1,339.5 s) is still the longest check, and the unit membership bench (606.5 s) and the two syntheses (774.2 and 735.0 s) follow. |
-| Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full removal set at its real length, `make ooc` on the merged tree (the out-of-context figures are of e3c7989 with the timing pass only, and core_top missed 125 MHz there at 83.93 and 91.75 MHz), and a rate run after the flush change. |
+| Not run | Coverage, the netlist smoke test, `make images` (routed bitstreams of both images), the full removal set at its real length, the out-of-context timing of the units that this landing did not change, and a rate run after the flush change. |
+| Units miss their out-of-context target | On the landed RTL (`runs/ooc.rst`, Landed tree, commit e2873eb) core_top reaches 88.10 and 88.70 MHz against 125 MHz, bounded by the membership unit's new count of the candidate set (89.61 MHz alone), and the commit engine (123.46 on seed 1) and the placer (123.85) miss by about 0.1 ns. |
