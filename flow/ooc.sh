@@ -30,7 +30,7 @@ units=(
   "membership  membership             rtl/core/membership.sv                                       125"
   "registers   register_file          rtl/core/register_file.sv                                    125"
   "table       table_arbiter          rtl/sdram/sdram_cdc_fifo.sv,rtl/sdram/table_arbiter.sv        clk_core=125,clk_sdram=167"
-  "core        core_top               rtl/core/pq_ram.sv,rtl/core/pq_accumulator.sv,rtl/core/commit_ram.sv,rtl/core/commit_block_index.sv,rtl/core/commit_free_queue.sv,rtl/core/commit_rebuild.sv,rtl/core/membership.sv,rtl/core/stripe_allocator.sv,rtl/core/commit_engine.sv,rtl/core/summary_writer.sv,rtl/core/write_bus_tree.sv,rtl/core/write_scheduler.sv,rtl/core/relocation_mover.sv,rtl/core/member_command_arbiter.sv,rtl/core/read_bus_tree.sv,rtl/core/erasure_solver.sv,rtl/core/read_path.sv,rtl/core/core_dispatch.sv,rtl/core/register_file.sv,rtl/core/core_top.sv 125"
+  "core        core_top               rtl/core/pq_ram.sv,rtl/core/pq_accumulator.sv,rtl/core/commit_ram.sv,rtl/core/commit_block_index.sv,rtl/core/commit_free_queue.sv,rtl/core/commit_rebuild.sv,rtl/core/member_status_broadcast.sv,rtl/core/membership.sv,rtl/core/stripe_allocator.sv,rtl/core/commit_engine.sv,rtl/core/summary_writer.sv,rtl/core/write_bus_tree.sv,rtl/core/write_scheduler.sv,rtl/core/relocation_mover.sv,rtl/core/member_command_arbiter.sv,rtl/core/read_bus_tree.sv,rtl/core/erasure_solver.sv,rtl/core/read_path.sv,rtl/core/core_dispatch.sv,rtl/core/register_file.sv,rtl/core/core_top.sv 125"
   "member      member_fabric          rtl/member/member_sync.sv,rtl/member/member_reset_sync.sv,rtl/member/member_buffer.sv,rtl/member/member_bus.sv,rtl/member/member_fabric.sv 133"
 )
 

@@ -13,7 +13,8 @@ CORE_WRITE_RTL := $(addprefix $(CORE_ROOT)/rtl/, common/raid_pkg.sv core/write_s
   core/summary_writer.sv core/write_bus_tree.sv core/member_command_arbiter.sv \
   core/pq_accumulator.sv core/pq_ram.sv)
 CORE_READ_RTL := $(addprefix $(CORE_ROOT)/rtl/, common/raid_pkg.sv core/core_dispatch.sv \
-  core/erasure_solver.sv core/read_path.sv core/read_bus_tree.sv core/register_file.sv bc/bc_port.sv \
+  core/erasure_solver.sv core/read_path.sv core/read_bus_tree.sv core/member_status_broadcast.sv \
+  core/register_file.sv bc/bc_port.sv \
   core/member_command_arbiter.sv)
 
 CORE_WRITE_BENCH := $(addprefix $(CORE_WRITE)/, core_unit_pkg.sv write_path_pkg.sv \

@@ -8,7 +8,8 @@ MEMBERSHIP_BUILD ?= $(MEMBERSHIP_ROOT)/build/unit_membership
 MEMBERSHIP_TB    := $(MEMBERSHIP_ROOT)/tests/unit/membership
 
 # Every unit is named, so a missing file stops the build
-MEMBERSHIP_RTL := $(addprefix $(MEMBERSHIP_ROOT)/rtl/, common/raid_pkg.sv core/membership.sv)
+MEMBERSHIP_RTL := $(addprefix $(MEMBERSHIP_ROOT)/rtl/, common/raid_pkg.sv core/member_status_broadcast.sv \
+  core/membership.sv)
 MEMBERSHIP_REF := $(addprefix $(MEMBERSHIP_ROOT)/ref/, gf256.cpp parity.cpp secded.cpp crc32.cpp \
   summary.cpp scoreboard.cpp array_model.cpp dpi.cpp)
 MEMBERSHIP_BENCH := $(MEMBERSHIP_TB)/tb_membership.sv $(MEMBERSHIP_ROOT)/tests/unit/write_path/tb_exit.cpp

@@ -7,7 +7,8 @@ MOVER_ROOT  := $(abspath $(dir $(MOVER_MK))..)
 MOVER_BUILD := $(MOVER_ROOT)/build/moverunit
 MOVER_BENCH_DIR := $(MOVER_ROOT)/tests/unit/mover
 
-MOVER_RTL   := $(MOVER_ROOT)/rtl/common/raid_pkg.sv $(MOVER_ROOT)/rtl/core/relocation_mover.sv
+MOVER_RTL   := $(addprefix $(MOVER_ROOT)/rtl/, common/raid_pkg.sv core/member_status_broadcast.sv \
+  core/relocation_mover.sv)
 MOVER_BENCH := $(MOVER_ROOT)/tests/unit/write_path/core_unit_pkg.sv $(MOVER_BENCH_DIR)/tb_mover.sv \
   $(MOVER_ROOT)/tests/unit/write_path/tb_exit.cpp
 

@@ -36,6 +36,7 @@ rtl/core/commit_ram.sv
 rtl/core/commit_block_index.sv
 rtl/core/commit_free_queue.sv
 rtl/core/commit_rebuild.sv
+rtl/core/member_status_broadcast.sv
 rtl/core/membership.sv
 rtl/core/commit_engine.sv
 rtl/core/stripe_allocator.sv

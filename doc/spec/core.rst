@@ -9,27 +9,52 @@ Everything in this section runs on clk_core (93.75 MHz) and is reset by
 rst_core. The core is split into the units below. Each row names the module
 that holds the unit.
 
-=======================  ======================  ===================================================
-Unit                     Module                  Role
-=======================  ======================  ===================================================
-Command dispatcher       core_dispatch           Takes link commands, routes writes, reads, registers
-Commit engine            commit_engine           Block index, seal, scoreboard, retirement, horizon,
-                                                 completion tags, reads in flight, free decisions
-Placer                   write_scheduler         Picks the slot of each block, runs the write bus,
-                                                 issues member writes, drains the accumulators
-Summary writer           summary_writer          Builds slot 39 from the frozen entries
-Relocation mover         relocation_mover        Victim queue, summary check, page fetches and
-                                                 staging for moves
-Allocator                stripe_allocator        Free ring in SDRAM, reserves, open-stripe supply
-Accumulators (3)         pq_accumulator          P and Q of the open stripes
-Read path                read_path               Table lookup, member reads, read bus, link transmit,
-                                                 page fetches, degraded reads
-Erasure solvers (2)      erasure_solver          One page solved from its survivors
-Write bus                write_bus_tree          Registered fan-out of write beats to 13 members, 3 accumulators
-Read bus                 read_bus_tree           Registered fan-in of member read buffers
-Register file            register_file           Registers for the link tunnel and the board port
-Table arbiter            table_arbiter           SDRAM request ports, crossing to clk_sdram
-=======================  ======================  ===================================================
+=======================  =======================  ===================================================
+Unit                     Module                   Role
+=======================  =======================  ===================================================
+Command dispatcher       core_dispatch            Takes link commands, routes writes, reads, registers
+Commit engine            commit_engine            Block index, seal, scoreboard, retirement, horizon,
+                                                  completion tags, reads in flight, free decisions
+Placer                   write_scheduler          Picks the slot of each block, runs the write bus,
+                                                  issues member writes, drains the accumulators
+Summary writer           summary_writer           Builds slot 39 from the frozen entries
+Relocation mover         relocation_mover         Victim queue, summary check, page fetches and
+                                                  staging for moves
+Allocator                stripe_allocator         Free ring in SDRAM, reserves, open-stripe supply
+Accumulators (3)         pq_accumulator           P and Q of the open stripes
+Read path                read_path                Table lookup, member reads, read bus, link transmit,
+                                                  page fetches, degraded reads
+Erasure solvers (2)      erasure_solver           One page solved from its survivors
+Write bus                write_bus_tree           Registered fan-out of write beats to 13 members, 3 accumulators
+Read bus                 read_bus_tree            Registered fan-in of member read buffers
+Register file            register_file            Registers for the link tunnel and the board port
+Status broadcast         member_status_broadcast  One member's status word per cycle to the readers
+Table arbiter            table_arbiter            SDRAM request ports, crossing to clk_sdram
+=======================  =======================  ===================================================
+
+Member status broadcast
+-----------------------
+
+The sector count, counters, ready and present bits of the thirteen members
+reach the core units through one broadcast. It steps through the members one
+per cycle and chooses each member's word in two register stages, first in
+the member's own group (top members 0 to 2, 3 to 5 and 6 to 8, right members
+9, 10 and 12, bottom member 11) and then among the groups, as the read bus
+does. Each reader writes the broadcast word into its own copy. The membership
+unit keeps the chunk counts and the register file the counts of the member
+registers, each in a 16-word distributed RAM, and the mover takes its stripe
+count from the broadcast as it passes, so no unit selects a sector count or
+counter among the thirteen members' own outputs.
+
+A copy is at most 16 cycles older than the member's word. Every member word
+changes in one cycle, and SEC_COUNT changes only while its member identifies
+with status_ready low. The broadcast therefore gives the membership unit and
+the register file paired ready and present bits. Each is set while both the
+member's own bit and the bit carried by the last broadcast of that member are
+set. A paired bit rises
+only in the cycle in which the readers' copies take the word that came with
+it, and falls with the member's own bit. A simulation check compares a
+shadow copy with the member's SEC_COUNT whenever a paired bit is set.
 
 Placement interface
 -------------------

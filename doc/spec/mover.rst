@@ -55,8 +55,9 @@ and the read path keeps eight of its sixteen slots for host reads.
 
 The stripe count used for the range check is the smallest
 floor(SEC_COUNT / 32) − 1 over the present array members, limited to 2^20,
-as at start-up. It is scanned one member per cycle through three register
-stages and follows a change of the member set within fifteen cycles.
+as at start-up. It is taken from the member status broadcast one member per
+cycle through three register stages, so it follows a change of the member
+set within 30 cycles.
 
 Placer interface
 ----------------

@@ -56,6 +56,11 @@ Address         Name               Access  Reset         Contents
 The high half of a 48-bit value is latched when its low half is read, so a
 read of the low half followed by the high half returns one consistent value.
 
+MEMBER_PRESENT and bit 0 of MEMBER_FLAGS rise up to 16 core cycles after the
+member is identified, and MEMBER_SEC_COUNT, MEMBER_CRC and MEMBER_TIMEOUTS
+return a value up to 16 core cycles old. A read that finds a member present
+returns that member's SEC_COUNT.
+
 Flash registers
 ---------------
 

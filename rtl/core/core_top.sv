@@ -254,16 +254,54 @@ module core_top
   logic [8:0]           bus_word;
   logic [71:0]          bus_data;
 
+  // ==========================================================================
+  // Member status broadcast
+  // ==========================================================================
+  // Every reader of the sector counts and member counters keeps its own copy,
+  // written from one word per cycle, so the member words meet once, in
+  // groups of neighbouring members, and no reader selects over thirteen
+  // members. Ready and present go to the readers of the copies as paired
+  // bits, which rise only once the copies hold the word that came with them.
+  logic               status_valid;
+  logic [3:0]         status_member;
+  logic               status_present;
+  logic [31:0]        status_sec_count;
+  logic [15:0]        status_crc_errors, status_timeouts;
+  logic [MEMBERS-1:0] paired_ready, paired_present;
+
+  member_status_broadcast #(
+    .MEMBERS (MEMBERS)
+  ) status_broadcast (
+    .clk               (clk),
+    .rst               (unit_reset[RESET_REGISTERS]),
+    .member_ready      (member_ready),
+    .member_present    (member_present),
+    .member_sec_count  (member_sec_count),
+    .member_crc_errors (member_crc_errors),
+    .member_timeouts   (member_timeouts),
+    .status_valid      (status_valid),
+    .status_member     (status_member),
+    .status_present    (status_present),
+    .status_sec_count  (status_sec_count),
+    .status_crc_errors (status_crc_errors),
+    .status_timeouts   (status_timeouts),
+    .paired_ready      (paired_ready),
+    .paired_present    (paired_present)
+  );
+
   membership #(
     .MEMBERS   (MEMBERS),
     .MS_CYCLES (MS_CYCLES)
   ) membership_unit (
     .clk                (clk),
     .rst                (unit_reset[RESET_COMMIT]),
-    .member_ready       (member_ready),
-    .member_present     (member_present),
+    .member_ready       (paired_ready),
+    .member_present     (paired_present),
     .member_failed      (member_failed),
     .member_sec_count   (member_sec_count),
+    .status_valid       (status_valid),
+    .status_member      (status_member),
+    .status_sec_count   (status_sec_count),
     .member_done_valid  (member_done_valid),
     .member_done        (member_done),
     .reading            (record_reading),
@@ -624,10 +662,6 @@ module core_top
     );
   end
 
-  // Status copies, written with the register copies below
-  logic [MEMBERS-1:0]            present_copy;
-  logic [MEMBERS-1:0][31:0]      sec_count_copy;
-
   // ==========================================================================
   // Relocation mover
   // ==========================================================================
@@ -644,9 +678,7 @@ module core_top
   logic        mover_fetch_release;
   logic [3:0]  mover_fetch_release_hold;
 
-  relocation_mover #(
-    .MEMBERS (MEMBERS)
-  ) mover (
+  relocation_mover mover (
     .clk                 (clk),
     .rst                 (unit_reset[RESET_MOVER]),
     .victim_valid        (relocate_valid),
@@ -655,10 +687,10 @@ module core_top
     .done_valid          (reloc_done_valid),
     .done_ready          (reloc_done_ready),
     .done_arg            (reloc_done_arg),
-    // The mover scans the copies, so that each member's sector count
-    // leaves its member on one net to one register and not to every reader.
-    .member_present      (present_copy),
-    .member_sec_count    (sec_count_copy),
+    .status_valid        (status_valid),
+    .status_member       (status_member),
+    .status_present      (status_present),
+    .status_sec_count    (status_sec_count),
     .fetch_valid         (mover_fetch_valid),
     .fetch_ready         (mover_fetch_ready),
     .fetch_dest          (mover_fetch_dest),
@@ -892,20 +924,15 @@ module core_top
                         |((member_failed | member_out) & ~member_failed_seen),
                         commit_events[1:0]};
 
-  // The register read multiplexer reached the status registers of all
-  // thirteen members on three edges of the die in one cycle, so the status
-  // words are registered once beside it. A read returns them one cycle older.
-  logic [MEMBERS-1:0]            failed_copy;
-  logic [MEMBERS-1:0][15:0]      crc_errors_copy, timeouts_copy;
+  // The flag bits and counters far from the register file are registered
+  // once beside it, so a read returns them one cycle older.
+  logic [MEMBERS-1:0]            present_copy, failed_copy;
   logic [4:0][15:0]              link_counters_copy;
   logic [ACCUMULATORS-1:0][15:0] corrected_copy;
 
   always_ff @(posedge clk) begin
-    present_copy       <= member_present;
+    present_copy       <= paired_present;
     failed_copy        <= member_failed | member_out;
-    sec_count_copy     <= member_sec_count;
-    crc_errors_copy    <= member_crc_errors;
-    timeouts_copy      <= member_timeouts;
     link_counters_copy <= link_counters;
     corrected_copy     <= accumulator_corrected;
   end
@@ -940,9 +967,11 @@ module core_top
     .completed_tag             (completed_tag),
     .member_present            (present_copy),
     .member_failed             (failed_copy),
-    .member_sec_count          (sec_count_copy),
-    .member_crc_errors         (crc_errors_copy),
-    .member_timeouts           (timeouts_copy),
+    .status_valid              (status_valid),
+    .status_member             (status_member),
+    .status_sec_count          (status_sec_count),
+    .status_crc_errors         (status_crc_errors),
+    .status_timeouts           (status_timeouts),
     .link_counters             (link_counters_copy),
     .accumulator_corrected     (corrected_copy),
     .accumulator_uncorrectable (accumulator_uncorrectable),

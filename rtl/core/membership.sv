@@ -19,6 +19,9 @@ module membership
   input  logic [MEMBERS-1:0]         member_present,
   input  logic [MEMBERS-1:0]         member_failed,
   input  logic [MEMBERS-1:0][31:0]   member_sec_count,
+  input  logic                       status_valid,
+  input  logic [3:0]                 status_member,
+  input  logic [31:0]                status_sec_count,
   input  logic [MEMBERS-1:0]         member_done_valid,
   input  member_done_t [MEMBERS-1:0] member_done,
 
@@ -291,10 +294,24 @@ module membership
   logic [1:0]  chunk_wait;
   logic        chunk_ready;
 
+  // Chunk counts are copied from the status broadcast into distributed RAM,
+  // so no selection over thirteen members is made here. member_ready must be
+  // the broadcast's paired ready, which rises only once the copy is written.
+  logic [26:0] chunk_table [16];
+
   always_ff @(posedge clk) begin
-    chunk_count <= 27'(member_sec_count[chunk_member] >> 5);
+    if (status_valid) chunk_table[status_member] <= 27'(status_sec_count >> 5);
+    chunk_count <= chunk_table[chunk_member];
     chunk_last  <= last_chunk(chunk_count);
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_ready[m] && chunk_table[m] !== 27'(member_sec_count[m] >> 5))
+          $error("membership: chunk count copy of member %0d is older than its ready bit", m);
+`endif
 
   assign chunk_ready = chunk_wait == '0;
 

@@ -71,7 +71,6 @@ module read_bus_tree
   endfunction
 
   logic [GROUPS-1:0][71:0] group_data;
-  logic [2:0]              group;
   logic                    stage_valid;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group_stage
@@ -82,21 +81,14 @@ module read_bus_tree
     end
   end
 
-  always_ff @(posedge clk) begin
-    group       <= group_of(member_delay[2]);
-    stage_valid <= !rst && read_delay[2];
-  end
+  always_ff @(posedge clk) stage_valid <= !rst && read_delay[2];
 
   // Final stage
+  // Every group register but the chosen one holds zero, so the groups are
+  // ORed and no group select fans out across the 72 bits.
   always_ff @(posedge clk) begin
     data_valid <= !rst && stage_valid;
-    case (group)
-      3'd0:    data <= group_data[0];
-      3'd1:    data <= group_data[1];
-      3'd2:    data <= group_data[2];
-      3'd3:    data <= group_data[3];
-      default: data <= group_data[4];
-    endcase
+    data       <= group_data[0] | group_data[1] | group_data[2] | group_data[3] | group_data[4];
   end
 
 endmodule

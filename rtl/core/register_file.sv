@@ -40,9 +40,11 @@ module register_file
   input  logic [31:0] completed_tag,
   input  logic [12:0] member_present,
   input  logic [12:0] member_failed,
-  input  logic [12:0][31:0] member_sec_count,
-  input  logic [12:0][15:0] member_crc_errors,
-  input  logic [12:0][15:0] member_timeouts,
+  input  logic        status_valid,
+  input  logic [3:0]  status_member,
+  input  logic [31:0] status_sec_count,
+  input  logic [15:0] status_crc_errors,
+  input  logic [15:0] status_timeouts,
   input  logic [4:0][15:0]  link_counters,
   input  logic [2:0][15:0]  accumulator_corrected,
   input  logic [2:0]        accumulator_uncorrectable,
@@ -248,12 +250,25 @@ module register_file
   assign member_index      = {!read_address[5], read_address[4:2]};
 
   // Member status words
+  // The counts are kept in distributed RAM, written by the status broadcast
+  // one member per cycle, so the member index selects a RAM word and not a
+  // multiplexer over thirteen members. A count read is up to 16 cycles older
+  // than the member's own, and a count is never older than the present bit
+  // beside it, which comes from the broadcast's paired present.
+  logic [63:0] count_table [16];
+  logic [63:0] count_word;
+
+  always_ff @(posedge clk)
+    if (status_valid) count_table[status_member] <= {status_sec_count, status_crc_errors, status_timeouts};
+
+  assign count_word = count_table[member_index];
+
   always_comb begin
     case (member_field)
       2'd0:    member_value = {30'h0, member_failed[member_index], member_present[member_index]};
-      2'd1:    member_value = member_sec_count[member_index];
-      2'd2:    member_value = {16'h0, member_crc_errors[member_index]};
-      default: member_value = {16'h0, member_timeouts[member_index]};
+      2'd1:    member_value = count_word[63:32];
+      2'd2:    member_value = {16'h0, count_word[31:16]};
+      default: member_value = {16'h0, count_word[15:0]};
     endcase
   end
 

@@ -5,7 +5,6 @@
 module relocation_mover
   import raid_pkg::*;
 #(
-  parameter int MEMBERS     = 13,
   parameter int QUEUE_DEPTH = 4
 ) (
   input  logic                      clk,
@@ -20,8 +19,10 @@ module relocation_mover
   output logic [31:0]               done_arg,
 
   // Array size
-  input  logic [MEMBERS-1:0]        member_present,
-  input  logic [MEMBERS-1:0][31:0]  member_sec_count,
+  input  logic                      status_valid,
+  input  logic [3:0]                status_member,
+  input  logic                      status_present,
+  input  logic [31:0]               status_sec_count,
 
   // Page fetches through the read path
   output logic                      fetch_valid,
@@ -104,7 +105,6 @@ module relocation_mover
   // limited to 2^20, scanned one member per cycle in three register stages.
   localparam logic [20:0] NO_LIMIT = 21'h1F_FFFF;
 
-  logic [3:0]  scan_member;
   logic [26:0] scan_chunks;
   logic        scan_present;
   logic        scan_first;
@@ -117,7 +117,6 @@ module relocation_mover
 
   always_ff @(posedge clk)
     if (rst) begin
-      scan_member     <= '0;
       scan_chunks     <= '0;
       scan_present    <= 1'b0;
       scan_first      <= 1'b0;
@@ -128,12 +127,12 @@ module relocation_mover
       scan_low        <= NO_LIMIT;
       stripe_limit    <= '0;
     end else begin
-      scan_member  <= (scan_member == 4'(ARRAY_MEMBERS - 1)) ? 4'd0 : scan_member + 4'd1;
-      // A shift, because Icarus takes no part select after a variable index
-      scan_chunks  <= 27'(member_sec_count[scan_member] >> 5);
-      scan_present <= member_present[scan_member];
-      scan_first   <= scan_member == 4'd0;
-      scan_last    <= scan_member == 4'(ARRAY_MEMBERS - 1);
+      // The status broadcast steps through the members, the spare too, which
+      // is taken as absent
+      scan_chunks  <= 27'(status_sec_count >> 5);
+      scan_present <= status_valid && status_present && status_member < 4'(ARRAY_MEMBERS);
+      scan_first   <= status_valid && status_member == 4'd0;
+      scan_last    <= status_valid && status_member == 4'(ARRAY_MEMBERS - 1);
 
       if (!scan_present)                   scan_candidate <= NO_LIMIT;
       else if (scan_chunks == '0)          scan_candidate <= '0;

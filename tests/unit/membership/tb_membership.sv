@@ -56,6 +56,31 @@ module tb_membership;
   logic [MEMBERS-1:0]         member_usable;
   logic [20:0]                array_stripes;
   logic                       array_lost;
+  logic                       status_valid;
+  logic [3:0]                 status_member;
+  logic [31:0]                status_sec_count;
+  logic [MEMBERS-1:0]         paired_ready;
+  logic [MEMBERS-1:0]         paired_present;
+
+  // The unit reads its chunk counts from the status broadcast, with ready
+  // and present paired as in the core
+  member_status_broadcast #(.MEMBERS(MEMBERS)) status_broadcast (
+    .clk               (clk),
+    .rst               (rst),
+    .member_ready      (member_ready),
+    .member_present    (member_present),
+    .member_sec_count  (member_sec_count),
+    .member_crc_errors ('0),
+    .member_timeouts   ('0),
+    .status_valid      (status_valid),
+    .status_member     (status_member),
+    .status_present    (),
+    .status_sec_count  (status_sec_count),
+    .status_crc_errors (),
+    .status_timeouts   (),
+    .paired_ready      (paired_ready),
+    .paired_present    (paired_present)
+  );
 
   membership #(
     .MEMBERS   (MEMBERS),
@@ -63,10 +88,13 @@ module tb_membership;
   ) dut (
     .clk               (clk),
     .rst               (rst),
-    .member_ready      (member_ready),
-    .member_present    (member_present),
+    .member_ready      (paired_ready),
+    .member_present    (paired_present),
     .member_failed     (member_failed),
     .member_sec_count  (member_sec_count),
+    .status_valid      (status_valid),
+    .status_member     (status_member),
+    .status_sec_count  (status_sec_count),
     .member_done_valid (member_done_valid),
     .member_done       (member_done),
     .reading           (reading),

@@ -46,6 +46,28 @@ module tb_mover;
 
   logic [MEMBERS-1:0]       member_present;
   logic [MEMBERS-1:0][31:0] member_sec_count;
+  logic                     status_valid;
+  logic [3:0]               status_member;
+  logic                     status_present;
+  logic [31:0]              status_sec_count;
+
+  member_status_broadcast #(.MEMBERS(MEMBERS)) status_broadcast (
+    .clk               (clk),
+    .rst               (rst),
+    .member_ready      ({MEMBERS{1'b1}}),
+    .member_present    (member_present),
+    .member_sec_count  (member_sec_count),
+    .member_crc_errors ('0),
+    .member_timeouts   ('0),
+    .status_valid      (status_valid),
+    .status_member     (status_member),
+    .status_present    (status_present),
+    .status_sec_count  (status_sec_count),
+    .status_crc_errors (),
+    .status_timeouts   (),
+    .paired_ready      (),
+    .paired_present    ()
+  );
 
   logic        fetch_valid;
   logic        fetch_ready = 1'b0;
@@ -82,7 +104,7 @@ module tb_mover;
   logic        reloc_finish_buffer = 1'b0;
   logic        busy;
 
-  relocation_mover #(.MEMBERS(MEMBERS)) mover (
+  relocation_mover mover (
     .clk                 (clk),
     .rst                 (rst),
     .victim_valid        (victim_valid),
@@ -91,8 +113,10 @@ module tb_mover;
     .done_valid          (done_valid),
     .done_ready          (done_ready),
     .done_arg            (done_arg),
-    .member_present      (member_present),
-    .member_sec_count    (member_sec_count),
+    .status_valid        (status_valid),
+    .status_member       (status_member),
+    .status_present      (status_present),
+    .status_sec_count    (status_sec_count),
     .fetch_valid         (fetch_valid),
     .fetch_ready         (fetch_ready),
     .fetch_dest          (fetch_dest),

@@ -198,6 +198,29 @@ module tb_read_path;
   logic [4:0][15:0]  link_counters;
   logic [2:0][15:0]  accumulator_corrected;
   logic [2:0]        accumulator_uncorrectable = 3'b010;
+  logic              status_valid;
+  logic [3:0]        status_member;
+  logic [31:0]       status_sec_count;
+  logic [15:0]       status_crc_errors;
+  logic [15:0]       status_timeouts;
+
+  member_status_broadcast #(.MEMBERS(13)) status_broadcast (
+    .clk               (clk),
+    .rst               (rst),
+    .member_ready      (13'h1FFF),
+    .member_present    (member_present),
+    .member_sec_count  (member_sec_count),
+    .member_crc_errors (member_crc_errors),
+    .member_timeouts   (member_timeouts),
+    .status_valid      (status_valid),
+    .status_member     (status_member),
+    .status_present    (),
+    .status_sec_count  (status_sec_count),
+    .status_crc_errors (status_crc_errors),
+    .status_timeouts   (status_timeouts),
+    .paired_ready      (),
+    .paired_present    ()
+  );
 
   logic              flush_pulse;
   logic              clear_errors;
@@ -428,9 +451,11 @@ module tb_read_path;
     .completed_tag             (completed_tag),
     .member_present            (member_present),
     .member_failed             (member_failed),
-    .member_sec_count          (member_sec_count),
-    .member_crc_errors         (member_crc_errors),
-    .member_timeouts           (member_timeouts),
+    .status_valid              (status_valid),
+    .status_member             (status_member),
+    .status_sec_count          (status_sec_count),
+    .status_crc_errors         (status_crc_errors),
+    .status_timeouts           (status_timeouts),
     .link_counters             (link_counters),
     .accumulator_corrected     (accumulator_corrected),
     .accumulator_uncorrectable (accumulator_uncorrectable),
