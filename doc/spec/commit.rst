@@ -128,6 +128,13 @@ are placed as usual, and the last of them pads every open stripe that took
 one of them, so a sled low on space spends one stripe on them rather than one
 for each write.
 
+A placed move restarts the timer while no stripe in flight holds a host
+block. In space-low mode the moves fill relocation-only stripes at the
+mover's pace, and a pad there would cost more stripes than the victims
+free, so such a stripe is padded only when the mover has placed nothing for
+a whole flush period. A stripe that holds a host block keeps the timer
+running, so a host write is never held back by moves.
+
 The timer does not run while a stripe padded in step 1 still holds blocks
 and is filling, because its seal is due. A timer that expired in that time
 would pad every stripe opened since, after one or two blocks each, and the
@@ -146,7 +153,10 @@ A stripe returns to the free ring when all of the following hold:
 
 The second condition keeps a carrier, and any stripe that holds the highest
 recorded horizon, out of the free ring until a later durable summary records
-a higher horizon. A free stripe is allocated from the head of the ring when an
+a higher horizon. A stripe whose other conditions hold but that a read or a
+pending move still holds does not hold back the stripes emptied after it.
+A move held in the placer waits for an open stripe before it can be
+dropped, and with space low the open stripe can depend on those stripes. A free stripe is allocated from the head of the ring when an
 accumulator needs an open stripe.
 
 Stripes are held back in two reserves, counted over the free stripes and the

@@ -271,7 +271,9 @@ The flush timer counts microseconds from a fractional divider of the core
 clock (CLOCK_KHZ, default 93,750) while a handle with blocks is in flight. It
 restarts at every seal and clears while nothing counts or a padded stripe
 with blocks is still open (the stripe_pad flag of a stripe that holds
-blocks). Its period is
+blocks). It also restarts one cycle after a move is placed while no
+handle in flight holds a host block (handle_host, set by the first host
+block of a handle). Its period is
 flush_time_us, and a value of zero selects 1000 µs. Expiry and flush_request
 both run flush step 1, which sets stripe_pad on every open stripe that holds
 blocks, and leave flush step 2 pending.
@@ -320,8 +322,19 @@ following hold:
 
 The key is the low 16 bits of the sequence number, compared with A in
 serial arithmetic. Keys in the queue are never more than a few stripes above
-A, far within the 2^15 that serial comparison allows. A head held by a read
-holds the stripes behind it, which costs only time.
+A, far within the 2^15 that serial comparison allows.
+
+A head whose key is at most A but that a registered read holds is set
+aside: it is written back at the tail and the next entry becomes the head.
+This is done only when another entry waits behind it and no stripe is
+pushed in that cycle, and it takes the queue's write port for one cycle. A
+held head could otherwise wait without bound, because a move that holds its
+victim is dropped only at a placement, which needs an open stripe, and with
+space low an open stripe can need a stripe behind the held head. A head set
+aside keeps its key, so the queue is no longer ordered by key, which only
+delays an entry behind a head that is not yet acknowledged. Note that a
+head held while 2^15 sequence numbers pass compares as unacknowledged and
+waits until A has moved on by another 2^15.
 
 The depth follows from the stripes that can retire before A passes a key. A
 key waits for a stripe sealed after its own retirement to retire. At most 16

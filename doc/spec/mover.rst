@@ -18,29 +18,56 @@ and is reset by rst_core.
 Victim sequence
 ---------------
 
-Victims are taken from a queue of four, one at a time and in the order
-named. The steps for each victim are listed below.
+Victims are taken from a queue of four in the order named. The steps for
+each victim are listed below.
 
 1. Slot 39 of the victim is fetched by stripe and slot through the read
-   path's page fetch port, with dest READ_TO_MOVER and fetch number 2. As the
-   beats arrive, words 0 to 62 pass a CRC-32 and words 4 to 23 are written,
-   without their zero bits, into a 32 × 56 LUT RAM of entries.
+   path's page fetch port, with dest READ_TO_MOVER and fetch number 8. As the
+   beats arrive, words 0 to 62 pass a CRC-32, the blocks of words 4 to 23 are
+   written into a 32 × 50 LUT RAM, and every entry that is live and of kind
+   host or relocation sets its bit in a 39-bit pending mask.
 2. The magic and version, the stripe index and the CRC are checked. A
    summary that cannot be read or fails a check ends the victim with no page
    fetched.
-3. Slots 0 to 38 are visited in order. Each entry that is live and of kind
-   host or relocation is fetched by block, with fetch_expect set to
-   {mapped, victim, slot}, into a free staging buffer. A fetch is issued only
-   once a buffer has been reserved for it, because the fetch port sends the
-   beats of a page without backpressure.
+3. While the pending mask is not empty, one pending slot is chosen by the
+   fetch order below, its bit is cleared, and its block is fetched by block,
+   with fetch_expect set to {mapped, victim, slot}, into a free staging page
+   (fetch numbers 0 to 7). A fetch is issued only once a page has been
+   reserved for it, because the fetch port sends the beats of a page without
+   backpressure.
 4. A page that arrives (end status 0) is offered to the placer with its
-   block and its source entry. A stale answer (status 1) frees the buffer at
+   block and its source entry. A stale answer (status 1) frees the page at
    once and costs nothing more. An unreadable page (status 2) frees the
-   buffer and is counted against the victim.
-5. When the placer finishes a move, placed or dropped, the buffer is freed
+   page and is counted against its victim.
+5. When the placer finishes a move, placed or dropped, the page is freed
    and fetch_release is pulsed with the read slot of that fetch.
-6. After slot 38, once both buffers are free, RELOC_DONE is queued with the
-   victim's status.
+6. Once the pending mask is empty, which is after the last slot of the
+   order, the victim drains and the next victim starts at step 1. RELOC_DONE
+   is queued with the draining victim's status when none of its pages is
+   left. One victim drains at a time, so a victim whose mask empties while
+   the one before it still drains waits for that answer first, and the
+   answers keep the order of the queue.
+
+Chunk k of victim v lies on member (v + 2 + k) mod 12, so two chunks are
+always two members. The fetch order takes the first chunk after the
+previous fetch's chunk, in turn over chunks 0 to 9, that holds a pending
+slot, and the lowest pending page of that chunk. The previous fetch's chunk
+is taken again only when no other chunk holds a pending slot. Every fetch
+therefore goes to another member than the one before it whenever the
+victim still has a live slot on another member, and a dense victim spreads
+its fetches over all ten data members. The orders of some victims are
+listed below, by slot.
+
+=================================  ===================================================
+Live slots of the victim           Fetch order
+=================================  ===================================================
+All 39                             0, 4, 8, ..., 36, 1, 5, ..., 37, 2, 6, ..., 38,
+                                   3, 7, ..., 35
+0, 1 and 5                         0, 5, 1
+8 to 11 and 28                     8, 28, 9, 10, 11
+Page 3 of chunks 0 to 8            3, 7, 11, ..., 35
+20 to 23 (one member)              20, 21, 22, 23
+=================================  ===================================================
 
 The queue depth, the refusals and the status codes that the host sees are
 given in the interface document (Bourges-RAID Stripe Redirector: Interface,
@@ -50,8 +77,11 @@ The fetch by block registers a read in flight against the victim, exactly as
 a host read does, and the read path keeps that registration until the
 release of step 5. That registration is the hold of a pending move that the
 commit protocol requires, so the victim cannot be freed and reopened while
-its copy waits. The mover holds at most two read slots, one for each buffer,
-and the read path keeps eight of its sixteen slots for host reads.
+its copy waits. The mover holds at most eight read slots, one for each
+page, which are the eight slots that the read path keeps for fetches beside
+the eight for host reads. The summary fetch of the next victim needs one of
+those eight slots as well, so it can wait until a page of the victim before
+it is released.
 
 The stripe count used for the range check is the smallest
 floor(SEC_COUNT / 32) − 1 over the present array members, limited to 2^20,
@@ -59,12 +89,33 @@ as at start-up. It is taken from the member status broadcast one member per
 cycle through three register stages, so it follows a change of the member
 set within 30 cycles.
 
+Staging pages
+-------------
+
+A mover that keeps up with R MB/s of moves at a member read latency of L
+needs R × L / 4 KiB pages waiting for members, and the placer holds up to
+two more. The largest relocation share that the read figure of the
+requirement allows is 150 MB/s, because every moved block is read once.
+The latency of a member read was 147 µs at the full write load with the
+fetches on two members (run record First sustained rate run, section 11,
+run 26), so 150 MB/s needs 150 MB/s × 147 µs / 4 KiB = 5.4 pages in
+flight, and 7.4 with the two at the placer. The mover has eight pages, which is also the number of read
+slots that the read path keeps for fetches.
+
+The eight pages take 8 × 512 × 72 bits in 16 EBRs, against 4 EBRs for the
+two pages before. The memory plan of 194 EBRs (Derived sizes and margins,
+section Memories) becomes 194 − 4 + 16 = 206 of the 208 in the device,
+and the image that was last packed (190 EBRs) becomes 202.
+
 Placer interface
 ----------------
 
 The placer holds one move at a time, as it holds one host write, and reads
-the page from the staging buffer as it reads the link receive buffer. The
-signals are listed below.
+the page from the staging RAM as it reads the link receive buffer. It takes
+the next move while it still reads out the one before, so it holds at most
+two, and the mover names them by a one-bit tag that maps to the staging
+page. The full pages are offered in turn from an offer register, and an
+offer is made only while a tag is free. The signals are listed below.
 
 =======================  ====  =====  ===================================================
 Signal                   Dir   Width  Meaning
@@ -73,13 +124,13 @@ reloc_valid              out   1      A page is staged and offered
 reloc_ready              in    1      The placer takes the offer this cycle
 reloc_block              out   25     Logical block of the move
 reloc_source             out   32     table_entry_t of the source, {1, victim, slot}
-reloc_buffer             out   1      Staging buffer that holds the page
-reloc_read               in    1      Read one word of a staging buffer
-reloc_read_buffer        in    1      Buffer of the read
+reloc_buffer             out   1      Tag of the move at the placer
+reloc_read               in    1      Read one word of a staged page
+reloc_read_buffer        in    1      Tag of the move read
 reloc_word               in    9      Core word within the page
 reloc_data               out   72     {check[7:0], data[63:0]}, two cycles after the read
 reloc_finish             in    1      The move of reloc_finish_buffer is finished
-reloc_finish_buffer      in    1      Buffer of the finished move
+reloc_finish_buffer      in    1      Tag of the finished move
 reloc_placed             in    1      With reloc_finish: the move was placed
 =======================  ====  =====  ===================================================
 
@@ -107,9 +158,10 @@ The mover's storage is listed below.
 =====================  ============  ===========================================
 Store                  Size          Use
 =====================  ============  ===========================================
-Staging buffers        1024 × 72     Two pages, written by fetch beats, read by
-                                     the placer with an output register
-Summary entries        32 × 56       Entries of the victim being moved, LUT RAM
+Staging pages          4096 × 72     Eight pages, written by fetch beats, read
+                                     by the placer with an output register
+Summary blocks         32 × 50       Blocks of the victim being read, LUT RAM
+Pending mask           39            Live slots not yet fetched, registers
 Victim queue           4 × 20        Stripe indices, registers
 =====================  ============  ===========================================
 
@@ -118,27 +170,30 @@ Resources and timing
 
 The mover was synthesized and placed alone, out of context, at 125 MHz (a
 third above the core clock) with ``SEED=N flow/ooc.sh <folder> mover`` on
-seeds 1, 2 and 3. Yosys gives 1,450 LUT4, 56 CCU2C, 33 TRELLIS_DPR16X4,
-666 flip-flops and 4 DP16KD. Counted as the requirement counts LUTs (a CCU2C
-or a DPR16X4 is two), that is about 1,630 LUTs. With the summary writer
-(about 970 LUTs in a separate synthesis with the same script) and the
-allocator (457), the unit takes about 3,060 of its 3,500 LUTs and all 4 of
-its EBRs. The CRC step takes about a third of the mover's LUTs.
+seeds 1, 2 and 3. Yosys gives 2,090 LUT4, 53 CCU2C, 31 TRELLIS_DPR16X4,
+1,156 flip-flops and 16 DP16KD. Counted as the requirement counts LUTs (a
+CCU2C or a DPR16X4 is two), that is about 2,260 LUTs, against about 1,630
+for the mover with two pages. With the summary writer (about 970 LUTs in a
+separate synthesis with the same script) and the allocator (457), the unit
+takes about 3,690 LUTs against the 3,500 of its row in the requirement,
+and 16 EBRs against 4. The CRC step takes about a quarter of the mover's
+LUTs.
 
 The figures of the three seeds are listed below.
 
 =====  ==========  ===========
 Seed   Fmax (MHz)  At 125 MHz
 =====  ==========  ===========
-1      178.38      Met
-2      177.65      Met
-3      181.55      Met
+1      126.15      Met
+2      125.06      Met
+3      125.09      Met
 =====  ==========  ===========
 
-The earlier versions missed the target, as listed below. The CRC written
-as a loop over bits was mapped to a chain of about 20 LUTs, and the stripe
-count went through the member multiplexer, a subtraction and a comparison
-in one cycle.
+The worst path runs from the pending mask through the chunk search to the
+previous fetch's chunk. The earlier versions are listed below. The two-page
+mover met 177.65 to 181.55 MHz. In the first eight-page version the search
+for the next full page ran through the offer's write enables in one cycle,
+and as a loop over the eight offsets it mapped to a chain of ten LUTs.
 
 =========================================  ==============  ===================
 Version                                    Fmax (MHz)      Worst path
@@ -147,7 +202,11 @@ CRC loop, stripe count in one cycle        82.9, 86.0      CRC
                                            (seeds 1, 2)
 CRC masks, stripe count in one cycle       84.5, 83.5,     Stripe count
                                            84.7 (1 to 3)
-CRC masks, stripe count in three stages    See above       Queue count
+Two pages, stripe count in three stages    177.65 to       Queue count
+                                           181.55 (1-3)
+Eight pages, offer search in one cycle     103.05 (1)      Full-page search to
+                                                           page state enables
+Offer search registered, loop of offsets   121.42 (1)      Full-page search
 =========================================  ==============  ===================
 
 Checks
@@ -156,8 +215,16 @@ Checks
 The mover's unit testbench (``make unit-mover``) runs it against a stand-in
 fetch port that serves summaries and pages from a model array, with stale
 and unreadable answers, and a stand-in placer that applies the drop rules
-of the commit engine and reads every staged page. It checks every page word,
-that every hold is released exactly once and only after its move is
-finished, that at most two fetches are in flight, and the status of every
-RELOC_DONE. The write-path unit testbench places, drops and transfers moves,
-and fills relocation-only stripes with moves while host writes wait.
+of the commit engine, takes a second move while it reads out the first, and
+reads every staged page. It checks every page word, that every hold is
+released exactly once and only after its move is finished, that at most
+eight fetches are in flight, the status of every RELOC_DONE, and the fetch
+order: a page fetch names a live slot of the victim not yet fetched, goes
+to the previous fetch's chunk only when no other chunk has a slot left, and
+every live slot is fetched before the next summary. Its sparse victims are
+live only in page 3, in four pages of one chunk and one of another, and
+only in one chunk. The same target runs the commit engine's free queue
+against a reference, with due heads held by reads set aside while the
+stripes behind them are freed. The write-path unit testbench places, drops and
+transfers moves, and fills relocation-only stripes with moves while host
+writes wait.

@@ -194,15 +194,17 @@ Host link                              16      16 KiB receive + 16 KiB replay
 Commit engine                          12      Block index and stripe table
 Two-erasure solvers (2)                8       One page of syndromes each
 SDRAM controller and table arbiter     4       Request and response FIFOs
-Allocator, mover, summary writer       4       Move queue and summary staging
+Allocator, mover, summary writer       16      Eight move staging pages of 512 × 72 bits
 Start-up rebuild                       2       Entry store, 16 fetches × 32 × 64 bits
-Total                                  194     of 208
+Total                                  206     of 208
 =====================================  ======  ========================================
 
 The requirement estimates 146 EBRs. The difference is the member buffers
 (52 against 12, derived in the plan from the 72-bit core port and the 4 KiB
-page) and the link buffers (16 against 8, from the four receive credits and
-the 16 KiB replay buffer).
+page), the link buffers (16 against 8, from the four receive credits and
+the 16 KiB replay buffer) and the mover's eight staging pages (16 against 4,
+derived in the mover chapter from the relocation rate and the member read
+latency).
 
 The LUT estimate of the plan is 49,300: the requirement's 47,900 for twelve
 members plus 1,400 for the thirteenth member controller, which is built from

@@ -197,6 +197,7 @@ module commit_engine
   // Stripes in flight, by handle
   handle_state_t [HANDLES-1:0]     handle_state;
   logic [HANDLES-1:0]              handle_blocks;
+  logic [HANDLES-1:0]              handle_host;
   logic [HANDLES-1:0]              handle_tagged;
   logic [HANDLES-1:0]              handle_swapped;
   logic [HANDLES-1:0][11:0]        handle_complete;
@@ -542,6 +543,7 @@ module commit_engine
   logic flush_settled;
   logic carrier_wanted;
   logic counting;
+  logic host_counting;
   logic padding;
 
   // A retired data stripe is unacknowledged while its sequence number lies
@@ -557,6 +559,7 @@ module commit_engine
   assign flush_settled  = running && flush_pending && !carrier_busy && !head_sealed && !padding;
   assign carrier_wanted = flush_settled && data_waiting && !power_failed;
   assign counting       = |(~handle_is_free & handle_blocks);
+  assign host_counting  = |(~handle_is_free & handle_host);
 
   // Open-stripe requests
   logic startup_carrier;
@@ -881,6 +884,7 @@ module commit_engine
       accumulator_placed    <= '0;
       accumulator_filled    <= '0;
       handle_blocks         <= '0;
+      handle_host           <= '0;
       handle_tagged         <= '0;
       accumulator_host      <= '0;
       handle_swapped        <= '0;
@@ -1013,6 +1017,7 @@ module commit_engine
               if (decide_handle_bit[h]) begin
                 handle_state[h]    <= HANDLE_OPEN;
                 handle_blocks[h]   <= 1'b0;
+                handle_host[h]     <= 1'b0;
                 handle_tagged[h]   <= 1'b0;
                 handle_swapped[h]  <= 1'b0;
                 handle_complete[h] <= '0;
@@ -1167,6 +1172,7 @@ module commit_engine
             accumulator_placed[pending_accumulator] <= accumulator_placed[pending_accumulator] + 6'd1;
             if (pending_live) begin
               handle_blocks[pending_handle]           <= 1'b1;
+              if (pending_kind == ENTRY_HOST) handle_host[pending_handle] <= 1'b1;
               accumulator_filled[pending_accumulator] <= 1'b1;
               if (!pending_blocks) accumulator_host[pending_accumulator] <= host_now;
             end
@@ -1447,6 +1453,19 @@ module commit_engine
 
   assign flush_limit = (flush_time_us == '0) ? 16'(DEFAULT_FLUSH) : flush_time_us;
 
+  // A placed move restarts the timer while no stripe in flight holds a host
+  // block. Relocation-only stripes that fill slowly in space-low mode are then
+  // padded only when the mover has placed nothing for a whole period, because
+  // a pad there costs more stripes than the victims free.
+  logic move_placed;
+  logic move_restart;
+
+  always_ff @(posedge clk)
+    move_placed <= !rst && main_state == MAIN_ENTRY && !stopped && pending_live &&
+                   pending_kind == ENTRY_RELOCATION;
+
+  assign move_restart = move_placed && !host_counting;
+
   always_ff @(posedge clk) begin
     tick                <= 1'b0;
     flush_timer_expired <= 1'b0;
@@ -1461,7 +1480,7 @@ module commit_engine
         tick_phase <= tick_phase + 18'd1000;
       end
 
-      if (!running || power_failed || !counting || sealing || padding) begin
+      if (!running || power_failed || !counting || sealing || padding || move_restart) begin
         timer_us <= '0;
       end else if (tick) begin
         if (timer_us + 16'd1 >= flush_limit) begin
@@ -1610,9 +1629,17 @@ module commit_engine
   logic                  answered_before;
   logic                  free_next;
   logic                  lookups_idle;
+  logic                  queue_set_aside;
+  logic                  queue_more;
 
   assign free_next = running && !fault && head_steady && queue_valid && queue_acknowledged &&
                      read_match == '0 && !queue_pop;
+
+  // A head that is due but held by a read goes back to the tail, so the
+  // stripes behind it can still be freed. A stale move held in the placer
+  // without an open stripe would otherwise hold every emptied victim.
+  assign queue_set_aside = running && !fault && head_steady && queue_valid && queue_acknowledged &&
+                           read_match != '0 && queue_more && !queue_push && !queue_pop;
 
   // lookup_open is the complement of free_candidate, taken from the same
   // input, so lookup_ready is formed from registers and the table's ready.
@@ -1627,7 +1654,7 @@ module commit_engine
     end else begin
       for (int r = 0; r < READ_SLOTS; r++)
         read_match[r] <= read_held[r] && read_stripe[r] == queue_stripe;
-      head_steady     <= queue_valid && !queue_pop;
+      head_steady     <= queue_valid && !queue_pop && !queue_set_aside;
       answered_before <= lookup_done;
       free_candidate  <= free_next;
       lookup_open     <= running && !free_next;
@@ -1698,6 +1725,8 @@ module commit_engine
     .head_stripe (queue_stripe),
     .head_key    (queue_key),
     .pop         (queue_pop),
+    .set_aside   (queue_set_aside),
+    .more        (queue_more),
     .overflow    (queue_overflow)
   );
 

@@ -18,6 +18,8 @@ module commit_free_queue
   output stripe_t     head_stripe,
   output logic [15:0] head_key,
   input  logic        pop,
+  input  logic        set_aside,
+  output logic        more,
 
   output logic        overflow
 );
@@ -32,15 +34,16 @@ module commit_free_queue
 
   // Words still in the RAM, not counting the head register
   assign stored = write_pointer != read_pointer;
+  assign more   = stored;
 
   commit_ram #(
     .WIDTH        (36),
     .ADDRESS_BITS (ADDRESS_BITS)
   ) queue_ram (
     .clk           (clk),
-    .write_enable  (push),
+    .write_enable  (push || set_aside),
     .write_address (write_pointer[ADDRESS_BITS-1:0]),
-    .write_data    ({push_key, push_stripe}),
+    .write_data    (push ? {push_key, push_stripe} : {head_key, head_stripe}),
     .read_enable   (!head_valid && !reading && stored),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
     .read_data     (read_data)
@@ -56,7 +59,7 @@ module commit_free_queue
       head_key      <= '0;
       overflow      <= 1'b0;
     end else begin
-      if (push) begin
+      if (push || set_aside) begin
         write_pointer <= write_pointer + 1'b1;
         if (write_pointer[ADDRESS_BITS-1:0] == read_pointer[ADDRESS_BITS-1:0] &&
             write_pointer[ADDRESS_BITS] != read_pointer[ADDRESS_BITS])
@@ -73,7 +76,8 @@ module commit_free_queue
         head_stripe <= read_data[19:0];
         head_key    <= read_data[35:20];
       end
-      if (pop) head_valid <= 1'b0;
+      // A head set aside goes back in at the tail
+      if (pop || set_aside) head_valid <= 1'b0;
     end
   end
 
@@ -81,6 +85,8 @@ module commit_free_queue
   always_ff @(posedge clk)
     if (!rst) begin
       assert (!(pop && !head_valid)) else $error("free queue popped while empty");
+      assert (!(set_aside && (!head_valid || pop || push)))
+        else $error("free queue head set aside while empty, popped or pushed");
       assert (!overflow) else $error("free queue overflow");
     end
 `endif

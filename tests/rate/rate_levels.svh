@@ -54,8 +54,8 @@
     level_full[LEVEL_REPLAY]   = 4.0;
     level_full[LEVEL_OPEN]     = 3.0;
     level_full[LEVEL_VICTIMS]  = 4.0;
-    level_full[LEVEL_FETCHING] = 2.0;
-    level_full[LEVEL_STAGED]   = 2.0;
+    level_full[LEVEL_FETCHING] = 8.0;
+    level_full[LEVEL_STAGED]   = 8.0;
   end
 
   function automatic void level_set(input int index, input real value);
@@ -136,20 +136,26 @@
   // ==========================================================================
   // Mover levels
   // ==========================================================================
-  // Staging buffers waiting for a member read, and those holding a page
-  // offered to or being read by the placer
-  function automatic int mover_buffers(input int wanted_low, input int wanted_high);
+  // Staging pages waiting for a member read, and those holding a page
+  // for the placer, offered to it or being read by it
+  localparam int MOVER_PAGES = 8;
+
+  function automatic int mover_pages_in(input int wanted_low, input int wanted_high);
     int count;
     count = 0;
-    for (int b = 0; b < 2; b++)
-      if (int'(dut.core.mover.buffer_state[b]) >= wanted_low && int'(dut.core.mover.buffer_state[b]) <= wanted_high)
+    for (int p = 0; p < MOVER_PAGES; p++)
+      if (int'(dut.core.mover.page_state[p]) >= wanted_low && int'(dut.core.mover.page_state[p]) <= wanted_high)
         count++;
     return count;
   endfunction
 
-  always @(dut.core.mover.buffer_state[0] or dut.core.mover.buffer_state[1]) begin
-    level_set(LEVEL_FETCHING, real'(mover_buffers(1, 1)));
-    level_set(LEVEL_STAGED,   real'(mover_buffers(2, 3)));
+  always @(posedge dut.clk_core) begin
+    real fetching;
+    real staged;
+    fetching = real'(mover_pages_in(1, 1));
+    staged   = real'(mover_pages_in(2, 4));
+    if (fetching != level_value[LEVEL_FETCHING]) level_set(LEVEL_FETCHING, fetching);
+    if (staged != level_value[LEVEL_STAGED])     level_set(LEVEL_STAGED, staged);
   end
 
   // ==========================================================================

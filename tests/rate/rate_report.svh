@@ -236,8 +236,8 @@
     figure("relocation_fetch_latency_mean", fetches > 0 ? (window_end.mover_fetch_time - window_start.mover_fetch_time) / 1000.0 / real'(fetches) : 0.0, "us");
     figure("read_total",             read_total_mb, "MB/s");
     figure("victims_named_mean",     level_mean(LEVEL_VICTIMS, span), "of 4");
-    figure("mover_fetching_mean",    level_mean(LEVEL_FETCHING, span), "of 2");
-    figure("mover_staged_mean",      level_mean(LEVEL_STAGED, span), "of 2");
+    figure("mover_fetching_mean",    level_mean(LEVEL_FETCHING, span), "of 8");
+    figure("mover_staged_mean",      level_mean(LEVEL_STAGED, span), "of 8");
     figure("bus_data_mean",          sum[0] / ARRAY, "");
     figure("bus_data_max",           top[0], "");
     figure("bus_held_mean",          sum[1] / ARRAY, "");

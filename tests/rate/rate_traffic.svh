@@ -74,11 +74,12 @@
     phase = "bring-up";
     peer.set_kinds_pass(1'b1);
     peer.set_turnaround(time'(turnaround_ns));
-    deadline = `TB_BRING_UP_US * 1000.0;
+    deadline = bring_up_us * 1000.0;
     while (!(peer.link_up && dut.core.startup_done) && $realtime < deadline) #(1_000.0);
-    if (!peer.link_up) fail($sformatf("link not up after %0.0f us", `TB_BRING_UP_US));
-    if (!dut.core.startup_done) fail($sformatf("start-up not done after %0.0f us", `TB_BRING_UP_US));
+    if (!peer.link_up) fail($sformatf("link not up after %0.0f us", bring_up_us));
+    if (!dut.core.startup_done) fail($sformatf("start-up not done after %0.0f us", bring_up_us));
     if (errors != 0) return;
+    note($sformatf("start-up done by %0.0f us", $realtime / 1000.0));
     peer.reg_read(REG_ID, value);
     if (value != IMAGE_ID) fail($sformatf("ID over the link reads %08h", value));
 
@@ -181,17 +182,17 @@
     end
 
   // Member reads of the mover: summaries and pages answered with data
-  real mover_fetch_start [4];
+  real mover_fetch_start [16];
 
   always @(posedge dut.clk_core)
     if (!dut.core.rst) begin
       if (dut.core.mover_fetch_valid && dut.core.mover_fetch_ready)
-        mover_fetch_start[dut.core.mover_fetch_id[1:0]] = $realtime;
+        mover_fetch_start[dut.core.mover_fetch_id] = $realtime;
       if (dut.core.fetch_end_valid && dut.core.fetch_end_dest == READ_TO_MOVER && dut.core.fetch_end_status == 2'd0) begin
-        if (dut.core.fetch_end_id == 4'd2) mover_summaries++;
+        if (dut.core.fetch_end_id == 4'd8) mover_summaries++;
         else                               mover_pages++;
         mover_fetches++;
-        mover_fetch_time += $realtime - mover_fetch_start[dut.core.fetch_end_id[1:0]];
+        mover_fetch_time += $realtime - mover_fetch_start[dut.core.fetch_end_id];
       end
     end
 

@@ -62,6 +62,7 @@ module tb_rate;
   real read_settle_us  = 300.0;
   real trace_us        = 0.0;
   real timeout_us      = 40_000.0;
+  real bring_up_us     = 6_000.0;
 
   // ==========================================================================
   // Verdict
@@ -228,6 +229,7 @@ module tb_rate;
     void'($value$plusargs("read_settle_us=%f", read_settle_us));
     void'($value$plusargs("trace_us=%f", trace_us));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    void'($value$plusargs("bring_up_us=%f", bring_up_us));
     if (working_set < 1 || working_set > `TB_TABLE_BLOCKS) begin
       fail($sformatf("working set of %0d blocks is outside 1 to %0d", working_set, `TB_TABLE_BLOCKS));
       finish_run();

@@ -34,12 +34,15 @@
   bit  sealed_in_round   [int];
   int  moves_placed_total  = 0;
   int  moves_dropped_total = 0;
+  int  pads_placed_total   = 0;
+  int  timer_expiries      = 0;
 
   always @(posedge dut.clk_core) begin
     mover_proposal_t item;
     if (dut.core.rst) begin
       mover_proposals.delete();
     end else begin
+      if (dut.core.commit.flush_timer_expired) timer_expiries++;
       if (dut.core.mover.fetch_valid && dut.core.mover.fetch_ready && dut.core.mover.fetch_by_block)
         fetch_seen[int'(dut.core.mover.fetch_block)] = 1'b1;
       if (dut.core.place_valid && dut.core.place_ready) begin
@@ -70,6 +73,8 @@
             if (tracked_block.exists(item.block) && tracked_host.exists(item.block))
               order_count[tracked_host[item.block] == item.stripe ? HOST_THEN_MOVE_SAME : HOST_THEN_MOVE_OTHER]++;
           end
+        end else if (item.kind == int'(ENTRY_PAD) && dut.core.result_placed) begin
+          pads_placed_total++;
         end else if (item.kind == int'(ENTRY_HOST) && dut.core.result_placed) begin
           block_stripe[item.block] = item.stripe;
           block_slot[item.block]   = item.slot;
@@ -342,7 +347,9 @@
   bit space_writer_done = 1'b0;
   int space_written     = 0;
 
-  task automatic case_move_space();
+  // With flush_us at zero the flush timer keeps its default of 1,000 us, so
+  // the moves into relocation-only stripes must restart it
+  task automatic case_move_space(input int flush_us);
     logic [31:0] completed;
     logic [31:0] status;
     bit          used [int];
@@ -353,10 +360,12 @@
     bit          stalled;
     int unsigned next_block;
     int          sent_at_stall;
+    int          pads_before;
+    int          expiries_before;
 
     begin_step("sparse stripes", 12_000.0);
     moves_requested = 1'b1;
-    set_flush_time(5_000);
+    if (flush_us != 0) set_flush_time(flush_us);
     for (int b = 0; b < int'(SPACE_SPARSE); b++) host_write(b);
     for (int b = 0; b < int'(SPACE_SPARSE); b += 2) host_write(b);
     host_flush(completed);
@@ -401,8 +410,12 @@
       victims.push_back(stripe);
       note($sformatf("victim %0d holds %0d live blocks", stripe, found));
     end
+    pads_before     = pads_placed_total;
+    expiries_before = timer_expiries;
     foreach (victims[i]) peer.relocate(20'(victims[i]));
     foreach (victims[i]) relocation_result(victims[i], 8'h00, $sformatf("victim %0d", i));
+    note($sformatf("while the victims were moved: %0d pads placed, %0d flush timer expiries, FREE_COUNT %0d",
+                   pads_placed_total - pads_before, timer_expiries - expiries_before, dut.core.free_count));
 
     // The writes waiting for space complete once the victims are freed
     begin_step("writes resume", 12_000.0);
@@ -447,7 +460,8 @@
     case (name)
       "move_order":   fork case_move_order(); join
       "victim_twice": fork case_victim_twice(); join
-      "move_space":   fork case_move_space(); join
+      "move_space":   fork case_move_space(5_000); join
+      "move_space_timer": fork case_move_space(0); join
       "move_restart": fork case_move_restart(); join
       default:        found = 1'b0;
     endcase

@@ -50,6 +50,7 @@ RUNS = [
     ("checker_selftest", ["checker_selftest"],   100),
     # Outside the CI set
     ("move_space",  ["move_space"],              40_000, "full"),
+    ("move_space_timer", ["move_space_timer"],   40_000, "full"),
     ("removal_pq",  ["remove_4", "remove_4_5"],  22_000, "full"),
     ("r4_busy",     ["r4_busy"],                 16_000, "full"),
     ("removal_1_9", ["remove_1_9"],              12_000, "full"),

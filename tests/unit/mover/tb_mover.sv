@@ -275,6 +275,62 @@ module tb_mover;
 
   initial for (int h = 0; h < 16; h++) holds_out[h] = 0;
 
+  // ==========================================================================
+  // Fetch order
+  // ==========================================================================
+  // The slots of the victim whose summary was fetched last and that are not
+  // yet fetched. A page fetch goes to the chunk (and member) of the previous
+  // one only when no other chunk has such a slot left.
+  int order_stripe = -1;
+  int order_chunk  = -1;
+  bit order_left [BLOCK_SLOTS];
+  int order_repeats = 0;
+  int order_fetches = 0;
+
+  // Live slots of the victim being read that were never fetched
+  function automatic int order_unfetched();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++) if (order_left[slot]) count++;
+    return count;
+  endfunction
+
+  function automatic void order_start(input int stripe);
+    bit readable;
+    if (order_stripe >= 0 && order_unfetched() != 0)
+      violation($sformatf("summary of stripe %0d fetched with %0d live slots of stripe %0d never fetched", stripe,
+                          order_unfetched(), order_stripe));
+    readable     = stripe < STRIPE_LIMIT + 2 && !summary_bad_crc[stripe] && !summary_bad_index[stripe] &&
+                   !summary_unreadable[stripe];
+    order_stripe = stripe;
+    order_chunk  = -1;
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++)
+      order_left[slot] = readable && summary_entry[stripe][slot][31] &&
+                         summary_entry[stripe][slot][30:29] inside {ENTRY_HOST, ENTRY_RELOCATION};
+  endfunction
+
+  function automatic void order_check(input int stripe, input int slot);
+    bit elsewhere;
+    if (stripe != order_stripe || !order_left[slot]) begin
+      violation($sformatf("page fetch of stripe %0d slot %0d, which is not left in the victim being read", stripe,
+                          slot));
+      return;
+    end
+    elsewhere = 0;
+    for (int other = 0; other < BLOCK_SLOTS; other++)
+      if (order_left[other] && other / 4 != order_chunk) elsewhere = 1;
+    if (slot / 4 == order_chunk) begin
+      order_repeats++;
+      if (elsewhere)
+        violation($sformatf("stripe %0d slot %0d fetched from the previous fetch's chunk %0d while another chunk has a slot left",
+                            stripe, slot, order_chunk));
+    end
+    order_left[slot] = 0;
+    order_chunk      = slot / 4;
+    order_fetches++;
+  endfunction
+
+
   function automatic int free_hold();
     for (int h = 0; h < 16; h++) if (holds_out[h] == 0) return h;
     return -1;
@@ -303,7 +359,7 @@ module tb_mover;
           int slot;
           s    = int'(fetch_expect[25:6]);
           slot = int'(fetch_expect[5:0]);
-          if (fetch_id > 4'd1)
+          if (fetch_id[3])
             violation($sformatf("page fetch with id %0d", fetch_id));
           if (fetch_expect[31] != 1'b1 || fetch_expect[30:26] != 0 || s >= STRIPE_LIMIT || slot >= BLOCK_SLOTS)
             violation($sformatf("page fetch expects 0x%08h", fetch_expect));
@@ -311,12 +367,14 @@ module tb_mover;
                    !(summary_entry[s][slot][30:29] inside {ENTRY_HOST, ENTRY_RELOCATION}))
             violation($sformatf("page fetch of block %0d from stripe %0d slot %0d, whose entry is 0x%08h",
                                 fetch_block, s, slot, summary_entry[s][slot]));
+          order_check(s, slot);
           if (fetched.exists(int'(fetch_block))) fetched[int'(fetch_block)]++;
           else                                   fetched[int'(fetch_block)] = 1;
           page_fetches++;
         end else begin
-          if (fetch_slot != 6'(SUMMARY_SLOT) || fetch_id != 4'd2)
+          if (fetch_slot != 6'(SUMMARY_SLOT) || fetch_id != 4'd8)
             violation($sformatf("fetch by stripe of slot %0d with id %0d", fetch_slot, fetch_id));
+          order_start(int'(fetch_stripe));
           summary_fetches++;
         end
         fetches.push_back(request);
@@ -410,30 +468,39 @@ module tb_mover;
   // ==========================================================================
   // Placer stand-in
   // ==========================================================================
-  // Takes one move at a time. The commit rules are applied as the commit
-  // engine would: a move is dropped unless the table still names its source
-  // and no move of the block is pending. A placed move reads its page and
-  // retires some time later, which points the table at its new location.
+  // Holds two moves, as the placer does: one being placed and read out, and
+  // one taken while the first is still in progress. The commit rules are
+  // applied as the commit engine would: a move is dropped unless the table
+  // still names its source and no move of the block is pending. A placed
+  // move reads its page and retires some time later, which points the table
+  // at its new location.
   typedef struct {
     longint      due;
     block_t      block;
     logic [31:0] entry;
   } retire_t;
 
+  typedef struct {
+    block_t      block;
+    logic [31:0] source;
+    int          tag;
+    int          hold;
+  } placer_move_t;
+
+  placer_move_t placer_moves [$];
   bit          move_held = 0;
-  block_t      held_block;
-  logic [31:0] held_source;
-  int          held_buffer;
   int          move_step = 0;
   int          read_word = 0;
   int          check_word = 0;
   longint      move_wait = 0;
   bit          move_place = 0;
   bit          index_pending [int];
+  bit          hold_taken [16];
   retire_t     retirements [$];
   int          moves_placed = 0;
   int          moves_dropped = 0;
   int          moves_retired = 0;
+  int          two_held = 0;
   int          next_slot = 0;
   int unsigned placer_ready_percent = 50;
   bit          flip_expected = 0;
@@ -444,10 +511,17 @@ module tb_mover;
   logic [8:0]  data_word_1;
   logic [8:0]  data_word_2;
 
-  initial for (int h = 0; h < 16; h++) finished_hold[h] = 0;
+  initial for (int h = 0; h < 16; h++) begin
+    finished_hold[h] = 0;
+    hold_taken[h]    = 0;
+  end
 
-  function automatic int hold_of(input int buffer);
-    for (int h = 0; h < 16; h++) if (holds_out[h] == 1 && hold_buffer[h] == buffer && !finished_hold[h]) return h;
+  // The hold of the fetched page that a move names by its source
+  function automatic int hold_of(input logic [31:0] source);
+    for (int h = 0; h < 16; h++)
+      if (holds_out[h] == 1 && !finished_hold[h] && !hold_taken[h] &&
+          location(hold_stripe[h], hold_slot[h]) == source)
+        return h;
     return -1;
   endfunction
 
@@ -462,23 +536,35 @@ module tb_mover;
 
     if (!rst) begin
       if (reloc_valid && reloc_ready) begin
-        move_held   = 1;
-        held_block  = reloc_block;
-        held_source = reloc_source;
-        held_buffer = int'(reloc_buffer);
-        move_step   = 1;
-        move_wait   = cycle + longint'(between(3, 400));
-        if (hold_of(held_buffer) < 0)
-          violation($sformatf("move of block %0d offered from buffer %0d, which holds no fetched page",
-                              reloc_block, reloc_buffer));
+        placer_move_t taken;
+        taken.block  = reloc_block;
+        taken.source = reloc_source;
+        taken.tag    = int'(reloc_buffer);
+        taken.hold   = hold_of(reloc_source);
+        if (taken.hold < 0)
+          violation($sformatf("move of block %0d offered with source 0x%08h, which names no fetched page",
+                              reloc_block, reloc_source));
+        else
+          hold_taken[taken.hold] = 1;
+        foreach (placer_moves[i])
+          if (placer_moves[i].tag == taken.tag)
+            violation($sformatf("move offered with buffer %0d, which names a move still held", taken.tag));
+        placer_moves.push_back(taken);
+        if (placer_moves.size() == 2) two_held++;
+        if (placer_moves.size() > 2) violation("a third move taken");
       end
 
-      // placement answer
+      // placement answer for the first move held
+      if (placer_moves.size() != 0 && move_step == 0) begin
+        move_step = 1;
+        move_wait = cycle + longint'(between(3, 400));
+      end
       if (move_step == 1 && cycle >= move_wait) begin
-        move_place = table_entry.exists(int'(held_block)) && table_entry[int'(held_block)] == held_source &&
-                     !index_pending.exists(int'(held_block));
+        move_place = table_entry.exists(int'(placer_moves[0].block)) &&
+                     table_entry[int'(placer_moves[0].block)] == placer_moves[0].source &&
+                     !index_pending.exists(int'(placer_moves[0].block));
         if (move_place) begin
-          index_pending[int'(held_block)] = 1;
+          index_pending[int'(placer_moves[0].block)] = 1;
           move_step  = 2;
           read_word  = 0;
           check_word = 0;
@@ -490,7 +576,7 @@ module tb_mover;
       // page transfer, one word a cycle
       if (move_step == 2 && read_word < 512) begin
         reloc_read        <= 1'b1;
-        reloc_read_buffer <= 1'(held_buffer);
+        reloc_read_buffer <= 1'(placer_moves[0].tag);
         reloc_word        <= 9'(read_word);
         read_word++;
       end
@@ -498,17 +584,17 @@ module tb_mover;
       if (data_valid_2) begin
         logic [71:0] expected;
         int          h;
-        h = hold_of(held_buffer);
+        h = placer_moves[0].hold;
         expected = (h >= 0) ? coded(host_word(page_tag(hold_stripe[h], hold_slot[h]), int'(data_word_2))) : '0;
         if (flip_expected && !flipped) begin
           expected[0] = ~expected[0];
           flipped     = 1;
           if (reloc_data != expected)
             violation($sformatf("block %0d word %0d: 0x%0h, expected 0x%0h (expected value flipped by +flip_expected)",
-                                held_block, data_word_2, reloc_data, expected));
+                                placer_moves[0].block, data_word_2, reloc_data, expected));
         end else if (reloc_data != expected) begin
-          violation($sformatf("block %0d word %0d: 0x%0h, expected 0x%0h", held_block, data_word_2, reloc_data,
-                              expected));
+          violation($sformatf("block %0d word %0d: 0x%0h, expected 0x%0h", placer_moves[0].block, data_word_2,
+                              reloc_data, expected));
         end
         if (int'(data_word_2) != check_word)
           violation($sformatf("staging word %0d returned where %0d is next", data_word_2, check_word));
@@ -518,15 +604,18 @@ module tb_mover;
 
       // finish, placed or dropped
       if (move_step == 3) begin
-        int h;
-        h = hold_of(held_buffer);
-        if (h >= 0) finished_hold[h] = 1;
+        placer_move_t done;
+        done = placer_moves.pop_front();
+        if (done.hold >= 0) begin
+          finished_hold[done.hold] = 1;
+          hold_taken[done.hold]    = 0;
+        end
         reloc_finish        <= 1'b1;
-        reloc_finish_buffer <= 1'(held_buffer);
+        reloc_finish_buffer <= 1'(done.tag);
         if (move_place) begin
           retire_t retirement;
           retirement.due   = cycle + longint'(between(2000, 20000));
-          retirement.block = held_block;
+          retirement.block = done.block;
           retirement.entry = location(STRIPE_LIMIT + 1, next_slot % BLOCK_SLOTS);
           next_slot++;
           retirements.push_back(retirement);
@@ -534,9 +623,9 @@ module tb_mover;
         end else begin
           moves_dropped++;
         end
-        move_held = 0;
         move_step = 0;
       end
+      move_held = placer_moves.size() != 0;
 
       // retirement in order
       if (retirements.size() != 0 && retirements[0].due <= cycle) begin
@@ -548,7 +637,10 @@ module tb_mover;
       end
     end
 
-    reloc_ready <= !rst && !move_held && percent(placer_ready_percent);
+    // The second move is taken only while the first is past its answer, as
+    // the placer takes it only once its holding register is free
+    reloc_ready <= !rst && percent(placer_ready_percent) &&
+                   (placer_moves.size() == 0 || placer_moves.size() == 1 && move_step >= 2);
   end
 
   // ==========================================================================
@@ -615,6 +707,27 @@ module tb_mover;
     int count;
     count = 0;
     for (int h = 0; h < 16; h++) count += holds_out[h];
+    return count;
+  endfunction
+
+  // A victim whose live host entries are the set bits of live, each mapped
+  function automatic void set_victim(input int stripe, input logic [BLOCK_SLOTS-1:0] live);
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++) begin
+      page_unreadable[stripe][slot] = 0;
+      if (live[slot]) begin
+        summary_entry[stripe][slot]             = {1'b1, ENTRY_HOST, 4'b0000, block_of(stripe, slot)};
+        table_entry[int'(block_of(stripe, slot))] = location(stripe, slot);
+      end else begin
+        summary_entry[stripe][slot] = '0;
+        table_entry.delete(int'(block_of(stripe, slot)));
+      end
+    end
+  endfunction
+
+  function automatic int victim_live(input int stripe);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++) if (summary_entry[stripe][slot][31]) count++;
     return count;
   endfunction
 
@@ -726,18 +839,45 @@ module tb_mover;
     wait_answers("host writes during moves", 4_000_000);
     for (int s = 15; s < 20; s++) check_emptied(s, $sformatf("victim %0d with rewrites", s));
 
+    // ---- victims with few live slots ------------------------------------------
+    // Stripe 20 is live only in page 3 of chunks 0 to 8, the last page of
+    // each chunk. Stripe 21 is live in all four pages of chunk 2 and in one
+    // page of chunk 7, so the chunk 7 page must come between two chunk 2
+    // pages. Stripe 22 is live only in chunk 5, all on one member.
+    set_victim(20, 39'h08_8888_8888);
+    set_victim(21, 39'h00_1000_0F00);
+    set_victim(22, 39'h00_00F0_0000);
+    for (int s = 20; s < 23; s++) begin
+      int before_repeats;
+      before_repeats = order_repeats;
+      before_placed  = moves_placed;
+      name_victim(32'(s), STATUS_DONE);
+      wait_answers($sformatf("sparse victim %0d", s), 400_000);
+      check_emptied(s, $sformatf("sparse victim %0d", s));
+      check(moves_placed - before_placed == victim_live(s),
+            $sformatf("sparse victim %0d: %0d moves placed for %0d live pages", s, moves_placed - before_placed,
+                      victim_live(s)));
+      $display("INFO sparse victim %0d: %0d moves placed, %0d fetches on the previous chunk", s,
+               moves_placed - before_placed, order_repeats - before_repeats);
+    end
+
     // ---- totals --------------------------------------------------------------
     wait_cycles(100);
     check(held_count() == 0, $sformatf("%0d holds never released", held_count()));
     check(releases == moves_placed + moves_dropped,
           $sformatf("%0d releases for %0d moves placed and %0d dropped", releases, moves_placed, moves_dropped));
-    check(most_in_flight <= 2, $sformatf("%0d fetches in flight at once, the mover has two buffers", most_in_flight));
+    check(most_in_flight <= 8, $sformatf("%0d fetches in flight at once, the mover has eight pages", most_in_flight));
+    check(most_in_flight > 2, $sformatf("at most %0d fetches in flight at once", most_in_flight));
+    check(two_held > 0, "the placer never held two moves at once");
+    check(order_unfetched() == 0, $sformatf("%0d live slots of the last victim never fetched", order_unfetched()));
     check(moves_dropped > 0 && stale_answers > 0,
           $sformatf("%0d moves dropped, %0d stale answers", moves_dropped, stale_answers));
     foreach (fetched[b])
       if (fetched[b] > 2) violation($sformatf("block %0d fetched %0d times", b, fetched[b]));
     $display("INFO %0d summary fetches, %0d page fetches, %0d stale, %0d placed, %0d dropped, %0d released, %0d answers",
              summary_fetches, page_fetches, stale_answers, moves_placed, moves_dropped, releases, answers);
+    $display("INFO %0d fetches in flight at most, placer held two moves %0d times, %0d of %0d fetches on the previous chunk",
+             most_in_flight, two_held, order_repeats, order_fetches);
 
     $display("%0d passed, %0d failed", passed, failed);
 `ifdef VERILATOR
