@@ -53,12 +53,26 @@ void StartupRebuild::add_membership(int member, bool attached, const Sector* cop
 // the array once more than half of the trusted members of its set hold the
 // same generation and set. Without a majority, or without such a copy, no
 // member is trusted.
+//
+// A blank array, or one whose newest or named copy is generation 1, is formed
+// with every array member, and only when each of them was read and is blank
+// or trusted. The named generation is durable when every member of its set
+// holds it and it is the newest copy. The next number lies above every copy
+// and never in the copy of the named generation.
 bool StartupRebuild::choose_membership() {
   membership_found_ = !records_.empty();
-  trusted_ = 0;
+  named_            = false;
+  formation_        = false;
+  durable_          = false;
+  generation_       = 0;
+  member_set_       = 0;
+  next_generation_  = 0;
+  trusted_          = 0;
   bool     majority = false;
   uint64_t identity = 0;
+  uint16_t holds_good = 0;
   for (const MembershipRecord& candidate : records_) {
+    holds_good |= static_cast<uint16_t>(1u << candidate.position);
     size_t votes = 0;
     for (const MembershipRecord& record : records_)
       if (record.array_identity == candidate.array_identity) votes++;
@@ -76,7 +90,7 @@ bool StartupRebuild::choose_membership() {
   std::sort(ordered.begin(), ordered.end(), [](const MembershipRecord& a, const MembershipRecord& b) {
     return a.generation != b.generation ? a.generation > b.generation : a.member_set > b.member_set;
   });
-  bool named = false;
+  uint16_t named_holders = 0;
   for (const MembershipRecord& candidate : ordered) {
     uint16_t holders = 0;
     for (const MembershipRecord& record : ordered)
@@ -84,13 +98,37 @@ bool StartupRebuild::choose_membership() {
         holders |= static_cast<uint16_t>(1u << record.position);
     uint16_t voters = trusted_ & candidate.member_set;
     if (2 * __builtin_popcount(holders & voters) > __builtin_popcount(voters)) {
-      named       = true;
-      generation_ = candidate.generation;
-      member_set_ = candidate.member_set;
+      named_        = true;
+      generation_   = candidate.generation;
+      member_set_   = candidate.member_set;
+      named_holders = holders & voters;
       break;
     }
   }
-  if (!named) trusted_ = 0;
+
+  const uint16_t every_member = static_cast<uint16_t>((1u << kArrayMembers) - 1);
+  bool form = records_.empty() || (!ordered.empty() && ordered.front().generation == 1) ||
+              (named_ && generation_ == 1);
+  if (form && (!membership_found_ || majority)) {
+    if ((attached_ & (trusted_ | static_cast<uint16_t>(~holds_good)) & every_member) == every_member) {
+      formation_       = true;
+      trusted_         = every_member;
+      member_set_      = every_member;
+      generation_      = 0;
+      next_generation_ = 1;
+    } else {
+      trusted_    = 0;
+      member_set_ = 0;
+    }
+    named_ = false;
+  } else if (named_) {
+    const MembershipRecord& newest = ordered.front();
+    durable_ = (member_set_ & static_cast<uint16_t>(~named_holders)) == 0 && newest.generation == generation_ &&
+               newest.member_set == member_set_;
+    next_generation_ = newest.generation + 1 + ((newest.generation ^ generation_) & 1);
+  } else {
+    trusted_ = 0;
+  }
   present_set_ = member_set_ & attached_ & trusted_;
   return membership_found_;
 }
@@ -189,15 +227,17 @@ void ArrayModel::format() {
   pending_.clear();
   events_.clear();
 
+  // A finished formation: generation 1, then generation 2
   MembershipRecord record;
-  record.generation     = 1;
   record.member_set     = 0x0FFF;
   record.array_identity = config_.array_identity;
   record.stripe_count   = config_.stripe_count;
-  for (int m = 0; m < kArrayMembers; m++) {
-    record.position = m;
-    members_[m].record[record.generation & 1] = encode_membership(record);
-  }
+  for (uint64_t generation = 1; generation <= 2; generation++)
+    for (int m = 0; m < kArrayMembers; m++) {
+      record.position   = m;
+      record.generation = generation;
+      members_[m].record[generation & 1] = encode_membership(record);
+    }
 
   clear_volatile();
   phase_ = Phase::kOff;
@@ -263,13 +303,24 @@ bool ArrayModel::start_up() {
   StartupRebuild rebuild(config_.stripe_count);
   for (int m = 0; m < kMemberPositions; m++)
     rebuild.add_membership(m, members_[m].attached, &members_[m].record[0], &members_[m].record[1]);
-  if (!rebuild.choose_membership()) {
+  rebuild.choose_membership();
+  if (!rebuild.named() && !rebuild.formation()) {
     phase_ = Phase::kFailed;
-    note("start-up found no membership record");
+    note("start-up named no array and formed none");
     return false;
   }
-  member_set_ = rebuild.member_set() & rebuild.trusted();
-  generation_ = rebuild.generation();
+  member_set_         = rebuild.member_set() & rebuild.trusted();
+  generation_         = rebuild.generation();
+  durable_generation_ = rebuild.durable() ? generation_ : 0;
+  next_generation_    = rebuild.next_generation();
+  forming_            = rebuild.formation();
+
+  // A generation that is not durable is written again before any stripe
+  // commits, to the members of its set that are trusted and present
+  if (!rebuild.durable()) {
+    member_set_ = present_mask();
+    write_generation(next_generation_, member_set_);
+  }
 
   for (uint32_t s = 0; s < config_.stripe_count; s++) {
     Content content = read_slot(s, kSummarySlot);
@@ -461,8 +512,11 @@ bool ArrayModel::make_durable(uint32_t id) {
 
   if (write.record) {
     members_[write.member].record[write.copy] = write.sector;
-    membership_pending_.erase(std::remove(membership_pending_.begin(), membership_pending_.end(), id),
-                              membership_pending_.end());
+    auto waited = std::find(membership_pending_.begin(), membership_pending_.end(), id);
+    if (waited != membership_pending_.end()) {
+      membership_pending_.erase(waited);
+      if (membership_pending_.empty()) generation_answered();
+    }
   } else {
     FlashPage& flash = members_[write.member].chunks[write.stripe][write.page];
     flash.durable = write.incarnation;
@@ -492,34 +546,86 @@ void ArrayModel::remove_member(int member) {
   members_[member].attached = false;
   if (phase_ == Phase::kOff) return;
 
+  bool in_flight = !membership_pending_.empty();
   drop_pending(member);
   if ((member_set_ >> member) & 1) {
     member_set_ &= static_cast<uint16_t>(~(1u << member));
-    generation_++;
-    for (int m = 0; m < kMemberPositions; m++) {
-      if (!present(m)) continue;
-      MembershipRecord record;
-      record.position       = m;
-      record.generation     = generation_;
-      record.member_set     = member_set_;
-      record.array_identity = config_.array_identity;
-      record.stripe_count   = config_.stripe_count;
-      PendingWrite write;
-      write.id     = next_write_++;
-      write.member = m;
-      write.record = true;
-      write.copy   = static_cast<int>(generation_ & 1);
-      write.sector = encode_membership(record);
-      pending_[write.id] = write;
-      membership_pending_.push_back(write.id);
+    if (forming_) {
+      phase_ = Phase::kFailed;
+      note("member removed during the formation");
+      return;
     }
+    write_generation(in_flight ? generation_ + 2 : next_generation_, member_set_);
     note("member removed, membership generation raised");
   }
   settle();
 }
 
+// A mem reset answers the record writes in flight: each has landed, is torn
+// or never reached the device. The generation is given up and the next one
+// takes the same copy, so the copy of the durable generation is kept.
+void ArrayModel::cut_record_writes(const std::function<bool(const PendingWrite&)>& lands, int torn_member) {
+  bool in_flight = !membership_pending_.empty();
+  for (uint32_t id : pending_writes()) {
+    PendingWrite write = pending_[id];
+    if (!write.record) continue;
+    if (write.member == torn_member)
+      members_[write.member].record[write.copy].fill(0xA5);
+    else if (lands(write))
+      members_[write.member].record[write.copy] = write.sector;
+    pending_.erase(id);
+  }
+  membership_pending_.clear();
+  if (in_flight && phase_ != Phase::kOff) {
+    write_generation(generation_ == 1 ? 1 : generation_ + 2, member_set_);
+    note("record writes cut, membership generation given up");
+  }
+  settle();
+}
+
+// One record write for every present member of the set
+void ArrayModel::write_generation(uint64_t generation, uint16_t set) {
+  generation_ = generation;
+  membership_pending_.clear();
+  for (int m = 0; m < kMemberPositions; m++) {
+    if (!((set >> m) & 1) || !members_[m].attached) continue;
+    MembershipRecord record;
+    record.position       = m;
+    record.generation     = generation;
+    record.member_set     = set;
+    record.array_identity = config_.array_identity;
+    record.stripe_count   = config_.stripe_count;
+    PendingWrite write;
+    write.id     = next_write_++;
+    write.member = m;
+    write.record = true;
+    write.copy   = static_cast<int>(generation & 1);
+    write.sector = encode_membership(record);
+    pending_[write.id] = write;
+    membership_pending_.push_back(write.id);
+  }
+}
+
+// Generation 1 only marks a formation, so generation 2 follows it
+void ArrayModel::generation_answered() {
+  durable_generation_ = generation_;
+  next_generation_    = generation_ + 1;
+  if (generation_ == 1) {
+    write_generation(2, member_set_);
+  } else {
+    forming_ = false;
+  }
+}
+
 void ArrayModel::attach_member(int member) {
   members_[member].attached = true;
+}
+
+// A blank device in the member's place, as while the board is off
+void ArrayModel::erase_member(int member) {
+  for (auto& chunk : members_[member].chunks) chunk = {};
+  members_[member].record[0] = Sector{};
+  members_[member].record[1] = Sector{};
 }
 
 // ----------------------------------------------------------------------------

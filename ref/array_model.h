@@ -69,6 +69,10 @@ class StartupRebuild {
   bool finish();
 
   bool     membership_found() const { return membership_found_; }
+  bool     named() const { return named_; }
+  bool     formation() const { return formation_; }
+  bool     durable() const { return durable_; }
+  uint64_t next_generation() const { return next_generation_; }
   uint64_t generation() const { return generation_; }
   uint16_t member_set() const { return member_set_; }
   uint16_t present_set() const { return present_set_; }
@@ -90,6 +94,10 @@ class StartupRebuild {
  private:
   uint32_t stripe_count_;
   bool     membership_found_ = false;
+  bool     named_ = false;
+  bool     formation_ = false;
+  bool     durable_ = false;
+  uint64_t next_generation_ = 0;
   uint64_t generation_ = 0;
   uint16_t member_set_ = 0;
   uint16_t present_set_ = 0;
@@ -138,6 +146,8 @@ class ArrayModel {
   void                  make_stripe_durable(uint32_t stripe, int except_member = -1);
   void                  remove_member(int member);
   void                  attach_member(int member);
+  void                  erase_member(int member);
+  void                  cut_record_writes(const std::function<bool(const PendingWrite&)>& lands, int torn_member = -1);
 
   // Observation
   Phase       phase() const { return phase_; }
@@ -158,6 +168,7 @@ class ArrayModel {
   size_t      moves_queued() const { return moves_.size(); }
   uint16_t    member_set() const { return member_set_; }
   uint64_t    generation() const { return generation_; }
+  uint64_t    durable_generation() const { return durable_generation_; }
   const std::vector<std::string>& events() const { return events_; }
 
   int         open_stripe(int accumulator) const { return open_[accumulator]; }
@@ -253,6 +264,8 @@ class ArrayModel {
   void     issue_page(uint32_t stripe, int member, int page);
   void     issue_slot(uint32_t stripe, int slot);
   void     drop_pending(int member);
+  void     write_generation(uint64_t generation, uint16_t set);
+  void     generation_answered();
 
   // Placement and seal
   int   allocate(int accumulator, bool for_host);
@@ -290,6 +303,9 @@ class ArrayModel {
   Phase                        phase_ = Phase::kOff;
   uint16_t                     member_set_ = 0;
   uint64_t                     generation_ = 0;
+  uint64_t                     durable_generation_ = 0;
+  uint64_t                     next_generation_ = 1;
+  bool                         forming_ = false;
   std::vector<uint32_t>        membership_pending_;
   std::unordered_map<uint32_t, TableEntry> table_;
   std::deque<uint32_t>         free_ring_;

@@ -203,7 +203,8 @@ Start-up runs before the host may write:
    the array is formed and when a generation must be written before any
    stripe commits. The named set's stripe count is used. Members outside the
    set, and members of the set that are not present or not trusted, are
-   absent.
+   absent. A record read that fails starts this step again (membership
+   unit in the commit engine).
 2. Read the summary of every stripe (solving it from survivors when its member
    is absent). Keep summaries whose CRC, magic and stripe index match and
    whose sequence number is not zero.

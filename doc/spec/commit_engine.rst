@@ -527,8 +527,9 @@ member_in_array  13      Members of array_members that are trusted and have not
 member_usable    13      Members of member_in_array whose controller is ready
                          and present
 array_stripes    21      Stripe count kept in the record
-array_lost       1       A third array member is out, or a mem reset cut a
-                         page write, sticky until reset
+array_lost       1       A third array member is out, no array could be named
+                         or formed, a member left during a formation, or a
+                         mem reset cut a page write, sticky until reset
 ===============  ======  =====================================================
 
 The commit engine and the placer take member_in_array, so a member whose
@@ -547,45 +548,66 @@ with the CRC split into a registered word term and a state term as in the
 rebuild, and the read buffer is then released so the member's second read
 can go ahead.
 
+A record read that is answered with any status other than MEMBER_OK, or an
+array member read at step 1 whose controller stops being ready, can mean a
+mem reset, which would make a member with good copies look blank. The pass
+then ends as usual and step 1 starts again from the first pass, 255 cycles
+later and once every array member is ready. After seven such restarts the
+last attempt is used as it is, and a member with a failed read is then
+neither blank nor trusted.
+
 Every copy is read again in each of several passes over the members. The
 first pass counts the good copies and finds the identity that more than half
 of them hold, if there is one, by a majority vote (one candidate and one
-counter). The second pass counts the good copies with that candidate
-identity, marks each member that holds one as trusted, and keeps the newest
-of them (by generation, then set) as the generation to check. The vote is
-taken only when the second count is more than half of the first. Each later
+counter), and marks every member that holds a good copy of any identity.
+The second pass counts the good copies with that candidate identity, marks
+each member that holds one as trusted, and keeps the newest of them (by
+generation, then set) as the generation to check. The vote is taken only
+when the second count is more than half of the first. Each later
 pass marks the trusted members that hold the checked generation and set,
 and keeps the newest copy below it. The checked copy names the array (set,
 generation, identity and stripe count) when more than half of the trusted
 members of its set hold it. Otherwise the next copy is checked in another
 pass. When no copy passes, or the vote fails, no member is trusted, so more
 than two array members are out and array_lost rises. Without any good copy,
-or when the checked copy that names the array is generation 1, the array is
-formed from the members read, with no generation durable, and every member
-read is trusted. A formation keeps the voted identity when there is one. An
-array whose newest generation was written in full takes three passes.
+or when the newest copy of the second pass or the copy that names the array
+is generation 1, the array is formed with every array member and no
+generation durable. Every array member must have been read and must be blank
+or trusted. Otherwise no member is trusted, array_lost rises and nothing is
+written. A formation keeps the voted identity when there is one. An array
+whose newest generation was written in full takes three passes. The counts
+and verdicts of a pass are registered in two stages, so a pass ends two
+cycles after its last copy has been judged and its read buffer released, and
+array_ready rises that much later than the counts alone would allow.
 
-The named generation is taken as durable (array_valid) only when the pass that
-checked it found every member of its set holding it. Otherwise array_valid
-stays low and the writer starts the next generation at once.
+The named generation is taken as durable (array_valid) only when the pass
+that checked it found every member of its set holding it and it is the
+newest copy of the second pass. Otherwise array_valid stays low and the
+writer starts a generation at once. Its number is one above the newest copy,
+or two above when one above would put it in the copy that holds the named
+generation.
 
 A member leaves the array, for good until a core reset, when its controller
 reports status_failed, when any of its page writes is answered with a status
 other than MEMBER_OK, when its record write times out (below), and when its
 controller is ready but not present after step 1. A failed write is held for
 255 cycles first. If the member's status_ready is low at any point of that
-time, the answer came from a mem reset, so no member leaves and array_lost
-rises instead (reset table). The controller's status shows the reset only
-after the reset has ended, while the cut writes are answered from its first
-cycle, which sets the length of the wait. A member of the set that is
+time, the answer came from a mem reset, so that member does not leave. For a
+page write array_lost rises instead (reset table). For a record write (tag
+0x40) only its generation is given up. The controller's status shows the
+reset only after the reset has ended, while the cut writes are answered from
+its first cycle, which sets the length of the wait. A member of the set that is
 not trusted at step 1 is out from the start and is left out of the first
 generation that the unit writes. While a controller is not ready its member is
 judged on none of these except the dones it gives, because presence is not
 known during identification.
 
 A generation is written whenever member_in_array differs from the durable
-set, or no generation numbered 2 or higher is durable yet, and fewer than
-three array members are out. The unit offers one member at a time to the
+set, or no generation numbered 2 or higher is durable yet, fewer than three
+array members are out and every member to be written is ready. Its number
+follows the rule of the membership record in the data layout: one above a
+durable generation, two above a generation given up, and generation 1 again
+after a generation 1 given up. The unit offers one member at a time to the
 placer (record_valid, the member, its reserved chunk and the copy by
 generation parity). The placer takes the offer ahead of every other job,
 moves the page over the write bus from the unit's word port (three cycles
@@ -594,14 +616,18 @@ MEMBER_WRITE with tag 0x40. The unit takes the done of that tag itself, and
 the placer leaves it out of the durable reports. When every member of the
 generation has answered, the generation becomes durable if every answer was
 good and no member of its set has left meanwhile. Otherwise the next
-generation starts. Each generation number is used once in a run, so a
-generation that failed on one member is never taken for durable.
+generation starts. Apart from generation 1, whose record never changes, each
+generation number is used once in a run, so a generation that failed on one
+member is never taken for durable.
 
 A generation is given up as soon as one answer fails or a member of its set
 leaves the array. No further member is offered. The writes already issued to
 members still in the array are waited for, because a member answers in order
 and an old done must not answer the next generation's write. The dones of
-members that have left are ignored whenever they come.
+members that have left are ignored whenever they come. During a formation,
+from the decision at step 1 until a generation numbered 2 or higher is
+durable, a member that leaves the array raises array_lost, and no further
+generation is written.
 
 Every record write is timed, from the offer until the placer starts it and
 from then until every issued write of the generation has answered. The count
@@ -617,7 +643,8 @@ or every member whose write is unanswered, leaves the array, and the
 generation is given up. An offer is withdrawn by lowering record_valid, and
 the unit takes a record_start in the next eight cycles as the start of that
 write, because the placer picks its job from a copy of record_valid two
-cycles old.
+cycles old. No new offer is raised in those eight cycles, so such a start
+always belongs to the withdrawn write.
 
 Step 1 takes two page reads and 128 bus beats per member and pass, and a
 generation takes one page write per member, the transfers one after the other on the

@@ -59,8 +59,9 @@ in the data layout). A member that has left stays out until a core reset. Its
 pages are then treated as absent by the placer, the read path and the
 start-up scan. A failed page write is judged 255 core cycles after its
 answer, and when the member's controller shows a mem reset within that time
-(status_ready low), the write was cut by the reset. No member then leaves,
-and the image stops as a mem reset in the reset table describes.
+(status_ready low), the write was cut by the reset. No member then leaves.
+A cut page write stops the image as a mem reset in the reset table
+describes, while a cut record write only gives up its generation.
 
 A member whose controller is not ready, because the mem domain is in reset or
 identification is running, has not left. It stays in the masks of stripes
@@ -76,7 +77,9 @@ the member left out of the set, to every member still in the array, and waits
 for every write to be durable. Only then does the commit engine use the
 reduced set. A record write that fails or times out takes that member out as
 well, and the unit starts another generation, so the durable set always has a
-record on each of its members.
+record on each of its members. A member that leaves while the array is being
+formed stops the image as a third member out does, because a formation is
+made with every array member (membership record in the data layout).
 
 A stripe commits only when every member of the durable set is in its mask,
 is still in the array and has reported the last page of its chunk durable (commit

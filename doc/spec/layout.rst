@@ -172,27 +172,58 @@ not decide. When good copies exist but no identity holds more than half of
 them, or no copy is held by enough of its set, no member is trusted and
 start-up does not go on.
 
-The named generation is durable only when every member of its set holds it.
-Otherwise start-up writes the next generation number, with the members of the
-set that are trusted and present, before any stripe commits. A generation
-named by a bare majority could otherwise lose that majority at a later start
-with one of its holders absent, and the start would fall back to an older
-generation and trust a member that missed every stripe committed since. The
-next number goes to the other copy, so this write leaves the named
-generation in place on its holders. If that number was already used by a
-generation cut short at an earlier start, the new write replaces it on every
-member of the new set, so the old one is left on at most the members absent
-now.
+The named generation is durable only when every member of its set holds it
+and no trusted member holds a newer good copy with the identity. Otherwise
+start-up writes a new generation, with the members of the set that are
+trusted and present, before any stripe commits. A generation named by a bare
+majority could otherwise lose that majority at a later start with one of its
+holders absent, and the start would fall back to an older generation and
+trust a member that missed every stripe committed since. A newer copy was
+left by a generation cut short, and a later start with other members absent
+could name it and leave out a member that holds every stripe committed since.
 
-The array is formed only when no member holds a good copy, with every array
-member present at that start. The set is then every member read, and the
-unit writes generation 1 (odd copy) to it and, once that is durable,
-generation 2. No stripe commits under generation 1, so a cut during formation
-never leaves data on an array that a later start cannot name. A start that
-names generation 1 forms the array again from the members read, keeping the
-identity that it voted for, so that two formations cut short never split the
-vote. The stripe count of a formation is the smallest reserved chunk index over
-the members of the set, so every stripe lies below the reserved chunk of every
+Generation numbers follow one rule, at start-up and while the image runs.
+The copy that holds the newest durable generation (at start-up, the named
+generation) is never written until a newer generation is durable on every
+member of its set, so one of its copies always keeps the majority that
+names it. The first number written at start-up is the lowest one above every
+good copy with the identity whose parity differs from that of the named
+generation. Once a generation is durable, the next one takes the following
+number. A generation that is given up leaves its number and the one after it
+unused, so the next one takes the same copy as the one given up. The
+examples below start from generation 4 durable on all twelve members.
+
+=============================================  ==============================
+Event                                          Next generation written
+=============================================  ==============================
+A member fails                                 5 (odd copy)
+5 is given up, for example by a mem reset      7 (odd copy)
+7 is durable and another member fails          8 (even copy, over 4)
+Start-up names 4 and a member holds 5 or 6     7 (odd copy)
+=============================================  ==============================
+
+A generation number can still have been used by a generation cut short on a
+member absent now. That old copy is then left on at most the members absent
+now, and the new generation is told apart from it by its set.
+
+The array is formed when no member holds a good copy, and formed again when
+the newest good copy with the identity is generation 1 or when generation 1
+names the array. Every array member must then have been read, and each must
+be blank (both copies read, neither good) or trusted. A formation therefore
+never starts an array with members out and never writes over a member of
+another array. Otherwise no member is trusted, nothing is written and
+start-up does not go on. The set of a formation is every array member. The
+unit writes generation 1 (odd copy) to it until generation 1 is durable on
+every member, and then generation 2, which is numbered on from there like
+any other. No stripe commits under generation 1, so a cut during formation
+never leaves data on an array that a later start cannot name. A member that
+leaves the array before a generation numbered 2 or higher is durable stops
+the formation as a third member out does. A formation done again keeps the
+identity that was voted for, so that two formations cut short never split
+the vote.
+
+The stripe count of a formation is the smallest reserved chunk index over the
+members of the set, so every stripe lies below the reserved chunk of every
 member, and the count is at most 2^20 − 1. The count is kept in every later
 generation and is never taken from the members again, so a smaller member
 that is absent at one start cannot shrink the array at the next.

@@ -115,6 +115,10 @@ Call                           Effect
 ``make_durable(id)``           A member reports one page or record write durable
 ``remove_member(m)``           Member failure: pending writes dropped, record
                                rewritten with a new generation
+``cut_record_writes(w, m)``    A mem reset answers the record writes in flight:
+                               each lands or not as ``w`` decides, member m's
+                               is torn, and the generation is given up
+``erase_member(m)``            A blank device in the member's place
 ``power_fail()``               Latches the power-fail input
 ``power_cut(lands)``           Each pending write lands or not, as ``lands``
                                decides, and the volatile state is lost
@@ -174,7 +178,10 @@ Membership at start-up      The identity of more than half of the copies with
                             newest copy held by more than half of the trusted
                             members of its set gives the set. Only members with a
                             good copy of their own with that identity are
-                            trusted.
+                            trusted. Formation, durability and the numbers of
+                            new generations follow the membership record in the
+                            data layout. A formation writes generation 1, again
+                            after a cut, and then generation 2.
 Start-up steps 9 and 10     All stale stripes are resealed together once the
                             start-up carrier has retired. Host writes are accepted
                             once the step 10 carrier has retired.

@@ -42,7 +42,11 @@ mem      Every member controller aborts its command, reports every accepted
          again, so its stripe could only commit without that member. Such a
          write therefore takes no member out and instead stops the image as
          after power fail, with array_lost, until a core reset runs start-up
-         with every member. Acknowledged data is never lost.
+         with every member. Acknowledged data is never lost. A membership
+         record write that the reset cuts takes no member out either. Its
+         generation is given up and the next one is written once every
+         member is ready again, and the image goes on. A record read that
+         the reset cuts during start-up step 1 starts that step again.
 sdram    The SDRAM controller reruns its initialization and refresh stops
          while the reset lasts. Requests in flight are answered with an error
          flag. Table contents are not trusted afterwards, so the commit engine

@@ -77,6 +77,8 @@ module membership
   // shows it, which happens only once the reset has ended, so a failed write
   // is judged this late.
   localparam logic [7:0]  CUT_WINDOW = 8'd255;
+  // A record read that fails restarts step 1, this often at most
+  localparam logic [2:0]  READ_RESTARTS = 3'd7;
 
   typedef enum logic [2:0] {
     STEP_WAIT,
@@ -185,6 +187,25 @@ module membership
   logic [5:0]   good_copies;
   logic [5:0]   matching_copies;
   logic [12:0]  trusted;
+  logic [11:0]  holds_good;
+
+  // Failed record reads of this attempt at step 1, and the restarts so far
+  logic [11:0]  read_failed;
+  logic         read_cut;
+  logic [2:0]   restarts;
+  logic [7:0]   restart_wait;
+
+  // Pass verdicts, registered before they are used
+  logic         collect_quiet;
+  logic [1:0]   quiet_before;
+  logic         majority_before;
+  logic [3:0]   holding_count;
+  logic [3:0]   voting_count;
+  logic         held_before;
+
+  // Newest copy with the voted identity, the first one checked
+  seq_t         newest_generation;
+  logic [12:0]  newest_set;
 
   // Generation under check, the members holding it, and the verdict
   logic         checking;
@@ -201,8 +222,12 @@ module membership
   logic [12:0]  best_set;
   logic [20:0]  best_stripes;
 
-  // Array as written, and the generation being written
-  seq_t         last_generation;
+  // Array as written, the number of the next generation, and the
+  // generation being written
+  seq_t         next_generation;
+  seq_t         following_generation;
+  seq_t         retry_generation;
+  logic         forming;
   logic [12:0]  writing_set;
   seq_t         writing_generation;
   logic [63:0]  identity;
@@ -224,8 +249,11 @@ module membership
   logic [12:0]          late;
   logic                 abandon;
 
-  // Failed writes waiting for the cut window, and a write cut by a mem reset
+  // Failed writes waiting for the cut window, their members seen in a mem
+  // reset, and a page write cut by one
   logic [12:0]          error_pending;
+  logic [12:0]          data_pending;
+  logic [12:0]          cut_members;
   logic [7:0]           error_window;
   logic                 reset_cut;
 
@@ -388,6 +416,7 @@ module membership
   logic        result_newer;
   logic        result_below;
   logic        result_equal;
+  logic        result_voted;
 
   // Copies are ordered by generation and then by set, so two records that
   // share a generation number are checked one after the other.
@@ -399,6 +428,7 @@ module membership
     result_below <= !checking || copy_generation < candidate_generation ||
                     (copy_generation == candidate_generation && copy_set < candidate_set);
     result_equal <= checking && copy_generation == candidate_generation && copy_set == candidate_set;
+    result_voted <= copy_identity == vote_identity;
 
     if (reading && word_valid) begin
       if (word_index == 9'd0)
@@ -432,6 +462,24 @@ module membership
 
   assign next_member = lowest_member(to_send);
 
+  // --------------------------------------------------------------------------
+  // Pass verdicts
+  // --------------------------------------------------------------------------
+  // A pass that is quiet with no read left to answer stays quiet, and its
+  // counts change only when a copy is judged. Verdicts formed over two quiet
+  // cycles therefore still hold in the cycle after, which is when they are
+  // used. This keeps the member counts, the compares and the quiet test off
+  // the loads of the candidate.
+  assign collect_quiet = answers_due == '0 && page_waiting == '0 && !serving && !release_due && !result_valid;
+
+  always_ff @(posedge clk) begin
+    quiet_before    <= {quiet_before[0], !rst && step == STEP_COLLECT && collect_quiet};
+    majority_before <= {matching_copies, 1'b0} > {1'b0, good_copies};
+    holding_count   <= 4'($countones(holders & trusted[11:0] & candidate_set[11:0]));
+    voting_count    <= 4'($countones(trusted[11:0] & candidate_set[11:0]));
+    held_before     <= checking && {holding_count, 1'b0} > {1'b0, voting_count};
+  end
+
   // A generation whose set has lost a member can never become durable
   assign abandon        = write_failed || |(writing_set & ~wanted);
   assign record_overdue = 64'(record_wait) == RECORD_LIMIT;
@@ -462,6 +510,13 @@ module membership
       good_copies        <= '0;
       matching_copies    <= '0;
       trusted            <= '0;
+      holds_good         <= '0;
+      read_failed        <= '0;
+      read_cut           <= 1'b0;
+      restarts           <= '0;
+      restart_wait       <= '0;
+      newest_generation  <= '0;
+      newest_set         <= '0;
       checking             <= 1'b0;
       candidate_generation <= '0;
       candidate_set        <= '0;
@@ -478,7 +533,10 @@ module membership
       array_members      <= '0;
       array_stripes      <= '0;
       array_lost         <= 1'b0;
-      last_generation    <= '0;
+      next_generation      <= '0;
+      following_generation <= '0;
+      retry_generation     <= '0;
+      forming              <= 1'b0;
       writing_set        <= '0;
       writing_generation <= '0;
       identity           <= '0;
@@ -494,6 +552,8 @@ module membership
       given_up           <= '0;
       late               <= '0;
       error_pending      <= '0;
+      data_pending       <= '0;
+      cut_members        <= '0;
       error_window       <= '0;
       reset_cut          <= 1'b0;
       record_valid       <= 1'b0;
@@ -505,23 +565,41 @@ module membership
 
       // Presence is known only once identification has finished, so a
       // member is judged on it only while its controller is ready.
-      out_seen <= (out_seen | failed13 | given_up | (error_window == 8'd1 && !reset_cut ? error_pending : 13'h0) |
+      out_seen <= (out_seen | failed13 | given_up |
+                   (error_window == 8'd1 && !reset_cut ? error_pending & ready13 & ~cut_members : 13'h0) |
                    (step == STEP_RUN ? ready13 & ~present13 : 13'h0)) & ARRAY_MASK;
 
       // A failed write whose member stops being ready within the window was
-      // cut by a mem reset. The page is not sent again, so no member leaves
-      // and the array is held until a core reset instead.
+      // cut by a mem reset, so that member does not leave. A cut page write
+      // is not sent again, so the array is held until a core reset instead.
+      // A cut record write only gives up its generation.
       if (write_error != '0)          error_window <= CUT_WINDOW;
       else if (error_window != 8'd0) error_window <= error_window - 8'd1;
-      if (write_error != '0)          error_pending <= error_pending | write_error;
-      else if (error_window == 8'd1) error_pending <= '0;
-      if (|((error_pending | write_error) & ~ready13)) reset_cut <= 1'b1;
+      if (write_error != '0) begin
+        error_pending <= error_pending | write_error;
+        data_pending  <= data_pending | (write_error & ~record_answer);
+        cut_members   <= cut_members | ((error_pending | write_error) & ~ready13);
+      end else if (error_window == 8'd1) begin
+        error_pending <= '0;
+        data_pending  <= '0;
+        cut_members   <= '0;
+      end else begin
+        cut_members   <= cut_members | (error_pending & ~ready13);
+      end
+      if (|((data_pending | (write_error & ~record_answer)) & ~ready13)) reset_cut <= 1'b1;
 
       // ----------------------------------------------------------------------
       // Record pages read back
       // ----------------------------------------------------------------------
       for (int m = 0; m < 12; m++)
         if (read_good[m]) page_waiting[m] <= 1'b1;
+
+      // A read that fails, or a member that stops being ready, may be a mem
+      // reset, which would make a member with good copies look blank.
+      if (reading) begin
+        read_failed <= read_failed | (read_answer[11:0] & ~read_good[11:0]);
+        if (|(read_answer & ~read_good) || |(readable & ~ready13[11:0])) read_cut <= 1'b1;
+      end
       if (step == STEP_COLLECT || step == STEP_ISSUE)
         answers_due <= answers_due + 6'(issue_taken) - 6'($countones(read_answer));
 
@@ -537,17 +615,19 @@ module membership
       // the copy is judged, then the read buffer is given back
       if (result_valid && !second_pass && result_good) begin
         good_copies <= good_copies + 6'd1;
+        for (int m = 0; m < 12; m++)
+          if (serve_member == 4'(m)) holds_good[m] <= 1'b1;
         if (vote_count == '0) begin
           vote_identity <= copy_identity;
           vote_count    <= 6'd1;
-        end else if (copy_identity == vote_identity) begin
+        end else if (result_voted) begin
           vote_count <= vote_count + 6'd1;
         end else begin
           vote_count <= vote_count - 6'd1;
         end
       end
 
-      if (result_valid && second_pass && result_good && copy_identity == vote_identity) begin
+      if (result_valid && second_pass && result_good && result_voted) begin
         if (!checking) begin
           matching_copies <= matching_copies + 6'd1;
           for (int m = 0; m < 12; m++)
@@ -575,7 +655,9 @@ module membership
         // Start-up step 1
         // --------------------------------------------------------------------
         STEP_WAIT:
-          if (&member_ready[ARRAY_MEMBERS-1:0]) begin
+          if (restart_wait != '0) begin
+            restart_wait <= restart_wait - 8'd1;
+          end else if (&member_ready[ARRAY_MEMBERS-1:0]) begin
             for (int m = 0; m < 12; m++)
               readable[m] <= member_present[m] && !member_failed[m] && member_sec_count[m] > 32'd63;
             scan_member  <= '0;
@@ -621,19 +703,35 @@ module membership
         // and then reused by a later start is only on the members that were
         // absent at that start, two at most.
         STEP_COLLECT:
-          if (answers_due == '0 && page_waiting == '0 && !serving && !release_due && !result_valid) begin
-            logic majority;
-            logic held;
-            majority = {matching_copies, 1'b0} > {1'b0, good_copies};
-            held     = checking && {4'($countones(holders & trusted[11:0] & candidate_set[11:0])), 1'b0} >
-                                   {1'b0, 4'($countones(trusted[11:0] & candidate_set[11:0]))};
-            named    <= held;
-            if (second_pass && !checking && majority && found && best_generation == 48'd1) begin
+          if (&quiet_before && read_cut && restarts != READ_RESTARTS) begin
+            restarts         <= restarts + 3'd1;
+            restart_wait     <= CUT_WINDOW;
+            read_cut         <= 1'b0;
+            read_failed      <= '0;
+            second_pass      <= 1'b0;
+            checking         <= 1'b0;
+            vote_identity    <= '0;
+            vote_count       <= '0;
+            good_copies      <= '0;
+            matching_copies  <= '0;
+            trusted          <= '0;
+            holds_good       <= '0;
+            holders          <= '0;
+            found            <= 1'b0;
+            formation_copies <= 1'b0;
+            step             <= STEP_WAIT;
+          end else if (&quiet_before) begin
+            named <= held_before;
+            if (second_pass && !checking && majority_before && found && best_generation == 48'd1) begin
               formation_copies <= 1'b1;
               step             <= STEP_DECIDE;
-            end else if (second_pass && (good_copies == '0 || !majority || held || !found)) begin
+            end else if (second_pass && (good_copies == '0 || !majority_before || held_before || !found)) begin
               step <= STEP_DECIDE;
             end else begin
+              if (second_pass && !checking) begin
+                newest_generation <= best_generation;
+                newest_set        <= best_set;
+              end
               if (second_pass) begin
                 checking             <= 1'b1;
                 candidate_generation <= best_generation;
@@ -651,27 +749,43 @@ module membership
 
         // The checked generation with the voted identity names the array.
         // Without a majority identity or a generation held by enough of its
-        // set no member is trusted, and without any good copy the array is
-        // formed from the members present now.
-        // A generation 1 copy was never committed under, so the array is
-        // formed again from the members read, under the voted identity.
+        // set no member is trusted. A generation 1 copy was never committed
+        // under, so the array is formed again under the voted identity, as it
+        // is formed when no good copy exists.
+        //
+        // A newer copy on a trusted member was cut short and could be named at
+        // a later start, so the named generation is then not durable. The next
+        // number lies above every copy seen and never takes the copy that
+        // holds the named generation.
+        //
+        // A formation needs every array member read and each one blank or
+        // trusted, so no array starts with members out and a member of another
+        // array is never written. Otherwise nothing is trusted or written.
         STEP_DECIDE:
           if (good_copies != '0 && !formation_copies && !(named && candidate_generation == 48'd1)) begin
             array_members   <= candidate_set & ARRAY_MASK;
             array_stripes   <= candidate_stripes;
             identity        <= vote_identity;
-            last_generation <= candidate_generation;
-            array_valid     <= named && (candidate_set[11:0] & ~holders) == '0;
+            next_generation <= newest_generation + 48'd1 + 48'(newest_generation[0] ^ candidate_generation[0]);
+            array_valid     <= named && (candidate_set[11:0] & ~holders) == '0 &&
+                               newest_generation == candidate_generation && newest_set == candidate_set;
             ready           <= 1'b1;
             step            <= STEP_RUN;
             if (!named) trusted <= '0;
+          end else if ((readable & (trusted[11:0] | ~(holds_good | read_failed))) != ARRAY_MASK[11:0]) begin
+            trusted       <= '0;
+            array_members <= ARRAY_MASK;
+            array_valid   <= 1'b0;
+            ready         <= 1'b1;
+            step          <= STEP_RUN;
           end else begin
-            trusted         <= {1'b0, readable};
-            array_members   <= {1'b0, readable};
+            trusted         <= ARRAY_MASK;
+            array_members   <= ARRAY_MASK;
             array_valid     <= 1'b0;
             array_stripes   <= 21'h1F_FFFF;
             identity        <= (good_copies != '0) ? vote_identity : {member_sec_count[0], cycles};
-            last_generation <= '0;
+            next_generation <= 48'd1;
+            forming         <= 1'b1;
             scan_member     <= '0;
             chunk_member    <= '0;
             chunk_wait      <= 2'd2;
@@ -704,6 +818,9 @@ module membership
       if (step == STEP_RUN && too_many_out && wanted == wanted_seen) array_lost <= 1'b1;
       if (reset_cut) array_lost <= 1'b1;
 
+      // A formation is made with every array member or not at all
+      if (step == STEP_RUN && forming && wanted != ARRAY_MASK) array_lost <= 1'b1;
+
       // Dones of members that have left are no longer waited for. A member
       // answers in order, so those still in the array are.
       to_answer <= to_answer & ~record_answer & wanted;
@@ -721,17 +838,22 @@ module membership
         // a failed write still being judged would change the set again
         WRITER_IDLE:
           if (step == STEP_RUN && !array_lost && !too_many_out && wanted == wanted_seen && error_window == '0 &&
-              (!array_valid || wanted != array_members)) begin
-            writing_set        <= wanted;
-            writing_generation <= last_generation + 48'd1;
-            last_generation    <= last_generation + 48'd1;
-            to_send            <= wanted;
-            write_failed       <= 1'b0;
-            writer             <= WRITER_PREPARE;
+              (wanted & ~ready13) == '0 && (!array_valid || wanted != array_members)) begin
+            writing_set          <= wanted;
+            writing_generation   <= next_generation;
+            following_generation <= next_generation + 48'd1;
+            retry_generation     <= (next_generation == 48'd1) ? 48'd1 : next_generation + 48'd2;
+            to_send              <= wanted;
+            write_failed         <= 1'b0;
+            writer               <= WRITER_PREPARE;
           end
 
         // Generation 1 only marks a formation, so generation 2 follows it
-        // before any stripe can commit.
+        // before any stripe can commit. A generation given up leaves its
+        // number and the one after it unused, so the next one takes the same
+        // copy and the copy of the durable generation is kept. Generation 1
+        // is written again until it is durable, because its record never
+        // changes.
         WRITER_PREPARE:
           if (to_send != '0 && !abandon) begin
             if (chunk_member != next_member) begin
@@ -746,8 +868,12 @@ module membership
             end
           end else if (to_answer == '0) begin
             if (!abandon) begin
-              array_members <= writing_set;
-              array_valid   <= writing_generation != 48'd1;
+              array_members   <= writing_set;
+              array_valid     <= writing_generation != 48'd1;
+              next_generation <= following_generation;
+              if (writing_generation != 48'd1) forming <= 1'b0;
+            end else begin
+              next_generation <= retry_generation;
             end
             to_send <= '0;
             writer  <= WRITER_IDLE;
@@ -799,6 +925,27 @@ module membership
   // ==========================================================================
 `ifndef SYNTHESIS
   logic [9:0] expected_index;
+  logic [3:0] since_withdrawal;
+  logic       offer_before;
+
+  // A start that comes after a withdrawal is booked to the withdrawn offer
+  // for eight cycles, so no new offer may be raised in that time.
+  always_ff @(posedge clk) begin
+    offer_before <= !rst && record_valid;
+    if (rst) since_withdrawal <= 4'hF;
+    else if (offer_before && !record_valid && writer == WRITER_WITHDRAW) since_withdrawal <= '0;
+    else if (since_withdrawal != 4'hF) since_withdrawal <= since_withdrawal + 4'd1;
+    if (!rst && record_valid && !offer_before && since_withdrawal <= WITHDRAW_CYCLES)
+      $error("membership: record offer raised %0d cycles after a withdrawal", since_withdrawal);
+  end
+
+  // The registered verdicts must equal the counts at the end of a pass
+  always_ff @(posedge clk)
+    if (!rst && step == STEP_COLLECT && &quiet_before &&
+        (!collect_quiet || majority_before != ({matching_copies, 1'b0} > {1'b0, good_copies}) ||
+         held_before != (checking && {4'($countones(holders & trusted[11:0] & candidate_set[11:0])), 1'b0} >
+                                     {1'b0, 4'($countones(trusted[11:0] & candidate_set[11:0]))})))
+      $error("membership: pass verdict taken from changing counts");
 
   // The placer reads word 0 in the cycle in which record_start is seen
   always_ff @(posedge clk) begin

@@ -451,6 +451,193 @@ TEST(membership_trust) {
   CHECK(reused.present_set() == 0x0FFE);
 }
 
+// Rows N1, S1, S2, S5 and T8 at start-up: when the named generation is
+// durable, which number comes next, and when the array is formed
+TEST(membership_durability_and_formation) {
+  auto record_with = [](int position, uint64_t generation, uint16_t set, uint64_t identity = 0x0123456789ABCDEFULL) {
+    MembershipRecord record;
+    record.position       = position;
+    record.generation     = generation;
+    record.member_set     = set;
+    record.array_identity = identity;
+    record.stripe_count   = 25;
+    return encode_membership(record);
+  };
+  Sector blank{};
+
+  // Generation 4 on all twelve is durable and 5 comes next
+  StartupRebuild whole(25);
+  for (int m = 0; m < 12; m++) {
+    Sector even = record_with(m, 4, 0x0FFF);
+    Sector odd  = record_with(m, 3, 0x0FFF);
+    whole.add_membership(m, true, &even, &odd);
+  }
+  whole.choose_membership();
+  CHECK(whole.named() && whole.durable() && whole.generation() == 4 && whole.next_generation() == 5);
+
+  // N1: generation 6 without member 3 is on 6 of its 11 members
+  StartupRebuild bare(25);
+  for (int m = 0; m < 12; m++) {
+    bool newer = m == 0 || m == 1 || m == 2 || m == 4 || m == 5 || m == 6;
+    Sector even = newer ? record_with(m, 6, 0x0FF7) : record_with(m, 4, 0x0FFF);
+    Sector odd  = record_with(m, 5, 0x0FFF);
+    bare.add_membership(m, true, &even, &odd);
+  }
+  bare.choose_membership();
+  CHECK(bare.named() && !bare.durable() && bare.generation() == 6 && bare.member_set() == 0x0FF7);
+  CHECK(bare.next_generation() == 7);
+
+  // S1: 4 on all twelve, 5 without member 11 on members 0 to 4 only
+  StartupRebuild newer(25);
+  for (int m = 0; m < 12; m++) {
+    Sector even = record_with(m, 4, 0x0FFF);
+    Sector odd  = m < 5 ? record_with(m, 5, 0x07FF) : record_with(m, 3, 0x0FFF);
+    newer.add_membership(m, true, &even, &odd);
+  }
+  newer.choose_membership();
+  CHECK(newer.named() && !newer.durable() && newer.generation() == 4 && newer.next_generation() == 7);
+
+  // T8: generation 1 on members 0 to 3 only and member 11 absent
+  StartupRebuild partial(25);
+  for (int m = 0; m < 12; m++) {
+    Sector odd = record_with(m, 1, 0x0FFF);
+    partial.add_membership(m, m != 11, &blank, m < 4 ? &odd : &blank);
+  }
+  partial.choose_membership();
+  CHECK(!partial.formation() && !partial.named() && partial.trusted() == 0 && partial.present_set() == 0);
+
+  // Blank with every member present forms, blank without member 11 does not
+  StartupRebuild fresh(25);
+  StartupRebuild short_one(25);
+  for (int m = 0; m < 12; m++) {
+    fresh.add_membership(m, true, &blank, &blank);
+    short_one.add_membership(m, m != 11, &blank, &blank);
+  }
+  fresh.choose_membership();
+  short_one.choose_membership();
+  CHECK(fresh.formation() && fresh.member_set() == 0x0FFF && fresh.present_set() == 0x0FFF);
+  CHECK(fresh.next_generation() == 1);
+  CHECK(!short_one.formation() && short_one.present_set() == 0);
+
+  // S5: generation 1 on eleven members and member 5 from another array
+  StartupRebuild foreign(25);
+  for (int m = 0; m < 12; m++) {
+    Sector even = m == 5 ? record_with(m, 6, 0x0FFF, 0x7654321FEDCBA98ULL) : blank;
+    Sector odd  = m == 5 ? record_with(m, 7, 0x0FFF, 0x7654321FEDCBA98ULL) : record_with(m, 1, 0x0FFF);
+    foreign.add_membership(m, true, &even, &odd);
+  }
+  foreign.choose_membership();
+  CHECK(!foreign.formation() && foreign.present_set() == 0);
+}
+
+// Row T1 with the copies that the review worked: generation 4 without
+// member 11 durable in the even copy, then generation 5 without member 10
+// given up at member 4 and the next number written to members 0 to 4. With
+// 7 in the odd copy the start without member 10 names 4, and with 6 in the
+// even copy it would name 3 with member 11 in the set.
+TEST(review_t1_copies) {
+  auto record_with = [](int position, uint64_t generation, uint16_t set) {
+    MembershipRecord record;
+    record.position       = position;
+    record.generation     = generation;
+    record.member_set     = set;
+    record.array_identity = 0x0123456789ABCDEFULL;
+    record.stripe_count   = 25;
+    return encode_membership(record);
+  };
+  Sector torn{};
+  torn.fill(0xA5);
+  for (uint64_t next : {7u, 6u}) {
+    StartupRebuild rebuild(25);
+    for (int m = 0; m < 12; m++) {
+      Sector even = m == 11 ? record_with(m, 2, 0x0FFF) : record_with(m, 4, 0x07FF);
+      Sector odd  = m < 4 ? record_with(m, 5, 0x03FF) : m == 4 ? torn : record_with(m, 3, 0x0FFF);
+      if (m <= 4) (next % 2 ? odd : even) = record_with(m, next, 0x03FF);
+      rebuild.add_membership(m, m != 10, &even, &odd);
+    }
+    rebuild.choose_membership();
+    if (next == 7) {
+      CHECK(rebuild.generation() == 4 && rebuild.member_set() == 0x07FF);
+      CHECK(((rebuild.present_set() >> 11) & 1) == 0);
+      CHECK(rebuild.next_generation() == 9);
+    } else {
+      CHECK(rebuild.generation() == 3 && ((rebuild.present_set() >> 11) & 1) == 1);
+    }
+  }
+}
+
+// Row T1 through the model, two numbers lower: generation 3 without member
+// 11 is durable, member 10 fails, a mem reset cuts generation 4 at member 4
+// after members 0 to 3 hold it, and generation 6 reaches members 0 to 4
+// before a power cut. The start without member 10 names generation 3, so
+// member 11, which missed every stripe committed under it, stays out and
+// every block reads back exactly.
+TEST(review_t1_given_up_generation) {
+  ArrayModel model = booted(24);
+  uint32_t tag = 1;
+  std::vector<uint32_t> expected(120, 0);
+  auto write_round = [&]() {
+    for (uint32_t b = 0; b < 120; b++) {
+      expected[b] = tag;
+      model.host_write(b, tag++);
+      if (b % 13 == 0) model.make_all_durable();
+    }
+    drain(model);
+  };
+  write_round();
+  model.remove_member(11);
+  model.make_all_durable();
+  CHECK(model.durable_generation() == 3 && model.member_set() == 0x07FF);
+  write_round();
+  CHECK(model.completed_tag() == tag - 1);
+
+  model.remove_member(10);
+  CHECK(model.generation() == 4);
+  model.cut_record_writes([](const PendingWrite& write) { return write.member <= 3; }, 4);
+  CHECK(model.generation() == 6);
+  model.power_cut([](const PendingWrite& write) { return write.record && write.member <= 4; });
+
+  model.attach_member(11);
+  model.start_up();
+  finish_startup(model);
+  CHECK(model.ready());
+  CHECK(model.member_set() == 0x03FF);
+  CHECK(model.generation() == 8);
+  bool exact = true;
+  for (uint32_t b = 0; b < 120; b++) exact = exact && read_tag(model, b) == expected[b];
+  CHECK(exact);
+  CHECK(!model.internal_error());
+}
+
+// Rows N2 and T3: a formation writes generation 1 to every member, again
+// when a mem reset cuts it, and generation 2 only once 1 is durable. A
+// member that leaves during the formation stops it.
+TEST(formation_generation_one_again) {
+  ArrayModel model = booted(24);
+  model.power_cut(all_land);
+  for (int m = 0; m < 12; m++) model.erase_member(m);
+  CHECK(model.start_up());
+  CHECK(model.generation() == 1 && model.member_set() == 0x0FFF);
+  model.cut_record_writes([](const PendingWrite& write) { return write.member < 6; }, 6);
+  CHECK(model.generation() == 1);
+  finish_startup(model);
+  CHECK(model.ready() && model.durable_generation() == 2);
+  uint32_t tag = 1;
+  for (uint32_t b = 0; b < 60; b++) model.host_write(b, tag++);
+  drain(model);
+  restart(model, all_land);
+  CHECK(model.ready() && model.generation() == 2);
+  bool exact = true;
+  for (uint32_t b = 0; b < 60; b++) exact = exact && read_tag(model, b) == b + 1;
+  CHECK(exact);
+
+  model.power_cut(all_land);
+  for (int m = 0; m < 12; m++) model.erase_member(m);
+  CHECK(model.start_up());
+  model.remove_member(6);
+  CHECK(model.phase() == Phase::kFailed);
+}
+
 TEST(table_and_record_packing) {
   TableEntry entry{true, 0xFFFFF, 38};
   CHECK(pack_table_entry(entry) == (0x80000000u | (0xFFFFFu << 6) | 38u));
@@ -726,7 +913,7 @@ TEST(review_r5_member_returns_stale) {
     model.host_write(b, tag++);
   }
   model.remove_member(5);
-  CHECK(model.generation() == 2);
+  CHECK(model.generation() == 3);
   CHECK(((model.member_set() >> 5) & 1) == 0);
 
   // A stripe opened now has pads on member 5's chunk, which is never written

@@ -255,8 +255,11 @@
           seal_records[accumulator_seq[i]].swapped = 1'b1;
       if (dut.core.durable_valid && !dut.core.durable_error) handle_durable[dut.core.durable_handle]++;
 
-      // commits, and records that have left the pipeline
+      // commits, and records that have left the pipeline. The list is
+      // static, so it is emptied here, or the numbers of an earlier power
+      // cycle would delete the seals of a start on blank members.
       head = -1;
+      finished.delete();
       foreach (seal_records[s]) begin
         record = seal_records[s];
         if (!record.committed && record.swapped && handle_durable[record.handle] >= 4 * $countones(record.mask)) begin

@@ -224,7 +224,12 @@ module tb_membership;
       end
     end
 
-  assign read_cmd_ready = {MEMBERS{1'b1}};
+  // The command port is closed while a controller is in reset or identifies
+  assign read_cmd_ready = member_ready;
+
+  // Reads of these members are answered as a mem reset answers them
+  bit [MEMBERS-1:0] read_fails;
+  int               failed_reads;
 
   always @(posedge clk)
     if (!rst)
@@ -251,7 +256,10 @@ module tb_membership;
         entry = read_ring[m][read_out[m] % 16];
         read_out[m]++;
         repeat (20 + 3 * m) @(posedge clk);
-        if (written[m][entry & 1]) begin
+        if (read_fails[m]) begin
+          failed_reads++;
+          give_done(m, MEMBER_READ, 8'(entry >> 1), MEMBER_TIMEOUT);
+        end else if (written[m][entry & 1]) begin
           read_buffer[m] = flash[m][entry & 1];
           buffer_full[m] = 1'b1;
           give_done(m, MEMBER_READ, 8'(entry >> 1), MEMBER_OK);
@@ -285,6 +293,8 @@ module tb_membership;
   bit [MEMBERS-1:0] write_fails;
   bit [MEMBERS-1:0] never_taken;
   bit [MEMBERS-1:0] answer_late;
+  bit [MEMBERS-1:0] write_cut;
+  int               cut_answers;
   int               records_written;
   int               offers_taken;
 
@@ -295,7 +305,7 @@ module tb_membership;
     record_word_index = '0;
     forever begin
       @(negedge clk);
-      if (!rst && record_valid && !never_taken[record_member]) begin
+      if (!rst && record_valid && !never_taken[record_member] && member_ready[record_member]) begin
         int          m;
         int          page;
         bit [4095:0] sector;
@@ -343,6 +353,12 @@ module tb_membership;
           join_none
         end else if (write_fails[m]) begin
           give_done(m, MEMBER_WRITE, 8'h40, MEMBER_DEVICE);
+        end else if (write_cut[m]) begin
+          // aborted by a mem reset, with part of the page on the device
+          flash[m][page][100] = !flash[m][page][100];
+          written[m][page]    = 1'b1;
+          cut_answers++;
+          give_done(m, MEMBER_WRITE, 8'h40, MEMBER_TIMEOUT);
         end else begin
           flash[m][page]   = sector;
           written[m][page] = 1'b1;
@@ -351,6 +367,32 @@ module tb_membership;
         end
       end
     end
+  end
+
+  // Cycles from a withdrawn offer to the next offer
+  int withdrawals;
+  int shortest_gap;
+  int gap;
+  bit offer_before;
+  bit start_before;
+  bit withdrawn;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      withdrawn = 1'b0;
+    end else if (offer_before && !record_valid && !start_before) begin
+      withdrawals++;
+      withdrawn = 1'b1;
+      gap       = 0;
+    end else if (withdrawn) begin
+      gap++;
+      if (record_valid) begin
+        if (gap < shortest_gap) shortest_gap = gap;
+        withdrawn = 1'b0;
+      end
+    end
+    offer_before = record_valid;
+    start_before = record_start;
   end
 
   // ==========================================================================
@@ -391,6 +433,12 @@ module tb_membership;
     write_fails    = '0;
     never_taken    = '0;
     answer_late    = '0;
+    write_cut      = '0;
+    read_fails     = '0;
+    cut_answers    = 0;
+    failed_reads   = 0;
+    withdrawals    = 0;
+    shortest_gap   = 1_000_000;
     for (int m = 0; m < MEMBERS; m++) begin
       member_sec_count[m] <= (m == small_member) ? 32'(small_sectors) : 32'(SECTORS);
       read_in[m]     = 0;
@@ -486,7 +534,7 @@ module tb_membership;
   endtask
 
   // A data write fails on member 3, and the record write of member 8 fails
-  // too: generation 5 is never taken, generation 6 leaves both out. A third
+  // too: generation 5 is given up, and generation 7 leaves both out. A third
   // member out then stops the unit.
   task automatic scenario_failures();
     int records_before;
@@ -503,7 +551,7 @@ module tb_membership;
             $sformatf("array members %03h while generations are written", array_members));
     end
     check(array_members == 13'h0EF7, $sformatf("array members %03h, expected 0EF7", array_members));
-    check_generation(6, 13'h0EF7, 25);
+    check_generation(7, 13'h0EF7, 25);
     check(!array_lost, "array lost with two members out");
     records_before = records_written;
     member_failed[0] <= 1'b1;
@@ -605,7 +653,8 @@ module tb_membership;
   // Member 0 holds generation 8 with member 5 out, written only to it
   // before a cut. The next start ran without member 0 and wrote generation
   // 7 with member 0 out. Generation 8 is held by one member of its set, so
-  // generation 7 names the array, member 0 stays out and nothing is written.
+  // generation 7 names the array and member 0 stays out. Generation 8 is
+  // still newer, so generation 10 is written above it, in the even copy.
   task automatic scenario_reused_generation();
     clear_flash();
     for (int m = 0; m < 12; m++)
@@ -618,11 +667,14 @@ module tb_membership;
       end
     start("reused generation", 13'h1FFF, -1, 0);
     wait_for("ready", ready, 60_000);
-    check(array_valid && array_members == 13'h0FFE,
-          $sformatf("array members %03h, expected 0FFE from the generation held by its set", array_members));
+    check(!array_valid && array_members == 13'h0FFE,
+          $sformatf("array members %03h, expected 0FFE from the generation held by its set, not yet durable",
+                    array_members));
     check(member_usable == 13'h0FFE, $sformatf("usable %04h, expected 0FFE", member_usable));
-    repeat (3000) @(posedge clk);
-    check(records_written == 0, $sformatf("%0d records written with nothing changed", records_written));
+    wait_for("array_valid", array_valid, 50_000);
+    check(records_written == 11, $sformatf("%0d records written, expected 11", records_written));
+    check_generation(10, 13'h0FFE, 25);
+    check_generation(7, 13'h0FFE, 25);
     finish_scenario();
   endtask
 
@@ -767,8 +819,11 @@ module tb_membership;
     end
     check(array_members == 13'h0FB7 && array_valid,
           $sformatf("array members %03h after %0d cycles, expected 0FB7", array_members, cycles));
-    check_generation(6, 13'h0FB7, 25);
+    check_generation(7, 13'h0FB7, 25);
     check(!array_lost, "array lost with two members out");
+    // Row S7: a start this soon would be booked to the withdrawn offer
+    check(withdrawals != 0, "the offer to member 6 was never withdrawn");
+    check(shortest_gap > 8, $sformatf("a new offer %0d cycles after a withdrawal", shortest_gap));
     finish_scenario();
 
     clear_flash();
@@ -784,7 +839,7 @@ module tb_membership;
     end
     check(array_members == 13'h0DF7 && array_valid,
           $sformatf("array members %03h after %0d cycles, expected 0DF7", array_members, cycles));
-    check_generation(6, 13'h0DF7, 25);
+    check_generation(7, 13'h0DF7, 25);
     // the late done arrives here and must be ignored
     repeat (RECORD_LIMIT) @(posedge clk);
     check(array_members == 13'h0DF7 && !array_lost, "the late done changed the array");
@@ -805,6 +860,336 @@ module tb_membership;
     wait_for("ready", ready, 60_000);
     wait_members(13'h0FFC, 50_000);
     check_generation(7, 13'h0FFC, 25);
+    finish_scenario();
+  endtask
+
+
+  // ==========================================================================
+  // Review rows S and T
+  // ==========================================================================
+  // Copy of one member as the reference builds it with the array identity
+  function automatic bit holds(input int m, input longint generation, input int set, input int stripes = 25);
+    bit [4095:0] expected;
+    ref_membership_build(m, generation, set, ARRAY_IDENTITY, stripes, expected);
+    return written[m][generation % 2] && flash[m][generation % 2] == expected;
+  endfunction
+
+  bit [4095:0] even_before [MEMBERS];
+
+  function automatic void keep_even_copies();
+    for (int m = 0; m < MEMBERS; m++) even_before[m] = flash[m][0];
+  endfunction
+
+  function automatic void check_even_copies(input string when);
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      check(flash[m][0] == even_before[m], $sformatf("member %0d even copy overwritten %s", m, when));
+  endfunction
+
+  // Every controller in reset, then identifying, then ready again
+  task automatic mem_reset(input logic [12:0] present_after);
+    member_ready   <= '0;
+    member_present <= '0;
+    repeat (500) @(posedge clk);
+    write_cut      = '0;
+    member_present <= present_after;
+    member_ready   <= 13'h1FFF;
+  endtask
+
+  task automatic wait_count(input string what, ref int count, input int target, input int limit);
+    int cycles;
+    cycles = 0;
+    while (count < target && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(count >= target, $sformatf("%s: %0d of %0d within %0d cycles", what, count, target, limit));
+  endtask
+
+  // Row S1. Generation 5 without member 11 reached members 0 to 4 before a
+  // cut, and generation 4 is on all twelve. Generation 4 names the array,
+  // but 5 is newer, so 7 is written to all twelve in the odd copy. A later
+  // start without members 6 and 7 then names 7, where 5 would have been
+  // named with 6, 7 and 11 out.
+  task automatic scenario_newer_cut_short();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 4, 13'h0FFF, 25, m);
+      put_record(m, m < 5 ? 5 : 3, m < 5 ? 13'h07FF : 13'h0FFF, 25, m);
+    end
+    start("newer copy cut short", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_members == 13'h0FFF, $sformatf("array members %03h, expected 0FFF of generation 4", array_members));
+    check(!array_valid, "generation 4 taken as durable while members 0 to 4 hold generation 5");
+    wait_for("array_valid", array_valid, 50_000);
+    check(records_written == 12, $sformatf("%0d records written, expected 12", records_written));
+    check_generation(7, 13'h0FFF, 25);
+    check_generation(4, 13'h0FFF, 25);
+    finish_scenario();
+
+    start("newer copy cut short, later start without members 6 and 7", 13'h1F3F, -1, 0);
+    wait_for("ready", ready, 60_000);
+    repeat (20) @(posedge clk);
+    check(!array_lost, "array lost with two members absent");
+    check(array_members == 13'h0FFF, $sformatf("array members %03h, expected 0FFF of generation 7", array_members));
+    check(member_in_array == 13'h0F3F, $sformatf("in array %04h, expected 0F3F", member_in_array));
+    wait_members(13'h0F3F, 50_000);
+    check(array_valid, "generation 8 without members 6 and 7 not durable");
+    check_generation(8, 13'h0F3F, 25);
+    finish_scenario();
+  endtask
+
+  // Rows T1 and S6. Generation 4 without member 11 is durable in the even
+  // copy and 3 with all twelve is in the odd one. Member 10 fails, and a mem
+  // reset cuts the record write of generation 5 on member 4. Generation 5 is
+  // given up and 7 goes to the odd copy again, so 4 stays on every member of
+  // its set. A cut after members 0 to 4 hold 7 and a start without member 10
+  // then name 4 again, and member 11, which missed every stripe committed
+  // under 4, stays out.
+  task automatic scenario_given_up_at_run_time();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 3, 13'h0FFF, 25, m);
+      if (m != 11) put_record(m, 4, 13'h07FF, 25, m);
+      else         put_record(m, 2, 13'h0FFF, 25, m);
+    end
+    start("generation given up at run time", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_valid && array_members == 13'h07FF,
+          $sformatf("array members %03h, expected generation 4 (07FF) durable", array_members));
+    keep_even_copies();
+    write_cut[4] = 1'b1;
+    member_failed[10] <= 1'b1;
+    wait_count("record writes cut", cut_answers, 1, 20_000);
+    repeat (12) @(posedge clk);
+    for (int m = 5; m < 10; m++) never_taken[m] = 1'b1;
+    mem_reset(13'h1FFF);
+    wait_count("records of generations 5 and 7", records_written, 9, 60_000);
+    repeat (100) @(posedge clk);
+    check(!array_lost, "array lost after a mem reset that cut only a record write");
+    check(member_in_array == 13'h03FF, $sformatf("in array %04h, expected 03FF", member_in_array));
+    for (int m = 0; m < 5; m++)
+      check(holds(m, 7, 13'h03FF), $sformatf("member %0d odd copy does not hold generation 7", m));
+    check_even_copies("before a generation after 4 was durable");
+    finish_scenario();
+
+    start("generation given up at run time, later start without member 10", 13'h1BFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    repeat (20) @(posedge clk);
+    check(!array_lost, "array lost after the cut");
+    check(array_members == 13'h07FF && !array_valid,
+          $sformatf("array members %03h, expected generation 4 (07FF) named and not durable", array_members));
+    check(member_in_array == 13'h03FF, $sformatf("in array %04h, expected 03FF without members 10 and 11",
+                                                 member_in_array));
+    wait_members(13'h03FF, 50_000);
+    check(array_valid, "generation 9 not durable");
+    check_generation(9, 13'h03FF, 25);
+    check(!member_in_array[11], "member 11 taken into the array");
+    finish_scenario();
+  endtask
+
+  // Row T2. Generation 4 with all twelve is durable, and generation 5
+  // without member 11 reached members 0 and 1 before a cut. The start names
+  // 4 and writes 7 in the odd copy. A mem reset cuts it at member 6, so 9
+  // follows in the odd copy too, and a cut after members 0 to 5 hold 9
+  // leaves 4 on all twelve, which names the array at the next start.
+  task automatic scenario_given_up_at_start();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 4, 13'h0FFF, 25, m);
+      put_record(m, m < 2 ? 5 : 3, m < 2 ? 13'h07FF : 13'h0FFF, 25, m);
+    end
+    start("generation given up at start-up", 13'h1FFF, -1, 0);
+    write_cut[6] = 1'b1;
+    wait_for("ready", ready, 60_000);
+    check(array_members == 13'h0FFF && !array_valid,
+          $sformatf("array members %03h, expected generation 4 (0FFF) named and not durable", array_members));
+    keep_even_copies();
+    wait_count("record writes cut", cut_answers, 1, 20_000);
+    repeat (12) @(posedge clk);
+    for (int m = 6; m < 12; m++) never_taken[m] = 1'b1;
+    mem_reset(13'h1FFF);
+    wait_count("records of generations 7 and 9", records_written, 12, 60_000);
+    repeat (100) @(posedge clk);
+    check(!array_lost && !array_valid, $sformatf("lost %0b, valid %0b after the cut record write", array_lost,
+                                                 array_valid));
+    for (int m = 0; m < 6; m++)
+      check(holds(m, 9, 13'h0FFF), $sformatf("member %0d odd copy does not hold generation 9", m));
+    check_even_copies("before a generation after 4 was durable");
+    finish_scenario();
+
+    start("generation given up at start-up, next start", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    repeat (20) @(posedge clk);
+    check(!array_lost, "array lost after the cut");
+    check(array_members == 13'h0FFF && !array_valid,
+          $sformatf("array members %03h, expected generation 4 (0FFF) named and not durable", array_members));
+    wait_for("array_valid", array_valid, 50_000);
+    check_generation(11, 13'h0FFF, 25);
+    check_generation(4, 13'h0FFF, 25);
+    finish_scenario();
+  endtask
+
+  // Nothing is written, nothing is trusted and the array is lost
+  task automatic refused_formation(input string name, input logic [12:0] present);
+    bit [4095:0] flash_before [MEMBERS][2];
+    for (int m = 0; m < MEMBERS; m++)
+      for (int c = 0; c < 2; c++) flash_before[m][c] = flash[m][c];
+    start(name, present, -1, 0);
+    wait_for("ready", ready, 60_000);
+    repeat (20) @(posedge clk);
+    check(array_lost, "array not lost when it cannot be formed");
+    check(member_in_array == '0, $sformatf("in array %04h, expected none", member_in_array));
+    repeat (3000) @(posedge clk);
+    check(records_written == 0 && offers_taken == 0, $sformatf("%0d records written", records_written));
+    for (int m = 0; m < MEMBERS; m++)
+      check(flash[m][0] == flash_before[m][0] && flash[m][1] == flash_before[m][1],
+            $sformatf("member %0d had its record rewritten", m));
+    finish_scenario();
+  endtask
+
+  // Row S2. A formation cut after generation 1, then a start without
+  // members 10 and 11, and a first formation without member 11. Neither
+  // forms an array with members out.
+  task automatic scenario_formation_absent();
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 1, 13'h0FFF, 25, m);
+    refused_formation("formation again without members 10 and 11", 13'h13FF);
+    clear_flash();
+    refused_formation("first formation without member 11", 13'h17FF);
+  endtask
+
+  // Row S5. A formation cut after generation 1, then member 5 replaced by a
+  // member of another array. The vote names generation 1, but member 5 is
+  // neither blank nor trusted, so the array is not formed over its record.
+  task automatic scenario_formation_foreign();
+    clear_flash();
+    for (int m = 0; m < 12; m++)
+      if (m == 5) begin
+        put_record(m, 6, 13'h0FFF, 31, m, FOREIGN_IDENTITY);
+        put_record(m, 7, 13'h0FFF, 31, m, FOREIGN_IDENTITY);
+      end else begin
+        put_record(m, 1, 13'h0FFF, 25, m);
+      end
+    refused_formation("formation again with a foreign member", 13'h1FFF);
+  endtask
+
+  // Row S6. Member 3 is absent at start, and a mem reset cuts the record
+  // write of generation 5 with no page write outstanding. Generation 5 is
+  // given up, no member leaves, the array is not lost, and generation 7 is
+  // written once the controllers are ready.
+  task automatic scenario_reset_cuts_record();
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("mem reset cuts a record write", 13'h1FF7, -1, 0);
+    write_cut = {MEMBERS{1'b1}};
+    wait_for("ready", ready, 60_000);
+    wait_count("record writes cut", cut_answers, 1, 20_000);
+    repeat (12) @(posedge clk);
+    mem_reset(13'h1FF7);
+    repeat (20) @(posedge clk);
+    check(!array_lost, "array lost after a mem reset that cut only a record write");
+    check(member_in_array == 13'h0FF7, $sformatf("in array %04h, expected 0FF7", member_in_array));
+    wait_members(13'h0FF7, 50_000);
+    check(array_valid && !array_lost, "generation 7 not durable");
+    check_generation(7, 13'h0FF7, 25);
+    finish_scenario();
+  endtask
+
+  // Row T3. A mem reset cuts generation 1 of a first formation at member 6.
+  // Generation 1 is written again, and generation 2 only once 1 is on all
+  // twelve. A member whose generation 1 write fails stops the formation.
+  task automatic scenario_formation_given_up();
+    bit early;
+    clear_flash();
+    start("formation cut by a mem reset", 13'h1FFF, -1, 0);
+    write_cut[6] = 1'b1;
+    wait_for("ready", ready, 20_000);
+    wait_count("record writes cut", cut_answers, 1, 20_000);
+    repeat (12) @(posedge clk);
+    mem_reset(13'h1FFF);
+    early = 1'b0;
+    for (int cycles = 0; cycles < 60_000 && !array_valid; cycles++) begin
+      @(posedge clk);
+      for (int m = 0; m < ARRAY_MEMBERS; m++)
+        if (written[m][0] && !early) begin
+          for (int other = 0; other < ARRAY_MEMBERS; other++)
+            if (!written[other][1] || ref_membership_check(flash[other][1], other) != 0) early = 1'b1;
+          if (early) check(0, $sformatf("member %0d took generation 2 before generation 1 was on every member", m));
+        end
+    end
+    check(array_valid && !array_lost, $sformatf("valid %0b, lost %0b after the formation", array_valid, array_lost));
+    check(records_written == 30, $sformatf("%0d records written, expected 30", records_written));
+    check(member_in_array == 13'h0FFF, $sformatf("in array %04h, expected 0FFF", member_in_array));
+    check_generation(1, 13'h0FFF, 32);
+    check_generation(2, 13'h0FFF, 32);
+    finish_scenario();
+
+    clear_flash();
+    start("formation with a failing member", 13'h1FFF, -1, 0);
+    write_fails[6] = 1'b1;
+    wait_for("ready", ready, 20_000);
+    for (int cycles = 0; cycles < 20_000 && !array_lost; cycles++) @(posedge clk);
+    check(array_lost, "a member failing during the formation does not stop it");
+    repeat (3000) @(posedge clk);
+    check(!array_valid, "array valid after a member failed during the formation");
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      check(!written[m][0], $sformatf("member %0d took generation 2 after a member failed", m));
+    finish_scenario();
+  endtask
+
+  // Generation 7 without member 0 is on members 6 to 11 in the odd copy, so
+  // the last copy judged in its pass is the one that gives it more than half
+  // of its set. A verdict taken before that copy counts would name 6.
+  task automatic scenario_deciding_copy_last();
+    clear_flash();
+    for (int m = 0; m < 12; m++) begin
+      put_record(m, 6, 13'h0FFF, 25, m);
+      put_record(m, m >= 6 ? 7 : 5, m >= 6 ? 13'h0FFE : 13'h0FFF, 25, m);
+    end
+    start("deciding copy judged last", 13'h1FFF, -1, 0);
+    wait_for("ready", ready, 60_000);
+    check(array_members == 13'h0FFE && !array_valid,
+          $sformatf("array members %03h, expected generation 7 (0FFE) named and not durable", array_members));
+    wait_for("array_valid", array_valid, 50_000);
+    check(records_written == 11, $sformatf("%0d records written, expected 11", records_written));
+    check_generation(8, 13'h0FFE, 25);
+    finish_scenario();
+  endtask
+
+  // Row T7. A mem reset cuts both record reads of member 7 in the second
+  // pass of start-up step 1, the pass that marks the trusted members. Step 1
+  // then starts again, member 7 stays trusted, generation 4 is durable and
+  // nothing is written. When the reads of member 7 keep failing, step 1
+  // gives up after seven restarts and member 7 is out.
+  task automatic scenario_read_cut();
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("record read cut by a mem reset", 13'h1FFF, -1, 0);
+    // the second pass starts only once every read of the first is answered
+    wait_count("reads of the second pass", reads_seen, 2 * ARRAY_MEMBERS + 1, 20_000);
+    read_fails[7] = 1'b1;
+    wait_count("record reads cut", failed_reads, 2, 20_000);
+    read_fails = '0;
+    mem_reset(13'h1FFF);
+    wait_for("ready", ready, 80_000);
+    repeat (20) @(posedge clk);
+    check(array_valid && array_members == 13'h0FFF, $sformatf("generation 4 not durable (members %03h)",
+                                                            array_members));
+    check(member_in_array == 13'h0FFF, $sformatf("in array %04h, expected 0FFF", member_in_array));
+    repeat (3000) @(posedge clk);
+    check(records_written == 0 && offers_taken == 0, $sformatf("%0d records written", records_written));
+    finish_scenario();
+
+    clear_flash();
+    for (int m = 0; m < 12; m++) put_record(m, 4, 13'h0FFF, 25, m);
+    start("record reads that keep failing", 13'h1FFF, -1, 0);
+    read_fails[7] = 1'b1;
+    wait_for("ready", ready, 400_000);
+    check(failed_reads >= 16, $sformatf("%0d failed reads, expected seven restarts and a last attempt",
+                                        failed_reads));
+    wait_members(13'h0F7F, 50_000);
+    check(array_valid, "generation 5 without member 7 not durable");
+    check_generation(5, 13'h0F7F, 25);
     finish_scenario();
   endtask
 
@@ -832,6 +1217,15 @@ module tb_membership;
     scenario_reset_cuts_write();
     scenario_record_timeout();
     scenario_trusted_majority();
+    scenario_newer_cut_short();
+    scenario_given_up_at_run_time();
+    scenario_given_up_at_start();
+    scenario_formation_absent();
+    scenario_formation_foreign();
+    scenario_reset_cuts_record();
+    scenario_formation_given_up();
+    scenario_read_cut();
+    scenario_deciding_copy_last();
     $display("%0d passed, %0d failed", passed, failed);
     tb_exit(failed == 0 ? 0 : 1);
   end
