@@ -16,8 +16,10 @@ ROUNDS   ?= 2
 SEED     ?= 1
 MIN_CUTS ?= 1
 
-# TB_BUILD=0 runs an existing testbench binary without building it
-TB_BUILD ?= 1
+# TB_BUILD=0 runs an existing testbench binary without building it, and
+# BUILD_JOBS sets the compile jobs of the testbench build
+TB_BUILD   ?= 1
+BUILD_JOBS ?= 8
 
 # Simulated-time limits in microseconds: the bring-up, then about 5 ms for
 # each cut attempt with its restart and read-back, and 12 ms for a removal.
@@ -39,7 +41,7 @@ ifeq ($(TB_BUILD),0)
 	@test -x $(PC_BIN) || { echo "powercut-build: no testbench binary at $(PC_BIN)"; exit 1; }
 else
 	@mkdir -p $(PC_BUILD)/top
-	cd $(PC_ROOT) && python3 tests/top/run_tests.py --build $(PC_BUILD)/top --build-only
+	cd $(PC_ROOT) && python3 tests/top/run_tests.py --build $(PC_BUILD)/top --build-only --build-jobs $(BUILD_JOBS)
 endif
 
 # ------------------------------------------------------------------------------

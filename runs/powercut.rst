@@ -185,3 +185,146 @@ cuts", alone and beside the other two logs.
 The CI case powercut_ci was run alone on the record build after the change
 and passed in 933 s, with its three cuts (waiting durable, retirement,
 acknowledgement) and 321 reads.
+
+6 Closing rule for a reused stripe
+----------------------------------
+
+The failures of section 4 were a fault of the closing check, not of the
+start-up. A stripe is freed only once its own sequence number and the
+retirement that emptied it are acknowledged, so a summary left over from an
+earlier use lies at or below H, records a horizon below H, and names no
+live block that a later summary does not override. Start-up therefore takes
+it into no table entry, no copy of H and not M, and returns the stripe to
+the free ring. The later use never committed, so none of its writes was
+acknowledged. The Start-up section of the specification now gives this
+argument, with the variants of an older data summary, a later degraded
+read, a second cut and a start with the member of slot 39 absent.
+
+The requirement that every committed stripe's parity holds applies to a
+stripe whose current use has committed. The closing summary and parity
+checks now leave out a kept summary whose stripe the testbench saw
+allocated again after that summary's seal, and name it in a note. A summary
+stays in the checks when the rebuilt table maps a block through it, when it
+lies above the rebuilt H or when it records that H, because start-up
+depends on it then. The parity check at each cut already judged only the
+newest committed seal of each stripe and is unchanged.
+
+The check was seen to fail on a planted error. With ``+tb_plant_parity``
+the case writes one stripe of blocks before its final flush and then flips
+bit 0 of P page 0 of the first stripe that the rebuilt table maps a block
+into. ``+tb_plant_parity_reopened`` also records that stripe as allocated
+again. Both were run on powercut_full with one cut in acknowledgement
+(``+seed=1 +phase_first=5 +phase_count=1 +cuts=1``), and both failed on
+the planted stripe alone.
+
+.. code-block:: text
+
+   plant: bit 0 of P page 0 of stripe 2 seq 7 flipped on member 2, stripe recorded as allocated again
+   closing: stripe 2 seq 7 page 0 word 0: P does not hold (P 3ebbb218dbd97d1f, expected 3ebbb218dbd97d1e;
+   Q f322dfce7959cf1a, expected f322dfce7959cf1a)
+
+7 Run with the closing rule
+---------------------------
+
+The set was run as ``make powercut-full JOBS=3 BUILD_JOBS=3`` on commit
+e95d075 with the closing rule of section 6 in the tree. ``BUILD_JOBS`` is
+new and sets the compile jobs of the testbench build. The target took
+2,653 s of wall time, of which the build took 600 s, at a load of 13 to 15
+on 15 cores. The RTL differs from that of the record run, so the seeds did
+not repeat its cuts. The summary ended as follows.
+
+.. code-block:: text
+
+   powercut_0          1        6     6  1486 s    23818 us  PASS
+   powercut_1          2        8     8  2010 s    33143 us  PASS
+   powercut_2          3       10    10  2055 s    32990 us  PASS
+   PASS power-cut set: 24 cuts in 3 runs, every phase at least 1
+
+Every attempt was cut, with the phases shared out as in section 1. The
+cuts per phase are listed below.
+
+===================  ====  ==========  ==========  ==========
+Phase                Cuts  powercut_0  powercut_1  powercut_2
+===================  ====  ==========  ==========  ==========
+filling              2     2           0           0
+seal                 2     2           0           0
+summary write        2     2           0           0
+waiting durable      4     0           2           2
+retirement           2     0           2           0
+acknowledgement      2     0           2           0
+carrier              2     0           2           0
+freeing              2     0           0           2
+move in flight       2     0           0           2
+start-up rebuild     2     0           0           2
+resealing            2     0           0           2
+Total                24    6           8           10
+===================  ====  ==========  ==========  ==========
+
+The start-up rebuild was cut 11,310 and 53,594 core cycles into the
+summary scan, and both moves in flight followed a RELOCATE of stripe 1
+(seq 13). The figures of each simulation are given below.
+
+=======================================  ==========  ==========  ==========
+Figure                                   powercut_0  powercut_1  powercut_2
+=======================================  ==========  ==========  ==========
+Power cycles                             6           8           10
+Committed stripes' parity at the cuts    11          26          32
+Reads                                    621         874         975
+Summaries checked at the end             2           4           3
+Summaries left out at the end            2           2           2
+Verdict                                  PASS        PASS        PASS
+=======================================  ==========  ==========  ==========
+
+Every summary left out belonged to a stripe that was open again at the end
+with no block placed, and none had a block mapped through it.
+
+.. code-block:: text
+
+   seed 1  stripe 2 seq 14 left out of the closing checks: allocated again since that seal (open), ...
+   seed 1  open stripe 2 holds 4 pages on flash (slot:block/tag): 8:805/182 16:745/183 24:727/184 36:806/181
+   seed 1  stripe 3 seq 18 left out ... (stripe 3 holds no page)
+   seed 2  stripe 4 seq 30 left out ... (stripe 4 holds no page)
+   seed 2  stripe 5 seq 14 left out ... (stripe 5 holds 36:799/148)
+   seed 3  stripe 2 seq 23 left out ... (stripe 2 holds 17 pages, tags 298 to 308)
+   seed 3  stripe 5 seq 18 left out ... (stripe 5 holds 36:722/280 37:726/287 and one page written in part)
+
+By the next write tag printed at each cut, four of these stripes hold
+writes sent after the seal of the summary that was left out, so their
+pages belong to a later use that a cut stopped. The other two hold no page
+at all, and the rule leaves their summaries out although the pages agree
+with them.
+
+To measure the change, the same three simulations were run again with the
+testbench of commit e95d075 as it was, built from an export of that commit
+and started by hand with the plusargs and wall limits of the make target.
+They made the same cuts and ended at the same simulated times, and all
+three failed on exactly the stripes that the new rule leaves out, while the
+two summaries over zero pages (seed 1 stripe 3, seed 2 stripe 4) passed
+there. The results are compared below.
+
+==========================  ===================================  ==============================
+Simulation                  Closing rule of commit e95d075       Closing rule of section 6
+==========================  ===================================  ==============================
+powercut_0 (seed 1)         FAIL, stripe 2 seq 14: 4 pad pages   PASS, 2 left out, 2 checked
+                            not zero, P does not hold (1,540 s)  (1,486 s)
+powercut_1 (seed 2)         FAIL, stripe 5 seq 14: 1 pad page    PASS, 2 left out, 4 checked
+                            not zero, P does not hold (2,143 s)  (2,010 s)
+powercut_2 (seed 3)         FAIL, stripes 2 seq 23 and 5 seq     PASS, 2 left out, 3 checked
+                            18: 22 pad pages not zero, P does    (2,055 s)
+                            not hold on both (2,311 s)
+==========================  ===================================  ==============================
+
+8 Not run or not checked
+------------------------
+
+The branches of the rule that keep a summary above H or one that records H
+in the checks were not seen to act, because no run left such a summary on a
+stripe allocated again, and no bad input was planted for them. The plant
+was run on one short plan with one cut, not on the full set. In powercut_0
+every summary kept at the end is a reseal or a carrier, so its closing
+checks judged no host block. The argument of the Start-up section was
+worked by hand and is not covered by the commit pipeline model. No removal
+set was run, so no start with the member of slot 39 absent met a left-over
+summary. The CI case powercut_ci passed in 872 s on the build of this
+change, and r4 and reseal_cut passed (564 s and 579 s) on the build before
+the plant writes were added, which they do not use.

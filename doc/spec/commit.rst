@@ -238,6 +238,30 @@ step 8 leaves two summaries recording H, so the next start skips step 8, and
 repeated cuts during start-up never use up free stripes. A power cut anywhere
 in steps 8 to 10 leaves H unchanged and the next start repeats them.
 
+A stripe that is freed and allocated again keeps the summary of its earlier
+use in slot 39 until the new use writes its own. A power cut in between
+leaves that summary over data pages of the new use, and its P and Q no
+longer hold for it. Start-up keeps such a summary, which is harmless. The
+stripe was freed only once its own sequence number and the retirement that
+emptied it were acknowledged, so the summary lies at or below H and records
+a horizon below H. Every block that it names live was replaced at a later
+retirement, and the newest stripe in that chain still holds its own summary
+at or below H, so the old entry never wins in step 4. The summary therefore
+changes no table entry, neither M nor the copies of H, and its stripe gets a
+count of zero and returns to the free ring. No read reaches the stripe, and
+a move from it finds the table changed and is dropped, because the table
+maps nothing into it. When the member of slot 39 is absent, the solved page
+is either the old summary or fails its check, because P and Q page 3 of the
+new use wait for its summary, and the stripe is free in both cases. The new
+use never committed, since its summary is not durable, so none of its
+writes was acknowledged and its sequence number can be issued again.
+
+The parity rule of verification (every committed stripe's P and Q hold)
+applies to a stripe whose current use has committed. A kept summary whose
+stripe has been allocated again since that summary's seal is left out of
+the checks, unless the rebuilt table maps a block through it, it lies above
+H or it records H.
+
 Requests from the host meet start-up as follows. Every stripe written during
 start-up holds only pads, so no host block can enter one before step 10 has
 committed.

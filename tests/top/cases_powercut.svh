@@ -309,9 +309,9 @@
   endtask
 
   // A stripe still open at the end keeps the summary of its last seal on
-  // flash, and the closing checks judge its pages by that summary. The
-  // blocks already on its pages are listed with their write tags, so a
-  // mismatch can be traced to the writes that left them.
+  // flash over pages that a cut use may have left. The blocks on its pages
+  // are listed with their write tags, so they can be traced to the writes
+  // that left them.
   task automatic open_stripe_pages(input int stripe);
     logic [63:0] words [512];
     bit          written;
@@ -331,6 +331,58 @@
     end
     note($sformatf("open stripe %0d holds %0d pages on flash (slot:block/tag):%s", stripe, count,
                    count == 0 ? " none" : line));
+  endtask
+
+  // ==========================================================================
+  // Planted parity error
+  // ==========================================================================
+  // +tb_plant_parity writes one stripe of blocks at the end of the case,
+  // then flips bit 0 of P page 0 on the first stripe that the rebuilt table
+  // maps a block into, so the closing checks must fail on it.
+  // +tb_plant_parity_reopened also records that stripe as allocated again,
+  // which must not take it out of the checks while the table points into it.
+  task automatic plant_parity_error(input bit reopened);
+    longint      horizon;
+    longint      highest;
+    bit [4095:0] sector;
+    bit          written;
+    longint      sequence_number;
+    longint      recorded;
+    int          mask;
+    int          kind;
+    bit [1247:0] entries;
+    logic [31:0] entry;
+    int          mapped;
+    int          target;
+    longint      target_seq;
+
+    rebuild_from_flash(horizon, highest);
+    target     = -1;
+    target_seq = -1;
+    for (int s = 0; s < STRIPE_COUNT && target < 0; s++) begin /*verilator unroll_disable*/
+      summary_sector(s, sector, written);
+      if (!written || ref_summary_decode(sector, s, sequence_number, recorded, mask, kind, entries) != 0) continue;
+      if (sequence_number > horizon) continue;
+      for (int slot = 0; slot < BLOCK_SLOTS && target < 0; slot++) begin /*verilator unroll_disable*/
+        entry  = entries[32*slot +: 32];
+        mapped = entry[31] ? ref_su_table_entry(int'(entry[24:0])) : 0;
+        if (mapped[31] && mapped[25:6] == 20'(s) && mapped[5:0] == 6'(slot)) begin
+          target     = s;
+          target_seq = sequence_number;
+        end
+      end
+    end
+    if (target < 0) begin
+      fail("plant: no stripe that the rebuilt table maps a block into");
+      return;
+    end
+
+    flash_read(target % 12, longint'(target) * 32, sector, written);
+    sector[0] = ~sector[0];
+    flash_write(target % 12, longint'(target) * 32, sector);
+    if (reopened) stripe_seq[target] = -1;
+    note($sformatf("plant: bit 0 of P page 0 of stripe %0d seq %0d flipped on member %0d%s", target, target_seq,
+                   target % 12, reopened ? ", stripe recorded as allocated again" : ""));
   endtask
 
   // ==========================================================================
@@ -445,13 +497,18 @@
       hold_traffic = 1'b0;
     end
 
-    // A freed stripe that is open again keeps its old summary until it
-    // seals, so the case ends quiet after a flush and every kept summary
-    // is checked.
+    // The case ends quiet after a flush, so every stripe in use has
+    // committed and its kept summary is checked.
     begin_step("cut end", 3_000.0);
     cut_traffic_stop = 1'b1;
     hold_traffic     = 1'b1;
     #(20_000.0);
+    // one stripe of writes gives the plant a stripe that the table maps
+    if ($test$plusargs("tb_plant_parity"))
+      for (int i = 0; i < BLOCK_SLOTS; i++) begin
+        host_write(CUT_POOL_FIRST + i);
+        mark_written(CUT_POOL_FIRST + i);
+      end
     host_flush(completed);
     read_back(cut_written, "final read-back");
 
@@ -478,6 +535,7 @@
     note({"open after the flush:", line == "" ? " none" : line});
     for (int a = 0; a < ACCUMULATORS; a++)
       if (dut.core.stripe_open[a]) open_stripe_pages(int'(dut.core.stripe_index[a]));
+    if ($test$plusargs("tb_plant_parity")) plant_parity_error($test$plusargs("tb_plant_parity_reopened") != 0);
     hold_traffic = 1'b0;
     closing_checks(1'b1, 1'b1);
   endtask

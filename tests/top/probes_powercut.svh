@@ -426,6 +426,44 @@
   endtask
 
   // ==========================================================================
+  // Summaries of an ended use
+  // ==========================================================================
+  // A stripe allocated again keeps the summary of its earlier use on flash
+  // until the new summary is written, and a power cut in between leaves it
+  // over pages of the new use. The closing checks leave such a summary out,
+  // because its stripe is no longer committed. A summary that the rebuilt
+  // table maps a block through, that lies above H or that records H is
+  // still judged, since start-up depends on it. Call after
+  // rebuild_from_flash.
+  bit ended_use_noted [longint];
+
+  function automatic bit use_ended(input int stripe, input longint sequence_number, input longint recorded_horizon,
+                                   input bit [1247:0] entries, input longint rebuilt_horizon);
+    logic [31:0] entry;
+    int          mapped;
+    longint      key;
+    if (!stripe_seq.exists(stripe)) return 1'b0;
+    if (stripe_seq[stripe] >= 0 && stripe_seq[stripe] <= sequence_number) return 1'b0;
+    if (sequence_number > rebuilt_horizon || recorded_horizon >= rebuilt_horizon) return 1'b0;
+
+    for (int slot = 0; slot < BLOCK_SLOTS; slot++) begin
+      entry = entries[32*slot +: 32];
+      if (!entry[31]) continue;
+      mapped = ref_su_table_entry(int'(entry[24:0]));
+      if (mapped[31] && mapped[25:6] == 20'(stripe) && mapped[5:0] == 6'(slot)) return 1'b0;
+    end
+
+    key = (sequence_number << 20) | longint'(stripe);
+    if (!ended_use_noted.exists(key)) begin
+      ended_use_noted[key] = 1'b1;
+      note($sformatf("stripe %0d seq %0d left out of the closing checks: allocated again since that seal (%s), no block mapped through it",
+                     stripe, sequence_number, stripe_seq[stripe] < 0 ? "open" :
+                     $sformatf("sealed again as seq %0d", stripe_seq[stripe])));
+    end
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
   // Parity of the committed stripes
   // ==========================================================================
   // Run with the board off, on the durable pages as a restart finds them.

@@ -879,6 +879,7 @@ module tb_top;
       if (!written) continue;
       if (ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
       if (!all_kept && sequence_number > rebuilt_horizon) continue;
+      if (use_ended(s, sequence_number, horizon, entries, rebuilt_horizon)) continue;
       if (stripe_reported_earlier(s, sequence_number)) begin
         earlier_skipped++;
         continue;
@@ -1022,6 +1023,7 @@ module tb_top;
       if (!written) continue;
       if (ref_summary_decode(sector, s, sequence_number, horizon, mask, kind, entries) != 0) continue;
       if (!all_kept && sequence_number > rebuilt_horizon) continue;
+      if (use_ended(s, sequence_number, horizon, entries, rebuilt_horizon)) continue;
       if (stripe_reported_earlier(s, sequence_number)) begin
         earlier_skipped++;
         continue;
