@@ -213,11 +213,14 @@ module write_scheduler
   // --------------------------------------------------------------------------
   // parity_member holds the P member (0) and the Q member (1) of the drain,
   // and the present flags say whether the stripe's mask holds each member
-  // and the member is still in the array.
-  logic [3:0]             chunk_member   [ACCUMULATORS][DATA_CHUNKS];
-  logic [3:0]             parity_member  [ACCUMULATORS][2];
-  logic [DATA_CHUNKS-1:0] chunk_present  [ACCUMULATORS];
-  logic [1:0]             parity_present [ACCUMULATORS];
+  // and the member is still in the array. The summary members of the open
+  // stripe and the drain are also kept one-hot.
+  logic [3:0]               summary_member   [ACCUMULATORS];
+  logic [ARRAY_MEMBERS-1:0] open_summary_at  [ACCUMULATORS];
+  logic [ARRAY_MEMBERS-1:0] drain_summary_at [ACCUMULATORS];
+  logic [3:0]               parity_member    [ACCUMULATORS][2];
+  logic [DATA_CHUNKS-1:0]   chunk_present    [ACCUMULATORS];
+  logic [1:0]               parity_present   [ACCUMULATORS];
 
   // The present flags follow the rotation registers two cycles later, so a
   // stripe or drain is offered to the job choice only from its third cycle.
@@ -229,17 +232,51 @@ module write_scheduler
   // Member of data chunk 9 in each drain, which holds the summary
   logic [3:0]  drain_summary_member [ACCUMULATORS];
 
+  // Members in each stripe's mask and still in the array
+  logic [12:0] open_usable  [ACCUMULATORS];
+  logic [12:0] drain_usable [ACCUMULATORS];
+
+  // Chunk k of a stripe is on member (rotation + 2 + k) mod 12, so a vector
+  // by member is put in chunk order by rotating it in four steps. The rotation
+  // is a copy of the one that summary_member is built from.
+  logic [3:0]  chunk_rotation [ACCUMULATORS];
+
+  function automatic logic [DATA_CHUNKS-1:0] chunk_view(input logic [ARRAY_MEMBERS-1:0] members,
+                                                        input logic [3:0] rotation);
+    logic [ARRAY_MEMBERS-1:0] ring;
+    logic [ARRAY_MEMBERS-1:0] turned;
+    logic [DATA_CHUNKS-1:0]   chunks;
+    ring = members;
+    for (int b = 0; b < 4; b++) begin
+      for (int m = 0; m < ARRAY_MEMBERS; m++)
+        turned[m] = ring[(m + (1 << b)) % ARRAY_MEMBERS];
+      if (rotation[b]) ring = turned;
+    end
+    for (int k = 0; k < DATA_CHUNKS; k++)
+      chunks[k] = ring[(k + 2) % ARRAY_MEMBERS];
+    return chunks;
+  endfunction
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++) begin
+      open_usable[a]  = open_mask[a] & ~13'(member_out);
+      drain_usable[a] = drain_mask[a] & ~13'(member_out);
+    end
+
   always_ff @(posedge clk)
     for (int a = 0; a < ACCUMULATORS; a++) begin
-      for (int k = 0; k < DATA_CHUNKS; k++) begin
-        chunk_member[a][k]  <= data_member(open_rotation[a], 4'(k));
-        chunk_present[a][k] <= open_mask[a][chunk_member[a][k]] && !member_out[chunk_member[a][k]];
+      summary_member[a] <= data_member(open_rotation[a], 4'(DATA_CHUNKS - 1));
+      for (int m = 0; m < ARRAY_MEMBERS; m++) begin
+        open_summary_at[a][m]  <= open_rotation[a] == 4'((m + 1) % ARRAY_MEMBERS);
+        drain_summary_at[a][m] <= drain_rotation[a] == 4'((m + 1) % ARRAY_MEMBERS);
       end
+      chunk_rotation[a] <= open_rotation[a];
+      chunk_present[a]  <= chunk_view(open_usable[a][ARRAY_MEMBERS-1:0], chunk_rotation[a]);
       parity_member[a][0] <= p_member(drain_rotation[a]);
       parity_member[a][1] <= q_member(drain_rotation[a]);
       drain_summary_member[a] <= data_member(drain_rotation[a], 4'(DATA_CHUNKS - 1));
       for (int i = 0; i < 2; i++)
-        parity_present[a][i] <= drain_mask[a][parity_member[a][i]] && !member_out[parity_member[a][i]];
+        parity_present[a][i] <= drain_usable[a][parity_member[a][i]];
 
       if (rst || phase[a] != PHASE_OPEN) open_age[a] <= '0;
       else if (open_age[a] != 2'd3)      open_age[a] <= open_age[a] + 2'd1;
@@ -293,11 +330,11 @@ module write_scheduler
     end
   end
 
-  function automatic logic summary_durable_now(input logic [3:0] handle, input logic [3:0] member);
+  function automatic logic summary_durable_now(input logic [3:0] handle, input logic [ARRAY_MEMBERS-1:0] member);
     logic seen;
     seen = 1'b0;
-    for (int m = 0; m < MEMBERS; m++)
-      if (summary_good[m] && summary_good_handle[m] == handle && member == 4'(m)) seen = 1'b1;
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      if (member[m] && summary_good[m] && summary_good_handle[m] == handle) seen = 1'b1;
     return seen;
   endfunction
 
@@ -325,13 +362,13 @@ module write_scheduler
       end else begin
         if (summary_start && summary_start_accumulator == 2'(a))
           open_summary_durable[a] <= 1'b0;
-        else if (summary_durable_now(open_handle[a], chunk_member[a][DATA_CHUNKS-1]))
+        else if (summary_durable_now(open_handle[a], open_summary_at[a]))
           open_summary_durable[a] <= 1'b1;
 
         if (swap[a])
           drain_summary_durable[a] <= open_summary_durable[a] ||
-                                      summary_durable_now(open_handle[a], chunk_member[a][DATA_CHUNKS-1]);
-        else if (summary_durable_now(drain_handle[a], drain_summary_member[a]))
+                                      summary_durable_now(open_handle[a], open_summary_at[a]);
+        else if (summary_durable_now(drain_handle[a], drain_summary_at[a]))
           drain_summary_durable[a] <= 1'b1;
 
         summary_row_ready[a] <= drain_summary_durable[a] ||
@@ -354,11 +391,16 @@ module write_scheduler
 
   // fuller_a_b: stripe a holds at least as many slots as stripe b
   logic fuller_0_1, fuller_0_2, fuller_1_2;
+  logic [DATA_CHUNKS-1:0]  chunk_available  [ACCUMULATORS];
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++)
       for (int k = 0; k < DATA_CHUNKS; k++)
         page_room[a][k] = (k == DATA_CHUNKS - 1) ? next_page[a][k] < 3'd3 : next_page[a][k] < 3'd4;
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++)
+      chunk_available[a] = chunk_view(available[ARRAY_MEMBERS-1:0], chunk_rotation[a]);
 
   always_ff @(posedge clk) begin
     record_candidate <= record_valid && available[record_member];
@@ -372,11 +414,11 @@ module write_scheduler
                                  (!parity_present[a][j / 4] || available[parity_member[a][j / 4]]) &&
                                  (j % 4 != 3 || summary_row_ready[a]);
       summary_candidate[a] <= phase[a] == PHASE_SUMMARY &&
-                              (!chunk_present[a][9] || available[chunk_member[a][9]]);
+                              (!chunk_present[a][9] || chunk_available[a][9]);
       for (int k = 0; k < DATA_CHUNKS; k++) begin
         absent_candidate[a][k] <= open_settled[a] && !chunk_present[a][k] && page_room[a][k];
         pad_candidate[a][k]    <= open_settled[a] && stripe_pad[a] && chunk_present[a][k] &&
-                                  available[chunk_member[a][k]] && page_room[a][k];
+                                  chunk_available[a][k] && page_room[a][k];
       end
     end
   end
@@ -384,25 +426,15 @@ module write_scheduler
   // --------------------------------------------------------------------------
   // Job choice, stage 1: host and move room by member
   // --------------------------------------------------------------------------
-  // member_chunk is the data chunk of each array member in each open stripe,
-  // NO_CHUNK where the member holds P or Q. It follows the rotation register
-  // a cycle later, like chunk_member.
-  localparam logic [3:0] NO_CHUNK = 4'd15;
-
-  // Each select compares the rotation with a constant, so every bit is one
-  // LUT rather than an adder chain.
-  function automatic logic [3:0] chunk_on_member(input logic [3:0] rotation, input int member);
-    logic [3:0] chunk;
-    chunk = NO_CHUNK;
-    for (int k = 0; k < DATA_CHUNKS; k++)
-      if (rotation == 4'((member + 2 * ARRAY_MEMBERS - 2 - k) % ARRAY_MEMBERS)) chunk = 4'(k);
-    return chunk;
-  endfunction
-
-  logic [3:0]               member_chunk     [ACCUMULATORS][ARRAY_MEMBERS];
-  logic [2:0]               member_next_page [ACCUMULATORS][ARRAY_MEMBERS];
+  // member_parity marks the P and Q members of each open stripe and follows
+  // the rotation register a cycle later, like open_summary_at. member_left
+  // counts down the free pages of each member's chunk beside next_page, so
+  // the room test and the pages owed read a register and not a ten-way
+  // choice of chunks.
+  logic [ARRAY_MEMBERS-1:0] member_parity    [ACCUMULATORS];
+  logic [2:0]               member_left      [ACCUMULATORS][ARRAY_MEMBERS];
   logic [ARRAY_MEMBERS-1:0] member_has_room  [ACCUMULATORS];
-  logic [ARRAY_MEMBERS-1:0] host_room        [ACCUMULATORS];
+  logic [ACCUMULATORS-1:0]  host_room;
   logic [ARRAY_MEMBERS-1:0] move_room        [ACCUMULATORS];
   logic [1:0]               member_page      [ACCUMULATORS][ARRAY_MEMBERS];
   logic [3:0]               member_owed      [ACCUMULATORS][ARRAY_MEMBERS];
@@ -410,17 +442,15 @@ module write_scheduler
   always_ff @(posedge clk)
     for (int a = 0; a < ACCUMULATORS; a++)
       for (int m = 0; m < ARRAY_MEMBERS; m++)
-        member_chunk[a][m] <= chunk_on_member(open_rotation[a], m);
+        member_parity[a][m] <= open_rotation[a] == 4'(m) ||
+                               open_rotation[a] == 4'((m + ARRAY_MEMBERS - 1) % ARRAY_MEMBERS);
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++)
       for (int m = 0; m < ARRAY_MEMBERS; m++) begin
-        member_next_page[a][m] = 3'd4;
-        for (int k = 0; k < DATA_CHUNKS; k++)
-          if (member_chunk[a][m] == 4'(k)) member_next_page[a][m] = next_page[a][k];
         member_has_room[a][m] = open_settled[a] && open_mask[a][m] && !member_out[m] &&
-                                member_chunk[a][m] != NO_CHUNK &&
-                                member_next_page[a][m] < ((member_chunk[a][m] == 4'(DATA_CHUNKS - 1)) ? 3'd3 : 3'd4);
+                                !member_parity[a][m] &&
+                                (open_summary_at[a][m] ? member_left[a][m] > 3'd1 : member_left[a][m] != 3'd0);
       end
 
   // A member owes four pages to every stripe that an accumulator holds, from
@@ -429,27 +459,37 @@ module write_scheduler
   function automatic logic [2:0] stripe_owed(input logic [1:0] a, input logic [3:0] m);
     if (!open_mask[a][m] || !(open_settled[a] || phase[a] == PHASE_SUMMARY || phase[a] == PHASE_SWAP))
       return 3'd0;
-    if (member_chunk[a][m] == NO_CHUNK) return 3'd4;
+    if (member_parity[a][m]) return 3'd4;
     if (phase[a] == PHASE_SWAP)         return 3'd0;
-    return 3'd4 - member_next_page[a][m];
+    return member_left[a][m];
   endfunction
 
+  // P and Q of one drain are never on the same member
+  logic [2:0] parity_left [ACCUMULATORS][2];
+
+  always_comb
+    for (int a = 0; a < ACCUMULATORS; a++)
+      for (int i = 0; i < 2; i++) begin
+        parity_left[a][i] = '0;
+        for (int j = 0; j < 4; j++)
+          if (!drain_done_pages[a][4 * i + j]) parity_left[a][i] = parity_left[a][i] + 3'd1;
+        if (!drain_settled[a] || !parity_present[a][i]) parity_left[a][i] = '0;
+      end
+
   function automatic logic [2:0] drain_owed(input logic [1:0] a, input logic [3:0] m);
-    logic [2:0] pages;
-    pages = '0;
-    for (int j = 0; j < 8; j++)
-      if (drain_settled[a] && parity_present[a][j / 4] && parity_member[a][j / 4] == m &&
-          !drain_done_pages[a][j])
-        pages = pages + 3'd1;
-    return pages;
+    return (parity_member[a][0] == m) ? parity_left[a][0] :
+           (parity_member[a][1] == m) ? parity_left[a][1] : 3'd0;
   endfunction
+
+  // A host block sees the same members as a move, in the stripes that take
+  // host blocks, so both share one member choice.
+  always_ff @(posedge clk) host_room <= host_allowed;
 
   always_ff @(posedge clk)
     for (int a = 0; a < ACCUMULATORS; a++)
       for (int m = 0; m < ARRAY_MEMBERS; m++) begin
-        host_room[a][m]   <= available[m] && host_allowed[a] && !stripe_pad[a] && member_has_room[a][m];
         move_room[a][m]   <= available[m] && !stripe_pad[a] && member_has_room[a][m];
-        member_page[a][m] <= member_next_page[a][m][1:0];
+        member_page[a][m] <= 2'(3'd4 - member_left[a][m]);
         member_owed[a][m] <= 4'(stripe_owed(2'(a), 4'(m))) + 4'(drain_owed(2'(a), 4'(m)));
       end
 
@@ -463,11 +503,19 @@ module write_scheduler
     for (int m = 0; m < ARRAY_MEMBERS; m++)
       member_owed_total[m] <= 5'(member_owed[0][m]) + 5'(member_owed[1][m]) + 5'(member_owed[2][m]);
 
+  // Only the pairs with m below n are compared, because the order of n before
+  // m is the complement.
+  logic [ARRAY_MEMBERS-1:0] member_ahead [ARRAY_MEMBERS];
+
   always_ff @(posedge clk)
     for (int m = 0; m < ARRAY_MEMBERS; m++)
       for (int n = 0; n < ARRAY_MEMBERS; n++)
-        member_before[m][n] <= member_owed_total[m] > member_owed_total[n] ||
-                               (member_owed_total[m] == member_owed_total[n] && m <= n);
+        member_ahead[m][n] <= m < n && member_owed_total[m] >= member_owed_total[n];
+
+  always_comb
+    for (int m = 0; m < ARRAY_MEMBERS; m++)
+      for (int n = 0; n < ARRAY_MEMBERS; n++)
+        member_before[m][n] = (m == n) || (m < n ? member_ahead[m][n] : !member_ahead[n][m]);
 
   // --------------------------------------------------------------------------
   // Job choice, stage 2: lowest candidate of each kind and accumulator
@@ -498,57 +546,31 @@ module write_scheduler
     return page;
   endfunction
 
-  function automatic logic [3:0] member_of(input logic [DATA_CHUNKS-1:0] first,
-                                           input logic [DATA_CHUNKS-1:0][3:0] members);
-    logic [3:0] member;
-    member = '0;
-    for (int k = 0; k < DATA_CHUNKS; k++)
-      member = member | ({4{first[k]}} & members[k]);
-    return member;
-  endfunction
-
   logic [DATA_CHUNKS-1:0][1:0] chunk_pages   [ACCUMULATORS];
-  logic [DATA_CHUNKS-1:0][3:0] chunk_members [ACCUMULATORS];
   logic [DATA_CHUNKS-1:0]      absent_first  [ACCUMULATORS];
   logic [DATA_CHUNKS-1:0]      pad_first     [ACCUMULATORS];
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++) begin
-      for (int k = 0; k < DATA_CHUNKS; k++) begin
-        chunk_pages[a][k]   = next_page[a][k][1:0];
-        chunk_members[a][k] = chunk_member[a][k];
-      end
+      for (int k = 0; k < DATA_CHUNKS; k++)
+        chunk_pages[a][k] = next_page[a][k][1:0];
       absent_first[a] = lowest_chunk(absent_candidate[a]);
       pad_first[a]    = lowest_chunk(pad_candidate[a]);
     end
 
   // In each stripe the ready member that no other ready member comes before,
-  // one-hot, and its chunk and page as an AND-OR
-  logic [ARRAY_MEMBERS-1:0] host_choice      [ACCUMULATORS];
+  // one-hot, and its page as an AND-OR
   logic [ARRAY_MEMBERS-1:0] move_choice      [ACCUMULATORS];
-  logic [3:0]               host_choice_member [ACCUMULATORS];
-  logic [3:0]               host_choice_chunk  [ACCUMULATORS];
-  logic [1:0]               host_choice_page   [ACCUMULATORS];
   logic [3:0]               move_choice_member [ACCUMULATORS];
-  logic [3:0]               move_choice_chunk  [ACCUMULATORS];
   logic [1:0]               move_choice_page   [ACCUMULATORS];
 
   always_comb
     for (int a = 0; a < ACCUMULATORS; a++) begin
-      host_choice_member[a] = '0;
-      host_choice_chunk[a]  = '0;
-      host_choice_page[a]   = '0;
       move_choice_member[a] = '0;
-      move_choice_chunk[a]  = '0;
       move_choice_page[a]   = '0;
       for (int m = 0; m < ARRAY_MEMBERS; m++) begin
-        host_choice[a][m] = host_room[a][m] && &(~host_room[a] | member_before[m]);
         move_choice[a][m] = move_room[a][m] && &(~move_room[a] | member_before[m]);
-        host_choice_member[a] = host_choice_member[a] | ({4{host_choice[a][m]}} & 4'(m));
-        host_choice_chunk[a]  = host_choice_chunk[a]  | ({4{host_choice[a][m]}} & member_chunk[a][m]);
-        host_choice_page[a]   = host_choice_page[a]   | ({2{host_choice[a][m]}} & member_page[a][m]);
         move_choice_member[a] = move_choice_member[a] | ({4{move_choice[a][m]}} & 4'(m));
-        move_choice_chunk[a]  = move_choice_chunk[a]  | ({4{move_choice[a][m]}} & member_chunk[a][m]);
         move_choice_page[a]   = move_choice_page[a]   | ({2{move_choice[a][m]}} & member_page[a][m]);
       end
     end
@@ -564,13 +586,8 @@ module write_scheduler
   logic [ACCUMULATORS-1:0] pad_found;
   logic [3:0]              pad_chunk           [ACCUMULATORS];
   logic [1:0]              pad_page            [ACCUMULATORS];
-  logic [3:0]              pad_member          [ACCUMULATORS];
   logic [ACCUMULATORS-1:0] host_found;
-  logic [3:0]              host_chunk          [ACCUMULATORS];
-  logic [1:0]              host_page           [ACCUMULATORS];
-  logic [3:0]              host_member         [ACCUMULATORS];
   logic [ACCUMULATORS-1:0] move_found;
-  logic [3:0]              move_chunk          [ACCUMULATORS];
   logic [1:0]              move_page           [ACCUMULATORS];
   logic [3:0]              move_member         [ACCUMULATORS];
 
@@ -587,7 +604,7 @@ module write_scheduler
         drain_member_pick[a] <= parity_present[a][1] ? parity_member[a][1] : NO_MEMBER;
 
       summary_found[a]       <= summary_candidate[a];
-      summary_member_pick[a] <= chunk_present[a][9] ? chunk_member[a][9] : NO_MEMBER;
+      summary_member_pick[a] <= chunk_present[a][9] ? summary_member[a] : NO_MEMBER;
 
       absent_found[a] <= |absent_candidate[a];
       absent_chunk[a] <= chunk_of(absent_first[a]);
@@ -596,15 +613,10 @@ module write_scheduler
       pad_found[a]    <= |pad_candidate[a];
       pad_chunk[a]    <= chunk_of(pad_first[a]);
       pad_page[a]     <= page_of(pad_first[a], chunk_pages[a]);
-      pad_member[a]   <= member_of(pad_first[a], chunk_members[a]);
 
-      host_found[a]   <= |host_room[a];
-      host_chunk[a]   <= host_choice_chunk[a];
-      host_page[a]    <= host_choice_page[a];
-      host_member[a]  <= host_choice_member[a];
+      host_found[a]   <= host_room[a] && |move_room[a];
 
       move_found[a]   <= |move_room[a];
-      move_chunk[a]   <= move_choice_chunk[a];
       move_page[a]    <= move_choice_page[a];
       move_member[a]  <= move_choice_member[a];
     end
@@ -624,7 +636,8 @@ module write_scheduler
   write_kind_t job_write_kind;
   logic        job_summary;
   logic        job_record;
-  logic [2:0]  job_drain_page;
+  logic [7:0]  job_drain_pages [ACCUMULATORS];
+  logic [3:0]  job_pad_member;
   logic        pick_found;
   logic        pick_placement;
   logic        pick_transfer;
@@ -638,6 +651,26 @@ module write_scheduler
   logic        pick_summary;
   logic        pick_record;
   logic [2:0]  pick_drain_page;
+
+  // The rotation maps are written as lookups, because the modulo sums of
+  // data_member build carry chains on the paths into the step machine.
+  function automatic logic [3:0] member_at(input logic [3:0] rotation, input logic [3:0] chunk);
+    logic [3:0] member;
+    member = '0;
+    for (int r = 0; r < ARRAY_MEMBERS; r++)
+      for (int k = 0; k < DATA_CHUNKS; k++)
+        if (rotation == 4'(r) && chunk == 4'(k)) member = 4'((r + 2 + k) % ARRAY_MEMBERS);
+    return member;
+  endfunction
+
+  function automatic logic [3:0] chunk_at(input logic [3:0] rotation, input logic [3:0] member);
+    logic [3:0] chunk;
+    chunk = '0;
+    for (int r = 0; r < ARRAY_MEMBERS; r++)
+      for (int m = 0; m < ARRAY_MEMBERS; m++)
+        if (rotation == 4'(r) && member == 4'(m)) chunk = 4'((m + 2 * ARRAY_MEMBERS - 2 - r) % ARRAY_MEMBERS);
+    return chunk;
+  endfunction
 
   function automatic logic [1:0] lowest_accumulator(input logic [ACCUMULATORS-1:0] bits);
     return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd0;
@@ -748,7 +781,6 @@ module write_scheduler
       pick_accumulator = pad_a;
       pick_chunk       = pad_chunk[pad_a];
       pick_page        = pad_page[pad_a];
-      pick_member      = pad_member[pad_a];
       pick_source      = SOURCE_ZERO;
     end else if (move_go && (move_turn || !host_go)) begin
       pick_found       = 1'b1;
@@ -756,7 +788,6 @@ module write_scheduler
       pick_transfer    = 1'b1;
       pick_kind        = ENTRY_RELOCATION;
       pick_accumulator = move_a;
-      pick_chunk       = move_chunk[move_a];
       pick_page        = move_page[move_a];
       pick_member      = move_member[move_a];
       pick_source      = SOURCE_MOVER;
@@ -766,9 +797,8 @@ module write_scheduler
       pick_transfer    = 1'b1;
       pick_kind        = ENTRY_HOST;
       pick_accumulator = host_a;
-      pick_chunk       = host_chunk[host_a];
-      pick_page        = host_page[host_a];
-      pick_member      = host_member[host_a];
+      pick_page        = move_page[host_a];
+      pick_member      = move_member[host_a];
       pick_source      = SOURCE_RBUF;
     end
   end
@@ -786,7 +816,10 @@ module write_scheduler
     job_write_kind  <= pick_write_kind;
     job_summary     <= pick_summary;
     job_record      <= pick_record;
-    job_drain_page  <= pick_drain_page;
+    for (int a = 0; a < ACCUMULATORS; a++)
+      job_drain_pages[a] <= (pick_source == SOURCE_DRAIN && pick_accumulator == 2'(a)) ?
+                            8'd1 << pick_drain_page : 8'd0;
+    job_pad_member  <= member_at(open_rotation[pad_a], pad_chunk[pad_a]);
   end
 
   // --------------------------------------------------------------------------
@@ -809,6 +842,13 @@ module write_scheduler
   logic [3:0]  current_handle;
   logic [1:0]  current_rbuf_slot;
   logic        current_buffer;
+  logic [3:0]  current_chunk_member;
+  logic [3:0]  job_take_member;
+
+  // A host block or a move leaves the choice with its member only, and its
+  // chunk follows from the stripe's rotation when the job is taken. A flush
+  // pad's member is looked up beside the job register.
+  assign job_take_member = (job_source == SOURCE_ZERO && job_transfer) ? job_pad_member : job_member;
 
   assign place_valid       = step == STEP_PROPOSE;
   assign place_kind        = current_kind;
@@ -1048,6 +1088,7 @@ module write_scheduler
       current_stripe     <= '0;
       current_handle     <= '0;
       current_rbuf_slot  <= '0;
+      current_chunk_member <= '0;
       for (int a = 0; a < ACCUMULATORS; a++) begin
         phase[a]            <= PHASE_IDLE;
         open_stripe[a]      <= '0;
@@ -1063,6 +1104,7 @@ module write_scheduler
         drain_rotation[a]   <= '0;
         drain_done_pages[a] <= '0;
         for (int k = 0; k < DATA_CHUNKS; k++) next_page[a][k] <= '0;
+        for (int m = 0; m < ARRAY_MEMBERS; m++) member_left[a][m] <= 3'd4;
       end
     end else begin
       // host holding register
@@ -1089,6 +1131,7 @@ module write_scheduler
           open_rotation[a] <= rotation_now[a];
           placed_count[a]  <= '0;
           for (int k = 0; k < DATA_CHUNKS; k++) next_page[a][k] <= '0;
+          for (int m = 0; m < ARRAY_MEMBERS; m++) member_left[a][m] <= 3'd4;
         end
         if (phase[a] == PHASE_RETIRED && !stripe_open[a]) phase[a] <= PHASE_IDLE;
       end
@@ -1163,9 +1206,12 @@ module write_scheduler
             current_transfer    <= job_transfer;
             current_kind        <= job_kind;
             current_accumulator <= job_accumulator;
-            current_chunk       <= job_chunk;
+            current_chunk       <= (job_source == SOURCE_RBUF || job_source == SOURCE_MOVER) ?
+                                   chunk_at(open_rotation[job_accumulator], job_member) : job_chunk;
+            current_chunk_member <= (job_source == SOURCE_RBUF || job_source == SOURCE_MOVER) ?
+                                    job_member : member_at(open_rotation[job_accumulator], job_chunk);
             current_page        <= job_page;
-            current_member      <= job_member;
+            current_member      <= job_take_member;
             current_source      <= job_source;
             current_write_kind  <= job_write_kind;
             current_summary     <= job_summary;
@@ -1177,7 +1223,7 @@ module write_scheduler
             current_rbuf_slot   <= host_slot;
             current_buffer      <= move_buffer;
             issued              <= '0;
-            if (job_member != NO_MEMBER) claimed[job_member] <= 1'b1;
+            if (job_take_member != NO_MEMBER) claimed[job_take_member] <= 1'b1;
             if (job_placement) begin
               step <= STEP_PROPOSE;
             end else if (job_summary) begin
@@ -1189,7 +1235,9 @@ module write_scheduler
               step         <= STEP_TRANSFER;
             end else begin
               step <= STEP_TRANSFER;
-              drain_done_pages[job_accumulator][job_drain_page] <= 1'b1;
+              for (int a = 0; a < ACCUMULATORS; a++)
+                for (int j = 0; j < 8; j++)
+                  if (job_drain_pages[a][j]) drain_done_pages[a][j] <= 1'b1;
             end
           end
         end
@@ -1209,6 +1257,10 @@ module write_scheduler
             if (result_placed) begin
               next_page[current_accumulator][current_chunk] <=
                 next_page[current_accumulator][current_chunk] + 3'd1;
+              for (int a = 0; a < ACCUMULATORS; a++)
+                for (int m = 0; m < ARRAY_MEMBERS; m++)
+                  if (current_accumulator == 2'(a) && current_chunk_member == 4'(m))
+                    member_left[a][m] <= member_left[a][m] - 3'd1;
               placed_count[current_accumulator] <= placed_count[current_accumulator] + 6'd1;
               if (current_kind == ENTRY_HOST) host_pending <= 1'b0;
             end
