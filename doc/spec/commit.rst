@@ -141,6 +141,18 @@ would pad every stripe opened since, after one or two blocks each, and the
 new pads would share the members with the old ones. The timer starts again
 from zero when the last padded data stripe seals.
 
+The shortest flush is set by the page write time of the members (t_page, 91 µs
+for a 4 KiB page at the assumed 45 MB/s, 51.2 µs at the testbench's 80 MB/s).
+After its request, a stripe that holds blocks takes at least one more page on
+some member before it seals. Its P and Q pages 0 to 3 are written in a row on
+their members after the seal, so it commits at least 4 t_page later. The
+carrier is sealed only after that commit, and every member writes four pages
+of it and then its P and Q members four more. A flush that pads a stripe
+therefore completes no sooner than 13 t_page after its request (1.18 ms, or
+666 µs in the testbench), without the timer's own wait, any membership
+generation and the time the write bus and members spend on other work. A flush
+that finds only retired stripes needs the carrier alone, at least 8 t_page.
+
 Free stripes and reserves
 -------------------------
 

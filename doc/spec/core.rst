@@ -392,8 +392,14 @@ from ten survivors and streams each into its syndromes. With only the wanted
 member absent, the Q member is left out, so every solve reads exactly ten
 survivors and costs ten member reads and ten read-bus pages before the
 solved page leaves. With three or more members absent, a host read is
-answered RD_ERR with status 0x0000_0200. A failed survivor read or a
-survivor word with wrong check bits answers the read with the same status.
+answered RD_ERR with status 0x0000_0200. A survivor word with wrong check
+bits answers the read with the same status. A survivor whose read fails is
+counted as missing, and the solve starts again from the remaining members,
+with Q now among them. The read is answered with status 0x0000_0200 only
+when fewer than ten survivors are left. A member that leaves while no
+command is queued for it is found failed only by its next command (failures
+and limits, member failure), and that command can be a survivor read of a
+solve that already counts another member as missing.
 A fetch that cannot be served ends with status 2.
 A host read whose member read fails is then solved in the same way, with
 that member counted as missing, so a read queued on a member that leaves is

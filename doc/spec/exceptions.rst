@@ -63,6 +63,16 @@ answer, and when the member's controller shows a mem reset within that time
 A cut page write stops the image as a mem reset in the reset table
 describes, while a cut record write only gives up its generation.
 
+A device that is pulled is found failed only through a command, so there is no
+bound of its own on the time to find it. A command that gets no response fails
+twice within a few microseconds. A read that is already waiting for its data
+start bit when the device goes fails only after the 100 ms start-bit time-out,
+when its retry gets no response (member controller, errors and time-outs), and
+a member with no command queued is found at its next command. Until then a
+degraded read may pick the member as a survivor, so the read path counts a
+survivor whose read fails as missing and solves again (core partition, read
+path).
+
 A member whose controller is not ready, because the mem domain is in reset or
 identification is running, has not left. It stays in the masks of stripes
 opened and sealed meanwhile, and its pages wait until its command port opens

@@ -1055,7 +1055,10 @@ module read_path
   // missing roles. The solver works out its coefficients while the reads
   // are issued. After a failed read or a bad survivor word no further read
   // is issued, the pages already read are still streamed to give their
-  // buffers back, and the slot is answered as unreadable.
+  // buffers back, and the slot is answered as unreadable. A survivor whose
+  // read failed is left out and the solve starts again, because a member
+  // that leaves while idle is found failed only at its first command, which
+  // may be this read. Set-up then gives up once fewer than ten remain.
 
   // The engine states are declared outside the loop, because Icarus finds no
   // enum constant declared in a generate block
@@ -1084,6 +1087,9 @@ module read_path
     logic [MEMBERS-1:0]       filled;
     logic [3:0]               streamed;
     logic                     failed;
+    logic                     read_lost;
+    logic [ARRAY_MEMBERS-1:0] dropped;
+    logic                     again;
     logic                     start;
     logic                     request;
     logic [MEMBERS-1:0]       request_survivor;
@@ -1113,6 +1119,7 @@ module read_path
     assign stream_taken  = start_survivor && survivor_engine == 1'(e);
     assign streaming     = send_busy && send_kind == SEND_SURVIVOR && send_solver == 1'(e);
     assign stream_done   = streaming && send_done;
+    assign again         = read_lost && !solver_failed[e];
 
     // The report is held one-hot by slot for its one cycle, so the slot
     // states do not wait on a slot number compare
@@ -1120,7 +1127,7 @@ module read_path
       if (rst || phase == ENGINE_REPORT) report_slots <= '0;
       else if ((phase == ENGINE_SETUP && step == 3'd5 && failed) ||
                (phase == ENGINE_READ && !start &&
-                (((failed || solver_failed[e]) && issued == '0 && filled == '0 && !stream && !streaming) ||
+                (((failed || solver_failed[e]) && !again && issued == '0 && filled == '0 && !stream && !streaming) ||
                  (!(failed || solver_failed[e]) && streamed == 4'd10 && solver_idle[e] && solver_ready[e]))))
         report_slots <= SLOTS_IN_FLIGHT'(1) << slot;
 
@@ -1134,6 +1141,8 @@ module read_path
         filled   <= '0;
         streamed <= '0;
         failed   <= 1'b0;
+        read_lost <= 1'b0;
+        dropped  <= '0;
         request  <= 1'b0;
         stream   <= 1'b0;
       end else begin
@@ -1143,6 +1152,8 @@ module read_path
               phase          <= ENGINE_SETUP;
               step           <= '0;
               failed         <= 1'b0;
+              read_lost      <= 1'b0;
+              dropped        <= '0;
               streamed       <= '0;
               slot           <= take_slot;
               rotation_value <= solve_store[take_slot][7:4];
@@ -1153,7 +1164,7 @@ module read_path
           ENGINE_SETUP: begin
             step <= step + 3'd1;
             case (step)
-              3'd0: survivors <= usable[ARRAY_MEMBERS-1:0] & ~(ARRAY_MEMBERS'(1) << wanted_member);
+              3'd0: survivors <= usable[ARRAY_MEMBERS-1:0] & ~dropped & ~(ARRAY_MEMBERS'(1) << wanted_member);
               3'd1: survivor_count <= 4'($countones(survivors));
               3'd2: if (survivor_count == 4'd11) survivors[q_member(rotation_value)] <= 1'b0;
               3'd3: begin
@@ -1177,7 +1188,17 @@ module read_path
             if ((failed || solver_failed[e]) && !start) begin
               failed  <= 1'b1;
               pending <= '0;
-              if (issued == '0 && filled == '0 && !stream && !streaming) phase <= ENGINE_REPORT;
+              if (issued == '0 && filled == '0 && !stream && !streaming) begin
+                if (again) begin
+                  phase     <= ENGINE_SETUP;
+                  step      <= '0;
+                  failed    <= 1'b0;
+                  read_lost <= 1'b0;
+                  streamed  <= '0;
+                end else begin
+                  phase <= ENGINE_REPORT;
+                end
+              end
             end else if (streamed == 4'd10 && solver_idle[e] && solver_ready[e] && !start) begin
               phase <= ENGINE_REPORT;
             end
@@ -1202,10 +1223,13 @@ module read_path
           if (done_members[m]) issued[m] <= 1'b0;
           if (done_good[m]) filled[m] <= 1'b1;
           if (done_members[m] && !done_good[m]) begin
-            failed  <= 1'b1;
-            pending <= '0;
+            failed    <= 1'b1;
+            read_lost <= 1'b1;
+            pending   <= '0;
           end
         end
+        for (int m = 0; m < ARRAY_MEMBERS; m++)
+          if (done_members[m] && !done_good[m]) dropped[m] <= 1'b1;
 
         // survivor streams
         stream        <= |filled && !stream_taken;

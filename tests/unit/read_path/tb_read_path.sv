@@ -701,7 +701,9 @@ module tb_read_path;
   // Pages solved from the survivors
   // --------------------------------------------------------------------------
   // Solver roles: data chunk 0 to 9, P 10, Q 11. The read path reads the ten
-  // survivors, leaving out Q when only the wanted member is gone.
+  // survivors, leaving out Q when only the wanted member is gone. A survivor
+  // whose page read fails is left out and the solve starts again, so the
+  // survivors are the usable members with a good page.
   function automatic bit member_usable(input int m);
     return !array_failed[m];
   endfunction
@@ -719,13 +721,17 @@ module tb_read_path;
     return offset == 0 ? 10 : offset == 1 ? 11 : offset - 2;
   endfunction
 
-  function automatic void survivors_of(input int stripe, input int chunk, output bit survivor [12],
-                                       output int count);
+  function automatic bit page_good(input int m, input int sector);
+    return !page_status.exists(page_key(m, sector)) || page_status[page_key(m, sector)] == MEMBER_OK;
+  endfunction
+
+  function automatic void survivors_of(input int stripe, input int chunk, input int sector,
+                                       output bit survivor [12], output int count);
     int wanted;
     wanted = chunk_member(stripe, chunk);
     count  = 0;
     for (int m = 0; m < 12; m++) begin
-      survivor[m] = member_usable(m) && m != wanted;
+      survivor[m] = member_usable(m) && m != wanted && page_good(m, sector);
       count += int'(survivor[m]);
     end
     if (count == 11) begin
@@ -734,17 +740,12 @@ module tb_read_path;
     end
   endfunction
 
-  // A solve fails when fewer than ten survivors are left or a survivor read
-  // fails
+  // A solve fails when fewer than ten survivors are left
   function automatic bit solve_blocked(input int stripe, input int chunk, input int sector);
     bit survivor [12];
     int count;
-    survivors_of(stripe, chunk, survivor, count);
-    if (count < 10) return 1;
-    for (int m = 0; m < 12; m++)
-      if (survivor[m] && page_status.exists(page_key(m, sector)) && page_status[page_key(m, sector)] != MEMBER_OK)
-        return 1;
-    return 0;
+    survivors_of(stripe, chunk, sector, survivor, count);
+    return count < 10;
   endfunction
 
   function automatic logic [71:0] solved_word(input int stripe, input int chunk, input int sector, input int word);
@@ -758,7 +759,7 @@ module tb_read_path;
     logic [7:0]  determinant;
     logic [7:0]  inverse;
     logic [63:0] result;
-    survivors_of(stripe, chunk, survivor, count);
+    survivors_of(stripe, chunk, sector, survivor, count);
     syndrome_a = '0;
     syndrome_b = '0;
     other      = -1;
@@ -2021,6 +2022,39 @@ module tb_read_path;
     end
     random_traffic(150);
     wait_idle(400_000, "traffic after the core reset");
+
+    // ---- a survivor that fails under a solve --------------------------------
+    // Blocks on member 4, absent, in the page row of a failing page of another
+    // member. They come last and take no random draw, so the traffic before
+    // them is unchanged.
+    @(negedge clk) array_failed[4] = 1'b1;
+    begin
+      longint solved_before;
+      int     placed;
+      int     candidate;
+      solved_before = solved_blocks;
+      placed        = 0;
+      candidate     = LOGICAL_BLOCKS - 1;
+      foreach (error_blocks_list[i]) begin
+        table_entry_t lost;
+        table_entry_t entry;
+        lost = table_of[int'(error_blocks_list[i])];
+        if (chunk_member(int'(lost.stripe), int'(lost.slot) / 4) == 4) continue;
+        for (int c = 0; c < 10; c++)
+          if (chunk_member(int'(lost.stripe), c) == 4 && !(c == 9 && lost.slot % 4 == 3) && placed < 4) begin
+            while (table_of.exists(candidate) || block_t'(candidate) inside {unmapped_blocks}) candidate--;
+            entry      = lost;
+            entry.slot = 6'(c * 4 + int'(lost.slot) % 4);
+            table_of[candidate] = entry;
+            push_read(block_t'(candidate));
+            placed++;
+          end
+      end
+      wait_idle(400_000, "solves with a failing survivor");
+      check(placed == 4 && solved_blocks == solved_before + longint'(placed),
+            $sformatf("%0d of %0d reads solved past a failing survivor", solved_blocks - solved_before, placed));
+    end
+    @(negedge clk) array_failed = '0;
 
     // ---- final accounting ---------------------------------------------------
     // No new placer NOPs once the count is taken
