@@ -57,11 +57,19 @@ Code    Name              Meaning
                           the stripe holds no committed block. Nothing was done
 0x05    Page error        Done, except for at least one live page that could not
                           be read or solved. Those blocks stay in the victim
+0x06    Not taken         Start-up has not finished, writes are refused (power
+                          fail, SDRAM fault, a third member out) or the image is
+                          the fallback image. Nothing was done
+0x07    Stopped           Writes were refused before the answer, so moves that were
+                          placed will not commit. The victim is not freed, and the
+                          host names it again after the restart
 ======  ================  =========================================================
 
-Codes 0x01 and 0x02 are answered at once. The others follow the moves, at
-most about 39 page reads and placements after the victim reaches the head of
-the queue.
+Codes 0x01, 0x02 and 0x06 are answered at once. The others follow the moves,
+at most about 39 page reads and placements after the victim reaches the head
+of the queue. An answer that would carry 0x00 or 0x05 carries 0x07 when it is
+sent while writes are refused. Each RELOC_DONE names its victim, and answers
+of different kinds can arrive in any order.
 
 The host must name victims in batches whose live blocks fill at least one
 stripe (39 blocks). The flush timer pads the open stripe that takes the
@@ -73,6 +81,40 @@ event), host writes wait in the receive buffer and their write credits are
 not returned. Their descriptors wait in the core, so RELOCATE, reads,
 register accesses and flushes sent behind them are still taken. A host
 should then stop new writes and name victims until host stall clears.
+
+Flushes
+=======
+
+A FLUSH asks for every write that the image took before it to be complete.
+It is taken from the command queue at once and answered with one FLUSH_DONE,
+in the order of the FLUSHes. The status is in bits 7:0 of the FLUSH_DONE tag
+word, and bits 31:8 are zero. The codes are listed below.
+
+======  ================  =========================================================
+Code    Name              Meaning
+======  ================  =========================================================
+0x00    Complete          The argument is the completed tag, which covers every
+                          write taken before the FLUSH
+0x01    Refused           Writes are refused (power fail, SDRAM fault, a third
+                          member out, or the fallback image) and a write taken
+                          before the FLUSH is not complete. The argument is the
+                          completed tag as it stands, and writes above it are
+                          not durable
+0x02    No completion     The FLUSH came in the write hold after a core reset,
+                          before RESUME. The argument is zero and is not a tag
+======  ================  =========================================================
+
+FLUSH_DONE names no request. After a session restart a FLUSH_DONE can reach
+the host twice or answer a FLUSH sent before the restart, so only its status
+and its completed tag count. A host takes a FLUSH as answered by the first
+FLUSH_DONE with status 0x00 whose tag covers the writes it sent before that
+FLUSH, and learns from 0x01 or 0x02 that writes above the tag must be resent
+after the next restart. Up to sixteen FLUSHes wait in the core, and a host
+must not keep more unanswered, because a seventeenth waits in the command
+queue.
+
+A completed tag is sent only once RESUME has named one (registers, write
+hold), so the reset value of the completed tag never reaches the host.
 
 Requests that meet
 ==================
@@ -104,12 +146,13 @@ each case is listed below, or that the order is free.
      - Both are served. The order of their RD_DATA packets is free, and the
        tag tells them apart.
    * - Relocation naming an open, sealed or already-chosen stripe
-     - Accepted and answered with status 0x00. A block is moved only while
-       the table maps it to the victim, which a stripe gets only at its
-       retirement, so an open or unretired victim moves nothing. A victim
-       named again before its moves have retired finds each block moved
-       already, either no longer mapped to it or with a live copy in the
-       image, and every such move is dropped.
+     - Accepted and answered with status 0x00, or with 0x04 when slot 39
+       of the stripe has never held a summary (a stripe on its first use).
+       A block is moved only while the table maps it to the victim, which a
+       stripe gets only at its retirement, so an open or unretired victim
+       moves nothing. A victim named again before its moves have retired
+       finds each block moved already, either no longer mapped to it or with
+       a live copy in the image, and every such move is dropped.
    * - Relocation against a read of the same block
      - The read returns the data of the victim or of the copy, which are
        equal. The victim is not freed while the read is in flight.
@@ -119,10 +162,20 @@ each case is listed below, or that the order is free.
    * - Flush against a seal
      - A stripe that is sealing completes its seal. The flush pads and seals
        every open stripe that holds blocks, then a carrier if one is needed.
-       FLUSH_DONE is sent when every write accepted before the FLUSH is
-       complete, with the completed tag.
+       FLUSH_DONE is sent with status 0x00 when every write accepted before
+       the FLUSH is complete, with the completed tag.
    * - WR_DONE against FLUSH_DONE
      - Both carry the completed tag, which never decreases. Their order on
-       the link is free.
+       the link is free. A FLUSH_DONE with status 0x02 carries zero, which is
+       not a tag.
    * - A second FLUSH while one is pending
-     - It waits in the command queue until the first is answered.
+     - Both are taken at once, and commands behind them go on. They are
+       answered in order, each when the writes taken before it are complete.
+   * - Flush or relocation against power fail or a fault
+     - A FLUSH whose writes are not complete is answered with 0x01 at once,
+       and one whose writes are complete with 0x00. A RELOCATE is answered
+       with 0x06, and a victim already taken with 0x07 in place of 0x00 or
+       0x05.
+   * - WRITE against RESUME after a core reset
+     - Every WRITE taken before RESUME is handed back and never completed,
+       and every WRITE behind it in the link's order is placed.

@@ -281,18 +281,23 @@ committed.
 =================  ==========================================================
 Request            During start-up
 =================  ==========================================================
-WRITE              Not placed. It waits in the receive buffer without a
-                   credit returned, and is placed after step 10, in order.
+WRITE              Before RESUME, handed back at once without completion (write
+                   hold). After RESUME, taken into the dispatcher's write
+                   queue in order and placed after step 10. Its credit returns
+                   when its transfer starts.
 READ               Held at the table lookup and answered after step 10 from
                    the rebuilt table.
-FLUSH              Answered when the completed tag covers every write received
-                   before it, which is after step 10 when a write waits, and
-                   at once when no write has been received since reset.
+FLUSH              Before RESUME, answered at once with status 0x02. After
+                   RESUME, answered when the completed tag covers every write
+                   taken before it, which is after step 10 when a write
+                   waits, and at once when none was taken since RESUME.
+RELOCATE           Answered at once with status 0x06, nothing done.
 Register access    Answered at once.
 =================  ==========================================================
 
-The read, write and flush are held in the command queue behind a waiting
-write in the order in which they arrived.
+Reads, flushes, relocations and register accesses pass writes that wait in
+the dispatcher's write queue (core partition, command dispatcher), so no
+request waits behind a write.
 
 Power fail and lost link clock
 ------------------------------

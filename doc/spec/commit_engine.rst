@@ -62,13 +62,9 @@ oldest write tag it must complete. Open, sealed and retired stripes share the
 free, so the last handle always remains for a carrier, which is what brings
 the acknowledged horizon forward and gives handles back.
 
-The sealed stripes are not limited to eight. Open, sealed and retired
-stripes share the 16 handles, so at most 16 stripes are sealed and
-unretired, and every bound derived from the stripes in flight (the block
-index below, the free queue and the start-up stale list) is taken at 16. A
-limit of eight would have to hold back the placement that fills a 39th slot,
-and the placer, which also places the summaries and drains the parity of the
-sealed stripes, would then wait on stripes that only it can finish.
+Every bound derived from the stripes in flight (the block index below, the
+free queue and the start-up stale list) is taken at the limit of 16 sealed
+stripes, which is derived in the derived sizes (stripes in flight).
 
 Every choice that the main sequence makes while idle (grant, carrier mark,
 retirement step, release) is taken from registers computed in the cycle
@@ -263,6 +259,10 @@ stays where it is after power fail. flush_done pulses when the completed tag
 reaches the last tag received before flush_request, at once when no write was
 received, and at once after power fail or the SDRAM fault, when the
 completed tag no longer moves.
+The dispatcher keeps its own flush targets (core partition, command
+dispatcher), so flush_done is left open in ``core_top``. resume_valid loads
+the completed tag and the newest tag received with resume_tag, which starts
+the scan from the host's own last completion after a core reset.
 
 Flush timer and carrier
 -----------------------

@@ -56,6 +56,56 @@ only in the cycle in which the readers' copies take the word that came with
 it, and falls with the member's own bit. A simulation check compares a
 shadow copy with the member's SEC_COUNT whenever a paired bit is set.
 
+Command dispatcher
+------------------
+
+The dispatcher takes one link command per cycle, in the link's order. Reads
+go to the read path, register accesses to the register file and RELOCATE to
+the mover. Writes, flushes and victims that are not taken are held in the
+dispatcher, so that no command waits in the link's command queue behind one
+of them. Its stores are listed below.
+
+=================  ===========  =================================================
+Store              Size         Contents
+=================  ===========  =================================================
+Write queue        4 entries    Tag, logical block and receive slot of a WRITE
+Flush targets      16 entries   Tag of the last WRITE taken before a FLUSH, or a
+                                mark that the FLUSH came in the write hold
+Register read      1            Address and data of the REG_RD being answered
+Refused victim     1            RELOC_DONE 0x06 waiting to be sent
+Hand-back          1            Receive slot of a WRITE handed back in the hold
+=================  ===========  =================================================
+
+A WRITE enters the write queue in order, and its tag counts from that cycle
+(accepted_valid and accepted_tag), both for the completed tag and for the
+target of a later FLUSH. The head goes to the placer. The queue has one
+entry for each receive buffer slot, so a WRITE finds room whenever it has a
+payload, and reads, flushes, relocations and register accesses taken behind
+it pass writes that wait there for space.
+
+A FLUSH is taken whenever fewer than sixteen targets wait. It pulses
+flush_request, and the commit engine pads and seals as it does for the
+flush timer. The oldest target is answered with FLUSH_DONE status 0x00 once
+completed_tag is not older than it, with 0x01 if writes_refused rises first,
+and with 0x02 and zero if it came in the write hold. The status is taken one
+cycle before the answer is offered, and the targets are answered in order.
+
+From its reset until the RESUME register is written over the link, the
+dispatcher is in the write hold (STATUS bit 6). A WRITE taken then does not
+enter the queue. Its slot is handed back by a pulse of rbuf_start and, eight
+cycles later, rbuf_done, which core_top merges with the placer's pulses,
+and the next WRITE waits for the hand-back to end. A REG_WR of RESUME also
+waits for it, so the placer and the hand-back never drive the receive
+buffer port in one cycle. The REG_WR ends the hold and gives resume_valid
+and resume_tag to the commit engine, which loads the completed tag with the
+tag. No WR_DONE is sent in the hold.
+
+A RELOCATE taken before startup_done or while writes_refused is high is not
+passed to the mover and is answered with 0x06. A mover answer of 0x00 or
+0x05 sent while writes_refused is high carries 0x07. Messages leave in a
+fixed priority: read errors, register data, FLUSH_DONE, the mover's
+RELOC_DONE, refused victims, events and WR_DONE.
+
 Placement interface
 -------------------
 
@@ -349,9 +399,13 @@ Signal                Dir    Width   Meaning
 completed_tag         out    32      Highest tag with every write up to it complete
 completed_change      out    1       completed_tag moved (one cycle)
 flush_request         in     1       Host flush, pad and seal as the flush timer does
-flush_done            out    1       Pulse when the tag at the flush request is complete
+flush_done            out    1       Pulse when the tag at the flush request is complete.
+                                     Left open, because the dispatcher keeps the targets
 accepted_tag          in     32      Tag of the newest write taken from the link
 accepted_valid        in     1
+resume_valid          in     1       RESUME ended the write hold. The completed tag and the
+                                     newest tag are loaded with resume_tag
+resume_tag            in     32      Last completed tag named by the host
 power_fail            in     1       Latched input, stops placement, seal, retirement and
                                      completion
 host_stall            out    1       No open stripe accepts host blocks

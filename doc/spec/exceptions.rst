@@ -20,9 +20,11 @@ without reaching a member or an accumulator, its credit is returned, and it
 is never reported complete. Reads, register accesses and flushes behind it
 keep moving, and reads are answered from the table as before. A FLUSH taken
 after power fail, or still waiting when it falls, is answered at once with
-FLUSH_DONE carrying the completed tag as it stands. The tag no longer moves,
-so the host learns from it which writes the restart must find, and a second
-FLUSH never waits in the command queue.
+FLUSH_DONE status 0x01 (refused) and the completed tag as it stands, unless
+its writes had completed, when it carries 0x00. The tag no longer moves, so
+the host learns from it which writes the restart must find. A RELOCATE is
+answered at once with 0x06, and the answer of a victim already taken
+carries 0x07 in place of 0x00 or 0x05, because its moves will not commit.
 
 Lost link clock
 ---------------
@@ -38,8 +40,8 @@ SDRAM fault
 An SDRAM reset, or a table request answered with an error, leaves the table
 untrusted until a core reset runs start-up. The internal-error status bit and
 event are raised. Placement, seal, retirement, completion and the free ring
-stop as after power fail, and host writes are refused and a FLUSH is
-answered in the same way, so the link keeps answering. Every read is answered with RD_ERR, status
+stop as after power fail, and host writes are refused and a FLUSH or
+RELOCATE is answered in the same way, so the link keeps answering. Every read is answered with RD_ERR, status
 0x0000_0400, including a read whose table lookup was in flight when the
 fault arrived.
 
@@ -158,9 +160,15 @@ Core reset
 ----------
 
 A reset of the core domain loses the open and sealed stripes and every write
-the core had taken but not completed. When start-up ends, the core-started
-event (event bit 6) is sent, and the host must resend every write above the
-last completed tag it received before that event. A completion is reported
-again only once it covers a write taken after the reset, so a completed tag
-never covers a lost write. READ and FLUSH commands taken before the reset are
-not answered.
+the core had taken but not completed, while WRITEs queued in the link
+survive it. A completion that counted those WRITEs would also cover the lost
+writes below them, so the reset starts the write hold (registers). Every
+WRITE is handed back without completion, and no WR_DONE is sent, until the
+host writes RESUME with the last completed tag that it received. The
+completed tag restarts from that tag, and the host resends every write above
+it in order. When start-up ends, the core-started event (event bit 6) is
+sent, and a host normally writes RESUME then, although RESUME is also taken
+during start-up. READ and FLUSH commands taken before the reset are not
+answered. A power-on is a core reset as well, so the host writes RESUME
+after every start, with its last completed tag or, before its first write,
+the tag below it.

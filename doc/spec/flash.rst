@@ -181,10 +181,14 @@ Part                   Fallback behaviour
 Commit engine          Held as after power fail from reset (``core_top`` parameter
                        ``WRITES_DISABLED``): no stripe opens, seals or retires and no write
                        completes
-Host writes            Refused as after power fail. The payload is released, the credit
-                       returns and the write is never completed
+Host writes            Handed back as in the write hold before RESUME and as after power fail
+                       after it. The payload is released, the credit returns and the write is
+                       never completed
 Host reads             Answered at once with RD_ERR, status 0x0000_0800, by ``fallback_gate``
-FLUSH                  Answered at once with FLUSH_DONE carrying 0
+FLUSH                  Answered at once by the dispatcher, with status 0x02 and zero before
+                       RESUME. After it, with 0x00 and the RESUME tag while no WRITE has followed,
+                       and with 0x01 and that tag once one has, because every WRITE is refused
+RELOCATE               Answered at once with RELOC_DONE status 0x06
 Members                Identified as in the production image, which changes no stored data.
                        No member write is issued
 SDRAM                  Cleared by start-up and not used afterwards
@@ -218,7 +222,9 @@ flash_power_cut    power_fail_n and a 20 µs flash supply cut during the program
 fallback_image     Fallback build: SCRATCH and FLASH registers over the link and the board
                    port. Once all thirteen members are identified, six host writes refused
                    with their credits returned, no member sector written, NEXT_SEQ
-                   unchanged, a read answered with RD_ERR and a FLUSH answered
+                   unchanged, a read answered with RD_ERR, a FLUSH answered with status
+                   0x02 and zero, a RELOCATE with 0x06, and after RESUME with the tag
+                   0x9000_0000 a FLUSH answered with 0x00 and that tag
 =================  ===========================================================================
 
 The runs below were made with ``tests/top/run_tests.py`` on a copy of the

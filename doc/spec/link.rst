@@ -122,7 +122,7 @@ Type   Name        Direction   Payload   Tag          Argument
 0x42   RD_ERR      to host     0         read tag     status
 0x43   WR_DONE     to host     0         zero         completed write tag
 0x44   REG_DATA    to host     0         address      data
-0x45   FLUSH_DONE  to host     0         zero         completed write tag
+0x45   FLUSH_DONE  to host     0         status       completed write tag, or zero
 0x46   EVENT       to host     0         event code   event data
 0x47   RELOC_DONE  to host     0         zero         victim stripe index and status
 0xC1   ACK         both        0         seq in 11:0  zero
@@ -155,7 +155,9 @@ The tag rule is a second guard against a packet image taken from a payload.
 It applies from the second WRITE after a link reset, a core reset or a
 session restart, because the host then resends from its last completion.
 The first WRITE whose tag breaks the order after such an event is accepted,
-and the rule applies again after it.
+and the rule applies again after it. An accepted REG_WR of RESUME with data T
+makes T + 1 the tag that the next WRITE must carry, because the host resends
+from there after a core reset (registers, write hold).
 
 ACK and NAK name the last accepted number and acknowledge every packet up to
 it, so a NAK also acknowledges. Link control packets are sent between packets

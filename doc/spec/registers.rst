@@ -17,8 +17,9 @@ read of an unused address returns zero. The registers are listed below.
 Address         Name               Access  Reset         Contents
 ==============  =================  ======  ============  ================================================
 0x0000          ID                 RO      0x4252_0001   Image identifier and version
-0x0001          STATUS             RO      0             Bit 0 link up, 1 power fail, 2 host stall,
-                                                         3 internal error, 4 start-up done, 5 SDRAM ready
+0x0001          STATUS             RO      0x40          Bit 0 link up, 1 power fail, 2 host stall,
+                                                         3 internal error, 4 start-up done, 5 SDRAM ready,
+                                                         6 write hold (host writes handed back until RESUME)
 0x0002          CONTROL            WO      0             Bit 0 flush, bit 1 clear errors, bits 13:8 reset
                                                          requests for rx, tx, core, mem, sdram, bc; all
                                                          self-clearing
@@ -39,6 +40,8 @@ Address         Name               Access  Reset         Contents
 0x0018-0x001A   ACC_CORRECTED      RO      0             Corrected SECDED errors of accumulators 0 to 2
 0x001B          ACC_UNCORRECTABLE  RO      0             Bit a set after an uncorrectable error in
                                                          accumulator a
+0x001C          RESUME             WO      0             Last completed write tag of the host. Ends the
+                                                         write hold (link only, see below)
 0x001F          SCRATCH            RW      0             Free for software
 0x0020 + 4m     MEMBER_FLAGS       RO      0             Bit 0 present, bit 1 failed, for member m
 0x0021 + 4m     MEMBER_SEC_COUNT   RO      0             SEC_COUNT of member m
@@ -60,6 +63,16 @@ MEMBER_PRESENT and bit 0 of MEMBER_FLAGS rise up to 16 core cycles after the
 member is identified, and MEMBER_SEC_COUNT, MEMBER_CRC and MEMBER_TIMEOUTS
 return a value up to 16 core cycles old. A read that finds a member present
 returns that member's SEC_COUNT.
+
+Every core reset, power-on included, starts the write hold (STATUS bit 6).
+While it lasts every WRITE is handed back without being placed or completed,
+and its credit returns. A REG_WR of RESUME over the link with the host's last
+completed tag T ends the hold, and the completed tag restarts from T. The
+host then resends its writes from T + 1 in order. RESUME acts in the link's
+command order, so every WRITE sent after it is taken. A write of RESUME from
+the board port, or over the link outside the hold, has no effect on the core.
+The link takes T + 1 as the tag that the next WRITE must carry (host link,
+sequence numbers).
 
 Flash registers
 ---------------

@@ -28,10 +28,12 @@ tx       The transmit lanes send training, the peer retrains and both sides
          kept unless rst_tx and rst_core are asserted together, which is the
          link reset of power-on and PLL loss.
 core     Everything in the core restarts, including the commit engine, so the
-         image runs a full start-up before it takes host writes again. The link
-         stays trained, keeps its queued commands, and hands back the payloads
-         the core had taken, so their write credits return. Members finish the
-         command in progress and then idle.
+         image runs a full start-up before it places host writes again. The
+         link stays trained, keeps its queued commands, and hands back the
+         payloads the core had taken, so their write credits return. The
+         dispatcher hands back every later WRITE as well until the host writes
+         RESUME (failures and limits, core reset). Members finish the command
+         in progress and then idle.
 mem      Every member controller aborts its command, reports every accepted
          command as timed out, and repeats identification. The array and its
          membership are kept. Members stay in the array while they identify,

@@ -96,6 +96,24 @@ time, during which the other two accumulators take the blocks. The drain of
 the previous stripe sends four P and four Q pages at device speed, so it ends
 within about 382 µs, before the next swap of the same accumulator.
 
+Stripes in flight
+-----------------
+
+The commit engine names a stripe by one of its 16 handles from the grant of
+the open stripe until its sequence number is acknowledged. Open, sealed and
+retired stripes share the handles. An ordinary open stripe is granted only
+while two handles are free, so the last one is always left for a carrier,
+and at most three stripes are open, one per accumulator. With no stripe open
+and none retired every handle can hold a sealed stripe, so at most 16
+stripes are sealed and unretired, and the block index holds at most
+16 × 39 = 624 live entries. The limit on sealed stripes in flight is
+therefore 16 (``SEALED_LIMIT`` of the commit engine). The engine asserts in
+simulation that its seal pointer never runs more than 16 ahead of its
+retire pointer. A limit of eight would have to hold back the placement that
+fills a 39th slot, and the placer, which also places the summaries and
+drains the parity of the sealed stripes, would then wait on stripes that
+only it can finish.
+
 Sequence numbers and tags
 -------------------------
 
@@ -103,8 +121,8 @@ The 48-bit sequence number takes 4,700 years to wrap at 1,878 seals per
 second, and the 45 bits kept in SDRAM take 590 years. Write tags are 32 bits
 and wrap after 16 hours at the full write rate. They are compared in
 serial-number arithmetic, which is safe while fewer than 2^31 writes are
-outstanding. The image holds at most 3 × 39 open entries plus 8 × 39 sealed
-ones, and the host must keep fewer than 2^16 writes outstanding. Link sequence
+outstanding. The image holds at most 624 block entries in flight (stripes
+in flight, below), and the host must keep fewer than 2^16 writes outstanding. Link sequence
 numbers are 12 bits with at most 64 packets in the replay buffer.
 
 Capacity

@@ -204,6 +204,9 @@ package raid_pkg;
   localparam logic [7:0] PKT_NAK        = 8'hC2;
   localparam logic [7:0] PKT_CREDIT     = 8'hC3;
 
+  // Register that ends the write hold of a core reset, seen by the framer
+  localparam logic [15:0] REG_RESUME_ADDRESS = 16'h001C;
+
   // --------------------------------------------------------------------------
   // SECDED (72,64)
   // --------------------------------------------------------------------------

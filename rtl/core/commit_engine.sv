@@ -80,6 +80,8 @@ module commit_engine
   input  logic [15:0]                      flush_time_us,
   input  logic [31:0]                      accepted_tag,
   input  logic                             accepted_valid,
+  input  logic                             resume_valid,
+  input  logic [31:0]                      resume_tag,
   input  logic                             power_fail,
 
   // Status
@@ -125,6 +127,7 @@ module commit_engine
 );
 
   localparam int HANDLES        = 16;
+  localparam int SEALED_LIMIT   = 16;
   localparam int READ_SLOTS     = 16;
   localparam int DEFAULT_FLUSH  = 1000;
   localparam logic [12:0] ARRAY_MASK = 13'((1 << ARRAY_MEMBERS) - 1);
@@ -1532,6 +1535,11 @@ module commit_engine
         any_accepted  <= 1'b1;
         last_accepted <= accepted_tag;
       end
+      // RESUME restarts the completed tag from the host's own last completion
+      if (resume_valid) begin
+        any_accepted  <= 1'b1;
+        last_accepted <= resume_tag;
+      end
 
       // visit: age of the handle's oldest tag against the sampled newest
       stage_valid <= scan_step >= 5'd1 && scan_step <= 5'(HANDLES) &&
@@ -1564,6 +1572,7 @@ module commit_engine
         scan_step   <= scan_step + 5'd1;
         scan_handle <= scan_handle + 4'd1;
       end
+      if (resume_valid) completed_tag <= resume_tag;
     end
   end
 
@@ -1897,6 +1906,8 @@ module commit_engine
         else $error("decided handle and its bit differ");
       assert (!(scan_step != '0 && scan_handle != handle_t'(scan_step - 5'd1)))
         else $error("completion scan handle out of step");
+      assert (5'(seal_pointer - retire_pointer) <= 5'(SEALED_LIMIT))
+        else $error("more stripes sealed and unretired than the derived limit");
     end
 `endif
 

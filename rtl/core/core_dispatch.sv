@@ -42,9 +42,19 @@ module core_dispatch
 
   // Commit engine
   output logic        flush_request,
-  input  logic        flush_done,
   input  logic [31:0] completed_tag,
   input  logic        completed_change,
+  input  logic        writes_refused,
+  input  logic        startup_done,
+  output logic        resume_valid,
+  output logic [31:0] resume_tag,
+  output logic        write_hold,
+
+  // Hand-back of held writes to the receive buffer
+  output logic        handback_busy,
+  output logic [1:0]  handback_slot,
+  output logic        handback_start,
+  output logic        handback_done,
 
   // Relocation mover
   output logic        relocate_valid,
@@ -76,29 +86,59 @@ module core_dispatch
   // --------------------------------------------------------------------------
   // Command routing
   // --------------------------------------------------------------------------
+  // RELOC_DONE and FLUSH_DONE status codes
+  localparam logic [7:0] RELOC_MOVED      = 8'h00;
+  localparam logic [7:0] RELOC_PAGE_ERROR = 8'h05;
+  localparam logic [7:0] RELOC_NOT_TAKEN  = 8'h06;
+  localparam logic [7:0] RELOC_STOPPED    = 8'h07;
+
+  localparam logic [7:0] FLUSH_COMPLETE      = 8'h00;
+  localparam logic [7:0] FLUSH_REFUSED       = 8'h01;
+  localparam logic [7:0] FLUSH_NO_COMPLETION = 8'h02;
+
   logic        is_write;
   logic        is_read;
   logic        is_register;
   logic        is_flush;
   logic        is_relocate;
-  logic        flush_busy;
+  logic        is_resume;
   logic        register_read_busy;
   logic        write_full;
+  logic        flush_full;
+  logic        held;
+  logic        relocate_refused;
+  logic        refusal_pending;
+  logic        resume_blocked;
+  logic        send_read_error;
+  logic        send_register;
+  logic        send_flush;
+  logic        send_reloc;
+  logic        send_refusal;
+  logic        send_event;
+  logic        send_done;
 
   assign is_write    = cmd_type == PKT_WRITE;
   assign is_read     = cmd_type == PKT_READ;
   assign is_register = cmd_type == PKT_REG_WR || cmd_type == PKT_REG_RD;
   assign is_flush    = cmd_type == PKT_FLUSH;
   assign is_relocate = cmd_type == PKT_RELOCATE;
+  assign is_resume   = cmd_type == PKT_REG_WR && cmd_tag[15:0] == REG_RESUME_ADDRESS;
+
+  // A victim is taken only while the image can place moves
+  assign relocate_refused = !startup_done || writes_refused;
+
+  // RESUME waits for the hand-back of a held write to end, so the placer
+  // never meets a hand-back on the receive buffer port
+  assign resume_blocked = is_resume && handback_busy;
 
   always_comb begin
     cmd_ready = 1'b0;
     if (!rst) begin
-      if (is_write)         cmd_ready = !write_full;
+      if (is_write)         cmd_ready = held ? !handback_busy : !write_full;
       else if (is_read)     cmd_ready = read_ready;
-      else if (is_register) cmd_ready = register_ready && !register_read_busy;
-      else if (is_flush)    cmd_ready = !flush_busy;
-      else if (is_relocate) cmd_ready = relocate_ready;
+      else if (is_register) cmd_ready = register_ready && !register_read_busy && !resume_blocked;
+      else if (is_flush)    cmd_ready = !flush_full;
+      else if (is_relocate) cmd_ready = relocate_refused ? !refusal_pending : relocate_ready;
       else                  cmd_ready = 1'b1;
     end
   end
@@ -109,6 +149,50 @@ module core_dispatch
   // reaches them as logic. Each kind of command is counted as taken from
   // its own ready, so the read path's ready, which comes late from the
   // commit engine, reaches only cmd_ready.
+
+  // --------------------------------------------------------------------------
+  // Write hold
+  // --------------------------------------------------------------------------
+  // After a core reset the image cannot tell which writes it lost, and a
+  // write still queued in the link would complete the tags of lost writes
+  // below it. Every WRITE is therefore handed back without completion until
+  // the host writes RESUME with its last completed tag.
+  localparam int HANDBACK_DELAY = 8;
+
+  logic       handback_take;
+  logic       resume_take;
+  logic [3:0] handback_count;
+
+  assign handback_take = cmd_valid && is_write && held && !handback_busy && !rst;
+  assign resume_take   = cmd_valid && is_resume && held && register_ready && !register_read_busy &&
+                         !handback_busy && !rst;
+
+  assign write_hold   = held;
+  assign resume_valid = resume_take;
+  assign resume_tag   = cmd_arg;
+
+  // Start and done cross to the link as separate toggles, so done follows
+  // start by HANDBACK_DELAY cycles, as for a write that the placer refuses.
+  always_ff @(posedge clk)
+    if (rst) begin
+      held           <= 1'b1;
+      handback_busy  <= 1'b0;
+      handback_slot  <= '0;
+      handback_count <= '0;
+    end else begin
+      if (resume_take) held <= 1'b0;
+      if (handback_take) begin
+        handback_busy  <= 1'b1;
+        handback_slot  <= cmd_slot;
+        handback_count <= '0;
+      end else if (handback_busy) begin
+        handback_count <= handback_count + 4'd1;
+        if (handback_count == 4'(HANDBACK_DELAY)) handback_busy <= 1'b0;
+      end
+    end
+
+  assign handback_start = handback_busy && handback_count == 4'd0;
+  assign handback_done  = handback_busy && handback_count == 4'(HANDBACK_DELAY);
 
   // --------------------------------------------------------------------------
   // Write descriptors
@@ -129,7 +213,7 @@ module core_dispatch
   logic        write_pop;
 
   assign write_full  = write_count == 3'(WRITE_QUEUE);
-  assign write_push  = cmd_valid && is_write && !write_full;
+  assign write_push  = cmd_valid && is_write && !held && !write_full;
   assign write_pop   = write_valid && write_ready;
 
   assign write_valid = write_count != '0;
@@ -160,44 +244,108 @@ module core_dispatch
   assign read_tag   = cmd_tag;
   assign read_block = cmd_arg[BLOCK_BITS-1:0];
 
-  assign relocate_valid = cmd_valid && is_relocate;
+  assign relocate_valid = cmd_valid && is_relocate && !relocate_refused;
   assign relocate_arg   = cmd_arg;
 
-  assign register_valid   = cmd_valid && is_register && !register_read_busy && !rst;
+  assign register_valid   = cmd_valid && is_register && !register_read_busy && !resume_blocked && !rst;
   assign register_write   = cmd_type == PKT_REG_WR;
   assign register_address = cmd_tag[15:0];
   assign register_data    = cmd_arg;
 
   // --------------------------------------------------------------------------
+  // Flush targets
+  // --------------------------------------------------------------------------
+  // Each FLUSH leaves the command queue at once and keeps the tag of the
+  // last write taken before it. Completion is cumulative, so the targets
+  // are answered in order. A FLUSH taken in the write hold has no target.
+  localparam int FLUSH_QUEUE = 16;
+
+  logic [31:0] flush_target [FLUSH_QUEUE];
+  logic        flush_held   [FLUSH_QUEUE];
+  logic [3:0]  flush_head;
+  logic [3:0]  flush_tail;
+  logic [4:0]  flush_count;
+  logic        flush_push;
+  logic        flush_pop;
+  logic [31:0] last_tag;
+  logic        head_held;
+  logic        head_covered;
+  logic        flush_answer_pending;
+  logic [7:0]  flush_answer_status;
+  logic [31:0] flush_answer_tag;
+
+  assign flush_full   = flush_count == 5'(FLUSH_QUEUE);
+  assign flush_push   = cmd_valid && is_flush && !flush_full && !rst;
+  assign head_held    = flush_held[flush_head];
+  assign head_covered = $signed(completed_tag - flush_target[flush_head]) >= 0;
+  assign flush_pop    = flush_count != '0 && !flush_answer_pending &&
+                        (head_held || head_covered || writes_refused);
+
+  always_ff @(posedge clk) begin
+    flush_request <= 1'b0;
+    if (flush_push) begin
+      flush_target[flush_tail] <= last_tag;
+      flush_held[flush_tail]   <= held;
+    end
+
+    if (rst) begin
+      flush_head           <= '0;
+      flush_tail           <= '0;
+      flush_count          <= '0;
+      last_tag             <= '0;
+      flush_answer_pending <= 1'b0;
+      flush_answer_status  <= '0;
+      flush_answer_tag     <= '0;
+    end else begin
+      if (write_push)       last_tag <= cmd_tag;
+      else if (resume_take) last_tag <= cmd_arg;
+
+      if (flush_push) begin
+        flush_tail    <= flush_tail + 4'd1;
+        flush_request <= !held;
+      end
+      if (flush_pop) flush_head <= flush_head + 4'd1;
+      flush_count <= flush_count + 5'(flush_push) - 5'(flush_pop);
+
+      // The status is taken with the head: covered first, so a flush whose
+      // writes completed before a power fail is still answered complete.
+      if (flush_pop) begin
+        flush_answer_pending <= 1'b1;
+        if (head_held) begin
+          flush_answer_status <= FLUSH_NO_COMPLETION;
+          flush_answer_tag    <= '0;
+        end else begin
+          flush_answer_status <= head_covered ? FLUSH_COMPLETE : FLUSH_REFUSED;
+          flush_answer_tag    <= completed_tag;
+        end
+      end else if (msg_ready && msg_valid && send_flush) begin
+        flush_answer_pending <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pending answers
   // --------------------------------------------------------------------------
-  // One register read and one flush answer are held at a time. A later
-  // command of the same kind waits in the link's queue. The mover holds its
-  // own answer.
+  // One register read is held at a time, and a later one waits in the
+  // link's queue. The mover holds its own answers, and a victim that is not
+  // taken is answered from here.
   logic        register_answer_pending;
   logic [15:0] register_answer_address;
   logic [31:0] register_answer_data;
-  logic        flush_answer_pending;
+  logic [31:0] refusal_arg;
   logic        done_pending;
-  logic        first_seen;
-  logic [31:0] first_tag;
-  logic        completion_valid;
   logic [7:0]  events_sent;
   logic [7:0]  events_new;
-
-  logic send_read_error;
-  logic send_register;
-  logic send_flush;
-  logic send_reloc;
-  logic send_event;
-  logic send_done;
+  logic [7:0]  mover_status;
+  logic        mover_stopped;
 
   assign events_new = event_pending & ~events_sent;
 
-  // After a core reset the image knows nothing of the writes it lost, so a
-  // completion is reported only once it covers a write taken since the reset.
-  // Until then the host has only the restart event to go by.
-  assign completion_valid = first_seen && $signed(completed_tag - first_tag) >= 0;
+  // A move that a power fail or a fault cut is not committed, so its answer
+  // cannot be Done
+  assign mover_status  = reloc_done_arg[31:24];
+  assign mover_stopped = writes_refused && (mover_status == RELOC_MOVED || mover_status == RELOC_PAGE_ERROR);
 
   // Fixed priority: read errors, register data, flush, relocation, events,
   // then write completions, which are coalesced and so cannot be lost.
@@ -206,18 +354,20 @@ module core_dispatch
     send_register   = 1'b0;
     send_flush      = 1'b0;
     send_reloc      = 1'b0;
+    send_refusal    = 1'b0;
     send_event      = 1'b0;
     send_done       = 1'b0;
     if (read_error_valid)             send_read_error = 1'b1;
     else if (register_answer_pending) send_register   = 1'b1;
     else if (flush_answer_pending)    send_flush      = 1'b1;
     else if (reloc_done_valid)        send_reloc      = 1'b1;
+    else if (refusal_pending)         send_refusal    = 1'b1;
     else if (|events_new)             send_event      = 1'b1;
     else if (done_pending)            send_done       = 1'b1;
   end
 
-  assign msg_valid = !rst && (send_read_error || send_register || send_flush ||
-                              send_reloc || send_event || send_done);
+  assign msg_valid = !rst && (send_read_error || send_register || send_flush || send_reloc ||
+                              send_refusal || send_event || send_done);
 
   always_comb begin
     msg_type = PKT_WR_DONE;
@@ -233,10 +383,14 @@ module core_dispatch
       msg_arg  = register_answer_data;
     end else if (send_flush) begin
       msg_type = PKT_FLUSH_DONE;
-      msg_arg  = completed_tag;
+      msg_tag  = {24'h0, flush_answer_status};
+      msg_arg  = flush_answer_tag;
     end else if (send_reloc) begin
       msg_type = PKT_RELOC_DONE;
-      msg_arg  = reloc_done_arg;
+      msg_arg  = {mover_stopped ? RELOC_STOPPED : mover_status, reloc_done_arg[23:0]};
+    end else if (send_refusal) begin
+      msg_type = PKT_RELOC_DONE;
+      msg_arg  = refusal_arg;
     end else if (send_event) begin
       msg_type = PKT_EVENT;
       msg_tag  = {24'h0, events_new};
@@ -248,17 +402,14 @@ module core_dispatch
   assign reloc_done_ready = msg_ready && send_reloc && !rst;
 
   always_ff @(posedge clk) begin
-    flush_request <= 1'b0;
     if (rst) begin
       register_read_busy      <= 1'b0;
       register_answer_pending <= 1'b0;
       register_answer_address <= '0;
       register_answer_data    <= '0;
-      flush_busy              <= 1'b0;
-      flush_answer_pending    <= 1'b0;
+      refusal_pending         <= 1'b0;
+      refusal_arg             <= '0;
       done_pending            <= 1'b0;
-      first_seen              <= 1'b0;
-      first_tag               <= '0;
       events_sent             <= '0;
       unknown_commands        <= '0;
     end else begin
@@ -276,27 +427,20 @@ module core_dispatch
         register_read_busy      <= 1'b0;
       end
 
-      // flushes
-      if (cmd_valid && is_flush && !flush_busy) begin
-        flush_busy    <= 1'b1;
-        flush_request <= 1'b1;
-      end
-      if (flush_done && flush_busy) flush_answer_pending <= 1'b1;
-      if (msg_ready && msg_valid && send_flush) begin
-        flush_answer_pending <= 1'b0;
-        flush_busy           <= 1'b0;
+      // victims refused at once
+      if (cmd_valid && is_relocate && relocate_refused && !refusal_pending) begin
+        refusal_pending <= 1'b1;
+        refusal_arg     <= {RELOC_NOT_TAKEN, 4'h0, cmd_arg[19:0]};
+      end else if (msg_ready && msg_valid && send_refusal) begin
+        refusal_pending <= 1'b0;
       end
 
       // events are sent once per rising bit
       events_sent <= events_sent & event_pending;
       if (msg_ready && msg_valid && send_event) events_sent <= event_pending;
 
-      // write completions
-      if (accepted_valid && !first_seen) begin
-        first_seen <= 1'b1;
-        first_tag  <= accepted_tag;
-      end
-      if (completed_change && completion_valid) done_pending <= 1'b1;
+      // write completions, none in the write hold
+      if (completed_change && !held) done_pending <= 1'b1;
       else if (msg_ready && msg_valid && send_done) done_pending <= 1'b0;
 
       if (cmd_valid && !(is_write || is_read || is_register || is_flush || is_relocate) &&

@@ -159,7 +159,11 @@ module core_top
   logic        register_valid, register_ready, register_write, register_response;
   logic [15:0] register_address;
   logic [31:0] register_data, register_read_data;
-  logic        flush_request, flush_done;
+  logic        flush_request, writes_refused, startup_done;
+  logic        resume_valid, write_hold;
+  logic [31:0] resume_tag;
+  logic        handback_busy, handback_start, handback_done;
+  logic [1:0]  handback_slot;
   logic [31:0] completed_tag;
   logic        completed_change;
   logic        read_error_valid, read_error_ready;
@@ -203,9 +207,17 @@ module core_top
     .register_response  (register_response),
     .register_read_data (register_read_data),
     .flush_request      (flush_request),
-    .flush_done         (flush_done),
     .completed_tag      (completed_tag),
     .completed_change   (completed_change),
+    .writes_refused     (writes_refused),
+    .startup_done       (startup_done),
+    .resume_valid       (resume_valid),
+    .resume_tag         (resume_tag),
+    .write_hold         (write_hold),
+    .handback_busy      (handback_busy),
+    .handback_slot      (handback_slot),
+    .handback_start     (handback_start),
+    .handback_done      (handback_done),
     .relocate_valid     (relocate_valid),
     .relocate_ready     (relocate_ready),
     .relocate_arg       (relocate_arg),
@@ -344,7 +356,7 @@ module core_top
   logic [31:0] place_tag, place_source;
   logic [1:0]  place_accumulator;
   logic [5:0]  place_slot;
-  logic        result_valid, result_placed, result_seal, writes_refused;
+  logic        result_valid, result_placed, result_seal;
   logic        summary_read;
   logic [1:0]  summary_accumulator;
   logic [5:0]  summary_slot;
@@ -363,7 +375,7 @@ module core_top
   block_t      lookup_block;
   logic [3:0]  lookup_id, lookup_done_id, release_id;
   logic [31:0] lookup_entry;
-  logic        host_stall, internal_error, startup_done;
+  logic        host_stall, internal_error;
   seq_t        horizon, acknowledged, next_seq;
   logic [20:0] free_count;
   logic        flush_pulse, clear_errors;
@@ -433,7 +445,9 @@ module core_top
     .completed_tag       (completed_tag),
     .completed_change    (completed_change),
     .flush_request       (flush_request || flush_pulse),
-    .flush_done          (flush_done),
+    .flush_done          (),
+    .resume_valid        (resume_valid),
+    .resume_tag          (resume_tag),
     .flush_time_us       (flush_time_us),
     .accepted_tag        (accepted_tag),
     .accepted_valid      (accepted_valid),
@@ -478,6 +492,8 @@ module core_top
   // ==========================================================================
   // Placer, summary writer and accumulators
   // ==========================================================================
+  logic        placer_rbuf_start, placer_rbuf_done;
+  logic [1:0]  placer_rbuf_slot;
   logic        summary_start, summary_ready, summary_word_read;
   logic [1:0]  summary_start_accumulator;
   logic [8:0]  summary_word_index;
@@ -519,11 +535,11 @@ module core_top
     .reloc_finish_buffer       (reloc_finish_buffer),
     .reloc_placed              (),
     .rbuf_read                 (rbuf_read),
-    .rbuf_slot                 (rbuf_slot),
+    .rbuf_slot                 (placer_rbuf_slot),
     .rbuf_word                 (rbuf_word),
     .rbuf_data                 (rbuf_data),
-    .rbuf_start                (rbuf_start),
-    .rbuf_done                 (rbuf_done),
+    .rbuf_start                (placer_rbuf_start),
+    .rbuf_done                 (placer_rbuf_done),
     .place_valid               (place_valid),
     .place_ready               (place_ready),
     .place_kind                (place_kind),
@@ -582,6 +598,13 @@ module core_top
     .member_done_valid         (placer_done_valid),
     .member_done               (member_done)
   );
+
+  // Writes held after a core reset are handed back by the dispatcher. The
+  // placer takes no host write before the hold ends, and the hold ends only
+  // after the last hand-back, so the two never share a cycle.
+  assign rbuf_start = placer_rbuf_start || handback_start;
+  assign rbuf_done  = placer_rbuf_done || handback_done;
+  assign rbuf_slot  = handback_busy ? handback_slot : placer_rbuf_slot;
 
   summary_writer summary (
     .clk                 (clk),
@@ -960,6 +983,7 @@ module core_top
     .internal_error            (internal_error),
     .startup_done              (startup_done),
     .sdram_ready               (table_up),
+    .write_hold                (write_hold),
     .horizon                   (horizon),
     .acknowledged              (acknowledged),
     .next_seq                  (next_seq),

@@ -33,6 +33,7 @@ module register_file
   input  logic        internal_error,
   input  logic        startup_done,
   input  logic        sdram_ready,
+  input  logic        write_hold,
   input  logic [47:0] horizon,
   input  logic [47:0] acknowledged,
   input  logic [47:0] next_seq,
@@ -205,7 +206,7 @@ module register_file
   logic        read_pending;
   logic        read_for_link;
   logic [15:0] read_address;
-  logic [5:0]  status_word;
+  logic [6:0]  status_word;
   logic [47:0] horizon_sample;
   logic [47:0] acknowledged_sample;
   logic [47:0] next_seq_sample;
@@ -216,7 +217,7 @@ module register_file
     read_pending         <= access && !access_write && !rst;
     read_for_link        <= take_link;
     read_address         <= access_address;
-    status_word          <= {sdram_ready, startup_done, internal_error, host_stall, power_fail, link_up};
+    status_word          <= {write_hold, sdram_ready, startup_done, internal_error, host_stall, power_fail, link_up};
     horizon_sample       <= horizon;
     acknowledged_sample  <= acknowledged;
     next_seq_sample      <= next_seq;
@@ -277,7 +278,7 @@ module register_file
     other_value = 32'h0;
     case (read_address)
       REG_ID:             other_value = ID_VALUE;
-      REG_STATUS:         other_value = {26'h0, status_word};
+      REG_STATUS:         other_value = {25'h0, status_word};
       REG_FLUSH_TIME:     other_value = {16'h0, flush_time_us};
       REG_MEMBER_PRESENT: other_value = {19'h0, member_present};
       REG_MEMBER_FAILED:  other_value = {19'h0, member_failed};

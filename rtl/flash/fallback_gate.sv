@@ -1,5 +1,5 @@
 // ============================================================================
-// fallback_gate.sv : read and flush answers of the fallback image
+// fallback_gate.sv : read answers of the fallback image
 // ============================================================================
 
 module fallback_gate
@@ -36,38 +36,26 @@ module fallback_gate
   // --------------------------------------------------------------------------
   // Command split
   // --------------------------------------------------------------------------
-  // The fallback image holds no table, so a read is answered with RD_ERR and
-  // a flush at once, both here. Every other command goes on to the core,
-  // where host writes are refused and handed back to the link.
+  // The fallback image holds no table, so a read is answered here with
+  // RD_ERR. Every other command goes on to the core, where host writes are
+  // refused and handed back to the link and a flush is answered as refused.
   logic        answer_pending;
-  logic [7:0]  answer_type;
   logic [31:0] answer_tag;
-  logic [31:0] answer_arg;
   logic        answered_here;
 
-  assign answered_here  = link_cmd_type == PKT_READ || link_cmd_type == PKT_FLUSH;
+  assign answered_here  = link_cmd_type == PKT_READ;
   assign core_cmd_valid = link_cmd_valid && !answered_here;
   assign link_cmd_ready = answered_here ? !answer_pending && !rst : core_cmd_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_pending <= 1'b0;
-      answer_type    <= PKT_RD_ERR;
       answer_tag     <= '0;
-      answer_arg     <= '0;
     end else begin
       if (link_msg_valid && link_msg_ready && answer_pending) answer_pending <= 1'b0;
       if (link_cmd_valid && link_cmd_ready && answered_here) begin
         answer_pending <= 1'b1;
-        if (link_cmd_type == PKT_READ) begin
-          answer_type <= PKT_RD_ERR;
-          answer_tag  <= link_cmd_tag;
-          answer_arg  <= STATUS_FALLBACK;
-        end else begin
-          answer_type <= PKT_FLUSH_DONE;
-          answer_tag  <= '0;
-          answer_arg  <= '0;
-        end
+        answer_tag     <= link_cmd_tag;
       end
     end
   end
@@ -77,8 +65,8 @@ module fallback_gate
   // --------------------------------------------------------------------------
   assign link_msg_valid = answer_pending || core_msg_valid;
   assign core_msg_ready = link_msg_ready && !answer_pending;
-  assign link_msg_type  = answer_pending ? answer_type : core_msg_type;
-  assign link_msg_tag   = answer_pending ? answer_tag  : core_msg_tag;
-  assign link_msg_arg   = answer_pending ? answer_arg  : core_msg_arg;
+  assign link_msg_type  = answer_pending ? PKT_RD_ERR      : core_msg_type;
+  assign link_msg_tag   = answer_pending ? answer_tag      : core_msg_tag;
+  assign link_msg_arg   = answer_pending ? STATUS_FALLBACK : core_msg_arg;
 
 endmodule

@@ -529,7 +529,12 @@ module link_rx_framer
     end else if (event_accept && packet_type == PKT_WRITE && !tag_next) begin
       tag_free <= 1'b0;
     end
-    if (event_accept && packet_type == PKT_WRITE) tag_expected <= packet_tag + 1'b1;
+    // The host resends from the tag that it writes to RESUME, so that tag
+    // sets the order from the next WRITE on.
+    if (event_accept && packet_type == PKT_WRITE)
+      tag_expected <= packet_tag + 1'b1;
+    else if (event_accept && packet_type == PKT_REG_WR && packet_tag[15:0] == REG_RESUME_ADDRESS)
+      tag_expected <= packet_arg + 1'b1;
   end
 
   always_ff @(posedge clk_rx) begin

@@ -83,6 +83,11 @@
     peer.reg_read(REG_ID, value);
     if (value != IMAGE_ID) fail($sformatf("ID over the link reads %08h", value));
 
+    // writes are held after every start until RESUME names the last completed tag
+    peer.reg_write(REG_RESUME, 32'(next_tag - 1));
+    peer.reg_read(REG_STATUS, value);
+    if (value[6]) fail($sformatf("STATUS %08h after RESUME, write hold still set", value));
+
     // flush timer, left at its reset value unless +flush_time_us is given
     if (flush_time_us > 0) begin
       peer.reg_write(REG_FLUSH_TIME, 32'(flush_time_us));

@@ -41,7 +41,9 @@ module tb_rate;
   localparam real    BUS_MB         = 100.0;
 
   localparam logic [15:0] REG_ID         = 16'h0000;
+  localparam logic [15:0] REG_STATUS     = 16'h0001;
   localparam logic [15:0] REG_FLUSH_TIME = 16'h0003;
+  localparam logic [15:0] REG_RESUME     = 16'h001C;
   localparam logic [31:0] IMAGE_ID = 32'h4252_0001;
 
   // Counting resolution of the rate checks. The write figure counts blocks

@@ -73,6 +73,7 @@
     void'(ref_sb_start_up());
     epoch_first_tag = next_tag;
     acked_upto      = next_tag - 1;
+    resume_writes(why);
     hold_traffic    = 1'b0;
   endtask
 
@@ -721,6 +722,7 @@
         void'(ref_sb_start_up());
         epoch_first_tag = next_tag;
         acked_upto      = next_tag - 1;
+        resume_writes("reset core");
         hold_traffic    = 1'b0;
       end
     join
@@ -1177,5 +1179,6 @@
     if (!found) fork run_review_m_case(name, found); join
     if (!found) fork run_review_n_case(name, found); join
     if (!found) fork run_rows_case(name, found); join
+    if (!found) fork run_review_r_case(name, found); join
     if (!found) fail($sformatf("no case named %s", name));
   endtask

@@ -344,9 +344,20 @@
   // ==========================================================================
   // Run on the build made with the runner's --fallback option. The image
   // never finishes start-up, so the case brings the link up on its own.
+  // RELOC_DONE within 50 us, or zero
+  task automatic fallback_relocation(output logic [31:0] result);
+    real deadline;
+    deadline = $realtime + 50_000.0;
+    while (peer.relocation_count == 0 && $realtime < deadline) #(1_000.0);
+    result = '0;
+    if (peer.relocation_count != 0) peer.get_relocation(result);
+  endtask
+
   task automatic case_fallback_image();
     logic [31:0] value;
     logic [31:0] completed;
+    logic [31:0] relocation;
+    logic [7:0]  flush_status;
     longint      seq_before;
     longint      seq_after;
     int unsigned first;
@@ -403,8 +414,22 @@
     host_read(900);
     wait_reads(200.0);
     if (read_errors != errors_before + 1) fail("the read was not answered with RD_ERR");
-    peer.flush(completed);
-    if (completed != 0) fail($sformatf("FLUSH_DONE carries %0d in the fallback image", completed));
+    peer.flush_with_status(completed, flush_status);
+    if (flush_status != FLUSH_NO_COMPLETION || completed != 0)
+      fail($sformatf("FLUSH_DONE status %02h tag %0d in the fallback image before RESUME, 02 and 0 expected",
+                     flush_status, completed));
+
+    // A victim is refused at once. After RESUME with a tag above 2^31 and no
+    // write behind it, a flush is complete with that tag
+    begin_step("fallback relocate and resume", 300.0);
+    peer.relocate(20'd5);
+    fallback_relocation(relocation);
+    if (relocation != 32'h0600_0005) fail($sformatf("RELOC_DONE %08h in the fallback image, 06000005 expected", relocation));
+    link_write(REG_RESUME, 32'h9000_0000);
+    peer.flush_with_status(completed, flush_status);
+    if (flush_status != FLUSH_COMPLETE || completed != 32'h9000_0000)
+      fail($sformatf("FLUSH_DONE status %02h tag %08h after RESUME in the fallback image, 00 and 90000000 expected",
+                     flush_status, completed));
     link_read(REG_STATUS, value);
     if (value[STATUS_STARTUP]) fail($sformatf("STATUS %08h reports start-up done in the fallback image", value));
     link_read(REG_SCRATCH, value);

@@ -154,6 +154,7 @@
     void'(ref_sb_start_up());
     epoch_first_tag = next_tag;
     acked_upto      = next_tag - 1;
+    resume_writes(where);
     set_flush_time(CUT_FLUSH_US);
     note($sformatf("%s: start-up done, power cycle %0d", where, power_cycles));
   endtask

@@ -107,6 +107,7 @@
     void'(ref_sb_start_up());
     epoch_first_tag = next_tag;
     acked_upto      = next_tag - 1;
+    resume_writes(where);
     set_flush_time(200);
     startup_report(where);
     hold_traffic = 1'b0;

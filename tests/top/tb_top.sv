@@ -53,6 +53,7 @@ module tb_top;
   localparam logic [15:0] REG_FREE_COUNT    = 16'h000E;
   localparam logic [15:0] REG_COMPLETED_TAG = 16'h000F;
   localparam logic [15:0] REG_LINK_COUNTERS = 16'h0010;
+  localparam logic [15:0] REG_RESUME        = 16'h001C;
   localparam logic [15:0] REG_SCRATCH       = 16'h001F;
   localparam logic [15:0] REG_SEC_COUNT     = 16'h0021;
 
@@ -62,6 +63,12 @@ module tb_top;
   localparam int STATUS_POWER_FAIL  = 1;
   localparam int STATUS_INTERNAL    = 3;
   localparam int STATUS_STARTUP     = 4;
+  localparam int STATUS_WRITE_HOLD  = 6;
+
+  // FLUSH_DONE status codes
+  localparam logic [7:0] FLUSH_COMPLETE      = 8'h00;
+  localparam logic [7:0] FLUSH_REFUSED       = 8'h01;
+  localparam logic [7:0] FLUSH_NO_COMPLETION = 8'h02;
 
   // Reset request bits of CONTROL, by domain
   localparam int RESET_RX    = 8;
@@ -558,8 +565,13 @@ module tb_top;
   // flush with no write sent since the restart has no lower bound.
   task automatic host_flush(output logic [31:0] completed);
     int unsigned covered;
+    logic [7:0]  status;
     covered = (next_tag > epoch_first_tag) ? next_tag - 1 : 0;
-    peer.flush(completed);
+    peer.flush_with_status(completed, status);
+    if (status != FLUSH_COMPLETE) begin
+      fail($sformatf("FLUSH_DONE status %02h with tag %0d, complete expected", status, completed));
+      return;
+    end
     note_completion(completed, "FLUSH_DONE");
     if (completed < covered)
       fail($sformatf("FLUSH_DONE carries %0d, short of the last write %0d sent before it", completed, covered));
@@ -1193,6 +1205,19 @@ module tb_top;
   // ==========================================================================
   // Bring-up and closing checks
   // ==========================================================================
+  // Every start holds host writes until RESUME. The testbench gives up the
+  // writes that a restart lost, so it resumes from its last tag sent and
+  // the scoreboard keeps those writes as possibly lost.
+  task automatic resume_writes(input string where);
+    logic [31:0] status;
+    bc_read(REG_STATUS, status);
+    if (status != 32'hFFFF_FFFF && !status[STATUS_WRITE_HOLD])
+      fail($sformatf("%s: STATUS %08h before RESUME, write hold expected", where, status));
+    link_write(REG_RESUME, next_tag - 1);
+    bc_read(REG_STATUS, status);
+    if (status[STATUS_WRITE_HOLD]) fail($sformatf("%s: STATUS %08h after RESUME", where, status));
+  endtask
+
   int link_ups_at_start;
 
   task automatic bring_up();
@@ -1212,6 +1237,7 @@ module tb_top;
     if (value != SEC_COUNT) fail($sformatf("MEMBER_SEC_COUNT of member 0 is %0d", value));
     if (member_faults() != 0)
       fail($sformatf("the eMMC models saw %0d protocol faults in reset and identification", member_faults()));
+    resume_writes("bring-up");
     link_ups_at_start = peer.link_ups;
     note($sformatf("sled ready, link up %0d times", peer.link_ups));
   endtask
@@ -1264,6 +1290,7 @@ module tb_top;
   `include "cases_review_m.svh"
   `include "cases_review_n.svh"
   `include "cases_rows.svh"
+  `include "cases_review_r.svh"
 
   // ==========================================================================
   // Main

@@ -125,6 +125,7 @@ module link_peer #(
   int                 event_count  = 0;
   logic [31:0]        relocation_results [$];
   int                 relocation_count   = 0;
+  realtime            relocation_times   [$];
 
   // ==========================================================================
   // Settings and error injection
@@ -365,6 +366,12 @@ module link_peer #(
   logic        flush_busy              = 1'b0;
   logic        flush_waiting           = 1'b0;
   logic [31:0] flush_value             = '0;
+  logic [7:0]  flush_status            = '0;
+  // Flushes sent without waiting, answered in order
+  int          flushes_sent            = 0;
+  logic [31:0] flush_answer_values   [$];
+  logic [7:0]  flush_answer_statuses [$];
+  realtime     flush_answer_times    [$];
   int          relocations_outstanding = 0;
 
   // scripted packets, sent as given and never replayed
@@ -1217,10 +1224,17 @@ module link_peer #(
       end
 
       PKT_FLUSH_DONE: begin
-        if (!flush_waiting) begin
+        if (tag[31:8] != '0) violation($sformatf("FLUSH_DONE with tag %08h", tag));
+        if (flushes_sent > 0) begin
+          flushes_sent--;
+          flush_answer_values.push_back(argument);
+          flush_answer_statuses.push_back(tag[7:0]);
+          flush_answer_times.push_back($realtime);
+        end else if (!flush_waiting) begin
           violation("FLUSH_DONE without a flush");
         end else begin
           flush_value   = argument;
+          flush_status  = tag[7:0];
           flush_waiting = 1'b0;
         end
       end
@@ -1235,6 +1249,7 @@ module link_peer #(
         if (relocations_outstanding == 0) violation("RELOC_DONE without a relocation");
         else                              relocations_outstanding--;
         relocation_results.push_back(argument);
+        relocation_times.push_back($realtime);
         relocation_count++;
       end
     endcase
@@ -1301,6 +1316,19 @@ module link_peer #(
     wait (!flush_waiting);
     completed  = flush_value;
     flush_busy = 1'b0;
+  endtask
+
+  // FLUSH_DONE carries its status in the tag word
+  task automatic flush_with_status(output logic [31:0] completed, output logic [7:0] status);
+    flush(completed);
+    status = flush_status;
+  endtask
+
+  // A flush that does not wait for its answer. Its answer is queued, and
+  // the caller must not mix it with flush() while one is outstanding.
+  task automatic flush_send();
+    flushes_sent++;
+    send_packet(PKT_FLUSH, '0, '0, '0);
   endtask
 
   task automatic relocate(input logic [19:0] stripe);

@@ -931,6 +931,28 @@ module tb_link;
     sent_tags.push_back(tag);
     peer.send_raw(PKT_WRITE, seq, tag, 32'd1200, data, 2'd0);
     wait_writes(400_000);
+
+    // RESUME names the host's last completed tag T, and the next WRITE must
+    // carry T + 1 even where the order before it would take another tag
+    peer.reg_write(REG_RESUME_ADDRESS, next_write_tag + 4);
+    wait_quiet();
+    seq    = peer.next_seq;
+    tag    = next_write_tag + 5;
+    naks   = peer.naks_received;
+    writes = written_tags.size();
+    for (int i = 0; i < 512; i++) data[i] = block_word(next_write_tag, i);
+    peer.send_raw(PKT_WRITE, seq, next_write_tag, 32'd1201, data, 2'd0);
+    #20_000;
+    check(written_tags.size() == writes && write_queue_tag.size() == 0,
+          "a write after RESUME that follows the order before it reached the core");
+    check(peer.naks_received > naks, "the sled sent no NAK for the write that ignores RESUME");
+    for (int i = 0; i < 512; i++) data[i] = block_word(tag, i);
+    next_write_tag = tag + 1;
+    sent_tags.push_back(tag);
+    peer.send_raw(PKT_WRITE, seq, tag, 32'd1201, data, 2'd0);
+    wait_writes(400_000);
+    register_writes_address.delete();
+    register_writes_value.delete();
   endtask
 
   // A header with a nonzero bit in word 1 leaves no length to frame by, so
@@ -1384,7 +1406,7 @@ module tb_link;
       9:       return "tx reset alone in mid-traffic";
       10:      return "core reset alone in mid-traffic";
       11:      return "packet image in a payload after a bad CRC";
-      12:      return "write tag that skips ahead";
+      12:      return "write tag that skips ahead, and the tag after RESUME";
       13:      return "bad header and retrain";
       14:      return "sled session restart with the peer's numbers kept";
       default: return "peer session restart";

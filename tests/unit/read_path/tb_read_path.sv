@@ -67,9 +67,16 @@ module tb_read_path;
   logic [31:0] register_read_data;
 
   logic        flush_request;
-  logic        flush_done = 1'b0;
   logic [31:0] completed_tag = 32'hFFFF_FFF0;
   logic        completed_change = 1'b0;
+  logic        writes_refused = 1'b0;
+  logic        resume_valid;
+  logic [31:0] resume_tag;
+  logic        write_hold;
+  logic        handback_busy;
+  logic [1:0]  handback_slot;
+  logic        handback_start;
+  logic        handback_done;
 
   logic        read_error_valid;
   logic        read_error_ready;
@@ -240,7 +247,9 @@ module tb_read_path;
   // --------------------------------------------------------------------------
   // Units under test
   // --------------------------------------------------------------------------
-  // Mover stand-in: every victim is refused as if its queue were full
+  // Mover stand-in: every victim is answered with mover_status, by default
+  // refused as if its queue were full
+  logic [7:0]  mover_status = 8'h01;
   logic        relocate_valid;
   logic        relocate_ready;
   logic [31:0] relocate_arg;
@@ -256,7 +265,7 @@ module tb_read_path;
       reloc_done_arg   <= '0;
     end else if (relocate_valid && relocate_ready) begin
       reloc_done_valid <= 1'b1;
-      reloc_done_arg   <= {8'h01, 4'h0, relocate_arg[19:0]};
+      reloc_done_arg   <= {mover_status, 4'h0, relocate_arg[19:0]};
     end else if (reloc_done_ready) begin
       reloc_done_valid <= 1'b0;
     end
@@ -289,9 +298,17 @@ module tb_read_path;
     .register_response  (register_response),
     .register_read_data (register_read_data),
     .flush_request      (flush_request),
-    .flush_done         (flush_done),
     .completed_tag      (completed_tag),
     .completed_change   (completed_change),
+    .writes_refused     (writes_refused),
+    .startup_done       (startup_done),
+    .resume_valid       (resume_valid),
+    .resume_tag         (resume_tag),
+    .write_hold         (write_hold),
+    .handback_busy      (handback_busy),
+    .handback_slot      (handback_slot),
+    .handback_start     (handback_start),
+    .handback_done      (handback_done),
     .relocate_valid     (relocate_valid),
     .relocate_ready     (relocate_ready),
     .relocate_arg       (relocate_arg),
@@ -444,6 +461,7 @@ module tb_read_path;
     .internal_error            (internal_error),
     .startup_done              (startup_done),
     .sdram_ready               (sdram_ready),
+    .write_hold                (write_hold),
     .horizon                   (horizon),
     .acknowledged              (acknowledged),
     .next_seq                  (next_seq),
@@ -639,33 +657,29 @@ module tb_read_path;
     end
   end
 
-  // Flushes are answered after a while, with the completed tag moved on
-  int     flush_wait = -1;
-  longint completed_changes = 0;
-  // Completion stand-in: after a reset the completed tag starts just below
-  // the first write taken, because the dispatcher reports only completions
-  // that cover a write taken since the reset (Failures and limits, core reset).
-  logic first_write_seen = 1'b0;
+  // Completion stand-in: RESUME sets the completed tag, which then moves on
+  // in random steps up to the last write taken, unless frozen
+  longint      completed_changes = 0;
+  logic        completion_started = 1'b0;
+  bit          completion_frozen = 0;
+  logic [31:0] last_taken_tag;
 
   always_ff @(posedge clk) begin
-    flush_done       <= 1'b0;
     completed_change <= 1'b0;
     if (rst) begin
-      flush_wait = -1;
-      first_write_seen <= 1'b0;
+      completion_started <= 1'b0;
     end else begin
-      if (accepted_valid && !first_write_seen) begin
-        first_write_seen <= 1'b1;
-        completed_tag    <= accepted_tag - 32'd1;
+      if (resume_valid) begin
+        completion_started <= 1'b1;
+        completed_tag      <= resume_tag;
+        last_taken_tag     <= resume_tag;
       end
-      if (flush_request) flush_wait = int'(between(5, 200));
-      if (flush_wait > 0) flush_wait--;
-      else if (flush_wait == 0) begin
-        flush_wait = -1;
-        flush_done <= 1'b1;
-      end
-      if (first_write_seen && percent(1)) begin
-        completed_tag    <= completed_tag + 32'(between(1, 40));
+      if (accepted_valid) last_taken_tag <= accepted_tag;
+      if (completion_started && !completion_frozen && completed_tag != last_taken_tag && percent(1)) begin
+        if ($signed(last_taken_tag - completed_tag) > 40)
+          completed_tag <= completed_tag + 32'(between(1, 40));
+        else
+          completed_tag <= last_taken_tag;
         completed_change <= 1'b1;
         completed_changes++;
       end
@@ -1330,7 +1344,7 @@ module tb_read_path;
     int offset;
     case (address)
       16'h0000: return ID_VALUE;
-      16'h0001: return {26'h0, sdram_ready, startup_done, internal_error, host_stall, power_fail, link_up};
+      16'h0001: return {25'h0, write_hold, sdram_ready, startup_done, internal_error, host_stall, power_fail, link_up};
       16'h0003: return {16'h0, model_flush_time};
       16'h0004: return {19'h0, member_present};
       16'h0005: return {19'h0, member_failed};
@@ -1451,6 +1465,9 @@ module tb_read_path;
   // ==========================================================================
   int unsigned msg_ready_percent = 70;
   int          flushes_pending = 0;
+  bit          flush_expect_held [$];
+  logic [31:0] flush_expect_target [$];
+  longint      flush_statuses [3] = '{0, 0, 0};
   logic [31:0] reloc_expect [$];
   logic [31:0] last_done_tag;
   bit          done_seen = 0;
@@ -1466,16 +1483,21 @@ module tb_read_path;
     msg_ready <= !rst && percent(msg_ready_percent);
     if (rst) begin
       flushes_pending = 0;
+      flush_expect_held.delete();
+      flush_expect_target.delete();
       reloc_expect.delete();
       // completions restart after a core reset
       done_seen = 0;
     end else begin
+      // Flushes are answered in order, each against the last write taken
+      // before it, and a victim is refused at once while no move can be placed
       if (cmd_valid && cmd_ready && cmd_type == PKT_FLUSH) begin
-        if (flushes_pending != 0) violation("second FLUSH taken while the first is unanswered");
+        flush_expect_held.push_back(write_hold);
+        flush_expect_target.push_back(last_taken_tag);
         flushes_pending++;
       end
       if (cmd_valid && cmd_ready && cmd_type == PKT_RELOCATE)
-        reloc_expect.push_back({8'h01, 4'h0, cmd_arg[19:0]});
+        reloc_expect.push_back({(!startup_done || writes_refused) ? 8'h06 : mover_status, 4'h0, cmd_arg[19:0]});
 
       if (msg_valid && msg_ready) begin
         case (msg_type)
@@ -1506,20 +1528,35 @@ module tb_read_path;
             end
           end
           PKT_FLUSH_DONE: begin
-            check(flushes_pending == 1 && msg_arg == completed_tag,
-                  $sformatf("FLUSH_DONE with %0d flushes pending, arg 0x%0h, completed tag 0x%0h", flushes_pending,
-                            msg_arg, completed_tag));
-            flushes_pending = 0;
-            flush_dones++;
+            if (flushes_pending == 0) begin
+              violation($sformatf("FLUSH_DONE tag 0x%0h arg 0x%0h without a FLUSH", msg_tag, msg_arg));
+            end else begin
+              bit          held;
+              logic [31:0] target;
+              held   = flush_expect_held.pop_front();
+              target = flush_expect_target.pop_front();
+              if (held)
+                check(msg_tag == 32'h2 && msg_arg == 0,
+                      $sformatf("FLUSH_DONE tag 0x%0h arg 0x%0h for a flush in the write hold", msg_tag, msg_arg));
+              else
+                check($signed(completed_tag - msg_arg) >= 0 &&
+                      ((msg_tag == 32'h0 && $signed(msg_arg - target) >= 0) || (msg_tag == 32'h1 && writes_refused)),
+                      $sformatf("FLUSH_DONE tag 0x%0h arg 0x%0h, target 0x%0h, completed tag 0x%0h, writes refused %0b",
+                                msg_tag, msg_arg, target, completed_tag, writes_refused));
+              if (msg_tag < 3) flush_statuses[msg_tag]++;
+              flushes_pending--;
+              flush_dones++;
+            end
           end
           PKT_RELOC_DONE: begin
             if (reloc_expect.size() == 0) violation("RELOC_DONE without a RELOCATE");
             else begin
               logic [31:0] expected;
               expected = reloc_expect.pop_front();
+              if (writes_refused && (expected[31:24] == 8'h00 || expected[31:24] == 8'h05)) expected[31:24] = 8'h07;
               reloc_dones++;
               check(msg_arg == expected && msg_tag == 0,
-                    $sformatf("RELOC_DONE tag 0x%0h arg 0x%0h, expected arg 0x%0h (status 1 from the mover stand-in)",
+                    $sformatf("RELOC_DONE tag 0x%0h arg 0x%0h, expected arg 0x%0h",
                               msg_tag, msg_arg, expected));
             end
           end
@@ -1553,11 +1590,29 @@ module tb_read_path;
   // in the order taken
   logic [58:0] write_expect [$];
   longint      writes_passed = 0;
+  logic [1:0]  handback_expect [$];
+  longint      writes_held = 0;
+  longint      handbacks = 0;
+  longint      handback_cycle = 0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_expect.delete();
+      handback_expect.delete();
     end else begin
+      // A held write is handed back: start, then done eight cycles later
+      if (handback_start) begin
+        if (handback_expect.size() == 0 || handback_slot != handback_expect[0])
+          violation($sformatf("hand-back start of slot %0d, none expected there", handback_slot));
+        handback_cycle = cycle;
+      end
+      if (handback_done) begin
+        if (handback_expect.size() == 0 || handback_slot != handback_expect[0] || cycle - handback_cycle != 8)
+          violation($sformatf("hand-back done of slot %0d %0d cycles after its start", handback_slot,
+                              cycle - handback_cycle));
+        if (handback_expect.size() != 0) void'(handback_expect.pop_front());
+        handbacks++;
+      end
       if (write_valid && write_ready) begin
         if (write_expect.size() == 0) begin
           violation($sformatf("write tag 0x%0h offered to the placer, but no WRITE is waiting", write_tag));
@@ -1569,7 +1624,11 @@ module tb_read_path;
                                 write_tag, write_block, write_slot, expected[31:0], expected[56:32], expected[58:57]));
         end
       end
-      if (cmd_valid && cmd_ready && cmd_type == PKT_WRITE) begin
+      if (cmd_valid && cmd_ready && cmd_type == PKT_WRITE && write_hold) begin
+        if (accepted_valid) violation($sformatf("WRITE tag 0x%0h taken in the write hold as accepted", cmd_tag));
+        handback_expect.push_back(cmd_slot);
+        writes_held++;
+      end else if (cmd_valid && cmd_ready && cmd_type == PKT_WRITE) begin
         if (!accepted_valid || accepted_tag != cmd_tag)
           violation($sformatf("WRITE tag 0x%0h taken with accepted_valid %0b tag 0x%0h", cmd_tag,
                               accepted_valid, accepted_tag));
@@ -1748,6 +1807,7 @@ module tb_read_path;
     start = cycle;
     while ((commands.size() != 0 || driver_valid || reads.size() != 0 || link_expect.size() != 0 ||
             flushes_pending != 0 || reloc_expect.size() != 0 || packet_open || fetch_queue.size() != 0 ||
+            handback_expect.size() != 0 ||
             fetch_valid || fetches_open() != 0 || (holds_open() != 0 && !fetch_hold_all)) &&
            cycle - start < limit)
       @(posedge clk);
@@ -1767,6 +1827,17 @@ module tb_read_path;
     push(PKT_REG_WR, {16'h0, address}, data);
   endtask
 
+  // Write tags run in order from the tag given to RESUME
+  logic [31:0] next_write_tag = 32'hFFFF_FFF0;
+
+  longint      held_before = 0;
+  longint      flushes_complete = 0;
+
+  task automatic resume(input logic [31:0] tag);
+    link_write(REG_RESUME_ADDRESS, tag);
+    next_write_tag = tag + 32'd1;
+  endtask
+
   task automatic random_traffic(input int count);
     for (int i = 0; i < count; i++) begin
       int roll;
@@ -1776,7 +1847,10 @@ module tb_read_path;
       else if (roll < 82) link_write(16'h001F, $urandom);
       else if (roll < 85) push(PKT_FLUSH, 32'h0, 32'h0);
       else if (roll < 88) push(PKT_RELOCATE, 32'h0, $urandom & 32'h000F_FFFF);
-      else push(PKT_WRITE, $urandom, $urandom & 32'h01FF_FFFF, 2'(between(0, 3)));
+      else begin
+        push(PKT_WRITE, next_write_tag, $urandom & 32'h01FF_FFFF, 2'(between(0, 3)));
+        next_write_tag++;
+      end
     end
   endtask
 
@@ -1916,6 +1990,9 @@ module tb_read_path;
     link_read(16'h001F);
     wait_idle(20_000, "same-cycle accesses");
 
+    // Writes are taken once RESUME has named the last completed tag
+    resume(32'hFFFF_FFF0);
+
     // ---- reads, flushes, relocations, writes --------------------------------
     random_traffic(500);
     wait_idle(400_000, "mixed traffic");
@@ -2016,6 +2093,69 @@ module tb_read_path;
     push_read(any_block(0));
     push_read(any_block(1));
     wait_idle(400_000, "traffic after the core reset");
+    check(write_hold, "write hold after the core reset");
+
+    // ---- write hold and RESUME ----------------------------------------------
+    // Writes before RESUME are handed back uncounted and a flush has no
+    // completion to give
+    held_before = writes_held;
+    for (int i = 0; i < 3; i++) push(PKT_WRITE, 32'h7000_0000 + 32'(i), 32'(i), 2'(i));
+    push(PKT_FLUSH, 32'h0, 32'h0);
+    wait_idle(20_000, "writes in the write hold");
+    check(writes_held == held_before + 3 && handbacks == writes_held && flush_statuses[2] >= 1,
+          $sformatf("write hold: %0d writes held, %0d handed back, %0d passed, %0d flushes without completion",
+                    writes_held - held_before, handbacks, writes_passed, flush_statuses[2]));
+    resume(32'h1234_0000);
+    flushes_complete = flush_statuses[0];
+    push(PKT_FLUSH, 32'h0, 32'h0);
+    wait_idle(20_000, "flush after RESUME");
+    check(!write_hold && flush_statuses[0] == flushes_complete + 1 && completed_tag == 32'h1234_0000,
+          $sformatf("after RESUME: hold %0b, %0d flushes complete, completed tag 0x%0h", write_hold,
+                    flush_statuses[0] - flushes_complete, completed_tag));
+
+    // ---- flushes leave the command queue ------------------------------------
+    // With the completion frozen, two flushes wait in the dispatcher and the
+    // RELOCATE behind them is still answered
+    completion_frozen = 1;
+    push(PKT_WRITE, next_write_tag, 32'h10, 2'd0);
+    next_write_tag++;
+    push(PKT_FLUSH, 32'h0, 32'h0);
+    push(PKT_FLUSH, 32'h0, 32'h0);
+    push(PKT_RELOCATE, 32'h0, 32'h0000_0123);
+    begin
+      longint reloc_before;
+      reloc_before = reloc_dones;
+      for (int i = 0; i < 2000 && reloc_dones == reloc_before; i++) @(posedge clk);
+      check(reloc_dones == reloc_before + 1 && flushes_pending == 2,
+            $sformatf("RELOCATE behind two waiting flushes: %0d RELOC_DONE, %0d flushes pending",
+                      reloc_dones - reloc_before, flushes_pending));
+    end
+    completion_frozen = 0;
+    wait_idle(20_000, "two flushes answered in order");
+
+    // ---- victims and flushes while writes are refused -----------------------
+    // A mover answer of Done that waits across the stop becomes Stopped, a
+    // new victim is not taken and a waiting flush is refused
+    msg_ready_percent = 0;
+    mover_status      = 8'h00;
+    push(PKT_RELOCATE, 32'h0, 32'h0000_0045);
+    wait_cycles(40);
+    check(reloc_done_valid, "mover stand-in answer held while msg_ready is low");
+    completion_frozen = 1;
+    push(PKT_WRITE, next_write_tag, 32'h11, 2'd1);
+    next_write_tag++;
+    push(PKT_FLUSH, 32'h0, 32'h0);
+    wait_cycles(40);
+    @(negedge clk) writes_refused = 1'b1;
+    push(PKT_RELOCATE, 32'h0, 32'h0000_0046);
+    msg_ready_percent = 70;
+    wait_idle(20_000, "answers while writes are refused");
+    check(flush_statuses[1] >= 1, $sformatf("%0d flushes refused while writes are refused", flush_statuses[1]));
+    @(negedge clk) writes_refused = 1'b0;
+    completion_frozen = 0;
+    mover_status      = 8'h01;
+    wait_idle(20_000, "writes taken again");
+
     for (int m = 0; m < MEMBERS; m++) begin
       fetch_min[m] = 20;
       fetch_max[m] = 300;
