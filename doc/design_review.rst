@@ -519,49 +519,58 @@ its test is named so the case stays covered.
        the reset. If the host's resends come later, the tag never moves back
        and a power cut loses writes that read as complete.
      - Critical
-     - Open. The rule to build: after a core reset every write is handed back
-       without completion until the host writes a resume register with its last
-       completed tag, from which the completed tag restarts.
-     - Planned: core reset with writes split between taken and queued, resends
-       delayed, then a power cut.
+     - Every core reset, power-on included, starts a write hold (STATUS
+       bit 6). Each WRITE is handed back uncompleted until the host
+       writes RESUME (0x001C) with its last completed tag, from which
+       the completed tag and the tag that the link expects next restart.
+     - Top-level r41_resume: the hold, the FLUSH in it (status 0x02),
+       RESUME and the resends pass, and the case fails on the loss of
+       acknowledged blocks across the restart (known issue). Read-path
+       unit bench section "write hold and RESUME". Link unit bench case
+       12.
    * - R42
      - With space low and writes waiting, a second FLUSH waits in the command
        queue and holds back a RELOCATE behind it, so no victim is emptied and
        nothing completes.
      - Critical
-     - Open. The rule to build: pending flush targets are kept in a FIFO in the
-       core, so a FLUSH never holds the command queue.
-     - Planned: space low with four writes waiting, then FLUSH, FLUSH,
-       RELOCATE, all answered.
+     - FLUSH targets wait in a 16-entry FIFO in the dispatcher, so a
+       FLUSH leaves the command queue at once. A host keeps at most
+       sixteen unanswered.
+     - Top-level r42_flush_queue (passes, fails on the previous RTL).
+       Read-path unit bench section "flushes leave the command queue".
    * - R43
      - A staged move whose block became stale holds its victim, which has
        reached count zero and waits at the head of the free queue. With no open
        stripe left the move cannot be dropped, so emptied victims behind it are
        never freed and the host stall never clears.
      - Critical
-     - Open. The rule to build: the free queue sets a held head aside, or the
-       engine drops a stale move by its table check without a slot.
-     - Planned: write-path unit case with the reserve at two.
+     - A due head of the free queue that a read still holds is written
+       back at the tail when another entry waits behind it.
+     - Free-queue bench (make unit-mover, tb_free_queue), which fails on
+       a queue copy whose set-aside writes the wrong entry. The engine's
+       set-aside condition has no directed test.
    * - R44
      - In space-low mode the mover is slow enough that the flush timer pads
        each relocation stripe at about 26 moves, so emptying a victim two
        thirds live costs more stripes than it frees and the relocation reserve
        drains.
      - Critical
-     - Open. The rule to build: moves do not count for the flush timer while
-       the mover has victims queued.
-     - Planned: reference-model case at 16 stripes with victims over two thirds
-       live.
+     - A placed move restarts the flush timer while no stripe in flight
+       holds a host block.
+     - Top-level move_space_timer (listed): the mover now empties the
+       five victims in about 1.5 ms and the timer never expires during
+       the moves, so the case does not show that the rule is needed.
    * - R45
      - The mover fetches slots in order with two staging pages, so one member
        serves its four consecutive slots one after the other, which caps the
        mover near 72 MB/s with the member idle and near 20 MB/s at full write
        load.
      - Major
-     - Open. The rule to build: fetch in member-interleaved order with more
-       staging pages, and put relocation into the rate table.
-     - Planned: rate run with 150 MB/s of host writes and 150 MB/s of
-       relocation (make rate with +relocate_us).
+     - Eight staging pages, fetches by chunk in turn, and the next
+       victim's summary fetched while the previous one drains.
+     - Mover unit bench. Rate run 29 (270 MB/s host with 30 MB/s of
+       moves, 298.2 MB/s into stripes, passes) and run 28 (150+150,
+       293.0 MB/s, fails, runs/rate.rst section 14).
    * - R46
      - The stripe count is taken from the members present at each start, so a
        smaller member absent at one start and present at the next shrinks the
@@ -576,32 +585,41 @@ its test is named so the case stays covered.
        the fallback image (tag 0) and in start-up, although earlier writes are
        not durable, and a host comparing serially can take tag 0 as newer.
      - Critical
-     - Open. The rule to build: FLUSH_DONE carries a status (complete, or
-       refused and not durable) and tag 0 is never sent as a completion.
-     - Planned: fallback case with tags above 2^31, and the power-fail and
-       SDRAM-fault cases.
+     - FLUSH_DONE carries a status in its tag word (0x00 complete, 0x01
+       refused, 0x02 no completion), and tag 0 is never sent as a
+       completion.
+     - Top-level r47_flush_status (the power-fail statuses pass, the
+       case fails on the loss of acknowledged blocks across the restart,
+       known issue), r41_resume (0x02 in the hold), fallback_image, and
+       the read-path unit bench, which checks the status of every
+       FLUSH_DONE.
    * - R48
      - The dispatcher's write queue is named only in passing, the start-up
        table still holds reads and flushes behind a waiting write, and the
        point where accepted_tag moves is not given.
      - Minor
-     - Open. The rule to build: specify the queue (four entries, in order, tag
-       counted on entry) and make the start-up table match.
-     - Planned: dispatcher unit case with a FLUSH behind a waiting write.
+     - The dispatcher is specified in the core partition chapter (write
+       queue of four, in order, tag counted on entry), and the start-up
+       table matches it.
+     - Read-path unit bench (writes in order at the placer, accepted tag
+       on entry, flushes behind waiting writes).
    * - R49
      - FLUSH_DONE names no request, so after a session restart a repeated
        FLUSH_DONE can be matched to a later FLUSH.
      - Minor
-     - Open. Either FLUSH carries a tag that FLUSH_DONE echoes, or the
-       interface states that only the completed tag counts.
-     - Planned: link unit case 14 extended.
+     - The interface states that FLUSH_DONE names no request and that
+       only its status and completed tag count.
+     - Specification text only.
    * - R50
      - RELOCATE during start-up is not specified, and in the fallback image a
        RELOCATE is never answered.
      - Minor
-     - Open. The rule to build: a RELOCATE row in the start-up table, and
-       RELOC_DONE refused at once in the fallback image.
-     - Planned: a RELOCATE in the fallback case and during pass one.
+     - A RELOCATE before start-up is done or while writes are refused is
+       answered at once with status 0x06, in the start-up table and in
+       the fallback image.
+     - r47_flush_status (0x06 after power fail), fallback_image, read-
+       path unit bench. No top-level case sends RELOCATE during start-up
+       pass one.
    * - R51
      - The clock plan gave the SDRAM pin phase a default of 0 degrees, outside
        the budget's 150 to 180 degree window.
@@ -638,9 +656,12 @@ its test is named so the case stays covered.
        moved, and the derived sizes still count eight sealed stripes where the
        engine allows sixteen.
      - Minor
-     - Open. The interface row and a status for moves cut by power fail or a
-       fault are to be added, and the derived sizes use sixteen.
-     - Planned: interface checks in the top-level testbench.
+     - The interface gives 0x04 for a first-use stripe and 0x07 for a
+       mover answer sent after a stop. The limit on sealed stripes in
+       flight is 16, derived once in the derived sizes and asserted in
+       the commit engine.
+     - Read-path unit bench (0x07 for a held mover answer). The limit
+       assertion has not been seen failing on a bad input.
 
 Findings of the project's own work
 ==================================
@@ -754,10 +775,53 @@ Rows found while building the image are listed below.
        stripes and idle, while the stripes wait on members whose buffers are
        full, so writes reach 276.7 MB/s.
      - Major
-     - Open. A placer that gives each block to the ready member with the
-       most free pages reached 294.8 MB/s, still short, and broke a write
-       path unit check, so it is not in the image.
-     - Rate run (make rate, runs/rate.rst, fails).
+     - The placer counts the pages each member owes to the open stripes
+       and gives a block to a member with room by that count. Host writes
+       with reads alongside now reach the offered rate.
+     - Rate runs 21 (299.9 MB/s into stripes, 150.2 MB/s of reads) and
+       30 (299.4 and 149.7), make rate, runs/rate.rst.
+   * - P10
+     - A pulled member is found failed only through its next command. A
+       degraded read that takes it as a survivor before then is answered
+       RD_ERR 0x200 although ten good survivors remain (degraded, block
+       830; remove_6_8, block 637).
+     - Major
+     - The read path leaves a survivor whose read fails out of the solve
+       and starts the solve again. RD_ERR is answered only when fewer
+       than ten survivors remain.
+     - Read-path unit bench, four solves past a failing survivor (fails
+       on the previous rule). Top-level degraded (no read error after
+       both removals).
+   * - P11
+     - The removal cases expect every write completed 500 us after the
+       last one is taken. After the last write a padded stripe needs at
+       least one more page, its P and Q pages 0 to 3 one after another,
+       and then the carrier eight more page times, 13 page times in all
+       (666 us at the testbench's 80 MB/s, 1.18 ms at the assumed 45
+       MB/s).
+     - Minor
+     - None yet. The shortest flush is derived in the specification. The
+       windows of the removal cases were not changed, and with both
+       windows at 3,000 us remove_6_8 still ran past its 2,500 us traffic
+       step with 62 of 94 writes completed.
+     - Top-level remove_4, remove_6_8, remove_1_9 and remove_4_5 (listed
+       known issues).
+   * - P12
+     - The power-cut closing check judged every kept summary. A stripe
+       resealed, freed, allocated again and cut before its new summary
+       keeps the reseal summary over pages of the new use, so its P and Q
+       do not hold for what the summary names, and two of three
+       simulations of the full set failed.
+     - Minor
+     - The start-up rule is kept: a stripe is freed only after its own
+       sequence number and the retirement that emptied it are
+       acknowledged, so such a summary is at or below H and every block it
+       names was replaced later. The closing check leaves out a summary
+       whose stripe was allocated again since its seal, unless the table
+       maps a block through it, it lies above H or it records H.
+     - make powercut-full (runs/powercut.rst, section 7: all three
+       simulations pass). A planted parity error on a stripe that the
+       table points into is caught.
 
 Review of the membership change
 -------------------------------
@@ -1033,10 +1097,10 @@ The specification with the fixes of rows N1, N2, N5, N6, M3 and M6 above,
 and the change that registers the table arbiter's grant, was worked by hand
 against the requirements and the plan. No RTL or test was read. The cases
 of a read lookup and a table write to the same entry, a core reset with
-requests queued and a port held off gave no fault. Rows S1, S2 and S5 to S7
-were then fixed in the specification and the membership unit, but the
-review below found two critical faults in that fix, so it is not in the
-image and the rows stay open.
+requests queued and a port held off gave no fault. A first fix of rows S1,
+S2 and S5 to S7 was found faulty by the review below (rows T1 and T2) and
+was not taken. The fixes given here are those of the image, made together
+with rows T1 to T3, T7 and T8.
 
 .. list-table::
    :header-rows: 1
@@ -1054,16 +1118,27 @@ image and the rows stay open.
        the 9 trusted members of its set, names it, counts member 11 out as
        well and raises array_lost, although g would have started.
      - Major
-     - Open. Proposed: write a new generation, numbered above every good
-       copy seen, whenever a trusted member holds a newer good copy.
-     - None yet.
+     - A named generation counts as durable only when it is also the
+       newest good copy seen. Otherwise a generation numbered above
+       every copy, in the copy slot that the named one is not in, is
+       written to the trusted members before any stripe commits.
+     - Membership unit bench scenarios "newer copy cut short", "later
+       start without members 6 and 7" and "reused generation" (make -f
+       mk/unit_membership.mk, each fails on the previous RTL).
+       Reference-model test membership_durability_and_formation (make
+       ref-test).
    * - S2
      - A start that names generation 1 forms the array again from the
        members it reads. With members 10 and 11 absent the new array has
        both out for good and runs with no margin.
      - Major
-     - Open. Proposed: every array member present for any formation.
-     - None yet.
+     - Every formation needs every array member read and each one blank
+       or trusted, and its set is every array member. Otherwise nothing
+       is trusted or written and array_lost rises.
+     - Membership unit bench scenarios "formation again without members
+       10 and 11" and "first formation without member 11" (fail on the
+       previous RTL). Reference-model test
+       membership_durability_and_formation.
    * - S3
      - The table-order change edited the commit test from its older text and
        would have brought back "usable" in place of the durable set.
@@ -1082,21 +1157,31 @@ image and the rows stay open.
      - Forming again from generation 1 trusts every member read, so a
        member of another array is overwritten.
      - Minor
-     - Open. Proposed: form again only from trusted and blank members.
-     - None yet.
+     - The formation rule of row S2. A member holding a good copy of
+       another array is neither blank nor trusted, so no formation is
+       made over it.
+     - Membership unit bench scenario "formation again with a foreign
+       member" (fails on the previous RTL).
    * - S6
      - A mem reset that cuts only a membership record write raises
        array_lost and stops the image, though no data is at stake.
      - Minor
-     - Open. The proposed fix (give up the generation and write the next)
-       gave rows T1 and T2 below.
-     - None yet.
+     - A record write cut by a mem reset gives up its generation only.
+       The next generation, two numbers on and so in the same copy slot
+       (row T1), is written once every member is ready.
+     - Membership unit bench scenario "mem reset cuts a record write"
+       (fails on the previous RTL). Top-level reset_mem and n5_reset_mem
+       (pass).
    * - S7
      - A new record offer within eight cycles of a withdrawn one can have
        its start booked to the withdrawn write.
      - Minor
-     - Open. Proposed: hold off new offers for eight cycles.
-     - None yet.
+     - The membership unit already held new offers off for eight cycles
+       after a withdrawal. The specification states it, and a simulation
+       check guards it.
+     - Membership unit bench scenario "record write never taken"
+       measures the gap, and fails on an RTL copy with the eight-cycle
+       wait removed.
 
 Review of the flush, mover and second membership changes
 --------------------------------------------------------
@@ -1104,9 +1189,9 @@ Review of the flush, mover and second membership changes
 Three further changes were worked by hand against the requirements and the
 plan: the flush timer held clear while a padded data stripe is still
 filling, with pad fill taking turns with host blocks and moves (in the
-image); a mover visit order by chunk (not in the image, see below); and the
-fixes of rows S1, S2 and S5 to S7 (not in the image). No RTL or test was
-read. Flushes with one to three open stripes, carriers, a member absent or
+image); a mover visit order by chunk; and a first fix of rows S1, S2 and
+S5 to S7. No RTL or test was read. Neither of the last two was taken as
+reviewed, and the fixes below are those of the image. Flushes with one to three open stripes, carriers, a member absent or
 leaving, power fail during a pending flush and stripes whose writes stop
 gave no unbounded wait.
 
@@ -1126,38 +1211,53 @@ gave no unbounded wait.
        that write and a later start with the failed member absent name an
        older set that trusts a member with stale pages.
      - Critical
-     - The fix of row S6 is not in the image. Any later fix must never
-       write into the copy of the newest durable or named generation until
-       a newer one is durable.
-     - Not applicable to the image.
+     - The copy slot of the newest durable or named generation is never
+       written until a newer generation is durable on its whole set, and
+       a given-up generation g is followed by g+2.
+     - Membership unit bench scenarios "generation given up at run time"
+       and "later start without member 10" (fail on the previous RTL).
+       Reference-model tests review_t1_copies and
+       review_t1_given_up_generation, the second failing on a model with
+       the old numbering.
    * - T2
      - The same numbering can leave every copy on exactly 6 of 12 members,
        so no copy has a majority and an array that holds data never starts.
      - Critical
      - As row T1.
-     - Not applicable to the image.
+     - Membership unit bench scenarios "generation given up at start-up"
+       and "next start" (fail on the previous RTL).
    * - T3
      - A first formation whose generation 1 is given up or fails on one
        member goes on to generation 2. A cut then leaves generation 2 on a
        minority with six members blank, and every start raises array_lost.
      - Major
-     - Open. Proposed: repeat generation 1 until it is durable on every
-       member, and raise array_lost when a member fails during formation.
-     - None yet.
+     - Generation 1 is repeated until it is durable on every member,
+       then generation 2 follows. A member that leaves during a
+       formation raises array_lost.
+     - Membership unit bench scenarios "formation cut by a mem reset"
+       and "formation with a failing member" (fail on the previous RTL).
+       Reference-model test formation_generation_one_again. Top-level
+       n2_first_formation (passes).
    * - T4
      - The mover visit order by chunk kept the end after slot 38, which is
        then the 30th slot visited, so page-3 blocks would never move.
      - Major
-     - The visit order is not in the image: with it the top-level case
-       move_order no longer reached its order within four rounds. The mover
-       visits slots 0 to 38 in order, and review row R45 stays open.
-     - Top-level case move_order (CI set) on the image without the change.
+     - A victim ends once every live slot of the order has been fetched.
+       The mover keeps eight staging pages and fetches the next chunk in
+       turn that has a live slot (row R45).
+     - Mover unit bench, victim live only in page 3 (make unit-mover),
+       which fails on a copy with the end after slot 38.
    * - T5
      - The order called chunk by chunk was page by page, and a sparse
        victim still fetched twice in a row from one member.
      - Minor
-     - As row T4.
-     - Not applicable to the image.
+     - The order is stated as the first chunk after the previous fetch's
+       chunk that holds a live slot, lowest page first, with a table.
+       Two fetches in a row go to different members whenever another
+       member has a live slot.
+     - Mover unit bench fetch-order check on every fetch and sparse
+       victims 21 and 22, which fail on the previous mover (297 order
+       failures).
    * - T6
      - The flush-timer hold is worded two ways, and the reference model and
        the Murphi model of the commit pipeline still run the timer without
@@ -1169,12 +1269,18 @@ gave no unbounded wait.
      - A record read cut by a mem reset during start-up step 1 makes a
        healthy member look blank, so it is dropped from the array.
      - Minor
-     - Open. Proposed: restart step 1 on a failed record read.
-     - None yet.
+     - A failed record read, or a read member falling out of ready,
+       restarts start-up step 1, at most seven times.
+     - Membership unit bench scenarios "record read cut by a mem reset"
+       and "record reads that keep failing".
    * - T8
      - The reference model's membership rule lacks the formation, durability
        and numbering rules of rows N1 and N2, so its start-up check and the
        specification disagree.
      - Minor
-     - Open.
-     - None yet.
+     - The reference model follows the formation, durability and
+       numbering rules and the step 1 rule, with a case of the copies of
+       row T1.
+     - make ref-test: membership_durability_and_formation,
+       review_t1_copies, review_t1_given_up_generation,
+       formation_generation_one_again.
