@@ -868,3 +868,39 @@ earlier form of the unit, is the fix, and it is not in this tree. The
 commit engine misses on seed 1 by 0.10 ns and the placer by 0.07 ns, the
 placer on its idle count after the pad turn was added to its job choice.
 Seed 2 was not run for the membership unit and the placer.
+
+Seventh pass, by change
+=======================
+
+Each change of this landing was timed out of context in its own tree, that
+is commit e95d075 with that change alone, with ``SEED=n flow/ooc.sh FOLDER
+UNIT`` on a machine shared with top-level simulations. No unit was timed on
+the combined tree of commit 572b714. The post-route maximum frequency is
+given below in MHz against 125 MHz (133 MHz for the member clock).
+
+=============  ===============  ========  ========  ========  ===============================================
+Unit           Change           Seed 1    Seed 2    Seed 3    Worst path (seed 1)
+=============  ===============  ========  ========  ========  ===============================================
+membership     Record rules     129.68    127.99              ``best_generation`` to ``scan_member`` enable
+core           Record rules     90.20     96.25               commit ``flush_event`` to allocator
+                                                              ``reserve_clear`` to placer ``claimed``
+core           Broadcast        83.46                         membership candidate count (before the
+                                                              record rules registered it)
+member         Broadcast        152.60                        clk_mem, bus engine (core clock 195.4)
+placer         Placer area      132.50    129.63              job registers to ``member_at`` lookup to
+                                                              ``current_chunk_member``
+mover          Eight pages      126.15    125.06    125.09    pending mask to chunk search to ``last_chunk``
+commit         Eight pages      127.49                        not recorded
+=============  ===============  ========  ========  ========  ===============================================
+
+The membership unit meets its target since the candidate-set verdicts are
+registered in two stages, which ends each start-up pass two cycles later.
+The placer's area change took it from 8,978 to 5,914 TRELLIS_COMB and from
+123.85 and 124.70 MHz to the figures above. The mover meets by 0.06 to 1.15
+MHz after its chunk search was rewritten as the lowest pending page above the
+last one offered (a first form reached 103.05 MHz). core_top stays below its
+target on paths from the commit engine's flush and open-stripe decisions
+into the placer, about 10.4 to 11.1 ns. The broadcast tree's single core_top
+run (83.46 MHz) was bound by the membership path that the record rules then
+registered, so it says nothing about the broadcast itself. Seed 2 of the
+broadcast and commit runs was not made.
