@@ -49,9 +49,9 @@ set's limit of 12,000 µs of simulated time during its read-back.
 
 Sixty-nine of the 78 cases were not run: the single removals of members 1
 to 11 and every pair that does not include member 0, except remove_0_9 to
-remove_0_11, which were stopped unfinished. Every stripe has its P, Q and slot
-39 on some pair of the nine cases run, but not every pair of P and Q members
-was removed together. The set was not run on the RTL of later commits.
+remove_0_11, which were stopped unfinished. Of the pairs that hold a
+stripe's P and Q together, only remove_0_1 ran. The set was not run on the
+RTL of later commits.
 The windows of the removal cases are not derived from the specification's
 shortest flush, so no case can pass as written, and no pair has been seen to
 pass.
