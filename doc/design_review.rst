@@ -794,11 +794,10 @@ Rows found while building the image are listed below.
        both removals).
    * - P11
      - The removal cases expect every write completed 500 us after the
-       last one is taken. After the last write a padded stripe needs at
-       least one more page, its P and Q pages 0 to 3 one after another,
-       and then the carrier eight more page times, 13 page times in all
-       (666 us at the testbench's 80 MB/s, 1.18 ms at the assumed 45
-       MB/s).
+       last one is taken. After the last write a padded stripe writes
+       its P and Q pages 0 to 3 one after another, and the carrier then
+       needs about 6.6 page times more, about 10.6 page times in all (543
+       us at the testbench's 80 MB/s, 0.97 ms at the assumed 45 MB/s).
      - Minor
      - None yet. The shortest flush is derived in the specification. The
        windows of the removal cases were not changed, and with both

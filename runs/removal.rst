@@ -38,7 +38,7 @@ remove_0_8  47               40 of 87     0101            1efe            Fails 
 Every case fails on its two traffic windows in the same way as the listed
 removal cases of the top-level set. Every write must be taken within 800 µs
 of the first removal and completed within 500 µs of the last one, and the
-shortest flush after the last write is 13 page times, 666 µs at the
+shortest flush after the last write is about 10.6 page times, 543 µs at the
 testbench's 80 MB/s (review row P11). Every read-back that finished, 190
 reads in each case with eight or more members present after the restart,
 returned exactly the model's data with no read error. remove_0_6 reached the

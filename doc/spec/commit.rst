@@ -143,15 +143,18 @@ from zero when the last padded data stripe seals.
 
 The shortest flush is set by the page write time of the members (t_page, 91 µs
 for a 4 KiB page at the assumed 45 MB/s, 51.2 µs at the testbench's 80 MB/s).
-After its request, a stripe that holds blocks takes at least one more page on
-some member before it seals. Its P and Q pages 0 to 3 are written in a row on
-their members after the seal, so it commits at least 4 t_page later. The
-carrier is sealed only after that commit, and every member writes four pages
-of it and then its P and Q members four more. A flush that pads a stripe
-therefore completes no sooner than 13 t_page after its request (1.18 ms, or
-666 µs in the testbench), without the timer's own wait, any membership
-generation and the time the write bus and members spend on other work. A flush
-that finds only retired stripes needs the carrier alone, at least 8 t_page.
+A member takes its next page into the write buffer about 7/8 t_page after the
+previous one, when wbuf_empty rises, so a stripe seals as soon as its last
+slot is placed. Its P and Q pages 0 to 3 are then written in a row, and the
+stripe commits about 4 t_page after its seal. The carrier is sealed only
+after that commit. Its four data pages go into every member's buffer within
+about 2.6 t_page, and its P and Q take 4 t_page more, so the carrier alone
+commits about 6.6 t_page after it is granted. A flush that pads a stripe
+therefore completes no sooner than about 10.6 t_page after its request (0.97
+ms, or 543 µs in the testbench), without the timer's own wait, any
+membership generation and the time the write bus and members spend on other
+work. A flush that finds only retired stripes needs the carrier alone, about
+6.6 t_page.
 
 Free stripes and reserves
 -------------------------
