@@ -137,7 +137,10 @@ main sequence is idle, placements are accepted (start-up format done, no
 power fail, no fault), the block index is ready and no stripe is granted in
 the same cycle, and answers with result_valid. A grant goes first because it
 is decided a cycle ahead from registers, and the placement is taken in a
-later cycle. The steps are listed below.
+later cycle. The take reaches the placer one cycle later through the
+place_taken register, because place_ready follows the grant through the
+allocator and would otherwise run on into the placer's step and member
+claims in the same cycle. The steps are listed below.
 
 =============  =============================================================
 Kind           Steps

@@ -110,13 +110,17 @@ Placement interface
 -------------------
 
 The placer proposes one placement at a time to the commit engine, which
-applies the kill and drop rules and answers in order.
+applies the kill and drop rules and answers in order. The engine takes a
+proposal in a cycle in which place_valid and its own place_ready are both
+high, and tells the placer one cycle later through place_taken. place_ready
+depends on the stripe grant through the allocator, so it is kept inside
+core_top, where the testbench probes count the takes.
 
 ====================  =====  ======  =====================================================
 Signal                Dir    Width   Meaning
 ====================  =====  ======  =====================================================
 place_valid           in     1       A placement is proposed
-place_ready           out    1       The commit engine takes it this cycle
+place_taken           out    1       The commit engine took the proposal in the cycle before
 place_kind            in     2       entry_kind_t: host, relocation or pad
 place_block           in     25      Logical block (zero for a pad)
 place_tag             in     32      Write tag of a host block
@@ -130,15 +134,24 @@ result_seal           out    1       The placement filled the stripe, and the se
 writes_refused        out    1       Power fail or SDRAM fault: host writes are handed back
 ====================  =====  ======  =====================================================
 
+place_valid stays high in the cycle after a take, in which place_taken is
+high, and place_ready is then low because every take leaves the engine's
+idle state. result_valid follows a take by at least two cycles, so it never
+arrives before the placer waits for it. Both rules are checked by assertions
+in the engine and the placer.
+
 The placer sends a block's page onto the write bus only after result_placed.
 After result_seal it reads the frozen summary through the summary port and
 places it in slot 39.
 
 While writes_refused is high the placer proposes no placement and withdraws
-a proposal that place_ready has not taken. It hands back the host write it
-holds, and every one it takes afterwards, by pulsing rbuf_start and then
-rbuf_done for the write's payload slot with no transfer, so the write credit
-returns and the write is never completed. A host write answered with
+a proposal that place_taken has not reported. The engine takes no proposal
+in a cycle in which the placer's registered copy of writes_refused is high,
+because both follow the same power-fail and fault registers, so a withdrawn
+proposal is never taken. The placer hands back the host write it holds,
+and every one it takes afterwards, by pulsing rbuf_start and then rbuf_done
+for the write's payload slot with no transfer, so the write credit returns
+and the write is never completed. A host write answered with
 result_placed low is handed back in the same way.
 
 Slot choice
@@ -245,6 +258,12 @@ The choice is three register stages deep and works on state up to three
 cycles old, so a job is taken only after three idle cycles. The counts of
 owed pages run two cycles behind the room. They change only which ready
 member is preferred, never whether a slot is free.
+
+A stripe is offered to the job choice from the fourth cycle of its open
+phase. Its rotation is computed from the placer's own copy of the stripe
+index a cycle after the open, and the flags of the members present in the
+stripe follow the rotation two cycles later, so they are valid exactly when
+the stripe is first offered.
 
 Summary port
 ------------

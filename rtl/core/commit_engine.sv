@@ -22,6 +22,7 @@ module commit_engine
   // Placement
   input  logic                             place_valid,
   output logic                             place_ready,
+  output logic                             place_taken,
   input  entry_kind_t                      place_kind,
   input  block_t                           place_block,
   input  logic [31:0]                      place_tag,
@@ -648,7 +649,9 @@ module commit_engine
   assign open_request     = settled && decide_open && !flush_event && !in_place;
   assign reuse_grant      = settled && decide_open && !flush_event && in_place;
   assign grant            = open_grant || reuse_grant;
-  assign grant_stripe     = !reuse_grant ? open_stripe :
+  // in_place selects the stripe, not reuse_grant, to keep the grant off the
+  // stripe registers' data. Both agree in every cycle with a grant.
+  assign grant_stripe     = !in_place ? open_stripe :
                             (phase == PHASE_RESEAL) ? stale_stripe : startup_stripe;
   assign stale_take       = reuse_grant && phase == PHASE_RESEAL;
   assign open_carrier     = decide_carrier;
@@ -665,6 +668,14 @@ module commit_engine
 
   assign place_ready    = main_state == MAIN_IDLE && index_ready && accepting && !grant;
   assign writes_refused = stopped;
+
+  // The placer learns of a take one cycle late from this register, because
+  // place_ready follows the grant through the allocator and is too slow to
+  // steer the placer in the same cycle. Every take leaves the idle state,
+  // so the proposal still shown in the next cycle is never taken twice.
+  always_ff @(posedge clk)
+    if (rst) place_taken <= 1'b0;
+    else     place_taken <= place_valid && place_ready;
 
   // ==========================================================================
   // Placement context
@@ -1900,6 +1911,8 @@ module commit_engine
         else $error("settled outside the idle state");
       assert (!(grant && flush_event))
         else $error("stripe grant together with a flush event");
+      assert (!(place_taken && place_ready))
+        else $error("placement taken in the cycle after a take");
       assert (!(head_committed && head_handle != head_next))
         else $error("commit decided on a stale head");
       assert (!(decide_handle_bit != HANDLES'(1) << decide_handle))

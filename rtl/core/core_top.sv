@@ -350,7 +350,11 @@ module core_top
   // ==========================================================================
   // Commit engine and allocator
   // ==========================================================================
-  logic        place_valid, place_ready;
+  logic        place_valid, place_taken;
+  // The take itself stays visible for the testbench probes
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        place_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
   entry_kind_t place_kind;
   block_t      place_block;
   logic [31:0] place_tag, place_source;
@@ -401,6 +405,7 @@ module core_top
     .rst                 (unit_reset[RESET_COMMIT]),
     .place_valid         (place_valid),
     .place_ready         (place_ready),
+    .place_taken         (place_taken),
     .place_kind          (place_kind),
     .place_block         (place_block),
     .place_tag           (place_tag),
@@ -541,7 +546,7 @@ module core_top
     .rbuf_start                (placer_rbuf_start),
     .rbuf_done                 (placer_rbuf_done),
     .place_valid               (place_valid),
-    .place_ready               (place_ready),
+    .place_taken               (place_taken),
     .place_kind                (place_kind),
     .place_block               (place_block),
     .place_tag                 (place_tag),

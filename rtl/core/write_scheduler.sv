@@ -42,7 +42,7 @@ module write_scheduler
 
   // Commit engine placement
   output logic                       place_valid,
-  input  logic                       place_ready,
+  input  logic                       place_taken,
   output entry_kind_t                place_kind,
   output block_t                     place_block,
   output logic [31:0]                place_tag,
@@ -202,11 +202,12 @@ module write_scheduler
   logic [3:0]  drain_rotation[ACCUMULATORS];
   logic [7:0]  drain_done_pages[ACCUMULATORS];
 
-  logic [3:0]  rotation_now [ACCUMULATORS];
-
-  always_comb
+  // The rotation is taken from the placer's own copy of the stripe index, a
+  // cycle after the open. Taken from stripe_index, its residue tree pulled
+  // the commit engine's stripe registers, and so the grant, across to here.
+  always_ff @(posedge clk)
     for (int a = 0; a < ACCUMULATORS; a++)
-      rotation_now[a] = stripe_rotation(stripe_index[a]);
+      open_rotation[a] <= stripe_rotation(open_stripe[a]);
 
   // --------------------------------------------------------------------------
   // Member tables
@@ -224,6 +225,8 @@ module write_scheduler
 
   // The present flags follow the rotation registers two cycles later, so a
   // stripe or drain is offered to the job choice only from its third cycle.
+  // An open stripe's rotation itself is ready a cycle after its open, and its
+  // present flags therefore exactly when open_age reaches three.
   logic [1:0]  open_age  [ACCUMULATORS];
   logic [1:0]  drain_age [ACCUMULATORS];
   logic [ACCUMULATORS-1:0] open_settled;
@@ -1094,7 +1097,6 @@ module write_scheduler
         open_stripe[a]      <= '0;
         open_handle[a]      <= '0;
         open_mask[a]        <= '0;
-        open_rotation[a]    <= '0;
         placed_count[a]     <= '0;
         swap_wait[a]        <= '0;
         drain_active[a]     <= 1'b0;
@@ -1128,7 +1130,6 @@ module write_scheduler
           open_stripe[a]   <= stripe_index[a];
           open_handle[a]   <= stripe_handle[a];
           open_mask[a]     <= stripe_mask[a] & {1'b0, {ARRAY_MEMBERS{1'b1}}};
-          open_rotation[a] <= rotation_now[a];
           placed_count[a]  <= '0;
           for (int k = 0; k < DATA_CHUNKS; k++) next_page[a][k] <= '0;
           for (int m = 0; m < ARRAY_MEMBERS; m++) member_left[a][m] <= 3'd4;
@@ -1242,10 +1243,11 @@ module write_scheduler
           end
         end
 
-        // A proposal is withdrawn only while place_ready is low, so the
-        // commit engine never sees it taken.
+        // place_taken reports a take of the cycle before. A proposal is
+        // withdrawn only under refused, in which the commit engine takes
+        // nothing, so a take is never lost.
         STEP_PROPOSE:
-          if (place_ready) begin
+          if (place_taken) begin
             step <= STEP_RESULT;
           end else if (refused) begin
             step <= STEP_IDLE;
@@ -1333,5 +1335,15 @@ module write_scheduler
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(place_taken && step != STEP_PROPOSE))
+        else $error("placement taken while none was proposed");
+      assert (!(result_valid && step != STEP_RESULT))
+        else $error("placement result while none was awaited");
+    end
+`endif
 
 endmodule

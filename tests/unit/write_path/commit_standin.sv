@@ -14,6 +14,7 @@ module commit_standin
   // Placement
   input  logic                          place_valid,
   output logic                          place_ready,
+  output logic                          place_taken,
   input  entry_kind_t                   place_kind,
   input  block_t                        place_block,
   input  logic [31:0]                   place_tag,
@@ -118,7 +119,10 @@ module commit_standin
   always_ff @(posedge clk) begin
     result_valid <= 1'b0;
     result_seal  <= 1'b0;
-    place_ready  <= percent(ready_percent);
+    place_taken  <= place_valid && place_ready;
+
+    // never ready in the cycle after a take, as the engine leaves idle
+    place_ready  <= percent(ready_percent) && !(place_valid && place_ready);
 
     if (rst) begin
       stripe_open   <= '0;
@@ -128,6 +132,7 @@ module commit_standin
       stripe_handle <= '0;
       stripe_mask   <= '0;
       place_ready   <= 1'b0;
+      place_taken   <= 1'b0;
       result_placed <= 1'b0;
       proposal      = 0;
       for (int a = 0; a < ACCUMULATORS; a++) begin

@@ -65,6 +65,7 @@ module tb_write_path;
 
   logic        place_valid;
   logic        place_ready;
+  logic        place_taken;
   entry_kind_t place_kind;
   block_t      place_block;
   logic [31:0] place_tag;
@@ -169,7 +170,7 @@ module tb_write_path;
     .rbuf_start                (rbuf_start),
     .rbuf_done                 (rbuf_done),
     .place_valid               (place_valid),
-    .place_ready               (place_ready),
+    .place_taken               (place_taken),
     .place_kind                (place_kind),
     .place_block               (place_block),
     .place_tag                 (place_tag),
@@ -315,6 +316,7 @@ module tb_write_path;
     .cycle             (cycle),
     .place_valid       (place_valid),
     .place_ready       (place_ready),
+    .place_taken       (place_taken),
     .place_kind        (place_kind),
     .place_block       (place_block),
     .place_tag         (place_tag),
@@ -1192,8 +1194,8 @@ module tb_write_path;
       keep_pages       = 0;
       stall_percent    = 0;
       ready_percent    = 100;
-      latency_min      = 1;
-      latency_max      = 1;
+      latency_min      = 2;
+      latency_max      = 2;
       open_delay_min   = 1;
       open_delay_max   = 1;
       absent_percent   = 0;

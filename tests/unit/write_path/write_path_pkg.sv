@@ -71,7 +71,7 @@ package write_path_pkg;
   int unsigned open_delay_min   = 1;
   int unsigned open_delay_max   = 40;
   int unsigned ready_percent    = 70;
-  int unsigned latency_min      = 1;
+  int unsigned latency_min      = 2;
   int unsigned latency_max      = 4;
   int unsigned absent_percent   = 25;
   bit          relocation_next  [ACCUMULATORS] = '{0, 0, 0};
