@@ -173,17 +173,46 @@
   // ==========================================================================
   // Host writes against moves of the same block
   // ==========================================================================
-  // Each round names a victim and writes six of its blocks again. Three of
-  // its last blocks are written when the mover fetches the page one, three
-  // or eight places before theirs, so the host copy is placed before the
-  // move and, the longer the gap, the likelier in a stripe that seals before
-  // the move comes. Of its first three blocks, two are written as soon as
-  // their moves are placed, and one once its move's stripe has sealed. Rounds
-  // go on until each order has met both the same stripe and another one.
+  // Each round names a victim and writes seven of its blocks again, chosen
+  // by the mover's fetch order. A move is placed about one member read after
+  // its fetch, so a host write sent at an earlier fetch is placed before the
+  // move. The first three blocks fetched are written once their moves are
+  // placed, the second of them only once its move's stripe has sealed. Three
+  // of the last are written when the fetch one, three or eight places before
+  // theirs is seen. The last block fetched is written twelve fetches ahead,
+  // and once it is placed a FLUSH pads its stripe, so its move must go to
+  // another stripe. It is not written at the RELOCATE, because its fetch
+  // must come before the padded stripe retires, or the fetch answers stale
+  // and no move is offered. Rounds go on until each order has met both the
+  // same stripe and another one.
   localparam int unsigned ORDER_FIRST = 100;
   localparam int          ORDER_COUNT = 120;
+  localparam int          ORDER_AHEAD = 12;
 
   bit order_victims [int];
+
+  // The blocks of a victim, given by slot, in fetch order: the first chunk
+  // after the previous fetch's chunk that holds a pending slot, starting
+  // after chunk 9, and the lowest pending page of that chunk
+  function automatic void blocks_in_fetch_order(input int blocks [$], output int order [$]);
+    int at_slot [int];
+    int chunk;
+    bit found;
+    order.delete();
+    foreach (blocks[i]) at_slot[block_slot[blocks[i]]] = blocks[i];
+    chunk = 9;
+    while (at_slot.size() != 0) begin
+      found = 1'b0;
+      for (int step = 1; step <= 10 && !found; step++)
+        for (int page = 0; page < 4 && !found; page++)
+          if (at_slot.exists(4 * ((chunk + step) % 10) + page)) begin
+            chunk = (chunk + step) % 10;
+            order.push_back(at_slot[4 * chunk + page]);
+            at_slot.delete(4 * chunk + page);
+            found = 1'b1;
+          end
+    end
+  endfunction
 
   task automatic order_writes();
     logic [31:0] completed;
@@ -198,6 +227,8 @@
     int          victim;
     int          found;
     int          blocks [$];
+    int          order [$];
+    int          last;
     bit          victim_done;
 
     named  = 1'b0;
@@ -209,6 +240,8 @@
     named = 1'b1;
     order_victims[victim] = 1'b1;
     blocks_in_stripe(victim, ORDER_FIRST, ORDER_COUNT, blocks);
+    blocks_in_fetch_order(blocks, order);
+    last = order.size() - 1;
     begin_step($sformatf("round %0d, victim %0d with %0d blocks", round, victim, blocks.size()), 4_000.0);
     tracked_block.delete();
     tracked_move.delete();
@@ -224,26 +257,43 @@
         relocation_result(victim, 8'h00, $sformatf("round %0d", round));
         victim_done = 1'b1;
       end
+
+      // Move then host
       begin
         for (int i = 0; i < 3; i++) begin
           if (i == 1)
-            while (!(tracked_move.exists(blocks[i]) && sealed_in_round.exists(tracked_move[blocks[i]])) &&
+            while (!(tracked_move.exists(order[i]) && sealed_in_round.exists(tracked_move[order[i]])) &&
                    !victim_done)
               #(100.0);
           else
-            while (!tracked_move.exists(blocks[i]) && !victim_done) #(100.0);
-          if (tracked_move.exists(blocks[i])) host_write(blocks[i]);
+            while (!tracked_move.exists(order[i]) && !victim_done) #(100.0);
+          if (tracked_move.exists(order[i])) host_write(order[i]);
         end
       end
+
+      // Host then move, near fetches
       begin
         int gap [3] = '{1, 3, 8};
         for (int i = 2; i >= 0; i--) begin
           int target;
           int trigger;
-          target  = blocks.size() - 3 + i;
+          target  = last - 3 + i;
           trigger = (target - gap[i] > 2) ? target - gap[i] : 3;
-          while (!fetch_seen.exists(blocks[trigger]) && !victim_done) #(100.0);
-          if (!victim_done) host_write(blocks[target]);
+          while (!fetch_seen.exists(order[trigger]) && !victim_done) #(100.0);
+          if (!victim_done) host_write(order[target]);
+        end
+      end
+
+      // Host then move, padded stripe
+      begin
+        logic [31:0] flushed;
+        int          trigger;
+        trigger = (last - ORDER_AHEAD > 2) ? last - ORDER_AHEAD : 3;
+        while (!fetch_seen.exists(order[trigger]) && !victim_done) #(100.0);
+        if (!victim_done) begin
+          host_write(order[last]);
+          while (!tracked_host.exists(order[last])) #(100.0);
+          host_flush(flushed);
         end
       end
     join
