@@ -109,9 +109,10 @@ the host twice or answer a FLUSH sent before the restart, so only its status
 and its completed tag count. A host takes a FLUSH as answered by the first
 FLUSH_DONE with status 0x00 whose tag covers the writes it sent before that
 FLUSH, and learns from 0x01 or 0x02 that writes above the tag must be resent
-after the next restart. Up to sixteen FLUSHes wait in the core, and a host
-must not keep more unanswered, because a seventeenth waits in the command
-queue.
+after the next restart. FLUSHes with no WRITE between them wait in the core
+as one target, and up to sixteen targets wait. A host that keeps no more than
+sixteen FLUSHes unanswered, and sends them again after a session restart,
+never leaves a FLUSH in the command queue.
 
 A completed tag is sent only once RESUME has named one (registers, write
 hold), so the reset value of the completed tag never reaches the host.

@@ -267,6 +267,13 @@ dispatcher), so flush_done is left open in ``core_top``. resume_valid loads
 the completed tag and the newest tag received with resume_tag, which starts
 the scan from the host's own last completion after a core reset.
 
+No scan starts after a reset until a tag has been received or named, and the
+dispatcher takes no WRITE in the write hold, so no scan is in flight when
+resume_valid comes. The load of resume_tag is not held to the rule that the
+published tag never moves back, and it wins over a result published in the
+same cycle. resume_valid comes once after each reset, because the dispatcher
+takes RESUME only in the write hold.
+
 Flush timer and carrier
 -----------------------
 

@@ -70,7 +70,8 @@ Store              Size         Contents
 =================  ===========  =================================================
 Write queue        4 entries    Tag, logical block and receive slot of a WRITE
 Flush targets      16 entries   Tag of the last WRITE taken before a FLUSH, or a
-                                mark that the FLUSH came in the write hold
+                                mark that the FLUSH came in the write hold, and
+                                the number of FLUSHes still owed an answer (1 to 16)
 Register read      1            Address and data of the REG_RD being answered
 Refused victim     1            RELOC_DONE 0x06 waiting to be sent
 Hand-back          1            Receive slot of a WRITE handed back in the hold
@@ -83,12 +84,25 @@ entry for each receive buffer slot, so a WRITE finds room whenever it has a
 payload, and reads, flushes, relocations and register accesses taken behind
 it pass writes that wait there for space.
 
-A FLUSH is taken whenever fewer than sixteen targets wait. It pulses
-flush_request, and the commit engine pads and seals as it does for the
-flush timer. The oldest target is answered with FLUSH_DONE status 0x00 once
-completed_tag is not older than it, with 0x01 if writes_refused rises first,
-and with 0x02 and zero if it came in the write hold. The status is taken one
-cycle before the answer is offered, and the targets are answered in order.
+A FLUSH taken when no WRITE and no RESUME has been taken since the newest
+target was stored has that target's tag, so it joins the newest target
+instead of taking a new one. A target holds up to sixteen FLUSHes, and a
+FLUSH that cannot join is taken whenever fewer than sixteen targets wait.
+Repeated FLUSHes therefore never stop the command queue while no WRITE is
+taken, as after a session restart, when the host sends its unanswered
+FLUSHes again.
+
+A new target outside the write hold pulses flush_request, and the commit
+engine pads and seals as it does for the flush timer. A FLUSH that joins a
+target raises no pulse. Every pulse pads the open stripes again, and while
+space is low a pad of a relocation-only stripe costs stripes that the
+relocation reserve cannot spare, so FLUSHes that add no write add no pad.
+
+The oldest target is answered once for every FLUSH that it holds, with
+FLUSH_DONE status 0x00 once completed_tag is not older than it, with 0x01 if
+writes_refused rises first, and with 0x02 and zero if it came in the write
+hold. The status is taken one cycle before each answer is offered, and the
+targets are answered in order.
 
 From its reset until the RESUME register is written over the link, the
 dispatcher is in the write hold (STATUS bit 6). A WRITE taken then does not

@@ -155,9 +155,15 @@ The tag rule is a second guard against a packet image taken from a payload.
 It applies from the second WRITE after a link reset, a core reset or a
 session restart, because the host then resends from its last completion.
 The first WRITE whose tag breaks the order after such an event is accepted,
-and the rule applies again after it. An accepted REG_WR of RESUME with data T
-makes T + 1 the tag that the next WRITE must carry, because the host resends
-from there after a core reset (registers, write hold).
+and the rule applies again after it. The first REG_WR of RESUME accepted
+after a core reset, with data T, makes T + 1 the tag that the next WRITE must
+carry, because the host resends from there after a core reset (registers,
+write hold). The core takes commands in the order accepted, so this is the
+RESUME that ends the write hold. A later RESUME has no effect on the core and
+leaves the tag order unchanged. A RESUME still in the command queue when a
+core reset comes is taken by the core after the reset, and the receiver then
+applies T + 1 from the next RESUME instead, so a host must not write RESUME
+while a core reset can be in progress.
 
 ACK and NAK name the last accepted number and acknowledge every packet up to
 it, so a NAK also acknowledges. Link control packets are sent between packets

@@ -145,6 +145,12 @@ read. A dropped move is finished at once. After power fail or an SDRAM fault
 a held move is finished as dropped without a proposal, so every victim still
 gets its RELOC_DONE.
 
+The block and the source entry of a move are stored with its staging page
+when the fetch is issued, and the offer register is loaded from that copy.
+The next victim's summary rewrites the summary blocks while pages of the
+victim before are still staged or at the placer, so a move never takes its
+block or source from the summary blocks or the current victim.
+
 While no open stripe accepts host blocks, host writes wait and moves keep
 filling the relocation-only stripes. Host write descriptors wait in a queue
 of four in the dispatcher, one for each receive buffer slot, so the RELOCATE
@@ -161,6 +167,8 @@ Store                  Size          Use
 Staging pages          4096 × 72     Eight pages, written by fetch beats, read
                                      by the placer with an output register
 Summary blocks         32 × 50       Blocks of the victim being read, LUT RAM
+Page moves             8 × 57        Block and source entry {1, victim, slot} of
+                                     each staging page, registers
 Pending mask           39            Live slots not yet fetched, registers
 Victim queue           4 × 20        Stripe indices, registers
 =====================  ============  ===========================================

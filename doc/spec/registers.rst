@@ -71,8 +71,9 @@ completed tag T ends the hold, and the completed tag restarts from T. The
 host then resends its writes from T + 1 in order. RESUME acts in the link's
 command order, so every WRITE sent after it is taken. A write of RESUME from
 the board port, or over the link outside the hold, has no effect on the core.
-The link takes T + 1 as the tag that the next WRITE must carry (host link,
-sequence numbers).
+The link takes T + 1 as the tag that the next WRITE must carry only from the
+RESUME that ends the hold, and a later one leaves the tag order unchanged
+(host link, sequence numbers).
 
 Flash registers
 ---------------

@@ -105,6 +105,7 @@ module core_dispatch
   logic        register_read_busy;
   logic        write_full;
   logic        flush_full;
+  logic        flush_merge;
   logic        held;
   logic        relocate_refused;
   logic        refusal_pending;
@@ -137,7 +138,7 @@ module core_dispatch
       if (is_write)         cmd_ready = held ? !handback_busy : !write_full;
       else if (is_read)     cmd_ready = read_ready;
       else if (is_register) cmd_ready = register_ready && !register_read_busy && !resume_blocked;
-      else if (is_flush)    cmd_ready = !flush_full;
+      else if (is_flush)    cmd_ready = flush_merge || !flush_full;
       else if (is_relocate) cmd_ready = relocate_refused ? !refusal_pending : relocate_ready;
       else                  cmd_ready = 1'b1;
     end
@@ -258,15 +259,26 @@ module core_dispatch
   // Each FLUSH leaves the command queue at once and keeps the tag of the
   // last write taken before it. Completion is cumulative, so the targets
   // are answered in order. A FLUSH taken in the write hold has no target.
+  //
+  // A FLUSH with no WRITE or RESUME taken since the newest target joins that
+  // target, which then owes one more answer, and raises no flush_request.
+  // Resent FLUSHes after a session restart then never fill the sixteen
+  // targets and stop the command queue, and repeated FLUSHes with space low
+  // do not pad the relocation-only stripes again and use up the reserve.
   localparam int FLUSH_QUEUE = 16;
 
   logic [31:0] flush_target [FLUSH_QUEUE];
   logic        flush_held   [FLUSH_QUEUE];
+  logic [3:0]  flush_more   [FLUSH_QUEUE];
   logic [3:0]  flush_head;
   logic [3:0]  flush_tail;
+  logic [3:0]  flush_newest;
   logic [4:0]  flush_count;
+  logic        flush_take;
   logic        flush_push;
+  logic        flush_serve;
   logic        flush_pop;
+  logic        flush_fresh;
   logic [31:0] last_tag;
   logic        head_held;
   logic        head_covered;
@@ -275,23 +287,36 @@ module core_dispatch
   logic [31:0] flush_answer_tag;
 
   assign flush_full   = flush_count == 5'(FLUSH_QUEUE);
-  assign flush_push   = cmd_valid && is_flush && !flush_full && !rst;
+  assign flush_newest = flush_tail - 4'd1;
+  assign flush_take   = cmd_valid && is_flush && !rst;
+  assign flush_merge  = flush_count != '0 && flush_fresh && flush_more[flush_newest] != 4'hF;
+  assign flush_push   = flush_take && !flush_merge && !flush_full;
   assign head_held    = flush_held[flush_head];
   assign head_covered = $signed(completed_tag - flush_target[flush_head]) >= 0;
-  assign flush_pop    = flush_count != '0 && !flush_answer_pending &&
+  assign flush_serve  = flush_count != '0 && !flush_answer_pending &&
                         (head_held || head_covered || writes_refused);
+  // A FLUSH that joins the only target as it is answered keeps it in place
+  assign flush_pop    = flush_serve && flush_more[flush_head] == '0 &&
+                        !(flush_take && flush_merge && flush_count == 5'd1);
 
   always_ff @(posedge clk) begin
     flush_request <= 1'b0;
     if (flush_push) begin
       flush_target[flush_tail] <= last_tag;
       flush_held[flush_tail]   <= held;
+      flush_more[flush_tail]   <= '0;
     end
+    // An answer and a join on the only target cancel
+    if (flush_serve && flush_more[flush_head] != '0 && !(flush_take && flush_merge && flush_count == 5'd1))
+      flush_more[flush_head] <= flush_more[flush_head] - 4'd1;
+    if (flush_take && flush_merge && !(flush_serve && flush_count == 5'd1))
+      flush_more[flush_newest] <= flush_more[flush_newest] + 4'd1;
 
     if (rst) begin
       flush_head           <= '0;
       flush_tail           <= '0;
       flush_count          <= '0;
+      flush_fresh          <= 1'b0;
       last_tag             <= '0;
       flush_answer_pending <= 1'b0;
       flush_answer_status  <= '0;
@@ -307,9 +332,12 @@ module core_dispatch
       if (flush_pop) flush_head <= flush_head + 4'd1;
       flush_count <= flush_count + 5'(flush_push) - 5'(flush_pop);
 
+      if (write_push || resume_take) flush_fresh <= 1'b0;
+      else if (flush_push)           flush_fresh <= 1'b1;
+
       // The status is taken with the head: covered first, so a flush whose
       // writes completed before a power fail is still answered complete.
-      if (flush_pop) begin
+      if (flush_serve) begin
         flush_answer_pending <= 1'b1;
         if (head_held) begin
           flush_answer_status <= FLUSH_NO_COMPLETION;

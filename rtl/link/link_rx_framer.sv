@@ -130,6 +130,7 @@ module link_rx_framer
   logic [11:0]  host_pending_number;
   logic         tag_free;
   logic [31:0]  tag_expected;
+  logic         resume_open;
   logic         tag_next;
   logic         link_was_up;
   logic         link_rise;
@@ -533,9 +534,19 @@ module link_rx_framer
     // sets the order from the next WRITE on.
     if (event_accept && packet_type == PKT_WRITE)
       tag_expected <= packet_tag + 1'b1;
-    else if (event_accept && packet_type == PKT_REG_WR && packet_tag[15:0] == REG_RESUME_ADDRESS)
+    else if (event_accept && packet_type == PKT_REG_WR && packet_tag[15:0] == REG_RESUME_ADDRESS &&
+             resume_open)
       tag_expected <= packet_arg + 1'b1;
   end
+
+  // The core takes only the first RESUME after its reset, which ends the
+  // write hold, and commands reach it in the order accepted here. A later
+  // RESUME leaves the core alone, so it leaves the tag order alone too.
+  always_ff @(posedge clk_rx)
+    if (core_reset)
+      resume_open <= 1'b1;
+    else if (event_accept && packet_type == PKT_REG_WR && packet_tag[15:0] == REG_RESUME_ADDRESS)
+      resume_open <= 1'b0;
 
   always_ff @(posedge clk_rx) begin
     if (link_reset) begin

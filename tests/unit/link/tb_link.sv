@@ -951,6 +951,24 @@ module tb_link;
     sent_tags.push_back(tag);
     peer.send_raw(PKT_WRITE, seq, tag, 32'd1201, data, 2'd0);
     wait_writes(400_000);
+
+    // A second RESUME since the core reset is not taken by the core, so the
+    // next WRITE still follows the order of the writes before it
+    peer.reg_write(REG_RESUME_ADDRESS, next_write_tag - 3);
+    wait_quiet();
+    seq    = peer.next_seq;
+    tag    = next_write_tag;
+    naks   = peer.naks_received;
+    writes = written_tags.size();
+    for (int i = 0; i < 512; i++) data[i] = block_word(tag, i);
+    next_write_tag++;
+    sent_tags.push_back(tag);
+    peer.send_raw(PKT_WRITE, seq, tag, 32'd1202, data, 2'd0);
+    #20_000;
+    check(written_tags.size() == writes + 1 || write_queue_tag.size() != 0,
+          "a write in order after a second RESUME was dropped");
+    check(peer.naks_received == naks, "the sled sent a NAK for a write in order after a second RESUME");
+    wait_writes(400_000);
     register_writes_address.delete();
     register_writes_value.delete();
   endtask

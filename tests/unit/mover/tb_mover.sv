@@ -262,6 +262,7 @@ module tb_mover;
   int          page_fetches = 0;
   int          stale_answers = 0;
   int          summary_fetches = 0;
+  int          summary_stripe = -1;
   int          releases = 0;
   int          fetched [int];
   int          in_flight = 0;
@@ -376,6 +377,7 @@ module tb_mover;
             violation($sformatf("fetch by stripe of slot %0d with id %0d", fetch_slot, fetch_id));
           order_start(int'(fetch_stripe));
           summary_fetches++;
+          summary_stripe = int'(fetch_stripe);
         end
         fetches.push_back(request);
         in_flight++;
@@ -501,6 +503,7 @@ module tb_mover;
   int          moves_dropped = 0;
   int          moves_retired = 0;
   int          two_held = 0;
+  int          moves_behind_summary = 0;
   int          next_slot = 0;
   int unsigned placer_ready_percent = 50;
   bit          flip_expected = 0;
@@ -544,6 +547,13 @@ module tb_mover;
         if (taken.hold < 0)
           violation($sformatf("move of block %0d offered with source 0x%08h, which names no fetched page",
                               reloc_block, reloc_source));
+        // The next victim's summary may already be in, with other blocks in the same slots
+        if (int'(reloc_source[25:6]) < STRIPE_LIMIT + 2 && int'(reloc_source[5:0]) < BLOCK_SLOTS &&
+            reloc_block != summary_entry[int'(reloc_source[25:6])][int'(reloc_source[5:0])][24:0])
+          violation($sformatf("move of block %0d offered with source 0x%08h, whose summary names block %0d",
+                              reloc_block, reloc_source,
+                              summary_entry[int'(reloc_source[25:6])][int'(reloc_source[5:0])][24:0]));
+        if (int'(reloc_source[25:6]) != summary_stripe) moves_behind_summary++;
         else
           hold_taken[taken.hold] = 1;
         foreach (placer_moves[i])
@@ -869,6 +879,7 @@ module tb_mover;
     check(most_in_flight <= 8, $sformatf("%0d fetches in flight at once, the mover has eight pages", most_in_flight));
     check(most_in_flight > 2, $sformatf("at most %0d fetches in flight at once", most_in_flight));
     check(two_held > 0, "the placer never held two moves at once");
+    check(moves_behind_summary > 0, "no move offered after the next victim's summary fetch");
     check(order_unfetched() == 0, $sformatf("%0d live slots of the last victim never fetched", order_unfetched()));
     check(moves_dropped > 0 && stale_answers > 0,
           $sformatf("%0d moves dropped, %0d stale answers", moves_dropped, stale_answers));
@@ -878,6 +889,7 @@ module tb_mover;
              summary_fetches, page_fetches, stale_answers, moves_placed, moves_dropped, releases, answers);
     $display("INFO %0d fetches in flight at most, placer held two moves %0d times, %0d of %0d fetches on the previous chunk",
              most_in_flight, two_held, order_repeats, order_fetches);
+    $display("INFO %0d moves offered after the next victim's summary fetch", moves_behind_summary);
 
     $display("%0d passed, %0d failed", passed, failed);
 `ifdef VERILATOR

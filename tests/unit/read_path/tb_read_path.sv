@@ -686,6 +686,11 @@ module tb_read_path;
     end
   end
 
+  longint flush_requests = 0;
+
+  always_ff @(posedge clk)
+    if (!rst && flush_request) flush_requests++;
+
   // Placer stand-in for the few writes that pass through
   int unsigned write_ready_percent = 50;
   always_ff @(posedge clk) write_ready <= !rst && percent(write_ready_percent);
@@ -2132,6 +2137,32 @@ module tb_read_path;
     end
     completion_frozen = 0;
     wait_idle(20_000, "two flushes answered in order");
+
+    // ---- more FLUSHes than targets ------------------------------------------
+    // Twenty FLUSHes after one write name one tag. A target holds sixteen,
+    // so they take two targets and raise two flush requests, and the
+    // RELOCATE behind them is still answered
+    completion_frozen = 1;
+    push(PKT_WRITE, next_write_tag, 32'h12, 2'd0);
+    next_write_tag++;
+    begin
+      longint requests_before;
+      longint reloc_before;
+      longint complete_before;
+      requests_before = flush_requests;
+      reloc_before    = reloc_dones;
+      complete_before = flush_statuses[0];
+      for (int i = 0; i < 20; i++) push(PKT_FLUSH, 32'h0, 32'h0);
+      push(PKT_RELOCATE, 32'h0, 32'h0000_0124);
+      for (int i = 0; i < 4000 && reloc_dones == reloc_before; i++) @(posedge clk);
+      check(reloc_dones == reloc_before + 1 && flushes_pending == 20 && flush_requests == requests_before + 2,
+            $sformatf("RELOCATE behind twenty flushes of one target: %0d RELOC_DONE, %0d flushes pending, %0d flush requests",
+                      reloc_dones - reloc_before, flushes_pending, flush_requests - requests_before));
+      completion_frozen = 0;
+      wait_idle(20_000, "twenty flushes of one target answered");
+      check(flush_statuses[0] == complete_before + 20,
+            $sformatf("%0d of 20 flushes of one target answered complete", flush_statuses[0] - complete_before));
+    end
 
     // ---- victims and flushes while writes are refused -----------------------
     // A mover answer of Done that waits across the stop becomes Stopped, a
