@@ -368,6 +368,8 @@
     member_power_off = '0;
     flash_power_cut  = 1'b0;
     board_power_off  = 1'b0;
+    sdram_low.power_restored();
+    sdram_high.power_restored();
     fork
       begin
         repeat (4) @(posedge dut.clk_sdram);

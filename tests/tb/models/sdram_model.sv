@@ -210,6 +210,14 @@ module sdram_model #(
   endfunction
 `endif
 
+  // The clocks of the board stop a few edges after its supply, so the device
+  // ignores its pins from the cut until the supply is restored.
+  logic supply_off = 1'b0;
+
+  task automatic power_restored();
+    supply_off = 1'b0;
+  endtask
+
   // Loss of supply: contents, mode register and initialization are gone, so
   // the power-up pause and the initialization sequence are checked again.
   task automatic power_cut();
@@ -233,6 +241,7 @@ module sdram_model #(
       slot_valid[s] = 1'b0;
       bus_busy[s]   = 1'b0;
     end
+    supply_off         = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -323,12 +332,14 @@ module sdram_model #(
       violation("tMRD violated");
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : clock_edge
     command_t    command;
     logic [9:0]  column;
     int          b;
     int          due;
     logic [15:0] word;
+
+    if (supply_off) disable clock_edge;
 
     // clock and power-up
     if (powered && last_edge_time >= 0.0) begin
