@@ -496,6 +496,11 @@ Step  Request                                       Effect
 5     ADD −1 on word 1 of the named record          Only when a mapped entry was replaced.
 ====  ============================================  ==============================================
 
+An entry that already names the stripe being applied cannot come from a
+cleared table, because a stripe holds at most one live entry of a block. It is
+found only above LOGICAL_BLOCKS, which step 3 does not clear, and is left
+uncounted there (host link, packet layout).
+
 After slot 38 the count of written entries is added to the stripe's own
 record. A replaced stripe whose own count has not been added yet wraps
 below zero for a while. ADD keeps the field modulo 64, so the final count is

@@ -133,6 +133,14 @@ Type   Name        Direction   Payload   Tag          Argument
 The ACK and NAK argument word is zero. A CREDIT tag holds the write limit in
 bits 15:8 and the command limit in bits 7:0, and bits 31:16 are zero.
 
+The logical block of a WRITE or READ must lie below the number of table
+entries, which is 29,360,128 (table entry, data layout) or the LOGICAL_BLOCKS
+of a build with a shorter table. The image does not check it. Bits 31:25 are
+ignored, and a block from 0x1C0_0000 to 0x1FF_FFFF would address the stripe
+records, the free ring or the start-up scratch (SDRAM map). In a build with a shorter table, start-up does not clear the entries
+above it, so an entry written there before a core reset is found again by
+the rebuild and can free a stripe that holds acknowledged blocks.
+
 Sequence numbers, ACK and NAK
 -----------------------------
 

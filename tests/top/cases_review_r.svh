@@ -21,17 +21,23 @@
   // seal and commit a stripe, while the RELOCATE names a stripe out of range
   // and is answered at once, so its answer must come before the first
   // FLUSH_DONE. A FLUSH that held the command queue would hold it back.
+  //
+  // The three cases write blocks 970 to 1019, below the 1,024 of the
+  // simulated table. +tb_r42_first_block moves r42's writes, for the planted
+  // run of a block above it.
   task automatic case_r42_flush_queue();
     logic [31:0] result;
     int unsigned first;
     int unsigned last;
     real         deadline;
     real         reloc_at;
+    int unsigned first_block;
 
+    if (!$value$plusargs("tb_r42_first_block=%d", first_block)) first_block = 970;
     begin_step("r42 writes", 1_500.0);
     set_flush_time(65535);
     first = next_tag;
-    for (int i = 0; i < 5; i++) host_write(1100 + i);
+    for (int i = 0; i < 5; i++) host_write(first_block + i);
     wait_writes_sent(first, 5);
     last = next_tag - 1;
 
@@ -66,7 +72,7 @@
     peer.flush_answer_times.delete();
 
     begin_step("r42 read-back", 1_000.0);
-    read_range(1100, 5);
+    read_range(first_block, 5);
     closing_checks(1'b1, 1'b1);
   endtask
 
@@ -87,13 +93,13 @@
 
     begin_step("r41 setup", 2_500.0);
     set_flush_time(200);
-    for (int i = 0; i < 8; i++) host_write(1200 + i);
+    for (int i = 0; i < 8; i++) host_write(980 + i);
     host_flush(last_done);
 
     begin_step("r41 core reset with writes in flight", 1_000.0 + `TB_STARTUP_US);
     first = next_tag;
     fork
-      for (int i = 0; i < 12; i++) host_write(1210 + i);
+      for (int i = 0; i < 12; i++) host_write(990 + i);
     join_none
     wait_writes_sent(first, 6);
     #(3_000.0);
@@ -130,7 +136,7 @@
     if (completed != last) fail($sformatf("FLUSH_DONE %0d after the resends, %0d expected", completed, last));
 
     begin_step("r41 read-back", 1_000.0);
-    read_range(1200, 22);
+    read_range(980, 22);
     closing_checks(1'b1, 1'b1);
   endtask
 
@@ -150,13 +156,13 @@
 
     begin_step("r47 setup", 2_500.0);
     set_flush_time(200);
-    for (int i = 0; i < 6; i++) host_write(1240 + i);
+    for (int i = 0; i < 6; i++) host_write(1006 + i);
     host_flush(last_done);
 
     begin_step("r47 power fail", 1_000.0);
     first = next_tag;
     set_flush_time(65535);
-    for (int i = 0; i < 3; i++) host_write(1246 + i);
+    for (int i = 0; i < 3; i++) host_write(1012 + i);
     wait_writes_sent(first, 3);
     #(5_000.0);
     power_fail_n = 1'b0;
@@ -180,9 +186,9 @@
     restart_core("r47 after power fail");
     begin_step("r47 writes after the restart", 2_500.0);
     set_flush_time(200);
-    for (int i = 0; i < 4; i++) host_write(1250 + i);
+    for (int i = 0; i < 4; i++) host_write(1016 + i);
     host_flush(completed);
-    read_range(1240, 14);
+    read_range(1006, 14);
     closing_checks(1'b1, 1'b1);
   endtask
 

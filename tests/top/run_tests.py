@@ -93,6 +93,9 @@ BAD_INPUTS = [
      r"block 88\d acknowledged with tag \d+, flash stripe \d+ slot \d+ holds"),
     ("reseal_own_horizon", ["reseal_cut"], ["+rebuild_reseal_horizon"], 16_000,
      r"after reseal cut during resealing: block \d+ acknowledged with tag \d+, flash stripe \d+ slot \d+ holds"),
+    # r42's writes above the simulated table, as the case stood before
+    ("block_outside_table", ["r42_flush_queue"], ["+tb_r42_first_block=1100"], 4_000,
+     r"write of block 1100, outside the logical space of 1024 blocks"),
 ]
 
 # Runs of the fallback image, a build of its own made with --fallback

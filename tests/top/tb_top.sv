@@ -499,9 +499,19 @@ module tb_top;
     return 64'(ref_seed_word(int'(block), int'(tag), word));
   endfunction
 
+  // The start-up clears only the table entries of the build's logical
+  // space, and the SDRAM keeps the rest over a core reset, so a block above
+  // it keeps a stale entry that the rebuild takes for its own.
+  function automatic bit block_outside(input int unsigned block, input string what);
+    if (block < `TB_TABLE_BLOCKS) return 1'b0;
+    fail($sformatf("%s of block %0d, outside the logical space of %0d blocks", what, block, `TB_TABLE_BLOCKS));
+    return 1'b1;
+  endfunction
+
   task automatic host_write(input int unsigned block);
     logic [63:0] data [512];
     int unsigned tag;
+    if (block_outside(block, "write")) return;
     tag = next_tag;
     next_tag++;
     for (int w = 0; w < 512; w++) begin /*verilator unroll_disable*/
@@ -515,6 +525,7 @@ module tb_top;
 
   task automatic host_read(input int unsigned block);
     int unsigned tag;
+    if (block_outside(block, "read")) return;
     tag = next_read_tag;
     next_read_tag++;
     read_handle[tag]   = ref_sb_read_issue(int'(block));
