@@ -1283,3 +1283,180 @@ gave no unbounded wait.
      - make ref-test: membership_durability_and_formation,
        review_t1_copies, review_t1_given_up_generation,
        formation_generation_one_again.
+
+Review of the record, mover, read-path and interface changes
+-------------------------------------------------------------
+
+The specification with the membership record rules of rows S1 to S7 and T1
+to T8, the member status broadcast, the eight-page mover with rows R43 to
+R45, the read-path survivor rule of row P10, the host-interface rows R41,
+R42, R47 to R50 and R55, and the closing rule of row P12 was worked by hand
+against the requirements and the plan. No RTL or test was read in the
+review. Generation numbering, formations apart from rows U4 and U10, the
+reused-stripe closing rule, degraded reads with a failing survivor, power
+fail with flushes pending, the fallback image, the free-queue set-aside, the
+status broadcast, the fetch-order table and the memory totals gave no fault.
+Rows U2 and U5 were then read against the RTL, which does not have them.
+Rows P13 to P15 were found in the same work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - With space low, each FLUSH taken into the sixteen-entry flush
+       queue ran flush step 1 again and padded the relocation-only
+       stripe, so a FLUSH every 150 us pads after about five moves, a
+       victim of 30 live blocks uses six stripes and frees one, and the
+       reserve runs out.
+     - Major
+     - Reduced, open. A FLUSH with no WRITE or RESUME since the newest
+       target joins that target and pads nothing. A FLUSH after each new
+       write still pads again, and padding only stripes that hold a host
+       block is not built.
+     - Read-path unit bench, 20 FLUSHes after one write and then a
+       RELOCATE (fails on the previous dispatcher).
+   * - U2
+     - A completed-tag scan in flight at RESUME could publish the reset
+       value 0, which is newer than T for half of all T, so writes not
+       yet sent would be reported complete.
+     - Critical
+     - Not in the image: no completion scan runs from a core reset until
+       a write or RESUME has been seen, no write is taken in the hold,
+       and RESUME overrides a result published in its own cycle. The
+       commit-engine chapter states it.
+     - RTL read. No test, and the proposed assertion that the completed
+       tag never passes the newest tag taken was not added.
+   * - U3
+     - A summary fetch in start-up pass one that a mem reset or a pulled
+       member cuts ends unreadable, so the committed stripe is skipped
+       and freed and its acknowledged blocks are lost with no fault
+       raised.
+     - Critical
+     - Open, with row R39. Proposed: start the pass again after a mem
+       reset, and solve the page with the member counted absent after a
+       read failure.
+     - None yet.
+   * - U4
+     - A device whose record is good for another slot position counts as
+       blank, so a formation writes over a member of another array, or
+       over a whole array whose devices were moved to other slots.
+     - Major
+     - Open. Proposed: blank means no record magic, and a good record
+       for another position or identity stops the formation.
+     - None yet.
+   * - U5
+     - If the block of a staged page were taken from the one summary
+       store, the next victim's summary would overwrite it while earlier
+       pages are still offered, and a move would carry the wrong block.
+     - Critical
+     - Not in the image: the mover keeps the block and source of every
+       staging page from its fetch and offers from that copy. The mover
+       chapter lists the store.
+     - Mover unit bench check that every offered move carries the block
+       its source's summary names (55 moves offered after the next
+       summary), which fails on a copy that reads the summary store.
+   * - U6
+     - The shortest flush was given as 13 page times, but a member takes
+       its next page about 7/8 page time after the previous one, so
+       about 10.6 page times is possible.
+     - Minor
+     - The bound is derived from the buffer turnaround: about 10.6 page
+       times, 0.97 ms at 45 MB/s and 543 us in the testbench.
+     - Specification text (commit protocol, Flush and carrier). No run
+       measures it.
+   * - U7
+     - A RESUME lost in a session restart is not resent, because a
+       REG_WR has no answer, so the host's writes are handed back with
+       no sign in the write path.
+     - Minor
+     - Open. Proposed: a host that has not seen STATUS bit 6 clear after
+       its RESUME writes RESUME again.
+     - None yet.
+   * - U8
+     - The Murphi models and their stated limits do not cover the free-
+       queue set-aside, eight staging pages, several pending flushes,
+       the write hold, RESUME or the link's tag rule.
+     - Minor
+     - Open. The models were not changed.
+     - None yet.
+   * - U9
+     - The mover's range check takes the stripe count from the members'
+       sector counts, not from the count kept in the membership record.
+     - Minor
+     - Open. Proposed: check against array_stripes of the membership
+       unit.
+     - None yet.
+   * - U10
+     - A formation cut after generation 2 reached a majority goes on at
+       the next start without a member that is absent, against the
+       formation rule.
+     - Minor
+     - Open. Proposed: treat a named generation 2 missing on a trusted
+       member as a formation in progress.
+     - None yet.
+   * - U11
+     - After a session restart the resent FLUSHes fill the sixteen
+       targets and hold RELOCATE behind them, which deadlocks a sled low
+       on space.
+     - Major
+     - A FLUSH with no WRITE or RESUME since the newest target joins
+       that target (up to sixteen per target), and each is still
+       answered with its own FLUSH_DONE.
+     - Read-path unit bench, 20 FLUSHes and a RELOCATE (fails on the
+       previous dispatcher).
+   * - U12
+     - A RESUME outside the hold was said to have no effect, but the
+       link still took T + 1 as the next WRITE tag, so a host that took
+       it as a no-op had its next WRITE refused for ever.
+     - Minor
+     - The link applies the RESUME tag rule only to the first RESUME
+       after a core reset, the one the core takes. A RESUME still queued
+       at a core reset is a stated limit of the link chapter.
+     - Link unit bench case 12 with a second RESUME and an in-order
+       WRITE (fails on the previous framer).
+   * - U13
+     - RELOCATEs taken before a core reset are never answered, and the
+       core-reset text leaves them out.
+     - Minor
+     - Open. Proposed: list them as unanswered and have the host name
+       the victims again after RESUME.
+     - None yet.
+   * - P13
+     - Acknowledged blocks were lost across a core restart in
+       r42_flush_queue followed by reset_core, r41_resume and
+       r47_flush_status. The cases wrote blocks above the simulated
+       table of 1,024 entries, whose entries start-up does not clear and
+       the SDRAM keeps over a core reset, so pass two found them naming
+       the stripe being applied, left them uncounted and freed that
+       stripe.
+     - Critical as seen, testbench
+     - The cases use blocks below 1,024, host_write and host_read fail
+       at once on a block outside the table, and the specification
+       states that a WRITE or READ block must be below the table size.
+     - review_r, review_r47, reset_core, and the planted run
+       block_outside_table, which is rejected.
+   * - P14
+     - The image does not range-check the block of a WRITE or READ. At
+       full size bits 31:25 are ignored and blocks 0x1C0_0000 to
+       0x1FF_FFFF would address the stripe records, free ring or start-
+       up scratch in SDRAM, so a faulty host could corrupt them.
+     - Major
+     - Open. The specification states the host rule. Proposed: the
+       dispatcher refuses such a request with an error status.
+     - None yet.
+   * - P15
+     - At a power cut the board's clocks stop a few edges after its
+       supply, so an SDRAM command on such an edge reached a model
+       already cut, which took the still-high CKE as a new power-up and
+       reported two violations (m2_stale_written in the whole-set run of
+       commit 572b714).
+     - Minor, testbench
+     - The SDRAM model ignores its pins from power_cut until
+       power_restored.
+     - m2_stale_written (outside the CI set), not yet run again.
