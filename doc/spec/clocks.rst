@@ -901,31 +901,14 @@ cleared at once (L2), and the rest of the rx side when ``clk_rx`` returns.
 Commands, payloads and replies that the rx side held are dropped, as they are
 with the clock running.
 
-These flops were first reset synchronously, so with ``clk_rx`` stopped the
-core side of the command queue restarted from zero while the rx write pointer
-stayed. The core then took old commands again after the link reset, and once
-more when the clock returned and the write pointer fell to zero. Two benches
-show this. ``make -f mk/unit_link.mk link-stopped-clock`` resets
-``link_async_fifo`` alone in this way after five commands have been written
-and taken, and case 16 of the link unit bench resets the whole link layer
-with ``clk_rx`` stopped while REG_WR commands wait in the command queue and
-the reply mailbox toggle stands at 1. Their results are listed below.
-
-==============================  =====================================  ==================
-Bench                           Synchronous clear (RTL of 7247b82)     Asynchronous clear
-==============================  =====================================  ==================
-``link-stopped-clock``          5 old entries taken after the reset,   None taken, passes
-                                59 more after the clock returned
-Link unit case 16               5 old REG_WR and 1 old reply while     Passes
-                                stopped, 10 more REG_WR and 54
-                                commands of unknown type after the
-                                clock returned, 44 peer violations
-==============================  =====================================  ==================
-
-The first column was taken with the RTL of commit 7247b82, the cell bench on
-that commit and case 16 with ``tb_link +link_case=16`` on commit 9f4af67,
-which adds the case. The second column is ``make unit-link`` on commit
-8adddf8, which runs both.
+Two benches check this. ``make -f mk/unit_link.mk link-stopped-clock``
+resets ``link_async_fifo`` alone with ``clk_rx`` stopped after five commands
+have been written and taken, and requires that no old entry is taken after
+the reset or after the clock returns. Case 16 of the link unit bench resets
+the whole link layer with ``clk_rx`` stopped while REG_WR commands wait in
+the command queue and the reply mailbox toggle stands at 1, and requires
+that no old command or reply comes out and the peer sees no violation.
+``make unit-link`` runs both.
 
 The tx sources need no asynchronous clear, because the link reset is formed
 in a tx flop and so always reaches them on a running clock. A link reset

@@ -303,9 +303,6 @@ Host    Every unacknowledged packet is dropped. Numbering starts from 0 with bot
         reads, register reads and flushes that have no answer. A REG_WR of
         RESUME that was not acknowledged is sent again too while the write
         hold can last, because the hold ends only with it. A second copy is
-        harmless, since a RESUME outside the hold has no effect. A REG_WR of
-        RESUME that was not acknowledged is sent again too while the write
-        hold can last, because the hold ends only with it. A second copy is
         harmless, since a RESUME outside the hold has no effect.
 ======  =========================================================================
 

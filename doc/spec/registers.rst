@@ -15,53 +15,54 @@ read of a write-only register or of an unused address returns zero, and so
 do the unused bits of every register. Bits 31:16 of the tag of a REG_WR or
 REG_RD are ignored. The registers are listed below.
 
-==============  =================  ======  ============  ================================================
-Address         Name               Access  Reset         Contents
-==============  =================  ======  ============  ================================================
-0x0000          ID                 RO      0x4252_0001   Image identifier and version
-0x0001          STATUS             RO      0x40          Bit 0 link up, 1 power fail (power_fail_n low
-                                                         now; writes stay refused until a core reset),
-                                                         2 host stall,
-                                                         3 internal error, 4 start-up done, 5 SDRAM ready,
-                                                         6 write hold (host writes handed back until RESUME)
-0x0002          CONTROL            WO      0             Bit 0 flush, bit 1 clear errors, bits 13:8 reset
-                                                         requests for rx, tx, core, mem, sdram, bc; all
-                                                         self-clearing
-0x0003          FLUSH_TIME         RW      1000          Flush timer in µs, 1 to 65,535, in bits 15:0.
-                                                         Bits 31:16 are ignored. A write of 0 is taken
-                                                         and read back as 1
-0x0004          MEMBER_PRESENT     RO      0             Bit m set when member m is identified
-0x0005          MEMBER_FAILED      RO      0             Bit m set when member m has failed
-0x0006          EVENT_STATUS       RW1C    0             Bit 0 space low, 1 internal error, 2 member failed,
-                                                         3 accumulator uncorrectable, 4 power fail,
-                                                         5 SDRAM error, 6 core started
-0x0007          EVENT_MASK         RW      0xFF          Events that raise bc_irq_n and EVENT packets,
-                                                         bits 7:0 kept, bits 31:8 read as zero
-0x0008, 0x0009  HORIZON            RO      0             Commit horizon, bits 31:0 then 47:32
-0x000A, 0x000B  ACKNOWLEDGED       RO      0             Acknowledged horizon A, low then high
-0x000C, 0x000D  NEXT_SEQ           RO      1             Next sequence number, low then high
-0x000E          FREE_COUNT         RO      0             Stripes in the free ring
-0x000F          COMPLETED_TAG      RO      0             Highest completed write tag
-0x0010-0x0014   LINK_COUNTERS      RO      0             CRC errors, NAKs sent, NAKs received, replays,
-                                                         retrains (16 bits, saturating)
-0x0018-0x001A   ACC_CORRECTED      RO      0             Corrected SECDED errors of accumulators 0 to 2
-0x001B          ACC_UNCORRECTABLE  RO      0             Bit a set after an uncorrectable error in
-                                                         accumulator a
-0x001C          RESUME             WO      0             Last completed write tag of the host. Ends the
-                                                         write hold (link only, see below)
-0x001F          SCRATCH            RW      0             Free for software
-0x0020 + 4m     MEMBER_FLAGS       RO      0             Bit 0 present, bit 1 failed, for member m
-0x0021 + 4m     MEMBER_SEC_COUNT   RO      0             SEC_COUNT of member m
-0x0022 + 4m     MEMBER_CRC         RO      0             CRC errors of member m
-0x0023 + 4m     MEMBER_TIMEOUTS    RO      0             Time-outs of member m
-0x0080          FLASH_COMMAND      WO      0             Bits 2:0 start a flash command: 1 READ ID, 2 READ,
-                                                         3 ERASE, 4 PROGRAM
-0x0081          FLASH_ADDRESS      RW      0             Flash byte address, bits 23:0
-0x0082          FLASH_STATUS       RO      0             Bit 0 busy, 1 error, 2 protected, 3 power fail,
-                                                         4 rejected, 8 fallback image
-0x0083          FLASH_ID           RO      0             Bytes of the last READ ID, first byte in 23:16
-0x00C0-0x00FF   FLASH_DATA         RW      0             Page buffer, 64 words
-==============  =================  ======  ============  ================================================
+==============  =================  ======  ====================  ================================================
+Address         Name               Access  Reset                 Contents
+==============  =================  ======  ====================  ================================================
+0x0000          ID                 RO      0x4252_0001           Image identifier and version
+0x0001          STATUS             RO      0x40                  Bit 0 link up, 1 power fail (power_fail_n low
+                                                                 now; writes stay refused until a core reset),
+                                                                 2 host stall,
+                                                                 3 internal error, 4 start-up done, 5 SDRAM ready,
+                                                                 6 write hold (host writes handed back until RESUME)
+0x0002          CONTROL            WO      0                     Bit 0 flush, bit 1 clear errors, bits 13:8 reset
+                                                                 requests for rx, tx, core, mem, sdram, bc; all
+                                                                 self-clearing
+0x0003          FLUSH_TIME         RW      1000                  Flush timer in µs, 1 to 65,535, in bits 15:0.
+                                                                 Bits 31:16 are ignored. A write of 0 is taken
+                                                                 and read back as 1
+0x0004          MEMBER_PRESENT     RO      0                     Bit m set when member m is identified
+0x0005          MEMBER_FAILED      RO      0                     Bit m set when member m has failed
+0x0006          EVENT_STATUS       RW1C    0                     Bit 0 space low, 1 internal error, 2 member failed,
+                                                                 3 accumulator uncorrectable, 4 power fail,
+                                                                 5 SDRAM error, 6 core started
+0x0007          EVENT_MASK         RW      0xFF                  Events that raise bc_irq_n and EVENT packets,
+                                                                 bits 7:0 kept, bits 31:8 read as zero
+0x0008, 0x0009  HORIZON            RO      0                     Commit horizon, bits 31:0 then 47:32
+0x000A, 0x000B  ACKNOWLEDGED       RO      0                     Acknowledged horizon A, low then high
+0x000C, 0x000D  NEXT_SEQ           RO      1                     Next sequence number, low then high
+0x000E          FREE_COUNT         RO      0                     Stripes in the free ring
+0x000F          COMPLETED_TAG      RO      0                     Highest completed write tag
+0x0010-0x0014   LINK_COUNTERS      RO      0                     CRC errors, NAKs sent, NAKs received, replays,
+                                                                 retrains (16 bits, saturating)
+0x0018-0x001A   ACC_CORRECTED      RO      0                     Corrected SECDED errors of accumulators 0 to 2
+0x001B          ACC_UNCORRECTABLE  RO      0                     Bit a set after an uncorrectable error in
+                                                                 accumulator a
+0x001C          RESUME             WO      0                     Last completed write tag of the host. Ends the
+                                                                 write hold (link only, see below)
+0x001F          SCRATCH            RW      0                     Free for software
+0x0020 + 4m     MEMBER_FLAGS       RO      0                     Bit 0 present, bit 1 failed, for member m
+0x0021 + 4m     MEMBER_SEC_COUNT   RO      0                     SEC_COUNT of member m
+0x0022 + 4m     MEMBER_CRC         RO      0                     CRC errors of member m
+0x0023 + 4m     MEMBER_TIMEOUTS    RO      0                     Time-outs of member m
+0x0080          FLASH_COMMAND      WO      0                     Bits 2:0 start a flash command: 1 READ ID, 2 READ,
+                                                                 3 ERASE, 4 PROGRAM
+0x0081          FLASH_ADDRESS      RW      0                     Flash byte address, bits 23:0
+0x0082          FLASH_STATUS       RO      0                     Bit 0 busy, 1 error, 2 protected, 3 power fail,
+                                                                 4 rejected, 8 fallback image
+0x0083          FLASH_ID           RO      0                     Bytes of the last READ ID, first byte in 23:16
+0x00C0-0x00FF   FLASH_DATA         RW      0 at configuration,   Page buffer, 64 words
+                                           kept by a core reset
+==============  =================  ======  ====================  ================================================
 
 The high half of a 48-bit value is latched when its low half is read, so a
 read of the low half followed by the high half returns one consistent value.

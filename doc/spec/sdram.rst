@@ -405,14 +405,13 @@ operation taken in the derived sizes.
 
 A slow variant of the unit bench deposits SERVE in the controller's state
 before the first clock edge and requires the first command to be a
-PRECHARGE ALL no sooner than INIT_WAIT cycles after rst_sdram falls. On
-commit 66bfc89, before the state had its configuration value, the first
-command came 35.7 ns after the reset. The bench raises rst_sdram just after
-time zero, so that the unit's local reset flop is set before the first
-edge, as the reset level holds it in the device from configuration. Held
-from time zero with every register random, the flop is still clear at the
-first edge in simulation, and 3 of 20 such power-ups sent a stray command
-at 1.31 µs while the 200 µs wait held.
+PRECHARGE ALL no sooner than INIT_WAIT cycles after rst_sdram falls. The
+bench raises rst_sdram just after time zero, so that the unit's local reset
+flop is set before the first edge, as the reset level holds it in the device
+from configuration. Held from time zero with every register random, the flop
+can still be clear at the first edge in simulation, and a stray command can
+then reach the pins while the 200 µs wait holds (run records, SDRAM
+controller).
 
 The unit bench also resets the sdram domain alone for four and for five
 cycles, the two lengths that a one-cycle reset request gives through the
@@ -421,26 +420,6 @@ a REFRESH, an ACTIVE or a WRITE in service. Each case checks that the command
 reaches the devices and that the first command after the reset is a
 PRECHARGE ALL. That precharge must come no sooner than the recovery of the
 command (tRFC, tRC, and tWR + tRP) and no sooner than tRFC, and neither
-device model may report a violation. The table below gives the cycles from
-the command to the PRECHARGE ALL at the pins in ``make unit-sdram`` at
-commit 82f16cd, and with the same bench on the controller of commit d5ff250,
-which waited tRP. Both round trips gave the same figures.
-
-=========  =====  ========  =======  =======  ====================================
-Command    Reset  Recovery  82f16cd  d5ff250  Checks failed at d5ff250
-=========  =====  ========  =======  =======  ====================================
-REFRESH    4      9         13       7        Recovery, tRFC wait, models (tRFC)
-REFRESH    5      9         14       8        Recovery, tRFC wait, models (tRFC)
-ACTIVE     4      8         13       7        Recovery, tRFC wait
-ACTIVE     5      8         14       8        tRFC wait
-WRITE      4      5         13       7        tRFC wait
-WRITE      5      5         14       8        tRFC wait
-=========  =====  ========  =======  =======  ====================================
-
-The run at 82f16cd passed with 11,412 checks and the run at d5ff250 failed
-26. With the tRP wait the models flag only the REFRESH, which gets 56 or
-64 ns of its 66 ns. The ACTIVE and the WRITE still meet tRAS and tWR at the
-devices, so those cases fail only against the controller's recovery figures
-and the specified wait. The bench does not read back the word of the WRITE
-that the reset lets out, and the models do not check tRC from an ACTIVE to
-the next REFRESH.
+device model may report a violation. The bench does not read back the word
+of the WRITE that the reset lets out, and the models do not check tRC from
+an ACTIVE to the next REFRESH.
