@@ -1168,6 +1168,7 @@
   `include "cases_flash.svh"
   `include "cases_powercut.svh"
   `include "cases_reset_rules.svh"
+  `include "cases_startup_reset.svh"
 
   task automatic run_area_case(input string name);
     bit found;
@@ -1182,5 +1183,6 @@
     if (!found) fork run_rows_case(name, found); join
     if (!found) fork run_review_r_case(name, found); join
     if (!found) fork run_reset_rules_case(name, found); join
+    if (!found) fork run_startup_reset_case(name, found); join
     if (!found) fail($sformatf("no case named %s", name));
   endtask
