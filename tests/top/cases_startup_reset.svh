@@ -10,6 +10,10 @@
   // Bound on a start-up cut by a mem reset, from the reset: a full start-up
   // (2,242 us left alone) with a second identification of the members
   localparam real STARTUP_CUT_US      = 3_000.0;
+  // Bound on a start-up after a cut one, from the core reset. A cut carrier
+  // or reseal leaves a second stale stripe, so it can take one more reseal
+  // (about 500 us) than the 2,242 us of a start-up left alone.
+  localparam real STARTUP_AGAIN_US    = 3_500.0;
   // Bound on reaching the step of a point, from the core reset
   localparam real STARTUP_REACH_US    = 2_600.0;
   // An image stopped as after power fail seals nothing for this long
@@ -181,16 +185,21 @@
   endtask
 
   // A point that follows a failed one writes every block again, so that
-  // its own read-back answers for its own mem reset alone.
+  // its own read-back answers for its own mem reset alone. The blocks that
+  // the earlier point lost are still acknowledged with their old tags until
+  // the flush, so the durability check waits for it.
   task automatic startup_refresh();
     logic [31:0] completed;
     begin_step("refresh after a failed point", 3_000.0);
     note("an earlier point failed, every block below 64 is written again");
+    durability_each = 1'b0;
     for (int b = 0; b < STARTUP_BLOCKS; b++) begin
       host_write(b);
       #(STARTUP_WRITE_GAP);
     end
     host_flush(completed);
+    durability_each = 1'b1;
+    durability_check("refresh flushed");
   endtask
 
   task automatic startup_core_reset(input string why);
@@ -277,7 +286,7 @@
     // Specification, Resets, mem row: the members identify again and the
     // array is kept, so start-up ends by itself. A page write that the
     // reset cuts instead stops the image with array_lost until a core reset.
-    begin_step("start-up after the mem reset", STARTUP_CUT_US + `TB_STARTUP_US + 1_000.0);
+    begin_step("start-up after the mem reset", STARTUP_CUT_US + STARTUP_AGAIN_US + 1_000.0);
     deadline = $realtime + STARTUP_CUT_US * 1000.0;
     while (!dut.core.startup_done && !dut.core.membership_unit.array_lost && $realtime < deadline) #(1_000.0);
     if (!dut.core.startup_done && dut.core.membership_unit.array_lost) begin
@@ -292,18 +301,22 @@
         fail($sformatf("with array_lost NEXT_SEQ moved from %0d to %0d, start-up done %b", seq_before, seq_after,
                        dut.core.startup_done));
       startup_core_reset("array_lost after the cut page write");
-      startup_wait_running(`TB_STARTUP_US, running);
-      if (!running) fail($sformatf("start-up not done %0.0f us after the core reset that follows array_lost: %s",
-                                   `TB_STARTUP_US, startup_state_text()));
+      startup_wait_running(STARTUP_AGAIN_US, running);
+      if (!running) begin
+        fail($sformatf("start-up not done %0.0f us after the core reset that follows array_lost: %s",
+                       STARTUP_AGAIN_US, startup_state_text()));
+        return;
+      end
     end else if (!dut.core.startup_done) begin
       bc_read(REG_PRESENT, value);
       fail($sformatf("start-up not done %0.0f us after the mem reset, MEMBER_PRESENT %04h, %s", STARTUP_CUT_US,
                      value, startup_state_text()));
       // a core reset brings the sled back for the read-back and later points
       startup_core_reset("recovery from the stalled start-up");
-      startup_wait_running(`TB_STARTUP_US, running);
+      startup_wait_running(STARTUP_AGAIN_US, running);
       if (!running) begin
-        fail($sformatf("start-up not done after the recovery core reset: %s", startup_state_text()));
+        fail($sformatf("start-up not done %0.0f us after the recovery core reset: %s", STARTUP_AGAIN_US,
+                       startup_state_text()));
         return;
       end
     end

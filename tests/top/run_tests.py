@@ -27,14 +27,18 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # the jobs end close together.
 RUNS = [
     ("move_order",  ["move_order"],              25_000),
-    # Mem reset at a point of start-up, one core reset and mem reset per part
-    ("startup_reset_1", ["startup_mem_reset_index_clear", "startup_mem_reset_790us"],    18_000),
-    ("startup_reset_2", ["startup_mem_reset_record_reads", "startup_mem_reset_1453us"],  18_000),
-    ("startup_reset_3", ["startup_mem_reset_record_second", "startup_mem_reset_carrier"], 18_000),
-    ("startup_reset_4", ["startup_mem_reset_table_clear", "startup_mem_reset_reseal"],   18_000),
-    ("startup_reset_5", ["startup_mem_reset_pass_one", "startup_mem_reset_final"],       18_000),
-    ("startup_reset_6", ["startup_mem_reset_pass_two", "startup_mem_reset_378us"],       18_000),
-    ("startup_reset_7", ["startup_mem_reset_last_scan", "startup_mem_reset_571us"],      18_000),
+    # Mem reset at a point of start-up, one core reset and mem reset per
+    # part. A part takes about 5 ms, 7 ms when the reset cuts a page write
+    # and a second core reset follows, and the limit leaves room for two
+    # stalled start-ups, each ended by a core reset, so that every part
+    # still gets its verdict.
+    ("startup_reset_1", ["startup_mem_reset_index_clear", "startup_mem_reset_790us"],    24_000),
+    ("startup_reset_2", ["startup_mem_reset_record_reads", "startup_mem_reset_1453us"],  24_000),
+    ("startup_reset_3", ["startup_mem_reset_record_second", "startup_mem_reset_carrier"], 24_000),
+    ("startup_reset_4", ["startup_mem_reset_table_clear", "startup_mem_reset_reseal"],   24_000),
+    ("startup_reset_5", ["startup_mem_reset_pass_one", "startup_mem_reset_final"],       24_000),
+    ("startup_reset_6", ["startup_mem_reset_pass_two", "startup_mem_reset_378us"],       24_000),
+    ("startup_reset_7", ["startup_mem_reset_last_scan", "startup_mem_reset_571us"],      24_000),
     ("move_restart", ["move_restart"],           16_000),
     ("r4",          ["r4"],                      16_000),
     ("reseal_cut",  ["reseal_cut"],              16_000),
