@@ -94,10 +94,10 @@
   endfunction
 
   function automatic string startup_state_text();
-    return $sformatf("membership %s, rebuild %s, phase %s, block index %s, array_lost %b",
+    return $sformatf("membership %s, rebuild %s (fault %b), phase %s, block index %s, array_lost %b",
                      dut.core.membership_unit.step.name(), dut.core.commit.rebuild.state.name(),
-                     dut.core.commit.phase.name(), dut.core.commit.block_index.ready ? "ready" : "busy",
-                     dut.core.membership_unit.array_lost);
+                     dut.core.commit.rebuild.fault, dut.core.commit.phase.name(),
+                     dut.core.commit.block_index.ready ? "ready" : "busy", dut.core.membership_unit.array_lost);
   endfunction
 
   // Start-up trace with +tb_debug_startup
