@@ -101,6 +101,8 @@ module commit_engine
   input  logic [12:0]                      array_members,
   input  logic [MEMBERS-1:0]               member_usable,
   input  logic [20:0]                      array_stripes,
+  // Fewer than three array members are closed to reads
+  input  logic                             array_readable,
 
   // Table arbiter
   output logic [3:0]                       sdram_req_valid,
@@ -1786,6 +1788,7 @@ module commit_engine
     .array_ready      (array_ready),
     .array_members    (member_usable),
     .array_stripes    (array_stripes),
+    .array_readable   (array_readable),
     .table_up         (table_up),
     .req_valid        (sdram_req_valid[3]),
     .req_ready        (sdram_req_ready[3]),

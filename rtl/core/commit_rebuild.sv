@@ -20,6 +20,8 @@ module commit_rebuild
   input  logic [MEMBERS-1:0]       array_members,
   input  logic [20:0]              array_stripes,
   input  logic                     table_up,
+  // Fewer than three array members are closed to reads
+  input  logic                     array_readable,
 
   // Table arbiter port
   output logic                     req_valid,
@@ -67,6 +69,9 @@ module commit_rebuild
   // Three open stripes, two start-up carriers and both reserves
   localparam logic [20:0] MINIMUM_STRIPES = 21'd9;
   localparam int IDS = 16;
+  // A fetch that ends unreadable is fetched again this often before the
+  // fault is raised
+  localparam logic [1:0] FETCH_RETRIES = 2'd3;
 
   // Response routing, carried in the request tag
   localparam logic [3:0] TAG_NONE  = 4'd0;
@@ -198,16 +203,27 @@ module commit_rebuild
   // which a summary of the second pass holds until it is applied.
   logic [IDS-1:0]  id_free;
   logic [3:0]      first_id;
-  logic            id_available;
   logic [4:0]      in_flight;
   logic [IDS-1:0]  id_good;
   stripe_t         id_stripe [IDS];
   logic [44:0]     id_seq    [IDS];
+  logic [1:0]      id_tries  [IDS];
+
+  // Fetches that ended unreadable keep their id until they are fetched
+  // again. The choice among them is registered, and it is fresh whenever
+  // fetch_valid is low, because a raised fetch stays up for a cycle at least.
+  logic [IDS-1:0]  id_again;
+  logic            again_any;
+  logic [3:0]      again_id;
+  logic            again_go;
+  logic            fresh_go;
+  logic            fetching;
 
   initial
     for (int i = 0; i < IDS; i++) begin
       id_stripe[i] = '0;
       id_seq[i]    = '0;
+      id_tries[i]  = '0;
     end
 
   always_comb begin
@@ -216,7 +232,12 @@ module commit_rebuild
       if (id_free[i]) first_id = 4'(i);
   end
 
-  assign id_available = id_free != '0 && in_flight < 5'(FETCHES);
+  always_ff @(posedge clk) begin
+    again_any <= !rst && id_again != '0;
+    again_id  <= '0;
+    for (int i = IDS - 1; i >= 0; i--)
+      if (id_again[i]) again_id <= 4'(i);
+  end
 
   // ==========================================================================
   // Summary decoder
@@ -611,7 +632,15 @@ module commit_rebuild
 
   assign fetch_taken   = fetch_valid && fetch_ready;
   assign end_seen      = fetch_end_valid && fetch_end_dest == READ_TO_CORE;
-  assign scan_finished = scan_state == SCAN_END && !fetch_valid && in_flight == '0;
+  assign scan_finished = scan_state == SCAN_END && !fetch_valid && in_flight == '0 && id_again == '0;
+
+  // No fetch is raised while three or more array members are closed to
+  // reads, as in a mem reset, because the read path would answer it
+  // unreadable at once. A fetch cut by the reset goes first when they open.
+  assign fetching = !fetch_valid && array_readable && in_flight < 5'(FETCHES) &&
+                    (state == REBUILD_PASS_ONE || state == REBUILD_PASS_TWO);
+  assign again_go = fetching && again_any;
+  assign fresh_go = fetching && !again_any && id_free != '0;
   assign apply_quiet   = apply_state == APPLY_IDLE && !ready_any;
   assign ready_pop     = apply_state == APPLY_IDLE && ready_any;
 
@@ -638,6 +667,7 @@ module commit_rebuild
       fault           <= 1'b0;
       id_free         <= '1;
       id_good         <= '0;
+      id_again        <= '0;
       in_flight       <= '0;
       fetch_valid     <= 1'b0;
       fetch_id        <= '0;
@@ -684,36 +714,54 @@ module commit_rebuild
       // ----------------------------------------------------------------------
       begin
         logic [IDS-1:0] free_next;
+        logic [IDS-1:0] again_next;
         logic [4:0]     flight_next;
         free_next   = id_free;
+        again_next  = id_again;
         flight_next = in_flight;
 
         // fetch_valid is low whenever a fetch is raised, so the take only
         // clears the flag and stays out of the slot and count updates
         if (fetch_taken) fetch_valid <= 1'b0;
-        if (!fetch_valid && scan_state == SCAN_FETCH && scan_stripe != stripe_count &&
-                     id_available &&
-                     (state == REBUILD_PASS_ONE || state == REBUILD_PASS_TWO)) begin
+        if (again_go) begin
+          fetch_valid            <= 1'b1;
+          fetch_id               <= again_id;
+          fetch_stripe           <= id_stripe[again_id];
+          id_good[again_id]      <= 1'b0;
+          again_next[again_id]   = 1'b0;
+          flight_next            = flight_next + 5'd1;
+        end else if (fresh_go && scan_state == SCAN_FETCH && scan_stripe != stripe_count) begin
           fetch_valid            <= 1'b1;
           fetch_id               <= first_id;
           fetch_stripe           <= scan_stripe[19:0];
           id_stripe[first_id]    <= scan_stripe[19:0];
+          id_tries[first_id]     <= '0;
           id_good[first_id]      <= 1'b0;
           free_next[first_id]    = 1'b0;
           flight_next            = flight_next + 5'd1;
         end
 
+        // An unreadable end can be a mem reset, which cuts every read in
+        // flight, so the page is fetched again. One that stays unreadable
+        // raises the fault, because its entries would be missing from the
+        // table and its stripe would be freed.
         if (end_seen) begin
           flight_next = flight_next - 5'd1;
-          // A second-pass region stays taken until it is applied
-          if (!pass_two || fetch_end_status != 2'd0 || !id_good[fetch_end_id])
-            free_next[fetch_end_id] = 1'b1;
-          if (pass_two && (fetch_end_status != 2'd0 || !id_good[fetch_end_id])) fault <= 1'b1;
+          if (fetch_end_status != 2'd0 && id_tries[fetch_end_id] != FETCH_RETRIES) begin
+            again_next[fetch_end_id] = 1'b1;
+            id_tries[fetch_end_id]   <= id_tries[fetch_end_id] + 2'd1;
+          end else begin
+            // A second-pass region stays taken until it is applied
+            if (!pass_two || fetch_end_status != 2'd0 || !id_good[fetch_end_id])
+              free_next[fetch_end_id] = 1'b1;
+            if (fetch_end_status != 2'd0 || (pass_two && !id_good[fetch_end_id])) fault <= 1'b1;
+          end
         end
 
         if (apply_state == APPLY_FREE) free_next[apply_id] = 1'b1;
 
         id_free   <= free_next;
+        id_again  <= again_next;
         in_flight <= flight_next;
       end
 
@@ -775,8 +823,7 @@ module commit_rebuild
         SCAN_FETCH:
           if (scan_stripe == stripe_count) begin
             scan_state <= SCAN_END;
-          end else if (!fetch_valid && id_available &&
-                       (state == REBUILD_PASS_ONE || state == REBUILD_PASS_TWO)) begin
+          end else if (fresh_go) begin
             scan_stripe <= scan_stripe + 21'd1;
             if (pass_two) scan_state <= scan_state_t'((scan_stripe + 21'd1 == stripe_count) ? SCAN_END : SCAN_READ_LOW);
           end

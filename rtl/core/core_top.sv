@@ -347,6 +347,14 @@ module core_top
   // the MEMBER_FAILED register. A member identifying again is not out.
   assign member_out = array_ready ? MEMBERS'(ARRAY_MEMBERS'('1)) & ~member_in_array : '0;
 
+  // Start-up fetches wait while the read path could neither read nor solve
+  // a page, which is the case through a mem reset and its identification.
+  // The read path counts the members the same way.
+  logic array_readable;
+
+  always_ff @(posedge clk)
+    array_readable <= $countones(~(member_usable[ARRAY_MEMBERS-1:0] & ~member_failed[ARRAY_MEMBERS-1:0])) < 3;
+
   // ==========================================================================
   // Commit engine and allocator
   // ==========================================================================
@@ -472,6 +480,7 @@ module core_top
     .array_members       (array_members),
     .member_usable       (member_in_array),
     .array_stripes       (array_stripes),
+    .array_readable      (array_readable),
     .sdram_req_valid     (sdram_req_valid),
     .sdram_req_ready     (sdram_req_ready),
     .sdram_req           (sdram_req),

@@ -73,6 +73,7 @@ module tb_rebuild;
   stripe_t                stale_stripe;
   logic                   stale_take;
   logic                   fault;
+  logic                   readable = 1'b1;
 
   commit_rebuild #(
     .MEMBERS        (13),
@@ -84,6 +85,7 @@ module tb_rebuild;
     .array_members    (PRESENT),
     .array_stripes    (21'(STRIPES)),
     .table_up         (1'b1),
+    .array_readable   (readable),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
     .req              (req),
@@ -144,8 +146,16 @@ module tb_rebuild;
   // ==========================================================================
   // Flash contents: one summary sector per stripe
   // ==========================================================================
+  // A fetch of a stripe ends unreadable when its number among that
+  // stripe's fetches lies in [cut_first, cut_first + cut_count), which
+  // stands in for a read cut by a mem reset. cut_all ends every fetch
+  // waiting for its page unreadable at once.
   bit [4095:0] sector     [STRIPES];
-  bit          unreadable [STRIPES];
+  int          cut_first  [STRIPES];
+  int          cut_count  [STRIPES];
+  int          fetch_number [STRIPES];
+  bit          cut_all = 0;
+  longint      cuts_served = 0;
 
   function automatic bit [31:0] entry(input bit live, input int kind, input int block);
     return {live, 2'(kind), 4'd0, 25'(block)};
@@ -272,6 +282,9 @@ module tb_rebuild;
         fetches_served++;
       end
 
+      if (cut_all)
+        foreach (waiting_time[i]) waiting_time[i] = -1;
+
       if (sending) begin
         logic [63:0] word;
         word = page_word(send_stripe, send_word);
@@ -290,12 +303,18 @@ module tb_rebuild;
         int pick;
         pick = -1;
         foreach (waiting_time[i])
-          if (pick < 0 && waiting_time[i] <= cycle && $urandom_range(2) != 0) pick = i;
+          if (pick < 0 && (waiting_time[i] < 0 || waiting_time[i] <= cycle && $urandom_range(2) != 0)) pick = i;
         if (pick >= 0) begin
-          if (unreadable[waiting_stripe[pick]]) begin
+          int stripe;
+          int number;
+          stripe = waiting_stripe[pick];
+          number = fetch_number[stripe];
+          fetch_number[stripe]++;
+          if (waiting_time[pick] < 0 || number >= cut_first[stripe] && number < cut_first[stripe] + cut_count[stripe]) begin
             end_queue_id.push_back(waiting_id[pick]);
             end_queue_status.push_back(2);
             end_queue_time.push_back(cycle);
+            cuts_served++;
           end else begin
             sending     = 1;
             send_id     = waiting_id[pick];
@@ -382,7 +401,7 @@ module tb_rebuild;
       ref_membership_build(m, 1, 32'h0FFF, 1, STRIPES, even);
       ref_su_membership(m, 1, even, odd);
     end
-    for (int s = 0; s < STRIPES; s++) ref_su_summary(s, unreadable[s] ? 0 : 1, sector[s]);
+    for (int s = 0; s < STRIPES; s++) ref_su_summary(s, 1, sector[s]);
     void'(ref_su_finish(horizon, highest));
 
     kept_holders = 0;
@@ -392,7 +411,6 @@ module tb_rebuild;
       int          mask;
       int          kind;
       bit [1247:0] entries;
-      if (unreadable[s]) continue;
       if (ref_summary_decode(sector[s], s, summary_seq, summary_horizon, mask, kind, entries) != 0) continue;
       if (summary_horizon == horizon) kept_holders++;
       if (ref_su_stale(s) != 0) stale_expected.push_back(s);
@@ -482,19 +500,22 @@ module tb_rebuild;
   task automatic finish_scenario();
     if (errors == 0) begin
       passed++;
-      $display("PASS %s: %0d cycles, %0d blocks mapped, %0d fetches", scenario, cycles_to_done,
-               entries_applied, fetches_served);
+      $display("PASS %s: %0d cycles, %0d blocks mapped, %0d fetches, %0d ended unreadable", scenario,
+               cycles_to_done, entries_applied, fetches_served, cuts_served);
     end else begin
       failed++;
       $display("FAIL %s: %0d errors", scenario, errors);
     end
     fetches_served = 0;
+    cuts_served    = 0;
   endtask
 
   function automatic void clear_flash();
     for (int s = 0; s < STRIPES; s++) begin
-      sector[s]     = '0;
-      unreadable[s] = 0;
+      sector[s]       = '0;
+      cut_first[s]    = 0;
+      cut_count[s]    = 0;
+      fetch_number[s] = 0;
     end
   endfunction
 
@@ -502,8 +523,8 @@ module tb_rebuild;
   // Scenarios
   // ==========================================================================
   // Overwrites in both stripe orders, a stale stripe, bad CRC, index and
-  // magic, an unreadable summary, dead and pad entries, and H recorded by
-  // one summary only
+  // magic, a summary fetch cut twice, dead and pad entries, and H recorded
+  // by one summary only
   task automatic scenario_directed();
     bit [1247:0] entries;
     clear_flash();
@@ -542,7 +563,7 @@ module tb_rebuild;
     entries = '0;
     for (int i = 0; i < 39; i++) entries[32*i +: 32] = entry(1, 1, 200 + i);
     put_summary(8, 8, 8, 7, 0, entries);
-    unreadable[8] = 1;
+    cut_count[8] = 2;
 
     entries = '0;
     for (int i = 0; i < 6; i++) entries[32*i +: 32] = entry(0, 1, i);
@@ -598,7 +619,10 @@ module tb_rebuild;
       roll = $urandom_range(19);
       put_summary(s, (roll == 0) ? s + 1 : s, sequence_number, horizon, 0, entries);
       if (roll == 1) sector[s][8 * 100 +: 8] ^= 8'h01;
-      if (roll == 2) unreadable[s] = 1;
+      if (roll == 2) begin
+        cut_first[s] = $urandom_range(1);
+        cut_count[s] = $urandom_range(1, 3);
+      end
     end
     run_rebuild($sformatf("random %0d", seed_index), 0);
     sdram_stalls = 0;
@@ -641,6 +665,60 @@ module tb_rebuild;
     finish_scenario();
   endtask
 
+  // A fetch that stays unreadable past its retries, in pass one or in pass
+  // two, must stop the rebuild with the fault
+  task automatic scenario_unreadable(input bit second);
+    bit [1247:0] entries;
+    clear_flash();
+    entries = '0;
+    for (int i = 0; i < 39; i++) entries[32*i +: 32] = entry(1, 1, i);
+    for (int s = 0; s < 6; s++) put_summary(s, s, longint'(s + 1), longint'(s), 0, entries);
+    cut_first[3] = second ? 1 : 0;
+    cut_count[3] = 4;
+    run_rebuild(second ? "unreadable in pass two" : "unreadable in pass one", 1);
+    finish_scenario();
+  endtask
+
+  // Every read in flight is cut, and the read side stays closed for a
+  // while, as in a mem reset and the identification after it. No fetch may
+  // be raised while it is closed, and every cut page is fetched again.
+  bit closed_fetch = 0;
+  bit fetch_before = 0;
+
+  always @(posedge clk) begin
+    if (!rst && !readable && fetch_valid && !fetch_before) closed_fetch = 1;
+    fetch_before = fetch_valid;
+  end
+
+  task automatic scenario_mem_reset(input int at_state, input int delay);
+    bit [1247:0] entries;
+    clear_flash();
+    for (int s = 0; s < STRIPES; s++) begin
+      entries = '0;
+      for (int i = 0; i < 39; i++) entries[32*i +: 32] = entry(1, 1, (s * 17 + i * 5) % 300);
+      put_summary(s, s, longint'(s + 1), longint'(s), 0, entries);
+    end
+    closed_fetch = 0;
+    fork
+      run_rebuild($sformatf("mem reset in %s", at_state == 4 ? "pass one" : "pass two"), 0);
+      begin
+        @(negedge rst);
+        while (int'(dut.state) != at_state) @(posedge clk);
+        repeat (delay) @(posedge clk);
+        cut_all = 1;
+        @(posedge clk);
+        readable = 1'b0;
+        repeat (3) @(posedge clk);
+        cut_all = 0;
+        repeat (4000) @(posedge clk);
+        readable = 1'b1;
+      end
+    join
+    check(!closed_fetch, "a fetch was raised while the read side was closed");
+    check(cuts_served != 0, "no fetch was cut");
+    finish_scenario();
+  endtask
+
   // An SDRAM error must stop the rebuild with a fault
   task automatic scenario_sdram_error();
     clear_flash();
@@ -668,6 +746,10 @@ module tb_rebuild;
     scenario_apply_bound(1'b0);
     scenario_apply_bound(1'b1);
     for (int i = 0; i < 24; i++) scenario_random(i);
+    scenario_unreadable(1'b0);
+    scenario_unreadable(1'b1);
+    scenario_mem_reset(4, 300);
+    scenario_mem_reset(5, 300);
     scenario_sdram_error();
     $display("%0d passed, %0d failed", passed, failed);
     tb_exit(failed == 0 ? 0 : 1);
