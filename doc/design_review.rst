@@ -494,11 +494,20 @@ its test is named so the case stays covered.
        it, its blocks read old data, and the last scan frees it while P and Q
        could have solved the summary.
      - Critical
-     - Open. The rule to build: a fetch by stripe and slot whose member read
-       fails is solved from the survivors, and a summary that is still
-       unreadable stops start-up with the fault and keeps its stripe out of the
-       free ring.
-     - Planned: a restart with slot-39 read errors injected in pass one.
+     - A summary fetch of start-up pass one or two that ends unreadable
+       keeps its id and is fetched again, up to three times, each time
+       once at most two array members are closed to reads
+       (array_readable). A fourth unreadable end raises the rebuild fault,
+       which stops start-up before the ring reaches the allocator, so the
+       stripe is never granted. A page whose own member keeps failing its
+       read is fetched again and not solved from P and Q, because the read
+       path ends such a fetch as unreadable, so it stops start-up instead.
+     - Rebuild unit bench (make unit-rebuild): the directed and random
+       cases cut fetches once to three times and must match the reference
+       model, and "unreadable in pass one" and "unreadable in pass two"
+       must raise the fault (33 of 33 pass, and 25 of 33 fail on the
+       previous rebuild). Top-level startup_mem_reset_* runs (row U3). No
+       top-level case injects a read error on a slot-39 member.
    * - R40
      - A member absent while a stripe is written (a mem reset that makes it
        identify again, or a failed identification at one boot) is later used as
@@ -1345,10 +1354,21 @@ of the removal cases.
        and freed and its acknowledged blocks are lost with no fault
        raised.
      - Critical
-     - Open, with row R39. Proposed: start the pass again after a mem
-       reset, and solve the page with the member counted absent after a
-       read failure.
-     - None yet.
+     - No start-up fetch is raised while three or more array members are
+       closed to reads, as through a mem reset and the identification
+       after it, and a fetch that the reset cuts is fetched again once
+       they open (row R39).
+     - Top-level runs startup_reset_1 to startup_reset_7 (cases
+       startup_mem_reset_*, a mem reset at each start-up step and at 378,
+       571, 790 and 1,453 us after the core reset, then every block below
+       64 read back), all 14 parts pass. On 1bc2f4f the table_clear and
+       378 us points read zeros for completed blocks and the pass_two and
+       571 us points never end start-up. The carrier,
+       reseal, final, 790 us and 1,453 us points cut page writes and take
+       the array_lost path of the reset table. Rebuild unit cases "mem
+       reset in pass one" and "mem reset in pass two" (every read in
+       flight cut, no fetch raised while closed). A pulled member in pass
+       one is not run.
    * - U4
      - A device whose record is good for another slot position counts as
        blank, so a formation writes over a member of another array, or

@@ -467,16 +467,29 @@ A summary is kept when its magic, its stripe index and its CRC-32 match
 is not zero, because zero marks a record with no committed contents. When
 the member that holds slot 39 is usable, the page was read straight from it,
 and the summary is kept only if its own mask holds that member (review row
-R40). An unreadable summary (fetch status 2) is not kept. The beats are decoded as
-they arrive by one decoder, because the pages of different fetches never
-interleave. Their check bits are not used, since the CRC covers the page.
+R40). The beats are decoded as they arrive by one decoder, because the pages
+of different fetches never interleave. Their check bits are not used, since
+the CRC covers the page.
 
 Up to twelve fetches (FETCHES) are in flight, one for each member holding
 slot 39 of consecutive stripes. A fetch id names a 32-word region of the
 entry store, which takes words 4 to 23 of a second-pass summary and is
-freed once that summary is applied. A summary that fails its check or is
-unreadable in pass two raises the fault, because its entries would be
+freed once that summary is applied. A summary that passed its check in pass
+one and fails it in pass two raises the fault, because its entries would be
 missing from the table.
+
+A mem reset answers every member read in flight as timed out, and until
+the members have identified again the read path answers every fetch as
+unreadable (fetch status 2), because three or more array members are closed
+to reads. A fetch of either pass is therefore raised only while
+array_readable is set, which ``core_top`` registers while at most two of
+the twelve array members are unusable or failed for the read path. A fetch
+that ends unreadable keeps its id and is fetched again, ahead of any new
+fetch, once array_readable is set. After three such repeats a fourth
+unreadable end raises the fault in either pass, because the stripe could
+hold committed entries that would be missing from the table, and the last
+scan would free it. The fault stops start-up before the ring is handed to
+the allocator, so the stripe is never granted.
 
 Entries are applied one at a time with the requests below. A later entry of
 the same block reads the table only after the write of the earlier one has

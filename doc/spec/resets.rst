@@ -49,7 +49,10 @@ mem      Every member controller aborts its command, reports every accepted
          record write that the reset cuts takes no member out either. Its
          generation is given up and the next one is written once every
          member is ready again, and the image goes on. A record read that
-         the reset cuts during start-up step 1 starts that step again.
+         the reset cuts during start-up step 1 starts that step again, and
+         a summary fetch that it cuts in start-up passes one and two is
+         fetched again once the members can be read (commit engine,
+         initialization).
 sdram    The SDRAM controller reruns its initialization and refresh stops
          while the reset lasts. Requests in flight are answered with an error
          flag. Table contents are not trusted afterwards, so the commit engine

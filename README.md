@@ -204,9 +204,7 @@ full top-level set (`--full`) was not run on this landing's commits.
 
 The known issues are listed with their reason in `tests/known_issues.txt`.
 The open review findings are in `doc/design_review.rst`, among them the
-critical rows R39/U3 (a summary read cut in start-up pass one frees a
-committed stripe) and R40 (a member absent at write time used as a
-survivor).
+critical row R40 (a member absent at write time used as a survivor).
 
 | Issue | Reason |
 |---|---|
@@ -219,7 +217,7 @@ survivor).
 | Member removal cases miss their windows | The windows are derived in `tests/top/README.rst` (Removal windows): every write taken within 20 µs plus the members' own work after the first removal, and complete 1,000 µs after the last one (150 µs timer, six page times for a generation, 10.6 for the shortest flush). remove_6_8 (CI set), remove_4, remove_4_5 and remove_1_9 read back exactly but miss them. The case's 150 µs flush timer pads the open stripes in mid-traffic, and the members are busy with the case's reads (ten member reads for a block on a removed member), record writes and pads, so 31 to 53 of 54 writes are taken in windows of 481 to 942 µs and the completed tag reaches 40 to 62 in the 1,000 µs after the last write. The take window leaves the pads out. 52 of the 78 full-set cases ran on commit a3d4846 and all failed this way with exact read-back (`runs/removal.rst`, section 3). A generation after a removal is offered member by member (review row P17), which no traced run waited for. |
 | Case move_space and move_space_timer | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and host stall is raised again at the end (review row P6). move_space_timer does not reach a timer expiry during the moves, so it does not show that the timer restart by moves (R44) is needed. |
 | Case flush_slow_member does not reach its order | Review row R31: each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached. |
-| Review rows open | U1 (a FLUSH after each new write with space low still pads again), U3/R39, U4, U7 to U10, U13, P14 (no range check of a WRITE or READ block), P17, R40, R46, R53, R54, T6, V10 (no register shows that writes stay refused after a power-fail glitch or a cut page write) and the membership rows M9 to M12 (`doc/design_review.rst`). |
+| Review rows open | U1 (a FLUSH after each new write with space low still pads again), U4, U7 to U10, U13, P14 (no range check of a WRITE or READ block), P17, R40, R46, R53, R54, T6, V10 (no register shows that writes stay refused after a power-fail glitch or a cut page write) and the membership rows M9 to M12 (`doc/design_review.rst`). |
 | Hold bound of the image not computed | No routed run of the image with every unit exists, and the 0.3 ns skew allowance is an assumed figure. |
 | Simulation from random start values | With every SDRAM-unit register random and rst_sdram held from time zero, the unit's local reset flop is clear at the first edge in simulation, and 3 of 20 power-ups sent a stray command at 1.31 µs, though the 200 µs wait held. In the device the flop is held set by the reset level from configuration. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
