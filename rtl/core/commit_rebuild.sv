@@ -219,6 +219,12 @@ module commit_rebuild
   logic            fresh_go;
   logic            fetching;
 
+  // A mem reset answers the reads in flight at once, but the members show
+  // it only after the reset has ended. An unreadable end therefore holds
+  // every repeat for 255 cycles, and a fall of array_readable clears the
+  // repeat counts, so no end that a mem reset caused is counted.
+  logic [7:0]      again_hold;
+
   initial
     for (int i = 0; i < IDS; i++) begin
       id_stripe[i] = '0;
@@ -639,7 +645,7 @@ module commit_rebuild
   // unreadable at once. A fetch cut by the reset goes first when they open.
   assign fetching = !fetch_valid && array_readable && in_flight < 5'(FETCHES) &&
                     (state == REBUILD_PASS_ONE || state == REBUILD_PASS_TWO);
-  assign again_go = fetching && again_any;
+  assign again_go = fetching && again_any && again_hold == '0;
   assign fresh_go = fetching && !again_any && id_free != '0;
   assign apply_quiet   = apply_state == APPLY_IDLE && !ready_any;
   assign ready_pop     = apply_state == APPLY_IDLE && ready_any;
@@ -668,6 +674,7 @@ module commit_rebuild
       id_free         <= '1;
       id_good         <= '0;
       id_again        <= '0;
+      again_hold      <= '0;
       in_flight       <= '0;
       fetch_valid     <= 1'b0;
       fetch_id        <= '0;
@@ -745,6 +752,9 @@ module commit_rebuild
         // flight, so the page is fetched again. One that stays unreadable
         // raises the fault, because its entries would be missing from the
         // table and its stripe would be freed.
+        if (end_seen && fetch_end_status != 2'd0) again_hold <= 8'd255;
+        else if (again_hold != '0)                again_hold <= again_hold - 8'd1;
+
         if (end_seen) begin
           flight_next = flight_next - 5'd1;
           if (fetch_end_status != 2'd0 && id_tries[fetch_end_id] != FETCH_RETRIES) begin
@@ -759,6 +769,9 @@ module commit_rebuild
         end
 
         if (apply_state == APPLY_FREE) free_next[apply_id] = 1'b1;
+
+        if (!array_readable)
+          for (int i = 0; i < IDS; i++) id_tries[i] <= '0;
 
         id_free   <= free_next;
         id_again  <= again_next;

@@ -690,7 +690,12 @@ module tb_rebuild;
     fetch_before = fetch_valid;
   end
 
-  task automatic scenario_mem_reset(input int at_state, input int delay);
+  // With resets above one, the resets follow one another in the same pass.
+  // The members show each reset only lag cycles after the reads in flight
+  // were cut, and a fetch raised in that time is cut as well, so no end of
+  // these may count as a repeat.
+  task automatic scenario_mem_reset(input int at_state, input int delay, input int resets = 1,
+                                    input int lag = 1);
     bit [1247:0] entries;
     clear_flash();
     for (int s = 0; s < STRIPES; s++) begin
@@ -700,18 +705,21 @@ module tb_rebuild;
     end
     closed_fetch = 0;
     fork
-      run_rebuild($sformatf("mem reset in %s", at_state == 4 ? "pass one" : "pass two"), 0);
+      run_rebuild($sformatf("%0d mem reset%s in %s, %0d cycles to closing", resets, resets > 1 ? "s" : "",
+                            at_state == 4 ? "pass one" : "pass two", lag), 0);
       begin
         @(negedge rst);
         while (int'(dut.state) != at_state) @(posedge clk);
-        repeat (delay) @(posedge clk);
-        cut_all = 1;
-        @(posedge clk);
-        readable = 1'b0;
-        repeat (3) @(posedge clk);
-        cut_all = 0;
-        repeat (4000) @(posedge clk);
-        readable = 1'b1;
+        repeat (resets) begin
+          repeat (delay) @(posedge clk);
+          cut_all = 1;
+          repeat (lag) @(posedge clk);
+          readable = 1'b0;
+          repeat (3) @(posedge clk);
+          cut_all = 0;
+          repeat (4000) @(posedge clk);
+          readable = 1'b1;
+        end
       end
     join
     check(!closed_fetch, "a fetch was raised while the read side was closed");
@@ -750,6 +758,7 @@ module tb_rebuild;
     scenario_unreadable(1'b1);
     scenario_mem_reset(4, 300);
     scenario_mem_reset(5, 300);
+    scenario_mem_reset(4, 200, 5, 200);
     scenario_sdram_error();
     $display("%0d passed, %0d failed", passed, failed);
     tb_exit(failed == 0 ? 0 : 1);
