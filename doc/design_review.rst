@@ -1646,3 +1646,91 @@ fields and the identity word gave no fault.
      - Minor
      - Both are stated (ignored, zero).
      - None yet.
+
+Review of the start-up fetch repeat and the reset statements
+------------------------------------------------------------
+
+The specification with the repeat of start-up summary fetches, the
+FLASH_DATA reset value and the statements moved to the run records was
+worked by hand against the requirements, with no RTL or test read. A
+single mem reset in pass one, the entry store across a repeat, the order of
+repeats before new fetches, the fault before the ring is handed over, a core
+reset during a mem reset, the link restart table and the stopped-clock
+benches gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A mem reset answers the reads in flight at once but shows in the
+       members' status only after it has ended, so a repeat raised in
+       between was cut too. Every mem reset used one or two of the three
+       repeats, and four mem resets in pass one stopped start-up.
+     - Major
+     - No repeat is raised for 255 cycles after an unreadable end, and a
+       fall of array_readable clears the repeat counts. The text says
+       what a fetch meets during the reset.
+     - Rebuild unit case "5 mem resets in pass one, 200 cycles to
+       closing", which raises the fault on the rebuild before the fix.
+       No top-level case resets the members twice in one start-up.
+   * - W2
+     - With a third member lost during start-up, array_readable stays low,
+       no repeat is raised and the fault never comes, while the failures
+       chapter promised the internal error.
+     - Major
+     - The failures chapter says that start-up waits with array_lost set,
+       as a third member out stops the image, and raises no fault.
+     - None. No case removes a third member during start-up.
+   * - W3
+     - The rebuild fault was missing from the sources of internal_error,
+       and its effect on reads, writes and flushes was unstated.
+     - Major
+     - The rebuild fault is taken as an SDRAM fault is (internal_error,
+       writes refused, reads answered with lookup_error), which is what
+       the engine's fault register does.
+     - Read in the commit engine RTL. The rebuild unit cases "unreadable
+       in pass one" and "unreadable in pass two" raise the fault. No
+       top-level case reaches it, so the answers at the link are not run.
+   * - W4
+     - "The twelve array members" left open whether a member that has left
+       the array counts, and under one reading a degraded array used up
+       its repeats after a mem reset.
+     - Major
+     - array_readable is defined once, by stripe positions 0 to 11, with a
+       member that has left counting as not usable, as the read path
+       counts.
+     - None. No case runs a mem reset during start-up with a member out.
+   * - W5
+     - The repeat count was not exact (per fetch or per stripe, across
+       passes), and a member whose own read keeps failing could use up
+       the repeats before its failed status arrives.
+     - Major
+     - The count is per fetch id, cleared when the id takes a new stripe
+       and at every fall of array_readable. A member failed within the
+       255-cycle hold is solved at the repeat. A member that keeps
+       failing reads without being failed still stops start-up, which
+       stays listed as a known issue (row R39).
+     - None for the failing member. Known issue
+       release/startup-summary-read-error.
+   * - W6
+     - A core reset during a flash READ leaves FLASH_DATA partly loaded
+       with FLASH_STATUS at zero, and the reset table's core row could be
+       read as keeping the commit engine too.
+     - Major
+     - The register map states the partly loaded buffer and that the host
+       repeats a cut READ or update. The core row says the commit engine
+       restarts and only the page buffer is kept. No status bit is added.
+     - None. The flash cases do not reset the core during a READ.
+   * - W7
+     - The SDRAM bench bound lost its reference point, so a controller that
+       counts tRFC from the command, against the reset table, passes.
+     - Minor
+     - The text states that the bench counts from the command and does not
+       check the longer wait from the fall of rst_sdram.
+     - None. The bench keeps the weaker bound.

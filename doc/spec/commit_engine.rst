@@ -478,18 +478,31 @@ freed once that summary is applied. A summary that passed its check in pass
 one and fails it in pass two raises the fault, because its entries would be
 missing from the table.
 
-A mem reset answers every member read in flight as timed out, and until
-the members have identified again the read path answers every fetch as
-unreadable (fetch status 2), because three or more array members are closed
-to reads. A fetch of either pass is therefore raised only while
-array_readable is set, which ``core_top`` registers while at most two of
-the twelve array members are unusable or failed for the read path. A fetch
-that ends unreadable keeps its id and is fetched again, ahead of any new
-fetch, once array_readable is set. After three such repeats a fourth
-unreadable end raises the fault in either pass, because the stripe could
-hold committed entries that would be missing from the table, and the last
-scan would free it. The fault stops start-up before the ring is handed to
-the allocator, so the stripe is never granted.
+A mem reset answers every member read in flight as timed out, and the
+members show the reset only after it has ended. A fetch raised in between
+waits at a closed command port or is cut as well. During the identification
+that follows, every member is unusable and the read path ends a fetch as
+unreadable (fetch status 2) at once. A fetch of either pass is therefore
+raised only while array_readable is set. ``core_top`` registers this signal
+from member_usable and member_failed, one cycle later than the read path
+sees them. It is set while at most two of the stripe positions 0 to 11 hold
+a member that is failed or not usable, and a position whose member has left
+the array counts as not usable. This is the read path's own condition for
+solving a page.
+
+A fetch that ends unreadable keeps its id and is fetched again, ahead of
+any new fetch. After an unreadable end no repeat is raised for 255 cycles,
+and every fall of array_readable clears the repeat counts, so an end that a
+mem reset caused is never counted. The count is kept per fetch id and is
+cleared when the id takes a new stripe, so a pass-two fetch starts from
+zero. A member that is failed by its controller during the 255 cycles is
+solved from the survivors at the repeat. A fourth unreadable end of one
+fetch without a fall of array_readable raises the rebuild fault in either
+pass, because the stripe could hold committed entries that would be missing
+from the table and the last scan would free it. The rebuild fault is taken
+as an SDRAM fault is. It raises internal_error, start-up stops before the
+ring is handed to the allocator, so the stripe is never granted, host
+writes are refused and reads are answered with lookup_error.
 
 Entries are applied one at a time with the requests below. A later entry of
 the same block reads the table only after the write of the earlier one has
@@ -727,7 +740,8 @@ free_count          21      Free stripes, prefetched ones included
 completed_tag       32      Highest tag with every write up to it complete
 host_stall          1       Space low: no open stripe takes host blocks
 internal_error      1       Sticky: relocation mismatch, count underflow, index
-                            fault, free-queue overflow or SDRAM fault
+                            fault, free-queue overflow, SDRAM fault or rebuild
+                            fault
 startup_done        1       Start-up finished
 events[0]           1       Rise of host_stall (space low)
 events[1]           1       Rise of internal_error

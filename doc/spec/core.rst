@@ -447,7 +447,7 @@ host_stall            out    1       No open stripe accepts host blocks
 horizon               out    48      Commit horizon
 acknowledged          out    48      Acknowledged horizon A
 next_seq              out    48
-internal_error        out    1       Relocation compare-and-write mismatch, sticky
+internal_error        out    1       Any fault of the commit engine, sticky
 ====================  =====  ======  =====================================================
 
 The read path registers a read with lookup_id, the read slot, and gives the

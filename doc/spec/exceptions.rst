@@ -151,9 +151,10 @@ two members missing. At read time a page on an absent member is solved from ten
 survivors, and with three or more members absent it is answered as
 unreadable (core partition, read path). At start-up a summary on an absent
 member is solved in the same way, and a member outside the newest membership
-record is treated as absent until it has been rebuilt. A summary that can be
-neither read nor solved stops start-up with the internal error (commit engine,
-initialization). A slot-39 page read
+record is treated as absent until it has been rebuilt. A summary fetch that
+stays unreadable with at most two members out raises the rebuild fault
+(commit engine, initialization). With a third member out, start-up waits
+with array_lost set, as below, and no fetch is raised. A slot-39 page read
 straight from its member is kept only when the summary's own mask holds that
 member, because a member left out of a stripe still holds an older page
 there. An older page left by an earlier stripe in the chunk passes that check,

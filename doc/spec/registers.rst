@@ -120,7 +120,9 @@ Bit    Name        Set when
 
 Byte 4w + b of the page sits in bits 8b + 7 to 8b of FLASH_DATA word w.
 While BUSY is high, writes of FLASH_ADDRESS and FLASH_DATA are ignored and a
-read of FLASH_DATA returns zero.
+read of FLASH_DATA returns zero. A core reset during a READ leaves FLASH_DATA
+partly loaded and FLASH_STATUS at zero, as after a completed command, so the
+host repeats a READ or an update that a core reset has cut.
 
 Board-controller port
 ---------------------

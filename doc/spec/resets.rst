@@ -27,9 +27,9 @@ tx       The transmit lanes send training, the peer retrains and both sides
          replay. The replay buffer and the sequence and credit state are
          kept unless rst_tx and rst_core are asserted together, which is the
          link reset of power-on and PLL loss.
-core     Everything in the core restarts except the FLASH_DATA page buffer,
-         including the commit engine, so the image runs a full start-up
-         before it places host writes again. The
+core     Everything in the core restarts, the commit engine included, and
+         only the FLASH_DATA page buffer is kept. The image therefore runs a
+         full start-up before it places host writes again. The
          link stays trained, keeps its queued commands, and hands back the
          payloads the core had taken, so their write credits return. The
          dispatcher hands back every later WRITE as well until the host writes

@@ -418,8 +418,10 @@ cycles, the two lengths that a one-cycle reset request gives through the
 two-stage synchronizer, beginning in the cycle after the controller lets out
 a REFRESH, an ACTIVE or a WRITE in service. Each case checks that the command
 reaches the devices and that the first command after the reset is a
-PRECHARGE ALL. That precharge must come no sooner than the recovery of the
-command (tRFC, tRC, and tWR + tRP) and no sooner than tRFC, and neither
-device model may report a violation. The bench does not read back the word
+PRECHARGE ALL. Counted from the command, that precharge must come no sooner
+than the recovery of the command (tRFC, tRC, and tWR + tRP) and no sooner
+than tRFC, and neither device model may report a violation. The bench does
+not check the tRFC wait from the fall of rst_sdram that the reset table
+gives, which is the longer bound. The bench does not read back the word
 of the WRITE that the reset lets out, and the models do not check tRC from
 an ACTIVE to the next REFRESH.
