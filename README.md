@@ -52,10 +52,13 @@ The figures below name the commit and run they come from. Run records are in
 `runs/`, and every known issue, missed target and unmet release bar is listed
 with its reason in `tests/known_issues.txt`. Every unit of the requirements is
 in the image, membership handling included, but the whole image does not
-route at full size and no clock meets its target at full size. On the RTL of
-this landing (commit 770e04e and the earlier commits ce6dcc7 and 31f4739)
-router2 came within 10 to 20 overused wires on three of ten seeds and then
-diverged, and the design packs to 74.3% of the logic cells. Host writes at
+route at full size and no clock meets its target at full size. On commits
+ce6dcc7, 31f4739 and 770e04e router2 came within 10 to 20 overused wires on
+three of ten seeds and then diverged. The RTL of this landing (commit
+bfab8be, which repeats start-up summary fetches cut by a mem reset) came no
+closer than 239 wires on four seeds, and commit e45637b before the repeat
+hold no closer than 172, and it packs to 74.7% of the logic cells. Host
+writes at
 300 MB/s with 150 MB/s of reads pass, and so does a mix of 270 MB/s of host
 writes with 30 MB/s of relocation, while 150 MB/s of each reaches
 293.0 MB/s. After one or two members are pulled every read-back is exact,
@@ -71,8 +74,8 @@ completes its writes within 1,000 µs of the last one.
 - Murphi models of the link protocol and of the commit pipeline pass on the
   specified rules, and every fault switch gives its counterexample (`make
   model`; the model sections of the specification give the state counts).
-  They predate the rules of review rows R41 to R45, U1 to U13 and V1 to V13
-  (row U8).
+  They predate the rules of review rows R41 to R45, U1 to U13, V1 to V13 and
+  W1 to W7 (row U8).
 - Bit-exact reference model with its unit tests, which fail on a wrong Q
   coefficient and, since this landing, on the old record numbering of review
   row T1 (`make ref-test`).
@@ -82,6 +85,17 @@ completes its writes within 1,000 µs of the last one.
   singles of absent roles, bit-exact with the reference model), membership
   unit, host link and stripe rotation, and the planted faults are all caught
   (CI set, see below).
+- Mem reset during start-up: a summary fetch that the reset cuts is
+  fetched again once the members can be read, and no end that a mem reset
+  caused counts against the three repeats (review rows U3, R39 and W1). The
+  top-level runs startup_reset_1 to startup_reset_7 put a mem reset into
+  every start-up step and at 378, 571, 790 and 1,453 µs after a core reset,
+  and every completed block reads back with no member out. On commit
+  1bc2f4f two points read zeros for completed blocks and two never ended
+  start-up. A mem reset that cuts a page write of steps 8 to 10 stops the
+  image with array_lost until a core reset, as the reset table gives, and
+  those points check that path. The rebuild unit bench fails on the
+  rebuild before each of the two changes.
 - Start-up rebuild at full size, with the carrier and reseal steps. The
   top-level cases r1_restart, reset_core, reset_sdram, r4 and reseal_cut pass.
   Start-up took 1,850 µs at the test capacity of 32 stripes, and the
@@ -179,26 +193,25 @@ completes its writes within 1,000 µs of the last one.
 
 ### Checks of this landing
 
-A `.ci/run` on a clean clone of commit fa5b715 with an empty HOME passed
-all 22 checks in 19 min 55 s. The top-level CI set took 1,184.1 s with 34
-runs, 26 of them forked from one bring-up that was ready in 77 s: every run
-passed, with the planted inputs rejected (board_reset_flop_clear among
-them), and removal_6_8 failed as listed, with 48 of 54 writes taken in its
-derived 890 µs. The planted faults caught 7 of 7 active rows. The unit
-membership bench (635.7 s) and the two syntheses (416.5 and 405.3 s) are the
-next longest checks. Later commits change only the README, the known-issues
-text (release lines, which no runner judges), the review and run records and
-the SDRAM section of the specification (`make docs` clean).
+A `.ci/run` on a clean clone of commit e9e522e with an empty HOME passed
+all 22 checks in 25 min 34 s, with place-and-route of four seeds running
+beside it for its first seven minutes. The top-level CI set took 1,531.5 s
+with 41 runs, 33 of them forked from one bring-up that was ready in 82 s:
+every run passed, the seven startup_reset runs among them (382 to 514 s
+each), with the planted inputs rejected, and removal_6_8 failed as listed,
+with 48 of 54 writes taken in its derived 890 µs. The planted faults caught
+7 of 7 active rows. The seven new runs lengthen the CI set past its aim of
+twenty minutes. Later commits change only the README and the run records
+(`make docs` clean).
 
-`make test` on commit 770e04e passed every check but the top-level set,
-which failed only because board_frame_answer passed while it was still
-listed (it passes since the board port reads as ones while not armed). In
-that run the top-level CI set took 1,325 s with 34 runs, and removal_6_8
-failed as listed. The removal runs outside the CI set (removal_pq,
-removal_1_9) were run on commit a3d4846 and failed as listed, with exact
-read-back, and 52 of the 78 cases of the full removal set ran there, all
-missing a window with exact read-back (`runs/removal.rst`, section 3). The
-full top-level set (`--full`) was not run on this landing's commits.
+On commit bfab8be the top-level runs startup_reset_1 to startup_reset_7,
+r4, reseal_cut, powercut, reset_mem and n5_reset_mem passed, 12 of 12 in
+1,575 s on nine jobs, and `make unit-rebuild` passed 34 of 34. A `.ci/run`
+on a clean clone of commit 23c1bd6, before the repeat hold, passed all 22
+checks in 24 min 4 s with place-and-route running beside it. The full
+top-level set (`--full`) was not run on this landing's commits, and the
+removal runs outside the CI set were last run on commit a3d4846, where
+they failed as listed with exact read-back (`runs/removal.rst`, section 3).
 
 ### Open
 
@@ -208,19 +221,20 @@ critical row R40 (a member absent at write time used as a survivor).
 
 | Issue | Reason |
 |---|---|
-| The image with every unit does not route | Tenth to twelfth runs (`runs/pnr_routed.rst`, commits ce6dcc7, 31f4739 and 770e04e, ten seeds). The lowest overuse came to 10, 15 and 20 wires on three seeds (212 in the ninth run) and then rose on every seed. The congestion maps place the last overuse inside the top right corner where the buses of members 7 to 10 and 12 meet, and a trial with the regions of members 10 and 12 swapped moved it to the band under the top members without routing. The design packs to 62,153 logic cells (74.3%), above the static placer's 70% spreading target. |
-| No seed meets every clock | The placer estimates core 55.5 to 60.0 MHz (93.75) on every seed of the tenth to twelfth runs, mem 53.6 to 91.2 (100), sdram 82.4 to 125.1 (125), rx 109.2 to 134.5 (150) and tx 141.6 to 184.6 (150). The last routed run (third run, before the start-up rebuild, mover and membership units) gave core 75.0, mem 102.9, sdram 138.8, rx 159.5 and tx 147.7 MHz at best. |
-| core_top and the link layer miss out of context | core_top 99.35 and 98.32 MHz against 125 MHz on commit a1e4bed, bound by a membership path and the rebuild fetch multiplexer into the solver (`runs/ooc.rst`, Seventh pass). The link layer meets on seed 1 of commit 8adddf8 (rx 208.25, tx 205.13, core 182.62 MHz) but misses 200 MHz on clk_tx on seeds 2 and 3 (187.72, 193.31) in transmit-builder paths that the change did not touch (`runs/ooc.rst`, Eighth pass). |
+| The image with every unit does not route | Thirteenth and fourteenth runs (`runs/pnr_routed.rst`, commits e45637b and bfab8be, four seeds each): the lowest overuse came to 172 to 786 wires and rose on every seed from iteration 29 to 53. Tenth to twelfth runs (commits ce6dcc7, 31f4739 and 770e04e, ten seeds): the lowest overuse came to 10, 15 and 20 wires on three seeds (212 in the ninth run) and then rose on every seed. The congestion maps place the last overuse inside the top right corner where the buses of members 7 to 10 and 12 meet, and a trial with the regions of members 10 and 12 swapped moved it to the band under the top members without routing. The design packs to 62,466 logic cells (74.7%) on bfab8be, above the static placer's 70% spreading target. |
+| No seed meets every clock | The placer estimates core 55.4 to 59.7 MHz (93.75) on every seed of the thirteenth and fourteenth runs, mem 61.8 to 95.6 (100), sdram 89.2 to 133.4 (125), rx 111.5 to 139.0 (150) and tx 148.8 to 180.4 (150), as in the tenth to twelfth runs (core 55.5 to 60.0). The last routed run (third run, before the start-up rebuild, mover and membership units) gave core 75.0, mem 102.9, sdram 138.8, rx 159.5 and tx 147.7 MHz at best. |
+| core_top and the link layer miss out of context | core_top 99.35 and 98.32 MHz against 125 MHz on commit a1e4bed, bound by a membership path and the rebuild fetch multiplexer into the solver (`runs/ooc.rst`, Seventh pass). The link layer meets on seed 1 of commit 8adddf8, landed as 54c0e1f (rx 208.25, tx 205.13, core 182.62 MHz) but misses 200 MHz on clk_tx on seeds 2 and 3 (187.72, 193.31) in transmit-builder paths that the change did not touch (`runs/ooc.rst`, Eighth pass). |
 | Clock crossings not bounded in routed delays | Every crossing is listed and checked against the RTL, but the image does not route, so no crossing has a routed figure. Out of context on ce6dcc7 the worst crossing paths were 1.93 ns (link layer), 4.83 ns (member) and 1.11 ns (table arbiter), within their bounds. A link reset while clk_core is stopped is not covered. |
 | Interface budgets rest on assumed figures | The link lanes keep 208 ps per side at the expected window, but training accepts 8 taps (MIN_WINDOW), which the budget puts at -55 ps. The board port's thinnest margin is MISO setup at 4.0 ns. Only the IDDRX2F window and the ODDRX2F skew come from a public ECP5 document. |
 | Rate at 150 MB/s of relocation | Run 28 (150 MB/s of host writes with 150 MB/s of relocation) put 293.0 MB/s into stripes, 140.6 MB/s of it relocation: the host rewrites its 390-block working set every 10.6 ms, so 11.7% of the pages the mover read were dropped at placement, and all eight staging pages were busy in 82% of the trace (`runs/rate.rst`, section 14). No rate run was made after the write hold and the registered placement take. |
 | Member removal cases miss their windows | The windows are derived in `tests/top/README.rst` (Removal windows): every write taken within 20 µs plus the members' own work after the first removal, and complete 1,000 µs after the last one (150 µs timer, six page times for a generation, 10.6 for the shortest flush). remove_6_8 (CI set), remove_4, remove_4_5 and remove_1_9 read back exactly but miss them. The case's 150 µs flush timer pads the open stripes in mid-traffic, and the members are busy with the case's reads (ten member reads for a block on a removed member), record writes and pads, so 31 to 53 of 54 writes are taken in windows of 481 to 942 µs and the completed tag reaches 40 to 62 in the 1,000 µs after the last write. The take window leaves the pads out. 52 of the 78 full-set cases ran on commit a3d4846 and all failed this way with exact read-back (`runs/removal.rst`, section 3). A generation after a removal is offered member by member (review row P17), which no traced run waited for. |
 | Case move_space and move_space_timer | FLUSH_DONE of a flush that passed a write waiting for a credit does not cover that write, as the testbench expects, and host stall is raised again at the end (review row P6). move_space_timer does not reach a timer expiry during the moves, so it does not show that the timer restart by moves (R44) is needed. |
 | Case flush_slow_member does not reach its order | Review row R31: each of three rounds sealed one carrier that covered every data stripe, so the order of the row is not reached. |
+| Start-up after a mem reset, not run | A slot-39 member whose own read keeps failing without being reported failed stops start-up with the rebuild fault instead of being solved (row R39). No case runs two mem resets in one start-up, a mem reset with a member out, or a third member lost during start-up (rows W1, W2, W4, W5), and no case reaches the rebuild fault at the top level. |
 | Review rows open | U1 (a FLUSH after each new write with space low still pads again), U4, U7 to U10, U13, P14 (no range check of a WRITE or READ block), P17, R40, R46, R53, R54, T6, V10 (no register shows that writes stay refused after a power-fail glitch or a cut page write) and the membership rows M9 to M12 (`doc/design_review.rst`). |
 | Hold bound of the image not computed | No routed run of the image with every unit exists, and the 0.3 ns skew allowance is an assumed figure. |
 | Simulation from random start values | With every SDRAM-unit register random and rst_sdram held from time zero, the unit's local reset flop is clear at the first edge in simulation, and 3 of 20 power-ups sent a stray command at 1.31 µs, though the 200 µs wait held. In the device the flop is held set by the reset level from configuration. |
 | Start-up time | About 22 s derived at 2^20 stripes against the plan's 10 to 20 s. |
-| LUT counts above the estimate | The requirements estimate 47,900 LUTs. `make pack` of commit 770e04e gives 62,153 logic cells with 41,603 FFs and 202 EBRs (61,973 on 572b714). Per requirement row the members (1,247 LUT equivalents each, 14,967 for twelve against 16,800) and the link are within their rows, and the excess is in the commit engine with membership and the allocator, mover and summary row with the placer. The mover's eight pages raise the EBR count from 190 to 202 of 208. |
+| LUT counts above the estimate | The requirements estimate 47,900 LUTs. `make pack` of commit bfab8be gives 62,466 logic cells with 41,666 FFs and 202 EBRs (62,153 on 770e04e, 61,973 on 572b714). Per requirement row the members (1,247 LUT equivalents each, 14,967 for twelve against 16,800) and the link are within their rows, and the excess is in the commit engine with membership and the allocator, mover and summary row with the placer. The mover's eight pages raise the EBR count from 190 to 202 of 208. |
 | Four-state run has no eMMC models | Icarus runs out of thread words with three or more eMMC models, so the four-state bench checks reset and idle only. |
-| Not run | Coverage, the netlist smoke test, `make images`, 26 cases of the full removal set, a rate run on the final commit, the Murphi models with the new rules (review rows R41 to R45, U1 to U13 and V1 to V13), the full top-level set on this landing's commits, and the out-of-context timing of the combined tree apart from core_top and the link layer. |
+| Not run | Coverage, the netlist smoke test, `make images`, 26 cases of the full removal set, a rate run on the final commit, the Murphi models with the new rules (review rows R41 to R45, U1 to U13, V1 to V13 and W1 to W7), the full top-level set on this landing's commits, and the out-of-context timing of the combined tree apart from core_top and the link layer. |
