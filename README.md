@@ -201,8 +201,10 @@ every run passed, the seven startup_reset runs among them (382 to 514 s
 each), with the planted inputs rejected, and removal_6_8 failed as listed,
 with 48 of 54 writes taken in its derived 890 µs. The planted faults caught
 7 of 7 active rows. The seven new runs lengthen the CI set past its aim of
-twenty minutes. Later commits change only the README and the run records
-(`make docs` clean).
+twenty minutes. A second clean-clone run, of commit 82b37ee, which adds
+only the README and run records, passed all 22 checks in 24 min 19 s on an
+otherwise idle machine (top-level set 1,455.7 s). The commit after it changes
+only this paragraph.
 
 On commit bfab8be the top-level runs startup_reset_1 to startup_reset_7,
 r4, reseal_cut, powercut, reset_mem and n5_reset_mem passed, 12 of 12 in
